@@ -1,0 +1,224 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+======================
+gmp_port Design Review
+======================
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Rows 1 to 14 are the faults found then, and rows 15 to
+20 come from a second reading of the corrected plan. Each row gives the
+failing case, its severity, the fix now in the gmp_port Specification, and the
+test or run that covers it. Test names are those of the top-level testbench.
+A row stays open until its covering test or run has passed, which is the case
+for every row at present.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 15 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - 1
+     - The receive port marks frames, not multiframes. With a marker every
+       1,524 cycles every frame looks like frame 0, so frame 1 of a slice,
+       which starts on slot 12, is demapped as if it began on slot 0, and the
+       JC of a tributary whose last slot is 19 is looked for in the wrong frame.
+     - Serious
+     - One frame start per slice. The frame number comes from OMFI, with lock
+       after two consecutive values and unlock after three mismatches. The
+       stream is demapped only while all lanes agree, and is stuff with an
+       alarm otherwise.
+     - test=maps (slots 12 and 19), test=alignment
+     - Open
+   * - 2
+     - The receive side could not see the read pointer. With Cm frozen below
+       the received rate the store fills in about 8 multiframes, the next word
+       overwrites an unread row, and the transmit side computes a fill of 17
+       and later sees an empty store at 32 words.
+     - Serious
+     - 80 Gray read pointers cross into clk_rx. The full test is made at a
+       word's first data block, and a word that finds the store full is
+       dropped whole and counted.
+     - test=overflow
+     - Open
+   * - 3
+     - A reset of one data side alone broke the pointer pair. A transmit reset
+       set the read pointer to 0 with the write pointer at 25, a fill of 25 in
+       a 16-word store. A receive reset moved the Gray write pointer from 25
+       to 0, three bits at once, and set the bank count back.
+     - Serious
+     - Each data-side reset is also synchronized into the other data domain.
+       Every store restarts empty with both pointers at zero, and the
+       transmit side ignores the bank count until a full multiframe after a
+       receive reset.
+     - test=resets_alone, test=resets_minimum
+     - Open
+   * - 4
+     - With rst_rx_n held for 10 ms, an AXI read of a receive counter waited
+       for a handshake that the receive side could not answer. After release
+       the receive side ran with the reset-value map while the registers
+       showed the programmed one.
+     - Serious
+     - The receive reset state is synchronized into clk_cfg, and accesses to
+       receive resources end at once with SLVERR. The receive side takes the
+       committed map again at its first multiframe start after release.
+     - test=resets_alone, test=registers
+     - Open
+   * - 5
+     - A slot change written in transmit frame 10 took effect at once on
+       clk_tx, in the middle of a word, while the receive side changed a
+       multiframe later. A tributary could go a whole multiframe without a Cm.
+     - Serious
+     - The map is written to a shadow copy and committed by one write. Each
+       side switches at its own multiframe start, touched tributaries are held
+       as stuff until both sides have switched, and their pointers restart
+       together.
+     - test=map_change
+     - Open
+   * - 6
+     - Nothing at the boundary showed the phase of clk_cfg. An AXI master
+       with its own divider in the opposite phase misses the 710 ps budget by
+       a full clk_tx period.
+     - Serious
+     - Output cfg_phase on clk_tx marks the clk_tx cycle that starts a clk_cfg
+       period. The divider rule is that of row 16.
+     - Routed timing runs with cfg_phase on clk_tx, test=registers with the
+       master on clk_tx
+     - Open
+   * - 7
+     - The two-deep store band takes 58% of the core. With all logic in the
+       south strip, that strip reaches about 75%, over 80% after repair, or
+       the placer fills the channels that the macro pins need.
+     - Serious
+     - The band is a region of its own. Each 14 µm channel holds its
+       column's store routing logic, about 400 µm², so both regions sit near
+       62%, and other logic is kept out of the channels.
+     - Placement run (utilization by region, overflow at the channel mouths)
+     - Open
+   * - 8
+     - Hold at the macro inputs is 50 ps plus 8 ps of uncertainty on 3,316
+       pins. Met by clock offset it costs 36 to 50 ps of the 60 ps skew at SS,
+       and met by buffers it takes about 5.4% of the cell area, 8.3% with scan
+       shift, against 7%.
+     - Serious
+     - Falling-edge input registers beside each macro, fed from rising-edge
+       registers with no logic between, give half a period of hold margin.
+     - Routed timing runs (hold by macro at SS, TT and FF), hold-buffer share
+     - Open
+   * - 9
+     - A corrupted Cm with bit 13 set (9092) reached the distributor, so every
+       position became data and the store drained. An offset could also take
+       Cm past 952.
+     - Moderate
+     - Corruption flips bits of the transmitted JC only, after the CRC. The
+       distributor takes the offset or frozen Cm saturated to 0 to 952.
+     - test=impairments
+     - Open
+   * - 10
+     - In filter mode the loop filter lowered its output and cancelled an
+       offset within a few multiframes.
+     - Moderate
+     - The filter is held while an offset or freeze is active. The final rule
+       is that of row 19.
+     - test=impairments
+     - Open
+   * - 11
+     - Pass-through after a receive CRC-8 failure sent the failed value (373
+       for 885) with a new, good CRC.
+     - Moderate
+     - Pass-through carries the Cm that the receive side applied, which is the
+       previous value after a failure, with its CRC status.
+     - test=crc_errors
+     - Open
+   * - 12
+     - Pass-through with clocks 100 ppm apart drifts by 0.09 words a
+       multiframe and slips after about 89 multiframes.
+     - Moderate
+     - None in the design, because the received Cm is correct for the
+       received clock. The specification states that pass-through is exact
+       only with the framer timed from the received signal, and each slip is
+       counted as an overflow or underflow.
+     - test=drift
+     - Open
+   * - 13
+     - Event counters in the single-port state macros. 80 underflows in one
+       32-cycle round need 160 accesses, and a round has 32.
+     - Moderate
+     - Small pending counts per tributary in registers, flushed to the macros
+       in turn.
+     - test=overflow (all 80 tributaries underflowing during a receive reset)
+     - Open
+   * - 14
+     - In shift mode the clk_cfg sinks lose the divider's 85 to 95 ps, so the
+       clk_scan skew is at least 85 ps.
+     - Moderate
+     - A matched delay on the clk_scan input of the clk_cfg clock mux, and one
+       target latency for every tree.
+     - Clock-tree timing run (skew in shift mode at SS and FF)
+     - Open
+   * - 15
+     - The full and empty tests used pointers that had not yet counted the
+       word in progress. When one word ends and the next starts in the same
+       cycle, a store at fill 1 could be read for a word not yet written, and
+       a fill of −1 was read as 31.
+     - Serious
+     - Local next-word pointers give the addresses and the full and empty
+       tests. The Gray pointers are published only after a word's last block.
+     - test=overflow with the pointer assertions
+     - Open
+   * - 16
+     - Asserting the transmit reset could cut a clk_cfg pulse short, and it
+       stopped clk_cfg during a transmit reset alone.
+     - Serious
+     - The divider is held low only while the transmit and configuration
+       resets are both asserted, each brought into clk_tx through a plain
+       two-stage synchronizer. clk_cfg never gets a short pulse and runs
+       through a transmit reset alone.
+     - test=resets_alone, test=resets_minimum
+     - Open
+   * - 17
+     - Port timing did not close with 380 ps of insertion delay. tx_data kept
+       28 ps at SS, and hold at rx_data needed about 370 ps of added delay on
+       325 inputs.
+     - Serious
+     - Port budgets count from the mean clock arrival at the port registers,
+       which is the sign-off convention. The tree target is set from the port
+       budgets, and port register setup and hold are part of them.
+     - Placement and clock-tree timing runs
+     - Open
+   * - 18
+     - There was no stable copy of the committed map. A configuration reset
+       followed by a receive reset gave the receive side an empty map, and a
+       map partly rewritten after the commit could be taken.
+     - Serious
+     - A committed copy separate from the shadow, loaded only by a commit and
+       not cleared by the configuration reset. A new commit is refused while
+       one is pending.
+     - test=map_change, test=resets_alone
+     - Open
+   * - 19
+     - Holding only the integrator left the proportional term free to cancel
+       an offset.
+     - Moderate
+     - While an offset or freeze is active the whole filter output is held,
+       and the offset applies to that held Cm.
+     - test=impairments
+     - Open
+   * - 20
+     - Reading began from an empty store, so in pass-through an ordinary
+       change of Cm later inserted a false word.
+     - Moderate
+     - After every store restart, zero words are sent without taking data
+       until the tributary holds 8 words, and they are not counted as
+       underflows.
+     - test=maps, test=crc_errors
+     - Open

@@ -1,0 +1,569 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst
+.. Ports, stream format and registers of gmp_port
+.. ----------------------------------------------------------------------------
+
+=====================
+gmp_port Interface
+=====================
+
+1. Design
+=========
+
+gmp_port takes one ODUC4 stream from the receive deframer, demaps every
+tributary into an elastic store, and maps each tributary again into the
+transmit stream for the transmit framer. The justification count Cm of each
+transmitted tributary is either derived from the store fill by a loop filter or
+passed through from the received overhead, and it can be offset, frozen or
+corrupted on purpose. The block is configured over AXI4-Lite.
+
+The size parameter SLICES is the number of ODUC slices. It is 4 in this design
+(80 tributary slots and 80 tributaries, numbered 0 to 79), and the interface
+is defined for 2 to 4. This document gives everything that can be seen at the
+ports and registers. The internal structure is described in the gmp_port
+Specification.
+
+2. Ports
+========
+
+The block has the ports listed below, with the widths for SLICES = 4. With
+fewer slices the data buses have 80 bits and rx_frame_start one bit for each
+slice. Active-low resets end in _n, and every other signal is active high.
+
+==================== ===== ===== ========= ========================================================
+Port                 Dir   Width Clock     Function
+==================== ===== ===== ========= ========================================================
+clk_tx               in    1               Transmit clock, 1.41 GHz, main clock
+clk_rx               in    1               Receive clock, 1.41 GHz ±100 ppm, asynchronous to clk_tx
+clk_scan             in    1               Scan shift clock, 200 MHz
+rst_tx_n             in    1     async     Transmit reset
+rst_rx_n             in    1     async     Receive reset
+rst_cfg_n            in    1     async     Configuration reset
+rx_data              in    320   clk_rx    Receive data, four lanes of 10 bytes
+rx_valid             in    1     clk_rx    All four lanes carry a 10-byte window in this cycle
+rx_frame_start       in    4     clk_rx    Bit s marks byte 0 of lane s as the first byte of a frame
+tx_data              out   320   clk_tx    Transmit data, same layout as rx_data
+tx_valid             out   1     clk_tx    This cycle carries a 40-byte window
+tx_multiframe_start  in    1     clk_tx    Multiframe marker of the framer, one-cycle pulse
+s_axil_awvalid       in    1     clk_cfg   Write address valid
+s_axil_awready       out   1     clk_cfg   Write address ready
+s_axil_awaddr        in    13    clk_cfg   Write byte address
+s_axil_wvalid        in    1     clk_cfg   Write data valid
+s_axil_wready        out   1     clk_cfg   Write data ready
+s_axil_wdata         in    32    clk_cfg   Write data
+s_axil_wstrb         in    4     clk_cfg   Write byte strobes
+s_axil_bvalid        out   1     clk_cfg   Write response valid
+s_axil_bready        in    1     clk_cfg   Write response ready
+s_axil_bresp         out   2     clk_cfg   Write response, OKAY (00) or SLVERR (10)
+s_axil_arvalid       in    1     clk_cfg   Read address valid
+s_axil_arready       out   1     clk_cfg   Read address ready
+s_axil_araddr        in    13    clk_cfg   Read byte address
+s_axil_rvalid        out   1     clk_cfg   Read data valid
+s_axil_rready        in    1     clk_cfg   Read data ready
+s_axil_rdata         out   32    clk_cfg   Read data
+s_axil_rresp         out   2     clk_cfg   Read response, OKAY (00) or SLVERR (10)
+cfg_phase            out   1     clk_tx    High in the clk_tx cycle that starts a clk_cfg period
+scan_in              in    16    clk_scan  Scan chain inputs
+scan_out             out   16    clk_scan  Scan chain outputs
+scan_en              in    1               Scan shift enable
+test_mode            in    1               Selects clk_scan at every clock root
+==================== ===== ===== ========= ========================================================
+
+clk_cfg is clk_tx divided by two inside the block. The AXI4-Lite ports are
+timed on clk_cfg, and a master that runs on clk_tx uses cfg_phase to act on
+the edges of clk_cfg (gmp_port Integration Notes, section 2). The AXI4-Lite
+interface has no protection ports. In functional operation test_mode and
+scan_en are 0.
+
+3. Stream format
+================
+
+3.1 Lanes and bytes
+-------------------
+
+Both data buses carry four lanes of 10 bytes. Lane s occupies bits
+80s+79 to 80s, and byte i of the lane occupies bits 80s+8i+7 to 80s+8i.
+Byte 0 is the first byte on the line, and bit 7 of each byte is its first bit.
+Lane s carries slice s. The four slices are frame aligned.
+
+Each lane carries the columns 15 to 3824 of its slice, row by row, which is
+3,810 bytes or 381 valid cycles a row. Byte k of a row (k = 10 × cycle in row
++ i) is column 15 for k = 0, column 16 for k = 1, and payload byte p = k − 2
+for k ≥ 2. Payload byte p belongs to block q = p div 16 of the row (0 to 237)
+at byte offset o = p mod 16 within the block. Bit s of rx_frame_start is 1 in
+the cycle in which byte 0 of lane s is row 1, column 15 of a frame. Cycles with
+rx_valid at 0 carry nothing and are ignored, rx_frame_start included, and
+tx_data is zero whenever tx_valid is 0.
+
+The frame constants follow from that format, as the next table shows.
+
+================================== ===================
+Quantity                           Value
+================================== ===================
+Valid cycles per row               381
+Rows per frame                     4
+Valid cycles per frame             1,524
+Blocks per frame, per slice        952
+Frames per multiframe              20
+Valid cycles per multiframe        30,480
+GMP positions (P) per multiframe   952
+Bus rate at 1.41 GHz               451.2 Gb/s
+================================== ===================
+
+3.2 Blocks, slots and words
+---------------------------
+
+Blocks are numbered per slice within the multiframe as
+n = 952 × frame + 238 × row + q, with frame 0 to 19 and row 0 to 3 for
+rows 1 to 4. Block n
+belongs to slot n mod 20 of its slice and to round n div 20 (0 to 951), which
+is GMP position j = round + 1. Slot index g = 20 × slice + slot names the 80
+slots of the block.
+
+A tributary owns 1 to 80 slots, which may lie in any slices, and M is the
+number of its slots. Word j of a tributary is made of its blocks in round j,
+taken in (slot, slice) order, which is also their order in time. A word is
+16 × M bytes and is data or stuff as a whole. Position j carries data when
+(j × Cm) mod 952 < Cm, where Cm is the count in force for the multiframe.
+Stuff blocks are sent as zero bytes, and so are the blocks of unassigned slots.
+
+3.3 Overhead bytes
+------------------
+
+Columns 15 and 16 of each row are overhead. The table below gives their
+contents in every lane.
+
+====== ================= =================
+Row    Column 15         Column 16
+====== ================= =================
+1      JC4               JC1
+2      JC5               JC2
+3      JC6               JC3
+4      0                 OMFI
+====== ================= =================
+
+OMFI carries the frame number (0 to 19) in bits 4 to 0, with bits 7 to 5 at 0.
+The JC bytes of frame b of slice s belong to the tributary whose last slot in
+(slot, slice) order is slot b of slice s. Where slot b of that slice is
+unassigned or is not the last slot of its tributary, the JC bytes are 0 on
+transmit and are ignored on receive.
+
+3.4 Frame lock and alignment
+----------------------------
+
+Each rx_frame_start bit restarts its lane's frame position. A lane locks after
+two consecutive frames whose OMFI values are consecutive (the second equal to
+the first plus 1, modulo 20). In lock the lane's frame number advances at each
+frame start and is compared with the OMFI of every frame, and three
+consecutive mismatches unlock the lane. An OMFI value of 20 or more never
+matches.
+
+The slices are aligned when every lane is locked, all lanes have the same
+frame number, and their frame starts fall in the same cycle. Only then is the
+stream demapped. While the slices are not aligned every position is treated
+as stuff, nothing is written to the stores, and no JC is taken.
+
+3.5 Transmit stream
+-------------------
+
+The transmit stream has the same format. Its OMFI carries the frame number of
+the transmit multiframe. Its JC bytes carry the Cm and CnD chosen for the next
+transmit multiframe, built as section 4 states and then corrupted if the
+impairment program says so (section 6.4).
+
+4. Justification control
+========================
+
+4.1 Layout and CRC
+------------------
+
+Cm is carried as a 14-bit field and CnD as an 11-bit field, laid out as the
+next table shows. Unused bits are sent as 0 and ignored on receive.
+
+====== ============ =============================================
+Byte   Bits         Contents
+====== ============ =============================================
+JC1    7 to 0       Cm field bits 13 to 6
+JC2    7 to 2       Cm field bits 5 to 0
+JC2    1 to 0       0
+JC3    7 to 0       CRC-8 over JC1 and JC2
+JC4    5 to 0       CnD bits 10 to 5
+JC5    4 to 0       CnD bits 4 to 0
+JC6    4 to 0       CRC-5 over CnD
+====== ============ =============================================
+
+CRC-8 uses g(x) = x^8 + x^3 + x^2 + 1 over the 16 bits of JC1 and JC2, bit 7
+of JC1 first. CRC-5 uses g(x) = x^5 + x + 1 over the 11 bits of CnD, bit 10
+first. Both start from zero and have no final inversion. The next table gives
+reference values in hexadecimal.
+
+======= ======= ===== ===== ===== ===== ===== =====
+Cm      CnD     JC1   JC2   JC3   JC4   JC5   JC6
+======= ======= ===== ===== ===== ===== ===== =====
+0       0       00    00    00    00    00    00
+1       0       00    04    34    00    00    00
+476     640     07    70    90    14    00    02
+885     37      0D    D4    97    01    05    0A
+952     1279    0E    E0    2D    27    1F    16
+======= ======= ===== ===== ===== ===== ===== =====
+
+4.2 Receive rules
+-----------------
+
+The Cm received in multiframe t governs multiframe t + 1 of that tributary.
+A Cm is accepted when its CRC-8 is good and its field is at most 952.
+Otherwise the Cm in force is kept for the next multiframe and the tributary's
+CRC-8 error count advances by one. A CnD is accepted when its CRC-5 is good,
+and otherwise the previous CnD is kept and the CRC-5 error count advances.
+
+After a receive reset, and after a map change that touches the tributary, the
+tributary is all stuff (Cm = 0) until one Cm has been accepted. The Cm in
+force, which is the accepted value or the kept one, is the applied Cm that
+RX_JC shows and that pass-through carries to the transmit side.
+
+5. Elastic store
+================
+
+Every tributary has a store of 16 words, whatever its size. The transmit side
+sends a tributary's words in the order in which the receive side accepted
+them, so its client data is carried byte-exact as long as the rules below
+neither drop nor insert a word.
+
+The receive side accepts a data word when fewer than 16 words are held.
+Otherwise it drops the whole word and the tributary's overflow count advances
+by one.
+
+After every store restart the tributary is in start-up. In start-up each
+transmit data word is sent as zero bytes without taking a word from the store,
+and nothing is counted. Start-up ends at the first transmit word start at which
+the store holds 8 words or more. Afterwards each transmit data word takes one
+word from the store, and a data word that finds the store empty is sent as
+zero bytes and advances the tributary's underflow count by one.
+
+A store restart empties the store. It follows a receive or transmit reset and
+a map change that touches the tributary. While the receive side is in reset,
+every transmit data word of a tributary that has left start-up is sent as zero
+bytes and counted as an underflow, and start-up begins when the receive reset
+ends. While the transmit side is in reset, the receive side drops every data
+word without counting it.
+
+Pass-through carries the received Cm, so it keeps the fill constant only when
+the framer is timed from the received signal. With clk_rx and clk_tx apart in
+frequency the fill drifts, and the overflow and underflow rules above apply.
+
+6. Cm decision and impairment
+=============================
+
+6.1 Decision
+------------
+
+The transmit side chooses the Cm and CnD of each tributary once per transmit
+multiframe, before the frame that carries the tributary's JC, and applies them
+in the next transmit multiframe. The received values that it uses are the
+latest that the receive side has completed, which are the applied Cm and CnD
+of section 4.2 with their CRC status. A tributary with no accepted Cm since
+its last restart has a received Cm of 0. Each tributary is in filter mode or
+in pass-through (TRIB_MODE).
+
+In pass-through the chosen Cm and CnD are the received ones.
+
+In filter mode the decision samples the fill F (0 to 16 words) and forms the
+error e = F − 8. The integrator I, in units of 1/64 word, becomes
+I + e saturated to the range −2047 to +2047, and u = I + 16 × e with the new
+value of I. The chosen values are then the following.
+
+* Cm = received Cm + (u >> 6), saturated to the range 0 to 952, where >> is an
+  arithmetic shift.
+* CnD = ((u mod 64) × 16 × M) >> 6, where u mod 64 is the value of the low six
+  bits of u.
+
+While the tributary is in start-up the integrator is held at 0 and the chosen
+Cm is the received Cm. After a store restart, and whenever an offset or freeze
+ends, the integrator starts again from 0.
+
+6.2 Offset and freeze
+---------------------
+
+While the tributary's offset or freeze is enabled, the whole output of the
+decision is held. The held Cm and CnD are those of the last decision made
+before the offset or freeze began, and the integrator is not updated. The
+transmitted Cm is then the held Cm plus the offset (when the offset is
+enabled), saturated to 0 to 952, and the transmitted CnD is the held CnD.
+Offset and freeze act the same way in filter mode and in pass-through. The
+held values are 0 after a transmit reset.
+
+6.3 Distribution
+----------------
+
+The transmit side places data words with the rule of section 3.2, driven by
+the Cm that the decision gave, after the offset and saturation. Corruption
+never reaches the distribution or the store.
+
+6.4 Corruption
+--------------
+
+Each tributary has an 8-bit rate counter that advances once per transmit
+multiframe and is cleared only by the transmit reset. When corruption is
+enabled, a multiframe is corrupted when the bit-reversed counter value is less
+than the programmed rate R (0 to 256). Bit-reversal maps counter bit i to bit
+7 − i. This is the low-discrepancy generator of TranSC: Hardware-Aware Design
+of Transcendental Functions Using Stochastic Logic (section IV.B). In any 256
+consecutive multiframes exactly min(R, 256) are corrupted. In any 2^k
+consecutive multiframes that start at a counter value divisible by 2^k, the
+number corrupted is R × 2^k / 256 rounded up or down. For example R = 4
+corrupts the multiframes whose counter is 0, 64, 128 and 192.
+
+In a corrupted multiframe the Cm field in JC1 and JC2 is XORed with the Cm
+mask, and JC3 with the CRC-8 mask, after the CRC has been formed. CnD and its
+CRC are never corrupted.
+
+7. Transmit cadence
+===================
+
+The marker period is the number of clk_tx cycles from one tx_multiframe_start
+pulse to the next. A period is good when it is at least 30,480 and less than
+131,071 cycles. The period counter stops at 131,071, which also makes the
+period bad when no marker arrives.
+
+Each marker that ends a good period starts a transmit multiframe. Its first
+window (frame 0, row 1, first cycle) leaves tx_data exactly TX_LATENCY = 64
+clk_tx cycles after the marker cycle, with tx_valid at 1. The 30,480 valid
+cycles of a multiframe are spread over the period by an accumulator A, which is
+0 after the first cycle. In every following cycle the cycle is valid when
+A + 30,480 ≥ P, and A then becomes A + 30,480 − P, and otherwise A becomes
+A + 30,480, where P is the latest good period. With a steady period this gives
+exactly 30,480 valid cycles between multiframe starts, and with P = 30,480
+every cycle is valid, which is the throughput case.
+
+A marker that ends a bad period, or a count that reaches 131,071, stops
+tx_valid until a marker ends a good period. After a transmit reset tx_valid
+stays 0 until the multiframe that the second marker starts, because the first
+marker only starts the count.
+A multiframe during which the period changes is ended by the next start,
+whatever its length.
+
+8. Registers
+============
+
+8.1 Register map
+----------------
+
+Every register is 32 bits wide at a byte address. Address bits 1 and 0 are
+ignored. Unused bits read 0, and the index t runs over tributaries 0 to 79 and
+g over slots 0 to 20 × SLICES − 1. The registers are listed below.
+
+=================== ================== ====== ========== =========================================
+Address             Name               Access Reset      Contents
+=================== ================== ====== ========== =========================================
+0x0000              ID                 RO     0x474D5004 0x474D5000 + SLICES
+0x0004              COMMIT             RW     0          Commit of the slot map and modes
+0x0008              STATUS             RO     0          Readiness, lock and alignment
+0x000C              ALARMS             RW1C   0          Sticky alarms
+0x0010              MARKER_PERIOD      RO     0          Bits 16 to 0, latest marker period
+0x0400 + 4g         SLOT_MAP[g]        RW     0          Slot owner, shadow copy
+0x0600 + 4t         TRIB_MODE[t]       RW     0          Bit 0, pass-through, shadow copy
+0x0800 + 8t         IMP_LOW[t]         RW     0          Impairment program, first word
+0x0804 + 8t         IMP_HIGH[t]        RW     0          Impairment program, second word
+0x1000 + 16t        RX_JC[t]           RO     0          Received justification state
+0x1004 + 16t        CRC8_ERRORS[t]     RO     0          Bits 15 to 0, CRC-8 errors
+0x1008 + 16t        CRC5_ERRORS[t]     RO     0          Bits 15 to 0, CRC-5 errors
+0x100C + 16t        OVERFLOWS[t]       RO     0          Bits 15 to 0, dropped words
+0x1800 + 16t        TX_JC[t]           RO     0          Transmitted justification state
+0x1804 + 16t        UNDERFLOWS[t]      RO     0          Bits 15 to 0, underflows
+=================== ================== ====== ========== =========================================
+
+The counters are 16 bits wide, wrap around, and are cleared only by the reset
+of their own side (section 10). The reset value given for STATUS, RX_JC, TX_JC
+and the counters is the value after that reset.
+
+8.2 Fields
+----------
+
+The fields of the registers with more than one field are listed next.
+
+=============== ========= ======== ============================================================
+Register        Bits      Access   Field
+=============== ========= ======== ============================================================
+COMMIT          0         RW       Reads 1 while a commit is pending. A write of 1 commits
+COMMIT          1         RO       The receive side has taken the latest commit
+COMMIT          2         RO       The transmit side has taken the latest commit
+STATUS          0         RO       Receive ready
+STATUS          1         RO       Transmit ready
+STATUS          5 to 2    RO       Lane locked, bit 2 + s for lane s
+STATUS          6         RO       Slices aligned
+STATUS          7         RO       Marker period good
+ALARMS          0         RW1C     A locked lane lost lock
+ALARMS          1         RW1C     Lanes locked but not aligned
+ALARMS          2         RW1C     A marker period was bad
+SLOT_MAP        7         RW       Slot assigned
+SLOT_MAP        6 to 0    RW       Tributary
+TRIB_MODE       0         RW       1 for pass-through, 0 for filter mode
+IMP_LOW         0         RW       Offset enable
+IMP_LOW         1         RW       Freeze
+IMP_LOW         2         RW       Corruption enable
+IMP_LOW         15 to 8   RW       Offset, signed
+IMP_LOW         24 to 16  RW       Rate R, 0 to 256 (larger values act as 256)
+IMP_HIGH        13 to 0   RW       Cm mask
+IMP_HIGH        21 to 14  RW       CRC-8 mask
+RX_JC           9 to 0    RO       Applied Cm
+RX_JC           20 to 10  RO       Applied CnD
+RX_JC           21        RO       Latest CRC-8 good
+RX_JC           22        RO       Latest CRC-5 good
+TX_JC           9 to 0    RO       Cm sent, before corruption
+TX_JC           20 to 10  RO       CnD sent
+TX_JC           25 to 21  RO       Fill sampled by the latest decision
+=============== ========= ======== ============================================================
+
+A slot whose tributary field is 80 or more is treated as unassigned. The
+COMMIT bits are cleared when a new commit is accepted and otherwise only by
+the power-on reset. Bits 1 and 2 stay set after a commit completes. STATUS
+bits for lanes beyond SLICES read 0. COMMIT bit 0 stays set until both sides
+have taken the commit and the touched tributaries have been released.
+
+The IMP_LOW and IMP_HIGH addresses of all tributaries write one pair of staging
+registers, by byte strobe. A write to IMP_HIGH[t] then stores both staging
+words as the program of tributary t, so software writes IMP_LOW[t] first and
+then IMP_HIGH[t], each with all strobes set. A read of IMP_LOW[t] or
+IMP_HIGH[t] returns the stored program of tributary t, never the staging
+registers.
+
+9. AXI4-Lite behaviour
+======================
+
+The slave serves one access at a time. It raises s_axil_awready and
+s_axil_wready together, in a cycle in which both s_axil_awvalid and
+s_axil_wvalid are high, and s_axil_arready when s_axil_arvalid is high, and
+only while no access is in progress. Accesses are served in the order in which
+they are presented, and a write and a read presented in the same cycle are
+served write first. The response is held until the master takes it, and the
+next access is accepted after that. A write takes the bytes whose strobe is
+set.
+
+The responses are listed below.
+
+========================================================= =========== ======================
+Case                                                      Response    Effect
+========================================================= =========== ======================
+Read or write of a mapped register                        OKAY        As specified
+Read of an unmapped address                               OKAY        Returns 0
+Write of an unmapped address or of a read-only register   OKAY        None
+Write of COMMIT bit 0 = 1 while a commit is pending       SLVERR      None
+Access to a receive resource while receive ready is 0     SLVERR      None, reads return 0
+Access to a transmit resource while transmit ready is 0   SLVERR      None, reads return 0
+========================================================= =========== ======================
+
+Where two rows apply, the later one holds. The receive resources are the
+addresses 0x1000 to 0x17FF, and the transmit
+resources are 0x0800 to 0x0FFF and 0x1800 to 0x1FFF, mapped or not. An access
+that is under way when its side enters reset also ends with SLVERR. No response
+is ever DECERR, and no access is left without a response while the
+configuration side is out of reset.
+
+10. Resets
+==========
+
+Each reset is asserted asynchronously and released in its own domain. The
+minimum assertion of each reset is 11.35 ns, which is 8 clk_cfg periods or
+16 clk_tx periods, with clk_tx running and, for rst_rx_n, clk_rx running. Any
+order and any overlap of the three resets is allowed. No port accepts a
+transfer while the logic behind it is in reset, as the next table shows with
+the effect of each reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Reset alone
+     - Effect
+     - Ports while the side is in reset
+   * - rst_rx_n
+     - The lanes unlock, the receive counters and RX_JC clear, and every
+       store restarts. The receive side takes the committed map again at its
+       first multiframe start. Receive ready is 0 until its memories have been
+       cleared.
+     - rx_data, rx_valid and rx_frame_start are ignored. AXI accesses to
+       receive resources end with SLVERR until receive ready is 1.
+   * - rst_tx_n
+     - tx_valid and tx_data go to 0. UNDERFLOWS, TX_JC, the impairment
+       programs, the rate counters, the integrators and the held values clear,
+       and every store restarts. The transmit side takes the committed map
+       again at its first multiframe start. Transmit ready is 0 until its
+       memories have been cleared.
+     - tx_multiframe_start is ignored. AXI accesses to transmit resources end
+       with SLVERR until transmit ready is 1. clk_cfg and cfg_phase keep
+       running.
+   * - rst_cfg_n
+     - The shadow registers, ALARMS and the AXI slave clear. The committed
+       map, a commit in progress and both data sides are not affected.
+     - The AXI slave accepts nothing, and s_axil_awready, s_axil_wready,
+       s_axil_arready, s_axil_bvalid and s_axil_rvalid are 0.
+   * - All three
+     - As for each reset alone, and the committed map and the COMMIT bits
+       clear. This is the power-on reset.
+     - As for each reset alone. clk_cfg stays low while rst_tx_n and
+       rst_cfg_n are both asserted.
+
+A reset of one side does not raise ALARMS bits. A configuration reset during
+an AXI access abandons that access without a response. The first access after
+the reset is accepted only once the abandoned one has finished inside the
+block, which the minimum reset length already ensures. An access that meets the
+rise of receive ready or transmit ready ends either with SLVERR or with OKAY
+and correct data, and either outcome is allowed.
+
+11. Requests that meet
+======================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free.
+
+======================================== =================================================================
+Requests                                 Outcome
+======================================== =================================================================
+Shadow write and traffic                 SLOT_MAP and TRIB_MODE writes change only the shadow copy. They
+                                         take effect through a commit, at the next multiframe start of
+                                         each side.
+COMMIT write and a multiframe start      A commit that reaches a side within a few cycles of its
+                                         multiframe start is taken at that start or at the next one.
+                                         Either outcome is allowed.
+Commit while pending                     Refused with SLVERR. The pending commit and the committed
+                                         map are unchanged.
+Shadow write while pending               Allowed. The pending commit uses the map as it was at its
+                                         COMMIT write.
+Map change and touched tributaries       From the first side's switch until the tributary restarts, its
+                                         data and counts are not specified. Untouched tributaries stay
+                                         byte-exact throughout.
+IMP write and a decision                 A decision made after the IMP_HIGH response uses the new
+                                         program. A decision that meets the write uses the old or the
+                                         new program as a whole, never a mix.
+ALARMS clear and an event                An event in the cycle of a clearing write leaves the bit set.
+Counter read and a pending event         The read returns the count held in memory. An event that is
+                                         still pending is added within one flush sweep (section 12).
+RX_JC or TX_JC read and an update        The read returns the old or the new state as a whole.
+Context banks (received Cm to transmit)  The transmit side reads only the bank that the synchronized
+                                         multiframe count shows complete. The receive side rewrites
+                                         that bank only in the multiframe after next, hundreds of
+                                         cycles after the count has moved to the other bank, so a read
+                                         never meets a write of its bank.
+Store row read and write                 Cannot meet. A row is read only after its word's write
+                                         pointer has been published and synchronized, and written only
+                                         when the synchronized read pointer shows the row free.
+======================================== =================================================================
+
+12. Latencies
+=============
+
+The latencies below are fixed by the RTL, and the figures marked "set by the
+RTL" are entered here from the frozen RTL.
+
+================================================= ===================================
+Latency                                           Cycles
+================================================= ===================================
+Marker cycle to first window of the multiframe    64 clk_tx (TX_LATENCY)
+Fill sample to Cm ready                           At most 12 clk_tx, exact figure set by the RTL
+Flush sweep of pending counts                     Set by the RTL
+AXI write, address accepted to response           Set by the RTL, per address range
+AXI read, address accepted to data                Set by the RTL, per address range
+Reset release to receive ready                    Set by the RTL, clk_rx
+Reset release to transmit ready                   Set by the RTL, clk_tx
+rst_cfg_n release to first accepted access        Set by the RTL, clk_cfg
+================================================= ===================================

@@ -1,0 +1,648 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst
+.. Specification, floorplan and clocking of gmp_port
+.. ----------------------------------------------------------------------------
+
+========================
+gmp_port Specification
+========================
+
+1. Design
+=========
+
+gmp_port is the GMP demapper, elastic store and impaired remapper of one
+ODUC4 test port. It sits between the receive deframer on its west edge and the
+transmit framer on its east edge, and is configured over AXI4-Lite from the
+south. Every tributary of the receive stream is demapped into its own region of
+an elastic store on clk_rx, read on clk_tx, and mapped again with a Cm that the
+block chooses and can impair. The block is one level, flat, in ASAP7 at
+1.41 GHz, with about 80,000 standard cells (estimate) and 25 SRAM macros.
+
+The size parameter SLICES is the number of ODUC slices. It is 4 (80 slots,
+five store macros per slice), and 2 to 4 are accepted. What the ports and
+registers show, including the stream format, the store rules seen from
+outside, the Cm decision and the register map, is given in the gmp_port
+Interface. This document gives the structure that implements it, its
+floorplan and clocking, and the budgets that each run is judged against.
+
+2. Stream and throughput
+========================
+
+Each bus carries 40 bytes a cycle, four lanes of 10 bytes, which is 451.2 Gb/s
+at 1.41 GHz against the 421 Gb/s of ODUC4. The receive side therefore sees
+rx_valid in about 93% of cycles, and the transmit side spreads its words over
+the framer's marker period in the same way. A round of one slice is 20 blocks
+of 16 bytes, which is 32 lane cycles plus its share of the overhead bytes, so
+rounds start on average every 32.02 valid cycles. A frame holds 952 blocks,
+which is 12 more than a whole number of rounds, so frame f of a slice starts on
+slot 12f mod 20. This is why the frame number taken from OMFI sets the slot of
+every block.
+
+The JC of a tributary arrives in rows 1 to 3 of the frame whose number is its
+last slot, and is complete within the first 763 valid cycles of that frame.
+The latest JC, that of a tributary whose last slot is 19, is therefore
+complete more than 760 cycles before the multiframe in which its Cm applies,
+which leaves ample time for the check and the hand-over to the distributor.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The units are listed in data-flow order. Each is one module, and units marked
+"per slice" are instanced SLICES times.
+
+========================= ========= ===============================================================
+Unit                      Clock     Function
+========================= ========= ===============================================================
+rx_lane, per slice        clk_rx    Port registers, frame position, OMFI lock, slot of each byte,
+                                    overhead capture
+justification_decode      clk_rx    CRC-8 and CRC-5 checks, received Cm and CnD, receive counters
+rx_distributor            clk_rx    80 accumulators, data or stuff for each tributary and round
+store_write, per slice    clk_rx    Transport to the columns, byte rotation, masks, addresses
+write_pointer             clk_rx    Word acceptance, local and published write pointers
+pointer_sync              both      Gray pointers in both directions
+cm_decision               clk_tx    Loop filter or pass-through
+impairment                clk_tx    Offset, freeze and corruption, rate generator
+tx_distributor            clk_tx    80 accumulators driven by the chosen Cm
+store_read, per slice     clk_tx    Read addresses, read data to lane rotation, stuff as zeros
+tx_lane, per slice        clk_tx    Frame position, JC and OMFI insertion, corruption, port
+                                    registers
+tx_cadence                clk_tx    Marker period, multiframe start, spread of valid cycles
+config_regs               clk_cfg   AXI4-Lite slave, shadow and committed maps, status, alarms
+clock_reset               all       Divider, cfg_phase, clock muxes, reset synchronizers
+========================= ========= ===============================================================
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper.
+
+3.2 Pipeline
+------------
+
+The receive path runs from the port register through frame position and slot,
+the data or stuff decision, transport to the slice's columns, rotation and
+masking, to the macro input register and the macro. The transmit path mirrors
+it. Read addresses leave two cycles ahead of the data they fetch, and read data
+is captured next to the macro on the rising edge. The slot of every block
+follows from the frame position alone, so slot and decision look-ups are made
+several cycles ahead of the data that they steer.
+
+Both distributors keep one accumulator per tributary. At each round start all
+80 accumulators update together, acc = (acc + Cm) mod 952, and the data flag
+of the round is taken from the new value. The update computes acc + Cm and
+acc + Cm − 952 side by side and selects by the sign of the second. That is two
+11-bit additions and a multiplexer, about ten gate levels, so each accumulator
+updates in one cycle as the specification requires, and the data flags are
+compared in the following cycle.
+
+Each wrapper holds falling-edge input registers (data, mask, address and
+enables) next to its macro, and a rising-edge read data register. The caller
+drives the wrapper from its own rising-edge registers with no logic between.
+Inputs registered by the caller at edge n reach the macro at edge n + 1, and
+read data is valid from edge n + 2. Rotation and masking therefore finish one
+stage before the macro input registers.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The block uses 25 macros, listed below. All are the kit's fakeram views, whose
+figures rest on a typical-only abstract and are therefore estimates.
+
+======================== ======= ===================== ================================================
+Role                     Count   Master                Ports and use
+======================== ======= ===================== ================================================
+Elastic store            20      fakeregfile_128x64    Write on clk_rx with byte masks, read on clk_tx
+Receive state            2       fakeram7_128x64       clk_rx, counters and JC history, one row each
+Transmit state           1       fakeram7_128x64       clk_tx, filter state and underflows, one row each
+Impairment program       1       fakeram7_128x64       clk_tx, one program row per tributary
+Received Cm to transmit  1       fakeregfile_128x64    Write on clk_rx, read on clk_tx, two banks
+======================== ======= ===================== ================================================
+
+A fakeregfile_128x64 is 8.36 × 33.6 µm and a fakeram7_128x64 16.72 × 21.6 µm.
+Both have every signal pin on one long edge, on M4, and their power pins on
+M4.
+
+4.2 Half-slot map
+-----------------
+
+Each slot owns 256 bytes of its slice's five store macros, which is 16 blocks
+in two halves of 8 bytes. Half h of slot b is half-slot x = 2b + h (0 to 39).
+Half-slot x of slice s lies in macro x mod 5 of that slice, rows 16 × (x div 5)
+to 16 × (x div 5) + 15, and the row within that range is the word index mod
+16. Byte o of a block is byte lane o mod 8 of its half, and each byte enable
+drives the eight mask pins of its byte.
+
+A 10-byte lane window covers at most three consecutive half-slots, and three
+consecutive half-slots always fall in three different macros, also where slot
+19 of one round meets slot 0 of the next (half-slots 38, 39, 0 and 1 fall in
+macros 3, 4, 0 and 1). Each lane therefore writes and reads at most three of
+its five macros in a cycle, and no macro port is ever asked for twice. Every
+slot region holds 16 words of its tributary, so the store depth is 16 words
+whatever the tributary's size.
+
+4.3 State memories
+------------------
+
+The state memories are single-port, so they cannot take an access for every
+event. The receive state rows hold, for each tributary, the CRC-8, CRC-5 and
+overflow counts in one macro and the JC history (applied Cm and CnD, CRC
+status) in the other. The transmit state row of a tributary holds 62 of its
+64 bits: the integrator (12), the held Cm (10), the rate counter (8), the
+underflow count (16), the CnD sent (11) and the latest fill sample (5). The
+CnD sent doubles as the held CnD, because the two are equal while an offset or
+freeze is active. The Cm sent is kept in the distributor's registers, where it
+is needed every round.
+
+Events are first counted in small pending counts in registers, one per
+tributary and counter, and a flush sweep adds them to the memory rows in turn,
+one read and one write for each tributary. A tributary has at most one word,
+and so at most one overflow or underflow, per round. A pending count of four
+bits holds 15 events, so a sweep must visit each tributary within 14 rounds,
+about 448 cycles. A sweep of 80 tributaries needs 160 accesses plus the
+accesses of the decisions and of the registers, so it stays well within that
+bound.
+
+4.4 Received Cm for the transmit side
+-------------------------------------
+
+The receive side writes, for each tributary, the applied Cm and CnD with their
+CRC status and a valid bit into the dual-clock context macro. The bank is the
+receive multiframe parity, the row 64 × bank + (t div 2), and the 32-bit half
+t mod 2 (byte enables 0x0F or 0xF0). The half holds the applied Cm in bits 9
+to 0, the CnD in bits 20 to 10, the CRC-8 and CRC-5 status in bits 21 and 22,
+and the valid bit in bit 23. At each receive multiframe end a 3-bit Gray count
+of completed multiframes advances, and the transmit side reads only the bank
+that this count, synchronized, shows complete.
+
+The next write into a bank follows the first complete JC of the multiframe
+after next, at least 763 cycles into it. The count that retires the bank
+crosses in three cycles, so the transmit side has stopped reading a bank
+hundreds of cycles before it is rewritten. After a receive reset the count restarts, so the
+transmit side ignores it until a full multiframe has passed and treats every
+entry as not valid until then.
+
+5. Pointers and store rules
+===========================
+
+The rules that can be seen outside (overflow, start-up and underflow) are
+stated in the gmp_port Interface, section 5. They are implemented with two
+pointers per tributary on each side.
+
+Each side keeps a local binary next-word pointer of 5 bits, modulo 32, that
+advances as soon as a word is accepted (receive) or taken (transmit). It gives
+the store row and is used in the full and empty tests, so the tests always
+count the word in progress, also when one word ends and the next starts in the
+same cycle. Each side also keeps a published Gray pointer, which advances only
+after the word's last block has been written into the macro (receive) or read
+from it (transmit). Only the published pointers cross.
+
+At a data word's first block the receive side accepts the word when
+(w_next − r_sync) mod 32 < 16. The transmit side computes the fill as
+(w_sync − r_next) mod 32, which lies in 0 to 16, and reads when it is above 0,
+or leaves start-up when it reaches 8. Here w_sync and r_sync are the other
+side's published pointers after a two-stage synchronizer.
+
+A row is therefore read only after the write pointer that covers it has been
+published and synchronized, and written only after the synchronized read
+pointer shows that its previous word has been read. A store row is never read
+and written in the same cycle. Each published pointer moves by one at most
+once per round, about every 32 cycles, so every synchronized value is either
+the old or the new one, and the crossing bound of one period keeps the five
+bits of a pointer together.
+
+A store restart clears both pointers of the tributary on both sides. For a
+reset the reset copies in the other data domain do this (section 8.3). For a
+map change each side clears the pointers of a touched tributary at its own
+switch and holds them at zero until the release. A side restarts a released
+tributary only after the other side's cleared pointer has crossed, so the
+first fill or full test after a restart never sees the old pointer.
+
+6. Cm decision and impairment
+=============================
+
+The decision rules, the impairment and the corruption are given in the
+gmp_port Interface, section 6. The transmit side makes the decisions of a
+frame's tributaries, at most one for each slice, during the frame before the
+one that carries their JC. A decision reads the tributary's state row and
+impairment program ahead of its fill sample, so the sample is as late as
+possible.
+
+The decision pipeline runs from the registered fill sample through the error,
+the integrator update, u, the addition of the received Cm, saturation, the
+offset or hold, and saturation again. CnD needs a small product of the low six
+bits of u and 16 × M, which takes two stages beside the Cm path. The Cm is
+ready within 12 clk_tx cycles of the fill sample, and an assertion in every
+testbench run holds that bound. The CRC-8 of the JC is formed from the
+uncorrupted field, and the corruption masks are applied to the bytes on their
+way into the lane, so no corrupted value ever returns to the distributor or the
+state row.
+
+The rate generator needs only the tributary's 8-bit counter from its state
+row, a bit reversal by wiring, and one comparison with the programmed rate.
+
+7. Transmit cadence
+===================
+
+tx_cadence registers the marker, counts the period, and starts each multiframe
+at a fixed delay after a marker that ends a good period. The delay is
+TX_LATENCY less the cycles from the cadence unit to tx_data, so the first
+window of the multiframe leaves the port exactly TX_LATENCY cycles after the
+marker cycle. The accumulator of the Interface, section 7, decides for every
+cycle whether it carries a window, and the frame position, distributors and
+store reads advance only in those cycles.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+The clocks are listed below. All clock pins are at the southwest corner, next
+to the chip's clock block.
+
+========= =================================== ========== ===============================================
+Clock     Source                              Period     Domain
+========= =================================== ========== ===============================================
+clk_tx    Port, chip synthesizer              709.2 ps   Transmit side, store reads, context reads
+clk_rx    Port, ±100 ppm, asynchronous        709.1 ps   Receive side, store writes, context writes
+clk_cfg   clk_tx divided by 2 on the block    1418.4 ps  AXI4-Lite and register file
+clk_scan  Port                                5 ns       Every register in shift mode
+========= =================================== ========== ===============================================
+
+The clk_rx period is that of its fast end. The setup uncertainty is 3% of the
+period and the hold uncertainty 8 ps on every clock.
+
+clk_cfg is made by a toggle register on clk_tx. It is synchronous to clk_tx
+and timed against it in both directions, so its tree is balanced to the clk_tx
+tree with the divider's delay included. The divider is cleared, synchronously
+to clk_tx, only while rst_tx_n and rst_cfg_n are both asserted. Each of the two
+reaches clk_tx through a plain two-stage synchronizer. The divider output can
+then only go low at a clk_tx edge, after a full half period, so clk_cfg never
+gets a short pulse, and it keeps running through a transmit reset alone or a
+configuration reset alone. cfg_phase is a clk_tx register that takes the
+divider's next value, so it is high in the clk_tx cycle that starts a clk_cfg
+period and low while the divider is held.
+
+Each functional root passes through a clock mux wrapper that selects clk_scan
+when test_mode is 1. The clk_scan input of the clk_cfg mux has a matched delay
+equal to the divider's clock-to-output delay, so all trees see clk_scan at one
+latency in shift mode.
+
+8.2 Modes
+---------
+
+The block has two modes. In func, test_mode and scan_en are 0. In shift, both
+are 1 and every register shifts on clk_scan through 16 chains, which are
+stitched by location after the first placement. A chain that passes from one
+clock domain to another has a lockup latch at each crossing. Capture with
+test_mode at 1 and scan_en at 0 runs on clk_scan but is not a signed-off mode.
+
+8.3 Resets
+----------
+
+rst_rx_n, rst_tx_n and rst_cfg_n are asserted asynchronously and released
+through a three-stage reset synchronizer in each domain that they reach. Every
+other register has a synchronous reset, because the kit's scan flop has no
+reset pin. The synchronized resets are listed below.
+
+================== ========= ============= ==================================================
+Reset              Clock     From          Clears
+================== ========= ============= ==================================================
+rx_reset           clk_rx    rst_rx_n      The receive side
+tx_reset           clk_tx    rst_tx_n      The transmit side
+cfg_reset          clk_cfg   rst_cfg_n     Shadow registers, alarms, the AXI slave
+tx_reset_in_rx     clk_rx    rst_tx_n      Receive pointers of every tributary
+rx_reset_in_tx     clk_tx    rst_rx_n      Transmit pointers, start-up and bank count use
+rx_reset_in_cfg    clk_cfg   rst_rx_n      The configuration end of every receive handshake
+tx_reset_in_cfg    clk_cfg   rst_tx_n      The configuration end of every transmit handshake
+power_on_cfg       clk_cfg   all three     Committed map, commit state
+================== ========= ============= ==================================================
+
+A reset of one clock domain alone clears that domain and restarts every store,
+because the reset copies clear the pointers on the other data side. Both ends
+of every handshake that crosses into the reset domain are cleared together, so
+no handshake is left half open and no alarm is raised by the reset. The
+committed map survives every reset but the power-on reset, and each data side
+takes it again at its first multiframe start after its own reset. No port
+accepts a transfer while the logic behind it is in reset. The effect of each
+reset at the ports is given in the gmp_port Interface, section 10.
+
+The minimum assertion of each reset is 8 clk_cfg periods, 11.35 ns or 16 clk_tx
+periods, with the clocks of the domain running. The longest chain that a reset
+must clear is an AXI access that is under way toward the receive side when
+rst_cfg_n falls. Its request crosses into clk_rx in about three cycles, the
+state memory answers in three more, and the answer crosses back into clk_cfg in
+two clk_cfg periods, about four clk_tx periods. That is about ten clk_tx
+periods, within the sixteen. The same length gives every synchronous-reset
+register several edges with its reset asserted, lets the pointer
+synchronizers show zero before either side leaves reset, and gives the
+two-stage synchronizers that hold the divider time to act.
+
+When rst_tx_n and rst_cfg_n are asserted together clk_cfg stops. The
+configuration registers still clear, because the release of cfg_reset and of
+power_on_cfg takes three clk_cfg edges, and those edges come only after the
+divider has been released.
+
+8.4 Commit
+----------
+
+The shadow slot map and modes are written over AXI and committed by one write
+of COMMIT, which loads the committed copy from the shadow. The committed copy
+is kept apart from the shadow and is not cleared by the configuration reset. A
+commit sets pending. The receive side takes the committed copy through a
+toggle handshake at its next multiframe start, and the transmit side takes it
+synchronously at its next multiframe start. Before switching, each side walks
+the 80 slots to find every tributary whose slot set changes, and holds those
+as stuff from its switch. When both sides have taken the map, the
+configuration side sends a release and both sides restart the touched
+tributaries (section 5). Pending clears at the release, and a commit while
+pending is refused.
+
+9. Crossings
+============
+
+Every crossing uses one of the schemes listed below, and nothing else crosses.
+
+=================== ================== ======================================== =============================================
+From                To                 What                                     Scheme
+=================== ================== ======================================== =============================================
+clk_rx              clk_tx             80 write pointers                        Gray, two stages, bound of one clk_tx period
+clk_tx              clk_rx             80 read pointers                         Gray, two stages, bound of one clk_rx period
+clk_rx              clk_tx             Received Cm and CnD                      Context banks, qualified by a Gray count
+clk_cfg             clk_rx             Committed map, release, register access  Toggle handshake, data held while open
+clk_rx              clk_cfg            Map taken, access done, status, alarms   Toggles and levels through two stages
+clk_cfg             clk_tx             Committed map, modes, programs, access   Synchronous, timed both ways
+clk_rx, clk_tx      other data domain  Each data-side reset                     Reset synchronizer
+ports               every domain       Resets                                   Reset synchronizer
+=================== ================== ======================================== =============================================
+
+The data of a handshake is held stable while the handshake is open and has a
+maximum delay of one period of the receiving clock, so it has settled before
+its qualifier has passed two stages.
+
+10. Floorplan
+=============
+
+10.1 Area and outline
+---------------------
+
+The estimated logic holds about 17,000 registers. About 3,500 of them are at
+the store macros, and the rest are lane pipelines, the 80-entry accumulator,
+pointer and synchronizer banks, and the register file. At 0.36 µm² for a scan
+flop they take about 6,200 µm². About 63,000 other cells at an average
+0.045 µm² add about 2,800 µm², so the standard cells need about 9,000 µm².
+The macros take 7,344 µm², which is 21 × 280.9 µm² for the two-clock macros
+and 4 × 361.2 µm² for the single-port ones.
+
+At 62% starting utilization, counting cells and macros over the core, the core
+is (9,000 + 7,344) / 0.62 = 26,360 µm². A 2:1 rectangle of that area is about
+230 × 115 µm, with the long side east-west. The synthesized cell area replaces
+this estimate, and the outline is fixed at RTL freeze.
+
+10.2 Store band
+---------------
+
+A single row of 20 store macros along the north edge would leave channels of
+about 3 µm beside pin edges that carry 210 pins each, which cannot be routed.
+The store therefore sits in a north band two macros deep, 67.2 µm, as ten
+columns of two macros with their pins facing west. Ten columns across 230 µm
+give a column pitch of 23 µm, which leaves a channel of 14.6 µm west of each
+column. A channel must stay at least 14 µm wide, because the kit's rows
+narrower than that beside a macro get no tap cells.
+
+Each channel holds its column's store routing logic: the last transport stage,
+the rotation and masks, and the wrapper registers of both macros. That is about
+400 µm² a channel. The band is budgeted as a region of its own, as the
+following table shows.
+
+================ =========== ============== ============== ==============
+Region           Area (µm²)  Macros (µm²)   Cells (µm²)    Utilization
+================ =========== ============== ============== ==============
+North band       15,456      5,618          4,000          62%
+South region     10,994      1,726          5,000          61%
+================ =========== ============== ============== ==============
+
+The receive and transmit logic is kept out of the channels, which carry the
+escape routing of 420 macro pins each. Slices take the columns in order from
+west to east, so slice s uses the five macro positions from 5s, counted down
+each column and then eastward.
+
+10.3 South region
+-----------------
+
+The south region is 47.8 µm deep. From west to east it holds a strip of
+receive port registers along the west edge, the two receive state macros
+stacked and mirrored so that their pins face east, the receive logic in the
+southwest, the configuration logic in the south centre with the dual-clock
+context macro just below the band, the transmit logic in the southeast, the
+transmit state and impairment macros with their pins facing west, and a strip
+of transmit port registers along the east edge. Every macro's pins face the
+logic that drives it. The floorplan script places the macros and pins by query
+from this order, and holds keep-out halos around them.
+
+10.4 Pins and layers
+--------------------
+
+The receive pins lie on the west edge and the transmit pins on the east edge,
+both on M4 and M6 along the 47.8 µm of the south region, so that they meet the
+port registers and not the store channels. 325 receive pins on two layers give
+a pitch of about 0.29 µm on each, which is six M4 tracks or four and a half M6
+tracks. The 322 transmit pins are placed the same way. The configuration and
+test pins, 143 in all, lie on the south edge on M5 and M7, and the clock and
+reset pins at the southwest corner of the south edge. Lanes are placed from
+south to north in lane order.
+
+Signals use M1 to M7. The power grid uses the kit's M1 and M2 rails, M5 straps
+every 10.8 µm over the logic and over each macro column to reach the macros'
+M4 power pins, and an M8 and M9 mesh at a pitch of 10.8 µm. The M9 straps are
+the block's power pins.
+
+11. Clock trees
+===============
+
+Port budgets count from the mean clock arrival at the port registers, which is
+the sign-off convention, so the port paths do not depend on the insertion
+delay itself. They depend on how far each port register lies from its
+domain's mean, and section 12.3 shows that 10 ps is the most that the hold
+margins at the receive inputs and at the framer allow. The tree target follows
+from this. The port registers of each domain are built to the target within
+10 ps, and every other sink within 30 ps of it, which keeps the skew within
+the 60 ps of the specification.
+
+The farthest sinks of clk_rx and clk_tx are in the northeast channel, about
+330 µm from the clock pins by Manhattan distance. A buffered trunk on M6 and M7
+with a non-default rule costs about 0.6 ps/µm at SS, so about 200 ps, and the
+clock mux and three levels of local buffering add about 110 ps. The target is
+320 ps at SS for every sink of clk_rx and clk_tx, and for clk_cfg counted from
+the clk_tx pin, which leaves 60 ps below the specification's 380 ps. clk_cfg
+reaches only the south centre, so its tree after the divider is short enough
+to meet the same target, well within its own limit of 450 ps. These are
+estimates until the first clock-tree run.
+
+In shift mode the matched delay at the clk_cfg mux replaces the divider's
+delay, and clk_scan reaches every sink at the same target.
+
+12. Budgets
+===========
+
+12.1 Logic per stage
+--------------------
+
+A register-to-register path at SS has 709.2 ps. The clock-to-output of a scan
+flop (about 95 ps), its setup (about 35 ps), the setup uncertainty of 21.3 ps
+and about 8 ps of OCV on the unshared part of the clock path leave about
+550 ps for logic and wire. At about 25 ps a gate at SS, and with room for the
+wire of a local net, that is about fifteen gate levels. Multiplexers over 80
+inputs and additions modulo 952 get their own stages. A buffered wire across
+the 230 µm of the die costs about 180 ps, so long buses get pipeline registers.
+
+12.2 Macro paths
+----------------
+
+The macro figures below rest on the typical-only view with a 10% derate, and
+are estimates.
+
+============================================ ==================================================
+Path                                         Budget
+============================================ ==================================================
+Macro clock-to-output                        218 ps typical, 240 ps with derate
+Read data to wrapper register                709.2 − 240 − 35 − 21.3 − 10 = 403 ps of wire
+Rising edge to falling-edge register         354.6 − 95 − 35 − 21.3 − 5 = 198 ps of wire
+Falling-edge register to macro pin           354.6 − 95 − 20 − 55 − 21.3 − 10 = 153 ps of slack
+Macro input hold at FF                       354.6 + 35 − 55 − 8 − 10 = 316 ps of margin
+============================================ ==================================================
+
+The terms are the macro clock-to-output with derate, a flop's setup of 35 ps
+or the macro's setup or hold of 55 ps with derate, the uncertainty, 10 ps of
+skew between a wrapper register and its macro, 5 ps of OCV, 20 ps of wire, and
+a flop clock-to-output of 95 ps at SS or 35 ps at FF. The path from a
+rising-edge register to a falling-edge one has half a period and no logic.
+
+The falling-edge input registers launch half a period after the macro's
+capturing edge, so hold at the 3,316 macro input pins is met with about 316 ps
+to spare at every corner, with no hold buffer and no clock offset.
+
+12.3 Ports
+----------
+
+The port budgets count from the mean clock arrival at the port registers.
+The margins below take a register spread of 10 ps from the mean, 5 ps of OCV
+at SS and 4 ps at FF, a flop setup of 35 ps, a flop hold of 0 ps at FF, a
+clock-to-output of 95 ps at SS and 35 ps at FF, and a pin buffer and wire of
+40 ps at SS and 10 ps at FF.
+
+========================== ============================================ ============
+Port and check             Derivation                                   Margin
+========================== ============================================ ============
+Receive inputs, setup      709.1 − 320 − 21.3 − 35 − 10 − 5 − 40        278 ps
+Receive inputs, hold       20 + 10 − 0 − 8 − 10 − 4                     8 ps
+Transmit outputs, setup    709.2 − 280 − 21.3 − 10 − 5 − 95 − 40        258 ps
+Transmit outputs, hold     −10 − 4 + 35 + 10 − 15 − 8                   8 ps
+Marker input, hold         0 + 10 − 0 − 8 − 10 − 4                      −12 ps
+AXI inputs, setup          1418.4 − 710 − 42.6 − 35 − 10 − 5 − 40       576 ps
+AXI inputs, hold           0 + 10 − 0 − 8 − 10 − 4                      −12 ps
+AXI outputs, setup         1418.4 − 710 − 42.6 − 10 − 5 − 95 − 40       516 ps
+AXI outputs, hold          −10 − 4 + 35 + 10 − 0 − 8                    23 ps
+========================== ============================================ ============
+
+cfg_phase has the budget of the transmit outputs. The receive inputs and the
+transmit outputs close without delay cells as long as the port registers stay
+within 10 ps of the mean. The 68 inputs with a hold budget of 0 ps, the marker
+and the AXI inputs, need about 15 ps of delay cells each.
+
+12.4 Hold buffers
+-----------------
+
+The share of hold buffers and delay cells is estimated below against the
+specification's 7% of the standard-cell area.
+
+================================================ ==============
+Source                                           Share
+================================================ ==============
+Macro input pins                                 0%
+Receive and transmit ports                       0.2% at most
+Marker and AXI inputs                            0.1%
+Paths between clk_cfg and clk_tx                 1.0%
+Short paths within a domain at FF                0.5%
+Scan shift between leaf clusters and domains     3%
+Total                                            4.8%
+================================================ ==============
+
+The paths between clk_cfg and clk_tx are about 800 endpoints, mostly the
+committed map, which may need up to 30 ps each at FF. Counted link by link,
+scan shift needs about 1%, but 3% is kept for it until the chain order is
+known.
+
+12.5 Static IR drop
+-------------------
+
+The specification allows 2% of the 0.63 V supply, 12.6 mV, on each rail. The
+analysis uses 2.0 mW for each store macro and for the dual-clock context macro,
+1.0 mW for each single-port state macro, 46 mW in all, and about 35 mW of
+logic, so about 130 mA at 0.63 V. The north band draws about 89 mA of that in
+58% of the area, so it sets the grid. The logic figure counts the clock tree
+and the registers at 1.41 GHz with light data activity, and the power of the
+workload run replaces it. The drop is shared out as the next table shows, from
+the kit's layer and via resistances. These are estimates.
+
+================================================ =============
+Part of the grid                                 Drop
+================================================ =============
+M9 and M8 mesh from the pins                     3 mV
+Via stacks from M8 to the M5 straps              2 mV
+M5 straps                                        2 mV
+Vias to the rails and M1 and M2 rails            2 mV
+Total, against 12.6 mV                           9 mV
+================================================ =============
+
+13. Sign-off plan
+=================
+
+There is one level, gmp_port, signed off in two modes, func and shift, at the
+SS, TT and FF corners. The limits of the specification hold the periods, the
+uncertainty, the port budgets, the crossing bound of one period, a cell ceiling
+of twice the estimate, the IR drop with the macro powers above, the routing
+layers, and the throughput goals of at least 451 Gb/s on the receive and
+transmit figures that the workload run of the testbench prints. The outline
+joins the limits at RTL freeze.
+
+The sign-off command checks the testbench on the RTL and the netlists,
+coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+both modes at the slow and fast corners with extracted parasitics and 5% OCV
+(10% on the macros' typical-only views), port budgets and the spread of port
+registers, slew, capacitance and fanout, placement, routing, antennas, the
+power grid and static IR drop, and DRC and LVS. The project's own scripts
+measure the rest, which the next table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Measured by
+   * - Skew at most 60 ps, insertion at most 380 ps (450 ps for clk_cfg)
+     - Clock script on the routed database, per domain, mode and corner
+   * - Port registers within 10 ps of the mean
+     - Clock script
+   * - Clock-pin slew at every pin of each tree
+     - Clock script at each corner and mode
+   * - Hold buffers and delay cells at most 7%
+     - Hold-buffer share script
+   * - SLVT cells at most 35%
+     - Cell census script
+   * - Utilization by region, keep-outs, pin sides, macro orientation,
+       routing layers
+     - Floorplan check on the placed design
+   * - 16 chains with lockup latches
+     - Scan check and a shift simulation of every chain
+   * - No unknown control output after reset
+     - Four-state simulation
+   * - Fill sample to Cm ready within 12 cycles
+     - Assertion in every testbench run
+   * - One-cycle accumulator update
+     - Assertion in every testbench run
+   * - Hold by clock pair and macro
+     - Hold report at every corner
