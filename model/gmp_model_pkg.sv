@@ -1,0 +1,1582 @@
+// ----------------------------------------------------------------------------
+// gmp_model_pkg.sv
+// Reference model of the GMP port streams
+// ----------------------------------------------------------------------------
+
+package gmp_model_pkg;
+
+  import gmp_pkg::SLICES;
+  import gmp_pkg::SLOTS;
+  import gmp_pkg::TRIBUTARIES;
+
+  // --------------------------------------------------------------------------
+  // Frame and mapping constants
+  // --------------------------------------------------------------------------
+
+  localparam int LANE_BYTES        = 10;
+  localparam int LANE_BITS         = 8 * LANE_BYTES;
+  localparam int BUS_BITS          = LANE_BITS * SLICES;
+  localparam int ROW_CYCLES        = 381;
+  localparam int ROWS              = 4;
+  localparam int FRAMES            = 20;
+  localparam int FRAME_CYCLES      = ROW_CYCLES * ROWS;
+  localparam int MULTIFRAME_CYCLES = FRAME_CYCLES * FRAMES;
+  localparam int BLOCK_BYTES       = 16;
+  localparam int BLOCKS_PER_ROW    = 238;
+  localparam int BLOCKS_PER_FRAME  = BLOCKS_PER_ROW * ROWS;
+  localparam int SLOTS_PER_SLICE   = 20;
+  localparam int POSITIONS         = 952;
+  localparam int CM_MAX            = POSITIONS;
+  localparam int START_FILL        = 8;
+  localparam int INTEGRAL_LIMIT    = 2047;
+  localparam int HISTORY_DEPTH     = 8;
+
+  // Filter output taken from the integral after this decision's update
+  localparam bit OUTPUT_FROM_NEW_INTEGRAL = 1'b1;
+
+  // Word classes of the transmit transmit_model
+  localparam int PHASE_NORMAL  = 0;
+  localparam int PHASE_PENDING = 1;
+  localparam int PHASE_STARTUP = 2;
+
+  // Block modes of the transmit transmit_model
+  localparam int BLOCK_ZERO_EXPECTED = 0;
+  localparam int BLOCK_HEADER        = 1;
+  localparam int BLOCK_ZERO_WORD     = 2;
+  localparam int BLOCK_DATA_WORD     = 3;
+  localparam int BLOCK_SKIP          = 4;
+
+  // --------------------------------------------------------------------------
+  // Error reporting
+  // --------------------------------------------------------------------------
+
+  int error_count = 0;
+  int error_print_limit = 60;
+
+  function automatic void bench_error(string text);
+    error_count++;
+    if (error_count <= error_print_limit) begin
+      $display("BENCH ERROR at %0.3f ns: %s", $realtime, text);
+    end
+    if (error_count == error_print_limit) begin
+      $display("BENCH ERROR further errors are counted but not printed");
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Justification control
+  // --------------------------------------------------------------------------
+
+  function automatic logic [7:0] crc8_jc(input logic [15:0] data);
+    logic [7:0] crc;
+    logic       feedback;
+    crc = 8'h00;
+    for (int i = 15; i >= 0; i--) begin
+      feedback = crc[7] ^ data[i];
+      crc = {crc[6:0], 1'b0};
+      if (feedback) begin
+        crc = crc ^ 8'h0D;
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [4:0] crc5_jc(input logic [10:0] data);
+    logic [4:0] crc;
+    logic       feedback;
+    crc = 5'h00;
+    for (int i = 10; i >= 0; i--) begin
+      feedback = crc[4] ^ data[i];
+      crc = {crc[3:0], 1'b0};
+      if (feedback) begin
+        crc = crc ^ 5'h03;
+      end
+    end
+    return crc;
+  endfunction
+
+  // JC1..JC6 as bytes 0..5, with optional CRC flips for error injection
+  function automatic logic [47:0] jc_encode(input logic [13:0] field, input logic [10:0] cnd,
+                                            input logic [7:0] crc8_flip, input logic [4:0] crc5_flip);
+    logic [7:0] jc1;
+    logic [7:0] jc2;
+    logic [7:0] jc3;
+    logic [7:0] jc4;
+    logic [7:0] jc5;
+    logic [7:0] jc6;
+    jc1 = field[13:6];
+    jc2 = {field[5:0], 2'b00};
+    jc3 = crc8_jc({jc1, jc2}) ^ crc8_flip;
+    jc4 = {2'b00, cnd[10:5]};
+    jc5 = {3'b000, cnd[4:0]};
+    jc6 = {3'b000, crc5_jc(cnd) ^ crc5_flip};
+    return {jc1, jc2, jc3, jc4, jc5, jc6};
+  endfunction
+
+  function automatic logic [7:0] jc_byte(input logic [47:0] jc, input int index);
+    return jc[47 - 8 * index -: 8];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // GMP positions, rate generator and filter arithmetic
+  // --------------------------------------------------------------------------
+
+  function automatic bit data_position(input int position, input int cm);
+    return ((position * cm) % POSITIONS) < cm;
+  endfunction
+
+  function automatic int words_through(input int position, input int cm);
+    return (position * cm) / POSITIONS;
+  endfunction
+
+  function automatic logic [7:0] bit_reverse8(input logic [7:0] value);
+    logic [7:0] reversed;
+    for (int i = 0; i < 8; i++) begin
+      reversed[i] = value[7 - i];
+    end
+    return reversed;
+  endfunction
+
+  function automatic bit corrupted_multiframe(input int counter, input int rate);
+    return int'(bit_reverse8(counter[7:0])) < rate;
+  endfunction
+
+  function automatic int saturate(input int value, input int low, input int high);
+    if (value < low) begin
+      return low;
+    end
+    if (value > high) begin
+      return high;
+    end
+    return value;
+  endfunction
+
+  function automatic int floor_div64(input int value);
+    return value >>> 6;
+  endfunction
+
+  function automatic int filter_cnd(input int u, input int size);
+    return ((u & 63) * 16 * size) >> 6;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Client data
+  // --------------------------------------------------------------------------
+
+  // Every block starts with its word's serial number, tributary and block index
+  function automatic logic [7:0] client_byte(input int tributary, input int unsigned serial,
+                                             input int block, input int offset);
+    logic [31:0] mix;
+    case (offset)
+      0:       return serial[31:24];
+      1:       return serial[23:16];
+      2:       return serial[15:8];
+      3:       return serial[7:0];
+      4:       return 8'(tributary);
+      5:       return 8'(block);
+      default: begin
+        mix = serial * 32'h9E37_79B1 + 32'(tributary << 20) + 32'(block << 8) + 32'(offset * 16'h2D31);
+        return mix[31:24] ^ mix[15:8];
+      end
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Impairment setting
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic              offset_enable;
+    logic              freeze;
+    logic              corrupt_enable;
+    logic signed [7:0] offset;
+    logic [8:0]        rate;
+    logic [13:0]       cm_mask;
+    logic [7:0]        crc_mask;
+  } impairment_t;
+
+  function automatic logic [31:0] impairment_low(input impairment_t setting);
+    logic [31:0] value;
+    value = '0;
+    value[0] = setting.offset_enable;
+    value[1] = setting.freeze;
+    value[2] = setting.corrupt_enable;
+    value[15:8] = setting.offset;
+    value[24:16] = setting.rate;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] impairment_high(input impairment_t setting);
+    logic [31:0] value;
+    value = '0;
+    value[13:0] = setting.cm_mask;
+    value[21:14] = setting.crc_mask;
+    return value;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Slot map
+  // --------------------------------------------------------------------------
+
+  class gmp_map;
+    int owner        [SLOTS];
+    int rank         [SLOTS];
+    int size         [TRIBUTARIES];
+    int last_slot    [TRIBUTARIES];
+    int jc_tributary [SLOTS];
+    bit pass_through [TRIBUTARIES];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int g = 0; g < SLOTS; g++) begin
+        owner[g] = -1;
+      end
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        pass_through[t] = 1'b0;
+      end
+      derive();
+    endfunction
+
+    function void copy(gmp_map other);
+      for (int g = 0; g < SLOTS; g++) begin
+        owner[g] = other.owner[g];
+      end
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        pass_through[t] = other.pass_through[t];
+      end
+      derive();
+    endfunction
+
+    // Block order of a word is (slot, slice) order
+    function void derive();
+      int g;
+      int t;
+      for (t = 0; t < TRIBUTARIES; t++) begin
+        size[t] = 0;
+        last_slot[t] = -1;
+      end
+      for (g = 0; g < SLOTS; g++) begin
+        rank[g] = -1;
+        jc_tributary[g] = -1;
+      end
+      for (int slot = 0; slot < SLOTS_PER_SLICE; slot++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          g = SLOTS_PER_SLICE * slice + slot;
+          t = owner[g];
+          if (t >= 0) begin
+            rank[g] = size[t];
+            size[t]++;
+            last_slot[t] = g;
+          end
+        end
+      end
+      for (t = 0; t < TRIBUTARIES; t++) begin
+        if (last_slot[t] >= 0) begin
+          jc_tributary[last_slot[t]] = t;
+        end
+      end
+    endfunction
+
+    function bit same_slots(gmp_map other, int t);
+      for (int g = 0; g < SLOTS; g++) begin
+        if ((owner[g] == t) != (other.owner[g] == t)) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function logic [31:0] slot_register(int g);
+      if (owner[g] < 0) begin
+        return 32'h0;
+      end
+      return 32'h80 | 32'(owner[g]);
+    endfunction
+
+    function int tributary_count();
+      int count;
+      count = 0;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        if (size[t] > 0) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Mapper: receive stream source and model of the receive demapper
+  // --------------------------------------------------------------------------
+
+  class gmp_mapper;
+    gmp_map map;
+    gmp_map pending_map;
+    int     switch_multiframe;
+
+    // Stream position of the next window
+    int multiframe;
+    int frame;
+    int row;
+    int cycle;
+
+    // Source state per tributary
+    int          cm_current   [TRIBUTARIES];
+    int unsigned word_base    [TRIBUTARIES];
+    logic [13:0] jc_field     [TRIBUTARIES];
+    logic [10:0] jc_cnd       [TRIBUTARIES];
+    logic [7:0]  jc_crc8_flip [TRIBUTARIES];
+    logic [4:0]  jc_crc5_flip [TRIBUTARIES];
+    logic [47:0] jc_bytes     [TRIBUTARIES];
+
+    // Test controls, read at each multiframe start
+    int          plan_cm        [TRIBUTARIES];
+    int          plan_cnd       [TRIBUTARIES];
+    bit          plan_field_set [TRIBUTARIES];
+    logic [13:0] plan_field     [TRIBUTARIES];
+    logic [7:0]  plan_crc8_flip [TRIBUTARIES];
+    logic [4:0]  plan_crc5_flip [TRIBUTARIES];
+    int          omfi_offset    [SLICES];
+    bit          blind_frame    [FRAMES];
+
+    // Receive demapper of the port as the specification defines it
+    int port_cm            [TRIBUTARIES];
+    int port_cnd           [TRIBUTARIES];
+    bit port_valid         [TRIBUTARIES];
+    bit port_crc8_good     [TRIBUTARIES];
+    bit port_crc5_good     [TRIBUTARIES];
+    int port_from          ;
+    int generation         [TRIBUTARIES];
+    int crc8_errors        [TRIBUTARIES];
+    int crc5_errors        [TRIBUTARIES];
+
+    // Completed multiframes as the transmit side may see them
+    int      history_count      [TRIBUTARIES];
+    int      history_multiframe [TRIBUTARIES][HISTORY_DEPTH];
+    int      history_cm         [TRIBUTARIES][HISTORY_DEPTH];
+    int      history_cnd        [TRIBUTARIES][HISTORY_DEPTH];
+    int      history_generation [TRIBUTARIES][HISTORY_DEPTH];
+    realtime history_time       [TRIBUTARIES][HISTORY_DEPTH];
+
+    // Word timing of recent multiframes
+    realtime     start_time     [HISTORY_DEPTH];
+    int unsigned timing_base    [TRIBUTARIES][HISTORY_DEPTH];
+    int          timing_cm      [TRIBUTARIES][HISTORY_DEPTH];
+    int          first_slot     [TRIBUTARIES];
+    realtime     window_period;
+
+    // Block cache per lane
+    int          cache_block    [SLICES];
+    int          cache_tributary[SLICES];
+    bit          cache_data     [SLICES];
+    int unsigned cache_serial [SLICES];
+    int          cache_rank     [SLICES];
+
+    function new();
+      map = new();
+      pending_map = new();
+      switch_multiframe = -1;
+      multiframe = -1;
+      frame = 0;
+      row = 0;
+      cycle = 0;
+      port_from = 0;
+      window_period = 0.7092;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        timing_cm[t] = '{default: 0};
+        cm_current[t] = 0;
+        word_base[t] = 0;
+        jc_field[t] = '0;
+        jc_cnd[t] = '0;
+        jc_crc8_flip[t] = '0;
+        jc_crc5_flip[t] = '0;
+        jc_bytes[t] = jc_encode('0, '0, '0, '0);
+        plan_cm[t] = 0;
+        plan_cnd[t] = 0;
+        plan_field_set[t] = 1'b0;
+        plan_field[t] = '0;
+        plan_crc8_flip[t] = '0;
+        plan_crc5_flip[t] = '0;
+        port_cm[t] = 0;
+        port_cnd[t] = 0;
+        port_valid[t] = 1'b0;
+        port_crc8_good[t] = 1'b0;
+        port_crc5_good[t] = 1'b0;
+        generation[t] = 0;
+        crc8_errors[t] = 0;
+        crc5_errors[t] = 0;
+        history_count[t] = 0;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        omfi_offset[s] = 0;
+        cache_block[s] = -1;
+      end
+      for (int f = 0; f < FRAMES; f++) begin
+        blind_frame[f] = 1'b0;
+      end
+    endfunction
+
+    // Start the stream at a frame other than 0 so that lock comes early
+    function void set_start_frame(int start_frame);
+      frame = start_frame;
+    endfunction
+
+    // Map taken by the receive side at the start of multiframe number at
+    function void schedule_map(gmp_map next, int at);
+      pending_map.copy(next);
+      switch_multiframe = at;
+    endfunction
+
+    // Receive reset: state restarts, JCs are decoded from multiframe first_decoded
+    function void port_reset(int first_decoded);
+      port_from = first_decoded;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        port_cm[t] = 0;
+        port_cnd[t] = 0;
+        port_valid[t] = 1'b0;
+        port_crc8_good[t] = 1'b0;
+        port_crc5_good[t] = 1'b0;
+        generation[t]++;
+        crc8_errors[t] = 0;
+        crc5_errors[t] = 0;
+      end
+    endfunction
+
+    function void push_history(int t);
+      int slot;
+      slot = history_count[t] % HISTORY_DEPTH;
+      history_multiframe[t][slot] = multiframe;
+      history_cm[t][slot] = port_valid[t] ? port_cm[t] : 0;
+      history_cnd[t][slot] = port_cnd[t];
+      history_generation[t][slot] = generation[t];
+      history_time[t][slot] = $realtime;
+      history_count[t]++;
+    endfunction
+
+    // Close the multiframe that ends, switch maps, then take the plan
+    function void start_multiframe();
+      bit good8;
+      bit good5;
+      bit decoded;
+      bit touched;
+      if (multiframe >= 0) begin
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          if (map.size[t] > 0) begin
+            good8 = (jc_crc8_flip[t] == 0) && (int'(jc_field[t]) <= CM_MAX);
+            good5 = (jc_crc5_flip[t] == 0);
+            decoded = (multiframe >= port_from) && !blind_frame[map.last_slot[t] % SLOTS_PER_SLICE];
+            if (decoded) begin
+              if (good8) begin
+                port_cm[t] = int'(jc_field[t]);
+                port_valid[t] = 1'b1;
+              end else begin
+                crc8_errors[t]++;
+              end
+              if (good5) begin
+                port_cnd[t] = int'(jc_cnd[t]);
+              end else begin
+                crc5_errors[t]++;
+              end
+              port_crc8_good[t] = good8;
+              port_crc5_good[t] = good5;
+              push_history(t);
+            end
+            word_base[t] += cm_current[t];
+            if (good8) begin
+              cm_current[t] = int'(jc_field[t]);
+            end
+          end else begin
+            cm_current[t] = 0;
+          end
+        end
+      end
+      for (int f = 0; f < FRAMES; f++) begin
+        blind_frame[f] = 1'b0;
+      end
+      multiframe++;
+      start_time[multiframe % HISTORY_DEPTH] = $realtime;
+      if (multiframe > 0) begin
+        window_period = ($realtime - start_time[(multiframe - 1) % HISTORY_DEPTH]) / MULTIFRAME_CYCLES;
+      end
+
+      if (switch_multiframe == multiframe) begin
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          touched = !map.same_slots(pending_map, t);
+          if (touched) begin
+            cm_current[t] = 0;
+            port_cm[t] = 0;
+            port_cnd[t] = 0;
+            port_valid[t] = 1'b0;
+            generation[t]++;
+          end
+        end
+        map.copy(pending_map);
+        switch_multiframe = -1;
+      end
+
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        if (map.size[t] > 0) begin
+          jc_field[t] = plan_field_set[t] ? plan_field[t] : 14'(plan_cm[t]);
+          jc_cnd[t] = 11'(plan_cnd[t] % (16 * map.size[t]));
+          jc_crc8_flip[t] = plan_crc8_flip[t];
+          jc_crc5_flip[t] = plan_crc5_flip[t];
+          plan_field_set[t] = 1'b0;
+          plan_crc8_flip[t] = '0;
+          plan_crc5_flip[t] = '0;
+          jc_bytes[t] = jc_encode(jc_field[t], jc_cnd[t], jc_crc8_flip[t], jc_crc5_flip[t]);
+        end
+        timing_base[t][multiframe % HISTORY_DEPTH] = word_base[t];
+        timing_cm[t][multiframe % HISTORY_DEPTH] = cm_current[t];
+        first_slot[t] = -1;
+        for (int slot = 0; slot < SLOTS_PER_SLICE && first_slot[t] < 0; slot++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            if (map.owner[SLOTS_PER_SLICE * slice + slot] == t && first_slot[t] < 0) begin
+              first_slot[t] = slot;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Time at which word serial of tributary t was sent, or now when unknown
+    function realtime word_time(int t, int unsigned serial);
+      int entry;
+      int k;
+      int position;
+      int number;
+      int window;
+      for (int m = multiframe; m >= 0 && m > multiframe - HISTORY_DEPTH + 1; m--) begin
+        entry = m % HISTORY_DEPTH;
+        if (timing_cm[t][entry] > 0 && serial > timing_base[t][entry] &&
+            serial <= timing_base[t][entry] + timing_cm[t][entry]) begin
+          k = int'(serial - timing_base[t][entry]);
+          position = (k * POSITIONS + timing_cm[t][entry] - 1) / timing_cm[t][entry];
+          number = (position - 1) * SLOTS_PER_SLICE + (first_slot[t] < 0 ? 0 : first_slot[t]);
+          window = (number / BLOCKS_PER_FRAME) * FRAME_CYCLES + ((number % BLOCKS_PER_FRAME) / BLOCKS_PER_ROW) * ROW_CYCLES +
+                   (2 + BLOCK_BYTES * ((number % BLOCKS_PER_FRAME) % BLOCKS_PER_ROW)) / LANE_BYTES;
+          return start_time[entry] + window * window_period;
+        end
+      end
+      return $realtime;
+    endfunction
+
+    function logic [7:0] overhead_byte(int slice, int column);
+      int t;
+      if (row == ROWS - 1) begin
+        if (column == 1) begin
+          return 8'((frame + omfi_offset[slice] + FRAMES) % FRAMES);
+        end
+        return 8'h00;
+      end
+      t = map.jc_tributary[SLOTS_PER_SLICE * slice + frame];
+      if (t < 0) begin
+        return 8'h00;
+      end
+      return column == 1 ? jc_byte(jc_bytes[t], row) : jc_byte(jc_bytes[t], 3 + row);
+    endfunction
+
+    function logic [7:0] payload_byte(int slice, int payload);
+      int block;
+      int offset;
+      int number;
+      int slot;
+      int round;
+      int g;
+      int t;
+      block = payload >> 4;
+      offset = payload & 15;
+      if (block != cache_block[slice]) begin
+        cache_block[slice] = block;
+        number = frame * BLOCKS_PER_FRAME + row * BLOCKS_PER_ROW + block;
+        slot = number % SLOTS_PER_SLICE;
+        round = number / SLOTS_PER_SLICE;
+        g = SLOTS_PER_SLICE * slice + slot;
+        t = map.owner[g];
+        cache_tributary[slice] = t;
+        cache_data[slice] = 1'b0;
+        if (t >= 0) begin
+          cache_data[slice] = data_position(round + 1, cm_current[t]);
+          cache_serial[slice] = word_base[t] + words_through(round + 1, cm_current[t]);
+          cache_rank[slice] = map.rank[g];
+        end
+      end
+      if (!cache_data[slice]) begin
+        return 8'h00;
+      end
+      return client_byte(cache_tributary[slice], cache_serial[slice], cache_rank[slice], offset);
+    endfunction
+
+    function void advance();
+      cycle++;
+      if (cycle == ROW_CYCLES) begin
+        cycle = 0;
+        row++;
+        if (row == ROWS) begin
+          row = 0;
+          frame++;
+          if (frame == FRAMES) begin
+            frame = 0;
+          end
+        end
+      end
+    endfunction
+
+    function void next_window(output logic [BUS_BITS-1:0] data, output logic [SLICES-1:0] frame_start);
+      int column;
+      if (frame == 0 && row == 0 && cycle == 0) begin
+        start_multiframe();
+      end
+      if (cycle == 0) begin
+        for (int s = 0; s < SLICES; s++) begin
+          cache_block[s] = -1;
+        end
+      end
+      data = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < LANE_BYTES; i++) begin
+          column = LANE_BYTES * cycle + i;
+          if (column < 2) begin
+            data[LANE_BITS * s + 8 * i +: 8] = overhead_byte(s, column);
+          end else begin
+            data[LANE_BITS * s + 8 * i +: 8] = payload_byte(s, column - 2);
+          end
+        end
+      end
+      frame_start = (row == 0 && cycle == 0) ? {SLICES{1'b1}} : '0;
+      advance();
+    endfunction
+
+    // Multiframe that the next window belongs to
+    function int next_multiframe();
+      return (frame == 0 && row == 0 && cycle == 0) ? multiframe + 1 : multiframe;
+    endfunction
+
+    // Valid cycles deadline the next multiframe start
+    function int cycles_to_multiframe();
+      int done;
+      done = frame * FRAME_CYCLES + row * ROW_CYCLES + cycle;
+      return done == 0 ? 0 : MULTIFRAME_CYCLES - done;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Decision hypotheses of the transmit Cm
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    int setting;
+    bit impaired;
+    int held_cm;
+    int held_cnd;
+    bit integral_any;
+    int integral;
+    int received;
+    int fill;
+  } hypothesis_t;
+
+  // --------------------------------------------------------------------------
+  // Checker: transmit stream demapper and rule checks
+  // --------------------------------------------------------------------------
+
+  class gmp_checker;
+    gmp_mapper source;
+    gmp_map    map;
+    gmp_map    pending_map;
+    int        switch_multiframe;
+    realtime   cycle_ns;
+
+    // Stream position of the next valid window
+    int      multiframe;
+    int      frame;
+    int      row;
+    int      cycle;
+    realtime multiframe_time;
+
+    // Distributor view per tributary
+    int cm_current [TRIBUTARIES];
+    int cm_next    [TRIBUTARIES];
+    int cnd_next   [TRIBUTARIES];
+
+    // Word state per tributary
+    int          word_block    [TRIBUTARIES];
+    int unsigned word_serial [TRIBUTARIES];
+    int          phase         [TRIBUTARIES];
+    realtime     phase_until   [TRIBUTARIES];
+    int unsigned last_serial [TRIBUTARIES];
+    int          underflows    [TRIBUTARIES];
+    int          gaps          [TRIBUTARIES];
+    int          data_words    [TRIBUTARIES];
+    int          zero_words    [TRIBUTARIES];
+    int          restarts      [TRIBUTARIES];
+    bit          seamless      [TRIBUTARIES];
+    realtime     gap_times      [TRIBUTARIES][$];
+    int          gap_counts     [TRIBUTARIES][$];
+    realtime     zero_times     [TRIBUTARIES][$];
+    realtime     unsure_zero_times [TRIBUTARIES][$];
+    realtime     unsure_gap_times  [TRIBUTARIES][$];
+    int          unsure_gap_counts [TRIBUTARIES][$];
+    realtime     restart_time   [TRIBUTARIES];
+    realtime     startup_time   [TRIBUTARIES];
+    int          skip_until     [TRIBUTARIES];
+
+    // Block state per lane
+    int          lane_mode      [SLICES];
+    int          lane_tributary [SLICES];
+    int          lane_rank      [SLICES];
+    int unsigned lane_header    [SLICES];
+    bit          lane_reported  [SLICES];
+    logic [7:0]  lane_jc        [SLICES][6];
+
+    // Decisions per tributary
+    hypothesis_t hypotheses [TRIBUTARIES][$];
+    impairment_t settings   [TRIBUTARIES][$];
+    realtime     setting_time [TRIBUTARIES][$];
+    int          lenient    [TRIBUTARIES];
+    int          previous_cm  [TRIBUTARIES];
+    int          previous_cnd [TRIBUTARIES];
+    realtime     previous_jc_time [TRIBUTARIES];
+    int          jc_count     [TRIBUTARIES];
+    int          corrupted_count [TRIBUTARIES];
+    int          spread_setting  [TRIBUTARIES];
+    int          spread_base     [TRIBUTARIES];
+    bit [255:0]  spread_phases   [TRIBUTARIES];
+    int          decision_checks [TRIBUTARIES];
+
+    // Totals
+    longint byte_errors;
+    int     jc_errors;
+    int     stream_errors;
+
+    function new(gmp_mapper source_model, realtime period);
+      impairment_t none;
+      source = source_model;
+      cycle_ns = period;
+      map = new();
+      pending_map = new();
+      switch_multiframe = -1;
+      multiframe = -1;
+      frame = 0;
+      row = 0;
+      cycle = 0;
+      none = '0;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        cm_current[t] = -1;
+        cm_next[t] = -1;
+        cnd_next[t] = -1;
+        word_block[t] = 0;
+        word_serial[t] = 0;
+        phase[t] = PHASE_STARTUP;
+        phase_until[t] = 0.0;
+        restart_time[t] = 0.0;
+        startup_time[t] = 0.0;
+        skip_until[t] = -1;
+        last_serial[t] = 0;
+        underflows[t] = 0;
+        gaps[t] = 0;
+        data_words[t] = 0;
+        zero_words[t] = 0;
+        restarts[t] = 0;
+        seamless[t] = 1'b0;
+        settings[t].push_back(none);
+        setting_time[t].push_back(0.0);
+        lenient[t] = 2;
+        previous_cm[t] = -1;
+        previous_cnd[t] = -1;
+        previous_jc_time[t] = -1.0;
+        jc_count[t] = 0;
+        corrupted_count[t] = 0;
+        spread_setting[t] = -1;
+        spread_base[t] = 0;
+        spread_phases[t] = '1;
+        decision_checks[t] = 0;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        lane_mode[s] = BLOCK_ZERO_EXPECTED;
+        lane_tributary[s] = -1;
+        lane_reported[s] = 1'b0;
+      end
+      byte_errors = 0;
+      jc_errors = 0;
+      stream_errors = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Controls from the testbench
+    // ------------------------------------------------------------------------
+
+    function void schedule_map(gmp_map next, int at);
+      pending_map.copy(next);
+      switch_multiframe = at;
+    endfunction
+
+    // Store restart: zero words deadline the store has filled, then a new base
+    function void restart(int t, realtime deadline);
+      phase[t] = PHASE_PENDING;
+      phase_until[t] = deadline;
+      word_block[t] = 0;
+      restarts[t]++;
+      lenient[t] = 1;
+      restart_time[t] = $realtime;
+      startup_time[t] = $realtime;
+    endfunction
+
+    function void restart_all(realtime deadline);
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        restart(t, deadline);
+      end
+    endfunction
+
+    // Transmit reset clears the transmit counters
+    function void transmit_reset(realtime deadline);
+      impairment_t none;
+      none = '0;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        restart(t, deadline);
+        underflows[t] = 0;
+        zero_times[t].delete();
+        unsure_zero_times[t].delete();
+        settings[t].push_back(none);
+        setting_time[t].push_back($realtime);
+        spread_setting[t] = -1;
+        spread_phases[t] = '1;
+        cm_current[t] = -1;
+        cm_next[t] = -1;
+        previous_cm[t] = -1;
+        previous_jc_time[t] = -1.0;
+        hypotheses[t].delete();
+      end
+    endfunction
+
+    // Receive reset asserted: receive counters clear, words keep flowing as
+    // counted underflows deadline the release restarts every store
+    function void receive_reset();
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        gaps[t] = 0;
+        gap_times[t].delete();
+        gap_counts[t].delete();
+        unsure_gap_times[t].delete();
+        unsure_gap_counts[t].delete();
+      end
+    endfunction
+
+    // Counts of overflow gaps and underflows with event times before a limit
+    function int gaps_before(int t, realtime limit);
+      int count;
+      count = 0;
+      for (int i = 0; i < gap_times[t].size(); i++) begin
+        if (gap_times[t][i] < limit) begin
+          count += gap_counts[t][i];
+        end
+      end
+      return count;
+    endfunction
+
+    function int underflows_before(int t, realtime limit);
+      int count;
+      count = 0;
+      for (int i = 0; i < zero_times[t].size(); i++) begin
+        if (zero_times[t][i] < limit) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Events next to a restart that the port may or may not have counted
+    function int unsure_underflows_before(int t, realtime limit);
+      int count;
+      count = 0;
+      for (int i = 0; i < unsure_zero_times[t].size(); i++) begin
+        if (unsure_zero_times[t][i] < limit) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int unsure_gaps_before(int t, realtime limit);
+      int count;
+      count = 0;
+      for (int i = 0; i < unsure_gap_times[t].size(); i++) begin
+        if (unsure_gap_times[t][i] < limit) begin
+          count += unsure_gap_counts[t][i];
+        end
+      end
+      return count;
+    endfunction
+
+    function void set_setting(int t, impairment_t setting);
+      settings[t].push_back(setting);
+      setting_time[t].push_back($realtime);
+    endfunction
+
+    function impairment_t current_setting(int t);
+      return settings[t][settings[t].size() - 1];
+    endfunction
+
+    // Stream loses its position, for example at a transmit reset
+    function void stop();
+      frame = 0;
+      row = 0;
+      cycle = 0;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        word_block[t] = 0;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        lane_mode[s] = BLOCK_ZERO_EXPECTED;
+      end
+    endfunction
+
+    // Multiframe cut short: words in flight may be lost once
+    function void abandon(realtime hold_time);
+      stop();
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        if (map.size[t] > 0 && phase[t] == PHASE_NORMAL) begin
+          phase[t] = PHASE_PENDING;
+          phase_until[t] = $realtime + hold_time;
+        end
+      end
+    endfunction
+
+    function bit at_multiframe_start();
+      return frame == 0 && row == 0 && cycle == 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Multiframe boundary
+    // ------------------------------------------------------------------------
+
+    function void start_multiframe();
+      bit touched;
+      multiframe++;
+      multiframe_time = $realtime;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        if (map.size[t] > 0 && word_block[t] != 0) begin
+          bench_error($sformatf("tributary %0d ended a multiframe inside a word (block %0d of %0d)",
+                                t, word_block[t], map.size[t]));
+          word_block[t] = 0;
+        end
+      end
+      if (switch_multiframe == multiframe) begin
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          touched = !map.same_slots(pending_map, t);
+          if (touched) begin
+            cm_next[t] = -1;
+            previous_cm[t] = -1;
+            previous_jc_time[t] = -1.0;
+            if (pending_map.size[t] > 0) begin
+              phase[t] = PHASE_STARTUP;
+              phase_until[t] = 0.0;
+              restarts[t]++;
+            end
+            restart_time[t] = $realtime;
+            startup_time[t] = $realtime + MULTIFRAME_CYCLES * cycle_ns;
+            skip_until[t] = multiframe;
+            word_block[t] = 0;
+            lenient[t] = 1;
+            hypotheses[t].delete();
+          end
+        end
+        map.copy(pending_map);
+        switch_multiframe = -1;
+      end
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        cm_current[t] = map.size[t] > 0 ? cm_next[t] : -1;
+        cm_next[t] = -1;
+      end
+    endfunction
+
+    function void advance();
+      cycle++;
+      if (cycle == ROW_CYCLES) begin
+        cycle = 0;
+        row++;
+        if (row == ROWS) begin
+          row = 0;
+          frame++;
+          if (frame == FRAMES) begin
+            frame = 0;
+          end
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Window check
+    // ------------------------------------------------------------------------
+
+    function void check_window(logic [BUS_BITS-1:0] data);
+      int column;
+      logic [7:0] value;
+      if (at_multiframe_start()) begin
+        start_multiframe();
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < LANE_BYTES; i++) begin
+          column = LANE_BYTES * cycle + i;
+          value = data[LANE_BITS * s + 8 * i +: 8];
+          if (column < 2) begin
+            check_overhead(s, column, value);
+          end else begin
+            check_payload(s, column - 2, value);
+          end
+        end
+      end
+      advance();
+    endfunction
+
+    function void check_overhead(int slice, int column, logic [7:0] value);
+      if (row == ROWS - 1) begin
+        if (column == 1 && value != 8'(frame)) begin
+          stream_errors++;
+          bench_error($sformatf("lane %0d OMFI is %0d in frame %0d", slice, value, frame));
+        end
+        if (column == 0 && value != 8'h00) begin
+          stream_errors++;
+          bench_error($sformatf("lane %0d row 4 column 15 is 0x%02x, not 0", slice, value));
+        end
+        return;
+      end
+      lane_jc[slice][column == 1 ? row : 3 + row] = value;
+      if (row == 2 && column == 1) begin
+        finish_jc(slice);
+      end
+    endfunction
+
+    function void check_payload(int slice, int payload, logic [7:0] value);
+      int block;
+      int offset;
+      int number;
+      int slot;
+      int round;
+      int g;
+      int t;
+      logic [7:0] expected;
+      block = payload >> 4;
+      offset = payload & 15;
+      if (offset == 0) begin
+        number = frame * BLOCKS_PER_FRAME + row * BLOCKS_PER_ROW + block;
+        slot = number % SLOTS_PER_SLICE;
+        round = number / SLOTS_PER_SLICE;
+        g = SLOTS_PER_SLICE * slice + slot;
+        t = map.owner[g];
+        lane_tributary[slice] = t;
+        lane_reported[slice] = 1'b0;
+        lane_header[slice] = 0;
+        lane_mode[slice] = BLOCK_ZERO_EXPECTED;
+        if (t >= 0 && skip_until[t] >= multiframe) begin
+          lane_mode[slice] = BLOCK_SKIP;
+        end else if (t >= 0 && cm_current[t] >= 0) begin
+          if (data_position(round + 1, cm_current[t])) begin
+            lane_mode[slice] = BLOCK_HEADER;
+            lane_rank[slice] = map.rank[g];
+          end
+        end
+      end
+      t = lane_tributary[slice];
+      case (lane_mode[slice])
+        BLOCK_SKIP: ;
+        BLOCK_HEADER: begin
+          lane_header[slice] = {lane_header[slice][23:0], value};
+          if (offset == 3) begin
+            lane_mode[slice] = lane_header[slice] == 0 ? BLOCK_ZERO_WORD : BLOCK_DATA_WORD;
+          end
+        end
+        BLOCK_ZERO_WORD, BLOCK_ZERO_EXPECTED: begin
+          if (value != 8'h00) begin
+            byte_error(slice, t, offset, 8'h00, value);
+          end
+        end
+        default: begin
+          expected = client_byte(t, lane_header[slice], lane_rank[slice], offset);
+          if (value != expected) begin
+            byte_error(slice, t, offset, expected, value);
+          end
+        end
+      endcase
+      if (offset == 15 && (lane_mode[slice] == BLOCK_ZERO_WORD || lane_mode[slice] == BLOCK_DATA_WORD)) begin
+        add_block(t, lane_rank[slice], lane_mode[slice] == BLOCK_ZERO_WORD ? 0 : lane_header[slice]);
+      end
+    endfunction
+
+    function void byte_error(int slice, int t, int offset, logic [7:0] expected, logic [7:0] seen);
+      string what;
+      byte_errors++;
+      if (!lane_reported[slice]) begin
+        lane_reported[slice] = 1'b1;
+        case (lane_mode[slice])
+          BLOCK_ZERO_EXPECTED: what = t < 0 ? "unassigned slot" : (cm_current[t] < 0 ? "position before a known Cm" : "stuff position");
+          BLOCK_ZERO_WORD:     what = "zero word";
+          default:             what = $sformatf("data word %0d block %0d", lane_header[slice], lane_rank[slice]);
+        endcase
+        bench_error($sformatf("transmit byte: multiframe %0d frame %0d row %0d cycle %0d lane %0d tributary %0d (%s) offset %0d: expected 0x%02x, seen 0x%02x",
+                              multiframe, frame, row, cycle, slice, t, what, offset, expected, seen));
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Words
+    // ------------------------------------------------------------------------
+
+    function void add_block(int t, int block, int unsigned serial);
+      if (block != word_block[t]) begin
+        bench_error($sformatf("tributary %0d block %0d arrived where block %0d was due", t, block, word_block[t]));
+        word_block[t] = block;
+      end
+      if (block == 0) begin
+        word_serial[t] = serial;
+      end else if (serial != word_serial[t]) begin
+        bench_error($sformatf("tributary %0d word mixes serial %0d and %0d (block %0d)", t, word_serial[t], serial, block));
+      end
+      word_block[t] = block + 1;
+      if (word_block[t] == map.size[t]) begin
+        word_block[t] = 0;
+        finish_word(t, word_serial[t]);
+      end
+    endfunction
+
+    function void finish_word(int t, int unsigned serial);
+      if (phase[t] == PHASE_PENDING && $realtime > phase_until[t]) begin
+        phase[t] = PHASE_NORMAL;
+      end
+      if (serial == 0) begin
+        zero_words[t]++;
+        case (phase[t])
+          PHASE_NORMAL: begin
+            underflows[t]++;
+            zero_times[t].push_back($realtime);
+            if (seamless[t]) begin
+              bench_error($sformatf("tributary %0d sent a zero word where none may be", t));
+            end
+          end
+          PHASE_PENDING: begin
+            phase[t] = PHASE_STARTUP;
+            startup_time[t] = $realtime;
+            if ($realtime < restart_time[t] + 300.0 * cycle_ns) begin
+              unsure_zero_times[t].push_back($realtime);
+            end
+          end
+          default: startup_time[t] = $realtime;
+        endcase
+        return;
+      end
+      data_words[t]++;
+      case (phase[t])
+        PHASE_NORMAL: begin
+          if (serial > last_serial[t] + 1) begin
+            gaps[t] += int'(serial - last_serial[t] - 1);
+            gap_times[t].push_back(source.word_time(t, last_serial[t] + 1));
+            gap_counts[t].push_back(int'(serial - last_serial[t] - 1));
+            if (seamless[t]) begin
+              bench_error($sformatf("tributary %0d skipped from word %0d to %0d where none may be lost", t, last_serial[t], serial));
+            end
+          end else if (serial <= last_serial[t]) begin
+            bench_error($sformatf("tributary %0d repeated or went back: word %0d after %0d", t, serial, last_serial[t]));
+          end
+        end
+        PHASE_PENDING: begin
+          if (serial <= last_serial[t]) begin
+            bench_error($sformatf("tributary %0d repeated or went back: word %0d after %0d", t, serial, last_serial[t]));
+          end else if (serial > last_serial[t] + 1) begin
+            phase[t] = PHASE_NORMAL;
+            if ($realtime < restart_time[t] + 300.0 * cycle_ns) begin
+              unsure_gap_times[t].push_back(source.word_time(t, last_serial[t] + 1));
+              unsure_gap_counts[t].push_back(int'(serial - last_serial[t] - 1));
+            end
+          end
+        end
+        default: begin
+          if (serial <= last_serial[t]) begin
+            bench_error($sformatf("tributary %0d sent old word %0d after a restart (last %0d)", t, serial, last_serial[t]));
+          end
+          phase[t] = PHASE_NORMAL;
+        end
+      endcase
+      last_serial[t] = serial;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Justification control
+    // ------------------------------------------------------------------------
+
+    function void finish_jc(int slice);
+      int t;
+      logic [7:0] jc [6];
+      t = map.jc_tributary[SLOTS_PER_SLICE * slice + frame];
+      for (int i = 0; i < 6; i++) begin
+        jc[i] = lane_jc[slice][i];
+      end
+      if (t < 0) begin
+        for (int i = 0; i < 6; i++) begin
+          if (jc[i] != 8'h00) begin
+            jc_errors++;
+            bench_error($sformatf("frame %0d lane %0d carries JC%0d = 0x%02x for no tributary", frame, slice, i + 1, jc[i]));
+          end
+        end
+        return;
+      end
+      decode_jc(t, jc);
+    endfunction
+
+    function int setting_before(int t, realtime limit);
+      int index;
+      index = 0;
+      for (int p = 0; p < settings[t].size(); p++) begin
+        if (setting_time[t][p] < limit) begin
+          index = p;
+        end
+      end
+      return index;
+    endfunction
+
+    function void decode_jc(int t, logic [7:0] jc [6]);
+      logic [13:0] field;
+      logic [13:0] trial;
+      logic [7:0]  crc;
+      logic [10:0] cnd;
+      bit          plain;
+      bit          corrupted;
+      int          matched;
+      int          cm;
+      int          first_setting;
+      int          last_setting;
+      realtime     margin;
+      impairment_t setting;
+
+      field = {jc[0], jc[1][7:2]};
+      crc = jc[2];
+      cnd = {jc[3][5:0], jc[4][4:0]};
+      jc_count[t]++;
+
+      // Reserved bits and CRC-5
+      if (jc[1][1:0] != 2'b00 || jc[3][7:6] != 2'b00 || jc[4][7:5] != 3'b000 || jc[5][7:5] != 3'b000) begin
+        jc_errors++;
+        bench_error($sformatf("tributary %0d JC reserved bits set: %02x %02x %02x %02x %02x %02x",
+                              t, jc[0], jc[1], jc[2], jc[3], jc[4], jc[5]));
+      end
+      if (jc[5][4:0] != crc5_jc(cnd)) begin
+        jc_errors++;
+        bench_error($sformatf("tributary %0d JC6 CRC-5 is 0x%02x, expected 0x%02x for CnD %0d", t, jc[5][4:0], crc5_jc(cnd), cnd));
+      end
+      if (int'(cnd) >= 16 * map.size[t]) begin
+        jc_errors++;
+        bench_error($sformatf("tributary %0d CnD %0d is out of range for %0d slots", t, cnd, map.size[t]));
+      end
+
+      // Programs that may govern this decision
+      margin = 2.0 * FRAME_CYCLES * cycle_ns;
+      last_setting = setting_before(t, $realtime);
+      first_setting = previous_jc_time[t] < 0.0 ? last_setting : setting_before(t, previous_jc_time[t] - margin);
+
+      // Corruption
+      plain = crc8_jc({jc[0], jc[1]}) == crc;
+      corrupted = 1'b0;
+      matched = -1;
+      cm = int'(field);
+      if (!plain) begin
+        for (int p = first_setting; p <= last_setting; p++) begin
+          setting = settings[t][p];
+          if (setting.corrupt_enable) begin
+            trial = field ^ setting.cm_mask;
+            if ((crc8_jc({trial, 2'b00}) ^ setting.crc_mask) == crc) begin
+              matched = p;
+              cm = int'(trial);
+            end
+          end
+        end
+        if (matched < 0) begin
+          jc_errors++;
+          bench_error($sformatf("tributary %0d JC3 0x%02x fails CRC-8 of field 0x%04x, and no programmed corruption explains it",
+                                t, crc, field));
+        end else begin
+          corrupted = 1'b1;
+          corrupted_count[t]++;
+        end
+      end
+      if (cm > CM_MAX) begin
+        jc_errors++;
+        bench_error($sformatf("tributary %0d sends Cm %0d above %0d", t, cm, CM_MAX));
+        cm = CM_MAX;
+      end
+
+      cm_next[t] = cm;
+      cnd_next[t] = int'(cnd);
+      check_spread(t, first_setting, last_setting, corrupted);
+      check_decision(t, cm, int'(cnd), corrupted, matched, first_setting, last_setting);
+      previous_cm[t] = cm;
+      previous_cnd[t] = int'(cnd);
+      previous_jc_time[t] = $realtime;
+    endfunction
+
+    // Corrupted multiframes follow the bit-reversed rate counter, which runs
+    // on through setting changes and clears only at a transmit reset
+    function void check_spread(int t, int first_setting, int last_setting, bit corrupted);
+      impairment_t setting;
+      int index;
+      if (first_setting != last_setting) begin
+        return;
+      end
+      setting = settings[t][last_setting];
+      if (!setting.corrupt_enable) begin
+        return;
+      end
+      if (spread_setting[t] < 0) begin
+        spread_setting[t] = last_setting;
+        spread_base[t] = multiframe;
+        spread_phases[t] = '1;
+      end
+      index = multiframe - spread_base[t];
+      for (int c = 0; c < 256; c++) begin
+        if (spread_phases[t][c] && corrupted_multiframe(c + index, int'(setting.rate)) != corrupted) begin
+          spread_phases[t][c] = 1'b0;
+        end
+      end
+      if (spread_phases[t] == '0) begin
+        jc_errors++;
+        bench_error($sformatf("tributary %0d corrupted multiframes do not follow the rate %0d serial (multiframe %0d, corrupted %0d)",
+                              t, setting.rate, multiframe, corrupted));
+        spread_phases[t] = '1;
+        spread_base[t] = multiframe;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Decision rules
+    // ------------------------------------------------------------------------
+
+    function void add_hypothesis(ref hypothesis_t list [$], input hypothesis_t candidate);
+      for (int i = 0; i < list.size(); i++) begin
+        if (list[i].setting == candidate.setting && list[i].impaired == candidate.impaired &&
+            list[i].held_cm == candidate.held_cm && list[i].held_cnd == candidate.held_cnd &&
+            list[i].integral_any == candidate.integral_any && list[i].integral == candidate.integral &&
+            list[i].fill == candidate.fill) begin
+          if (candidate.received < list[i].received) begin
+            list[i].received = candidate.received;
+          end
+          return;
+        end
+      end
+      list.push_back(candidate);
+    endfunction
+
+    // Receive values that the decision may have used: entries of the current
+    // generation completed before this JC, none older than the window start
+    function int received_window(int t, realtime first_limit, output int cms [$], output int cnds [$], output int indexes [$]);
+      int count;
+      int slot;
+      int lowest;
+      count = source.history_count[t];
+      lowest = -1;
+      cms.delete();
+      cnds.delete();
+      indexes.delete();
+      for (int i = (count > HISTORY_DEPTH ? count - HISTORY_DEPTH : 0); i < count; i++) begin
+        slot = i % HISTORY_DEPTH;
+        if (source.history_generation[t][slot] == source.generation[t] && source.history_time[t][slot] < first_limit) begin
+          lowest = i;
+        end
+      end
+      for (int i = (count > HISTORY_DEPTH ? count - HISTORY_DEPTH : 0); i < count; i++) begin
+        slot = i % HISTORY_DEPTH;
+        if (source.history_generation[t][slot] == source.generation[t] && source.history_time[t][slot] < $realtime && i >= lowest) begin
+          cms.push_back(source.history_cm[t][slot]);
+          cnds.push_back(source.history_cnd[t][slot]);
+          indexes.push_back(i);
+        end
+      end
+      return lowest;
+    endfunction
+
+    function void check_decision(int t, int cm, int cnd, bit corrupted, int matched, int first_setting, int last_setting);
+      hypothesis_t next [$];
+      hypothesis_t base;
+      hypothesis_t made;
+      impairment_t setting;
+      int          cms [$];
+      int          cnds [$];
+      int          indexes [$];
+      int          lowest;
+      int          size;
+      int          start;
+      int          expected;
+      int          held_cm;
+      int          held_cnd;
+      int          integral;
+      int          integral_new;
+      int          u;
+      int          low;
+      int          high;
+      bit          impaired;
+      realtime     margin;
+      string       seen;
+      bit          startup;
+
+      size = map.size[t];
+      margin = 2.0 * FRAME_CYCLES * cycle_ns;
+      lowest = received_window(t, previous_jc_time[t] < 0.0 ? $realtime : previous_jc_time[t] - margin, cms, cnds, indexes);
+
+      // A tributary without an accepted Cm since its restart has a received Cm of 0
+      if ($realtime < restart_time[t] + 3.0 * MULTIFRAME_CYCLES * cycle_ns || cms.size() == 0) begin
+        cms.push_back(0);
+        cnds.push_back(0);
+        indexes.push_back(-2);
+        if (lowest < 0) begin
+          lowest = -2;
+        end
+      end
+      startup = startup_time[t] >= previous_jc_time[t] - margin;
+
+      if (hypotheses[t].size() == 0 || lenient[t] > 0) begin
+        if (lenient[t] > 0) begin
+          lenient[t]--;
+        end
+        hypotheses[t].delete();
+        made.setting = last_setting;
+        made.impaired = settings[t][last_setting].offset_enable || settings[t][last_setting].freeze;
+        made.held_cm = made.impaired ? cm : 0;
+        made.held_cnd = made.impaired ? cnd : 0;
+        made.integral_any = 1'b1;
+        made.integral = 0;
+        made.received = -1;
+        made.fill = -1;
+        hypotheses[t].push_back(made);
+        return;
+      end
+
+      decision_checks[t]++;
+      foreach (hypotheses[t][h]) begin
+        base = hypotheses[t][h];
+        start = base.setting > first_setting ? base.setting : first_setting;
+        for (int p = start; p <= last_setting; p++) begin
+          setting = settings[t][p];
+          if (corrupted && matched != p && !(setting.corrupt_enable && setting.cm_mask == settings[t][matched].cm_mask &&
+                                             setting.crc_mask == settings[t][matched].crc_mask)) begin
+            continue;
+          end
+          if (!corrupted && setting.corrupt_enable && setting.rate >= 256) begin
+            continue;
+          end
+          impaired = setting.offset_enable || setting.freeze;
+          made = base;
+          made.setting = p;
+          if (impaired) begin
+            held_cm = base.impaired ? base.held_cm : previous_cm[t];
+            held_cnd = base.impaired ? base.held_cnd : previous_cnd[t];
+            if (held_cm < 0) begin
+              continue;
+            end
+            expected = saturate(held_cm + (setting.offset_enable ? int'(setting.offset) : 0), 0, CM_MAX);
+            if (cm == expected && cnd == held_cnd) begin
+              made.impaired = 1'b1;
+              made.held_cm = held_cm;
+              made.held_cnd = held_cnd;
+              made.fill = -1;
+              add_hypothesis(next, made);
+            end
+            continue;
+          end
+          made.impaired = 1'b0;
+          made.held_cm = 0;
+          made.held_cnd = 0;
+          made.fill = -1;
+          if (base.impaired) begin
+            made.integral_any = 1'b0;
+            made.integral = 0;
+          end
+          for (int c = 0; c < cms.size(); c++) begin
+            if (indexes[c] != -2 && indexes[c] < base.received) begin
+              continue;
+            end
+            made.received = indexes[c] == -2 ? base.received : indexes[c];
+            if (map.pass_through[t]) begin
+              if (cm == cms[c] && cnd == cnds[c]) begin
+                add_hypothesis(next, made);
+              end
+              continue;
+            end
+
+            // Start-up holds the integrator at 0 and sends the received Cm
+            if (startup && cm == cms[c] && (cnd == cnds[c] || cnd == 0)) begin
+              hypothesis_t held;
+              held = made;
+              held.integral_any = 1'b0;
+              held.integral = 0;
+              held.fill = -1;
+              add_hypothesis(next, held);
+            end
+            if (!made.integral_any) begin
+              integral = made.integral;
+              for (int e = -START_FILL; e <= START_FILL; e++) begin
+                integral_new = saturate(integral + e, -INTEGRAL_LIMIT, INTEGRAL_LIMIT);
+                u = (OUTPUT_FROM_NEW_INTEGRAL ? integral_new : integral) + 16 * e;
+                if (saturate(cms[c] + floor_div64(u), 0, CM_MAX) == cm && filter_cnd(u, size) == cnd) begin
+                  hypothesis_t grown;
+                  grown = made;
+                  grown.integral = integral_new;
+                  grown.fill = e + START_FILL;
+                  add_hypothesis(next, grown);
+                end
+              end
+            end else begin
+              low = (cm == 0) ? -INTEGRAL_LIMIT - 16 * START_FILL : 64 * (cm - cms[c]);
+              high = (cm == CM_MAX) ? INTEGRAL_LIMIT + 16 * START_FILL : 64 * (cm - cms[c]) + 63;
+              for (u = low; u <= high; u++) begin
+                if (saturate(cms[c] + floor_div64(u), 0, CM_MAX) != cm || filter_cnd(u, size) != cnd) begin
+                  continue;
+                end
+                for (int e = -START_FILL; e <= START_FILL; e++) begin
+                  hypothesis_t grown;
+                  if (OUTPUT_FROM_NEW_INTEGRAL) begin
+                    integral_new = u - 16 * e;
+                  end else begin
+                    integral_new = saturate(u - 16 * e + e, -INTEGRAL_LIMIT, INTEGRAL_LIMIT);
+                  end
+                  if (integral_new < -INTEGRAL_LIMIT || integral_new > INTEGRAL_LIMIT) begin
+                    continue;
+                  end
+                  grown = made;
+                  grown.integral_any = 1'b0;
+                  grown.integral = integral_new;
+                  grown.fill = e + START_FILL;
+                  add_hypothesis(next, grown);
+                end
+              end
+            end
+          end
+        end
+      end
+
+      if (next.size() == 0) begin
+        seen = "";
+        for (int c = 0; c < cms.size(); c++) begin
+          seen = {seen, $sformatf(" %0d/%0d", cms[c], cnds[c])};
+        end
+        jc_errors++;
+        bench_error($sformatf("tributary %0d (%0d slots, %s%s) sent Cm %0d CnD %0d in multiframe %0d; no rule explains it (previous %0d/%0d, setting %0d..%0d offset_en %0d offset %0d freeze %0d, received Cm/CnD:%s)",
+                              t, size, map.pass_through[t] ? "pass-through" : "filter", startup ? ", start-up" : "", cm, cnd, multiframe,
+                              previous_cm[t], previous_cnd[t], first_setting, last_setting,
+                              settings[t][last_setting].offset_enable, settings[t][last_setting].offset,
+                              settings[t][last_setting].freeze, seen));
+        lenient[t] = 1;
+        hypotheses[t].delete();
+        return;
+      end
+      if (next.size() > 64) begin
+        next = next[0:63];
+      end
+      hypotheses[t] = next;
+    endfunction
+
+    // Fill samples that the latest decision may have taken, -1 where unknown
+    function void decision_fills(int t, output int fills [$]);
+      fills.delete();
+      foreach (hypotheses[t][h]) begin
+        fills.push_back(hypotheses[t][h].fill);
+      end
+    endfunction
+  endclass
+
+endpackage
