@@ -1,0 +1,188 @@
+// ----------------------------------------------------------------------------
+// rx_lane.sv
+// Receive lane position, frame lock and overhead capture
+// ----------------------------------------------------------------------------
+
+module rx_lane import gmp_pkg::*; (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic [79:0] port_data,
+  input  logic        port_valid,
+  input  logic        port_frame_start,
+  output logic [79:0] lane_data,
+  output logic        lane_valid,
+  output logic [8:0]  lane_cycle,
+  output logic [1:0]  lane_row,
+  output logic [4:0]  lane_frame,
+  output logic        lane_slip,
+  output logic        locked,
+  output logic        overhead_ready,
+  output logic [4:0]  overhead_frame,
+  output logic [7:0]  overhead [6]
+);
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  logic [79:0] data_in;
+  logic        valid_in;
+  logic        frame_start_in;
+
+  always_ff @(posedge clock) begin
+    data_in <= port_data;
+    if (reset) begin
+      valid_in       <= 1'b0;
+      frame_start_in <= 1'b0;
+    end else begin
+      valid_in       <= port_valid;
+      frame_start_in <= port_frame_start;
+    end
+  end
+
+  // ==========================================================================
+  // Frame position
+  // ==========================================================================
+
+  logic row_end;
+  logic frame_end;
+  logic frame_begin;
+
+  assign row_end     = lane_cycle == 9'(ROW_CYCLES - 1);
+  assign frame_end   = row_end && lane_row == 2'(ROWS - 1);
+  assign frame_begin = valid_in && (frame_start_in || frame_end);
+
+  // The position registers describe the window in lane_data and hold
+  // through cycles without valid data. A frame start away from the end of
+  // the previous frame is a slip.
+  always_ff @(posedge clock) begin
+    lane_data <= data_in;
+    if (reset) begin
+      lane_valid <= 1'b0;
+      lane_slip  <= 1'b0;
+      lane_cycle <= 9'(ROW_CYCLES - 1);
+      lane_row   <= 2'(ROWS - 1);
+    end else begin
+      lane_valid <= valid_in;
+      lane_slip  <= valid_in && frame_start_in && !frame_end;
+      if (frame_begin) begin
+        lane_cycle <= '0;
+        lane_row   <= '0;
+      end else if (valid_in && row_end) begin
+        lane_cycle <= '0;
+        lane_row   <= lane_row + 2'd1;
+      end else if (valid_in) begin
+        lane_cycle <= lane_cycle + 9'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Multiframe indicator lock
+  // ==========================================================================
+
+  function automatic logic [4:0] following_frame(input logic [4:0] frame);
+    return (frame == 5'(FRAMES - 1)) ? 5'd0 : frame + 5'd1;
+  endfunction
+
+  logic       omfi_event;
+  logic [7:0] omfi;
+  logic       omfi_in_range;
+  logic       omfi_match;
+  logic       acquire;
+  logic [4:0] frame_following;
+  logic [4:0] omfi_following;
+  logic [4:0] candidate;
+  logic       candidate_valid;
+  logic [1:0] mismatches;
+  logic       omfi_seen;
+
+  assign omfi_event    = lane_valid && lane_row == 2'(ROWS - 1) && lane_cycle == '0;
+  assign omfi          = lane_data[15:8];
+  assign omfi_in_range = omfi < 8'(FRAMES);
+  assign omfi_match    = omfi == {3'b000, lane_frame};
+  assign acquire       = omfi_event && !locked && candidate_valid && omfi_in_range
+                      && omfi[4:0] == candidate;
+
+  // Both successors are formed ahead of the choice between them.
+  assign frame_following = following_frame(lane_frame);
+  assign omfi_following  = following_frame(omfi[4:0]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lane_frame      <= '0;
+      locked          <= 1'b0;
+      candidate       <= '0;
+      candidate_valid <= 1'b0;
+      mismatches      <= '0;
+      omfi_seen       <= 1'b0;
+    end else begin
+      if (acquire) begin
+        lane_frame <= frame_begin ? omfi_following : omfi[4:0];
+      end else if (frame_begin) begin
+        lane_frame <= frame_following;
+      end
+
+      // Lock and unlock
+      if (omfi_event && locked) begin
+        if (omfi_match) begin
+          mismatches <= '0;
+        end else if (mismatches == 2'd2) begin
+          locked          <= 1'b0;
+          mismatches      <= '0;
+          candidate       <= omfi_following;
+          candidate_valid <= omfi_in_range;
+        end else begin
+          mismatches <= mismatches + 2'd1;
+        end
+      end else if (acquire) begin
+        locked     <= 1'b1;
+        mismatches <= '0;
+      end else if (omfi_event) begin
+        candidate       <= omfi_following;
+        candidate_valid <= omfi_in_range;
+      end else if (frame_begin && !omfi_seen) begin
+        // A frame cut short before its indicator breaks the pair.
+        candidate_valid <= 1'b0;
+      end
+
+      // Indicator seen in this frame
+      if (frame_begin) begin
+        omfi_seen <= 1'b0;
+      end else if (omfi_event) begin
+        omfi_seen <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Justification overhead capture
+  // ==========================================================================
+
+  logic capture;
+
+  assign capture = lane_valid && lane_cycle == '0 && lane_row != 2'(ROWS - 1);
+
+  // Column 16 carries JC1 to JC3, column 15 carries JC4 to JC6.
+  always_ff @(posedge clock) begin
+    for (int r = 0; r < 3; r++) begin
+      if (capture && lane_row == 2'(r)) begin
+        overhead[r]     <= lane_data[15:8];
+        overhead[r + 3] <= lane_data[7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      overhead_ready <= 1'b0;
+      overhead_frame <= '0;
+    end else begin
+      overhead_ready <= capture && lane_row == 2'd2;
+      if (capture && lane_row == 2'd2) begin
+        overhead_frame <= lane_frame;
+      end
+    end
+  end
+
+endmodule
