@@ -1,0 +1,121 @@
+// ----------------------------------------------------------------------------
+// tx_distributor.sv
+// Transmit accumulators driven by the chosen Cm
+// ----------------------------------------------------------------------------
+
+module tx_distributor import gmp_pkg::*; (
+  input  logic                   clock,
+  input  logic                   reset,
+  input  logic                   multiframe_boundary,
+  input  logic                   round_start_1,
+  input  logic                   multiframe_first_1,
+
+  // Cm carried by each lane's overhead in the current frame
+  input  logic                   sent_load,
+  input  logic [SLICES-1:0]      sent_valid,
+  input  logic [6:0]             sent_tributary [SLICES],
+  input  logic [CM_BITS-1:0]     sent_cm        [SLICES],
+
+  output logic [TRIBUTARIES-1:0] data_word,
+  output logic [CM_BITS-1:0]     cm_sent [TRIBUTARIES]);
+
+  localparam int LANE_BITS = $clog2(SLICES);
+
+  // A sum of 952 or more wraps, which adds 72 modulo 1024.
+  localparam logic [CM_BITS-1:0] WRAP_STEP = CM_BITS'((2 ** CM_BITS) - POSITIONS);
+
+  logic [CM_BITS-1:0]   cm_current  [TRIBUTARIES];
+  logic [CM_BITS-1:0]   accumulator [TRIBUTARIES];
+  logic [CM_BITS-1:0]   accumulator_next [TRIBUTARIES];
+  logic [TRIBUTARIES-1:0] wrap;
+
+  // Cm for the next multiframe, one lane a cycle
+  logic                 writing;
+  logic [LANE_BITS-1:0] write_lane;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      writing    <= 1'b0;
+      write_lane <= '0;
+    end else if (sent_load) begin
+      writing    <= 1'b1;
+      write_lane <= '0;
+    end else if (writing) begin
+      write_lane <= write_lane + 1'b1;
+      if (write_lane == LANE_BITS'(SLICES - 1)) begin
+        writing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        cm_sent[t] <= '0;
+      end
+    end else if (writing && sent_valid[write_lane]) begin
+      cm_sent[sent_tributary[write_lane]] <= sent_cm[write_lane];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        cm_current[t] <= '0;
+      end
+    end else if (multiframe_boundary) begin
+      cm_current <= cm_sent;
+    end
+  end
+
+  // Accumulators, all updated in the round start cycle
+  always_comb begin
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      logic [CM_BITS-1:0] base;
+      logic [CM_BITS:0]   sum;
+      base    = multiframe_first_1 ? '0 : accumulator[t];
+      sum     = {1'b0, base} + {1'b0, cm_current[t]};
+      wrap[t] = (sum >= (CM_BITS+1)'(POSITIONS));
+      accumulator_next[t] = wrap[t] ? sum[CM_BITS-1:0] + WRAP_STEP : sum[CM_BITS-1:0];
+    end
+  end
+
+  // The new position is data exactly when the sum wrapped
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      data_word <= '0;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        accumulator[t] <= '0;
+      end
+    end else if (round_start_1) begin
+      accumulator <= accumulator_next;
+      data_word   <= wrap;
+    end
+  end
+
+  // Accumulator update checks
+  int   expected [TRIBUTARIES];
+  logic checking;
+  logic updated;
+
+  always_ff @(posedge clock) begin
+    checking <= !reset;
+    updated  <= round_start_1;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (round_start_1) begin
+        expected[t] <= ((multiframe_first_1 ? 0 : int'(accumulator[t])) + int'(cm_current[t])) % POSITIONS;
+      end else begin
+        expected[t] <= int'(accumulator[t]);
+      end
+      if (checking && !reset) begin
+        assert (int'(accumulator[t]) == expected[t])
+          else $error("accumulator %0d changed outside a round start or not as (acc + Cm) mod %0d", t, POSITIONS);
+        if (updated) begin
+          assert (data_word[t] == (accumulator[t] < cm_current[t]))
+            else $error("data flag %0d differs from acc < Cm", t);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// ----------------------------------------------------------------------------
+// tx_map.sv
+// Transmit slot map, modes and map change holds
+// ----------------------------------------------------------------------------
+
+module tx_map import gmp_pkg::*; (
+  input  logic                   clock,
+  input  logic                   reset,
+  input  logic                   multiframe_boundary,
+
+  // Committed map from configuration
+  input  logic                   map_request_toggle,
+  input  logic [7:0]             committed_slot_map [SLOTS],
+  input  logic [TRIBUTARIES-1:0] committed_pass_through,
+  output logic                   map_taken_toggle,
+  input  logic                   release_toggle,
+
+  // Slot look-up
+  input  logic                   block_start_1,
+  input  logic [4:0]             block_slot_1,
+  output logic [6:0]             slot_tributary_2 [SLICES],
+  output logic [SLICES-1:0]      slot_assigned_2,
+
+  // Column scan for decisions
+  input  logic [4:0]             scan_column,
+  output logic [7:0]             scan_entry [SLICES],
+
+  // Tributary modes and holds
+  output logic [TRIBUTARIES-1:0] pass_through,
+  output logic [TRIBUTARIES-1:0] held,
+  output logic [TRIBUTARIES-1:0] restart_tributaries);
+
+  logic [7:0]             slot_map [SLOTS];
+  logic [TRIBUTARIES-1:0] touched;
+  logic                   request_seen;
+  logic                   release_seen;
+  logic                   retake;
+  logic                   walking;
+  logic                   armed;
+  logic                   release_armed;
+  logic [6:0]             walk_slot;
+  logic [7:0]             walk_old;
+  logic [7:0]             walk_new;
+
+  assign map_taken_toggle = request_seen;
+
+  // Entries naming no tributary count as unassigned
+  function automatic logic [7:0] checked(input logic [7:0] entry);
+    return (entry[7] && entry[6:0] < 7'(TRIBUTARIES)) ? entry : 8'h00;
+  endfunction
+
+  // Change walk, one slot a cycle, entries registered before the marking
+  logic       walk_entry_valid;
+  logic       walk_last;
+  logic [7:0] walk_old_entry;
+  logic [7:0] walk_new_entry;
+
+  assign walk_old = slot_map[walk_slot];
+  assign walk_new = checked(committed_slot_map[walk_slot]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      walking          <= 1'b0;
+      walk_slot        <= '0;
+      walk_entry_valid <= 1'b0;
+      walk_last        <= 1'b0;
+      walk_old_entry   <= '0;
+      walk_new_entry   <= '0;
+    end else begin
+      walk_entry_valid <= walking;
+      walk_last        <= walking && walk_slot == 7'(SLOTS - 1);
+      walk_old_entry   <= walk_old;
+      walk_new_entry   <= walk_new;
+      if (walking) begin
+        walk_slot <= walk_slot + 1'b1;
+        if (walk_slot == 7'(SLOTS - 1)) begin
+          walking   <= 1'b0;
+          walk_slot <= '0;
+        end
+      end else if (!armed && !retake && !walk_entry_valid && map_request_toggle != request_seen) begin
+        walking   <= 1'b1;
+        walk_slot <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      armed   <= 1'b0;
+      touched <= '0;
+    end else if (walk_entry_valid) begin
+      if (walk_old_entry != walk_new_entry) begin
+        if (walk_old_entry[7]) begin
+          touched[walk_old_entry[6:0]] <= 1'b1;
+        end
+        if (walk_new_entry[7]) begin
+          touched[walk_new_entry[6:0]] <= 1'b1;
+        end
+      end
+      if (walk_last) begin
+        armed <= 1'b1;
+      end
+    end else if (armed && multiframe_boundary) begin
+      armed   <= 1'b0;
+      touched <= '0;
+    end
+  end
+
+  // Switch at the multiframe boundary
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      retake       <= 1'b1;
+      request_seen <= 1'b0;
+      pass_through <= '0;
+      for (int g = 0; g < SLOTS; g++) begin
+        slot_map[g] <= '0;
+      end
+    end else if ((retake || armed) && multiframe_boundary) begin
+      retake       <= 1'b0;
+      request_seen <= map_request_toggle;
+      pass_through <= committed_pass_through;
+      for (int g = 0; g < SLOTS; g++) begin
+        slot_map[g] <= checked(committed_slot_map[g]);
+      end
+    end
+  end
+
+  // Holds and release
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      held                <= '0;
+      release_seen        <= release_toggle;
+      release_armed       <= 1'b0;
+      restart_tributaries <= '0;
+    end else begin
+      restart_tributaries <= '0;
+      if (release_toggle != release_seen) begin
+        release_seen        <= release_toggle;
+        release_armed       <= 1'b1;
+        restart_tributaries <= held;
+      end else if (multiframe_boundary) begin
+        if (armed) begin
+          held <= held | touched;
+        end else if (release_armed) begin
+          held          <= '0;
+          release_armed <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Slot look-up
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_assigned_2 <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        slot_tributary_2[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        slot_tributary_2[s] <= slot_map[SLOTS_PER_SLICE * s + int'(block_slot_1)][6:0];
+        slot_assigned_2[s]  <= block_start_1 && slot_map[SLOTS_PER_SLICE * s + int'(block_slot_1)][7];
+      end
+    end
+  end
+
+  // Column scan
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      scan_entry[s] = slot_map[SLOTS_PER_SLICE * s + int'(scan_column)];
+    end
+  end
+
+endmodule

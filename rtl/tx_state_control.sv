@@ -1,0 +1,283 @@
+// ----------------------------------------------------------------------------
+// tx_state_control.sv
+// Transmit state memories, counter flush and register access
+// ----------------------------------------------------------------------------
+
+module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
+  input  logic                    clock,
+  input  logic                    reset,
+  output logic                    ready,
+
+  // Transmit state memory
+  output logic                    state_enable,
+  output logic                    state_write_enable,
+  output logic [6:0]              state_address,
+  output logic [63:0]             state_write_data,
+  input  logic [63:0]             state_read_data,
+
+  // Impairment program memory
+  output logic                    program_enable,
+  output logic                    program_write_enable,
+  output logic [6:0]              program_address,
+  output logic [63:0]             program_write_data,
+  input  logic [63:0]             program_read_data,
+
+  // Decisions
+  input  logic                    decision_request,
+  input  logic [6:0]              decision_tributary,
+  output logic                    decision_grant,
+  input  logic                    decision_write,
+  input  logic [63:0]             decision_write_data,
+  output logic                    decision_finished,
+
+  // Underflow flush
+  output logic [6:0]              pending_tributary,
+  input  logic [PENDING_BITS-1:0] pending_count,
+  input  logic [TRIBUTARIES-1:0]  pending_waiting,
+  output logic                    flush_done,
+
+  // Register access
+  input  logic                    access_request,
+  input  logic                    access_write,
+  input  logic [10:0]             access_address,
+  input  logic [31:0]             access_write_data,
+  output logic                    access_done,
+  output logic [31:0]             access_read_data,
+  input  logic [CM_BITS-1:0]      cm_sent [TRIBUTARIES]);
+
+  typedef enum logic [3:0] {
+    SWEEP,
+    IDLE,
+    DECISION,
+    FLUSH_WAIT,
+    FLUSH_TAKE,
+    FLUSH_WRITE,
+    ACCESS_WAIT,
+    ACCESS_DATA
+  } phase_t;
+
+  phase_t                   phase;
+  logic [6:0]               row;
+  logic [1:0]               wait_count;
+  logic [6:0]               flush_tributary;
+  logic [6:0]               flush_following;
+  logic                     flush_candidate;
+  logic                     flush_advance;
+  logic [PENDING_BITS-1:0]  flush_amount;
+  logic                     prefer_flush;
+  logic [6:0]               decision_row;
+  logic [31:0]              staged_low;
+
+  // Access decode
+  logic                     access_open;
+  logic                     access_status;
+  logic                     access_high;
+  logic [6:0]               access_tributary;
+  logic                     access_mapped;
+  logic                     access_status_latched;
+  logic                     access_high_latched;
+  logic [6:0]               access_tributary_latched;
+  logic                     access_reading;
+  logic [CM_BITS-1:0]       access_cm;
+  logic [PENDING_BITS-1:0]  access_pending;
+
+  assign access_open      = access_request && !access_done;
+  assign access_status    = access_address[10];
+  assign access_tributary = access_address[9:3];
+  assign access_high      = access_address[2];
+  assign access_mapped    = access_tributary < 7'(TRIBUTARIES) && access_address[1:0] == 2'b00;
+
+  // Arbitration
+  logic grant_decision;
+  logic grant_access;
+  logic grant_flush;
+
+  assign grant_decision  = (phase == IDLE) && decision_request;
+  assign grant_access    = (phase == IDLE) && !decision_request && access_open && !(prefer_flush && flush_candidate);
+  assign grant_flush     = (phase == IDLE) && !decision_request && !grant_access && flush_candidate;
+  assign decision_grant  = grant_decision;
+  assign flush_advance   = (phase == FLUSH_WRITE) || (phase == IDLE && !grant_decision && !grant_access && !grant_flush);
+
+  assign pending_tributary = access_reading ? access_tributary_latched : flush_tributary;
+  assign flush_done        = (phase == FLUSH_TAKE);
+  assign decision_finished = (phase == DECISION) && decision_write;
+  assign ready             = (phase != SWEEP);
+
+  // Flush scan, the candidate taken a cycle ahead
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      flush_tributary <= '0;
+      flush_following <= 7'd1;
+      flush_candidate <= 1'b0;
+    end else if (flush_advance) begin
+      flush_tributary <= flush_following;
+      flush_following <= (flush_following == 7'(TRIBUTARIES - 1)) ? '0 : flush_following + 1'b1;
+      flush_candidate <= pending_waiting[flush_following];
+    end else begin
+      flush_candidate <= pending_waiting[flush_tributary];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      phase                    <= SWEEP;
+      row                      <= '0;
+      wait_count               <= '0;
+      prefer_flush             <= 1'b0;
+      decision_row             <= '0;
+      staged_low               <= '0;
+      flush_amount             <= '0;
+      access_done              <= 1'b0;
+      access_read_data         <= '0;
+      access_status_latched    <= 1'b0;
+      access_high_latched      <= 1'b0;
+      access_tributary_latched <= '0;
+      access_reading           <= 1'b0;
+      access_cm                <= '0;
+      access_pending           <= '0;
+      state_enable             <= 1'b0;
+      state_write_enable       <= 1'b0;
+      state_address            <= '0;
+      state_write_data         <= '0;
+      program_enable           <= 1'b0;
+      program_write_enable     <= 1'b0;
+      program_address          <= '0;
+      program_write_data       <= '0;
+    end else begin
+      state_enable         <= 1'b0;
+      state_write_enable   <= 1'b0;
+      program_enable       <= 1'b0;
+      program_write_enable <= 1'b0;
+      if (!access_request) begin
+        access_done <= 1'b0;
+      end
+
+      case (phase)
+
+        // Clear both memories after reset
+        SWEEP: begin
+          state_enable         <= 1'b1;
+          state_write_enable   <= 1'b1;
+          state_address        <= row;
+          state_write_data     <= '0;
+          program_enable       <= 1'b1;
+          program_write_enable <= 1'b1;
+          program_address      <= row;
+          program_write_data   <= '0;
+          row                  <= row + 1'b1;
+          if (row == '1) begin
+            phase <= IDLE;
+          end
+        end
+
+        IDLE: begin
+          if (grant_decision) begin
+            state_enable    <= 1'b1;
+            state_address   <= decision_tributary;
+            program_enable  <= 1'b1;
+            program_address <= decision_tributary;
+            decision_row    <= decision_tributary;
+            phase           <= DECISION;
+          end else if (grant_access) begin
+            prefer_flush             <= 1'b1;
+            access_status_latched    <= access_status;
+            access_high_latched      <= access_high;
+            access_tributary_latched <= access_tributary;
+            if (!access_mapped) begin
+              access_read_data <= '0;
+              access_done      <= 1'b1;
+            end else if (access_write) begin
+              if (!access_status && !access_high) begin
+                staged_low <= access_write_data & LOW_FIELDS;
+              end else if (!access_status) begin
+                program_enable       <= 1'b1;
+                program_write_enable <= 1'b1;
+                program_address      <= access_tributary;
+                program_write_data   <= {access_write_data & HIGH_FIELDS, staged_low};
+              end
+              access_done <= 1'b1;
+            end else begin
+              state_enable    <= access_status;
+              state_address   <= access_tributary;
+              program_enable  <= !access_status;
+              program_address <= access_tributary;
+              access_reading  <= 1'b1;
+              wait_count      <= '0;
+              phase           <= ACCESS_WAIT;
+            end
+          end else if (grant_flush) begin
+            prefer_flush   <= 1'b0;
+            state_enable   <= 1'b1;
+            state_address  <= flush_tributary;
+            wait_count     <= '0;
+            phase          <= FLUSH_WAIT;
+          end
+        end
+
+        // Decision in flight, memories held until its row is written
+        DECISION: begin
+          if (decision_write) begin
+            state_enable       <= 1'b1;
+            state_write_enable <= 1'b1;
+            state_address      <= decision_row;
+            state_write_data   <= decision_write_data;
+            phase              <= IDLE;
+          end
+        end
+
+        FLUSH_WAIT: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 2'd1) begin
+            phase <= FLUSH_TAKE;
+          end
+        end
+
+        // Pending count taken and restarted in the same cycle
+        FLUSH_TAKE: begin
+          flush_amount <= pending_count;
+          phase        <= FLUSH_WRITE;
+        end
+
+        FLUSH_WRITE: begin
+          state_enable       <= 1'b1;
+          state_write_enable <= 1'b1;
+          state_address      <= flush_tributary;
+          state_write_data   <= state_read_data;
+          state_write_data[UNDERFLOW_LOW +: 16] <= state_read_data[UNDERFLOW_LOW +: 16] + 16'(flush_amount);
+          phase              <= IDLE;
+        end
+
+        // Counter and Cm taken while the row is read
+        ACCESS_WAIT: begin
+          access_cm      <= cm_sent[access_tributary_latched];
+          access_pending <= pending_count;
+          wait_count     <= wait_count + 1'b1;
+          if (wait_count == 2'd1) begin
+            phase <= ACCESS_DATA;
+          end
+        end
+
+        ACCESS_DATA: begin
+          if (access_status_latched && access_high_latched) begin
+            access_read_data <= {16'h0000, state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending)};
+          end else if (access_status_latched) begin
+            access_read_data <= {6'b000000,
+                                 state_read_data[FILL_LOW +: POINTER_BITS],
+                                 state_read_data[CND_SENT_LOW +: CND_BITS],
+                                 access_cm};
+          end else if (access_high_latched) begin
+            access_read_data <= program_read_data[63:32] & HIGH_FIELDS;
+          end else begin
+            access_read_data <= program_read_data[31:0] & LOW_FIELDS;
+          end
+          access_done    <= 1'b1;
+          access_reading <= 1'b0;
+          phase          <= IDLE;
+        end
+
+        default: phase <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
