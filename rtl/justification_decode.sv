@@ -83,8 +83,6 @@ module justification_decode import gmp_pkg::*; (
   logic [SLICES-1:0] pending;
   step_t             step;
   logic [1:0]        slice;
-  logic [4:0]        probe_slot;
-  logic [1:0]        probe_slice;
   logic              probe_last;
   logic              pick;
   logic [1:0]        pick_slice;
@@ -101,8 +99,7 @@ module justification_decode import gmp_pkg::*; (
 
   assign pick          = cleared && !walking && step == IDLE && |pending;
   assign overhead_busy = step == LOOKUP || step == SCAN;
-  assign overhead_slot = 7'(SLOTS_PER_SLICE) * 7'(probe_slice) + 7'(probe_slot);
-  assign probe_last    = probe_slot == 5'(SLOTS_PER_SLICE - 1) && probe_slice == 2'(SLICES - 1);
+  assign probe_last    = overhead_slot == 7'(SLOTS - 1);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -149,18 +146,16 @@ module justification_decode import gmp_pkg::*; (
     end
   end
 
-  // Probe position
+  // Probe position, g = 20 slice + slot, stepped in (slot, slice) order
   always_ff @(posedge clock) begin
     if (pick) begin
-      slice       <= pick_slice;
-      probe_slice <= pick_slice;
-      probe_slot  <= overhead_frame[pick_slice];
+      slice         <= pick_slice;
+      overhead_slot <= 7'(SLOTS_PER_SLICE) * 7'(pick_slice) + 7'(overhead_frame[pick_slice]);
     end else if (step == LOOKUP || step == SCAN) begin
-      if (probe_slice == 2'(SLICES - 1)) begin
-        probe_slice <= '0;
-        probe_slot  <= probe_slot + 5'd1;
+      if (overhead_slot >= 7'(SLOTS_PER_SLICE * (SLICES - 1))) begin
+        overhead_slot <= overhead_slot - 7'(SLOTS_PER_SLICE * (SLICES - 1) - 1);
       end else begin
-        probe_slice <= probe_slice + 2'd1;
+        overhead_slot <= overhead_slot + 7'(SLOTS_PER_SLICE);
       end
     end
     if (step == LOOKUP) begin
@@ -274,12 +269,12 @@ module justification_decode import gmp_pkg::*; (
 
   logic [6:0] clear_row;
   logic       engine_port;
-  logic       access_issue;
+  logic       access_start;
   logic       access_busy;
   logic [2:0] access_flight;
 
   assign engine_port  = !cleared || step == READ || step == MERGE;
-  assign access_issue = access_request && !access_busy && !engine_port;
+  assign access_start = access_request && !access_busy && !engine_port;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -309,15 +304,15 @@ module justification_decode import gmp_pkg::*; (
         history_write_enable <= 1'b1;
         history_address      <= tributary;
         history_write_data   <= {crc5_errors, crc8_errors, record};
-      end else if (access_issue) begin
+      end else if (access_start) begin
         history_enable  <= 1'b1;
         history_address <= access_row;
       end
 
       // Register read in flight
-      access_flight <= {access_flight[1:0], access_issue};
+      access_flight <= {access_flight[1:0], access_start};
       access_valid  <= access_flight[2];
-      if (access_issue) begin
+      if (access_start) begin
         access_busy <= 1'b1;
       end else if (access_flight[2]) begin
         access_busy <= 1'b0;

@@ -59,7 +59,7 @@ module rx_counters import gmp_pkg::*; (
   logic [3:0] flush_pending;
   logic [6:0] flush_row;
   logic [6:0] clear_row;
-  logic       access_issue;
+  logic       access_start;
   logic       access_busy;
   logic [2:0] access_flight;
 
@@ -72,7 +72,7 @@ module rx_counters import gmp_pkg::*; (
     end
   end
 
-  assign access_issue = cleared && access_request && !access_busy
+  assign access_start = cleared && access_request && !access_busy
                      && (flush_phase == 2'd1 || flush_phase == 2'd2);
 
   always_ff @(posedge clock) begin
@@ -115,16 +115,16 @@ module rx_counters import gmp_pkg::*; (
           counter_write_enable <= 1'b1;
           counter_address      <= flush_row;
           counter_write_data   <= {48'h0, counter_read_data[15:0] + 16'(flush_amount)};
-        end else if (access_issue) begin
+        end else if (access_start) begin
           counter_enable  <= 1'b1;
           counter_address <= access_row;
         end
       end
 
       // Register read in flight
-      access_flight <= {access_flight[1:0], access_issue};
+      access_flight <= {access_flight[1:0], access_start};
       access_valid  <= access_flight[2];
-      if (access_issue) begin
+      if (access_start) begin
         access_busy <= 1'b1;
       end else if (access_flight[2]) begin
         access_busy <= 1'b0;

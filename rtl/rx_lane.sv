@@ -48,13 +48,13 @@ module rx_lane import gmp_pkg::*; (
   logic frame_end;
   logic frame_begin;
 
-  assign row_end     = lane_cycle == 9'(ROW_CYCLES - 1);
   assign frame_end   = row_end && lane_row == 2'(ROWS - 1);
   assign frame_begin = valid_in && (frame_start_in || frame_end);
 
   // The position registers describe the window in lane_data and hold
   // through cycles without valid data. A frame start away from the end of
-  // the previous frame is a slip.
+  // the previous frame is a slip. The end of a row is flagged one window
+  // ahead.
   always_ff @(posedge clock) begin
     lane_data <= data_in;
     if (reset) begin
@@ -62,17 +62,21 @@ module rx_lane import gmp_pkg::*; (
       lane_slip  <= 1'b0;
       lane_cycle <= 9'(ROW_CYCLES - 1);
       lane_row   <= 2'(ROWS - 1);
+      row_end    <= 1'b1;
     end else begin
       lane_valid <= valid_in;
       lane_slip  <= valid_in && frame_start_in && !frame_end;
       if (frame_begin) begin
         lane_cycle <= '0;
         lane_row   <= '0;
+        row_end    <= 1'b0;
       end else if (valid_in && row_end) begin
         lane_cycle <= '0;
         lane_row   <= lane_row + 2'd1;
+        row_end    <= 1'b0;
       end else if (valid_in) begin
         lane_cycle <= lane_cycle + 9'd1;
+        row_end    <= lane_cycle == 9'(ROW_CYCLES - 2);
       end
     end
   end

@@ -112,6 +112,7 @@ module store_write import gmp_pkg::*; (
 
   // Lanes r and r + 1 take bytes 0 and 1 for half A but bytes 8 and 9 for
   // half B, so the two halves get separate rotations.
+  logic [7:0] transport_bytes [10];
   logic [7:0] a_bytes [8];
   logic [7:0] b_bytes [8];
   logic [7:0] a_mask;
@@ -121,8 +122,6 @@ module store_write import gmp_pkg::*; (
   assign rotation = {transport_step, 1'b0};
   assign a_mask   = 8'hFF << rotation;
   assign b_mask   = ~(8'hFC << rotation);
-
-  logic [7:0] transport_bytes [10];
 
   always_comb begin
     for (int i = 0; i < 10; i++) begin

@@ -62,13 +62,14 @@ module write_pointer import gmp_pkg::*; (
   logic [TRIBUTARIES-1:0]  take;
   logic [TRIBUTARIES-1:0]  word_open;
   logic [TRIBUTARIES-1:0]  complete;
-  logic [3:0]              round_end_stage;
+  logic [4:0]              round_end_stage;
   logic                    round_closed;
   logic                    round_written;
 
-  // Round end at the decision stage and at the store registers
+  // Round end at the decision stage, and one cycle after its last block has
+  // been written into the macro
   assign round_closed  = round_end_stage[0];
-  assign round_written = round_end_stage[3];
+  assign round_written = round_end_stage[4];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -76,7 +77,7 @@ module write_pointer import gmp_pkg::*; (
       round_end_stage <= '0;
     end else begin
       run_decision    <= run;
-      round_end_stage <= {round_end_stage[2:0], round_end};
+      round_end_stage <= {round_end_stage[3:0], round_end};
     end
   end
 
@@ -128,9 +129,9 @@ module write_pointer import gmp_pkg::*; (
       end
     end
 
-    // Every word accepted in a round is published once the round's last
-    // block is in the macro. The published pointer is kept in Gray code and
-    // never passes the local pointer.
+    // Every word accepted in a round is published one cycle after the round's
+    // last block was written into the macro. The published pointer is kept
+    // in Gray code and never passes the local pointer.
     always_ff @(posedge clock) begin
       if (reset || hold) begin
         write_pointer_gray[t] <= '0;
