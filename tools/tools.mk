@@ -1,0 +1,33 @@
+# ------------------------------------------------------------------------------
+# tools.mk
+# Tool commands of the build, one variable a step
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS  ?= 4
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+SYNTH_TOOL     = gatesyn
+LAYOUT_TOOL    = laypnr
+SIM_TOOL       = poppy
+EQUIV_TOOL     = eqcheck
+OPEN_TOOL      = openroad
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+# Synthesis: design top, output folder, constraints and sources from the
+# caller, as SYNTH_TOP, SYNTH_DIR, SYNTH_SDC and SYNTH_RTL.
+SYNTHESIZE = DESIGN_TOP=$(SYNTH_TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) \
+             SYNTH_RTL="$(SYNTH_RTL)" PLATFORM_DIR=$(PLATFORM_DIR) \
+             SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synthesis.tcl
+
+# Layout stage: an OpenROAD Tcl script, with the stage folder in FLOW_DIR.
+LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit
+
+# Pictures and plain reads of a DEF.
+READ_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) $(OPEN_TOOL) -exit
