@@ -1,0 +1,256 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl
+# Outline, macros, store channels, taps and pins
+# ------------------------------------------------------------------------------
+
+source flow/libraries.tcl
+source flow/settings.tcl
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+foreach lib $corner_libs(slow) {
+    read_liberty $lib
+}
+read_verilog $flow_dir/synth.v
+link_design gmp_port
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+proc is_store_logic {name} {
+    global store_logic_patterns
+    foreach pattern $store_logic_patterns {
+        if {[regexp $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set cell_area        0.0
+set store_logic_area 0.0
+set macro_area       0.0
+set band_macro_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        if {[regexp $store_pattern [$inst getName]]} {
+            set band_macro_area [expr {$band_macro_area + $area}]
+        }
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        if {[is_store_logic [$inst getName]]} {
+            set store_logic_area [expr {$store_logic_area + $area}]
+        }
+    }
+}
+
+# Cells and macros over the core at the starting utilization, east-west twice
+# as long as north-south, on whole rows and sites.
+set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_rows   [expr {int(ceil(sqrt($core_area * $core_aspect) / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites  [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_width  [expr {$core_sites * $site_width}]
+
+# Store columns need their channel wide enough to keep taps in its rows.
+set store_master [[ord::get_db] findMaster fakeregfile_128x64]
+set store_width  [expr {[$store_master getWidth] / double($dbu)}]
+set store_height [expr {[$store_master getHeight] / double($dbu)}]
+set column_pitch [expr {$core_width / $store_columns}]
+if {$column_pitch - $store_width - $macro_halo_x < $channel_min_width} {
+    set core_sites   [expr {int(ceil($store_columns * ($store_width + $macro_halo_x + $channel_min_width) / $site_width))}]
+    set core_width   [expr {$core_sites * $site_width}]
+    set column_pitch [expr {$core_width / $store_columns}]
+}
+
+# The band holds only the store and its routing logic, so the rest of the
+# logic and the south macros must fit below it at the same utilization. Where
+# they would not, the core grows north-south and the band stays as it is.
+set band_height  [expr {$store_rows * $store_height + $macro_halo_y + $row_height}]
+set south_area   [expr {($cell_area - $store_logic_area + $macro_area - $band_macro_area) / $core_utilization}]
+set south_rows   [expr {int(ceil(($south_area / $core_width + $band_height) / $row_height))}]
+if {$south_rows > $core_rows} {
+    set core_rows   $south_rows
+    set core_height [expr {$core_rows * $row_height}]
+}
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $core_margin}]
+set die_y1  [expr {$core_y1 + $core_margin}]
+
+initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
+                     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+                     -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "outline: core %.2f x %.2f um, cells %.0f um2 (store logic %.0f um2), macros %.0f um2, utilization %.1f%%" \
+    $core_width $core_height $cell_area $store_logic_area $macro_area \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ------------------------------------------------------------------------------
+# Store band
+# ------------------------------------------------------------------------------
+
+# Macros by master and name: store index from the generate loop, state macros by
+# the side that owns them.
+set store_macros    {}
+set context_macros  {}
+set receive_macros  {}
+set transmit_macros {}
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeregfile_128x64" && [regexp $store_pattern $name -> index]} {
+        lappend store_macros [list $index $name]
+    } elseif {$master eq "fakeregfile_128x64" && [regexp $context_pattern $name]} {
+        lappend context_macros $name
+    } elseif {$master eq "fakeram7_128x64" && [regexp $receive_state_pattern $name]} {
+        lappend receive_macros $name
+    } elseif {$master eq "fakeram7_128x64" && [regexp $transmit_state_pattern $name]} {
+        lappend transmit_macros $name
+    }
+}
+set store_macros [lsort -integer -index 0 $store_macros]
+if {[llength $store_macros] != $store_columns * $store_rows || [llength $context_macros] != 1
+    || [llength $receive_macros] != 2 || [llength $transmit_macros] != 2} {
+    error "macros found: store [llength $store_macros], context [llength $context_macros],\
+        receive state [llength $receive_macros], transmit state [llength $transmit_macros]"
+}
+
+proc snap {value step} {
+    expr {floor($value / $step + 1e-6) * $step}
+}
+
+# North row flush with the core's top edge, south row right below it. Each
+# macro stands at the east end of its column, its channel west of it.
+set north_y [expr {$core_y0 + [snap [expr {$core_height - $store_height}] $row_height]}]
+set south_y [expr {$core_y0 + [snap [expr {$north_y - $store_height - $core_y0}] $row_height]}]
+set channels {}
+foreach entry $store_macros {
+    lassign $entry index name
+    set column [expr {$index / $store_rows}]
+    set row    [expr {$index % $store_rows}]
+    set x [expr {$core_x0 + [snap [expr {($column + 1) * $column_pitch - $store_width}] $site_width]}]
+    set y [expr {$row == 0 ? $south_y : $north_y}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $store_orientation
+    if {$row == 0} {
+        set left [expr {$column == 0 ? $core_x0 : $core_x0 + $column * $column_pitch}]
+        lappend channels [list $left $south_y [expr {$x - $macro_halo_x}] $core_y1]
+    }
+}
+set band_bottom [expr {$south_y - $macro_halo_y}]
+
+# ------------------------------------------------------------------------------
+# State and context macros
+# ------------------------------------------------------------------------------
+
+set state_width  [expr {[[[ord::get_db] findMaster fakeram7_128x64] getWidth] / double($dbu)}]
+set inset        [snap [expr {$state_inset * $core_width}] $site_width]
+
+# Receive pair near the west edge, transmit pair near the east edge, each as
+# one macro facing west and one facing east.
+set receive_macros  [lsort $receive_macros]
+set transmit_macros [lsort $transmit_macros]
+set x [expr {$core_x0 + $inset}]
+place_macro -macro_name [lindex $receive_macros 0] -location [list $x $core_y0] -orientation R0
+place_macro -macro_name [lindex $receive_macros 1] -location [list [expr {$x + $state_width}] $core_y0] -orientation MY
+set x [expr {$core_x1 - $inset - 2 * $state_width}]
+place_macro -macro_name [lindex $transmit_macros 0] -location [list $x $core_y0] -orientation R0
+place_macro -macro_name [lindex $transmit_macros 1] -location [list [expr {$x + $state_width}] $core_y0] -orientation MY
+
+# Context macro in the middle of the south edge.
+set x [snap [expr {($core_x0 + $core_x1 - $store_width) / 2}] $site_width]
+place_macro -macro_name [lindex $context_macros 0] -location [list $x $core_y0] -orientation $context_orientation
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Store channels
+# ------------------------------------------------------------------------------
+
+# The channels take the store routing logic alone, so that other logic leaves
+# room for the escape routes of the macro pins.
+set region [odb::dbRegion_create $block store_channels]
+$region setRegionType EXCLUSIVE
+foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+set group [odb::dbGroup_create $region store_logic]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [is_store_logic [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+
+set channel_area 0.0
+foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    set channel_area [expr {$channel_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+puts [format "store channels: %.0f um2, store logic %.0f um2 (%.0f%%)" \
+    $channel_area $store_logic_area [expr {100 * $store_logic_area / $channel_area}]]
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+        -tapcell_master TAPCELL_ASAP7_75t_R \
+        -endcap_master TAPCELL_ASAP7_75t_R \
+        -halo_width_x $macro_halo_x \
+        -halo_width_y $macro_halo_y
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Receive and transmit pins stay on the south part of their edges, next to
+# their logic. The band's edges belong to the macros and channels.
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+
+set corner_names [port_names $corner_pins]
+set side_low     [expr {$core_y0 + $corner_length}]
+set side_high    $band_bottom
+foreach {edge patterns} $pin_edges {
+    set names {}
+    foreach name [port_names $patterns] {
+        if {$name ni $corner_names} {
+            lappend names $name
+        }
+    }
+    if {$edge eq "bottom"} {
+        set_io_pin_constraint -pin_names $names -region bottom:[expr {$core_x0 + $corner_length}]-[expr {$core_x1 - $corner_length}]
+    } else {
+        set_io_pin_constraint -pin_names $names -region $edge:$side_low-$side_high
+    }
+}
+set_io_pin_constraint -pin_names $corner_names -region bottom:0-$corner_length
+
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
+
+write_db $flow_dir/1_floorplan.odb

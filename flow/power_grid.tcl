@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------------------
+# power_grid.tcl
+# Supply rails, straps and top mesh
+# ------------------------------------------------------------------------------
+
+source flow/libraries.tcl
+source flow/settings.tcl
+
+read_db $flow_dir/1_floorplan.odb
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# Rails on M1 and M2 under every row, sparse straps on M5 to M7 for the signal
+# layers' sake, and a mesh on M8 and M9 that carries the block pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 5.4
+
+# Vias from M6 up are spaced wider than pdngen's own arrays, which break the
+# cut spacing rules of V6 and the GDS check of V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ------------------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------------------
+
+# The macros' supply pins are M4 bars across their width; M5 straps over each
+# macro pick them up and join the core grid's M6.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -halo {0.0 0.0 0.0 0.0} -grid_over_boundary
+
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $flow_dir/2_power_grid.odb
