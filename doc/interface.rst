@@ -418,7 +418,9 @@ A slot whose tributary field is 80 or more is treated as unassigned. The
 COMMIT bits are cleared when a new commit is accepted and otherwise only by
 the power-on reset. Bits 1 and 2 stay set after a commit completes. STATUS
 bits for lanes beyond SLICES read 0. COMMIT bit 0 stays set until both sides
-have taken the commit and the touched tributaries have been released.
+have taken the commit and the touched tributaries have been released. A write
+of 1 to COMMIT bit 0 is accepted only while no commit is pending and STATUS
+bits 0 and 1 are both 1 (section 9).
 
 The IMP_LOW and IMP_HIGH addresses of all tributaries write one pair of staging
 registers, by byte strobe. A write to IMP_HIGH[t] then stores both staging
@@ -448,6 +450,7 @@ Read or write of a mapped register                        OKAY        As specifi
 Read of an unmapped address                               OKAY        Returns 0
 Write of an unmapped address or of a read-only register   OKAY        None
 Write of COMMIT bit 0 = 1 while a commit is pending       SLVERR      None
+Write of COMMIT bit 0 = 1 while either ready bit is 0     SLVERR      None
 Access to a receive resource while receive ready is 0     SLVERR      None, reads return 0
 Access to a transmit resource while transmit ready is 0   SLVERR      None, reads return 0
 ========================================================= =========== ======================
@@ -482,16 +485,18 @@ the effect of each reset alone.
        first multiframe start. Receive ready is 0 until its memories have been
        cleared.
      - rx_data, rx_valid and rx_frame_start are ignored. AXI accesses to
-       receive resources end with SLVERR until receive ready is 1.
+       receive resources and COMMIT writes end with SLVERR until receive
+       ready is 1.
    * - rst_tx_n
      - tx_valid and tx_data go to 0. UNDERFLOWS, TX_JC, the impairment
        programs, the rate counters, the integrators and the held values clear,
        and every store restarts. The transmit side takes the committed map
-       again at its first multiframe start. Transmit ready is 0 until its
-       memories have been cleared.
-     - tx_multiframe_start is ignored. AXI accesses to transmit resources end
-       with SLVERR until transmit ready is 1. clk_cfg and cfg_phase keep
-       running.
+       again at its first multiframe start. While a commit is pending after
+       the reset, every tributary is held until the release. Transmit ready
+       is 0 until its memories have been cleared.
+     - tx_multiframe_start is ignored. AXI accesses to transmit resources and
+       COMMIT writes end with SLVERR until transmit ready is 1. clk_cfg and
+       cfg_phase keep running.
    * - rst_cfg_n
      - The shadow registers, ALARMS and the AXI slave clear. The committed
        map, a commit in progress and both data sides are not affected.
@@ -527,11 +532,20 @@ COMMIT write and a multiframe start      A commit that reaches a side within a f
                                          Either outcome is allowed.
 Commit while pending                     Refused with SLVERR. The pending commit and the committed
                                          map are unchanged.
+COMMIT write and a data-side reset       A COMMIT write is refused with SLVERR while either ready bit
+                                         is 0. A write that meets the assertion of a reset may instead
+                                         be accepted, and that side then takes the commit after its
+                                         reset.
 Shadow write while pending               Allowed. The pending commit uses the map as it was at its
                                          COMMIT write.
-Map change and touched tributaries       From the first side's switch until the tributary restarts, its
-                                         data and counts are not specified. Untouched tributaries stay
-                                         byte-exact throughout.
+Map change and touched tributaries       Each side holds a touched tributary from shortly after the
+                                         COMMIT write, within 200 cycles of its clock. The receive
+                                         side holds it until the release, and the transmit side until
+                                         its first multiframe start after the release. While held, the
+                                         receive side writes no words and counts no overflows for it,
+                                         and the transmit side sends its data words as zero bytes and
+                                         counts no underflows. The tributary then restarts in
+                                         start-up. Untouched tributaries stay byte-exact throughout.
 IMP write and a decision                 A decision made after the IMP_HIGH response uses the new
                                          program. A decision that meets the write uses the old or the
                                          new program as a whole, never a mix.

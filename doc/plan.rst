@@ -215,10 +215,24 @@ bits of a pointer together.
 
 A store restart clears both pointers of the tributary on both sides. For a
 reset the reset copies in the other data domain do this (section 8.3). For a
-map change each side clears the pointers of a touched tributary at its own
-switch and holds them at zero until the release. A side restarts a released
-tributary only after the other side's cleared pointer has crossed, so the
-first fill or full test after a restart never sees the old pointer.
+map change each side holds a touched tributary from the end of its own walk
+(section 8.4). A held tributary takes no words on the receive side and reads
+none on the transmit side, and neither side counts an overflow or underflow
+for it. The receive side clears its write pointer at its switch and the
+transmit side clears its read pointer at the release, and both stay at zero
+until the restart.
+
+Clearing a pointer is a jump of several Gray bits, so the other side must not
+use the pointer while it crosses. The transmit side sees the commit first and
+holds the touched tributaries 83 clk_tx cycles later, at about the time the
+receive side ends its own walk. The receive side switches no earlier than 64
+clk_rx cycles after its walk ends, so the transmit side already holds the
+tributary when the cleared write pointer crosses. A side restarts a released
+tributary only after the other side's cleared pointer has crossed. The receive
+side waits 16 clk_rx cycles after it sees the release, against about 5 for the
+read pointer cleared at the release to pass its synchronizer, and the transmit
+side waits for its next multiframe start. The first fill or full test after a
+restart therefore never sees the old pointer.
 
 6. Cm decision and impairment
 =============================
@@ -356,10 +370,20 @@ commit sets pending. The receive side takes the committed copy through a
 toggle handshake at its next multiframe start, and the transmit side takes it
 synchronously at its next multiframe start. Before switching, each side walks
 the 80 slots to find every tributary whose slot set changes, and holds those
-as stuff from its switch. When both sides have taken the map, the
-configuration side sends a release and both sides restart the touched
-tributaries (section 5). Pending clears at the release, and a commit while
-pending is refused.
+as stuff from the end of the walk. The receive side does not switch at a
+multiframe start that comes less than 64 cycles after its walk ends, and takes
+the next one instead. When both sides have taken the map, the configuration
+side sends a release and both sides restart the touched tributaries
+(section 5). Pending clears at the release, and a commit while pending is
+refused.
+
+A commit is also refused while either data side is not ready. After its reset
+the receive side takes the committed copy without a handshake, a few cycles
+after the reset ends and more than 120 cycles before it becomes ready, so the
+copy must not change then. A transmit reset clears the transmit side's record
+of touched tributaries. While a commit is pending after that reset, the
+transmit side therefore holds every tributary until the release, because the
+receive side may still clear any of them.
 
 9. Crossings
 ============

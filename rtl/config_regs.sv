@@ -162,6 +162,7 @@ module config_regs import gmp_pkg::*; (
   logic        transmit_program_mapped;
   logic        transmit_status_mapped;
   logic        commit_write;
+  logic        commit_allowed;
   logic        full_strobe;
   logic [10:0] transmit_address;
   logic [31:0] local_read_data;
@@ -284,6 +285,11 @@ module config_regs import gmp_pkg::*; (
                      && access_address[9:2] == ADDRESS_COMMIT[9:2]
                      && access_write_strobe[0]
                      && access_write_data[0];
+
+  // Commit refused while a side is not ready
+  // After its reset the receive side samples the committed copy without a
+  // handshake before it becomes ready, so the copy must not change then.
+  assign commit_allowed = !commit_pending && receive_available && transmit_available;
 
   assign full_strobe = access_write_strobe == 4'hF;
 
@@ -416,7 +422,7 @@ module config_regs import gmp_pkg::*; (
               merge_pending         <= 1'b1;
               state                 <= TRANSMIT_ISSUE;
             end
-          end else if (access_is_write && commit_write && commit_pending) begin
+          end else if (access_is_write && commit_write && !commit_allowed) begin
             s_axil_bresp <= RESPONSE_SLVERR;
           end
         end
@@ -565,7 +571,7 @@ module config_regs import gmp_pkg::*; (
       for (int g = 0; g < SLOTS; g++) begin
         committed_slot_map[g] <= '0;
       end
-    end else if (state == DECODE && access_is_write && commit_write && !commit_pending) begin
+    end else if (state == DECODE && access_is_write && commit_write && commit_allowed) begin
       commit_pending         <= 1'b1;
       map_request_register   <= !map_request_register;
       committed_pass_through <= shadow_pass_through;

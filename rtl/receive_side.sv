@@ -150,6 +150,7 @@ module receive_side import gmp_pkg::*; (
   logic                   switch_now;
   logic [TRIBUTARIES-1:0] touched;
   logic [TRIBUTARIES-1:0] held;
+  logic [TRIBUTARIES-1:0] store_cleared;
 
   rx_map map (
     .clock              (clock),
@@ -173,7 +174,8 @@ module receive_side import gmp_pkg::*; (
     .overhead_tributary (overhead_tributary),
     .switch_now         (switch_now),
     .touched            (touched),
-    .held               (held));
+    .held               (held),
+    .store_cleared      (store_cleared));
 
   // ==========================================================================
   // Justification control and accumulators
@@ -252,6 +254,7 @@ module receive_side import gmp_pkg::*; (
     .first_block            (first_block),
     .data_flag              (data_flag),
     .held                   (held),
+    .store_cleared          (store_cleared),
     .read_pointer_gray_sync (read_pointer_gray_sync),
     .round_end              (round_end),
     .block_event            (block_event),

@@ -25,12 +25,18 @@ module rx_map import gmp_pkg::*; (
   output logic [6:0]                 overhead_tributary,
   output logic                       switch_now,
   output logic [TRIBUTARIES-1:0]     touched,
-  output logic [TRIBUTARIES-1:0]     held
+  output logic [TRIBUTARIES-1:0]     held,
+  output logic [TRIBUTARIES-1:0]     store_cleared
 );
 
   // A released tributary restarts this many cycles after the release is
   // seen, so that a read pointer cleared at the release has crossed.
   localparam int RELEASE_DELAY = 16;
+
+  // A touched write pointer jumps to zero at the switch. The switch waits
+  // this many cycles after the walk, so that the transmit side, whose walk
+  // ends earlier, already holds the tributary when the jump crosses.
+  localparam int SWITCH_DELAY = 64;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -113,7 +119,8 @@ module rx_map import gmp_pkg::*; (
   // ==========================================================================
 
   // The switch is a registered pulse in the cycle of the multiframe's last
-  // window, or at once while the demapper does not run.
+  // window, or at once while the demapper does not run. After a walk it
+  // waits SWITCH_DELAY cycles first.
   //
   // A committed map is walked slot by slot to mark the tributaries whose slot
   // set changes. The map taken again after a reset is not walked, because
@@ -131,9 +138,16 @@ module rx_map import gmp_pkg::*; (
   logic        probe_old_assigned;
   logic [6:0]  probe_old_tributary;
   logic        probe_changed;
+  logic [5:0]  settle_count;
+  logic        settled;
+  logic        switch_next;
 
-  assign walking    = walk_state == WALK || (walk_state == IDLE && request_open);
-  assign look_index = walk_state == WALK ? walk_index : overhead_slot;
+  assign walking     = walk_state == WALK || (walk_state == IDLE && request_open);
+  assign look_index  = walk_state == WALK ? walk_index : overhead_slot;
+  assign switch_next = walk_state == READY
+                    && !switch_now
+                    && (multiframe_ending || !run)
+                    && (settled || !mark);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -144,7 +158,7 @@ module rx_map import gmp_pkg::*; (
       walk_index       <= '0;
       map_taken_toggle <= request_sync;
     end else begin
-      switch_now <= walk_state == READY && !switch_now && (multiframe_ending || !run);
+      switch_now <= switch_next;
       case (walk_state)
         IDLE: begin
           walk_index <= '0;
@@ -174,6 +188,17 @@ module rx_map import gmp_pkg::*; (
           end
         end
       endcase
+    end
+  end
+
+  // Settling after the walk
+  always_ff @(posedge clock) begin
+    if (reset || walk_state != READY) begin
+      settle_count <= '0;
+      settled      <= 1'b0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 6'd1;
+      settled      <= settle_count == 6'(SWITCH_DELAY - 1);
     end
   end
 
@@ -211,12 +236,15 @@ module rx_map import gmp_pkg::*; (
     end
   end
 
-  // Touched tributaries are held from the switch until the release.
+  // Touched tributaries take no words from the end of the walk, and their
+  // pointers stay at zero from the switch, both until the release.
   always_ff @(posedge clock) begin
     if (reset) begin
-      held <= '0;
+      held          <= '0;
+      store_cleared <= '0;
     end else begin
-      held <= (held & {TRIBUTARIES{!release_apply}}) | (switch_now ? touched : '0);
+      held          <= (held & {TRIBUTARIES{!release_apply}}) | (walk_state == READY ? touched : '0);
+      store_cleared <= (store_cleared & {TRIBUTARIES{!release_apply}}) | (switch_next ? touched : '0);
     end
   end
 

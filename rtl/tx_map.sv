@@ -37,12 +37,19 @@ module tx_map import gmp_pkg::*; (
   logic                   retake;
   logic                   walking;
   logic                   armed;
-  logic                   release_armed;
+  logic [TRIBUTARIES-1:0] releasing;
+  logic [TRIBUTARIES-1:0] let_go;
+  logic                   pending;
+  logic                   holding_all;
+  logic                   release_early;
   logic [6:0]             walk_slot;
   logic [7:0]             walk_old;
   logic [7:0]             walk_new;
 
   assign map_taken_toggle = request_seen;
+
+  // The request and release toggles differ exactly while a commit is pending.
+  assign pending = map_request_toggle != release_toggle;
 
   // Entries naming no tributary count as unassigned
   function automatic logic [7:0] checked(input logic [7:0] entry);
@@ -107,10 +114,12 @@ module tx_map import gmp_pkg::*; (
   end
 
   // Switch at the multiframe boundary
+  // A reset reports a pending commit as not taken, so no release can pass
+  // before the committed copy is taken again.
   always_ff @(posedge clock) begin
     if (reset) begin
       retake       <= 1'b1;
-      request_seen <= 1'b0;
+      request_seen <= release_toggle;
       pass_through <= '0;
       for (int g = 0; g < SLOTS; g++) begin
         slot_map[g] <= '0;
@@ -126,25 +135,35 @@ module tx_map import gmp_pkg::*; (
   end
 
   // Holds and release
+  // Touched tributaries are held from the end of the walk and let go at the
+  // next multiframe boundary after the release. After a reset, every
+  // tributary is held while a commit is pending, because the other side may
+  // still clear any of them. Nothing has been read since that reset, so
+  // those are let go one cycle after the release, behind the restart.
+  assign let_go = (multiframe_boundary || release_early) ? releasing : '0;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       held                <= '0;
+      holding_all         <= 1'b0;
+      release_early       <= 1'b0;
       release_seen        <= release_toggle;
-      release_armed       <= 1'b0;
+      releasing           <= '0;
       restart_tributaries <= '0;
     end else begin
+      held                <= (held & ~let_go)
+                           | (armed ? touched : '0)
+                           | ((retake && pending) ? '1 : '0);
+      holding_all         <= (holding_all || (retake && pending)) && release_toggle == release_seen;
+      release_early       <= 1'b0;
       restart_tributaries <= '0;
       if (release_toggle != release_seen) begin
         release_seen        <= release_toggle;
-        release_armed       <= 1'b1;
+        releasing           <= held;
+        release_early       <= holding_all;
         restart_tributaries <= held;
-      end else if (multiframe_boundary) begin
-        if (armed) begin
-          held <= held | touched;
-        end else if (release_armed) begin
-          held          <= '0;
-          release_armed <= 1'b0;
-        end
+      end else if (multiframe_boundary || release_early) begin
+        releasing <= '0;
       end
     end
   end

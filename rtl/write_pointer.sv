@@ -12,6 +12,7 @@ module write_pointer import gmp_pkg::*; (
   input  logic [TRIBUTARIES-1:0] first_block,
   input  logic [TRIBUTARIES-1:0] data_flag,
   input  logic [TRIBUTARIES-1:0] held,
+  input  logic [TRIBUTARIES-1:0] store_cleared,
   input  logic [4:0]             read_pointer_gray_sync [TRIBUTARIES],
   input  logic                   round_end,
   input  logic                   block_event     [SLICES],
@@ -87,11 +88,13 @@ module write_pointer import gmp_pkg::*; (
 
   for (genvar t = 0; t < TRIBUTARIES; t++) begin : tributary
     logic                    hold;
+    logic                    clear;
     logic [POINTER_BITS-1:0] fill;
     logic [POINTER_BITS-1:0] published;
     logic                    behind;
 
     assign hold         = transmit_reset || held[t];
+    assign clear        = transmit_reset || store_cleared[t];
     assign fill         = next_word[t] - gray_to_binary(read_pointer_gray_sync[t]);
     assign published    = gray_to_binary(write_pointer_gray[t]);
     assign behind       = write_pointer_gray[t] != binary_to_gray(next_word[t]);
@@ -103,15 +106,16 @@ module write_pointer import gmp_pkg::*; (
       full[t] <= fill >= POINTER_BITS'(STORE_WORDS);
     end
 
-    // Hold clears both pointers, so the pair restarts together.
+    // Clear empties the store, so the pair restarts together. A hold alone
+    // only stops new words, and words already accepted are still published.
     always_ff @(posedge clock) begin
-      if (reset || hold) begin
+      if (reset || clear) begin
         next_word[t] <= '0;
         accepted[t]  <= 1'b0;
         complete[t]  <= 1'b0;
         overflow[t]  <= 1'b0;
       end else begin
-        overflow[t] <= first_block[t] && run_decision && data_flag[t] && full[t];
+        overflow[t] <= first_block[t] && run_decision && data_flag[t] && full[t] && !hold;
         if (round_closed) begin
           complete[t] <= accepted[t];
         end
@@ -133,7 +137,7 @@ module write_pointer import gmp_pkg::*; (
     // last block was written into the macro. The published pointer is kept
     // in Gray code and never passes the local pointer.
     always_ff @(posedge clock) begin
-      if (reset || hold) begin
+      if (reset || clear) begin
         write_pointer_gray[t] <= '0;
       end else if (round_written && complete[t] && behind) begin
         write_pointer_gray[t] <= gray_following(write_pointer_gray[t]);
