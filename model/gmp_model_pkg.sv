@@ -31,15 +31,16 @@ package gmp_model_pkg;
   localparam int INTEGRAL_LIMIT    = 2047;
   localparam int HISTORY_DEPTH     = 8;
 
-  // Filter output taken from the integral after this decision's update
-  localparam bit OUTPUT_FROM_NEW_INTEGRAL = 1'b1;
+  // Arrays of queues are sized to a power of two: the simulator loses a
+  // queue method call on an element of an array of any other size.
+  localparam int QUEUE_ROWS        = 128;
 
-  // Word classes of the transmit transmit_model
+  // Word phases of the transmit checker
   localparam int PHASE_NORMAL  = 0;
   localparam int PHASE_PENDING = 1;
   localparam int PHASE_STARTUP = 2;
 
-  // Block modes of the transmit transmit_model
+  // Block modes of the transmit checker
   localparam int BLOCK_ZERO_EXPECTED = 0;
   localparam int BLOCK_HEADER        = 1;
   localparam int BLOCK_ZERO_WORD     = 2;
@@ -182,7 +183,7 @@ package gmp_model_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Impairment setting
+  // Impairment program
   // --------------------------------------------------------------------------
 
   typedef struct packed {
@@ -541,7 +542,7 @@ package gmp_model_pkg;
       end
     endfunction
 
-    // Time at which word serial of tributary t was sent, or now when unknown
+    // Time at which word number serial of tributary t was sent, or now when unknown
     function realtime word_time(int t, int unsigned serial);
       int entry;
       int k;
@@ -649,12 +650,65 @@ package gmp_model_pkg;
       advance();
     endfunction
 
+    // Error counts including the JC of the current multiframe once it has
+    // passed; in the frame of the JC itself either count may be read
+    function bit jc_decoded_now(int t);
+      return map.size[t] > 0 && multiframe >= port_from && !blind_frame[map.last_slot[t] % SLOTS_PER_SLICE];
+    endfunction
+
+    function void crc8_range(int t, output int low, output int high);
+      bit bad;
+      bad = jc_decoded_now(t) && !(jc_crc8_flip[t] == 0 && int'(jc_field[t]) <= CM_MAX);
+      low = crc8_errors[t] + (bad && jc_passed(t) ? 1 : 0);
+      high = crc8_errors[t] + (bad && (jc_passed(t) || frame == map.last_slot[t] % SLOTS_PER_SLICE) ? 1 : 0);
+    endfunction
+
+    function void crc5_range(int t, output int low, output int high);
+      bit bad;
+      bad = jc_decoded_now(t) && jc_crc5_flip[t] != 0;
+      low = crc5_errors[t] + (bad && jc_passed(t) ? 1 : 0);
+      high = crc5_errors[t] + (bad && (jc_passed(t) || frame == map.last_slot[t] % SLOTS_PER_SLICE) ? 1 : 0);
+    endfunction
+
+    // RX_JC as the port shows it at the current stream position
+    function bit jc_passed(int t);
+      return map.size[t] > 0 && frame > map.last_slot[t] % SLOTS_PER_SLICE && multiframe >= port_from;
+    endfunction
+
+    function int port_after_jc_cm(int t);
+      if (jc_passed(t) && jc_crc8_flip[t] == 0 && int'(jc_field[t]) <= CM_MAX) begin
+        return int'(jc_field[t]);
+      end
+      return port_valid[t] ? port_cm[t] : 0;
+    endfunction
+
+    function int port_after_jc_cnd(int t);
+      if (jc_passed(t) && jc_crc5_flip[t] == 0) begin
+        return int'(jc_cnd[t]);
+      end
+      return port_cnd[t];
+    endfunction
+
+    function bit jc_crc8_good(int t);
+      if (jc_passed(t)) begin
+        return jc_crc8_flip[t] == 0 && int'(jc_field[t]) <= CM_MAX;
+      end
+      return port_crc8_good[t];
+    endfunction
+
+    function bit jc_crc5_good(int t);
+      if (jc_passed(t)) begin
+        return jc_crc5_flip[t] == 0;
+      end
+      return port_crc5_good[t];
+    endfunction
+
     // Multiframe that the next window belongs to
     function int next_multiframe();
       return (frame == 0 && row == 0 && cycle == 0) ? multiframe + 1 : multiframe;
     endfunction
 
-    // Valid cycles deadline the next multiframe start
+    // Valid cycles until the next multiframe start
     function int cycles_to_multiframe();
       int done;
       done = frame * FRAME_CYCLES + row * ROW_CYCLES + cycle;
@@ -699,6 +753,8 @@ package gmp_model_pkg;
     int cm_current [TRIBUTARIES];
     int cm_next    [TRIBUTARIES];
     int cnd_next   [TRIBUTARIES];
+    int sent_cm    [TRIBUTARIES];
+    int sent_cnd   [TRIBUTARIES];
 
     // Word state per tributary
     int          word_block    [TRIBUTARIES];
@@ -711,16 +767,25 @@ package gmp_model_pkg;
     int          data_words    [TRIBUTARIES];
     int          zero_words    [TRIBUTARIES];
     int          restarts      [TRIBUTARIES];
-    bit          seamless      [TRIBUTARIES];
-    realtime     gap_times      [TRIBUTARIES][$];
-    int          gap_counts     [TRIBUTARIES][$];
-    realtime     zero_times     [TRIBUTARIES][$];
-    realtime     unsure_zero_times [TRIBUTARIES][$];
-    realtime     unsure_gap_times  [TRIBUTARIES][$];
-    int          unsure_gap_counts [TRIBUTARIES][$];
+    bit          no_zero       [TRIBUTARIES];
+    bit          no_gap        [TRIBUTARIES];
+    realtime     gap_times      [QUEUE_ROWS][$];
+    int          gap_counts     [QUEUE_ROWS][$];
+    realtime     zero_times     [QUEUE_ROWS][$];
+    realtime     unsure_zero_times [QUEUE_ROWS][$];
+    realtime     unsure_gap_times  [QUEUE_ROWS][$];
+    int          unsure_gap_counts [QUEUE_ROWS][$];
     realtime     restart_time   [TRIBUTARIES];
     realtime     startup_time   [TRIBUTARIES];
     int          skip_until     [TRIBUTARIES];
+    int          jc_skip        [SLOTS];
+    int          forgive        [TRIBUTARIES];
+    int          trace_tributary;
+    int          lost_words     [TRIBUTARIES];
+    realtime     loss_start     [$];
+    realtime     loss_end       [$];
+    realtime     zero_only_from;
+    realtime     zero_only_to;
 
     // Block state per lane
     int          lane_mode      [SLICES];
@@ -731,10 +796,12 @@ package gmp_model_pkg;
     logic [7:0]  lane_jc        [SLICES][6];
 
     // Decisions per tributary
-    hypothesis_t hypotheses [TRIBUTARIES][$];
-    impairment_t settings   [TRIBUTARIES][$];
-    realtime     setting_time [TRIBUTARIES][$];
-    int          lenient    [TRIBUTARIES];
+    hypothesis_t hypotheses [QUEUE_ROWS][$];
+    impairment_t settings   [QUEUE_ROWS][$];
+    realtime     setting_time [QUEUE_ROWS][$];
+    bit          unsure     [TRIBUTARIES];
+    int          unsure_from [TRIBUTARIES];
+    realtime     restart_to [TRIBUTARIES];
     int          previous_cm  [TRIBUTARIES];
     int          previous_cnd [TRIBUTARIES];
     realtime     previous_jc_time [TRIBUTARIES];
@@ -766,6 +833,8 @@ package gmp_model_pkg;
         cm_current[t] = -1;
         cm_next[t] = -1;
         cnd_next[t] = -1;
+        sent_cm[t] = 0;
+        sent_cnd[t] = 0;
         word_block[t] = 0;
         word_serial[t] = 0;
         phase[t] = PHASE_STARTUP;
@@ -773,16 +842,21 @@ package gmp_model_pkg;
         restart_time[t] = 0.0;
         startup_time[t] = 0.0;
         skip_until[t] = -1;
+        forgive[t] = 0;
+        lost_words[t] = 0;
         last_serial[t] = 0;
         underflows[t] = 0;
         gaps[t] = 0;
         data_words[t] = 0;
         zero_words[t] = 0;
         restarts[t] = 0;
-        seamless[t] = 1'b0;
+        no_zero[t] = 1'b0;
+        no_gap[t] = 1'b0;
         settings[t].push_back(none);
         setting_time[t].push_back(0.0);
-        lenient[t] = 2;
+        unsure[t] = 1'b1;
+        unsure_from[t] = -2;
+        restart_to[t] = 0.0;
         previous_cm[t] = -1;
         previous_cnd[t] = -1;
         previous_jc_time[t] = -1.0;
@@ -798,9 +872,17 @@ package gmp_model_pkg;
         lane_tributary[s] = -1;
         lane_reported[s] = 1'b0;
       end
+      for (int g = 0; g < SLOTS; g++) begin
+        jc_skip[g] = -1;
+      end
       byte_errors = 0;
       jc_errors = 0;
       stream_errors = 0;
+      zero_only_from = -1.0;
+      if (!$value$plusargs("trace_tributary=%d", trace_tributary)) begin
+        trace_tributary = -1;
+      end
+      zero_only_to = -1.0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -810,17 +892,29 @@ package gmp_model_pkg;
     function void schedule_map(gmp_map next, int at);
       pending_map.copy(next);
       switch_multiframe = at;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        if (!map.same_slots(next, t)) begin
+          unsure_from[t] = at - 1;
+        end
+      end
     endfunction
 
-    // Store restart: zero words deadline the store has filled, then a new base
+    // Store restart: zero words until the store has filled, then a new base
     function void restart(int t, realtime deadline);
       phase[t] = PHASE_PENDING;
       phase_until[t] = deadline;
       word_block[t] = 0;
       restarts[t]++;
-      lenient[t] = 1;
       restart_time[t] = $realtime;
-      startup_time[t] = $realtime;
+      restart_to[t] = deadline;
+      startup_time[t] = deadline;
+      hypotheses[t].delete();
+    endfunction
+
+    // Latest time at which the port restarts a tributary
+    function void restart_by(int t, realtime moment);
+      restart_to[t] = moment;
+      startup_time[t] = moment;
     endfunction
 
     function void restart_all(realtime deadline);
@@ -844,6 +938,8 @@ package gmp_model_pkg;
         spread_phases[t] = '1;
         cm_current[t] = -1;
         cm_next[t] = -1;
+        sent_cm[t] = 0;
+        sent_cnd[t] = 0;
         previous_cm[t] = -1;
         previous_jc_time[t] = -1.0;
         hypotheses[t].delete();
@@ -851,7 +947,7 @@ package gmp_model_pkg;
     endfunction
 
     // Receive reset asserted: receive counters clear, words keep flowing as
-    // counted underflows deadline the release restarts every store
+    // counted underflows until the release restarts every store
     function void receive_reset();
       for (int t = 0; t < TRIBUTARIES; t++) begin
         gaps[t] = 0;
@@ -859,6 +955,15 @@ package gmp_model_pkg;
         gap_counts[t].delete();
         unsure_gap_times[t].delete();
         unsure_gap_counts[t].delete();
+      end
+    endfunction
+
+    // Decisions that meet a receive reset are not judged, and until a full
+    // multiframe after it the received Cm may be 0
+    function void receive_reset_window(realtime from, realtime to);
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        restart_time[t] = from;
+        restart_to[t] = to;
       end
     endfunction
 
@@ -931,14 +1036,25 @@ package gmp_model_pkg;
     endfunction
 
     // Multiframe cut short: words in flight may be lost once
-    function void abandon(realtime hold_time);
-      stop();
+    // Words in flight when a multiframe is cut short may have been taken
+    // from the store without being sent: the word in progress and the one
+    // looked up ahead of it, so two missing words are not sure to count
+    function void abandon();
       for (int t = 0; t < TRIBUTARIES; t++) begin
-        if (map.size[t] > 0 && phase[t] == PHASE_NORMAL) begin
-          phase[t] = PHASE_PENDING;
-          phase_until[t] = $realtime + hold_time;
+        if (map.size[t] > 0) begin
+          forgive[t] += 2;
         end
       end
+      stop();
+    endfunction
+
+    function bit in_loss_window(realtime moment);
+      for (int i = 0; i < loss_start.size(); i++) begin
+        if (moment >= loss_start[i] && moment <= loss_end[i]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function bit at_multiframe_start();
@@ -963,6 +1079,9 @@ package gmp_model_pkg;
       if (switch_multiframe == multiframe) begin
         for (int t = 0; t < TRIBUTARIES; t++) begin
           touched = !map.same_slots(pending_map, t);
+          if (touched && map.last_slot[t] >= 0) begin
+            jc_skip[map.last_slot[t]] = multiframe;
+          end
           if (touched) begin
             cm_next[t] = -1;
             previous_cm[t] = -1;
@@ -973,10 +1092,10 @@ package gmp_model_pkg;
               restarts[t]++;
             end
             restart_time[t] = $realtime;
-            startup_time[t] = $realtime + MULTIFRAME_CYCLES * cycle_ns;
+            restart_to[t] = $realtime + MULTIFRAME_CYCLES * cycle_ns;
+            startup_time[t] = restart_to[t];
             skip_until[t] = multiframe;
             word_block[t] = 0;
-            lenient[t] = 1;
             hypotheses[t].delete();
           end
         end
@@ -1112,6 +1231,9 @@ package gmp_model_pkg;
           BLOCK_ZERO_WORD:     what = "zero word";
           default:             what = $sformatf("data word %0d block %0d", lane_header[slice], lane_rank[slice]);
         endcase
+        if (lane_mode[slice] == BLOCK_DATA_WORD) begin
+          what = {what, $sformatf(", received near %0.3f ns", source.word_time(t, lane_header[slice]))};
+        end
         bench_error($sformatf("transmit byte: multiframe %0d frame %0d row %0d cycle %0d lane %0d tributary %0d (%s) offset %0d: expected 0x%02x, seen 0x%02x",
                               multiframe, frame, row, cycle, slice, t, what, offset, expected, seen));
       end
@@ -1139,8 +1261,12 @@ package gmp_model_pkg;
     endfunction
 
     function void finish_word(int t, int unsigned serial);
+      if (t == trace_tributary) begin
+        $display("BENCH trace %0.3f ns: tributary %0d word %0d phase %0d last %0d multiframe %0d",
+                 $realtime, t, serial, phase[t], last_serial[t], multiframe);
+      end
       if (phase[t] == PHASE_PENDING && $realtime > phase_until[t]) begin
-        phase[t] = PHASE_NORMAL;
+        phase[t] = PHASE_STARTUP;
       end
       if (serial == 0) begin
         zero_words[t]++;
@@ -1148,11 +1274,14 @@ package gmp_model_pkg;
           PHASE_NORMAL: begin
             underflows[t]++;
             zero_times[t].push_back($realtime);
-            if (seamless[t]) begin
+            if (no_zero[t]) begin
               bench_error($sformatf("tributary %0d sent a zero word where none may be", t));
             end
           end
           PHASE_PENDING: begin
+            if (no_zero[t]) begin
+              bench_error($sformatf("tributary %0d sent a zero word where none may be", t));
+            end
             phase[t] = PHASE_STARTUP;
             startup_time[t] = $realtime;
             if ($realtime < restart_time[t] + 300.0 * cycle_ns) begin
@@ -1164,13 +1293,34 @@ package gmp_model_pkg;
         return;
       end
       data_words[t]++;
+      if ($realtime >= zero_only_from && $realtime <= zero_only_to) begin
+        bench_error($sformatf("tributary %0d sent data word %0d while only zero words may be sent", t, serial));
+      end
       case (phase[t])
         PHASE_NORMAL: begin
           if (serial > last_serial[t] + 1) begin
-            gaps[t] += int'(serial - last_serial[t] - 1);
-            gap_times[t].push_back(source.word_time(t, last_serial[t] + 1));
-            gap_counts[t].push_back(int'(serial - last_serial[t] - 1));
-            if (seamless[t]) begin
+            realtime dropped;
+            int      missing;
+            dropped = source.word_time(t, last_serial[t] + 1);
+            missing = int'(serial - last_serial[t] - 1);
+            if (forgive[t] > 0) begin
+              unsure_gap_times[t].push_back(dropped);
+              unsure_gap_counts[t].push_back(missing < forgive[t] ? missing : forgive[t]);
+              missing -= missing < forgive[t] ? missing : forgive[t];
+            end
+            if (in_loss_window(dropped)) begin
+              lost_words[t] += missing;
+              missing = 0;
+            end
+            if (t == trace_tributary) begin
+              $display("BENCH trace gap of %0d words from %0d, dropped near %0.3f ns", missing, last_serial[t] + 1, dropped);
+            end
+            if (missing > 0) begin
+              gaps[t] += missing;
+              gap_times[t].push_back(dropped);
+              gap_counts[t].push_back(missing);
+            end
+            if (no_gap[t]) begin
               bench_error($sformatf("tributary %0d skipped from word %0d to %0d where none may be lost", t, last_serial[t], serial));
             end
           end else if (serial <= last_serial[t]) begin
@@ -1196,6 +1346,7 @@ package gmp_model_pkg;
         end
       endcase
       last_serial[t] = serial;
+      forgive[t] = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1208,6 +1359,9 @@ package gmp_model_pkg;
       t = map.jc_tributary[SLOTS_PER_SLICE * slice + frame];
       for (int i = 0; i < 6; i++) begin
         jc[i] = lane_jc[slice][i];
+      end
+      if (t < 0 && jc_skip[SLOTS_PER_SLICE * slice + frame] == multiframe) begin
+        return;
       end
       if (t < 0) begin
         for (int i = 0; i < 6; i++) begin
@@ -1269,7 +1423,7 @@ package gmp_model_pkg;
       // Programs that may govern this decision
       margin = 2.0 * FRAME_CYCLES * cycle_ns;
       last_setting = setting_before(t, $realtime);
-      first_setting = previous_jc_time[t] < 0.0 ? last_setting : setting_before(t, previous_jc_time[t] - margin);
+      first_setting = setting_before(t, multiframe_time - margin);
 
       // Corruption
       plain = crc8_jc({jc[0], jc[1]}) == crc;
@@ -1304,6 +1458,12 @@ package gmp_model_pkg;
 
       cm_next[t] = cm;
       cnd_next[t] = int'(cnd);
+      sent_cm[t] = cm;
+      sent_cnd[t] = int'(cnd);
+      if (t == trace_tributary) begin
+        $display("BENCH trace %0.3f ns: tributary %0d JC in multiframe %0d: Cm %0d CnD %0d corrupted %0d phase %0d hypotheses %0d",
+                 $realtime, t, multiframe, cm, cnd, corrupted, phase[t], hypotheses[t].size());
+      end
       check_spread(t, first_setting, last_setting, corrupted);
       check_decision(t, cm, int'(cnd), corrupted, matched, first_setting, last_setting);
       previous_cm[t] = cm;
@@ -1312,7 +1472,7 @@ package gmp_model_pkg;
     endfunction
 
     // Corrupted multiframes follow the bit-reversed rate counter, which runs
-    // on through setting changes and clears only at a transmit reset
+    // on through program changes and clears only at a transmit reset
     function void check_spread(int t, int first_setting, int last_setting, bit corrupted);
       impairment_t setting;
       int index;
@@ -1336,8 +1496,8 @@ package gmp_model_pkg;
       end
       if (spread_phases[t] == '0) begin
         jc_errors++;
-        bench_error($sformatf("tributary %0d corrupted multiframes do not follow the rate %0d serial (multiframe %0d, corrupted %0d)",
-                              t, setting.rate, multiframe, corrupted));
+        bench_error($sformatf("tributary %0d (JC in frame %0d) corrupted multiframes do not follow the rate %0d sequence (multiframe %0d, corrupted %0d)",
+                              t, frame, setting.rate, multiframe, corrupted));
         spread_phases[t] = '1;
         spread_base[t] = multiframe;
       end
@@ -1413,6 +1573,7 @@ package gmp_model_pkg;
       realtime     margin;
       string       seen;
       bit          startup;
+      bit          surely_startup;
 
       size = map.size[t];
       margin = 2.0 * FRAME_CYCLES * cycle_ns;
@@ -1427,12 +1588,14 @@ package gmp_model_pkg;
           lowest = -2;
         end
       end
-      startup = startup_time[t] >= previous_jc_time[t] - margin;
+      startup = startup_time[t] >= previous_jc_time[t] - margin || phase[t] != PHASE_NORMAL;
+      surely_startup = phase[t] != PHASE_NORMAL;
 
-      if (hypotheses[t].size() == 0 || lenient[t] > 0) begin
-        if (lenient[t] > 0) begin
-          lenient[t]--;
-        end
+      // A decision that may have met a restart, or that follows an
+      // unexplained one, only starts the hypotheses again
+      if (unsure[t] || restart_to[t] >= $realtime - 3.0 * FRAME_CYCLES * cycle_ns ||
+          (multiframe >= unsure_from[t] && multiframe <= unsure_from[t] + 1)) begin
+        unsure[t] = 1'b0;
         hypotheses[t].delete();
         made.setting = last_setting;
         made.impaired = settings[t][last_setting].offset_enable || settings[t][last_setting].freeze;
@@ -1446,8 +1609,21 @@ package gmp_model_pkg;
         return;
       end
 
+      // After a restart the integrator and the held values start from 0
+      if (hypotheses[t].size() == 0) begin
+        made.setting = first_setting;
+        made.impaired = 1'b0;
+        made.held_cm = 0;
+        made.held_cnd = 0;
+        made.integral_any = 1'b0;
+        made.integral = 0;
+        made.received = -1;
+        made.fill = -1;
+        hypotheses[t].push_back(made);
+      end
+
       decision_checks[t]++;
-      foreach (hypotheses[t][h]) begin
+      for (int h = 0; h < hypotheses[t].size(); h++) begin
         base = hypotheses[t][h];
         start = base.setting > first_setting ? base.setting : first_setting;
         for (int p = start; p <= last_setting; p++) begin
@@ -1507,11 +1683,14 @@ package gmp_model_pkg;
               held.fill = -1;
               add_hypothesis(next, held);
             end
+            if (surely_startup) begin
+              continue;
+            end
             if (!made.integral_any) begin
               integral = made.integral;
               for (int e = -START_FILL; e <= START_FILL; e++) begin
                 integral_new = saturate(integral + e, -INTEGRAL_LIMIT, INTEGRAL_LIMIT);
-                u = (OUTPUT_FROM_NEW_INTEGRAL ? integral_new : integral) + 16 * e;
+                u = integral_new + 16 * e;
                 if (saturate(cms[c] + floor_div64(u), 0, CM_MAX) == cm && filter_cnd(u, size) == cnd) begin
                   hypothesis_t grown;
                   grown = made;
@@ -1529,11 +1708,7 @@ package gmp_model_pkg;
                 end
                 for (int e = -START_FILL; e <= START_FILL; e++) begin
                   hypothesis_t grown;
-                  if (OUTPUT_FROM_NEW_INTEGRAL) begin
-                    integral_new = u - 16 * e;
-                  end else begin
-                    integral_new = saturate(u - 16 * e + e, -INTEGRAL_LIMIT, INTEGRAL_LIMIT);
-                  end
+                  integral_new = u - 16 * e;
                   if (integral_new < -INTEGRAL_LIMIT || integral_new > INTEGRAL_LIMIT) begin
                     continue;
                   end
@@ -1560,12 +1735,11 @@ package gmp_model_pkg;
                               previous_cm[t], previous_cnd[t], first_setting, last_setting,
                               settings[t][last_setting].offset_enable, settings[t][last_setting].offset,
                               settings[t][last_setting].freeze, seen));
-        lenient[t] = 1;
-        hypotheses[t].delete();
+        unsure[t] = 1'b1;
         return;
       end
-      if (next.size() > 64) begin
-        next = next[0:63];
+      if (next.size() > 4096) begin
+        next = next[0:4095];
       end
       hypotheses[t] = next;
     endfunction
@@ -1573,7 +1747,7 @@ package gmp_model_pkg;
     // Fill samples that the latest decision may have taken, -1 where unknown
     function void decision_fills(int t, output int fills [$]);
       fills.delete();
-      foreach (hypotheses[t][h]) begin
+      for (int h = 0; h < hypotheses[t].size(); h++) begin
         fills.push_back(hypotheses[t][h].fill);
       end
     endfunction

@@ -1,0 +1,1795 @@
+// ----------------------------------------------------------------------------
+// gmp_port_tb.sv
+// Self-checking top-level testbench of the GMP port
+// ----------------------------------------------------------------------------
+
+module gmp_port_tb;
+
+  import gmp_pkg::SLICES;
+  import gmp_pkg::SLOTS;
+  import gmp_pkg::TRIBUTARIES;
+  import gmp_pkg::ID_VALUE;
+  import gmp_model_pkg::*;
+  import gmp_bench_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [12:0] ADDRESS_ID            = 13'h0000;
+  localparam logic [12:0] ADDRESS_COMMIT        = 13'h0004;
+  localparam logic [12:0] ADDRESS_STATUS        = 13'h0008;
+  localparam logic [12:0] ADDRESS_ALARMS        = 13'h000C;
+  localparam logic [12:0] ADDRESS_MARKER_PERIOD = 13'h0010;
+  localparam logic [12:0] ADDRESS_SLOT_MAP      = 13'h0400;
+  localparam logic [12:0] ADDRESS_TRIB_MODE     = 13'h0600;
+  localparam logic [12:0] ADDRESS_IMP_LOW       = 13'h0800;
+  localparam logic [12:0] ADDRESS_IMP_HIGH      = 13'h0804;
+  localparam logic [12:0] ADDRESS_RX_JC         = 13'h1000;
+  localparam logic [12:0] ADDRESS_CRC8_ERRORS   = 13'h1004;
+  localparam logic [12:0] ADDRESS_CRC5_ERRORS   = 13'h1008;
+  localparam logic [12:0] ADDRESS_OVERFLOWS     = 13'h100C;
+  localparam logic [12:0] ADDRESS_TX_JC         = 13'h1800;
+  localparam logic [12:0] ADDRESS_UNDERFLOWS    = 13'h1804;
+
+  localparam logic [1:0]  OKAY   = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+
+  // Transmit multiframes start this far ahead of receive multiframes
+  localparam int TRANSMIT_LEAD = 4500;
+
+  // --------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // --------------------------------------------------------------------------
+
+  real  tx_period_ns;
+  real  rx_nominal_ns;
+  real  rx_ppm;
+  real  rx_period_ns;
+  logic clk_tx;
+  logic clk_rx;
+  logic clk_scan;
+  logic rst_tx_n;
+  logic rst_rx_n;
+  logic rst_cfg_n;
+
+  logic [BUS_BITS-1:0] rx_data;
+  logic                rx_valid;
+  logic [SLICES-1:0]   rx_frame_start;
+  logic [BUS_BITS-1:0] tx_data;
+  logic                tx_valid;
+  logic                tx_multiframe_start;
+  logic                s_axil_awvalid;
+  logic                s_axil_awready;
+  logic [12:0]         s_axil_awaddr;
+  logic                s_axil_wvalid;
+  logic                s_axil_wready;
+  logic [31:0]         s_axil_wdata;
+  logic [3:0]          s_axil_wstrb;
+  logic                s_axil_bvalid;
+  logic                s_axil_bready;
+  logic [1:0]          s_axil_bresp;
+  logic                s_axil_arvalid;
+  logic                s_axil_arready;
+  logic [12:0]         s_axil_araddr;
+  logic                s_axil_rvalid;
+  logic                s_axil_rready;
+  logic [31:0]         s_axil_rdata;
+  logic [1:0]          s_axil_rresp;
+  logic                cfg_phase;
+  logic [15:0]         scan_in;
+  logic [15:0]         scan_out;
+  logic                scan_en;
+  logic                test_mode;
+
+  // --------------------------------------------------------------------------
+  // Design and bench units
+  // --------------------------------------------------------------------------
+
+  gmp_port dut (
+    .clk_tx              (clk_tx),
+    .clk_rx              (clk_rx),
+    .clk_scan            (clk_scan),
+    .rst_tx_n            (rst_tx_n),
+    .rst_rx_n            (rst_rx_n),
+    .rst_cfg_n           (rst_cfg_n),
+    .rx_data             (rx_data),
+    .rx_valid            (rx_valid),
+    .rx_frame_start      (rx_frame_start),
+    .tx_data             (tx_data),
+    .tx_valid            (tx_valid),
+    .tx_multiframe_start (tx_multiframe_start),
+    .s_axil_awvalid      (s_axil_awvalid),
+    .s_axil_awready      (s_axil_awready),
+    .s_axil_awaddr       (s_axil_awaddr),
+    .s_axil_wvalid       (s_axil_wvalid),
+    .s_axil_wready       (s_axil_wready),
+    .s_axil_wdata        (s_axil_wdata),
+    .s_axil_wstrb        (s_axil_wstrb),
+    .s_axil_bvalid       (s_axil_bvalid),
+    .s_axil_bready       (s_axil_bready),
+    .s_axil_bresp        (s_axil_bresp),
+    .s_axil_arvalid      (s_axil_arvalid),
+    .s_axil_arready      (s_axil_arready),
+    .s_axil_araddr       (s_axil_araddr),
+    .s_axil_rvalid       (s_axil_rvalid),
+    .s_axil_rready       (s_axil_rready),
+    .s_axil_rdata        (s_axil_rdata),
+    .s_axil_rresp        (s_axil_rresp),
+    .cfg_phase           (cfg_phase),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode)
+  );
+
+  gmp_axi_master axi (
+    .clock     (clk_tx),
+    .cfg_phase (cfg_phase),
+    .awvalid   (s_axil_awvalid),
+    .awready   (s_axil_awready),
+    .awaddr    (s_axil_awaddr),
+    .wvalid    (s_axil_wvalid),
+    .wready    (s_axil_wready),
+    .wdata     (s_axil_wdata),
+    .wstrb     (s_axil_wstrb),
+    .bvalid    (s_axil_bvalid),
+    .bready    (s_axil_bready),
+    .bresp     (s_axil_bresp),
+    .arvalid   (s_axil_arvalid),
+    .arready   (s_axil_arready),
+    .araddr    (s_axil_araddr),
+    .rvalid    (s_axil_rvalid),
+    .rready    (s_axil_rready),
+    .rdata     (s_axil_rdata),
+    .rresp     (s_axil_rresp)
+  );
+
+  gmp_rx_driver receive (
+    .clock          (clk_rx),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .rx_frame_start (rx_frame_start)
+  );
+
+  gmp_tx_monitor transmit (
+    .clock               (clk_tx),
+    .tx_valid            (tx_valid),
+    .tx_data             (tx_data),
+    .tx_multiframe_start (tx_multiframe_start)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", tx_period_ns)) begin
+      tx_period_ns = 0.7092;
+    end
+    if (!$value$plusargs("rx_period_ns=%f", rx_nominal_ns)) begin
+      rx_nominal_ns = 0.7091;
+    end
+    rx_ppm = 0.0;
+    rx_period_ns = rx_nominal_ns;
+    clk_tx = 1'b0;
+    forever begin
+      #(tx_period_ns / 2.0);
+      clk_tx = ~clk_tx;
+    end
+  end
+
+  initial begin
+    clk_rx = 1'b0;
+    #(0.05 + 0.6 * ($urandom % 1000) / 1000.0);
+    forever begin
+      #(rx_period_ns / 2.0);
+      clk_rx = ~clk_rx;
+    end
+  end
+
+  // Offset against clk_tx, since the nominal clk_rx is already 141 ppm fast;
+  // an offset of 0 returns to the nominal period
+  function automatic void set_rx_ppm(real ppm);
+    rx_ppm = ppm;
+    rx_period_ns = ppm == 0.0 ? rx_nominal_ns : tx_period_ns / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  // Receive windows at the transmit rate unless a run asks for every cycle
+  function automatic void match_receive_rate();
+    receive_rate = rx_period_ns / tx_period_ns;
+    if (receive_rate > 1.0) begin
+      receive_rate = 1.0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Test state
+  // --------------------------------------------------------------------------
+
+  string   test_name;
+  int      seed;
+  gmp_map  active_map;
+  gmp_map  shadow_map;
+  realtime watchdog_ns;
+  bit      verdict_given;
+  bit      check_phase;
+  int      commit_count;
+
+  // Counter values and times from which the model counts
+  int      base_crc8      [TRIBUTARIES];
+  int      base_crc5      [TRIBUTARIES];
+  int      base_overflow  [TRIBUTARIES];
+  int      base_underflow [TRIBUTARIES];
+  realtime base_rx_time   [TRIBUTARIES];
+  realtime base_tx_time   [TRIBUTARIES];
+  realtime rebase_after   [TRIBUTARIES];
+
+  // --------------------------------------------------------------------------
+  // Cycle helpers
+  // --------------------------------------------------------------------------
+
+  task automatic tx_cycles(input int count);
+    repeat (count) begin
+      @(posedge clk_tx);
+    end
+    #(0.05);
+  endtask
+
+  function automatic longint cycles_of(input real multiframes);
+    return longint'(multiframes * MULTIFRAME_CYCLES);
+  endfunction
+
+  task automatic until_receive_frame(input int frame);
+    while (mapper.frame != frame || mapper.row != 0) begin
+      @(posedge clk_rx);
+    end
+    #(0.05);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  task automatic register_write(input logic [12:0] address, input logic [31:0] data,
+                                input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    bit         completed;
+    axi.write(address, data, 4'hF, response, completed);
+    if (completed && response !== expected) begin
+      bench_error($sformatf("write 0x%04x = 0x%08x answered %b, expected %b", address, data, response, expected));
+    end
+  endtask
+
+  task automatic register_read(input logic [12:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit completed;
+    axi.read(address, data, response, completed);
+  endtask
+
+  task automatic register_expect(input logic [12:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    register_read(address, data, response);
+    if (response !== OKAY) begin
+      bench_error($sformatf("read of %s (0x%04x) answered %b", what, address, response));
+    end else if ((data & mask) !== (expected & mask)) begin
+      bench_error($sformatf("%s (0x%04x) reads 0x%08x, expected 0x%08x under mask 0x%08x", what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic write_setting(input int t, input impairment_t setting);
+    register_write(ADDRESS_IMP_LOW + 13'(8 * t), impairment_low(setting));
+    register_write(ADDRESS_IMP_HIGH + 13'(8 * t), impairment_high(setting));
+    transmit_model.set_setting(t, setting);
+  endtask
+
+  task automatic wait_ready(input int limit_periods);
+    logic [31:0] status;
+    logic [1:0]  response;
+    int          polls;
+    polls = 0;
+    forever begin
+      register_read(ADDRESS_STATUS, status, response);
+      if (response === OKAY && status[1:0] === 2'b11) begin
+        return;
+      end
+      polls++;
+      if (polls * 8 > limit_periods) begin
+        bench_error($sformatf("STATUS never showed both sides ready (last 0x%08x, response %b)", status, response));
+        return;
+      end
+    end
+  endtask
+
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  function automatic real minimum_reset_ns();
+    return 16.0 * tx_period_ns + 0.01;
+  endfunction
+
+  function automatic realtime cycles_ns(input real cycles);
+    return cycles * tx_period_ns;
+  endfunction
+
+  // Receive reset alone. Counters clear at once, tributaries that have left
+  // start-up send counted zero words, and every store restarts at the release.
+  // The release must come early in a receive multiframe so that the lanes
+  // lock before the next multiframe start.
+  task automatic receive_reset(input real length_ns);
+    #(rx_period_ns * ($urandom % 100) / 100.0);
+    rst_rx_n = 1'b0;
+    transmit_model.receive_reset();
+    transmit_model.receive_reset_window($realtime, $realtime + length_ns + cycles_ns(300));
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      base_receive(t, $realtime);
+    end
+    transmit_model.zero_only_from = $realtime + cycles_ns(300);
+    transmit_model.zero_only_to = $realtime + length_ns;
+    #(length_ns);
+    rst_rx_n = 1'b1;
+    if (mapper.frame > 14) begin
+      bench_error("bench: receive reset released too late in the receive multiframe");
+    end
+    mapper.port_reset(mapper.next_multiframe() + 1);
+    transmit_model.restart_all($realtime + cycles_ns(300));
+  endtask
+
+  // Transmit reset alone. The stream stops, the second marker after the
+  // release starts it again, and every store restarts.
+  task automatic transmit_reset(input real length_ns);
+    #(tx_period_ns * ($urandom % 100) / 100.0);
+    rst_tx_n = 1'b0;
+    transmit.hold();
+    transmit_model.transmit_reset($realtime + length_ns + cycles_ns(300));
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      base_transmit(t, $realtime);
+    end
+    #(length_ns);
+    rst_tx_n = 1'b1;
+    transmit.hold();
+    tx_cycles(4);
+  endtask
+
+  // Configuration reset alone: shadow registers clear, traffic goes on
+  task automatic configuration_reset(input real length_ns);
+    #(tx_period_ns * ($urandom % 100) / 100.0);
+    rst_cfg_n = 1'b0;
+    axi.abort = 1'b1;
+    #(length_ns);
+    rst_cfg_n = 1'b1;
+    shadow_map.clear();
+    axi.abort = 1'b0;
+  endtask
+
+  // The slave takes nothing and answers nothing while its reset is low
+  initial begin
+    forever begin
+      @(posedge clk_tx);
+      #(0.05);
+      if (rst_cfg_n === 1'b0 && check_phase &&
+          (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+           s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)) begin
+        bench_error($sformatf("AXI slave active during the configuration reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                              s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot maps
+  // --------------------------------------------------------------------------
+
+  function automatic void shuffle(ref int order [SLOTS]);
+    int j;
+    int swap;
+    for (int i = 0; i < SLOTS; i++) begin
+      order[i] = i;
+    end
+    for (int i = SLOTS - 1; i > 0; i--) begin
+      j = $urandom % (i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+  endfunction
+
+  // Tributaries 0 to count - 1 on one slot each, at random places
+  function automatic gmp_map single_slot_map(input int count);
+    gmp_map map;
+    int     order [SLOTS];
+    map = new();
+    shuffle(order);
+    for (int t = 0; t < count; t++) begin
+      map.owner[order[t]] = t;
+    end
+    map.derive();
+    return map;
+  endfunction
+
+  // Tributaries of 1, 2, 3, 5 and 8 slots spread over the slices, with the
+  // JC of two tributaries in frames 12 and 19
+  function automatic gmp_map mixed_map();
+    gmp_map map;
+    int     order [SLOTS];
+    int     free [$];
+    int     sizes [$];
+    int     t;
+    map = new();
+    map.owner[12] = 3;
+    map.owner[79] = 79;
+    map.owner[23] = 0;
+    map.owner[43] = 0;
+    map.owner[0] = 41;
+    map.owner[47] = 41;
+    map.owner[75] = 41;
+    shuffle(order);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (map.owner[order[i]] < 0) begin
+        free.push_back(order[i]);
+      end
+    end
+    sizes = '{5, 8, 2, 1, 3, 2, 1, 4, 1, 2, 3, 1, 2, 1, 6, 1, 2, 3, 1, 2, 1, 1, 2, 1};
+    t = 4;
+    foreach (sizes[i]) begin
+      if (free.size() < sizes[i] + 3) begin
+        break;
+      end
+      if (t == 37) begin
+        t++;
+      end
+      for (int k = 0; k < sizes[i]; k++) begin
+        map.owner[free.pop_front()] = t;
+      end
+      t += 1 + $urandom % 2;
+    end
+    map.derive();
+    for (int u = 0; u < TRIBUTARIES; u++) begin
+      map.pass_through[u] = (u % 3) == 1;
+    end
+    return map;
+  endfunction
+
+  // Receive plan for every tributary of a map
+  function automatic void plan_receive(input gmp_map map, input int cm_low, input int cm_high);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      mapper.plan_cm[t] = cm_low + $urandom % (cm_high - cm_low + 1);
+      mapper.plan_cnd[t] = map.size[t] > 0 ? $urandom % (16 * map.size[t]) : 0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Configuration
+  // --------------------------------------------------------------------------
+
+  // Shadow writes for slots and modes that differ from the shadow copy
+  task automatic write_map(input gmp_map map);
+    for (int g = 0; g < SLOTS; g++) begin
+      if (map.owner[g] != shadow_map.owner[g]) begin
+        register_write(ADDRESS_SLOT_MAP + 13'(4 * g), map.slot_register(g));
+      end
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (map.pass_through[t] != shadow_map.pass_through[t]) begin
+        register_write(ADDRESS_TRIB_MODE + 13'(4 * t), {31'b0, map.pass_through[t]});
+      end
+    end
+    shadow_map.copy(map);
+  endtask
+
+  // Commit after a receive multiframe start, so that transmit switches at
+  // its next start and receive TRANSMIT_LEAD cycles later at its own
+  task automatic commit_map(input gmp_map map);
+    int receive_target;
+    int transmit_target;
+    bit touched [TRIBUTARIES];
+    write_map(map);
+    until_receive_frame(2);
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 1;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    if (mapper.frame > 14) begin
+      bench_error("bench: commit came too late in the receive multiframe");
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      touched[t] = !active_map.same_slots(map, t);
+    end
+    mapper.schedule_map(map, receive_target);
+    transmit_model.schedule_map(map, transmit_target);
+    active_map.copy(map);
+
+    // Touched tributaries restart once the receive side has switched too
+    while (mapper.multiframe < receive_target) begin
+      @(posedge clk_rx);
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (touched[t]) begin
+        transmit_model.restart_by(t, $realtime + cycles_ns(500));
+        rebase_after[t] = $realtime + cycles_ns(MULTIFRAME_CYCLES);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bring-up
+  // --------------------------------------------------------------------------
+
+  // Power-on reset, configuration and start of both streams. The first
+  // marker only starts the period count, so transmit runs from the second,
+  // about TRANSMIT_LEAD cycles ahead of a receive multiframe start.
+  task automatic bring_up(input gmp_map map, input real reset_ns, input bit every_cycle);
+    rst_tx_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #(reset_ns);
+    #(tx_period_ns * ($urandom % 100) / 100.0);
+    rst_tx_n = 1'b1;
+    rst_rx_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    tx_cycles(8);
+    transmit.judge = 1'b1;
+    check_phase = 1'b1;
+    transmit_held = 1'b1;
+    shadow_map.clear();
+
+    // Streams
+    if (every_cycle) begin
+      receive_rate = 1.0;
+    end else begin
+      match_receive_rate();
+    end
+    mapper.set_start_frame(FRAMES - 3);
+    receive_enable = 1'b1;
+    tx_cycles(3 * FRAME_CYCLES - TRANSMIT_LEAD - transmit.TX_LATENCY);
+    marker_enable = 1'b1;
+
+    // Configuration before the first receive multiframe
+    write_map(map);
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    if (mapper.multiframe >= 0) begin
+      bench_error("bench: configuration ended after the first receive multiframe");
+    end
+    mapper.schedule_map(map, 0);
+    transmit_model.schedule_map(map, 0);
+    active_map.copy(map);
+    if (transmit_model.trace_tributary >= 0) begin
+      for (int g = 0; g < SLOTS; g++) begin
+        if (map.owner[g] == transmit_model.trace_tributary) begin
+          $display("BENCH trace tributary %0d on slot %0d of slice %0d", map.owner[g], g % SLOTS_PER_SLICE, g / SLOTS_PER_SLICE);
+        end
+      end
+    end
+    wait_ready(4000);
+
+    // Receive has switched already, so tributaries restart with the first
+    // transmit multiframe
+    while (transmit_model.multiframe < 0) begin
+      tx_cycles(100);
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      transmit_model.restart_by(t, $realtime + cycles_ns(500));
+    end
+  endtask
+
+  // Waits until every used tributary with a nonzero Cm has delivered more
+  // data words, in proportion to its rate
+  task automatic wait_delivery(input int words, input real limit_multiframes, input string where);
+    int  start [TRIBUTARIES];
+    int  needed;
+    bit  done;
+    longint limit;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      start[t] = transmit_model.data_words[t];
+    end
+    limit = transmit_cycle + cycles_of(limit_multiframes);
+    forever begin
+      tx_cycles(1000);
+      done = 1'b1;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        needed = words * mapper.plan_cm[t] / CM_MAX + 1;
+        if (active_map.size[t] > 0 && mapper.plan_cm[t] > 0 && transmit_model.data_words[t] - start[t] < needed) begin
+          done = 1'b0;
+        end
+      end
+      if (done) begin
+        return;
+      end
+      if (transmit_cycle > limit) begin
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          needed = words * mapper.plan_cm[t] / CM_MAX + 1;
+          if (active_map.size[t] > 0 && mapper.plan_cm[t] > 0 && transmit_model.data_words[t] - start[t] < needed) begin
+            bench_error($sformatf("%s: tributary %0d delivered %0d data words in %0.1f multiframes, %0d expected",
+                                  where, t, transmit_model.data_words[t] - start[t], limit_multiframes, needed));
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scoreboard
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int          tributary;
+    logic [31:0] value;
+    logic [1:0]  response;
+    realtime     read_start;
+    realtime     read_end;
+  } counter_read_t;
+
+  counter_read_t pending_overflow [$];
+  counter_read_t pending_underflow [$];
+
+  function automatic void base_receive(input int t, input realtime moment);
+    base_crc8[t] = 0;
+    base_crc5[t] = 0;
+    base_overflow[t] = 0;
+    base_rx_time[t] = moment;
+  endfunction
+
+  function automatic void base_transmit(input int t, input realtime moment);
+    base_underflow[t] = 0;
+    base_tx_time[t] = moment;
+  endfunction
+
+  // After a map change the counts of a touched tributary are not specified
+  // until it restarts, so they are read again as the new base
+  task automatic rebase_touched();
+    logic [31:0] value;
+    logic [1:0]  response;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (rebase_after[t] > 0.0 && $realtime >= rebase_after[t]) begin
+        rebase_after[t] = 0.0;
+        register_read(ADDRESS_CRC8_ERRORS + 13'(16 * t), value, response);
+        base_crc8[t] = int'(value[15:0]) - mapper.crc8_errors[t];
+        register_read(ADDRESS_CRC5_ERRORS + 13'(16 * t), value, response);
+        base_crc5[t] = int'(value[15:0]) - mapper.crc5_errors[t];
+        base_rx_time[t] = $realtime;
+        register_read(ADDRESS_OVERFLOWS + 13'(16 * t), value, response);
+        base_overflow[t] = int'(value[15:0]);
+        register_read(ADDRESS_UNDERFLOWS + 13'(16 * t), value, response);
+        base_underflow[t] = int'(value[15:0]);
+        base_tx_time[t] = $realtime;
+      end
+    end
+  endtask
+
+  // Compare every counter of the used tributaries with the model. An event
+  // near the read may or may not be counted yet, so the count must lie
+  // between the events surely before the access and those up to a flush
+  // sweep after it.
+  task automatic check_counters(input string where);
+    logic [31:0] value;
+    logic [1:0]  response;
+    realtime     read_start;
+    realtime     read_end;
+    realtime     margin;
+    int          low;
+    int          high;
+    int          t;
+    margin = cycles_ns(1000);
+    for (t = 0; t < TRIBUTARIES; t++) begin
+      if (active_map.size[t] == 0 || rebase_after[t] > 0.0) begin
+        continue;
+      end
+      check_crc_counters(where, t);
+
+      read_start = $realtime - margin;
+      register_read(ADDRESS_OVERFLOWS + 13'(16 * t), value, response);
+      read_end = $realtime + cycles_ns(100);
+      pending_overflow.push_back('{t, value, response, read_start, read_end});
+
+      read_start = $realtime - margin;
+      register_read(ADDRESS_UNDERFLOWS + 13'(16 * t), value, response);
+      read_end = $realtime + cycles_ns(600);
+      pending_underflow.push_back('{t, value, response, read_start, read_end});
+    end
+
+    // Words in the store reach the output before their gaps are seen
+    tx_cycles(24 * 32 + 800);
+    foreach (pending_overflow[i]) begin
+      t = pending_overflow[i].tributary;
+      low = transmit_model.gaps_before(t, pending_overflow[i].read_start) -
+            transmit_model.gaps_before(t, base_rx_time[t] + margin);
+      high = transmit_model.gaps_before(t, pending_overflow[i].read_end) -
+             transmit_model.gaps_before(t, base_rx_time[t] - margin) +
+             transmit_model.unsure_gaps_before(t, pending_overflow[i].read_end);
+      compare_range(where, "OVERFLOWS", t, pending_overflow[i].value, pending_overflow[i].response,
+                    base_overflow[t] + low, base_overflow[t] + high);
+    end
+    foreach (pending_underflow[i]) begin
+      t = pending_underflow[i].tributary;
+      low = transmit_model.underflows_before(t, pending_underflow[i].read_start) -
+            transmit_model.underflows_before(t, base_tx_time[t] + margin);
+      high = transmit_model.underflows_before(t, pending_underflow[i].read_end) -
+             transmit_model.underflows_before(t, base_tx_time[t] - margin) +
+             transmit_model.unsure_underflows_before(t, pending_underflow[i].read_end);
+      compare_range(where, "UNDERFLOWS", t, pending_underflow[i].value, pending_underflow[i].response,
+                    base_underflow[t] + low, base_underflow[t] + high);
+    end
+    pending_overflow.delete();
+    pending_underflow.delete();
+  endtask
+
+  task automatic check_crc_counters(input string where, input int t);
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          low;
+    int          high;
+    register_read(ADDRESS_CRC8_ERRORS + 13'(16 * t), value, response);
+    mapper.crc8_range(t, low, high);
+    compare_range(where, "CRC8_ERRORS", t, value, response, low + base_crc8[t], high + base_crc8[t]);
+    register_read(ADDRESS_CRC5_ERRORS + 13'(16 * t), value, response);
+    mapper.crc5_range(t, low, high);
+    compare_range(where, "CRC5_ERRORS", t, value, response, low + base_crc5[t], high + base_crc5[t]);
+  endtask
+
+  task automatic compare_range(input string where, input string name, input int t, input logic [31:0] value,
+                               input logic [1:0] response, input int low, input int high);
+    int offset;
+    if (response !== OKAY) begin
+      bench_error($sformatf("%s: %s[%0d] read answered %b", where, name, t, response));
+      return;
+    end
+    offset = int'(16'(value[15:0] - 16'(low)));
+    if (value[31:16] !== 16'h0 || offset > high - low) begin
+      bench_error($sformatf("%s: %s[%0d] reads %0d, expected %0d (up to %0d with events near the read)",
+                            where, name, t, value, 16'(low), 16'(high)));
+    end
+  endtask
+
+  // Reads the justification registers of tributaries away from their
+  // updates and compares them with the streams. Transmit leads receive by
+  // about three frames, so two frames after the receive JC both sides are
+  // between their JC and their next decision.
+  task automatic check_jc_registers(input int list [$], input string where);
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          frame;
+    int          fills [$];
+    bit          found;
+    int          order [$];
+    int          t;
+    order = list;
+    order.sort() with ((active_map.last_slot[item] % SLOTS_PER_SLICE + 2 + FRAMES - mapper.frame - 1) % FRAMES);
+    foreach (order[i]) begin
+      t = order[i];
+      frame = (active_map.last_slot[t] % SLOTS_PER_SLICE + 2) % FRAMES;
+      while (!(mapper.frame == frame && mapper.row == 0)) begin
+        @(posedge clk_rx);
+      end
+
+      register_read(ADDRESS_TX_JC + 13'(16 * t), value, response);
+      if (response !== OKAY) begin
+        bench_error($sformatf("%s: TX_JC[%0d] answered %b", where, t, response));
+      end else begin
+        if (int'(value[9:0]) != transmit_model.sent_cm[t] || int'(value[20:10]) != transmit_model.sent_cnd[t] || value[31:26] != 0) begin
+          bench_error($sformatf("%s: TX_JC[%0d] reads Cm %0d CnD %0d, the stream carried Cm %0d CnD %0d",
+                                where, t, value[9:0], value[20:10], transmit_model.sent_cm[t], transmit_model.sent_cnd[t]));
+        end
+        transmit_model.decision_fills(t, fills);
+        found = fills.size() == 0;
+        foreach (fills[k]) begin
+          if (fills[k] < 0 || fills[k] == int'(value[25:21])) begin
+            found = 1'b1;
+          end
+        end
+        if (!found) begin
+          bench_error($sformatf("%s: TX_JC[%0d] shows fill %0d, which the decision did not take", where, t, value[25:21]));
+        end
+      end
+
+      register_read(ADDRESS_RX_JC + 13'(16 * t), value, response);
+      if (response !== OKAY) begin
+        bench_error($sformatf("%s: RX_JC[%0d] answered %b", where, t, response));
+      end else if (int'(value[9:0]) != mapper.port_after_jc_cm(t) || int'(value[20:10]) != mapper.port_after_jc_cnd(t) ||
+                   value[21] !== mapper.jc_crc8_good(t) || value[22] !== mapper.jc_crc5_good(t) || value[31:23] != 0) begin
+        bench_error($sformatf("%s: RX_JC[%0d] reads 0x%08x (Cm %0d CnD %0d good %b%b), expected Cm %0d CnD %0d good %b%b",
+                              where, t, value, value[9:0], value[20:10], value[22], value[21],
+                              mapper.port_after_jc_cm(t), mapper.port_after_jc_cnd(t), mapper.jc_crc5_good(t), mapper.jc_crc8_good(t)));
+      end
+    end
+  endtask
+
+  // Polls COMMIT until the pending bit clears
+  task automatic wait_commit(input real limit_multiframes);
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      limit;
+    limit = transmit_cycle + cycles_of(limit_multiframes);
+    do begin
+      tx_cycles(2000);
+      register_read(ADDRESS_COMMIT, value, response);
+    end while (value[0] !== 1'b0 && transmit_cycle < limit);
+    if (value[0] !== 1'b0) begin
+      bench_error($sformatf("COMMIT still pending after %0.1f multiframes", limit_multiframes));
+    end
+  endtask
+
+  // CRC counters alone, where no word has reached the output yet
+  task automatic check_receive_counters(input string where);
+    logic [31:0] value;
+    logic [1:0]  response;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (active_map.size[t] == 0) begin
+        continue;
+      end
+      check_crc_counters(where, t);
+    end
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    register_expect(ADDRESS_STATUS, expected, mask, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: workload
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    gmp_map  map;
+    realtime start_time;
+    longint  start_receive;
+    longint  start_transmit;
+    real     receive_gbps;
+    real     transmit_gbps;
+
+    map = single_slot_map(TRIBUTARIES);
+    plan_receive(map, 880, 950);
+    bring_up(map, 20.0, 1'b1);
+    wait_delivery(10, 4.0, "workload");
+
+    // Throughput and activity with every tributary carrying data
+    start_time = $realtime;
+    start_receive = receive_windows;
+    start_transmit = transmit_windows;
+    tx_cycles(MULTIFRAME_CYCLES);
+    receive_gbps = real'(receive_windows - start_receive) * BUS_BITS / ($realtime - start_time);
+    transmit_gbps = real'(transmit_windows - start_transmit) * BUS_BITS / ($realtime - start_time);
+    $display("FIGURE rx_gbps %0.2f", receive_gbps);
+    $display("FIGURE tx_gbps %0.2f", transmit_gbps);
+    if (receive_gbps < 451.0 || transmit_gbps < 451.0) begin
+      bench_error($sformatf("throughput below 451 Gb/s: receive %0.2f, transmit %0.2f", receive_gbps, transmit_gbps));
+    end
+    check_counters("workload");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: maps
+  // --------------------------------------------------------------------------
+
+  task automatic run_maps();
+    gmp_map map;
+    gmp_map whole;
+
+    map = mixed_map();
+    plan_receive(map, 200, 950);
+    mapper.plan_cm[41] = CM_MAX;
+    mapper.plan_cm[0] = 17;
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(20, 4.0, "maps, mixed sizes");
+    check_jc_registers('{3, 79, 41, 0}, "maps, mixed sizes");
+    check_counters("maps, mixed sizes");
+
+    // One tributary on all 80 slots
+    whole = new();
+    for (int g = 0; g < SLOTS; g++) begin
+      whole.owner[g] = 37;
+    end
+    whole.derive();
+    mapper.plan_cm[37] = 700;
+    mapper.plan_cnd[37] = 1279;
+    commit_map(whole);
+    wait_delivery(40, 4.0, "maps, one tributary");
+    rebase_touched();
+    check_jc_registers('{37}, "maps, one tributary");
+    check_counters("maps, one tributary");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: impairments
+  // --------------------------------------------------------------------------
+
+  task automatic run_impairments();
+    gmp_map      map;
+    impairment_t setting;
+    int          rates [8];
+    int          t;
+
+    map = single_slot_map(32);
+    for (t = 0; t < 32; t++) begin
+      map.pass_through[t] = t % 2 == 1;
+    end
+    map.pass_through[22] = 1'b0;
+    map.pass_through[23] = 1'b0;
+    map.pass_through[24] = 1'b1;
+    map.pass_through[25] = 1'b1;
+    map.pass_through[26] = 1'b0;
+    map.pass_through[27] = 1'b1;
+    map.pass_through[28] = 1'b0;
+    map.pass_through[29] = 1'b0;
+    plan_receive(map, 600, 900);
+    bring_up(map, 20.0, 1'b0);
+
+    // Corruption of each Cm bit and each CRC-8 bit at programmed rates
+    rates = '{256, 128, 64, 85, 1, 200, 37, 171};
+    for (t = 0; t < 22; t++) begin
+      setting = '0;
+      setting.corrupt_enable = 1'b1;
+      setting.rate = 9'(rates[t % 8]);
+      if (t < 14) begin
+        setting.cm_mask = 14'(1 << t);
+      end else begin
+        setting.crc_mask = 8'(1 << (t - 14));
+      end
+      write_setting(t, setting);
+    end
+    wait_delivery(10, 4.0, "impairments, before offsets");
+
+    // Offsets of +2 and -2 and freeze, in filter mode and pass-through
+    setting = '0;
+    setting.offset_enable = 1'b1;
+    setting.offset = 8'sd2;
+    write_setting(22, setting);
+    write_setting(24, setting);
+    write_setting(28, setting);
+    setting.offset = -8'sd2;
+    write_setting(23, setting);
+    write_setting(25, setting);
+    setting = '0;
+    setting.freeze = 1'b1;
+    write_setting(26, setting);
+    write_setting(27, setting);
+    setting.offset_enable = 1'b1;
+    setting.offset = -8'sd5;
+    write_setting(29, setting);
+    tx_cycles(MULTIFRAME_CYCLES);
+
+    // The offset changes while it is held
+    setting = '0;
+    setting.offset_enable = 1'b1;
+    setting.offset = -8'sd2;
+    write_setting(28, setting);
+    check_jc_registers('{22, 23}, "impairments, offsets");
+
+    // Impairments end and the filter starts again from a zero integrator
+    setting = '0;
+    for (t = 22; t < 30; t++) begin
+      write_setting(t, setting);
+    end
+    tx_cycles(MULTIFRAME_CYCLES);
+
+    for (t = 0; t < 22; t++) begin
+      if (rates[t % 8] >= 64 && transmit_model.corrupted_count[t] == 0) begin
+        bench_error($sformatf("impairments: tributary %0d at rate %0d was never corrupted", t, rates[t % 8]));
+      end
+    end
+    for (t = 22; t < 30; t++) begin
+      if (transmit_model.decision_checks[t] < 3) begin
+        bench_error($sformatf("impairments: only %0d decisions of tributary %0d were checked", transmit_model.decision_checks[t], t));
+      end
+    end
+    check_counters("impairments");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: crc_errors
+  // --------------------------------------------------------------------------
+
+  // Receive multiframes 1 to 3 change each Cm a little and send errors of
+  // every kind on a rotating set of tributaries
+  task automatic inject_crc_errors(input int count);
+    int kind;
+    for (int m = 1; m <= 3; m++) begin
+      while (mapper.multiframe < m - 1 || mapper.frame < 10) begin
+        @(posedge clk_rx);
+      end
+      for (int t = 0; t < count; t++) begin
+        mapper.plan_cm[t] = saturate(mapper.plan_cm[t] + int'($urandom % 5) - 2, 1, CM_MAX);
+        mapper.plan_cnd[t] = $urandom % 16;
+        kind = (t + m) % 4;
+        case (kind)
+          0: begin
+            mapper.plan_crc8_flip[t] = 8'(1 << (m % 8));
+            mapper.plan_cm[t] = saturate(mapper.plan_cm[t] + 5, 1, CM_MAX);
+          end
+          1: mapper.plan_crc5_flip[t] = 5'(1 << (m % 5));
+          2: begin
+            mapper.plan_field_set[t] = 1'b1;
+            mapper.plan_field[t] = 14'(CM_MAX + 1 + (t * 611) % 15000);
+            mapper.plan_crc5_flip[t] = 5'h11;
+          end
+          default: begin
+            mapper.plan_crc8_flip[t] = 8'h81;
+            mapper.plan_crc5_flip[t] = 5'h11;
+          end
+        endcase
+        if (t % 4 == 3) begin
+          mapper.plan_crc8_flip[t] = '0;
+          mapper.plan_crc5_flip[t] = '0;
+          mapper.plan_field_set[t] = 1'b0;
+        end
+      end
+      while (mapper.multiframe < m) begin
+        @(posedge clk_rx);
+      end
+    end
+  endtask
+
+  task automatic run_crc_errors();
+    gmp_map map;
+    int     count;
+
+    count = 24;
+    map = single_slot_map(count);
+    for (int t = 0; t < count; t++) begin
+      map.pass_through[t] = (t / 4) % 2 == 1;
+    end
+    plan_receive(map, 500, 900);
+    fork
+      inject_crc_errors(count);
+    join_none
+    bring_up(map, 20.0, 1'b0);
+
+    // Receive state right after errors of each kind
+    while (mapper.multiframe < 3) begin
+      tx_cycles(200);
+    end
+    check_jc_registers('{0, 1, 2, 4, 5, 6}, "crc_errors");
+    wait_delivery(10, 3.0, "crc_errors");
+    check_counters("crc_errors");
+    for (int t = 0; t < count; t++) begin
+      if (t % 4 != 3 && mapper.crc8_errors[t] + mapper.crc5_errors[t] < 2) begin
+        bench_error($sformatf("crc_errors: tributary %0d saw %0d CRC-8 and %0d CRC-5 errors", t, mapper.crc8_errors[t], mapper.crc5_errors[t]));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: overflow
+  // --------------------------------------------------------------------------
+
+  task automatic run_overflow();
+    gmp_map      map;
+    impairment_t setting;
+    int          raised;
+
+    map = single_slot_map(TRIBUTARIES);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      map.pass_through[t] = (t % 8) >= 4;
+    end
+    plan_receive(map, 700, 900);
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(10, 4.0, "overflow, before");
+
+    // Transmit Cm of tributaries 0 to 7 frozen while their received Cm rises
+    // by 12 for one receive multiframe
+    setting = '0;
+    setting.freeze = 1'b1;
+    for (int t = 0; t < 8; t++) begin
+      write_setting(t, setting);
+    end
+    while (mapper.frame < 10) begin
+      tx_cycles(100);
+    end
+    raised = mapper.multiframe + 1;
+    for (int t = 0; t < 8; t++) begin
+      mapper.plan_cm[t] += 12;
+    end
+    while (mapper.multiframe < raised) begin
+      tx_cycles(200);
+    end
+    for (int t = 0; t < 8; t++) begin
+      mapper.plan_cm[t] -= 12;
+    end
+    while (mapper.multiframe < raised + 1 || mapper.frame < 12) begin
+      tx_cycles(200);
+    end
+    setting = '0;
+    for (int t = 0; t < 8; t++) begin
+      write_setting(t, setting);
+    end
+    for (int t = 0; t < 8; t++) begin
+      if (transmit_model.gaps[t] < 4) begin
+        bench_error($sformatf("overflow: tributary %0d lost only %0d words while frozen", t, transmit_model.gaps[t]));
+      end
+    end
+    check_counters("overflow, frozen Cm");
+
+    // Every tributary underflows while the receive side is in reset
+    until_receive_frame(3);
+    receive_reset(cycles_ns(MULTIFRAME_CYCLES / 4));
+    tx_cycles(MULTIFRAME_CYCLES / 8);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (transmit_model.underflows[t] < 100) begin
+        bench_error($sformatf("overflow: tributary %0d counted only %0d underflows during the receive reset", t, transmit_model.underflows[t]));
+      end
+    end
+    check_counters("overflow, receive reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: alignment
+  // --------------------------------------------------------------------------
+
+  function automatic void mark_loss(input int frames_before, input int frames_after);
+    transmit_model.loss_start.push_back($realtime - cycles_ns(frames_before * FRAME_CYCLES));
+    transmit_model.loss_end.push_back($realtime + cycles_ns(frames_after * FRAME_CYCLES));
+  endfunction
+
+  task automatic expect_alarms(input logic [31:0] expected, input string what);
+    register_expect(ADDRESS_ALARMS, expected, 32'hFFFF_FFFF, what);
+    register_write(ADDRESS_ALARMS, 32'h7);
+    register_expect(ADDRESS_ALARMS, 32'h0, 32'hFFFF_FFFF, {what, ", after clearing"});
+  endtask
+
+  task automatic run_alignment();
+    gmp_map map;
+    int     frame;
+    int     late_slots [2];
+
+    late_slots = '{4, 16};
+
+    // Lane 0 carries tributaries on slots 4 and 16, where a word may meet
+    // the late frame start with a nearly empty store
+    map = single_slot_map(24);
+    foreach (late_slots[k]) begin
+      if (map.owner[late_slots[k]] < 0) begin
+        for (int g = SLOTS_PER_SLICE; g < SLOTS; g++) begin
+          if (map.owner[g] >= 0 && map.owner[late_slots[k]] < 0) begin
+            map.owner[late_slots[k]] = map.owner[g];
+            map.owner[g] = -1;
+          end
+        end
+      end
+    end
+    map.derive();
+    for (int t = 0; t < 24; t++) begin
+      map.pass_through[t] = t % 3 == 0;
+    end
+    plan_receive(map, 400, 900);
+    bring_up(map, 20.0, 1'b0);
+    expect_status(32'h0000_00FF, 32'h0000_00FF, "STATUS in lock");
+    register_expect(ADDRESS_MARKER_PERIOD, MULTIFRAME_CYCLES, 32'hFFFF_FFFF, "MARKER_PERIOD");
+    register_expect(ADDRESS_ALARMS, 32'h0, 32'hFFFF_FFFF, "ALARMS in lock");
+
+    // A short marker period stops the stream until a good period ends
+    while (transmit_model.frame != 12) begin
+      tx_cycles(100);
+    end
+    marker_once = MULTIFRAME_CYCLES - 180;
+    while (last_marker_period != MULTIFRAME_CYCLES - 180) begin
+      tx_cycles(100);
+    end
+    tx_cycles(200);
+    register_expect(ADDRESS_MARKER_PERIOD, MULTIFRAME_CYCLES - 180, 32'hFFFF_FFFF, "MARKER_PERIOD after a short period");
+    expect_status(32'h0000_007F, 32'h0000_00FF, "STATUS after a short period");
+    register_expect(ADDRESS_ALARMS, 32'h4, 32'hFFFF_FFFF, "ALARMS after a short period");
+
+    // A longer period spreads the words, then the usual period returns
+    marker_once = MULTIFRAME_CYCLES + 48;
+    tx_cycles(MULTIFRAME_CYCLES);
+    register_expect(ADDRESS_MARKER_PERIOD, MULTIFRAME_CYCLES + 48, 32'hFFFF_FFFF, "MARKER_PERIOD after a long period");
+    expect_status(32'h0000_00FF, 32'h0000_00FF, "STATUS with a long period");
+    expect_alarms(32'h4, "ALARMS after a short period");
+    wait_delivery(10, 4.0, "alignment, before lane faults");
+
+    // Two bad OMFI values on lane 1 keep the lock and every word: a lost word
+    // would show as a gap that no overflow count explains
+    until_receive_frame(4);
+    mapper.omfi_offset[1] = 7;
+    until_receive_frame(6);
+    mapper.omfi_offset[1] = 0;
+    until_receive_frame(8);
+    expect_status(32'h0000_00FF, 32'h0000_00FF, "STATUS after two OMFI errors");
+    until_receive_frame(10);
+    register_expect(ADDRESS_ALARMS, 32'h0, 32'hFFFF_FFFF, "ALARMS after two OMFI errors");
+
+    // Three bad OMFI values on lane 2 unlock it until two good ones
+    until_receive_frame(12);
+    mapper.omfi_offset[2] = 9;
+    mark_loss(0, 8);
+    until_receive_frame(15);
+    mapper.omfi_offset[2] = 0;
+    for (frame = 14; frame < FRAMES; frame++) begin
+      mapper.blind_frame[frame] = 1'b1;
+    end
+    until_receive_frame(16);
+    expect_status(32'h0000_002F, 32'h0000_007F, "STATUS with lane 2 unlocked");
+    until_receive_frame(1);
+    expect_status(32'h0000_007F, 32'h0000_007F, "STATUS after relock");
+    expect_alarms(32'h1, "ALARMS after loss of lock");
+
+    // Lane 3 locks to other frame numbers: locked but not aligned
+    until_receive_frame(4);
+    mapper.omfi_offset[3] = 5;
+    mark_loss(0, 13);
+    for (frame = 5; frame < FRAMES; frame++) begin
+      mapper.blind_frame[frame] = 1'b1;
+    end
+    until_receive_frame(10);
+    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS with lane 3 on other frame numbers");
+    mapper.omfi_offset[3] = 0;
+    until_receive_frame(17);
+    expect_status(32'h0000_007F, 32'h0000_007F, "STATUS after realignment");
+    expect_alarms(32'h3, "ALARMS after misalignment");
+
+    // A late frame start on lane 0 misaligns one frame and keeps the lock
+    until_receive_frame(7);
+    receive_late_start[0] = 1'b1;
+    mark_loss(0, 3);
+    for (frame = 8; frame < 11; frame++) begin
+      mapper.blind_frame[frame] = 1'b1;
+    end
+    until_receive_frame(12);
+    expect_status(32'h0000_007F, 32'h0000_007F, "STATUS after a late frame start");
+    expect_alarms(32'h2, "ALARMS after a late frame start");
+    tx_cycles(MULTIFRAME_CYCLES / 4);
+    check_counters("alignment");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: map_change
+  // --------------------------------------------------------------------------
+
+  task automatic run_map_change();
+    gmp_map map;
+    gmp_map next;
+    int     order [SLOTS];
+    int     free [$];
+    int     moved [$];
+    int     t;
+    int     i;
+
+    // Thirty tributaries of one to four slots
+    map = new();
+    shuffle(order);
+    i = 0;
+    for (t = 0; t < 30; t++) begin
+      for (int k = 0; k <= t % 4 && i < SLOTS - 6; k++) begin
+        map.owner[order[i]] = t;
+        i++;
+      end
+    end
+    map.derive();
+    for (t = 0; t < 30; t++) begin
+      map.pass_through[t] = t % 4 == 2;
+    end
+    plan_receive(map, 400, 900);
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(10, 4.0, "map_change, before");
+
+    // A move (4), growth (5, from 2 to 4 slots), shrinking (7, from 4 to 1),
+    // a removal (8), a new tributary (60) and a mode change (9)
+    next = new();
+    next.copy(map);
+    for (int g = 0; g < SLOTS; g++) begin
+      if (next.owner[g] < 0) begin
+        free.push_back(g);
+      end
+    end
+    for (int g = 0; g < SLOTS; g++) begin
+      if (next.owner[g] == 4) begin
+        moved.push_back(g);
+      end
+    end
+    foreach (moved[k]) begin
+      next.owner[moved[k]] = -1;
+      next.owner[free.pop_front()] = 4;
+    end
+    next.owner[free.pop_front()] = 5;
+    next.owner[free.pop_front()] = 5;
+    moved.delete();
+    for (int g = 0; g < SLOTS; g++) begin
+      if (next.owner[g] == 7) begin
+        moved.push_back(g);
+      end
+    end
+    for (int k = 1; k < moved.size(); k++) begin
+      next.owner[moved[k]] = -1;
+    end
+    for (int g = 0; g < SLOTS; g++) begin
+      if (next.owner[g] == 8) begin
+        next.owner[g] = -1;
+      end
+    end
+    next.owner[free.pop_front()] = 60;
+    next.owner[free.pop_front()] = 60;
+    next.derive();
+    next.pass_through[9] = !map.pass_through[9];
+    mapper.plan_cm[60] = 640;
+    mapper.plan_cnd[60] = 21;
+
+    // Untouched tributaries never restart: no zero word may appear
+    for (t = 0; t < TRIBUTARIES; t++) begin
+      transmit_model.no_zero[t] = next.size[t] > 0 && map.same_slots(next, t);
+    end
+    commit_map(next);
+    wait_delivery(20, 4.0, "map_change, after");
+    rebase_touched();
+    check_counters("map_change");
+    for (t = 0; t < TRIBUTARIES; t++) begin
+      transmit_model.no_zero[t] = 1'b0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: drift
+  // --------------------------------------------------------------------------
+
+  // Pass-through with clk_rx off frequency. A slip at 100 ppm takes about a
+  // hundred multiframes, so this run uses 2% unless +drift_ppm says otherwise.
+  task automatic run_drift();
+    gmp_map  map;
+    real     ppm;
+    longint  limit;
+    bit      all;
+
+    if (!$value$plusargs("drift_ppm=%f", ppm)) begin
+      ppm = 20000.0;
+    end
+    map = single_slot_map(16);
+    for (int t = 0; t < 16; t++) begin
+      map.pass_through[t] = 1'b1;
+    end
+    plan_receive(map, 850, 900);
+    bring_up(map, 20.0, 1'b1);
+    wait_delivery(10, 4.0, "drift, before");
+
+    // Receive fast: the stores fill up and drop words
+    set_rx_ppm(ppm);
+    limit = transmit_cycle + longint'(4.0 * MULTIFRAME_CYCLES * 16.0 * 1.0e6 / (CM_MAX * ppm));
+    do begin
+      tx_cycles(2000);
+      all = 1'b1;
+      for (int t = 0; t < 16; t++) begin
+        all &= transmit_model.gaps[t] > 0;
+      end
+    end while (!all && transmit_cycle < limit);
+    check_counters("drift, receive fast");
+
+    // Receive slow: the stores drain and underflow
+    set_rx_ppm(-ppm);
+    limit = transmit_cycle + longint'(4.0 * MULTIFRAME_CYCLES * 16.0 * 1.0e6 / (CM_MAX * ppm));
+    do begin
+      tx_cycles(2000);
+      all = 1'b1;
+      for (int t = 0; t < 16; t++) begin
+        all &= transmit_model.underflows[t] > 0;
+      end
+    end while (!all && transmit_cycle < limit);
+    set_rx_ppm(0.0);
+    tx_cycles(MULTIFRAME_CYCLES / 8);
+    check_counters("drift, receive slow");
+    for (int t = 0; t < 16; t++) begin
+      if (transmit_model.gaps[t] == 0 || transmit_model.underflows[t] == 0) begin
+        bench_error($sformatf("drift: tributary %0d slipped %0d words up and %0d down", t,
+                              transmit_model.gaps[t], transmit_model.underflows[t]));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: resets_alone
+  // --------------------------------------------------------------------------
+
+  // A read that may meet the rise of a side's ready ends with SLVERR and 0,
+  // or with OKAY and the value after that side's reset
+  task automatic read_after_reset(input logic [12:0] address, input logic [31:0] reset_value, input string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    register_read(address, data, response);
+    if (!((response === SLVERR && data === 32'h0) || (response === OKAY && data === reset_value))) begin
+      bench_error($sformatf("%s: read of 0x%04x answered %b with 0x%08x", what, address, response, data));
+    end
+  endtask
+
+  task automatic read_expect_error(input logic [12:0] address, input string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    register_read(address, data, response);
+    if (response !== SLVERR || data !== 32'h0) begin
+      bench_error($sformatf("%s: read of 0x%04x answered %b with 0x%08x, expected SLVERR and 0", what, address, response, data));
+    end
+  endtask
+
+  task automatic run_resets_alone();
+    gmp_map      map;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    int          t;
+
+    map = single_slot_map(24);
+    for (t = 0; t < 24; t++) begin
+      map.pass_through[t] = t % 3 == 1;
+    end
+    plan_receive(map, 400, 900);
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(10, 4.0, "resets_alone, before");
+
+    // Configuration reset alone, in the middle of an access: the data sides
+    // go on with the committed map, so no tributary restarts
+    for (t = 0; t < 24; t++) begin
+      transmit_model.no_zero[t] = 1'b1;
+    end
+    fork
+      register_read(ADDRESS_OVERFLOWS, data, response);
+      begin
+        tx_cycles(3);
+        configuration_reset(cycles_ns(100));
+      end
+    join
+    register_read(ADDRESS_SLOT_MAP + 13'(4 * map.last_slot[0]), data, response);
+    if (response !== OKAY || data !== 32'h0) begin
+      bench_error($sformatf("resets_alone: first read after the configuration reset answered %b with 0x%08x, expected OKAY and 0", response, data));
+    end
+    register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after the configuration reset");
+    register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the configuration reset");
+    tx_cycles(MULTIFRAME_CYCLES / 4);
+    for (t = 0; t < 24; t++) begin
+      transmit_model.no_zero[t] = 1'b0;
+    end
+
+    // Receive reset alone, in the middle of traffic
+    until_receive_frame(3);
+    fork
+      receive_reset(cycles_ns(400));
+      begin
+        tx_cycles(60);
+        read_expect_error(ADDRESS_RX_JC + 13'(16 * 5), "resets_alone, RX_JC during the receive reset");
+        read_expect_error(ADDRESS_OVERFLOWS + 13'(16 * 5), "resets_alone, OVERFLOWS during the receive reset");
+        register_read(ADDRESS_TX_JC + 13'(16 * 5), data, response);
+        if (response !== OKAY) begin
+          bench_error($sformatf("resets_alone: TX_JC during the receive reset answered %b", response));
+        end
+      end
+    join
+    read_after_reset(ADDRESS_RX_JC + 13'(16 * 5), 32'h0, "resets_alone, first access after the receive reset");
+    register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after the receive reset");
+    wait_delivery(20, 5.0, "resets_alone, after the receive reset");
+    check_counters("resets_alone, receive reset");
+
+    // Transmit reset alone, in the middle of traffic
+    fork
+      transmit_reset(cycles_ns(400));
+      begin
+        tx_cycles(60);
+        read_expect_error(ADDRESS_TX_JC + 13'(16 * 6), "resets_alone, TX_JC during the transmit reset");
+        read_expect_error(ADDRESS_IMP_LOW + 13'(8 * 6), "resets_alone, IMP_LOW during the transmit reset");
+        register_expect(ADDRESS_CRC8_ERRORS + 13'(16 * 6), 32'h0, 32'hFFFF_FFFF, "CRC8_ERRORS during the transmit reset");
+      end
+    join
+    read_after_reset(ADDRESS_TX_JC + 13'(16 * 6), 32'h0, "resets_alone, first access after the transmit reset");
+    wait_ready(4000);
+    register_expect(ADDRESS_TX_JC + 13'(16 * 6), 32'h0, 32'hFFFF_FFFF, "TX_JC after the transmit reset");
+    wait_delivery(20, 5.0, "resets_alone, after the transmit reset");
+    check_counters("resets_alone, transmit reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: resets_minimum
+  // --------------------------------------------------------------------------
+
+  // One access to a resource behind the handshake into the reset domain,
+  // with the reset of that domain asserted offset clk_tx cycles after the
+  // access starts, for the minimum length
+  task automatic reset_during_access(input int domain, input int offset, input logic [12:0] address,
+                                     input bit with_configuration = 1'b0);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    fork
+      axi.read(address, data, response, completed);
+      begin
+        tx_cycles(offset);
+        case (domain)
+          0: receive_reset(minimum_reset_ns());
+          1: transmit_reset(minimum_reset_ns());
+          default: configuration_reset(minimum_reset_ns());
+        endcase
+      end
+      begin
+        if (with_configuration) begin
+          tx_cycles(offset);
+          configuration_reset(minimum_reset_ns());
+        end
+      end
+    join
+    if (domain != 2 && !with_configuration && !completed) begin
+      bench_error($sformatf("resets_minimum: access to 0x%04x with reset %0d at offset %0d never ended", address, domain, offset));
+    end
+    if (domain != 2 && completed && response === SLVERR && data !== 32'h0) begin
+      bench_error($sformatf("resets_minimum: read with reset %0d at offset %0d returned SLVERR with 0x%08x", domain, offset, data));
+    end
+    register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("ID after reset %0d at offset %0d", domain, offset));
+  endtask
+
+  task automatic run_resets_minimum();
+    gmp_map map;
+    int     t;
+
+    // From a random start, every reset together for the minimum length
+    map = single_slot_map(24);
+    for (t = 0; t < 24; t++) begin
+      map.pass_through[t] = t % 3 == 2;
+    end
+    plan_receive(map, 400, 900);
+    bring_up(map, minimum_reset_ns(), 1'b0);
+    wait_delivery(10, 4.0, "resets_minimum, after power-on");
+
+    // Configuration reset in each cycle of a receive-side read
+    for (int offset = 0; offset < 16; offset++) begin
+      reset_during_access(2, offset, ADDRESS_RX_JC + 13'(16 * (offset % 24)));
+    end
+
+    // Transmit reset in each cycle of a transmit-side read, while words are
+    // in flight through every cycle of the pointer transfers; every other
+    // one together with the configuration reset, which stops clk_cfg
+    for (int offset = 0; offset < 12; offset++) begin
+      if (offset % 2 == 0) begin
+        reset_during_access(1, offset, ADDRESS_TX_JC + 13'(16 * (offset % 24)));
+      end else begin
+        reset_during_access(1, offset, ADDRESS_TX_JC + 13'(16 * (offset % 24)), 1'b1);
+      end
+      tx_cycles(13 + offset);
+    end
+
+    // Receive reset in each cycle of a receive-side read, released early in
+    // a receive multiframe; every other one together with the configuration
+    // reset, and the last together with the transmit reset
+    until_receive_frame(2);
+    for (int offset = 0; offset < 12; offset++) begin
+      if (offset == 11) begin
+        fork
+          reset_during_access(0, offset, ADDRESS_RX_JC + 13'(16 * (offset % 24)));
+          begin
+            tx_cycles(offset);
+            transmit_reset(minimum_reset_ns());
+          end
+        join
+      end else if (offset % 2 == 0) begin
+        reset_during_access(0, offset, ADDRESS_RX_JC + 13'(16 * (offset % 24)));
+      end else begin
+        reset_during_access(0, offset, ADDRESS_RX_JC + 13'(16 * (offset % 24)), 1'b1);
+      end
+      tx_cycles(11 + offset);
+    end
+    register_expect(ADDRESS_COMMIT, 32'h0, 32'h1, "COMMIT after the reset sweeps");
+    wait_delivery(20, 5.0, "resets_minimum, after the reset sweeps");
+    check_counters("resets_minimum, after the reset sweeps");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: registers
+  // --------------------------------------------------------------------------
+
+  task automatic run_registers();
+    gmp_map      map;
+    impairment_t setting;
+    logic [31:0] data;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          completed_flag;
+    int          write_period;
+    int          read_period;
+    int          free;
+    int          t;
+
+    map = single_slot_map(12);
+    for (t = 0; t < 12; t++) begin
+      map.pass_through[t] = t % 2 == 1;
+    end
+    plan_receive(map, 500, 900);
+    bring_up(map, 20.0, 1'b0);
+
+    // Identification, status and unmapped addresses
+    register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after the first commit");
+    register_expect(13'h0014, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0014");
+    register_expect(13'h0300, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0300");
+    register_expect(13'h0A80, 32'h0, 32'hFFFF_FFFF, "unmapped transmit address 0x0A80");
+    register_expect(13'h1500, 32'h0, 32'hFFFF_FFFF, "unmapped receive address 0x1500");
+    register_expect(13'h1D00, 32'h0, 32'hFFFF_FFFF, "unmapped transmit address 0x1D00");
+    register_write(13'h0014, 32'hFFFF_FFFF);
+    register_write(ADDRESS_ID, 32'h0);
+    register_write(ADDRESS_RX_JC, 32'hFFFF_FFFF);
+    register_write(ADDRESS_UNDERFLOWS, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after writes");
+    register_expect(13'h0014, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0014 after a write");
+    register_expect(ADDRESS_ID + 13'h3, ID_VALUE, 32'hFFFF_FFFF, "ID with address bits 1 and 0 set");
+
+    // Shadow registers with byte strobes
+    free = -1;
+    for (int g = SLOTS - 1; g >= 0 && free < 0; g--) begin
+      if (map.owner[g] < 0) begin
+        free = g;
+      end
+    end
+    axi.write(ADDRESS_SLOT_MAP + 13'(4 * free), 32'hFFFF_FFD5, 4'b0010, write_response, completed_flag);
+    register_expect(ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0, 32'hFFFF_FFFF, "SLOT_MAP after a write without its byte");
+    axi.write(ADDRESS_SLOT_MAP + 13'(4 * free), 32'hFFFF_FFD5, 4'b0001, write_response, completed_flag);
+    register_expect(ADDRESS_SLOT_MAP + 13'(4 * free), 32'hD5, 32'hFFFF_FFFF, "SLOT_MAP after a byte write");
+    register_expect(ADDRESS_TRIB_MODE + 13'(4 * 3), 32'h1, 32'hFFFF_FFFF, "TRIB_MODE of a pass-through tributary");
+    register_write(ADDRESS_TRIB_MODE + 13'(4 * 70), 32'hFFFF_FFFF);
+    register_expect(ADDRESS_TRIB_MODE + 13'(4 * 70), 32'h1, 32'hFFFF_FFFF, "TRIB_MODE after writing ones");
+    register_write(ADDRESS_TRIB_MODE + 13'(4 * 70), 32'h0);
+
+    // A write and a read presented together: the write goes first
+    axi.write_and_read(ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0000_00D7, ADDRESS_SLOT_MAP + 13'(4 * free), data,
+                       write_response, read_response, write_period, read_period);
+    if (write_response !== OKAY || read_response !== OKAY || data !== 32'hD7 || write_period > read_period) begin
+      bench_error($sformatf("registers: write and read together answered %b/%b after %0d/%0d periods with 0x%08x",
+                            write_response, read_response, write_period, read_period, data));
+    end
+
+    // A slot with a tributary of 80 or more is unassigned: commit it
+    commit_count++;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    register_expect(ADDRESS_COMMIT, 32'h1, 32'h1, "COMMIT pending");
+    register_write(ADDRESS_COMMIT, 32'h1, SLVERR);
+    wait_commit(3.0);
+    register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after the second commit");
+    register_write(ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0);
+    shadow_map.copy(active_map);
+
+    // Impairment staging: IMP_LOW of one tributary and IMP_HIGH of another
+    setting = '0;
+    setting.corrupt_enable = 1'b1;
+    setting.rate = 9'd128;
+    setting.cm_mask = 14'h0040;
+    setting.crc_mask = 8'h00;
+    register_write(ADDRESS_IMP_LOW + 13'(8 * 40), impairment_low(setting));
+    register_write(ADDRESS_IMP_HIGH + 13'(8 * 4), impairment_high(setting));
+    transmit_model.set_setting(4, setting);
+    register_expect(ADDRESS_IMP_LOW + 13'(8 * 4), impairment_low(setting), 32'hFFFF_FFFF, "IMP_LOW of the stored tributary");
+    register_expect(ADDRESS_IMP_HIGH + 13'(8 * 4), impairment_high(setting), 32'hFFFF_FFFF, "IMP_HIGH of the stored tributary");
+    register_expect(ADDRESS_IMP_LOW + 13'(8 * 40), 32'h0, 32'hFFFF_FFFF, "IMP_LOW of the staging address");
+    setting.rate = 9'h1FF;
+    write_setting(5, setting);
+    setting.rate = 9'd256;
+    transmit_model.settings[5][transmit_model.settings[5].size() - 1].rate = 9'd256;
+    register_expect(ADDRESS_IMP_LOW + 13'(8 * 5), impairment_low(setting) | 32'h01FF_0000, 32'h01FF_0007, "IMP_LOW with a rate above 256");
+
+    // Justification registers against both streams
+    check_jc_registers('{0, 1, 2, 3}, "registers");
+
+    // Alarms: clear by writing ones only
+    until_receive_frame(2);
+    mapper.omfi_offset[0] = 3;
+    until_receive_frame(5);
+    mapper.omfi_offset[0] = 0;
+    mark_loss(3, 4);
+    for (int frame = 4; frame < 9; frame++) begin
+      mapper.blind_frame[frame] = 1'b1;
+    end
+    until_receive_frame(8);
+    register_write(ADDRESS_ALARMS, 32'h0);
+    register_expect(ADDRESS_ALARMS, 32'h1, 32'h1, "ALARMS after writing zero");
+    register_write(ADDRESS_ALARMS, 32'h1);
+    register_expect(ADDRESS_ALARMS, 32'h0, 32'h1, "ALARMS after writing one");
+    check_receive_counters("registers");
+  endtask
+  // --------------------------------------------------------------------------
+  // Checks that hold in every run
+  // --------------------------------------------------------------------------
+
+  // cfg_phase alternates while the divider runs. The divider stops while
+  // rst_tx_n and rst_cfg_n are both low, seen through a two-stage
+  // synchronizer, so the check rests for a few cycles after that.
+  logic previous_phase;
+  int   divider_rest;
+  initial begin
+    previous_phase = 1'b0;
+    check_phase = 1'b0;
+    divider_rest = 0;
+    forever begin
+      @(posedge clk_tx);
+      #(0.05);
+      if (rst_tx_n !== 1'b1 && rst_cfg_n !== 1'b1) begin
+        divider_rest = 6;
+      end else if (divider_rest > 0) begin
+        divider_rest--;
+      end else if (check_phase && cfg_phase === previous_phase) begin
+        bench_error($sformatf("cfg_phase stayed %b for two clk_tx cycles", cfg_phase));
+      end
+      previous_phase = cfg_phase;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+
+  task automatic verdict();
+    if (verdict_given) begin
+      return;
+    end
+    verdict_given = 1'b1;
+    $display("BENCH run %s: %0d receive windows, %0d transmit windows, %0d transmit multiframes, %0d AXI accesses, %0d commits",
+             test_name, receive_windows, transmit_windows, transmit_model.multiframe + 1, axi.accesses, commit_count);
+    $display("BENCH checks: %0d byte errors, %0d JC errors, %0d stream errors",
+             transmit_model.byte_errors, transmit_model.jc_errors, transmit_model.stream_errors);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection
+  // --------------------------------------------------------------------------
+
+  // Watchdog in multiframes: a hang, not a slow run, is what it catches
+  function automatic real run_length(input string name);
+    real ppm;
+    if (name == "drift" && $value$plusargs("drift_ppm=%f", ppm)) begin
+      return 24.0 + 4.0 * 16.0 * 1.0e6 / (CM_MAX * ppm);
+    end
+    return 24.0;
+  endfunction
+
+  initial begin
+    verdict_given = 1'b0;
+    commit_count = 0;
+    rst_tx_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    clk_scan = 1'b0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    mapper = new();
+    transmit_model = new(mapper, 0.7092);
+    active_map = new();
+    shadow_map = new();
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      base_receive(t, 0.0);
+      base_transmit(t, 0.0);
+      rebase_after[t] = 0.0;
+    end
+    #(0.001);
+    transmit_model.cycle_ns = tx_period_ns;
+    watchdog_ns = run_length(test_name) * MULTIFRAME_CYCLES * tx_period_ns;
+
+    case (test_name)
+      "workload":       run_workload();
+      "maps":           run_maps();
+      "impairments":    run_impairments();
+      "crc_errors":     run_crc_errors();
+      "overflow":       run_overflow();
+      "alignment":      run_alignment();
+      "map_change":     run_map_change();
+      "drift":          run_drift();
+      "resets_alone":   run_resets_alone();
+      "resets_minimum": run_resets_minimum();
+      "registers":      run_registers();
+      default:          bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    verdict();
+  end
+
+  initial begin
+    #(1.0);
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    bench_error($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
+    verdict();
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+// ----------------------------------------------------------------------------
+// gmp_rx_driver.sv
+// Receive stream driver from the mapper model
+// ----------------------------------------------------------------------------
+
+module gmp_rx_driver
+  import gmp_pkg::SLICES;
+  import gmp_model_pkg::*;
+  import gmp_bench_pkg::*;
+#(
+  parameter real DRIVE_DELAY_NS = 0.1
+) (
+  input  logic                clock,
+  output logic [BUS_BITS-1:0] rx_data,
+  output logic                rx_valid,
+  output logic [SLICES-1:0]   rx_frame_start
+);
+
+  logic [BUS_BITS-1:0] window;
+  logic [SLICES-1:0]   starts;
+  logic [SLICES-1:0]   late;
+  bit                  send;
+
+  initial begin
+    rx_data = '0;
+    rx_valid = 1'b0;
+    rx_frame_start = '0;
+    late = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      receive_late_start[s] = 1'b0;
+    end
+    forever begin
+      @(posedge clock);
+      #(DRIVE_DELAY_NS);
+
+      // Rate of valid windows
+      send = 1'b0;
+      if (receive_enable) begin
+        receive_credit += receive_rate;
+        if (receive_credit >= 1.0) begin
+          receive_credit -= 1.0;
+          send = 1'b1;
+        end
+      end
+
+      if (send) begin
+        mapper.next_window(window, starts);
+
+        // A late frame start moves one lane's marker to the next window
+        for (int s = 0; s < SLICES; s++) begin
+          if (late[s]) begin
+            starts[s] = 1'b1;
+            late[s] = 1'b0;
+          end else if (starts[s] && receive_late_start[s]) begin
+            starts[s] = 1'b0;
+            late[s] = 1'b1;
+            receive_late_start[s] = 1'b0;
+          end
+        end
+        rx_data = window;
+        rx_frame_start = starts;
+        rx_valid = 1'b1;
+        receive_windows++;
+      end else begin
+        // Idle cycles carry noise that the port must ignore
+        for (int w = 0; w < BUS_BITS / 32; w++) begin
+          rx_data[32 * w +: 32] = $urandom;
+        end
+        rx_frame_start = SLICES'($urandom);
+        rx_valid = 1'b0;
+      end
+    end
+  end
+
+endmodule
