@@ -53,7 +53,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build
 # ------------------------------------------------------------------------------
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
+
+write_hints $out_dir/hints
 
 write_netlist -flat -paths $out_dir/synth.v
 report_results

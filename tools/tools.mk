@@ -29,5 +29,15 @@ SYNTHESIZE = DESIGN_TOP=$(SYNTH_TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SD
 # Layout stage: an OpenROAD Tcl script, with the stage folder in FLOW_DIR.
 LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit
 
+# Hook with the tool's own options for extraction of the routed layout.
+export FLOW_EXTRACT_HOOK = tools/extraction_hook.tcl
+
 # Pictures and plain reads of a DEF.
 READ_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) $(OPEN_TOOL) -exit
+
+# Equivalence of a netlist against the RTL: netlist, hints folder, work folder.
+EQUIVALENCE = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL=$(EQUIV_WALL) tools/equivalence.sh
+
+# Four-state simulation of a bench: top and sources follow. It exits with 1 on
+# an error or a failed assertion.
+FOUR_STATE_SIMULATION = $(SIM_TOOL) sim --seed 1

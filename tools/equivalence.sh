@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# equivalence.sh
+# Equivalence of a netlist against the RTL
+# ------------------------------------------------------------------------------
+# Usage: tools/equivalence.sh NETLIST HINTS_DIR WORK_DIR
+set -euo pipefail
+
+netlist=$(realpath "$1")
+hints=$(realpath "$2")
+work=$(realpath -m "$3")
+root=$(pwd)
+lib_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
+threads=${EQUIV_THREADS:-4}
+wall=${EQUIV_WALL:-1800}
+
+# Inputs one folder below the working folder
+rm -rf "$work"
+mkdir -p "$work/in"
+
+libraries=()
+for vt in L R SL; do
+    for group in AO INVBUF OA SIMPLE; do
+        libraries+=($(ls $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz | head -1))
+    done
+    libraries+=($lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib)
+done
+libraries+=($lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_128x64.lib)
+
+# Reference without the scan outputs
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+(cd "$work" && gatesyn ref --top gmp_port $(printf -- '--lib %s ' "${libraries[@]}") \
+    --remove-port scan_out -o in/ref.v $(for file in $rtl; do echo "$root/$file"; done)) > "$work/ref.log" 2>&1
+
+# Netlist without the scan outputs
+python3 - "$netlist" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+top = text.index("module gmp_port")
+end = text.index("endmodule", top)
+head = text[top:end]
+head = re.sub(r"\boutput\s*(\[[^\]]*\])?\s*scan_out\s*;", "wire \\1 scan_out;", head, count=1)
+head = re.sub(r"(module gmp_port\s*\()([^;]*?)\);", lambda m: m[1] + ",".join(p for p in m[2].split(",") if p.strip() != "scan_out") + ");", head, count=1, flags=re.S)
+open(sys.argv[2], "w").write(text[:top] + head + text[end:])
+PY
+
+cp -r "$hints" "$work/in/hints"
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'gmp_port'
+verilog_design2_top: 'gmp_port'
+liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_tx', 'clk_rx', 'clk_scan']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/hints']
+budget_wall_s: $wall
+threads: $threads
+report_json: report.json
+log_file: eqcheck.log
+YAML
+
+cd "$work"
+eqcheck --config job.yaml
