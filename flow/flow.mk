@@ -14,15 +14,28 @@ RTL_FILES      = $(sort $(RTL_PACKAGES)) $(wildcard rtl/lib/*.sv) \
 
 FLOW_COMMON    = flow/libraries.tcl flow/settings.tcl
 
+# Routed design and hand-off views.
+FINAL_FILES    = $(addprefix $(FLOW_DIR)/,final.odb final.def final.v final.spef final_func.sdc final_shift.sdc)
+VIEW_CORNERS   = slow typical fast
+FLOW_VIEWS     = $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/gmp_port.lef \
+                 $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/gmp_port_$(corner).lib) \
+                 $(FINAL_FILES)
+
 export FLOW_DIR
 
-.PHONY: flow-synth flow-floorplan flow-power-grid flow-scan flow-place flow-check flow-early flow-clean
+.PHONY: flow-synth flow-floorplan flow-power-grid flow-scan flow-place flow-check flow-early flow-clean \
+        flow-cts flow-global-route flow-route flow-finish flow-views
 
 flow-synth:      $(FLOW_DIR)/synth.v
 flow-floorplan:  $(FLOW_DIR)/1_floorplan.odb
 flow-power-grid: $(FLOW_DIR)/2_power_grid.odb
 flow-scan:       $(FLOW_DIR)/3_scan.odb
 flow-place:      $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/placed.png
+flow-cts:        $(FLOW_DIR)/5_cts.odb
+flow-global-route: $(FLOW_DIR)/6_global_route.odb
+flow-route:      $(FLOW_DIR)/7_route.odb
+flow-finish:     $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
+flow-views:      $(FLOW_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -57,6 +70,67 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/placed.def &: $(FLOW_DIR)/3_scan.odb flow/pl
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(READ_LAYOUT) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# Clock tree, routing and finish run on more threads than the early stages.
+ROUTE_THREADS ?= 8
+CLOCK_SCRIPTS  = flow/clock_tree.tcl flow/reports.tcl flow/report_clocks.tcl
+
+# Clock latency and skew of a stage in both modes: stage, parasitics.
+define report_clocks
+	for mode in func shift; do \
+	    REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_PARASITICS=$(2) $(LAYOUT) flow/report_clocks.tcl \
+	        > $(FLOW_DIR)/logs/report_clocks_$(1)_$$mode.log 2>&1 || exit 1; \
+	done
+endef
+
+$(FLOW_DIR)/5_cts.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(CLOCK_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON)
+	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/logs/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/cts.log; exit 1)
+	$(call report_clocks,5_cts,placement)
+
+$(FLOW_DIR)/6_global_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(CLOCK_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON)
+	$(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/logs/global_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/global_route.log; exit 1)
+	$(call report_clocks,6_global_route,global_routing)
+
+$(FLOW_DIR)/7_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb flow/detailed_route.tcl $(FLOW_COMMON)
+	$(LAYOUT) flow/detailed_route.tcl > $(FLOW_DIR)/logs/detailed_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/detailed_route.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Finish and hand-off views
+# ------------------------------------------------------------------------------
+
+# The GDS merge reads the DEF with the kit's LEFs and replaces each cell with
+# its layout; the macros keep their abstracts, since the kit has no layout.
+STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+STREAM_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_FILES) &: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FINAL_FILES) &: $(FLOW_DIR)/7_route.odb flow/finish.tcl $(CLOCK_SCRIPTS) flow/typical_corner.tcl flow/report_timing.tcl \
+                  $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON)
+	$(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/logs/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/finish.log; exit 1)
+	for corner in slow typical fast; do \
+	    REPORT_STAGE=final REPORT_CORNER=$$corner REPORT_PARASITICS=extracted $(LAYOUT) flow/report_timing.tcl \
+	        > $(FLOW_DIR)/logs/report_timing_final_$$corner.log 2>&1 || exit 1; \
+	done
+	$(call report_clocks,final,extracted)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DEF=$< STREAM_GDS=$@ STREAM_LEFS="$(STREAM_LEFS)" \
+	    STREAM_CELL_GDS="$(STREAM_CELLS)" klayout -b -r flow/stream_gds.py > $(FLOW_DIR)/logs/stream_gds.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/logs/stream_gds.log; exit 1)
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/routed_picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(READ_LAYOUT) flow/routed_picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+
+# Timing views one corner a session, the abstract with the slow one.
+$(FLOW_DIR)/views/gmp_port_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/typical_corner.tcl $(FUNC_SDC)
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+
+$(FLOW_DIR)/views/gmp_port.lef: $(FLOW_DIR)/views/gmp_port_slow.lib
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,166 @@
+# ------------------------------------------------------------------------------
+# checks.mk
+# Project checks of the targets that sign-off leaves out
+# ------------------------------------------------------------------------------
+
+CHECK_LAYOUT   ?= $(FLOW_DIR)/final.def
+CHECK_SPEF     ?=
+CHECK_DIR      ?= build/checks
+CHECK_MODES    ?= func shift
+CHECK_CORNERS  ?= ss tt ff
+CHECK_JOBS     ?= 3
+CHECK_TIMEOUT  ?= 7200
+SCAN_TIMEOUT   ?= 14400
+
+CHECK_SESSIONS  = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+CHECK_RUN       = CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF) FLOW_DIR=$(FLOW_DIR) \
+                  timeout $(CHECK_TIMEOUT) env $(READ_LAYOUT)
+
+# Netlist simulation of the scan chains, two-state from random register values.
+# The C++ is built unoptimized and in small files: at full size that took 20
+# minutes, where the default build had not ended after an hour.
+SCAN_DIR        = $(CHECK_DIR)/scan_shift
+SCAN_SIMULATOR  = verilator --binary --timing -j $(FLOW_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+                  --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 20000 \
+                  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+                  -I$(CURDIR)/scripts --top-module scan_shift_bench
+
+FOUR_STATE_FILES = $(RTL_FILES) models/fakeregfile_128x64.sv models/fakeram7_128x64.sv tests/four_state_tb.sv
+
+.PHONY: check-own check-own-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
+        check-hold-report check-scan-shift check-four-state check-decision-latency
+
+check-own: check-utilization check-hold-share check-vt-share check-clock-tree check-hold-report \
+           check-scan-shift check-four-state check-decision-latency
+
+# ------------------------------------------------------------------------------
+# Layout databases
+# ------------------------------------------------------------------------------
+
+# The flow's databases open in the layout tool alone, so the checks read a DEF
+# written from them: make check-layout-def CHECK_DB=build/flow/5_cts.odb gives
+# build/checks/5_cts.def. The database is named, not a prerequisite, so that no
+# rule of the flow runs here.
+check-layout-def:
+	@test -f "$(CHECK_DB)" || { echo "FAIL  missing input $(CHECK_DB)"; exit 2; }
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DB=$(CHECK_DB) LAYOUT_DEF=$(CHECK_DIR)/$(basename $(notdir $(CHECK_DB))).def $(LAYOUT) scripts/layout_def.tcl \
+	    > $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB))).def.log 2>&1 \
+	    || (tail -20 $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB))).def.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# A run passes only with exit status 0 and its own PASS line. Each verdict line
+# goes out under the name of its run.
+define show_verdict
+grep -E '^(PASS|FAIL|info|gmp_port_own:)' $(1) | sed "s/^/$(2) /"; \
+if [ $$status -eq 124 ]; then echo "$(2) FAIL  timed out: $(1)"; fi; \
+if [ $$status -eq 0 ] && ! grep -q '^$(3): PASS' $(1); then echo "$(2) FAIL  no verdict in $(1)"; status=1; fi; \
+if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(1); then echo "$(2) FAIL  exit status $$status: $(1)"; tail -3 $(1); fi
+endef
+
+define run_check
+@mkdir -p $(CHECK_DIR); \
+{ $(2); } > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+$(call show_verdict,$(CHECK_DIR)/$(1).log,$(1),$(1)); \
+exit $$status
+endef
+
+# One session for each mode and corner, CHECK_JOBS at a time.
+define run_sessions
+@mkdir -p $(CHECK_DIR)/$(1); \
+echo $(CHECK_SESSIONS) | tr ' ' '\n' | xargs -P $(CHECK_JOBS) -I{} sh -c \
+    'CHECK_MODE=$${0%_*} CHECK_CORNER=$${0#*_} HOLD_REPORT=$(CHECK_DIR)/$(1)/$$0.rpt \
+     $(CHECK_RUN) scripts/$(1).tcl > $(CHECK_DIR)/$(1)/$$0.log 2>&1' {}; \
+overall=$$?; \
+for session in $(CHECK_SESSIONS); do \
+    status=0; grep -q '^$(1): PASS' $(CHECK_DIR)/$(1)/$$session.log || status=1; \
+    $(call show_verdict,$(CHECK_DIR)/$(1)/$$session.log,$(1) $$session,$(1)); \
+    if [ $$status -ne 0 ]; then overall=1; fi; \
+done
+endef
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-utilization:
+	$(call run_check,utilization,$(CHECK_RUN) scripts/utilization.tcl)
+
+check-hold-share:
+	$(call run_check,hold_share,$(CHECK_RUN) scripts/hold_share.tcl)
+
+check-vt-share:
+	$(call run_check,vt_share,$(CHECK_RUN) scripts/vt_share.tcl)
+
+# A routed layout is timed on its SPEF, CHECK_SPEF, which check-extract writes.
+check-extract:
+	@test -n "$(CHECK_SPEF)" || { echo "FAIL  CHECK_SPEF is not set"; exit 2; }
+	$(call run_check,extract,$(CHECK_RUN) scripts/extract.tcl)
+
+check-clock-tree: $(if $(CHECK_SPEF),check-extract)
+	$(call run_sessions,clock_tree); \
+	exit $$overall
+
+check-hold-report: $(if $(CHECK_SPEF),check-extract)
+	$(call run_sessions,hold_report); \
+	for session in $(CHECK_SESSIONS); do \
+	    cat $(CHECK_DIR)/hold_report/$$session.rpt 2>/dev/null || echo "Hold slack, $$session: no report"; echo; \
+	done > $(CHECK_DIR)/hold_by_pair_macro.rpt; \
+	echo "report $(CHECK_DIR)/hold_by_pair_macro.rpt"; \
+	exit $$overall
+
+check-scan-shift:
+	$(call run_check,scan_shift,SCAN_DIR=$(SCAN_DIR) $(CHECK_RUN) scripts/scan_shift.tcl \
+	    && timeout $(SCAN_TIMEOUT) $(SCAN_SIMULATOR) -Mdir $(SCAN_DIR)/obj -o scan_shift -f $(SCAN_DIR)/files.f \
+	    && timeout $(SCAN_TIMEOUT) $(SCAN_DIR)/obj/scan_shift +verilator+rand+reset+2)
+
+check-four-state:
+	$(call run_check,four_state,timeout $(CHECK_TIMEOUT) $(FOUR_STATE_SIMULATION) \
+	    --top four_state_tb $(FOUR_STATE_FILES))
+
+check-decision-latency:
+	$(call run_check,decision_latency,python3 scripts/decision_latency.py rtl/cm_decision.sv)
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# Each check runs on an input that it must reject, and must give the reason
+# named here: the bad figure, a missing input or tool, or a time limit.
+define expect_failure
+@mkdir -p $(CHECK_DIR)/faults; \
+if { $(2); } > $(CHECK_DIR)/faults/$(1).log 2>&1; then \
+    echo "FAIL  $(1): the bad input passed"; exit 1; \
+elif ! grep -q '$(3)' $(CHECK_DIR)/faults/$(1).log; then \
+    echo "FAIL  $(1): failed without '$(3)'"; tail -5 $(CHECK_DIR)/faults/$(1).log; exit 1; \
+else \
+    echo "PASS  $(1) rejected: $$(grep -m1 '$(3)' $(CHECK_DIR)/faults/$(1).log)"; \
+fi
+endef
+
+FAULT_RUN = FLOW_DIR=$(FLOW_DIR) timeout $(CHECK_TIMEOUT) env $(READ_LAYOUT)
+
+check-own-faults:
+	$(call expect_failure,missing_layout,CHECK_LAYOUT=tests/cases/missing.def $(FAULT_RUN) scripts/hold_share.tcl,missing input)
+	$(call expect_failure,missing_tool,$(MAKE) --no-print-directory check-hold-share CHECK_DIR=$(CHECK_DIR)/faults \
+	    CHECK_LAYOUT=tests/cases/slvt_heavy.def OPEN_TOOL=$(CHECK_DIR)/no_such_tool,exit status 127)
+	$(call expect_failure,time_limit,$(MAKE) --no-print-directory check-hold-share CHECK_DIR=$(CHECK_DIR)/faults \
+	    CHECK_LAYOUT=tests/cases/slvt_heavy.def CHECK_TIMEOUT=0.1,timed out)
+	$(call expect_failure,hold_share,CHECK_LAYOUT=tests/cases/hold_heavy.def $(FAULT_RUN) scripts/hold_share.tcl,gmp_port_own:hold_buffer_share)
+	$(call expect_failure,vt_share,CHECK_LAYOUT=tests/cases/slvt_heavy.def $(FAULT_RUN) scripts/vt_share.tcl,gmp_port_own:slvt_share)
+	$(call expect_failure,utilization,CHECK_LAYOUT=tests/cases/crowded_channel.def $(FAULT_RUN) scripts/utilization.tcl,gmp_port_own:utilization_channels)
+	$(call expect_failure,clock_tree,CHECK_LAYOUT=tests/cases/skewed_clock.def CHECK_SDC=tests/cases/skewed_clock.sdc \
+	    CHECK_CLOCKS=clk_tx CHECK_MODE=func CHECK_CORNER=ss $(FAULT_RUN) scripts/clock_tree.tcl,gmp_port_own:skew_clk_tx)
+	$(call expect_failure,hold_report,CHECK_LAYOUT=tests/cases/skewed_clock.def CHECK_SDC=tests/cases/skewed_clock.sdc \
+	    CHECK_MACROS=1 CHECK_MODE=func CHECK_CORNER=ff HOLD_REPORT=$(CHECK_DIR)/faults/hold_report.rpt \
+	    $(FAULT_RUN) scripts/hold_report.tcl,gmp_port_own:hold_func_ff)
+	$(call expect_failure,scan_shift,CHECK_LAYOUT=tests/cases/broken_chain.def SCAN_DIR=$(CHECK_DIR)/faults/scan_shift \
+	    SCAN_CHAINS=2 $(FAULT_RUN) scripts/scan_shift.tcl \
+	    && $(SCAN_SIMULATOR) -Mdir $(CHECK_DIR)/faults/scan_shift/obj -o scan_shift -f $(CHECK_DIR)/faults/scan_shift/files.f \
+	    && $(CHECK_DIR)/faults/scan_shift/obj/scan_shift +verilator+rand+reset+2,gmp_port_own:scan_shift_chain1)
+	$(call expect_failure,four_state,$(FOUR_STATE_SIMULATION) --top four_state_tb tests/cases/unreset_valid.sv \
+	    tests/four_state_tb.sv,gmp_port_own:four_state)
+	$(call expect_failure,decision_latency,python3 scripts/decision_latency.py tests/cases/decision_unbounded.sv,gmp_port_own:decision_latency)
