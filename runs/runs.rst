@@ -1,0 +1,116 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst
+   Layout runs of gmp_port and their records
+   ----------------------------------------------------------------------------
+
+======================
+gmp_port Layout Runs
+======================
+
+1. Run Table
+============
+
+Every run below is at full size (SLICES = 4, 20 store macros, 5 context
+macros) with four to eight threads. Setup figures are at SS with 5% OCV and
+full uncertainty, hold is the worst of SS, TT and FF, and area is standard-cell
+area without macros, taps and fill. The netlists of runs 2 to 6 were
+synthesized from the working tree between commits 475c9a2 and 057cf84, so the
+committed RTL of 057cf84 differs from them by the map-change holds of that
+commit. Continuous integration rebuilds placement from the committed files.
+The table lists each run.
+
+===  ====================  ==========  ========  ==========  ========  ==========  ===========
+Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count   Area (um2)
+===  ====================  ==========  ========  ==========  ========  ==========  ===========
+1    Placement (first)     -19.6       n/a       n/a         n/a       n/a         n/a
+2    Placement             +25.9       0         n/a         n/a       n/a         17,300
+3    Clock tree            +15.7       0         +14.7 (FF)  n/a       n/a         17,516
+4    Global route          +15.3       0         +15.0 (FF)  0         n/a         17,738
+5    Detailed route        n/a         n/a       n/a         n/a       62          17,787
+6    Finish, extracted     +26.9       0         +10.9 (FF)  0         62          17,787
+===  ====================  ==========  ========  ==========  ========  ==========  ===========
+
+Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
+clocks. Runs 3 and 4 used propagated clocks with placement and global-route
+estimates, and run 6 used extracted parasitics with one corner loaded in each
+timing session.
+
+2. Run 1, first placement
+=========================
+
+The first placement of the full design missed clk_tx by 19.6 ps, at the
+read-data register of the transmit state control (``access_read_data``). The
+transmit RTL was still being reworked at the time, and the next placement,
+on the reworked RTL, met every clock without a change aimed at this path, so
+the cause was not analysed further. No report excerpt of this run was kept.
+
+3. Run 2, placement
+===================
+
+Synthesis gave 104,684 cells (25,498 registers, 14,727 um2 of standard cells).
+The outline was sized so that the logic south of the store band starts at 62%,
+which leaves the whole core at 56.1% (266.4 x 147.7 um). Placement closed every
+clock with ideal clocks. The worst clk_rx path ran through the slot walk state
+of the receive map into the JC engine step (19 levels, +25.9 ps), and the worst
+clk_tx path through the selection logic of the Cm decision (+45.6 ps). Scan
+insertion swapped 25,473 flops into 16 chains of 1,592 or 1,593 with 40 lockup
+latches.
+
+4. Run 3, clock tree
+====================
+
+The trees met skew and insertion in every domain with placement estimates, as
+the next lines of the clock report show.
+
+.. code-block:: text
+
+   clock      sinks       count late_min late_mean late_max     skew
+   clk_tx     registers   11428    314.7    324.6    338.6     23.9
+   clk_rx     registers   12442    308.0    318.1    339.1     31.1
+   clk_cfg    registers    1667    322.8    335.5    338.9     16.1
+
+Hold repair added 2,787 cells (1.28% of standard-cell area). One hold miss at
+FF (-19.7 ps at the cfg_phase register) seen in a separate measurement of this
+database was repaired at global route.
+
+5. Run 4, global route
+======================
+
+With layer adjustments of 0.25 on M2, 0.20 on M3 and 0.15 on M5 and M7, the
+first global route had no overflow. Setup at SS read -49.9 ps (TNS -434 ps)
+before repair and +15.3 ps after it, with hold repaired to +15.0 ps at FF.
+
+6. Runs 5 and 6, detailed route and finish
+==========================================
+
+Detailed routing on M1 to M7 ended after nine rounds with 62 router
+violations, which it did not close.
+
+.. code-block:: text
+
+   23 cut spacing (19 on V4 at store macro pins)
+   21 shorts (11 M6, 8 M4 against the macros' supply bars)
+    8 M4 metal spacing, 6 M4 end of line, 2 M4 end-of-line keep-out, 2 corner spacing
+
+Most lie at the store macro pins on M4, where pin escapes meet the macro
+grid's M5 and M6 straps. An ECO stage on the routed database that removes and
+reroutes these nets, and a macro grid that keeps its straps off the pin edge,
+are the next steps. These have not been run.
+
+After extraction the design met setup and hold at every corner, as the
+finish reports show.
+
+.. code-block:: text
+
+   scene        setup_wns    setup_tns   hold_wns
+   slow              26.9          0.0       23.3
+   shift_slow       481.7          0.0       23.3
+   fast             144.7          0.0       10.9
+   shift_fast       592.0          0.0       10.9
+
+Insertion delay at SS was 340 ps (clk_tx), 344 ps (clk_rx) and 339 ps
+(clk_cfg), with register skew of 29, 40 and 14 ps and 35 ps for clk_scan in
+shift. Hold buffers took 2.75% of standard-cell area and SLVT cells 8.4% of
+cells. The full sign-off command was not run on this layout. The own checks
+gave the same figures on the routed database (``runs/excerpts/``).
