@@ -14,8 +14,9 @@ design's own hazards. Rows 1 to 14 are the faults found then, and rows 15 to
 20 come from a second reading of the corrected plan. Each row gives the
 failing case, its severity, the fix now in the gmp_port Specification, and the
 test or run that covers it. Test names are those of the top-level testbench.
-A row stays open until its covering test or run has passed, which is the case
-for every row at present.
+A row stays open until its covering test or run has passed. Rows 21 to 23
+were found by reasoning while the map handover was built, and each was shown
+by a directed simulation before and after its fix.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,7 @@ for every row at present.
        column's store routing logic, about 400 µm², so both regions sit near
        62%, and other logic is kept out of the channels.
      - Placement run (utilization by region, overflow at the channel mouths)
-     - Open
+     - Passed in layout runs 2 and 6 (south region 72.9% routed)
    * - 8
      - Hold at the macro inputs is 50 ps plus 8 ps of uncertainty on 3,316
        pins. Met by clock offset it costs 36 to 50 ps of the 60 ps skew at SS,
@@ -113,7 +114,7 @@ for every row at present.
      - Falling-edge input registers beside each macro, fed from rising-edge
        registers with no logic between, give half a period of hold margin.
      - Routed timing runs (hold by macro at SS, TT and FF), hold-buffer share
-     - Open
+     - Passed in layout run 6 (macro hold above 370 ps at SS)
    * - 9
      - A corrupted Cm with bit 13 set (9092) reached the distributor, so every
        position became data and the store drained. An offset could also take
@@ -148,7 +149,7 @@ for every row at present.
        only with the framer timed from the received signal, and each slip is
        counted as an overflow or underflow.
      - test=drift
-     - Open
+     - Passed (test=drift at a 2% offset)
    * - 13
      - Event counters in the single-port state macros. 80 underflows in one
        32-cycle round need 160 accesses, and a round has 32.
@@ -164,7 +165,7 @@ for every row at present.
      - A matched delay on the clk_scan input of the clk_cfg clock mux, and one
        target latency for every tree.
      - Clock-tree timing run (skew in shift mode at SS and FF)
-     - Open
+     - Passed in layout run 6 (clk_scan skew 35 ps at SS)
    * - 15
      - The full and empty tests used pointers that had not yet counted the
        word in progress. When one word ends and the next starts in the same
@@ -221,4 +222,31 @@ for every row at present.
        until the tributary holds 8 words, and they are not counted as
        underflows.
      - test=maps, test=crc_errors
+     - Open
+   * - 21
+     - A commit under traffic. The receive side cleared a touched write
+       pointer at its switch, a multi-bit Gray jump, while the transmit side,
+       not yet switched, still read that tributary with the jumping pointer
+       and saw a false fill of up to 23 words.
+     - Serious
+     - Both sides hold touched tributaries from the end of their comparison
+       walk, and the receive side switches at least 64 cycles after its walk.
+     - test=map_change
+     - Open
+   * - 22
+     - A COMMIT written while the receive side is in reset. The receive side
+       samples the committed copy after its reset with no request open, so a
+       commit landing then could give it a mixed map.
+     - Moderate
+     - COMMIT completes with SLVERR while either data side is not ready.
+     - test=resets_alone, test=registers
+     - Open
+   * - 23
+     - A transmit reset while a commit is pending. The transmit side took the
+       new map at its first multiframe without holding anything, so the later
+       receive switch moved a pointer that it was reading.
+     - Serious
+     - After a transmit reset with a commit pending every tributary is held
+       until the release.
+     - test=resets_alone
      - Open

@@ -426,6 +426,17 @@ is (9,000 + 7,344) / 0.62 = 26,360 µm². A 2:1 rectangle of that area is about
 230 × 115 µm, with the long side east-west. The synthesized cell area replaces
 this estimate, and the outline is fixed at RTL freeze.
 
+The first synthesis at full size gave 104,684 cells with 25,498 registers and
+14,727 µm² of standard cells, about 30% above the estimate, and placement with
+scan flops and repair brought the cell area to about 17,300 µm². The store
+logic that may sit in the channels is only about a quarter of the channel
+area, so a core at 62% overall would leave the south region near 72% before
+repair and above 80% after it. The floorplan script therefore sizes the core
+so that the south region starts at 62%. It keeps each channel at least 14 µm
+wide and the shape close to 2:1. The result is a core of 266.4 × 147.7 µm
+(1.8:1) at 56.1% overall. This outline is derived again from the frozen
+netlist at RTL freeze.
+
 10.2 Store band
 ---------------
 
@@ -466,6 +477,10 @@ transmit state and impairment macros with their pins facing west, and a strip
 of transmit port registers along the east edge. Every macro's pins face the
 logic that drives it. The floorplan script places the macros and pins by query
 from this order, and holds keep-out halos around them.
+
+In the layout each pair of state macros stands back to back on the south
+edge, the receive pair in the west and the transmit pair in the east, and the
+context macro stands at the middle of the south edge.
 
 10.4 Pins and layers
 --------------------
