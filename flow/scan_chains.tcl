@@ -85,6 +85,11 @@ foreach entry $flops {
     if {$source ne "NULL" && [$source findITerm CLK] ne "NULL"} {
         set first_stage($inst) [expr {[clock_root [[$source findITerm CLK] getNet]] ne $domain}]
     }
+
+    # The wrappers' first stages count whatever logic lies before them.
+    if {[regexp {\.stage\\?\[0\\?\]} [$inst getName]]} {
+        set first_stage($inst) 1
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -169,6 +174,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set best  {}
             foreach other [array names chain_members] {
                 if {$other == $chain} continue
+
+                # A donor keeps at least one other flop of this clock and edge.
+                set donor [lsearch -all -inline -index 4 [lsearch -all -inline -index 3 $chain_members($other) $edge] $domain]
+                if {[llength $donor] - [llength [lmap item $donor { expr {$first_stage([lindex $item 0]) ? 1 : [continue]} }]] < 2} continue
                 foreach entry $chain_members($other) {
                     if {[lindex $entry 3] ne $edge || [lindex $entry 4] ne $domain || $first_stage([lindex $entry 0])} continue
                     set distance [expr {abs([lindex $entry 1] - [lindex $lone 1]) + abs([lindex $entry 2] - [lindex $lone 2])}]
