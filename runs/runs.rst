@@ -112,5 +112,8 @@ finish reports show.
 Insertion delay at SS was 340 ps (clk_tx), 344 ps (clk_rx) and 339 ps
 (clk_cfg), with register skew of 29, 40 and 14 ps and 35 ps for clk_scan in
 shift. Hold buffers took 2.75% of standard-cell area and SLVT cells 8.4% of
-cells. The full sign-off command was not run on this layout. The own checks
+cells. The sign-off command's slack and electrical checks passed on this
+layout (setup +37.7 ps at SS in func, hold +12.0 ps func and +9.6 ps shift at
+FF, ``excerpts/signoff_slack_electrical.json``). Its other checks were not
+run on this layout. The own checks
 gave the same figures on the routed database (``runs/excerpts/``).
