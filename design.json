@@ -3,7 +3,6 @@
   "files": [
     "rtl/gmp_pkg.sv",
     "rtl/tx_state_pkg.sv",
-    "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/state_ram.sv",

@@ -137,7 +137,8 @@ by a directed simulation before and after its fix.
        for 885) with a new, good CRC.
      - Moderate
      - Pass-through carries the Cm that the receive side applied, which is the
-       previous value after a failure, with its CRC status.
+       previous value after a failure. The transmit side forms a new CRC over
+       what it sends, and the received CRC status is reported in RX_JC only.
      - test=crc_errors
      - Open
    * - 12

@@ -158,6 +158,15 @@ frame start and is compared with the OMFI of every frame, and three
 consecutive mismatches unlock the lane. An OMFI value of 20 or more never
 matches.
 
+When a frame start is missing, a new frame begins at the end of the previous
+one. A frame start that comes after such a frame has begun and before its OMFI
+restarts the lane's position without advancing its frame number, so one late
+frame start does not unlock the lane. A frame start anywhere else than at the
+end of the previous frame stops the demapper until the next multiframe start
+at which the slices are aligned. When the demapper stops in the middle of a
+round, the words of that round are dropped without being counted and are never
+published, so no partly written word reaches the transmit side.
+
 The slices are aligned when every lane is locked, all lanes have the same
 frame number, and their frame starts fall in the same cycle. Only then is the
 stream demapped. While the slices are not aligned every position is treated
@@ -194,8 +203,10 @@ JC6    4 to 0       CRC-5 over CnD
 
 CRC-8 uses g(x) = x^8 + x^3 + x^2 + 1 over the 16 bits of JC1 and JC2, bit 7
 of JC1 first. CRC-5 uses g(x) = x^5 + x + 1 over the 11 bits of CnD, bit 10
-first. Both start from zero and have no final inversion. The next table gives
-reference values in hexadecimal.
+first. Both start from zero and have no final inversion. The transmit side
+always forms CRC-8 over the JC1 and JC2 that it sends and CRC-5 over the CnD
+that it sends, in pass-through too. The CRC status of a received JC is
+reported only in RX_JC. The next table gives reference values in hexadecimal.
 
 ======= ======= ===== ===== ===== ===== ===== =====
 Cm      CnD     JC1   JC2   JC3   JC4   JC5   JC6
@@ -235,8 +246,9 @@ by one.
 
 After every store restart the tributary is in start-up. In start-up each
 transmit data word is sent as zero bytes without taking a word from the store,
-and nothing is counted. Start-up ends at the first transmit word start at which
-the store holds 8 words or more. Afterwards each transmit data word takes one
+and nothing is counted. Start-up ends at the first transmit data word whose
+start finds 8 words or more in the store, and that word is the first one taken
+from the store. Stuff positions never end start-up. Afterwards each transmit data word takes one
 word from the store, and a data word that finds the store empty is sent as
 zero bytes and advances the tributary's underflow count by one.
 
@@ -261,7 +273,7 @@ The transmit side chooses the Cm and CnD of each tributary once per transmit
 multiframe, before the frame that carries the tributary's JC, and applies them
 in the next transmit multiframe. The received values that it uses are the
 latest that the receive side has completed, which are the applied Cm and CnD
-of section 4.2 with their CRC status. A tributary with no accepted Cm since
+of section 4.2. A tributary with no accepted Cm since
 its last restart has a received Cm of 0. Each tributary is in filter mode or
 in pass-through (TRIB_MODE).
 
@@ -277,8 +289,8 @@ value of I. The chosen values are then the following.
 * CnD = ((u mod 64) × 16 × M) >> 6, where u mod 64 is the value of the low six
   bits of u.
 
-While the tributary is in start-up the integrator is held at 0 and the chosen
-Cm is the received Cm. After a store restart, and whenever an offset or freeze
+While a tributary in filter mode is in start-up, the integrator is held at 0,
+the chosen Cm is the received Cm and the chosen CnD is 0. After a store restart, and whenever an offset or freeze
 ends, the integrator starts again from 0.
 
 6.2 Offset and freeze
@@ -416,7 +428,8 @@ TX_JC           25 to 21  RO       Fill sampled by the latest decision
 
 A slot whose tributary field is 80 or more is treated as unassigned. The
 COMMIT bits are cleared when a new commit is accepted and otherwise only by
-the power-on reset. Bits 1 and 2 stay set after a commit completes. STATUS
+the power-on reset. Bits 1 and 2 stay set after a commit completes, and they
+read 0 after the power-on reset until a commit has been taken. STATUS
 bits for lanes beyond SLICES read 0. COMMIT bit 0 stays set until both sides
 have taken the commit and the touched tributaries have been released. A write
 of 1 to COMMIT bit 0 is accepted only while no commit is pending and STATUS
@@ -488,7 +501,8 @@ the effect of each reset alone.
        receive resources and COMMIT writes end with SLVERR until receive
        ready is 1.
    * - rst_tx_n
-     - tx_valid and tx_data go to 0. UNDERFLOWS, TX_JC, the impairment
+     - tx_valid and tx_data go to 0 at the first clk_tx rising edge after
+       rst_tx_n falls. UNDERFLOWS, TX_JC, the impairment
        programs, the rate counters, the integrators and the held values clear,
        and every store restarts. The transmit side takes the committed map
        again at its first multiframe start. While a commit is pending after

@@ -56,8 +56,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   output logic                    base_held,
   output logic [CM_BITS-1:0]      base_cm,
   output logic [CND_BITS-1:0]     base_cnd,
-  output logic                    base_crc8_bad,
-  output logic                    base_crc5_bad,
   output logic [POINTER_BITS-1:0] base_fill,
   output logic [INTEGRATOR_BITS-1:0] base_integrator,
 
@@ -338,13 +336,16 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   end
 
   // Error and received values
-  logic [23:0]  context_entry;
-  logic         context_ok;
-  logic         impaired_3;
+  logic [CM_BITS-1:0]  context_cm;
+  logic [CND_BITS-1:0] context_cnd;
+  logic                context_ok;
+  logic                impaired_3;
 
-  assign context_entry = tributary_3[0] ? context_read_data[55:32] : context_read_data[23:0];
-  assign context_ok    = context_ready && context_entry[23];
-  assign impaired_3    = offset_enable_read || freeze_read;
+  // The CRC status bits of the entry are for RX_JC only.
+  assign context_cm  = tributary_3[0] ? context_read_data[41:32] : context_read_data[9:0];
+  assign context_cnd = tributary_3[0] ? context_read_data[52:42] : context_read_data[20:10];
+  assign context_ok  = context_ready && (tributary_3[0] ? context_read_data[55] : context_read_data[23]);
+  assign impaired_3  = offset_enable_read || freeze_read;
 
   logic                     valid_4;
   logic [1:0]               lane_4;
@@ -356,8 +357,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                     hold_integrator_4;
   logic [CM_BITS-1:0]       cm_received_4;
   logic [CND_BITS-1:0]      cnd_received_4;
-  logic                     crc8_bad_4;
-  logic                     crc5_bad_4;
   logic signed [5:0]        error_4;
   logic signed [INTEGRATOR_BITS-1:0] integrator_4;
 
@@ -375,8 +374,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       hold_integrator_4 <= 1'b0;
       cm_received_4     <= '0;
       cnd_received_4    <= '0;
-      crc8_bad_4        <= 1'b0;
-      crc5_bad_4        <= 1'b0;
       error_4           <= '0;
       integrator_4      <= '0;
     end else begin
@@ -389,10 +386,8 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         held_4            <= held_3;
         pass_4            <= pass_3;
         hold_integrator_4 <= startup_3 || held_3 || pass_3 || impaired_3;
-        cm_received_4     <= context_ok ? context_entry[9:0] : '0;
-        cnd_received_4    <= context_ok ? context_entry[20:10] : '0;
-        crc8_bad_4        <= context_ok && !context_entry[21];
-        crc5_bad_4        <= context_ok && !context_entry[22];
+        cm_received_4     <= context_ok ? context_cm : '0;
+        cnd_received_4    <= context_ok ? context_cnd : '0;
         error_4           <= error;
         integrator_4      <= integrator_read;
       end
@@ -440,8 +435,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                     pass_5;
   logic [CM_BITS-1:0]       cm_received_5;
   logic [CND_BITS-1:0]      cnd_received_5;
-  logic                     crc8_bad_5;
-  logic                     crc5_bad_5;
   logic signed [5:0]        error_5;
   logic signed [INTEGRATOR_BITS-1:0] integrator_5;
 
@@ -466,8 +459,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       pass_5         <= 1'b0;
       cm_received_5  <= '0;
       cnd_received_5 <= '0;
-      crc8_bad_5     <= 1'b0;
-      crc5_bad_5     <= 1'b0;
       error_5        <= '0;
       integrator_5   <= '0;
     end else begin
@@ -481,8 +472,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         pass_5         <= pass_4;
         cm_received_5  <= cm_received_4;
         cnd_received_5 <= cnd_received_4;
-        crc8_bad_5     <= crc8_bad_4;
-        crc5_bad_5     <= crc5_bad_4;
         error_5        <= error_4;
         integrator_5   <= hold_integrator_4 ? '0 : limited;
       end
@@ -499,8 +488,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                     pass_6;
   logic [CM_BITS-1:0]       cm_received_6;
   logic [CND_BITS-1:0]      cnd_received_6;
-  logic                     crc8_bad_6;
-  logic                     crc5_bad_6;
   logic signed [INTEGRATOR_BITS-1:0] integrator_6;
   logic signed [INTEGRATOR_BITS+1:0] control_6;
 
@@ -515,8 +502,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       pass_6         <= 1'b0;
       cm_received_6  <= '0;
       cnd_received_6 <= '0;
-      crc8_bad_6     <= 1'b0;
-      crc5_bad_6     <= 1'b0;
       integrator_6   <= '0;
       control_6      <= '0;
     end else begin
@@ -530,8 +515,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         pass_6         <= pass_5;
         cm_received_6  <= cm_received_5;
         cnd_received_6 <= cnd_received_5;
-        crc8_bad_6     <= crc8_bad_5;
-        crc5_bad_6     <= crc5_bad_5;
         integrator_6   <= integrator_5;
         control_6      <= (INTEGRATOR_BITS+2)'(integrator_5) + ((INTEGRATOR_BITS+2)'(error_5) <<< 4);
       end
@@ -547,8 +530,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                     pass_7;
   logic [CM_BITS-1:0]       cm_received_7;
   logic [CND_BITS-1:0]      cnd_received_7;
-  logic                     crc8_bad_7;
-  logic                     crc5_bad_7;
   logic signed [INTEGRATOR_BITS-1:0] integrator_7;
   logic signed [CM_BITS+1:0] cm_sum_7;
   logic [CND_BITS-1:0]      phase_product_7;
@@ -563,8 +544,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       pass_7          <= 1'b0;
       cm_received_7   <= '0;
       cnd_received_7  <= '0;
-      crc8_bad_7      <= 1'b0;
-      crc5_bad_7      <= 1'b0;
       integrator_7    <= '0;
       cm_sum_7        <= '0;
       phase_product_7 <= '0;
@@ -578,8 +557,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         pass_7          <= pass_6;
         cm_received_7   <= cm_received_6;
         cnd_received_7  <= cnd_received_6;
-        crc8_bad_7      <= crc8_bad_6;
-        crc5_bad_7      <= crc5_bad_6;
         integrator_7    <= integrator_6;
         cm_sum_7        <= $signed({2'b00, cm_received_6}) + (CM_BITS+2)'(control_6 >>> 6);
         phase_product_7 <= CND_BITS'((13'(control_6[5:0]) * 13'(slots_6)) >> 2);
@@ -604,8 +581,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       base_held       <= 1'b0;
       base_cm         <= '0;
       base_cnd        <= '0;
-      base_crc8_bad   <= 1'b0;
-      base_crc5_bad   <= 1'b0;
       base_fill       <= '0;
       base_integrator <= '0;
     end else begin
@@ -616,8 +591,6 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         base_held       <= held_7;
         base_fill       <= fill_7;
         base_integrator <= integrator_7;
-        base_crc8_bad   <= pass_7 && crc8_bad_7;
-        base_crc5_bad   <= pass_7 && crc5_bad_7;
         if (held_7) begin
           base_cm  <= '0;
           base_cnd <= '0;
@@ -635,8 +608,19 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   // Fill sample to Cm ready
   localparam int DECISION_BOUND = 12;
 
-  int   since_sample;
-  logic sampled;
+  // A random start state sets a one-bit flag as often as not, so the check
+  // waits for a 32-bit key that only the reset writes.
+  localparam logic [31:0] ARMED_KEY = 32'h6A09_E667;
+
+  logic [31:0] armed;
+  int          since_sample;
+  logic        sampled;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      armed <= ARMED_KEY;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -649,8 +633,10 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       since_sample <= since_sample + 1;
       if (overhead_ready) begin
         sampled <= 1'b0;
-        assert (since_sample <= DECISION_BOUND)
-          else $error("Cm ready %0d cycles after the fill sample", since_sample);
+        if (armed == ARMED_KEY) begin
+          assert (since_sample <= DECISION_BOUND)
+            else $error("Cm ready %0d cycles after the fill sample", since_sample);
+        end
       end
     end
   end

@@ -146,6 +146,8 @@ module config_regs import gmp_pkg::*; (
   logic receive_idle;
   logic taken_by_receive;
   logic taken_by_transmit;
+  logic receive_took;
+  logic transmit_took;
 
   logic        is_local;
   logic        is_slot_map;
@@ -303,8 +305,8 @@ module config_regs import gmp_pkg::*; (
         end
         ADDRESS_COMMIT[9:2]: begin
           local_read_data[0] = commit_pending;
-          local_read_data[1] = taken_by_receive;
-          local_read_data[2] = taken_by_transmit;
+          local_read_data[1] = receive_took;
+          local_read_data[2] = transmit_took;
         end
         ADDRESS_STATUS[9:2]: begin
           local_read_data[0]          = receive_available;
@@ -561,10 +563,13 @@ module config_regs import gmp_pkg::*; (
 
   // Committed copy
   // Survives a configuration reset, because each data side may take it again after its
-  // own reset. Only power-on clears it, together with the handshake toggles.
+  // own reset. Only power-on clears it, together with the handshake toggles and the
+  // taken bits, which otherwise clear only when a new commit is accepted.
   always_ff @(posedge clock) begin
     if (power_on) begin
       commit_pending         <= 1'b0;
+      receive_took           <= 1'b0;
+      transmit_took          <= 1'b0;
       map_request_register   <= 1'b0;
       release_register       <= 1'b0;
       committed_pass_through <= '0;
@@ -573,14 +578,24 @@ module config_regs import gmp_pkg::*; (
       end
     end else if (state == DECODE && access_is_write && commit_write && commit_allowed) begin
       commit_pending         <= 1'b1;
+      receive_took           <= 1'b0;
+      transmit_took          <= 1'b0;
       map_request_register   <= !map_request_register;
       committed_pass_through <= shadow_pass_through;
       for (int g = 0; g < SLOTS; g++) begin
         committed_slot_map[g] <= shadow_slot_map[g];
       end
-    end else if (commit_pending && taken_by_receive && taken_by_transmit) begin
-      commit_pending <= 1'b0;
-      release_register <= !release_register;
+    end else begin
+      if (commit_pending && taken_by_receive) begin
+        receive_took <= 1'b1;
+      end
+      if (commit_pending && taken_by_transmit) begin
+        transmit_took <= 1'b1;
+      end
+      if (commit_pending && taken_by_receive && taken_by_transmit) begin
+        commit_pending   <= 1'b0;
+        release_register <= !release_register;
+      end
     end
   end
 

@@ -14,8 +14,6 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
   input  logic                       base_held,
   input  logic [CM_BITS-1:0]         base_cm,
   input  logic [CND_BITS-1:0]        base_cnd,
-  input  logic                       base_crc8_bad,
-  input  logic                       base_crc5_bad,
   input  logic [POINTER_BITS-1:0]    base_fill,
   input  logic [INTEGRATOR_BITS-1:0] base_integrator,
 
@@ -154,14 +152,12 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
   logic [4:0]  crc5_value;
   logic [13:0] field_sent;
   logic [7:0]  crc8_sent;
-  logic [4:0]  crc5_sent;
 
   assign field      = {4'b0000, cm_2};
   assign crc8_value = crc8({field, 2'b00});
   assign crc5_value = crc5(cnd_2);
   assign field_sent = field ^ (corrupt_2 ? row_cm_mask : 14'h0000);
-  assign crc8_sent  = crc8_value ^ (corrupt_2 ? row_crc_mask : 8'h00) ^ (base_crc8_bad ? 8'hFF : 8'h00);
-  assign crc5_sent  = crc5_value ^ (base_crc5_bad ? 5'h1F : 5'h00);
+  assign crc8_sent  = crc8_value ^ (corrupt_2 ? row_crc_mask : 8'h00);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -181,7 +177,7 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
         overhead_field     <= field_sent;
         overhead_crc8      <= crc8_sent;
         overhead_cnd       <= cnd_2;
-        overhead_crc5      <= crc5_sent;
+        overhead_crc5      <= crc5_value;
         state_write_data   <= '0;
         state_write_data[INTEGRATOR_LOW +: INTEGRATOR_BITS] <= base_integrator;
         state_write_data[HELD_CM_LOW +: CM_BITS]            <= held_cm_2;

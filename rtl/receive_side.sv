@@ -91,7 +91,6 @@ module receive_side import gmp_pkg::*; (
   logic [SLOTS_PER_SLICE-1:0] slot_select;
   logic                       round_start;
   logic                       round_end;
-  logic                       multiframe_start;
   logic                       bank;
 
   rx_sequencer sequencer (
@@ -118,7 +117,6 @@ module receive_side import gmp_pkg::*; (
     .slot_select           (slot_select),
     .round_start           (round_start),
     .round_end             (round_end),
-    .multiframe_start      (multiframe_start),
     .bank                  (bank),
     .multiframe_count_gray (multiframe_count_gray));
 
@@ -232,9 +230,7 @@ module receive_side import gmp_pkg::*; (
     .multiframe_end   (multiframe_end),
     .switch_now       (switch_now),
     .touched          (touched),
-    .run              (run),
     .round_start      (round_start),
-    .multiframe_start (multiframe_start),
     .data_flag        (data_flag));
 
   // ==========================================================================

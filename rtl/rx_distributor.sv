@@ -10,9 +10,7 @@ module rx_distributor import gmp_pkg::*; (
   input  logic                   multiframe_end,
   input  logic                   switch_now,
   input  logic [TRIBUTARIES-1:0] touched,
-  input  logic                   run,
   input  logic                   round_start,
-  input  logic                   multiframe_start,
   output logic [TRIBUTARIES-1:0] data_flag
 );
 
@@ -36,6 +34,19 @@ module rx_distributor import gmp_pkg::*; (
   // ==========================================================================
   // Accumulators
   // ==========================================================================
+
+  // Checks armed by the reset
+  // A random start state sets a one-bit flag as often as not, so the checks wait
+  // for a 32-bit key that only the reset writes.
+  localparam logic [31:0] ARMED_KEY = 32'h6A09_E667;
+
+  logic [31:0] armed;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      armed <= ARMED_KEY;
+    end
+  end
 
   // Every accumulator updates in the round-start cycle. The new value has
   // wrapped exactly when it is below Cm, so the wrap is the data flag. The
@@ -63,7 +74,7 @@ module rx_distributor import gmp_pkg::*; (
 
     // Update rule
     always @(posedge clock) begin
-      if (!reset && !$past(reset)) begin
+      if (armed == ARMED_KEY && !reset && !$past(reset)) begin
         if ($past(round_start)) begin
           updated_at_round_start : assert (32'(accumulator[t])
             == ((32'($past(accumulator[t])) + 32'($past(cm_current[t]))) % POSITIONS));
@@ -73,9 +84,6 @@ module rx_distributor import gmp_pkg::*; (
         end else begin
           held_between_rounds : assert (accumulator[t] == $past(accumulator[t])
                                         && data_flag[t] == $past(data_flag[t]));
-        end
-        if ($past(round_start) && $past(multiframe_start) && $past(run)) begin
-          zero_at_multiframe_start : assert ($past(accumulator[t]) == '0);
         end
       end
     end

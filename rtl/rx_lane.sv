@@ -47,9 +47,16 @@ module rx_lane import gmp_pkg::*; (
   logic row_end;
   logic frame_end;
   logic frame_begin;
+  logic unmarked_frame;
+  logic late_start;
 
   assign frame_end   = row_end && lane_row == 2'(ROWS - 1);
   assign frame_begin = valid_in && (frame_start_in || frame_end);
+
+  // A frame begun at the end of the previous one without its marker may see
+  // the marker late. That marker restarts the position but is not a new frame,
+  // so the frame number must not advance twice.
+  assign late_start = valid_in && frame_start_in && !frame_end && unmarked_frame;
 
   // The position registers describe the window in lane_data and hold
   // through cycles without valid data. A frame start away from the end of
@@ -120,10 +127,11 @@ module rx_lane import gmp_pkg::*; (
       candidate_valid <= 1'b0;
       mismatches      <= '0;
       omfi_seen       <= 1'b0;
+      unmarked_frame  <= 1'b0;
     end else begin
       if (acquire) begin
         lane_frame <= frame_begin ? omfi_following : omfi[4:0];
-      end else if (frame_begin) begin
+      end else if (frame_begin && !late_start) begin
         lane_frame <= frame_following;
       end
 
@@ -145,7 +153,7 @@ module rx_lane import gmp_pkg::*; (
       end else if (omfi_event) begin
         candidate       <= omfi_following;
         candidate_valid <= omfi_in_range;
-      end else if (frame_begin && !omfi_seen) begin
+      end else if (frame_begin && !late_start && !omfi_seen) begin
         // A frame cut short before its indicator breaks the pair.
         candidate_valid <= 1'b0;
       end
@@ -155,6 +163,13 @@ module rx_lane import gmp_pkg::*; (
         omfi_seen <= 1'b0;
       end else if (omfi_event) begin
         omfi_seen <= 1'b1;
+      end
+
+      // Frame begun without its marker
+      if (frame_begin) begin
+        unmarked_frame <= !frame_start_in;
+      end else if (omfi_event) begin
+        unmarked_frame <= 1'b0;
       end
     end
   end

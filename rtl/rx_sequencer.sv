@@ -27,7 +27,6 @@ module rx_sequencer import gmp_pkg::*; (
   output logic [SLOTS_PER_SLICE-1:0] slot_select,
   output logic                       round_start,
   output logic                       round_end,
-  output logic                       multiframe_start,
   output logic                       bank,
   output logic [2:0]                 multiframe_count_gray
 );
@@ -145,7 +144,6 @@ module rx_sequencer import gmp_pkg::*; (
       slot_select      <= '0;
       round_start      <= 1'b0;
       round_end        <= 1'b0;
-      multiframe_start <= 1'b0;
     end else begin
       event_valid      <= lane_valid;
       block_start      <= starts;
@@ -153,7 +151,6 @@ module rx_sequencer import gmp_pkg::*; (
       phase            <= window_phase;
       round_start      <= starts && next_slot == '0;
       round_end        <= ends && slot == 5'(SLOTS_PER_SLICE - 1);
-      multiframe_start <= multiframe_next;
       if (starts) begin
         slot <= next_slot;
         for (int b = 0; b < SLOTS_PER_SLICE; b++) begin

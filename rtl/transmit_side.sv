@@ -259,8 +259,6 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic                       base_held;
   logic [CM_BITS-1:0]         base_cm;
   logic [CND_BITS-1:0]        base_cnd;
-  logic                       base_crc8_bad;
-  logic                       base_crc5_bad;
   logic [POINTER_BITS-1:0]    base_fill;
   logic [INTEGRATOR_BITS-1:0] base_integrator;
   logic [CM_BITS-1:0]         row_held_cm;
@@ -324,8 +322,6 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .base_held                  (base_held),
     .base_cm                    (base_cm),
     .base_cnd                   (base_cnd),
-    .base_crc8_bad              (base_crc8_bad),
-    .base_crc5_bad              (base_crc5_bad),
     .base_fill                  (base_fill),
     .base_integrator            (base_integrator),
     .row_held_cm                (row_held_cm),
@@ -350,8 +346,6 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .base_held          (base_held),
     .base_cm            (base_cm),
     .base_cnd           (base_cnd),
-    .base_crc8_bad      (base_crc8_bad),
-    .base_crc5_bad      (base_crc5_bad),
     .base_fill          (base_fill),
     .base_integrator    (base_integrator),
     .row_held_cm        (row_held_cm),

@@ -93,6 +93,19 @@ module tx_distributor import gmp_pkg::*; (
     end
   end
 
+  // Checks armed by the reset
+  // A random start state sets a one-bit flag as often as not, so the checks wait
+  // for a 32-bit key that only the reset writes.
+  localparam logic [31:0] ARMED_KEY = 32'h6A09_E667;
+
+  logic [31:0] armed;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      armed <= ARMED_KEY;
+    end
+  end
+
   // Accumulator update checks
   int   expected [TRIBUTARIES];
   logic checking;
@@ -107,7 +120,7 @@ module tx_distributor import gmp_pkg::*; (
       end else begin
         expected[t] <= int'(accumulator[t]);
       end
-      if (checking && !reset) begin
+      if (armed == ARMED_KEY && checking && !reset) begin
         assert (int'(accumulator[t]) == expected[t])
           else $error("accumulator %0d changed outside a round start or not as (acc + Cm) mod %0d", t, POSITIONS);
         if (updated) begin

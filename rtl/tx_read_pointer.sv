@@ -125,12 +125,14 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
         reading   = 1'b0;
         underflow = 1'b0;
 
-        if (word_start[t] && !held[t]) begin
+        // Start-up ends only at a data word, so that the decisions before the
+        // first word taken from the store still see start-up.
+        if (word_start[t] && !held[t] && data_word[t]) begin
           if (receive_reset) begin
-            underflow = data_word[t] && !startup[t];
+            underflow = !startup[t];
           end else begin
-            reading    = data_word[t] && !staying && !empty[t];
-            underflow  = data_word[t] && !staying && empty[t];
+            reading    = !staying && !empty[t];
+            underflow  = !staying && empty[t];
             startup[t] <= staying;
           end
         end

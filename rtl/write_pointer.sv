@@ -99,7 +99,7 @@ module write_pointer import gmp_pkg::*; (
     assign published    = gray_to_binary(write_pointer_gray[t]);
     assign behind       = write_pointer_gray[t] != binary_to_gray(next_word[t]);
     assign take[t]      = run_decision && data_flag[t] && !full[t] && !hold;
-    assign word_open[t] = first_block[t] ? take[t] : accepted[t];
+    assign word_open[t] = first_block[t] ? take[t] : accepted[t] && run_decision;
 
     // Sixteen words or more outstanding is a full store.
     always_ff @(posedge clock) begin
@@ -108,6 +108,9 @@ module write_pointer import gmp_pkg::*; (
 
     // Clear empties the store, so the pair restarts together. A hold alone
     // only stops new words, and words already accepted are still published.
+    // A stop of the demapper abandons the open word, which is then neither
+    // written further nor published, and the next run start rewinds to the
+    // published pointer.
     always_ff @(posedge clock) begin
       if (reset || clear) begin
         next_word[t] <= '0;
@@ -117,7 +120,7 @@ module write_pointer import gmp_pkg::*; (
       end else begin
         overflow[t] <= first_block[t] && run_decision && data_flag[t] && full[t] && !hold;
         if (round_closed) begin
-          complete[t] <= accepted[t];
+          complete[t] <= accepted[t] && run_decision;
         end
         if (run_start) begin
           next_word[t] <= published;
@@ -127,7 +130,7 @@ module write_pointer import gmp_pkg::*; (
           if (take[t]) begin
             next_word[t] <= next_word[t] + 1'b1;
           end
-        end else if (round_closed) begin
+        end else if (round_closed || !run_decision) begin
           accepted[t] <= 1'b0;
         end
       end
