@@ -30,7 +30,9 @@ libraries+=($lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_128x64.lib)
 # Reference without the scan outputs
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 (cd "$work" && gatesyn ref --top gmp_port $(printf -- '--lib %s ' "${libraries[@]}") \
-    --remove-port scan_out -o in/ref.v $(for file in $rtl; do echo "$root/$file"; done)) > "$work/ref.log" 2>&1
+    --remove-port scan_out --findings ref_findings.txt -o in/ref.v \
+    $(for file in $rtl; do echo "$root/$file"; done)) > "$work/ref.log" 2>&1
+echo "reference: $(grep -c '^x ' "$work/ref_findings.txt" || true) places hold x, listed in $work/ref_findings.txt"
 
 # Netlist without the scan outputs
 python3 - "$netlist" "$work/in/net.v" <<'PY'
@@ -45,6 +47,11 @@ open(sys.argv[2], "w").write(text[:top] + head + text[end:])
 PY
 
 cp -r "$hints" "$work/in/hints"
+
+# Job
+# An x of the reference, such as a read past the end of an 80-entry table,
+# lets any value of the netlist pass, because synthesis is free to choose one
+# there. Under golden_x free no relation between the registers is found.
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -53,7 +60,7 @@ verilog_design1_top: 'gmp_port'
 verilog_design2_top: 'gmp_port'
 liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk_tx', 'clk_rx', 'clk_scan']
 control_rule: off
