@@ -450,10 +450,17 @@ give a column pitch of 23 µm, which leaves a channel of 14.6 µm west of each
 column. A channel must stay at least 14 µm wide, because the kit's rows
 narrower than that beside a macro get no tap cells.
 
-Each channel holds its column's store routing logic: the last transport stage,
-the rotation and masks, and the wrapper registers of both macros. That is about
-400 µm² a channel. The band is budgeted as a region of its own, as the
-following table shows.
+Each channel holds the store logic of the two macros beside it: their wrapper
+registers and the write unit (last transport stage, rotation and masks) of the
+slice that owns them, about 240 µm² a column. The channel beside a macro
+belongs to that macro's slice, and each slice's cells are fenced into its own
+channels, one region a slice. The store readers of the transmit side stay
+outside the fences. Each reader selects its slot's word state from the 80 read
+pointers, and four fenced copies of that selection pulled the pointer buses
+into four places across the band (layout run 7 in the run records). With one
+fence for all slices, the readers drifted toward the transmit logic and their
+buses took most of M6 across the south row of macros (layout run 5). The band
+is budgeted as a region of its own, as the following table shows.
 
 ================ =========== ============== ============== ==============
 Region           Area (µm²)  Macros (µm²)   Cells (µm²)    Utilization

@@ -32,6 +32,22 @@ proc is_store_logic {name} {
     return 0
 }
 
+# Slice of a store logic cell: a wrapper by its store index, the others by
+# their lane.
+proc store_slice {name} {
+    global store_logic_patterns store_macros_per_slice
+    lassign $store_logic_patterns wrapper_pattern
+    if {[regexp $wrapper_pattern $name -> index]} {
+        return [expr {$index / $store_macros_per_slice}]
+    }
+    foreach pattern [lrange $store_logic_patterns 1 end] {
+        if {[regexp $pattern $name -> slice]} {
+            return $slice
+        }
+    }
+    return -1
+}
+
 set cell_area        0.0
 set store_logic_area 0.0
 set macro_area       0.0
@@ -144,10 +160,12 @@ foreach entry $store_macros {
     set x [expr {$core_x0 + [snap [expr {($column + 1) * $column_pitch - $store_width}] $site_width]}]
     set y [expr {$row == 0 ? $south_y : $north_y}]
     place_macro -macro_name $name -location [list $x $y] -orientation $store_orientation
-    if {$row == 0} {
-        set left [expr {$column == 0 ? $core_x0 : $core_x0 + $column * $column_pitch}]
-        lappend channels [list $left $south_y [expr {$x - $macro_halo_x}] $core_y1]
-    }
+
+    # Channel beside the macro, owned by the macro's slice.
+    set left   [expr {$column == 0 ? $core_x0 : $core_x0 + $column * $column_pitch}]
+    set bottom [expr {$row == 0 ? $south_y : $north_y}]
+    set top    [expr {$row == 0 ? $north_y : $core_y1}]
+    lappend channels [list [expr {$index / $store_macros_per_slice}] $left $bottom [expr {$x - $macro_halo_x}] $top]
 }
 set band_bottom [expr {$south_y - $macro_halo_y}]
 
@@ -183,29 +201,37 @@ foreach inst [$block getInsts] {
 # Store channels
 # ------------------------------------------------------------------------------
 
-# The channels take the store routing logic alone, so that other logic leaves
-# room for the escape routes of the macro pins.
-set region [odb::dbRegion_create $block store_channels]
-$region setRegionType EXCLUSIVE
-foreach box $channels {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+# Each slice's channels take its store routing logic alone, so that other
+# logic leaves room for the escape routes of the macro pins, and no slice's
+# wires cross the macros of another. One region for all slices let the
+# placer spread a slice over the whole band, and its east-west wires took
+# most of M6 across the south row of macros.
+set slices [expr {[llength $store_macros] / $store_macros_per_slice}]
+for {set slice 0} {$slice < $slices} {incr slice} {
+    set region [odb::dbRegion_create $block store_slice_$slice]
+    $region setRegionType EXCLUSIVE
+    foreach box $channels {
+        lassign $box owner x0 y0 x1 y1
+        if {$owner == $slice} {
+            odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        }
+    }
+    odb::dbGroup_create $region store_logic_$slice
 }
-set group [odb::dbGroup_create $region store_logic]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [is_store_logic [$inst getName]]} {
-        $group addInst $inst
+        [$block findGroup store_logic_[store_slice [$inst getName]]] addInst $inst
     }
 }
 
 set channel_area 0.0
 foreach box $channels {
-    lassign $box x0 y0 x1 y1
+    lassign $box owner x0 y0 x1 y1
     set channel_area [expr {$channel_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
-puts [format "store channels: %.0f um2, store logic %.0f um2 (%.0f%%)" \
-    $channel_area $store_logic_area [expr {100 * $store_logic_area / $channel_area}]]
+puts [format "store channels: %.0f um2 in %d slices, store logic %.0f um2 (%.0f%%)" \
+    $channel_area $slices $store_logic_area [expr {100 * $store_logic_area / $channel_area}]]
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -46,17 +46,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grid
 # ------------------------------------------------------------------------------
 
-# The macros' supply pins are M4 bars across their width; M5 straps over each
-# macro pick them up and join the core grid's M6.
+# The macros' supply pins are M4 bars across their width. M5 straps over each
+# macro pick them up, M6 and M7 straps of its own carry them up, and the core
+# grid's M8 crosses every macro. M6 is the only layer that crosses the band
+# east-west, so its straps over the macros keep the core grid's pitch. The
+# core grid's M7 straps miss most macros, which made each macro's connection
+# hang on where its M6 straps happened to end.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo {0.0 0.0 0.0 0.0} -grid_over_boundary
 
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.08
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

@@ -45,11 +45,12 @@ set receive_state_pattern  {^u_receive_side\.}
 set transmit_state_pattern {^u_transmit_side\.}
 
 # Cells that route the store: the macro wrappers and the lane to store logic.
+# The first match is the store index or the slice.
 set store_logic_patterns {
-    {^store\\?\[\d+\\?\]\.}
-    {^u_receive_side\.slice\\?\[\d+\\?\]\.write_unit\.}
-    {^u_transmit_side\.slice\\?\[\d+\\?\]\.reader\.}
+    {^store\\?\[(\d+)\\?\]\.}
+    {^u_receive_side\.slice\\?\[(\d+)\\?\]\.write_unit\.}
 }
+set store_macros_per_slice 5
 
 # ------------------------------------------------------------------------------
 # Pins

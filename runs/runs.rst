@@ -29,6 +29,8 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 4    Global route          +15.3       0         +15.0 (FF)  0         n/a         17,738
 5    Detailed route        n/a         n/a       n/a         n/a       62          17,787
 6    Finish, extracted     +26.9       0         +10.9 (FF)  0         62          17,787
+7    Detailed route, cut   +1.3 (GR)   0         +4.8 (FF)   0         18,054      17,976
+8    Detailed route        +16.5 (GR)  0         +15.0 (FF)  0         3           17,812
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
 Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
@@ -117,3 +119,63 @@ layout (setup +37.7 ps at SS in func, hold +12.0 ps func and +9.6 ps shift at
 FF, ``excerpts/signoff_slack_electrical.json``). Its other checks were not
 run on this layout. The own checks
 gave the same figures on the routed database (``runs/excerpts/``).
+
+7. Run 7, one fence a slice
+===========================
+
+Run 5 left its router violations at the west pin edges of the south row of
+store macros, worst at store 12. A count of the routed wires showed 395
+horizontal M6 wires crossing the pin edge of store 12, against about 450 free
+M6 tracks over the macro's height, and 200 to 395 at every other macro of the
+south row. Most belonged to the store readers and write units. With one region
+for the store logic of all slices, the placer had spread each slice over the
+whole band, and the readers of all four slices had drifted toward the transmit
+logic below column 6, far from their macros.
+
+Run 7 fenced the store logic of each slice into the channels beside its own
+macros, one region a slice, and took the macro grid's M6 straps to the core
+grid's pitch of 10.8 um. It started from the netlist of runs 2 to 6. Global
+routing then gave a longer and more crowded layout, and detailed routing did
+not converge, so it was stopped after five rounds, as the next lines show.
+
+.. code-block:: text
+
+   run  wire length (um)  die above 100%  tightest place            setup SS  hold FF
+   5    1,056,771         5.1%            store 12 pin edge, 122%   +13.7     +15.0
+   7    1,193,408         8.1%            store 6, 123%             +1.3      +4.8
+
+   run 7 router: 33,783 violations in round 0, 18,054 in round 5 and rising
+
+Each reader selects the word state of its slot from the 80 read pointers of
+the transmit side. Fenced into four places, the four copies of that selection
+pulled the pointer buses across the centre of the band, where most of the
+violations lay (columns 3 to 6, 7,009 of them on M6).
+
+8. Run 8, readers outside the fences
+====================================
+
+Run 8 kept the fence of each slice for the wrapper registers and the write
+unit, and left the readers free. The macro grid also gained M7 straps of its
+own joined to the core grid's M8, because with the new outline several macros'
+M6 straps no longer reached a core M7 strap and the grid check failed
+(PSM-0069, 12 store macros cut off). The readers then settled south of the
+band next to the read pointers, the wire length fell below that of run 5, and
+detailed routing ended with 3 violations.
+
+.. code-block:: text
+
+   run  wire length (um)  die above 100%  tightest place            setup SS  hold FF
+   8    1,029,712         2.2%            store 6 pin edge, 122%    +16.5     +15.0
+
+   violations left: V3 cut spacing at (47.00, 85.22), M6 short at the pin
+   edge of store 10 (153.53, 93.57), M1 open at (180.01, 85.20)
+
+Two ways to close the last violations on the routed database were tried and
+dropped. A second routing call from the routed wires rose from 58 markers to
+1,323 in its rounds and was stopped. On the database of run 5, rerouting the
+nets that the report names gave 7,363 violations, and the router's own mending
+step left all 62. A router option that keeps vias out of M4 pins made the
+first rounds cleaner but stalled at 1,287, and one that lets wires leave the
+tracks changed nothing. Run 8 was not finished or extracted, since the RTL
+fixes of commit f112c77 followed.
+

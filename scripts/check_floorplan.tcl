@@ -52,14 +52,19 @@ set core_h [um [$core dy]]
 judge [expr {$core_w / $core_h >= 1.6 && $core_w / $core_h <= 2.4}] \
     [format "outline %.1f x %.1f um, east-west %.2f times north-south (about 2)" $core_w $core_h [expr {$core_w / $core_h}]]
 
-set region  [$block findRegion store_channels]
+# One region a slice, with a channel beside each of its macros.
 set channels {}
-if {$region ne "NULL"} {
+set slices   0
+foreach region [$block getRegions] {
+    if {![regexp {^store_slice_\d+$} [$region getName]]} continue
+    incr slices
     foreach box [$region getBoundaries] {
         lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-judge [expr {[llength $channels] == $store_columns}] "store channels [llength $channels] (one a column, $store_columns)"
+set store_count [expr {$store_columns * $store_rows}]
+judge [expr {$slices == $store_count / $store_macros_per_slice}] "store slice regions $slices (one a slice, [expr {$store_count / $store_macros_per_slice}])"
+judge [expr {[llength $channels] == $store_count}] "store channels [llength $channels] (one a macro, $store_count)"
 
 proc inside {x y boxes} {
     foreach box $boxes {

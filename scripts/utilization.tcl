@@ -29,11 +29,17 @@ if {!$store_count} {
     abort "no store macro matches $store_pattern"
 }
 
-set channel_region [$block findRegion store_channels]
-if {$channel_region eq "NULL" || ![llength [$channel_region getBoundaries]]} {
-    abort "the layout has no region store_channels"
+set channels {}
+foreach region [$block getRegions] {
+    if {[regexp {^store_slice_\d+$} [$region getName]]} {
+        foreach box [$region getBoundaries] {
+            lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
 }
-set channels [lmap box [$channel_region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+if {![llength $channels]} {
+    abort "the layout has no store slice region"
+}
 
 proc box_area {x0 y0 x1 y1} {
     global dbu

@@ -211,7 +211,7 @@ ROW ROW_203 asap7sc7p5t 2052 56970 FS DO 1036 BY 1 STEP 54 0 ;
 ROW ROW_204 asap7sc7p5t 2052 57240 N DO 1036 BY 1 STEP 54 0 ;
 ROW ROW_205 asap7sc7p5t 2052 57510 FS DO 1036 BY 1 STEP 54 0 ;
 REGIONS 1 ;
-    - store_channels ( 36000 24400 ) ( 38920 58000 ) ;
+    - store_slice_0 ( 36000 24400 ) ( 38920 58000 ) ;
 END REGIONS
 COMPONENTS 251 ;
     - south_0 INVx1_ASAP7_75t_R + PLACED ( 3000 3000 ) N ;
