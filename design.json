@@ -83,19 +83,13 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1fs",
-    "seconds": 100,
+    "seconds": 80,
     "plusargs": [
-      "+test=workload",
-      "+test=maps",
-      "+test=impairments",
-      "+test=crc_errors",
-      "+test=overflow",
-      "+test=alignment",
-      "+test=map_change",
+      "+test=workload+overflow+impairments+crc_errors",
+      "+test=maps+map_change",
+      "+test=alignment+registers",
       "+test=drift",
-      "+test=resets_alone",
-      "+test=resets_minimum +verilator+rand+reset+2",
-      "+test=registers"
+      "+test=resets_minimum+resets_alone +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

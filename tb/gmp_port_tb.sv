@@ -830,44 +830,290 @@ module gmp_port_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: workload
+  // Run: workload, overflow, impairments and CRC errors
   // --------------------------------------------------------------------------
 
-  task automatic run_workload();
-    gmp_map  map;
+  // Tributary groups of this run
+  localparam int FROZEN_FIRST    = 0;
+  localparam int FROZEN_COUNT    = 8;
+  localparam int CORRUPT_FIRST   = 8;
+  localparam int CORRUPT_COUNT   = 22;
+  localparam int CRC_FIRST       = 56;
+  localparam int CRC_COUNT       = 24;
+
+  // Offset and freeze programs: tributary, pass-through, offset enable,
+  // offset, freeze
+  localparam int OFFSET_COUNT = 8;
+  localparam int OFFSET_TRIBUTARY [OFFSET_COUNT] = '{32, 33, 36, 37, 34, 38, 35, 40};
+  localparam bit OFFSET_PASS      [OFFSET_COUNT] = '{0, 0, 1, 1, 0, 1, 0, 0};
+  localparam bit OFFSET_ENABLE    [OFFSET_COUNT] = '{1, 1, 1, 1, 0, 0, 1, 1};
+  localparam int OFFSET_VALUE     [OFFSET_COUNT] = '{2, -2, 2, -2, 0, 0, 2, -5};
+  localparam bit OFFSET_FREEZE    [OFFSET_COUNT] = '{0, 0, 0, 0, 1, 1, 0, 1};
+
+  localparam int CORRUPT_RATES [8] = '{256, 128, 64, 85, 1, 200, 37, 171};
+
+  // Every tributary on one slot, half of each group of eight in pass-through
+  function automatic gmp_map traffic_map();
+    gmp_map map;
+    map = single_slot_map(TRIBUTARIES);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      map.pass_through[t] = (t % 8) >= 4;
+    end
+    for (int k = 0; k < OFFSET_COUNT; k++) begin
+      map.pass_through[OFFSET_TRIBUTARY[k]] = OFFSET_PASS[k];
+    end
+    return map;
+  endfunction
+
+  // Corruption of each Cm bit and each CRC-8 bit at programmed rates
+  task automatic start_corruption(input int first);
+    impairment_t setting;
+    for (int k = 0; k < CORRUPT_COUNT; k++) begin
+      setting = '0;
+      setting.corrupt_enable = 1'b1;
+      setting.rate = 9'(CORRUPT_RATES[k % 8]);
+      if (k < 14) begin
+        setting.cm_mask = 14'(1 << k);
+      end else begin
+        setting.crc_mask = 8'(1 << (k - 14));
+      end
+      write_setting(first + k, setting);
+    end
+  endtask
+
+  task automatic check_corruption(input int first, input string where);
+    for (int k = 0; k < CORRUPT_COUNT; k++) begin
+      if (CORRUPT_RATES[k % 8] >= 64 && transmit_model.corrupted_count[first + k] == 0) begin
+        bench_error($sformatf("%s: tributary %0d at rate %0d was never corrupted", where, first + k, CORRUPT_RATES[k % 8]));
+      end
+    end
+  endtask
+
+  // Offsets of +2 and -2 and freeze, in filter mode and pass-through
+  task automatic start_offsets();
+    impairment_t setting;
+    for (int k = 0; k < OFFSET_COUNT; k++) begin
+      setting = '0;
+      setting.offset_enable = OFFSET_ENABLE[k];
+      setting.offset = 8'(OFFSET_VALUE[k]);
+      setting.freeze = OFFSET_FREEZE[k];
+      write_setting(OFFSET_TRIBUTARY[k], setting);
+    end
+  endtask
+
+  // The offset changes while it is held
+  task automatic change_offset(input string where);
+    impairment_t setting;
+    setting = '0;
+    setting.offset_enable = 1'b1;
+    setting.offset = -8'sd2;
+    write_setting(OFFSET_TRIBUTARY[6], setting);
+    check_jc_registers('{OFFSET_TRIBUTARY[0], OFFSET_TRIBUTARY[1]}, where);
+  endtask
+
+  // Impairments end and the filter starts again from a zero integrator
+  task automatic end_offsets();
+    impairment_t setting;
+    setting = '0;
+    for (int k = 0; k < OFFSET_COUNT; k++) begin
+      write_setting(OFFSET_TRIBUTARY[k], setting);
+    end
+  endtask
+
+  task automatic check_offsets(input string where);
+    int t;
+    for (int k = 0; k < OFFSET_COUNT; k++) begin
+      t = OFFSET_TRIBUTARY[k];
+      if (transmit_model.decision_checks[t] < 3) begin
+        bench_error($sformatf("%s: only %0d decisions of tributary %0d were checked", where, transmit_model.decision_checks[t], t));
+      end
+    end
+  endtask
+
+  // Receive multiframes 1 to 3 change each Cm a little and send errors of
+  // every kind on a rotating set of tributaries
+  task automatic inject_crc_errors(input int first, input int count);
+    int kind;
+    int t;
+    for (int m = 1; m <= 3; m++) begin
+      while (mapper.multiframe < m - 1 || mapper.frame < 10) begin
+        @(posedge clk_rx);
+      end
+      for (int k = 0; k < count; k++) begin
+        t = first + k;
+        mapper.plan_cm[t] = saturate(mapper.plan_cm[t] + int'($urandom % 5) - 2, 1, CM_MAX);
+        mapper.plan_cnd[t] = $urandom % 16;
+        kind = (k + m) % 4;
+        case (kind)
+          0: begin
+            mapper.plan_crc8_flip[t] = 8'(1 << (m % 8));
+            mapper.plan_cm[t] = saturate(mapper.plan_cm[t] + 5, 1, CM_MAX);
+          end
+          1: mapper.plan_crc5_flip[t] = 5'(1 << (m % 5));
+          2: begin
+            mapper.plan_field_set[t] = 1'b1;
+            mapper.plan_field[t] = 14'(CM_MAX + 1 + (k * 611) % 15000);
+            mapper.plan_crc5_flip[t] = 5'h11;
+          end
+          default: begin
+            mapper.plan_crc8_flip[t] = 8'h81;
+            mapper.plan_crc5_flip[t] = 5'h11;
+          end
+        endcase
+        if (k % 4 == 3) begin
+          mapper.plan_crc8_flip[t] = '0;
+          mapper.plan_crc5_flip[t] = '0;
+          mapper.plan_field_set[t] = 1'b0;
+        end
+      end
+      while (mapper.multiframe < m) begin
+        @(posedge clk_rx);
+      end
+    end
+  endtask
+
+  // Receive state right after errors of each kind
+  task automatic check_crc_registers(input int first, input string where);
+    while (mapper.multiframe < 3) begin
+      tx_cycles(200);
+    end
+    check_jc_registers('{first, first + 1, first + 2, first + 4, first + 5, first + 6}, where);
+  endtask
+
+  task automatic check_crc_totals(input int first, input int count, input string where);
+    for (int t = first; t < first + count; t++) begin
+      if ((t - first) % 4 != 3 && mapper.crc8_errors[t] + mapper.crc5_errors[t] < 2) begin
+        bench_error($sformatf("%s: tributary %0d saw %0d CRC-8 and %0d CRC-5 errors", where, t, mapper.crc8_errors[t], mapper.crc5_errors[t]));
+      end
+    end
+  endtask
+
+  // Transmit Cm of the frozen group held while its received Cm rises by 12
+  // for one receive multiframe. The raise is planned away from a receive
+  // multiframe start, so that the multiframe that carries it is known.
+  int raised_multiframe;
+
+  task automatic start_overflow();
+    impairment_t setting;
+    setting = '0;
+    setting.freeze = 1'b1;
+    for (int t = FROZEN_FIRST; t < FROZEN_FIRST + FROZEN_COUNT; t++) begin
+      write_setting(t, setting);
+    end
+    while (mapper.frame > FRAMES - 3) begin
+      tx_cycles(100);
+    end
+    raised_multiframe = mapper.multiframe + 1;
+    for (int t = FROZEN_FIRST; t < FROZEN_FIRST + FROZEN_COUNT; t++) begin
+      mapper.plan_cm[t] += 12;
+    end
+    fork
+      begin
+        while (mapper.multiframe < raised_multiframe) begin
+          @(posedge clk_rx);
+        end
+        for (int t = FROZEN_FIRST; t < FROZEN_FIRST + FROZEN_COUNT; t++) begin
+          mapper.plan_cm[t] -= 12;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic end_overflow(input string where);
+    impairment_t setting;
+    while (mapper.multiframe < raised_multiframe + 1 || mapper.frame < 12) begin
+      tx_cycles(200);
+    end
+    setting = '0;
+    for (int t = FROZEN_FIRST; t < FROZEN_FIRST + FROZEN_COUNT; t++) begin
+      write_setting(t, setting);
+    end
+    for (int t = FROZEN_FIRST; t < FROZEN_FIRST + FROZEN_COUNT; t++) begin
+      if (transmit_model.gaps[t] < 4) begin
+        bench_error($sformatf("%s: tributary %0d lost only %0d words while frozen", where, t, transmit_model.gaps[t]));
+      end
+    end
+  endtask
+
+  // Every tributary underflows while the receive side is in reset. The
+  // reset lasts five frames and must end by frame 14.
+  task automatic underflow_reset(input string where);
+    while (!(mapper.row == 0 && mapper.frame <= 8)) begin
+      @(posedge clk_rx);
+    end
+    #(0.05);
+    receive_reset(cycles_ns(MULTIFRAME_CYCLES / 4));
+    tx_cycles(MULTIFRAME_CYCLES / 8);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (active_map.size[t] > 0 && transmit_model.underflows[t] < 100) begin
+        bench_error($sformatf("%s: tributary %0d counted only %0d underflows during the receive reset", where, t, transmit_model.underflows[t]));
+      end
+    end
+    check_counters(where);
+  endtask
+
+  task automatic measure_throughput();
     realtime start_time;
     longint  start_receive;
     longint  start_transmit;
     real     receive_gbps;
     real     transmit_gbps;
-
-    map = single_slot_map(TRIBUTARIES);
-    plan_receive(map, 880, 950);
-    bring_up(map, 20.0, 1'b1);
-    wait_delivery(10, 4.0, "workload");
-
-    // Throughput and activity with every tributary carrying data
     start_time = $realtime;
     start_receive = receive_windows;
     start_transmit = transmit_windows;
-    tx_cycles(MULTIFRAME_CYCLES);
+    tx_cycles(MULTIFRAME_CYCLES / 4);
     receive_gbps = real'(receive_windows - start_receive) * BUS_BITS / ($realtime - start_time);
     transmit_gbps = real'(transmit_windows - start_transmit) * BUS_BITS / ($realtime - start_time);
+    $display("FIGURE workload_from_ns %0.1f", start_time);
     $display("FIGURE rx_gbps %0.2f", receive_gbps);
     $display("FIGURE tx_gbps %0.2f", transmit_gbps);
     if (receive_gbps < 451.0 || transmit_gbps < 451.0) begin
       bench_error($sformatf("throughput below 451 Gb/s: receive %0.2f, transmit %0.2f", receive_gbps, transmit_gbps));
     end
-    check_counters("workload");
+  endtask
+
+  // Every tributary carries data at full rate, while groups of them meet
+  // CRC errors, programmed corruption, offsets, freeze and overflow
+  task automatic run_traffic();
+    gmp_map map;
+
+    // One offset carries Cm past 952
+    map = traffic_map();
+    plan_receive(map, 880, 940);
+    mapper.plan_cm[OFFSET_TRIBUTARY[2]] = CM_MAX;
+    fork
+      inject_crc_errors(CRC_FIRST, CRC_COUNT);
+    join_none
+    bring_up(map, 20.0, 1'b1);
+    start_corruption(CORRUPT_FIRST);
+    wait_delivery(10, 4.0, "workload");
+    measure_throughput();
+    check_crc_registers(CRC_FIRST, "crc_errors");
+    $display("FIGURE workload_to_ns %0.1f", $realtime);
+
+    // Offsets, freeze and overflow side by side
+    start_offsets();
+    start_overflow();
+    tx_cycles(MULTIFRAME_CYCLES);
+    change_offset("impairments, offsets");
+    end_overflow("overflow");
+    end_offsets();
+    tx_cycles(MULTIFRAME_CYCLES);
+    check_corruption(CORRUPT_FIRST, "impairments");
+    check_offsets("impairments");
+    check_crc_totals(CRC_FIRST, CRC_COUNT, "crc_errors");
+    check_counters("workload, after impairments and overflow");
+    underflow_reset("overflow, receive reset");
   endtask
 
   // --------------------------------------------------------------------------
   // Run: maps
   // --------------------------------------------------------------------------
 
-  task automatic run_maps();
+  task automatic run_maps(input bit then_change);
     gmp_map map;
     gmp_map whole;
+    bit     taken [TRIBUTARIES];
 
     map = mixed_map();
     plan_receive(map, 200, 950);
@@ -877,6 +1123,14 @@ module gmp_port_tb;
     wait_delivery(20, 4.0, "maps, mixed sizes");
     check_jc_registers('{3, 79, 41, 0}, "maps, mixed sizes");
     check_counters("maps, mixed sizes");
+
+    // Tributaries with their own JC checks keep their slots
+    if (then_change) begin
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        taken[t] = t == 0 || t == 3 || t == 41 || t == 79 || (map.size[t] == 0 && t < 60);
+      end
+      change_map(map, "map_change", taken);
+    end
 
     // One tributary on all 80 slots
     whole = new();
@@ -894,228 +1148,6 @@ module gmp_port_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: impairments
-  // --------------------------------------------------------------------------
-
-  task automatic run_impairments();
-    gmp_map      map;
-    impairment_t setting;
-    int          rates [8];
-    int          t;
-
-    map = single_slot_map(32);
-    for (t = 0; t < 32; t++) begin
-      map.pass_through[t] = t % 2 == 1;
-    end
-    map.pass_through[22] = 1'b0;
-    map.pass_through[23] = 1'b0;
-    map.pass_through[24] = 1'b1;
-    map.pass_through[25] = 1'b1;
-    map.pass_through[26] = 1'b0;
-    map.pass_through[27] = 1'b1;
-    map.pass_through[28] = 1'b0;
-    map.pass_through[29] = 1'b0;
-    plan_receive(map, 600, 900);
-    bring_up(map, 20.0, 1'b0);
-
-    // Corruption of each Cm bit and each CRC-8 bit at programmed rates
-    rates = '{256, 128, 64, 85, 1, 200, 37, 171};
-    for (t = 0; t < 22; t++) begin
-      setting = '0;
-      setting.corrupt_enable = 1'b1;
-      setting.rate = 9'(rates[t % 8]);
-      if (t < 14) begin
-        setting.cm_mask = 14'(1 << t);
-      end else begin
-        setting.crc_mask = 8'(1 << (t - 14));
-      end
-      write_setting(t, setting);
-    end
-    wait_delivery(10, 4.0, "impairments, before offsets");
-
-    // Offsets of +2 and -2 and freeze, in filter mode and pass-through
-    setting = '0;
-    setting.offset_enable = 1'b1;
-    setting.offset = 8'sd2;
-    write_setting(22, setting);
-    write_setting(24, setting);
-    write_setting(28, setting);
-    setting.offset = -8'sd2;
-    write_setting(23, setting);
-    write_setting(25, setting);
-    setting = '0;
-    setting.freeze = 1'b1;
-    write_setting(26, setting);
-    write_setting(27, setting);
-    setting.offset_enable = 1'b1;
-    setting.offset = -8'sd5;
-    write_setting(29, setting);
-    tx_cycles(MULTIFRAME_CYCLES);
-
-    // The offset changes while it is held
-    setting = '0;
-    setting.offset_enable = 1'b1;
-    setting.offset = -8'sd2;
-    write_setting(28, setting);
-    check_jc_registers('{22, 23}, "impairments, offsets");
-
-    // Impairments end and the filter starts again from a zero integrator
-    setting = '0;
-    for (t = 22; t < 30; t++) begin
-      write_setting(t, setting);
-    end
-    tx_cycles(MULTIFRAME_CYCLES);
-
-    for (t = 0; t < 22; t++) begin
-      if (rates[t % 8] >= 64 && transmit_model.corrupted_count[t] == 0) begin
-        bench_error($sformatf("impairments: tributary %0d at rate %0d was never corrupted", t, rates[t % 8]));
-      end
-    end
-    for (t = 22; t < 30; t++) begin
-      if (transmit_model.decision_checks[t] < 3) begin
-        bench_error($sformatf("impairments: only %0d decisions of tributary %0d were checked", transmit_model.decision_checks[t], t));
-      end
-    end
-    check_counters("impairments");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Run: crc_errors
-  // --------------------------------------------------------------------------
-
-  // Receive multiframes 1 to 3 change each Cm a little and send errors of
-  // every kind on a rotating set of tributaries
-  task automatic inject_crc_errors(input int count);
-    int kind;
-    for (int m = 1; m <= 3; m++) begin
-      while (mapper.multiframe < m - 1 || mapper.frame < 10) begin
-        @(posedge clk_rx);
-      end
-      for (int t = 0; t < count; t++) begin
-        mapper.plan_cm[t] = saturate(mapper.plan_cm[t] + int'($urandom % 5) - 2, 1, CM_MAX);
-        mapper.plan_cnd[t] = $urandom % 16;
-        kind = (t + m) % 4;
-        case (kind)
-          0: begin
-            mapper.plan_crc8_flip[t] = 8'(1 << (m % 8));
-            mapper.plan_cm[t] = saturate(mapper.plan_cm[t] + 5, 1, CM_MAX);
-          end
-          1: mapper.plan_crc5_flip[t] = 5'(1 << (m % 5));
-          2: begin
-            mapper.plan_field_set[t] = 1'b1;
-            mapper.plan_field[t] = 14'(CM_MAX + 1 + (t * 611) % 15000);
-            mapper.plan_crc5_flip[t] = 5'h11;
-          end
-          default: begin
-            mapper.plan_crc8_flip[t] = 8'h81;
-            mapper.plan_crc5_flip[t] = 5'h11;
-          end
-        endcase
-        if (t % 4 == 3) begin
-          mapper.plan_crc8_flip[t] = '0;
-          mapper.plan_crc5_flip[t] = '0;
-          mapper.plan_field_set[t] = 1'b0;
-        end
-      end
-      while (mapper.multiframe < m) begin
-        @(posedge clk_rx);
-      end
-    end
-  endtask
-
-  task automatic run_crc_errors();
-    gmp_map map;
-    int     count;
-
-    count = 24;
-    map = single_slot_map(count);
-    for (int t = 0; t < count; t++) begin
-      map.pass_through[t] = (t / 4) % 2 == 1;
-    end
-    plan_receive(map, 500, 900);
-    fork
-      inject_crc_errors(count);
-    join_none
-    bring_up(map, 20.0, 1'b0);
-
-    // Receive state right after errors of each kind
-    while (mapper.multiframe < 3) begin
-      tx_cycles(200);
-    end
-    check_jc_registers('{0, 1, 2, 4, 5, 6}, "crc_errors");
-    wait_delivery(10, 3.0, "crc_errors");
-    check_counters("crc_errors");
-    for (int t = 0; t < count; t++) begin
-      if (t % 4 != 3 && mapper.crc8_errors[t] + mapper.crc5_errors[t] < 2) begin
-        bench_error($sformatf("crc_errors: tributary %0d saw %0d CRC-8 and %0d CRC-5 errors", t, mapper.crc8_errors[t], mapper.crc5_errors[t]));
-      end
-    end
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Run: overflow
-  // --------------------------------------------------------------------------
-
-  task automatic run_overflow();
-    gmp_map      map;
-    impairment_t setting;
-    int          raised;
-
-    map = single_slot_map(TRIBUTARIES);
-    for (int t = 0; t < TRIBUTARIES; t++) begin
-      map.pass_through[t] = (t % 8) >= 4;
-    end
-    plan_receive(map, 700, 900);
-    bring_up(map, 20.0, 1'b0);
-    wait_delivery(10, 4.0, "overflow, before");
-
-    // Transmit Cm of tributaries 0 to 7 frozen while their received Cm rises
-    // by 12 for one receive multiframe
-    setting = '0;
-    setting.freeze = 1'b1;
-    for (int t = 0; t < 8; t++) begin
-      write_setting(t, setting);
-    end
-    while (mapper.frame < 10) begin
-      tx_cycles(100);
-    end
-    raised = mapper.multiframe + 1;
-    for (int t = 0; t < 8; t++) begin
-      mapper.plan_cm[t] += 12;
-    end
-    while (mapper.multiframe < raised) begin
-      tx_cycles(200);
-    end
-    for (int t = 0; t < 8; t++) begin
-      mapper.plan_cm[t] -= 12;
-    end
-    while (mapper.multiframe < raised + 1 || mapper.frame < 12) begin
-      tx_cycles(200);
-    end
-    setting = '0;
-    for (int t = 0; t < 8; t++) begin
-      write_setting(t, setting);
-    end
-    for (int t = 0; t < 8; t++) begin
-      if (transmit_model.gaps[t] < 4) begin
-        bench_error($sformatf("overflow: tributary %0d lost only %0d words while frozen", t, transmit_model.gaps[t]));
-      end
-    end
-    check_counters("overflow, frozen Cm");
-
-    // Every tributary underflows while the receive side is in reset
-    until_receive_frame(3);
-    receive_reset(cycles_ns(MULTIFRAME_CYCLES / 4));
-    tx_cycles(MULTIFRAME_CYCLES / 8);
-    for (int t = 0; t < TRIBUTARIES; t++) begin
-      if (transmit_model.underflows[t] < 100) begin
-        bench_error($sformatf("overflow: tributary %0d counted only %0d underflows during the receive reset", t, transmit_model.underflows[t]));
-      end
-    end
-    check_counters("overflow, receive reset");
-  endtask
-
-  // --------------------------------------------------------------------------
   // Run: alignment
   // --------------------------------------------------------------------------
 
@@ -1130,7 +1162,7 @@ module gmp_port_tb;
     register_expect(ADDRESS_ALARMS, 32'h0, 32'hFFFF_FFFF, {what, ", after clearing"});
   endtask
 
-  task automatic run_alignment();
+  task automatic run_alignment(input bit then_registers);
     gmp_map map;
     int     frame;
     int     late_slots [2];
@@ -1233,41 +1265,53 @@ module gmp_port_tb;
     expect_alarms(32'h2, "ALARMS after a late frame start");
     tx_cycles(MULTIFRAME_CYCLES / 4);
     check_counters("alignment");
+    if (then_registers) begin
+      registers(map);
+    end
   endtask
 
   // --------------------------------------------------------------------------
   // Run: map_change
   // --------------------------------------------------------------------------
 
-  task automatic run_map_change();
-    gmp_map map;
-    gmp_map next;
-    int     order [SLOTS];
-    int     free [$];
-    int     moved [$];
-    int     t;
-    int     i;
-
-    // Thirty tributaries of one to four slots
-    map = new();
-    shuffle(order);
-    i = 0;
-    for (t = 0; t < 30; t++) begin
-      for (int k = 0; k <= t % 4 && i < SLOTS - 6; k++) begin
-        map.owner[order[i]] = t;
-        i++;
+  // First tributary of the map with a size in the range that no role has
+  // taken yet
+  function automatic int pick_tributary(input gmp_map map, input int low, input int high, ref bit taken [TRIBUTARIES]);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (!taken[t] && map.size[t] >= low && map.size[t] <= high) begin
+        taken[t] = 1'b1;
+        return t;
       end
     end
-    map.derive();
-    for (t = 0; t < 30; t++) begin
-      map.pass_through[t] = t % 4 == 2;
-    end
-    plan_receive(map, 400, 900);
-    bring_up(map, 20.0, 1'b0);
-    wait_delivery(10, 4.0, "map_change, before");
+    bench_error($sformatf("bench: no tributary of %0d to %0d slots for a map change", low, high));
+    return -1;
+  endfunction
 
-    // A move (4), growth (5, from 2 to 4 slots), shrinking (7, from 4 to 1),
-    // a removal (8), a new tributary (60) and a mode change (9)
+  // A move, growth from 2 to 4 slots, shrinking to 1 slot, a removal, a new
+  // tributary of 2 slots and a mode change, all on slots free before
+  task automatic change_map(input gmp_map map, input string where, input bit reserved [TRIBUTARIES]);
+    bit     taken [TRIBUTARIES];
+    gmp_map next;
+    int     free [$];
+    int     moved;
+    int     grown;
+    int     shrunk;
+    int     removed;
+    int     added;
+    int     mode;
+    bit     first;
+
+    taken = reserved;
+    moved = pick_tributary(map, 1, 1, taken);
+    grown = pick_tributary(map, 2, 2, taken);
+    shrunk = pick_tributary(map, 4, SLOTS, taken);
+    removed = pick_tributary(map, 1, SLOTS, taken);
+    mode = pick_tributary(map, 1, SLOTS, taken);
+    added = pick_tributary(map, 0, 0, taken);
+    if (moved < 0 || grown < 0 || shrunk < 0 || removed < 0 || mode < 0 || added < 0) begin
+      return;
+    end
+
     next = new();
     next.copy(map);
     for (int g = 0; g < SLOTS; g++) begin
@@ -1275,73 +1319,94 @@ module gmp_port_tb;
         free.push_back(g);
       end
     end
+    if (free.size() < 5) begin
+      bench_error("bench: fewer than five free slots for a map change");
+      return;
+    end
+    first = 1'b1;
     for (int g = 0; g < SLOTS; g++) begin
-      if (next.owner[g] == 4) begin
-        moved.push_back(g);
+      if (map.owner[g] == moved) begin
+        next.owner[g] = -1;
+        next.owner[free.pop_front()] = moved;
       end
-    end
-    foreach (moved[k]) begin
-      next.owner[moved[k]] = -1;
-      next.owner[free.pop_front()] = 4;
-    end
-    next.owner[free.pop_front()] = 5;
-    next.owner[free.pop_front()] = 5;
-    moved.delete();
-    for (int g = 0; g < SLOTS; g++) begin
-      if (next.owner[g] == 7) begin
-        moved.push_back(g);
+      if (map.owner[g] == shrunk) begin
+        if (!first) begin
+          next.owner[g] = -1;
+        end
+        first = 1'b0;
       end
-    end
-    for (int k = 1; k < moved.size(); k++) begin
-      next.owner[moved[k]] = -1;
-    end
-    for (int g = 0; g < SLOTS; g++) begin
-      if (next.owner[g] == 8) begin
+      if (map.owner[g] == removed) begin
         next.owner[g] = -1;
       end
     end
-    next.owner[free.pop_front()] = 60;
-    next.owner[free.pop_front()] = 60;
+    next.owner[free.pop_front()] = grown;
+    next.owner[free.pop_front()] = grown;
+    next.owner[free.pop_front()] = added;
+    next.owner[free.pop_front()] = added;
     next.derive();
-    next.pass_through[9] = !map.pass_through[9];
-    mapper.plan_cm[60] = 640;
-    mapper.plan_cnd[60] = 21;
+    next.pass_through[mode] = !map.pass_through[mode];
+    mapper.plan_cm[added] = 640;
+    mapper.plan_cnd[added] = 21;
 
     // Untouched tributaries never restart: no zero word may appear
-    for (t = 0; t < TRIBUTARIES; t++) begin
+    for (int t = 0; t < TRIBUTARIES; t++) begin
       transmit_model.no_zero[t] = next.size[t] > 0 && map.same_slots(next, t);
     end
     commit_map(next);
-    wait_delivery(20, 4.0, "map_change, after");
+    wait_delivery(20, 4.0, {where, ", after"});
     rebase_touched();
-    check_counters("map_change");
-    for (t = 0; t < TRIBUTARIES; t++) begin
+    check_counters(where);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
       transmit_model.no_zero[t] = 1'b0;
     end
+  endtask
+
+  task automatic run_map_change();
+    gmp_map map;
+    int     order [SLOTS];
+    int     i;
+    bit     taken [TRIBUTARIES];
+
+    // Thirty tributaries of one to four slots
+    map = new();
+    shuffle(order);
+    i = 0;
+    for (int t = 0; t < 30; t++) begin
+      for (int k = 0; k <= t % 4 && i < SLOTS - 6; k++) begin
+        map.owner[order[i]] = t;
+        i++;
+      end
+    end
+    map.derive();
+    // Roles fall on tributaries 4, 5, 7, 8, 9 and 60
+    for (int t = 0; t < 30; t++) begin
+      map.pass_through[t] = t % 4 == 2;
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      taken[t] = t < 4 || t == 6 || (t >= 30 && t < 60);
+    end
+    plan_receive(map, 400, 900);
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(10, 4.0, "map_change, before");
+    change_map(map, "map_change", taken);
   endtask
 
   // --------------------------------------------------------------------------
   // Run: drift
   // --------------------------------------------------------------------------
 
-  // Pass-through with clk_rx off frequency. A slip at 100 ppm takes about a
-  // hundred multiframes, so this run uses 2% unless +drift_ppm says otherwise.
-  task automatic run_drift();
-    gmp_map  map;
-    real     ppm;
-    longint  limit;
-    bit      all;
+  // Receive fast until every listed tributary has dropped words, then slow
+  // until every one has underflowed
+  task automatic drift(input int list [$], input real ppm);
+    int     gaps_before [TRIBUTARIES];
+    int     underflows_before [TRIBUTARIES];
+    longint limit;
+    bit     all;
 
-    if (!$value$plusargs("drift_ppm=%f", ppm)) begin
-      ppm = 20000.0;
+    foreach (list[i]) begin
+      gaps_before[list[i]] = transmit_model.gaps[list[i]];
+      underflows_before[list[i]] = transmit_model.underflows[list[i]];
     end
-    map = single_slot_map(16);
-    for (int t = 0; t < 16; t++) begin
-      map.pass_through[t] = 1'b1;
-    end
-    plan_receive(map, 850, 900);
-    bring_up(map, 20.0, 1'b1);
-    wait_delivery(10, 4.0, "drift, before");
 
     // Receive fast: the stores fill up and drop words
     set_rx_ppm(ppm);
@@ -1349,8 +1414,8 @@ module gmp_port_tb;
     do begin
       tx_cycles(2000);
       all = 1'b1;
-      for (int t = 0; t < 16; t++) begin
-        all &= transmit_model.gaps[t] > 0;
+      foreach (list[i]) begin
+        all &= transmit_model.gaps[list[i]] > gaps_before[list[i]];
       end
     end while (!all && transmit_cycle < limit);
     check_counters("drift, receive fast");
@@ -1361,19 +1426,45 @@ module gmp_port_tb;
     do begin
       tx_cycles(2000);
       all = 1'b1;
-      for (int t = 0; t < 16; t++) begin
-        all &= transmit_model.underflows[t] > 0;
+      foreach (list[i]) begin
+        all &= transmit_model.underflows[list[i]] > underflows_before[list[i]];
       end
     end while (!all && transmit_cycle < limit);
     set_rx_ppm(0.0);
     tx_cycles(MULTIFRAME_CYCLES / 8);
     check_counters("drift, receive slow");
-    for (int t = 0; t < 16; t++) begin
-      if (transmit_model.gaps[t] == 0 || transmit_model.underflows[t] == 0) begin
-        bench_error($sformatf("drift: tributary %0d slipped %0d words up and %0d down", t,
-                              transmit_model.gaps[t], transmit_model.underflows[t]));
+    foreach (list[i]) begin
+      if (transmit_model.gaps[list[i]] == gaps_before[list[i]] || transmit_model.underflows[list[i]] == underflows_before[list[i]]) begin
+        bench_error($sformatf("drift: tributary %0d slipped %0d words up and %0d down", list[i],
+                              transmit_model.gaps[list[i]] - gaps_before[list[i]],
+                              transmit_model.underflows[list[i]] - underflows_before[list[i]]));
       end
     end
+  endtask
+
+  // Pass-through with clk_rx off frequency. A slip at 100 ppm takes about a
+  // hundred multiframes, so this run uses 5% unless +drift_ppm says otherwise.
+  function automatic real drift_ppm();
+    real ppm;
+    if (!$value$plusargs("drift_ppm=%f", ppm)) begin
+      ppm = 50000.0;
+    end
+    return ppm;
+  endfunction
+
+  task automatic run_drift();
+    gmp_map map;
+    int     list [$];
+
+    map = single_slot_map(16);
+    for (int t = 0; t < 16; t++) begin
+      map.pass_through[t] = 1'b1;
+      list.push_back(t);
+    end
+    plan_receive(map, 850, 900);
+    bring_up(map, 20.0, 1'b1);
+    wait_delivery(10, 4.0, "drift, before");
+    drift(list, drift_ppm());
   endtask
 
   // --------------------------------------------------------------------------
@@ -1400,20 +1491,20 @@ module gmp_port_tb;
     end
   endtask
 
-  task automatic run_resets_alone();
-    gmp_map      map;
+  // Waits until the next marker is between lead and lead + 100 cycles away
+  task automatic until_before_marker(input int lead);
+    while (last_marker_cycle < 0 ||
+           last_marker_cycle + marker_period - transmit_cycle > lead + 100 ||
+           last_marker_cycle + marker_period - transmit_cycle < lead) begin
+      tx_cycles(50);
+    end
+  endtask
+
+  // Each reset alone on a running port that carries the given map
+  task automatic resets_alone(input gmp_map map);
     logic [31:0] data;
     logic [1:0]  response;
-    bit          completed;
     int          t;
-
-    map = single_slot_map(24);
-    for (t = 0; t < 24; t++) begin
-      map.pass_through[t] = t % 3 == 1;
-    end
-    plan_receive(map, 400, 900);
-    bring_up(map, 20.0, 1'b0);
-    wait_delivery(10, 4.0, "resets_alone, before");
 
     // Configuration reset alone, in the middle of an access: the data sides
     // go on with the committed map, so no tributary restarts
@@ -1438,8 +1529,9 @@ module gmp_port_tb;
       transmit_model.no_zero[t] = 1'b0;
     end
 
-    // Receive reset alone, in the middle of traffic
-    until_receive_frame(3);
+    // Receive reset alone, in the middle of traffic. A release late in the
+    // allowed frames shortens the wait for the next multiframe start.
+    until_receive_frame(10);
     fork
       receive_reset(cycles_ns(400));
       begin
@@ -1457,7 +1549,9 @@ module gmp_port_tb;
     wait_delivery(20, 5.0, "resets_alone, after the receive reset");
     check_counters("resets_alone, receive reset");
 
-    // Transmit reset alone, in the middle of traffic
+    // Transmit reset alone, in the middle of traffic. The release comes
+    // about 400 cycles before a marker, which then starts the period count.
+    until_before_marker(800);
     fork
       transmit_reset(cycles_ns(400));
       begin
@@ -1472,6 +1566,18 @@ module gmp_port_tb;
     register_expect(ADDRESS_TX_JC + 13'(16 * 6), 32'h0, 32'hFFFF_FFFF, "TX_JC after the transmit reset");
     wait_delivery(20, 5.0, "resets_alone, after the transmit reset");
     check_counters("resets_alone, transmit reset");
+  endtask
+
+  task automatic run_resets_alone();
+    gmp_map map;
+    map = single_slot_map(24);
+    for (int t = 0; t < 24; t++) begin
+      map.pass_through[t] = t % 3 == 1;
+    end
+    plan_receive(map, 400, 900);
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(10, 4.0, "resets_alone, before");
+    resets_alone(map);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1512,7 +1618,11 @@ module gmp_port_tb;
     register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("ID after reset %0d at offset %0d", domain, offset));
   endtask
 
-  task automatic run_resets_minimum();
+  // A receive-side read takes 26 clk_tx cycles from its request to its
+  // response, and a transmit-side read 18, so each sweep covers all of them
+  localparam int SWEEP_CYCLES = 32;
+
+  task automatic run_resets_minimum(input bit then_alone);
     gmp_map map;
     int     t;
 
@@ -1526,14 +1636,14 @@ module gmp_port_tb;
     wait_delivery(10, 4.0, "resets_minimum, after power-on");
 
     // Configuration reset in each cycle of a receive-side read
-    for (int offset = 0; offset < 16; offset++) begin
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
       reset_during_access(2, offset, ADDRESS_RX_JC + 13'(16 * (offset % 24)));
     end
 
     // Transmit reset in each cycle of a transmit-side read, while words are
     // in flight through every cycle of the pointer transfers; every other
     // one together with the configuration reset, which stops clk_cfg
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
       if (offset % 2 == 0) begin
         reset_during_access(1, offset, ADDRESS_TX_JC + 13'(16 * (offset % 24)));
       end else begin
@@ -1542,12 +1652,12 @@ module gmp_port_tb;
       tx_cycles(13 + offset);
     end
 
-    // Receive reset in each cycle of a receive-side read, released early in
-    // a receive multiframe; every other one together with the configuration
-    // reset, and the last together with the transmit reset
-    until_receive_frame(2);
-    for (int offset = 0; offset < 12; offset++) begin
-      if (offset == 11) begin
+    // Receive reset in each cycle of a receive-side read, released by frame
+    // 14 of a receive multiframe; every other one together with the
+    // configuration reset, and the last together with the transmit reset
+    until_receive_frame(10);
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+      if (offset == SWEEP_CYCLES - 1) begin
         fork
           reset_during_access(0, offset, ADDRESS_RX_JC + 13'(16 * (offset % 24)));
           begin
@@ -1565,6 +1675,9 @@ module gmp_port_tb;
     register_expect(ADDRESS_COMMIT, 32'h0, 32'h1, "COMMIT after the reset sweeps");
     wait_delivery(20, 5.0, "resets_minimum, after the reset sweeps");
     check_counters("resets_minimum, after the reset sweeps");
+    if (then_alone) begin
+      resets_alone(map);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1572,7 +1685,19 @@ module gmp_port_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_registers();
-    gmp_map      map;
+    gmp_map map;
+    map = single_slot_map(12);
+    for (int t = 0; t < 12; t++) begin
+      map.pass_through[t] = t % 3 == 0;
+    end
+    plan_receive(map, 500, 900);
+    bring_up(map, 20.0, 1'b0);
+    registers(map);
+  endtask
+
+  // Register tests on a running port whose map uses tributaries 0 to 5,
+  // with tributary 3 in pass-through
+  task automatic registers(input gmp_map map);
     impairment_t setting;
     logic [31:0] data;
     logic [1:0]  write_response;
@@ -1581,14 +1706,6 @@ module gmp_port_tb;
     int          write_period;
     int          read_period;
     int          free;
-    int          t;
-
-    map = single_slot_map(12);
-    for (t = 0; t < 12; t++) begin
-      map.pass_through[t] = t % 2 == 1;
-    end
-    plan_receive(map, 500, 900);
-    bring_up(map, 20.0, 1'b0);
 
     // Identification, status and unmapped addresses
     register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
@@ -1681,24 +1798,34 @@ module gmp_port_tb;
   // Checks that hold in every run
   // --------------------------------------------------------------------------
 
-  // cfg_phase alternates while the divider runs. The divider stops while
+  // cfg_phase alternates while the divider runs. The divider is held while
   // rst_tx_n and rst_cfg_n are both low, seen through a two-stage
-  // synchronizer, so the check rests for a few cycles after that.
+  // synchronizer, so cfg_phase must be low from the seventh cycle of that
+  // and the alternation check rests for a few cycles after it.
   logic previous_phase;
   int   divider_rest;
+  int   divider_held;
   initial begin
     previous_phase = 1'b0;
     check_phase = 1'b0;
     divider_rest = 0;
+    divider_held = 0;
     forever begin
       @(posedge clk_tx);
       #(0.05);
       if (rst_tx_n !== 1'b1 && rst_cfg_n !== 1'b1) begin
         divider_rest = 6;
+        divider_held++;
+        if (divider_held > 6 && cfg_phase !== 1'b0) begin
+          bench_error($sformatf("cfg_phase is %b while rst_tx_n and rst_cfg_n are both low", cfg_phase));
+        end
       end else if (divider_rest > 0) begin
         divider_rest--;
       end else if (check_phase && cfg_phase === previous_phase) begin
         bench_error($sformatf("cfg_phase stayed %b for two clk_tx cycles", cfg_phase));
+      end
+      if (rst_tx_n === 1'b1 || rst_cfg_n === 1'b1) begin
+        divider_held = 0;
       end
       previous_phase = cfg_phase;
     end
@@ -1729,13 +1856,21 @@ module gmp_port_tb;
   // Run selection
   // --------------------------------------------------------------------------
 
-  // Watchdog in multiframes: a hang, not a slow run, is what it catches
+  // Watchdog in multiframes, about half as long again as each run, so that
+  // a hung mutant costs little
   function automatic real run_length(input string name);
     real ppm;
     if (name == "drift" && $value$plusargs("drift_ppm=%f", ppm)) begin
-      return 24.0 + 4.0 * 16.0 * 1.0e6 / (CM_MAX * ppm);
+      return 8.0 + 4.0 * 16.0 * 1.0e6 / (CM_MAX * ppm);
     end
-    return 24.0;
+    case (name)
+      "workload+overflow+impairments+crc_errors": return 15.0;
+      "maps+map_change":                          return 17.0;
+      "alignment+registers":                      return 16.0;
+      "drift":                                    return 8.0;
+      "resets_minimum+resets_alone":              return 28.0;
+      default:                                    return 24.0;
+    endcase
   endfunction
 
   initial begin
@@ -1749,7 +1884,7 @@ module gmp_port_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+      test_name = "workload+overflow+impairments+crc_errors";
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -1768,18 +1903,18 @@ module gmp_port_tb;
     watchdog_ns = run_length(test_name) * MULTIFRAME_CYCLES * tx_period_ns;
 
     case (test_name)
-      "workload":       run_workload();
-      "maps":           run_maps();
-      "impairments":    run_impairments();
-      "crc_errors":     run_crc_errors();
-      "overflow":       run_overflow();
-      "alignment":      run_alignment();
-      "map_change":     run_map_change();
-      "drift":          run_drift();
-      "resets_alone":   run_resets_alone();
-      "resets_minimum": run_resets_minimum();
-      "registers":      run_registers();
-      default:          bench_error($sformatf("unknown test %s", test_name));
+      "workload+overflow+impairments+crc_errors": run_traffic();
+      "maps+map_change":                         run_maps(1'b1);
+      "maps":                                    run_maps(1'b0);
+      "alignment+registers":                     run_alignment(1'b1);
+      "alignment":                               run_alignment(1'b0);
+      "registers":                               run_registers();
+      "map_change":                              run_map_change();
+      "drift":                                   run_drift();
+      "resets_minimum+resets_alone":             run_resets_minimum(1'b1);
+      "resets_minimum":                          run_resets_minimum(1'b0);
+      "resets_alone":                            run_resets_alone();
+      default:                                   bench_error($sformatf("unknown test %s", test_name));
     endcase
     verdict();
   end

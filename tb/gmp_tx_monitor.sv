@@ -195,9 +195,12 @@ module gmp_tx_monitor
     starts.delete();
     required.delete();
     limits.delete();
-    free_until = -1;
     cut_at = -1;
     transmit_model.stop();
+
+    // A reset that falls between a clock edge and the sample after it is
+    // seen by the port one edge later, so that one window is let pass.
+    free_until = cycle + 2;
   endfunction
 
 endmodule
