@@ -37,6 +37,18 @@ package gmp_pkg;
   localparam int POINTER_BITS  = 5;
   localparam int START_FILL    = 8;
 
+  // Used bits of the receive state rows
+  // Overflow row: count in [15:0]. History row: record in [22:0], CRC-8
+  // errors in [47:32], CRC-5 errors in [63:48].
+  localparam logic [63:0] OVERFLOW_ROW_BITS = 64'h0000_0000_0000_FFFF;
+  localparam logic [63:0] HISTORY_ROW_BITS  = 64'hFFFF_FFFF_007F_FFFF;
+
+  // Used bits of the context row, one record in each half
+  // Record: applied Cm in [9:0], CnD in [20:10], valid in [23]. The CRC flags
+  // in [22:21] are kept in the history row only.
+  localparam logic [31:0] CONTEXT_RECORD_BITS = 32'h009F_FFFF;
+  localparam logic [63:0] CONTEXT_ROW_BITS    = {2{CONTEXT_RECORD_BITS}};
+
   // Transmit cadence
   localparam int TX_LATENCY    = 64;
   localparam int PERIOD_BITS   = 17;

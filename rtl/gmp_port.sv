@@ -243,7 +243,9 @@ module gmp_port import gmp_pkg::*; (
   // Received Cm and CnD to transmit
   // ==========================================================================
 
-  store_ram u_context_ram (
+  store_ram #(
+    .USED_BITS (CONTEXT_ROW_BITS)
+  ) u_context_ram (
     .write_clock       (clock_rx),
     .write_enable      (context_write_enable),
     .write_address     (context_write_address),

@@ -152,6 +152,7 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
   logic [4:0]  crc5_value;
   logic [13:0] field_sent;
   logic [7:0]  crc8_sent;
+  logic [63:0] state_write_row;
 
   assign field      = {4'b0000, cm_2};
   assign crc8_value = crc8({field, 2'b00});
@@ -164,7 +165,7 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
       overhead_valid     <= 1'b0;
       overhead_cm        <= '0;
       state_write        <= 1'b0;
-      state_write_data   <= '0;
+      state_write_row    <= '0;
       overhead_field     <= '0;
       overhead_crc8      <= '0;
       overhead_cnd       <= '0;
@@ -178,15 +179,17 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
         overhead_crc8      <= crc8_sent;
         overhead_cnd       <= cnd_2;
         overhead_crc5      <= crc5_value;
-        state_write_data   <= '0;
-        state_write_data[INTEGRATOR_LOW +: INTEGRATOR_BITS] <= base_integrator;
-        state_write_data[HELD_CM_LOW +: CM_BITS]            <= held_cm_2;
-        state_write_data[RATE_COUNT_LOW +: 8]               <= row_rate_count + 1'b1;
-        state_write_data[UNDERFLOW_LOW +: 16]               <= row_underflows;
-        state_write_data[CND_SENT_LOW +: CND_BITS]          <= cnd_2;
-        state_write_data[FILL_LOW +: POINTER_BITS]          <= base_fill;
+        state_write_row    <= '0;
+        state_write_row[INTEGRATOR_LOW +: INTEGRATOR_BITS] <= base_integrator;
+        state_write_row[HELD_CM_LOW +: CM_BITS]            <= held_cm_2;
+        state_write_row[RATE_COUNT_LOW +: 8]               <= row_rate_count + 1'b1;
+        state_write_row[UNDERFLOW_LOW +: 16]               <= row_underflows;
+        state_write_row[CND_SENT_LOW +: CND_BITS]          <= cnd_2;
+        state_write_row[FILL_LOW +: POINTER_BITS]          <= base_fill;
       end
     end
   end
+
+  assign state_write_data = state_write_row & STATE_FIELDS;
 
 endmodule

@@ -248,6 +248,8 @@ module justification_decode import gmp_pkg::*; (
   // Context write
   // ==========================================================================
 
+  logic [31:0] context_record;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       context_write_enable      <= 1'b0;
@@ -258,20 +260,23 @@ module justification_decode import gmp_pkg::*; (
       if (step == MERGE) begin
         context_write_address     <= {bank, tributary[6:1]};
         context_write_byte_enable <= tributary[0] ? 8'hF0 : 8'h0F;
-        context_write_data        <= {record, record};
+        context_record            <= record;
       end
     end
   end
+
+  assign context_write_data = {2{context_record}} & CONTEXT_ROW_BITS;
 
   // ==========================================================================
   // History memory port
   // ==========================================================================
 
-  logic [6:0] clear_row;
-  logic       engine_port;
-  logic       access_start;
-  logic       access_busy;
-  logic [2:0] access_flight;
+  logic [6:0]  clear_row;
+  logic        engine_port;
+  logic        access_start;
+  logic        access_busy;
+  logic [2:0]  access_flight;
+  logic [63:0] history_write_row;
 
   assign engine_port  = !cleared || step == READ || step == MERGE;
   assign access_start = access_request && !access_busy && !engine_port;
@@ -293,7 +298,7 @@ module justification_decode import gmp_pkg::*; (
         history_enable       <= 1'b1;
         history_write_enable <= 1'b1;
         history_address      <= clear_row;
-        history_write_data   <= '0;
+        history_write_row    <= '0;
         clear_row            <= clear_row + 7'd1;
         cleared              <= clear_row == 7'd127;
       end else if (step == READ) begin
@@ -303,7 +308,7 @@ module justification_decode import gmp_pkg::*; (
         history_enable       <= 1'b1;
         history_write_enable <= 1'b1;
         history_address      <= tributary;
-        history_write_data   <= {crc5_errors, crc8_errors, record};
+        history_write_row    <= {crc5_errors, crc8_errors, record};
       end else if (access_start) begin
         history_enable  <= 1'b1;
         history_address <= access_row;
@@ -322,5 +327,7 @@ module justification_decode import gmp_pkg::*; (
       end
     end
   end
+
+  assign history_write_data = history_write_row & HISTORY_ROW_BITS;
 
 endmodule

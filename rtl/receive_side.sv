@@ -324,7 +324,9 @@ module receive_side import gmp_pkg::*; (
     .cleared              (counters_cleared));
 
   // Overflow counts
-  state_ram rx_state0 (
+  state_ram #(
+    .USED_BITS (OVERFLOW_ROW_BITS)
+  ) rx_state0 (
     .clock        (clock),
     .enable       (counter_enable),
     .write_enable (counter_write_enable),
@@ -333,7 +335,9 @@ module receive_side import gmp_pkg::*; (
     .read_data    (counter_read_data));
 
   // Justification history and CRC error counts
-  state_ram rx_state1 (
+  state_ram #(
+    .USED_BITS (HISTORY_ROW_BITS)
+  ) rx_state1 (
     .clock        (clock),
     .enable       (history_enable),
     .write_enable (history_write_enable),

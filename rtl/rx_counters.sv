@@ -55,13 +55,14 @@ module rx_counters import gmp_pkg::*; (
 
   // Phase 0 reads the row, phase 3 writes it back, phases 1 and 2 are free
   // for register reads.
-  logic [3:0] flush_amount;
-  logic [3:0] flush_pending;
-  logic [6:0] flush_row;
-  logic [6:0] clear_row;
-  logic       access_start;
-  logic       access_busy;
-  logic [2:0] access_flight;
+  logic [3:0]  flush_amount;
+  logic [3:0]  flush_pending;
+  logic [6:0]  flush_row;
+  logic [6:0]  clear_row;
+  logic        access_start;
+  logic        access_busy;
+  logic [2:0]  access_flight;
+  logic [15:0] counter_write_count;
 
   always_comb begin
     flush_pending = '0;
@@ -97,7 +98,7 @@ module rx_counters import gmp_pkg::*; (
         counter_enable       <= 1'b1;
         counter_write_enable <= 1'b1;
         counter_address      <= clear_row;
-        counter_write_data   <= '0;
+        counter_write_count  <= '0;
         clear_row            <= clear_row + 7'd1;
         cleared              <= clear_row == 7'd127;
       end else begin
@@ -114,7 +115,7 @@ module rx_counters import gmp_pkg::*; (
           counter_enable       <= 1'b1;
           counter_write_enable <= 1'b1;
           counter_address      <= flush_row;
-          counter_write_data   <= {48'h0, counter_read_data[15:0] + 16'(flush_amount)};
+          counter_write_count  <= counter_read_data[15:0] + 16'(flush_amount);
         end else if (access_start) begin
           counter_enable  <= 1'b1;
           counter_address <= access_row;
@@ -134,5 +135,7 @@ module rx_counters import gmp_pkg::*; (
       end
     end
   end
+
+  assign counter_write_data = 64'(counter_write_count);
 
 endmodule

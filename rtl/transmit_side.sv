@@ -415,7 +415,9 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .access_read_data     (access_read_data),
     .cm_sent              (cm_sent));
 
-  state_ram tx_state (
+  state_ram #(
+    .USED_BITS (STATE_FIELDS)
+  ) tx_state (
     .clock        (clock),
     .enable       (state_enable),
     .write_enable (state_write_enable),
@@ -423,7 +425,9 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .write_data   (state_data),
     .read_data    (state_read_data));
 
-  state_ram impairment_program (
+  state_ram #(
+    .USED_BITS (PROGRAM_FIELDS)
+  ) impairment_program (
     .clock        (clock),
     .enable       (program_enable),
     .write_enable (program_write_enable),

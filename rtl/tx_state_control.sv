@@ -67,6 +67,8 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   logic                     prefer_flush;
   logic [6:0]               decision_row;
   logic [31:0]              staged_low;
+  logic [63:0]              state_write_row;
+  logic [63:0]              program_write_row;
 
   // Access decode
   logic                     access_open;
@@ -138,11 +140,11 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
       state_enable             <= 1'b0;
       state_write_enable       <= 1'b0;
       state_address            <= '0;
-      state_write_data         <= '0;
+      state_write_row          <= '0;
       program_enable           <= 1'b0;
       program_write_enable     <= 1'b0;
       program_address          <= '0;
-      program_write_data       <= '0;
+      program_write_row        <= '0;
     end else begin
       state_enable         <= 1'b0;
       state_write_enable   <= 1'b0;
@@ -159,11 +161,11 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
           state_enable         <= 1'b1;
           state_write_enable   <= 1'b1;
           state_address        <= row;
-          state_write_data     <= '0;
+          state_write_row      <= '0;
           program_enable       <= 1'b1;
           program_write_enable <= 1'b1;
           program_address      <= row;
-          program_write_data   <= '0;
+          program_write_row    <= '0;
           row                  <= row + 1'b1;
           if (row == '1) begin
             phase <= IDLE;
@@ -193,7 +195,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
                 program_enable       <= 1'b1;
                 program_write_enable <= 1'b1;
                 program_address      <= access_tributary;
-                program_write_data   <= {access_write_data & HIGH_FIELDS, staged_low};
+                program_write_row    <= {access_write_data & HIGH_FIELDS, staged_low};
               end
               access_done <= 1'b1;
             end else begin
@@ -220,7 +222,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
             state_enable       <= 1'b1;
             state_write_enable <= 1'b1;
             state_address      <= decision_row;
-            state_write_data   <= decision_write_data;
+            state_write_row    <= decision_write_data;
             phase              <= IDLE;
           end
         end
@@ -242,8 +244,8 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
           state_enable       <= 1'b1;
           state_write_enable <= 1'b1;
           state_address      <= flush_tributary;
-          state_write_data   <= state_read_data;
-          state_write_data[UNDERFLOW_LOW +: 16] <= state_read_data[UNDERFLOW_LOW +: 16] + 16'(flush_amount);
+          state_write_row    <= state_read_data;
+          state_write_row[UNDERFLOW_LOW +: 16] <= state_read_data[UNDERFLOW_LOW +: 16] + 16'(flush_amount);
           phase              <= IDLE;
         end
 
@@ -279,5 +281,8 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
       endcase
     end
   end
+
+  assign state_write_data   = state_write_row & STATE_FIELDS;
+  assign program_write_data = program_write_row & PROGRAM_FIELDS;
 
 endmodule

@@ -31,4 +31,8 @@ package tx_state_pkg;
   localparam logic [31:0] LOW_FIELDS  = 32'h01FF_FF07;
   localparam logic [31:0] HIGH_FIELDS = 32'h003F_FFFF;
 
+  // Used bits of each row
+  localparam logic [63:0] STATE_FIELDS   = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam logic [63:0] PROGRAM_FIELDS = {HIGH_FIELDS, LOW_FIELDS};
+
 endpackage

@@ -3,7 +3,9 @@
 // Two-clock masked register file macro with its registers
 // ----------------------------------------------------------------------------
 
-module store_ram (
+module store_ram #(
+  parameter logic [63:0] USED_BITS = '1
+) (
   input  logic        write_clock,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
@@ -22,6 +24,7 @@ module store_ram (
   logic        read_enable_falling;
   logic [6:0]  read_address_falling;
   logic [63:0] write_mask;
+  logic [63:0] read_data_rising;
   logic [63:0] macro_read_data;
 
   // Write input registers
@@ -47,6 +50,8 @@ module store_ram (
   end
 
   // Macro
+  // Data and mask pins of unused bits are tied to 0, so their registers have
+  // no reader and synthesis leaves them out.
   fakeregfile_128x64 u_macro (
     .rclk      (read_clock),
     .wclk      (write_clock),
@@ -54,14 +59,16 @@ module store_ram (
     .wen_in    (write_enable_falling),
     .raddr_in  (read_address_falling),
     .waddr_in  (write_address_falling),
-    .wdata_in  (write_data_falling),
-    .wmask_in  (write_mask),
+    .wdata_in  (write_data_falling & USED_BITS),
+    .wmask_in  (write_mask & USED_BITS),
     .rdata_out (macro_read_data)
   );
 
   // Read output register
   always_ff @(posedge read_clock) begin
-    read_data <= macro_read_data;
+    read_data_rising <= macro_read_data;
   end
+
+  assign read_data = read_data_rising & USED_BITS;
 
 endmodule
