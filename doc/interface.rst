@@ -274,8 +274,16 @@ multiframe, before the frame that carries the tributary's JC, and applies them
 in the next transmit multiframe. The received values that it uses are the
 latest that the receive side has completed, which are the applied Cm and CnD
 of section 4.2. A tributary with no accepted Cm since
-its last restart has a received Cm of 0. Each tributary is in filter mode or
-in pass-through (TRIB_MODE).
+its last restart has a received Cm of 0. After a map change that touches a
+tributary, the decision takes the tributary's received values only from a
+receive multiframe that completes after the transmit side has restarted the
+tributary, and uses a received Cm and CnD of 0 until then. A receive
+multiframe whose completion reaches the transmit side within 255 clk_tx
+cycles of the restart is not used either, because it can be the last
+multiframe of the old map. A gap of rx_valid longer than about 250 cycles at
+a receive multiframe start can therefore delay a tributary's first received
+Cm by one multiframe. Each tributary is in filter mode or in pass-through
+(TRIB_MODE).
 
 In pass-through the chosen Cm and CnD are the received ones.
 
@@ -543,7 +551,14 @@ Shadow write and traffic                 SLOT_MAP and TRIB_MODE writes change on
                                          each side.
 COMMIT write and a multiframe start      A commit that reaches a side within a few cycles of its
                                          multiframe start is taken at that start or at the next one.
-                                         Either outcome is allowed.
+                                         Either outcome is allowed. The transmit side makes the JC
+                                         decisions for frame 0 at the start of frame 19 of the
+                                         multiframe before, so it takes a commit at a multiframe start
+                                         only when it has marked the touched tributaries before frame
+                                         19 of the ending multiframe begins. Marking takes about 85
+                                         clk_tx cycles. A commit that reaches the transmit side less
+                                         than 100 clk_tx cycles before frame 19 begins, or later in
+                                         that multiframe, is taken at the following multiframe start.
 Commit while pending                     Refused with SLVERR. The pending commit and the committed
                                          map are unchanged.
 COMMIT write and a data-side reset       A COMMIT write is refused with SLVERR while either ready bit
@@ -558,8 +573,11 @@ Map change and touched tributaries       Each side holds a touched tributary fro
                                          its first multiframe start after the release. While held, the
                                          receive side writes no words and counts no overflows for it,
                                          and the transmit side sends its data words as zero bytes and
-                                         counts no underflows. The tributary then restarts in
-                                         start-up. Untouched tributaries stay byte-exact throughout.
+                                         counts no underflows. Every decision made while a tributary is
+                                         held sends Cm 0 and CnD 0, so its JC bytes are 0, its
+                                         distribution uses Cm 0, and TX_JC shows Cm 0 from the start of
+                                         the hold. The tributary then restarts in start-up. Untouched
+                                         tributaries stay byte-exact throughout.
 IMP write and a decision                 A decision made after the IMP_HIGH response uses the new
                                          program. A decision that meets the write uses the old or the
                                          new program as a whole, never a mix.

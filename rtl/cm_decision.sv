@@ -19,6 +19,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   // Tributary state
   input  logic [TRIBUTARIES-1:0]  pass_through,
   input  logic [TRIBUTARIES-1:0]  held,
+  input  logic [TRIBUTARIES-1:0]  restart_tributaries,
   input  logic [TRIBUTARIES-1:0]  startup,
   input  logic [POINTER_BITS-1:0] write_pointer_gray_sync [TRIBUTARIES],
   input  logic [POINTER_BITS-1:0] read_pointer_next       [TRIBUTARIES],
@@ -93,6 +94,41 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       if (count_previous != multiframe_count_gray_sync && count_changes != 2'd2) begin
         count_changes <= count_changes + 1'b1;
       end
+    end
+  end
+
+  // Entries older than a restart
+  // A restarted tributary takes no received values until a receive
+  // multiframe completes after its restart, because the latest bank may
+  // still hold its entry of the old map. The receive count of the multiframe
+  // before the switch advances at the next valid window, and may cross after
+  // the release, so a count change within 255 cycles of a restart does not
+  // clear the flag. The flag clears in the cycle that the bank select
+  // changes, so a granted read and its flag agree.
+  localparam int GUARD_BITS = 8;
+
+  logic [TRIBUTARIES-1:0] context_stale;
+  logic [GUARD_BITS-1:0]  restart_guard;
+  logic                   count_changed;
+
+  assign count_changed = count_previous != multiframe_count_gray_sync;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      restart_guard <= '0;
+    end else if (|restart_tributaries) begin
+      restart_guard <= '1;
+    end else if (restart_guard != '0) begin
+      restart_guard <= restart_guard - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      context_stale <= '0;
+    end else begin
+      context_stale <= restart_tributaries
+                     | ((count_changed && restart_guard == '0) ? '0 : context_stale);
     end
   end
 
@@ -266,6 +302,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                    startup_2;
   logic                    held_2;
   logic                    pass_2;
+  logic                    stale_2;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -278,6 +315,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       startup_2    <= 1'b0;
       held_2       <= 1'b0;
       pass_2       <= 1'b0;
+      stale_2      <= 1'b0;
     end else begin
       valid_2 <= valid_1;
       if (valid_1) begin
@@ -289,6 +327,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         startup_2    <= startup[tributary_1];
         held_2       <= held[tributary_1];
         pass_2       <= pass_through[tributary_1];
+        stale_2      <= context_stale[tributary_1];
       end
     end
   end
@@ -302,6 +341,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                    startup_3;
   logic                    held_3;
   logic                    pass_3;
+  logic                    stale_3;
   logic [POINTER_BITS-1:0] write_binary;
 
   always_comb begin
@@ -321,6 +361,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       startup_3   <= 1'b0;
       held_3      <= 1'b0;
       pass_3      <= 1'b0;
+      stale_3     <= 1'b0;
     end else begin
       valid_3 <= valid_2;
       if (valid_2) begin
@@ -331,6 +372,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         startup_3   <= startup_2;
         held_3      <= held_2;
         pass_3      <= pass_2;
+        stale_3     <= stale_2;
       end
     end
   end
@@ -344,7 +386,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   // The CRC status bits of the entry are for RX_JC only.
   assign context_cm  = tributary_3[0] ? context_read_data[41:32] : context_read_data[9:0];
   assign context_cnd = tributary_3[0] ? context_read_data[52:42] : context_read_data[20:10];
-  assign context_ok  = context_ready && (tributary_3[0] ? context_read_data[55] : context_read_data[23]);
+  assign context_ok  = context_ready && !stale_3 && (tributary_3[0] ? context_read_data[55] : context_read_data[23]);
   assign impaired_3  = offset_enable_read || freeze_read;
 
   logic                     valid_4;

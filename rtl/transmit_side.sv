@@ -116,6 +116,11 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   // Last word of a multiframe, or the word before a restart
   assign multiframe_boundary = (valid_0 && multiframe_last_0) || (word_valid && restart);
 
+  // Decision scan of the next multiframe's frame 0
+  logic last_frame_scan;
+
+  assign last_frame_scan = frame_start_8 && frame_8 == 5'(FRAMES - 1);
+
   // ==========================================================================
   // Slot map and accumulators
   // ==========================================================================
@@ -137,6 +142,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .clock                  (clock),
     .reset                  (reset),
     .multiframe_boundary    (multiframe_boundary),
+    .last_frame_scan        (last_frame_scan),
     .map_request_toggle     (map_request_toggle),
     .committed_slot_map     (committed_slot_map),
     .committed_pass_through (committed_pass_through),
@@ -158,6 +164,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .multiframe_boundary (multiframe_boundary),
     .round_start_1       (round_start_1),
     .multiframe_first_1  (multiframe_first_1),
+    .held                (held),
     .sent_load           (frame_start_8),
     .sent_valid          (sent_valid),
     .sent_tributary      (sent_tributary),
@@ -293,6 +300,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .scan_entry                 (scan_entry),
     .pass_through               (pass_through),
     .held                       (held),
+    .restart_tributaries        (restart_tributaries),
     .startup                    (startup),
     .write_pointer_gray_sync    (write_pointer_gray_sync),
     .read_pointer_next          (read_pointer_next),

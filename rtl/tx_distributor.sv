@@ -9,6 +9,7 @@ module tx_distributor import gmp_pkg::*; (
   input  logic                   multiframe_boundary,
   input  logic                   round_start_1,
   input  logic                   multiframe_first_1,
+  input  logic [TRIBUTARIES-1:0] held,
 
   // Cm carried by each lane's overhead in the current frame
   input  logic                   sent_load,
@@ -48,13 +49,16 @@ module tx_distributor import gmp_pkg::*; (
     end
   end
 
+  // A held tributary sends Cm 0, whether or not its new last slot carried a
+  // decision in the first multiframe of a new map, so its entry is cleared
+  // rather than left with the Cm of its old slots.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      for (int t = 0; t < TRIBUTARIES; t++) begin
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (reset || held[t]) begin
         cm_sent[t] <= '0;
+      end else if (writing && sent_valid[write_lane] && sent_tributary[write_lane] == 7'(t)) begin
+        cm_sent[t] <= sent_cm[write_lane];
       end
-    end else if (writing && sent_valid[write_lane]) begin
-      cm_sent[sent_tributary[write_lane]] <= sent_cm[write_lane];
     end
   end
 

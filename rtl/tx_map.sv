@@ -7,6 +7,7 @@ module tx_map import gmp_pkg::*; (
   input  logic                   clock,
   input  logic                   reset,
   input  logic                   multiframe_boundary,
+  input  logic                   last_frame_scan,
 
   // Committed map from configuration
   input  logic                   map_request_toggle,
@@ -37,6 +38,8 @@ module tx_map import gmp_pkg::*; (
   logic                   retake;
   logic                   walking;
   logic                   armed;
+  logic                   switch_ready;
+  logic                   take_map;
   logic [TRIBUTARIES-1:0] releasing;
   logic [TRIBUTARIES-1:0] let_go;
   logic                   pending;
@@ -91,6 +94,20 @@ module tx_map import gmp_pkg::*; (
     end
   end
 
+  // A change switches only at a boundary whose frame 0 decisions were made
+  // with its touched tributaries already held. Those decisions are scanned
+  // in the last frame with the old map, so a later switch would put an old
+  // owner's Cm into a slot of the new map.
+  assign take_map = multiframe_boundary && (retake || switch_ready);
+
+  always_ff @(posedge clock) begin
+    if (reset || take_map) begin
+      switch_ready <= 1'b0;
+    end else if (armed && last_frame_scan) begin
+      switch_ready <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       armed   <= 1'b0;
@@ -107,7 +124,7 @@ module tx_map import gmp_pkg::*; (
       if (walk_last) begin
         armed <= 1'b1;
       end
-    end else if (armed && multiframe_boundary) begin
+    end else if (armed && take_map) begin
       armed   <= 1'b0;
       touched <= '0;
     end
@@ -124,7 +141,7 @@ module tx_map import gmp_pkg::*; (
       for (int g = 0; g < SLOTS; g++) begin
         slot_map[g] <= '0;
       end
-    end else if ((retake || armed) && multiframe_boundary) begin
+    end else if (take_map) begin
       retake       <= 1'b0;
       request_seen <= map_request_toggle;
       pass_through <= committed_pass_through;
