@@ -148,6 +148,27 @@ proc snap {value step} {
     expr {floor($value / $step + 1e-6) * $step}
 }
 
+# The store pins are M4 stubs 24 nm long at the macro's west edge. Where an M5
+# track ran 6 nm inside that edge the router could not reach them, and every
+# such macro kept about 330 violations (layout run 9). Each macro's x is
+# therefore moved west by whole sites until the M5 track grid lies at the
+# offset that routed clean in runs 5 and 8.
+set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridPatternX 0] 0]
+set m5_step   [lindex [$m5_grid getGridPatternX 0] 2]
+
+proc align_to_m5 {x} {
+    global dbu site_width m5_origin m5_step store_pin_track_offset
+    set target [expr {round($store_pin_track_offset * $dbu)}]
+    for {set sites 0} {$sites < $m5_step} {incr sites} {
+        set candidate [expr {round($x * $dbu) - $sites * round($site_width * $dbu)}]
+        if {($candidate - $m5_origin) % $m5_step == $target} {
+            return [expr {$candidate / double($dbu)}]
+        }
+    }
+    error "no site position puts the M5 tracks at $store_pin_track_offset um from a store pin edge"
+}
+
 # North row flush with the core's top edge, south row right below it. Each
 # macro stands at the east end of its column, its channel west of it.
 set north_y [expr {$core_y0 + [snap [expr {$core_height - $store_height}] $row_height]}]
@@ -157,7 +178,7 @@ foreach entry $store_macros {
     lassign $entry index name
     set column [expr {$index / $store_rows}]
     set row    [expr {$index % $store_rows}]
-    set x [expr {$core_x0 + [snap [expr {($column + 1) * $column_pitch - $store_width}] $site_width]}]
+    set x [align_to_m5 [expr {$core_x0 + [snap [expr {($column + 1) * $column_pitch - $store_width}] $site_width]}]]
     set y [expr {$row == 0 ? $south_y : $north_y}]
     place_macro -macro_name $name -location [list $x $y] -orientation $store_orientation
 

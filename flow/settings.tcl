@@ -23,6 +23,10 @@ set site_width        0.054
 set store_columns       10
 set store_rows          2
 set store_orientation   R0
+
+# West edge of each store macro this far east of an M5 track, so that the next
+# track runs 18 nm inside the pins.
+set store_pin_track_offset 0.030
 set channel_min_width   14.0
 
 # Both pairs of state macros stand back to back on the south edge, so their

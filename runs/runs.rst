@@ -31,6 +31,7 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 6    Finish, extracted     +26.9       0         +10.9 (FF)  0         62          17,787
 7    Detailed route, cut   +1.3 (GR)   0         +4.8 (FF)   0         18,054      17,976
 8    Detailed route        +16.5 (GR)  0         +15.0 (FF)  0         3           17,812
+9    Finish, extracted     +21.2       0         +12.4 (FF)  0         3,471       17,556
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
 Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
@@ -178,4 +179,36 @@ step left all 62. A router option that keeps vias out of M4 pins made the
 first rounds cleaner but stalled at 1,287, and one that lets wires leave the
 tracks changed nothing. Run 8 was not finished or extracted, since the RTL
 fixes of commit f112c77 followed.
+
+9. Run 9, store pins off the M5 tracks
+======================================
+
+Run 9 took the RTL of commit 3d84d02 (104,044 cells) through the floorplan of
+run 8 and an M8 and M9 mesh at the 10.8 um pitch of the specification, in
+place of 21.6 um. Timing closed after extraction (setup +21.2 ps at SS, hold
++12.4 ps at FF), but detailed routing stopped after five rounds with 3,471
+violations, 3,265 of them within 1 um of a store macro's pin edge, mostly M4
+spacing, shorts and end-of-line rules.
+
+The outline had shrunk by 0.7 um, which moved every store column by a few
+sites. The count by macro column showed the cause: every macro whose west
+edge lay 42 nm past an M5 track, so that the next track ran 6 nm inside its
+24 nm pins, kept 314 to 335 violations, and every macro at 18 nm had none or
+almost none, as the next lines show. In runs 5 and 8 the columns had lain at
+0, 12, 18 and 30 nm, and the violations of run 5 were at the columns at 0 and
+12 nm.
+
+.. code-block:: text
+
+   column  edge past M5 track  violations (south, north macro)
+   0       42 nm               331, 324
+   1       18 nm               7, 0
+   2       42 nm               335, 323
+   3       18 nm               0, 0
+   ...     (columns 4 to 9 alternate the same way)
+
+The floorplan now moves each store macro west by whole sites until its west
+edge lies 30 nm past an M5 track, so that the next track runs 18 nm inside
+its pins, on every column. The macros' y is already held to the M4 tracks
+by the macro placement. Run 9 was not streamed.
 
