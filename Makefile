@@ -12,7 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: all lint docs bench mutants coverage ci ci-equivalence equivalence signoff
+.PHONY: all lint docs bench mutants coverage ci ci-function ci-layout ci-route ci-equivalence equivalence signoff
 
 all: flow-place
 
@@ -49,17 +49,35 @@ coverage:
 $(FLOW_DIR)/placed.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ $(LAYOUT) flow/write_netlist.tcl > $(FLOW_DIR)/logs/write_netlist.log 2>&1
 
-equivalence: $(FLOW_DIR)/placed.v
-	$(EQUIVALENCE) $(FLOW_DIR)/placed.v $(FLOW_DIR)/hints build/equivalence
+EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
+
+equivalence: $(EQUIV_NETLIST)
+	$(EQUIVALENCE) $(EQUIV_NETLIST) $(FLOW_DIR)/hints build/equivalence
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# A project check that fails stops the run unless signoff/pending lists its key.
-ci: lint docs bench flow-place flow-check flow-early ci-equivalence
+# Function and layout run side by side, two recipes at a time. The layout
+# goes through detailed routing and extraction. A check that fails stops the
+# run unless signoff/pending lists it.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
-ci-equivalence:
+ci-function: lint docs
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+ci-layout: flow-place flow-check flow-early ci-route ci-equivalence
+
+# The sign-off command judges the routed layout: legal macros and cells,
+# connected supplies, routed nets without DRC violations, constraints that
+# match, and slack in both modes at every corner.
+CI_LAYOUT_CHECKS = placement,macros,grid,routing,sdc,constrained,exceptions,slack
+
+ci-route: $(FINAL_FILES)
+	signoff run $(SIGNOFF_TOML) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
+
+ci-equivalence: $(FINAL_FILES)
 	@if $(MAKE) --no-print-directory equivalence EQUIV_WALL=$(CI_EQUIV_WALL); then \
 	    echo "equivalence: PASS"; \
 	elif grep -q '^equivalence ' signoff/pending; then \
@@ -74,6 +92,10 @@ CI_EQUIV_WALL = 1200
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff: flow-finish
-	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
-	$(MAKE) check-own
+# Every check of the sign-off command, then the project's own on the routed
+# layout, which it times on a fresh extraction. Both run before the verdict.
+signoff: flow-finish flow-views
+	status=0; \
+	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
+	$(MAKE) --no-print-directory check-own CHECK_SPEF=build/checks/final.spef || status=1; \
+	exit $$status

@@ -77,9 +77,115 @@ stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow"
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Resets in shift mode
+[[crossing]]
+scheme = "other"
+from   = ["rst_tx_n", "rst_rx_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "The tester holds every reset high while the chains shift, so no reset synchronizer changes state in this mode."
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_tx_n", "rst_rx_n", "rst_cfg_n"]
+to     = ["u_clock_reset.u_tx_reset.stage", "u_clock_reset.u_rx_reset.stage", "u_clock_reset.u_cfg_reset.stage",
+          "u_clock_reset.u_tx_reset_in_rx.stage", "u_clock_reset.u_rx_reset_in_tx.stage",
+          "u_clock_reset.u_rx_reset_in_cfg.stage", "u_clock_reset.u_tx_reset_in_cfg.stage",
+          "u_clock_reset.u_power_on_cfg.stage"]
+modes  = ["func"]
+stages = 3
+reason = "Each reset is asserted asynchronously and released through a three-stage synchronizer in every domain that it clears. A data-side reset also reaches the other data domain, so both pointers of every pair restart together. The power-on synchronizer is asserted only while all three inputs are low."
+
+# Divider hold
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_tx_n", "rst_cfg_n"]
+to     = ["u_clock_reset.u_tx_reset_level.stage", "u_clock_reset.u_cfg_reset_level.stage"]
+modes  = ["func"]
+reason = "The transmit and configuration reset levels reach clk_tx through plain two-stage synchronizers, which hold the clk_cfg divider only while both are asserted."
+
+# clk_cfg is generated from clk_tx and timed with it, so paths between the two
+# are no crossing and need no entry.
+
+# Write pointers into clk_tx
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_receive_side.pointers.write_pointer_gray"]
+to     = ["u_pointer_sync.tributary[*].u_write_pointer.stage"]
+reason = "Each write pointer is Gray coded and moves by one at most once per round, so one bit changes at a time. The SDC bounds the crossing to one clk_tx period. A store word is read only once the synchronized pointer has passed it, so the two-clock store macros are never read at a word that is being written."
+
+# Read pointers into clk_rx
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_transmit_side.read_pointer.read_pointer_gray"]
+to     = ["u_pointer_sync.tributary[*].u_read_pointer.stage"]
+reason = "Each read pointer is Gray coded and moves by one at most once per round, so one bit changes at a time. The SDC bounds the crossing to one clk_rx period."
+
+# Context macro qualifier
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_receive_side.sequencer.multiframe_count_gray"]
+to     = ["u_pointer_sync.u_multiframe_count.stage"]
+reason = "The Gray count of completed receive multiframes qualifies the banks of the two-clock context macro. The transmit side reads only a bank that the synchronized count shows complete, and the receive side writes the other one."
+
+# Power-on gate of the requests
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_reset.u_power_on_cfg.stage[2]"]
+to     = ["u_receive_side.map.request_synchronizer.stage", "u_receive_side.map.release_synchronizer.stage",
+          "u_receive_side.access.request_synchronizer.stage"]
+modes  = ["func"]
+reason = "The power-on reset holds the three request toggles low. It is asserted asynchronously only while all three resets are low, and released after the toggle registers behind the gate have cleared, so the receive synchronizers see no change at its release."
+
+# Handshake requests into clk_rx
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_config_regs.map_request_register", "u_config_regs.release_register", "u_config_regs.receive_request_register"]
+gated_by = ["u_clock_reset.u_power_on_cfg.stage"]
+reason   = "Toggle handshakes from clk_cfg. Each toggle is gated low by the power-on reset, which changes only while all three resets are asserted and the register behind it is already low, so the gate adds no second change."
+
+# Status and acknowledges into clk_cfg
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_receive_side.map.map_taken_toggle", "u_receive_side.access.access_done_toggle",
+          "u_receive_side.sequencer.lock_lost_toggle", "u_receive_side.sequencer.misalignment_toggle",
+          "u_receive_side.ready", "u_receive_side.lane[*].lane_unit.locked", "u_receive_side.sequencer.slices_aligned"]
+reason = "Acknowledge and event toggles and status flags from clk_rx. Each is a one-bit flag that is read on its own after two stages, so the bits of the status word may arrive one cycle apart."
+
+# Held data of the handshakes
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_regs.committed_slot_map", "u_config_regs.receive_access_address"]
+reason = "The committed map and the access address are held stable while their request toggle is open, and clk_rx loads them only once the synchronized toggle shows the request. After its reset the receive side loads the map once without a handshake, and a commit is refused until that side is ready, so the map is stable then too."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_receive_side.access.access_read_data"]
+reason = "The read data is held stable once the done toggle has changed, and clk_cfg loads it only once the synchronized toggle shows it."
+
+# ------------------------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches stand where a scan chain passes from one clock domain to another. Each is transparent in the phase after its launching edge, so the next flop takes the value half a period later."
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
+# Power and drop are taken at the slow corner, whose 0.63 V supply the drop
+# limit is measured against, over the window of full-rate traffic that the
+# workload run prints. The block is fed over its M9 pins along their length,
+# as the chip's grid joins them.
 [power]
 mode     = "func"
-workload = "test=workload"
+corner   = "SS"
+workload = "test=workload+overflow+impairments+crc_errors"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"
