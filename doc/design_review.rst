@@ -13,8 +13,12 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Rows 1 to 14 are the faults found then, and rows 15 to
 20 come from a second reading of the corrected plan. Each row gives the
 failing case, its severity, the fix now in the gmp_port Specification, and the
-test or run that covers it. Test names are those of the top-level testbench.
-A row stays open until its covering test or run has passed. Rows 21 to 23
+test or run that covers it. Test names are those of the top-level testbench,
+whose five runs each take several tests in turn (test=overflow runs in the
+run workload+overflow+impairments+crc_errors, test=map_change in
+maps+map_change, test=registers in alignment+registers, and test=resets_alone
+in resets_minimum+resets_alone). A row stays open until its covering test or
+run has passed. Rows 21 to 23
 were found by reasoning while the map handover was built, and each was shown
 by a directed simulation before and after its fix.
 
@@ -39,7 +43,7 @@ by a directed simulation before and after its fix.
        stream is demapped only while all lanes agree, and is stuff with an
        alarm otherwise.
      - test=maps (slots 12 and 19), test=alignment
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 2
      - The receive side could not see the read pointer. With Cm frozen below
        the received rate the store fills in about 8 multiframes, the next word
@@ -50,7 +54,7 @@ by a directed simulation before and after its fix.
        word's first data block, and a word that finds the store full is
        dropped whole and counted.
      - test=overflow
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 3
      - A reset of one data side alone broke the pointer pair. A transmit reset
        set the read pointer to 0 with the write pointer at 25, a fill of 25 in
@@ -62,7 +66,7 @@ by a directed simulation before and after its fix.
        transmit side ignores the bank count until a full multiframe after a
        receive reset.
      - test=resets_alone, test=resets_minimum
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 4
      - With rst_rx_n held for 10 ms, an AXI read of a receive counter waited
        for a handshake that the receive side could not answer. After release
@@ -73,7 +77,7 @@ by a directed simulation before and after its fix.
        receive resources end at once with SLVERR. The receive side takes the
        committed map again at its first multiframe start after release.
      - test=resets_alone, test=registers
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 5
      - A slot change written in transmit frame 10 took effect at once on
        clk_tx, in the middle of a word, while the receive side changed a
@@ -84,7 +88,7 @@ by a directed simulation before and after its fix.
        as stuff until both sides have switched, and their pointers restart
        together.
      - test=map_change
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 6
      - Nothing at the boundary showed the phase of clk_cfg. An AXI master
        with its own divider in the opposite phase misses the 710 ps budget by
@@ -123,7 +127,7 @@ by a directed simulation before and after its fix.
      - Corruption flips bits of the transmitted JC only, after the CRC. The
        distributor takes the offset or frozen Cm saturated to 0 to 952.
      - test=impairments
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 10
      - In filter mode the loop filter lowered its output and cancelled an
        offset within a few multiframes.
@@ -131,7 +135,7 @@ by a directed simulation before and after its fix.
      - The filter is held while an offset or freeze is active. The final rule
        is that of row 19.
      - test=impairments
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 11
      - Pass-through after a receive CRC-8 failure sent the failed value (373
        for 885) with a new, good CRC.
@@ -140,7 +144,7 @@ by a directed simulation before and after its fix.
        previous value after a failure. The transmit side forms a new CRC over
        what it sends, and the received CRC status is reported in RX_JC only.
      - test=crc_errors
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 12
      - Pass-through with clocks 100 ppm apart drifts by 0.09 words a
        multiframe and slips after about 89 multiframes.
@@ -150,7 +154,7 @@ by a directed simulation before and after its fix.
        only with the framer timed from the received signal, and each slip is
        counted as an overflow or underflow.
      - test=drift
-     - Passed (test=drift at a 2% offset)
+     - Passed (bench at commit 56a4396, test=drift at a 5% offset)
    * - 13
      - Event counters in the single-port state macros. 80 underflows in one
        32-cycle round need 160 accesses, and a round has 32.
@@ -158,7 +162,7 @@ by a directed simulation before and after its fix.
      - Small pending counts per tributary in registers, flushed to the macros
        in turn.
      - test=overflow (all 80 tributaries underflowing during a receive reset)
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 14
      - In shift mode the clk_cfg sinks lose the divider's 85 to 95 ps, so the
        clk_scan skew is at least 85 ps.
@@ -176,7 +180,7 @@ by a directed simulation before and after its fix.
      - Local next-word pointers give the addresses and the full and empty
        tests. The Gray pointers are published only after a word's last block.
      - test=overflow with the pointer assertions
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 16
      - Asserting the transmit reset could cut a clk_cfg pulse short, and it
        stopped clk_cfg during a transmit reset alone.
@@ -186,7 +190,7 @@ by a directed simulation before and after its fix.
        two-stage synchronizer. clk_cfg never gets a short pulse and runs
        through a transmit reset alone.
      - test=resets_alone, test=resets_minimum
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 17
      - Port timing did not close with 380 ps of insertion delay. tx_data kept
        28 ps at SS, and hold at rx_data needed about 370 ps of added delay on
@@ -206,7 +210,7 @@ by a directed simulation before and after its fix.
        not cleared by the configuration reset. A new commit is refused while
        one is pending.
      - test=map_change, test=resets_alone
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 19
      - Holding only the integrator left the proportional term free to cancel
        an offset.
@@ -214,7 +218,7 @@ by a directed simulation before and after its fix.
      - While an offset or freeze is active the whole filter output is held,
        and the offset applies to that held Cm.
      - test=impairments
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 20
      - Reading began from an empty store, so in pass-through an ordinary
        change of Cm later inserted a false word.
@@ -223,7 +227,7 @@ by a directed simulation before and after its fix.
        until the tributary holds 8 words, and they are not counted as
        underflows.
      - test=maps, test=crc_errors
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 21
      - A commit under traffic. The receive side cleared a touched write
        pointer at its switch, a multi-bit Gray jump, while the transmit side,
@@ -233,7 +237,7 @@ by a directed simulation before and after its fix.
      - Both sides hold touched tributaries from the end of their comparison
        walk, and the receive side switches at least 64 cycles after its walk.
      - test=map_change
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 22
      - A COMMIT written while the receive side is in reset. The receive side
        samples the committed copy after its reset with no request open, so a
@@ -241,7 +245,7 @@ by a directed simulation before and after its fix.
      - Moderate
      - COMMIT completes with SLVERR while either data side is not ready.
      - test=resets_alone, test=registers
-     - Open
+     - Passed (bench at commit 56a4396)
    * - 23
      - A transmit reset while a commit is pending. The transmit side took the
        new map at its first multiframe without holding anything, so the later
@@ -250,4 +254,4 @@ by a directed simulation before and after its fix.
      - After a transmit reset with a commit pending every tributary is held
        until the release.
      - test=resets_alone
-     - Open
+     - Passed (bench at commit 56a4396)
