@@ -12,7 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: all lint docs bench mutants coverage ci ci-function ci-layout ci-route ci-equivalence equivalence signoff
+.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff
 
 all: flow-place
 
@@ -41,6 +41,14 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_TOML) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# Pass-through drift at 100 ppm over about 190 multiframes, outside CI.
+BENCH_FILES = model/gmp_model_pkg.sv tb/gmp_bench_pkg.sv tb/gmp_axi_master.sv tb/gmp_rx_driver.sv \
+              tb/gmp_tx_monitor.sv tb/gmp_port_tb.sv
+
+drift-long:
+	$(FOUR_STATE_SIMULATION) --timescale 1ns/1fs --top gmp_port_tb models/fakeregfile_128x64.sv \
+	    models/fakeram7_128x64.sv $(RTL_FILES) $(BENCH_FILES) +test=drift +drift_ppm=100 +period_ns=0.7092
 
 # ------------------------------------------------------------------------------
 # Equivalence of the last netlist of the flow

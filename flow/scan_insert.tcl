@@ -97,4 +97,21 @@ global_connect
 
 puts "scan flops: $swapped swapped, [llength $kept] kept as they are: [join $kept {, }]"
 
+# Area of the netlist with scan
+set dbu        [$block getDbUnitsPerMicron]
+set cell_area  0.0
+set macro_area 0.0
+set cells      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^TAPCELL} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+puts [format "netlist with scan: %d cells, %.0f um2 of standard cells, %.0f um2 of macros" $cells $cell_area $macro_area]
+
 write_db $flow_dir/3_scan.odb
