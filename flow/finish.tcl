@@ -14,7 +14,7 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $flow_dir/7_route.odb
+read_db $flow_dir/8_eco_route.odb
 source $platform_dir/setRC.tcl
 
 # ------------------------------------------------------------------------------

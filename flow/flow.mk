@@ -33,7 +33,7 @@ flow-scan:       $(FLOW_DIR)/3_scan.odb
 flow-place:      $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/placed.png
 flow-cts:        $(FLOW_DIR)/5_cts.odb
 flow-global-route: $(FLOW_DIR)/6_global_route.odb
-flow-route:      $(FLOW_DIR)/7_route.odb
+flow-route:      $(FLOW_DIR)/8_eco_route.odb
 flow-finish:     $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 flow-views:      $(FLOW_VIEWS)
 
@@ -97,6 +97,12 @@ $(FLOW_DIR)/7_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb flow/detailed_route.tcl $(FLOW_COMMON)
 	$(LAYOUT) flow/detailed_route.tcl > $(FLOW_DIR)/logs/detailed_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/detailed_route.log; exit 1)
 
+# The router's last markers get room on the routed design and are routed
+# again. A clean route passes unchanged.
+$(FLOW_DIR)/8_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/8_eco_route.odb: $(FLOW_DIR)/7_route.odb flow/eco_route.tcl $(FLOW_COMMON)
+	$(LAYOUT) flow/eco_route.tcl > $(FLOW_DIR)/logs/eco_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/eco_route.log; exit 1)
+
 # ------------------------------------------------------------------------------
 # Finish and hand-off views
 # ------------------------------------------------------------------------------
@@ -109,7 +115,7 @@ STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FINAL_FILES) &: private FLOW_THREADS = $(ROUTE_THREADS)
-$(FINAL_FILES) &: $(FLOW_DIR)/7_route.odb flow/finish.tcl $(CLOCK_SCRIPTS) flow/typical_corner.tcl flow/report_timing.tcl \
+$(FINAL_FILES) &: $(FLOW_DIR)/8_eco_route.odb flow/finish.tcl $(CLOCK_SCRIPTS) flow/typical_corner.tcl flow/report_timing.tcl \
                   $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON)
 	$(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/logs/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/finish.log; exit 1)
 	for corner in slow typical fast; do \

@@ -34,6 +34,11 @@ set channel_min_width   14.0
 set state_inset         0.08
 set context_orientation R0
 
+# Routed-design repair: cells within this reach of a router marker get this
+# many sites of padding and are legalized again.
+set eco_reach   1.0
+set eco_padding 2
+
 # Rows are cut this far from every macro.
 set macro_halo_x        1.08
 set macro_halo_y        0.54
