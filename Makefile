@@ -72,8 +72,12 @@ equivalence: $(EQUIV_NETLIST)
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
+# Each sign-off run of CI takes four cores, so that both chains fit beside
+# each other in memory.
+SIGNOFF_JOBS = 4
+
 ci-function: lint docs
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 ci-layout: flow-place flow-check flow-early ci-route ci-equivalence
 
@@ -83,7 +87,7 @@ ci-layout: flow-place flow-check flow-early ci-route ci-equivalence
 CI_LAYOUT_CHECKS = placement,macros,grid,routing,sdc,constrained,exceptions,slack
 
 ci-route: $(FINAL_FILES)
-	signoff run $(SIGNOFF_TOML) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
 
 ci-equivalence: $(FINAL_FILES)
 	@if $(MAKE) --no-print-directory equivalence EQUIV_WALL=$(CI_EQUIV_WALL); then \
