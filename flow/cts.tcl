@@ -220,6 +220,13 @@ report_stage_slacks $flow_dir/cts_slack_before.rpt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Both modes hold scan_en by case analysis, which hides the slew of its tree
+# from repair, while sign-off holds every pin to Liberty's slew limit. Its
+# tree is repaired with the input free.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 claim_channel_repeaters
 detailed_placement
 check_placement

@@ -40,6 +40,15 @@ global_placement -skip_io -incremental -timing_driven -density $placement_densit
 
 estimate_parasitics -placement
 repair_design
+
+# Both modes hold scan_en by case analysis, which hides the slew of its tree
+# from repair, while sign-off holds every pin to Liberty's slew limit. Its
+# tree is repaired with the input free, and no net of the design may then
+# drive more than 48 pins, which Liberty does not limit.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 48 [current_design]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 claim_channel_repeaters
 detailed_placement
 

@@ -32,6 +32,10 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 7    Detailed route, cut   +1.3 (GR)   0         +4.8 (FF)   0         18,054      17,976
 8    Detailed route        +16.5 (GR)  0         +15.0 (FF)  0         3           17,812
 9    Finish, extracted     +21.2       0         +12.4 (FF)  0         3,471       17,556
+10   Clock tree, cut       n/a         n/a       n/a         n/a       n/a         n/a
+11   Finish, extracted     +28.2       0         +11.7 (FF)  0         8           17,790
+12   Detailed route        +16.2 (GR)  0         +15.0 (FF)  0         8           17,790
+13   Repair stage, finish  +28.2       0         +11.7 (FF)  0         0           17,790
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
 Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
@@ -211,4 +215,56 @@ The floorplan now moves each store macro west by whole sites until its west
 edge lies 30 nm past an M5 track, so that the next track runs 18 nm inside
 its pins, on every column. The macros' y is already held to the M4 tracks
 by the macro placement. Run 9 was not streamed.
+
+10. Runs 10 to 13, frozen RTL
+=============================
+
+Run 10 took the floorplan of the previous section on the RTL of commit
+3d84d02 and was stopped in the clock tree stage when the map-change fixes of
+commit 56a4396 landed. Runs 11 to 13 use the RTL of 56a4396, which is the
+RTL at freeze, with four threads for synthesis and placement and eight for
+the clock tree and routing, as continuous integration runs them. Run 11 took
+22 minutes from synthesis to GDS.
+
+In run 11 every store pin edge routed clean. The router left 8 violations in
+one knot of transmit map cells at (86, 28) um: four M2 end-of-line rules, one
+V5 cut spacing and one M6 short between two map nets. A second routing call
+from the routed wires ended with the same 8, and so did run 12, which gave
+every map cell a site of padding before placement. The repair stage of commit
+349bc4e pads the 78 cells within 1 um of the markers by two sites, legalizes
+them, and routes the 281 nets of the 92 cells that moved again. On the
+database of run 11 it closed at 0 violations in 3 minutes, and a fresh rule
+check agreed. Run 13 rebuilt run 11 from synthesis with the stage in place,
+with the same 8 markers before it and 0 after it.
+
+After extraction, run 11 met setup and hold in every mode at every corner,
+as the finish reports show, and the routed netlist proved equal to the RTL
+in 70 seconds.
+
+.. code-block:: text
+
+   scene        setup_wns    setup_tns   hold_wns
+   slow              28.2          0.0       24.1
+   fast             108.7          0.0       12.9
+   shift_slow       416.8          0.0       22.0
+   shift_fast       563.2          0.0       11.7
+
+   clock      sinks       count late_min late_mean late_max     skew
+   clk_tx     registers   11405    320.8    331.6    351.3     30.5
+   clk_rx     registers   12209    316.4    331.9    361.2     44.8
+   clk_cfg    registers    1670    325.9    342.8    348.5     22.6
+
+The sign-off command's checks ran on run 11, all but the gate-level
+simulation. Its electrical check failed on slew: 671 pins at SS and 46 at TT
+over the 320 ps limit, worst 646 ps, all of them scan enable pins of the scan
+flops and the buffers of the scan enable tree. Both modes hold scan_en by case
+analysis, so the layout flow never saw the slew of that tree, while the
+sign-off command holds every pin to Liberty's limit. Repair after the clock
+tree had rebuilt parts of the tree into chains of small buffers. Continuous
+integration on commit cbd2bbd then failed the floorplan and scan check on the
+same tree: one scan enable net of 66 pins, against at most 64. The placement,
+clock tree and global route stages now repair the tree with scan_en free, and
+placement limits every net to 48 loads, which Liberty does not limit. The
+check's LVS item failed on the M6 short of the knot, which the repair stage
+removes.
 
