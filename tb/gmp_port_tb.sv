@@ -426,9 +426,12 @@ module gmp_port_tb;
     map.owner[0] = 41;
     map.owner[47] = 41;
     map.owner[75] = 41;
+    map.owner[60] = 2;
     shuffle(order);
+
+    // Slots 1 and 2 of slice 0 and slot 0 of slice 1 stay free for a map change
     for (int i = 0; i < SLOTS; i++) begin
-      if (map.owner[order[i]] < 0) begin
+      if (map.owner[order[i]] < 0 && order[i] != 1 && order[i] != 2 && order[i] != 20) begin
         free.push_back(order[i]);
       end
     end
@@ -1246,6 +1249,10 @@ module gmp_port_tb;
     for (frame = 5; frame < FRAMES; frame++) begin
       mapper.blind_frame[frame] = 1'b1;
     end
+    // The third mismatching frame and the next one are consecutive, so the
+    // lane is locked again from the OMFI of frame 7
+    until_receive_frame(8);
+    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS one frame after lane 3 lost lock");
     until_receive_frame(10);
     expect_status(32'h0000_003F, 32'h0000_007F, "STATUS with lane 3 on other frame numbers");
     mapper.omfi_offset[3] = 0;
@@ -1275,20 +1282,40 @@ module gmp_port_tb;
   // --------------------------------------------------------------------------
 
   // First tributary of the map with a size in the range that no role has
-  // taken yet
-  function automatic int pick_tributary(input gmp_map map, input int low, input int high, ref bit taken [TRIBUTARIES]);
-    for (int t = 0; t < TRIBUTARIES; t++) begin
-      if (!taken[t] && map.size[t] >= low && map.size[t] <= high) begin
-        taken[t] = 1'b1;
-        return t;
+  // taken yet, preferring one whose JC is in the given frame
+  function automatic int pick_tributary(input gmp_map map, input int low, input int high, ref bit taken [TRIBUTARIES],
+                                        input int frame = -1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        if (!taken[t] && map.size[t] >= low && map.size[t] <= high &&
+            (pass == 1 || frame < 0 || (map.last_slot[t] >= 0 && map.last_slot[t] % SLOTS_PER_SLICE == frame))) begin
+          taken[t] = 1'b1;
+          return t;
+        end
       end
     end
     bench_error($sformatf("bench: no tributary of %0d to %0d slots for a map change", low, high));
     return -1;
   endfunction
 
+  // First free slot of the list, preferring one in the given frame
+  function automatic int take_free(ref int free [$], input int frame);
+    int g;
+    foreach (free[i]) begin
+      if (free[i] % SLOTS_PER_SLICE == frame) begin
+        g = free[i];
+        free.delete(i);
+        return g;
+      end
+    end
+    return free.pop_front();
+  endfunction
+
   // A move, growth from 2 to 4 slots, shrinking to 1 slot, a removal, a new
-  // tributary of 2 slots and a mode change, all on slots free before
+  // tributary of 2 slots and a mode change, all on slots free before.
+  // The frame 0 decisions of the first new multiframe are made with the old
+  // map, and the first decisions after the restart may find the old context
+  // bank, so the roles take JC frames 0, 1 and 2 where the maps allow.
   task automatic change_map(input gmp_map map, input string where, input bit reserved [TRIBUTARIES]);
     bit     taken [TRIBUTARIES];
     gmp_map next;
@@ -1299,10 +1326,10 @@ module gmp_port_tb;
     int     removed;
     int     added;
     int     mode;
-    bit     first;
+    int     kept;
 
     taken = reserved;
-    moved = pick_tributary(map, 1, 1, taken);
+    moved = pick_tributary(map, 1, 1, taken, 0);
     grown = pick_tributary(map, 2, 2, taken);
     shrunk = pick_tributary(map, 4, SLOTS, taken);
     removed = pick_tributary(map, 1, SLOTS, taken);
@@ -1323,30 +1350,34 @@ module gmp_port_tb;
       bench_error("bench: fewer than five free slots for a map change");
       return;
     end
-    first = 1'b1;
+
+    // Shrunk tributary keeps a frame 2 slot if it has one
+    kept = -1;
     for (int g = 0; g < SLOTS; g++) begin
-      if (map.owner[g] == moved) begin
-        next.owner[g] = -1;
-        next.owner[free.pop_front()] = moved;
+      if (map.owner[g] == shrunk && (kept < 0 || g % SLOTS_PER_SLICE == 2) && kept % SLOTS_PER_SLICE != 2) begin
+        kept = g;
       end
-      if (map.owner[g] == shrunk) begin
-        if (!first) begin
-          next.owner[g] = -1;
-        end
-        first = 1'b0;
-      end
-      if (map.owner[g] == removed) begin
+    end
+    for (int g = 0; g < SLOTS; g++) begin
+      if (map.owner[g] == moved || (map.owner[g] == shrunk && g != kept) || map.owner[g] == removed) begin
         next.owner[g] = -1;
       end
     end
-    next.owner[free.pop_front()] = grown;
-    next.owner[free.pop_front()] = grown;
-    next.owner[free.pop_front()] = added;
-    next.owner[free.pop_front()] = added;
+    next.owner[take_free(free, 1)] = moved;
+    next.owner[take_free(free, 2)] = added;
+    next.owner[take_free(free, 0)] = added;
+    next.owner[take_free(free, -1)] = grown;
+    next.owner[take_free(free, -1)] = grown;
     next.derive();
     next.pass_through[mode] = !map.pass_through[mode];
     mapper.plan_cm[added] = 640;
     mapper.plan_cnd[added] = 21;
+
+    $display("BENCH map change roles: moved %0d (JC frame %0d to %0d), grown %0d (%0d to %0d), shrunk %0d (%0d to %0d), removed %0d, added %0d (frame %0d), mode %0d",
+             moved, map.last_slot[moved] % SLOTS_PER_SLICE, next.last_slot[moved] % SLOTS_PER_SLICE,
+             grown, map.last_slot[grown] % SLOTS_PER_SLICE, next.last_slot[grown] % SLOTS_PER_SLICE,
+             shrunk, map.last_slot[shrunk] % SLOTS_PER_SLICE, next.last_slot[shrunk] % SLOTS_PER_SLICE,
+             removed, added, next.last_slot[added] % SLOTS_PER_SLICE, mode);
 
     // Untouched tributaries never restart: no zero word may appear
     for (int t = 0; t < TRIBUTARIES; t++) begin
@@ -1364,17 +1395,24 @@ module gmp_port_tb;
   task automatic run_map_change();
     gmp_map map;
     int     order [SLOTS];
-    int     i;
+    int     places [$];
     bit     taken [TRIBUTARIES];
 
-    // Thirty tributaries of one to four slots
+    // Thirty tributaries of one to four slots. Tributary 4 sits alone in
+    // frame 0, tributary 7 holds a frame 2 slot, and slots of frames 0, 1
+    // and 2 stay free.
     map = new();
+    map.owner[40] = 4;
+    map.owner[62] = 7;
     shuffle(order);
-    i = 0;
+    for (int g = 0; g < SLOTS; g++) begin
+      if (order[g] != 1 && order[g] != 2 && order[g] != 20 && order[g] != 40 && order[g] != 62) begin
+        places.push_back(order[g]);
+      end
+    end
     for (int t = 0; t < 30; t++) begin
-      for (int k = 0; k <= t % 4 && i < SLOTS - 6; k++) begin
-        map.owner[order[i]] = t;
-        i++;
+      for (int k = (t == 4 || t == 7) ? 1 : 0; k <= t % 4 && places.size() > 4; k++) begin
+        map.owner[places.pop_front()] = t;
       end
     end
     map.derive();
