@@ -410,6 +410,10 @@ module gmp_port_tb;
     return map;
   endfunction
 
+  // Give the eight-slot tributary a high number, because no other run puts
+  // words of several blocks on a tributary above 60.
+  localparam int WIDE_TRIBUTARY = 72;
+
   // Tributaries of 1, 2, 3, 5 and 8 slots spread over the slices, with the
   // JC of two tributaries in frames 12 and 19
   function automatic gmp_map mixed_map();
@@ -445,7 +449,7 @@ module gmp_port_tb;
         t++;
       end
       for (int k = 0; k < sizes[i]; k++) begin
-        map.owner[free.pop_front()] = t;
+        map.owner[free.pop_front()] = (sizes[i] == 8) ? WIDE_TRIBUTARY : t;
       end
       t += 1 + $urandom % 2;
     end
