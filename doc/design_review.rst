@@ -98,7 +98,7 @@ by a directed simulation before and after its fix.
        period. The divider rule is that of row 16.
      - Routed timing runs with cfg_phase on clk_tx, test=registers with the
        master on clk_tx
-     - Open
+     - Passed (sign-off slack check on layout run 14, bench at 56a4396)
    * - 7
      - The two-deep store band takes 58% of the core. With all logic in the
        south strip, that strip reaches about 75%, over 80% after repair, or
@@ -108,7 +108,7 @@ by a directed simulation before and after its fix.
        column's store routing logic, about 400 µm², so both regions sit near
        62%, and other logic is kept out of the channels.
      - Placement run (utilization by region, overflow at the channel mouths)
-     - Passed in layout runs 2 and 6 (south region 72.9% routed)
+     - Passed in layout runs 2, 6 and 14 (south region 72.5% routed in run 14)
    * - 8
      - Hold at the macro inputs is 50 ps plus 8 ps of uncertainty on 3,316
        pins. Met by clock offset it costs 36 to 50 ps of the 60 ps skew at SS,
@@ -118,7 +118,8 @@ by a directed simulation before and after its fix.
      - Falling-edge input registers beside each macro, fed from rising-edge
        registers with no logic between, give half a period of hold margin.
      - Routed timing runs (hold by macro at SS, TT and FF), hold-buffer share
-     - Passed in layout run 6 (macro hold above 370 ps at SS)
+     - Passed in layout runs 6 and 14 (hold by macro, worst 11.3 ps at FF in
+       run 14, hold buffers 2.55%)
    * - 9
      - A corrupted Cm with bit 13 set (9092) reached the distributor, so every
        position became data and the store drained. An offset could also take
@@ -170,7 +171,7 @@ by a directed simulation before and after its fix.
      - A matched delay on the clk_scan input of the clk_cfg clock mux, and one
        target latency for every tree.
      - Clock-tree timing run (skew in shift mode at SS and FF)
-     - Passed in layout run 6 (clk_scan skew 35 ps at SS)
+     - Passed in layout runs 6 and 14 (clk_scan skew 39.3 ps at SS in run 14)
    * - 15
      - The full and empty tests used pointers that had not yet counted the
        word in progress. When one word ends and the next starts in the same
@@ -200,7 +201,8 @@ by a directed simulation before and after its fix.
        which is the sign-off convention. The tree target is set from the port
        budgets, and port register setup and hold are part of them.
      - Placement and clock-tree timing runs
-     - Open
+     - Passed (sign-off slack check on layout run 14, port budgets from the
+       mean arrival)
    * - 18
      - There was no stable copy of the committed map. A configuration reset
        followed by a receive reset gave the receive side an empty map, and a

@@ -36,6 +36,7 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 11   Finish, extracted     +28.2       0         +11.7 (FF)  0         8           17,790
 12   Detailed route        +16.2 (GR)  0         +15.0 (FF)  0         8           17,790
 13   Repair stage, finish  +28.2       0         +11.7 (FF)  0         0           17,790
+14   Finish, extracted     +9.6        0         +8.7 (FF)   0         0           17,737
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
 Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
@@ -267,4 +268,50 @@ clock tree and global route stages now repair the tree with scan_en free, and
 placement limits every net to 48 loads, which Liberty does not limit. The
 check's LVS item failed on the M6 short of the knot, which the repair stage
 removes.
+
+11. Run 14, final layout
+========================
+
+Run 14 is the final layout of the frozen RTL (commit 56a4396), built by the
+flow of commit 5ad0cad, which repairs the scan enable tree with scan_en free
+and limits every net to 48 loads. Its largest scan enable net has 49 pins,
+global route added 144 buffers on 133 nets of the tree, and detailed routing
+closed in its first call, so the repair stage passed the database unchanged.
+Continuous integration rebuilt the same layout from a clean checkout of
+5ad0cad, where the sign-off command's placement, macro, grid, routing, slack
+and constraint checks passed and the routed netlist proved equal to the RTL.
+
+After extraction the flow's own timing gave the figures below.
+
+.. code-block:: text
+
+   scene        setup_wns    setup_tns   hold_wns
+   slow               9.6          0.0       36.4
+   fast              98.5          0.0        8.7
+   shift_slow       407.8          0.0       36.4
+   shift_fast       556.4          0.0       11.1
+
+The project's own scripts (``make check-own``) gave the next figures on the
+routed layout, timed on a fresh extraction.
+
+.. code-block:: text
+
+   utilization   core 62.1%, store band 49.2%, channels 28.0%, south 72.5%
+   hold share    2.55% of standard-cell area (5,754 cells)
+   SLVT share    7.54% of 117,355 cells
+   clock tree    SS skew clk_tx 39.3, clk_rx 36.5, clk_cfg 9.7, clk_scan 39.3 ps
+                 SS insertion 337.1, 339.0, 321.3, 303.4 ps; no clock pin over
+                 its slew limit at SS, TT or FF in either mode
+   hold report   worst hold by clock pair and macro +35.3 (SS), +23.0 (TT),
+                 +11.6 (FF) ps in func, +11.3 ps at FF in shift
+
+The sign-off command's run on run 14, with every check but the gate-level
+simulation, had passed lock, design, size, structure, crossings (13 of 13),
+grid, bench, LVS, coverage, placement, macros, electrical (13 of 13, the scan
+enable slews of run 11 gone), parasitics, slack (42 of 42), corners and equiv
+when this record was written. Its routing, mutant, RTL, power, IR, DRC,
+clock, constraint, goal and record checks had not reported, so no IR figure
+stands for this layout. A first run on the same layout was killed by the
+kernel for lack of memory while continuous integration and the own checks
+ran beside it.
 
