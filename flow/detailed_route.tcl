@@ -25,9 +25,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Route
 # ------------------------------------------------------------------------------
 
-# Signals stay on M1 to M7. The supplies above them are fixed grid wires.
+# Signals route on M2 to M7 and reach the cells' M1 pins by vias only. M1
+# patches that the router laid beside a pin widened the metal over the cell's
+# own V0 cut, which the kit's deck flags (V0.M1.AUX.3).
 detailed_route -output_drc $flow_dir/route_drc.rpt \
-               -bottom_routing_layer M1 \
+               -bottom_routing_layer M2 \
                -top_routing_layer    M7 \
                -verbose 1
 

@@ -102,7 +102,7 @@ puts "eco: $moved cells moved, [llength $nets] nets to route again"
 global_route -end_incremental
 
 detailed_route -output_drc $flow_dir/eco_route_drc.rpt \
-               -bottom_routing_layer M1 \
+               -bottom_routing_layer M2 \
                -top_routing_layer    M7 \
                -verbose 1
 

@@ -21,15 +21,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# Rails on M1 and M2 under every row, sparse straps on M5 to M7 for the signal
-# layers' sake, and a mesh on M8 and M9 that carries the block pins.
+# Rails on M1 and M2 under every row, straps on M5 to M7, and a mesh on M8 and
+# M9 that carries the block pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
+# The single-cut M2 to M5 via stacks on the 18 nm rails are the largest
+# resistance between a cell and M9, so the M5 straps stand 2.7 um apart. At
+# 10.8 um the clock buffers along the store band's south edge dropped 83 mV.
+# The M6 offset puts a strap pair just south of the band, whose edge rows
+# carry four times the average power density.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 8.1
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 5.4
 
@@ -48,15 +53,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The macros' supply pins are M4 bars across their width. M5 straps over each
 # macro pick them up, M6 and M7 straps of its own carry them up, and the core
-# grid's M8 crosses every macro. M6 is the only layer that crosses the band
-# east-west, so its straps over the macros keep the core grid's pitch. The
-# core grid's M7 straps miss most macros, which made each macro's connection
-# hang on where its M6 straps happened to end.
+# grid's M8 crosses every macro. A store macro draws about 15 mA at the slow
+# corner, and its M5 straps between M6 straps 10.8 um apart dropped 20 mV, so
+# its M6 straps stand at half the core pitch. M6 is the only layer that crosses
+# the band east-west, which leaves it 88% of its tracks over the macros.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo {0.0 0.0 0.0 0.0} -grid_over_boundary
 
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.08
 
 add_pdn_connect -grid macros -layers {M4 M5}
