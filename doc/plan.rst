@@ -503,10 +503,12 @@ test pins, 143 in all, lie on the south edge on M5 and M7, and the clock and
 reset pins at the southwest corner of the south edge. Lanes are placed from
 south to north in lane order.
 
-Signals use M1 to M7. The power grid uses the kit's M1 and M2 rails, M5 straps
-every 10.8 µm over the logic and over each macro column to reach the macros'
-M4 power pins, and an M8 and M9 mesh at a pitch of 10.8 µm. The M9 straps are
-the block's power pins.
+Signals use M2 to M7 and reach the cells' M1 pins by vias. The power grid
+uses the kit's M1 and M2 rails, M5 straps every 2.7 µm, M6 straps every
+10.8 µm with a pair just south of the store band, M7 straps every 10.8 µm, and
+an M8 and M9 mesh at a pitch of 10.8 µm. Over each macro its own M5 straps
+every 2.16 µm reach the macros' M4 power pins, with M6 straps every 5.4 µm and
+M7 straps every 4.32 µm above them. The M9 straps are the block's power pins.
 
 11. Clock trees
 ===============
@@ -645,6 +647,17 @@ M5 straps                                        2 mV
 Vias to the rails and M1 and M2 rails            2 mV
 Total, against 12.6 mV                           9 mV
 ================================================ =============
+
+The sign-off command counts each macro's power as its Liberty's clock-pin
+energy at the workload's activity plus the 2.0 mW or 1.0 mW above, which gives
+9.7 mW for each store macro and 4.9 mW for each state macro. The power of the
+workload run is then 296.7 mW, of which 224.2 mW is in the macros, and the grid
+is sized for that figure. With M5 straps every 10.8 µm and M7 straps every
+21.6 µm the drop was 13.2% on VDD (layout run 14). Most of it lay in the
+single-cut via stacks from the M2 rails to the M5 straps under the clock
+buffers along the band's south edge, whose rows carry four times the average
+power density, and in the M5 straps over the macros. The grid of section 10
+gave 1.74% on VDD and 1.47% on VSS in layout run 15.
 
 13. Sign-off plan
 =================

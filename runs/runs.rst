@@ -37,6 +37,7 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 12   Detailed route        +16.2 (GR)  0         +15.0 (FF)  0         8           17,790
 13   Repair stage, finish  +28.2       0         +11.7 (FF)  0         0           17,790
 14   Finish, extracted     +9.6        0         +8.7 (FF)   0         0           17,737
+15   Finish, extracted     +16.4       0         +8.7 (FF)   0         0           17,811
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
 Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
@@ -315,3 +316,80 @@ stands for this layout. A first run on the same layout was killed by the
 kernel for lack of memory while continuous integration and the own checks
 ran beside it.
 
+
+The sign-off command's run on run 14 ended later with every check but the
+gate-level simulation: 24 passed, and it failed on IR drop (13.16% on VDD,
+82.9 mV at a clock leaf buffer at the store band's south edge, and 7.92% on
+VSS) and on the deck (two V0.M1.AUX.3 markers, inside an XNOR2x2 and an
+XOR2x2 cell where a router patch on M1 widened the pin beside its V0 cut),
+with the mutant check open at 24 of 30.
+
+12. Run 15, supply grid and M1
+==============================
+
+The drop of run 14 sat in a strip about 7 µm tall along the south edge of the
+store band, where the clock leaf buffers and the macro clock buffers that
+serve the channels stand just outside the channel fences. That strip drew
+17.8 mW, 8.4 µW/µm2 against about 2 µW/µm2 elsewhere. Its current came up
+single-cut via stacks from the M2 rails to M5 straps 10.8 µm apart, and those
+stacks and the M5 straps carried most of the drop. The store macros, at
+9.7 mW each as the sign-off command counts them, dropped up to 20 mV in their
+own M5 straps between M6 straps 10.8 µm apart.
+
+Before the run, the grid variants were compared by a static analysis of the
+routed database of run 14 with the power per instance of the sign-off run,
+rebuilding only the grid. It repeated the sign-off figure of run 14 (13.16%)
+with the grid unchanged. The next lines give its worst VDD drop for each
+variant.
+
+.. code-block:: text
+
+   M5 pitch  M6 pitch/offset  M7 pitch  macro M6 pitch  worst VDD drop
+   10.8      10.8 / 2.7       21.6      10.8            13.16%
+   5.4       10.8 / 8.1       10.8      10.8            3.20%  (store macros)
+   5.4       10.8 / 8.1       10.8      5.4             2.99%  (band edge)
+   5.4       5.4  / 2.7       10.8      5.4             2.82%
+   2.7       10.8 / 8.1       10.8      10.8            3.20%  (store macros)
+   2.7       10.8 / 8.1       10.8      5.4             1.83%  (VSS 1.40%)
+
+Run 15 took the last row into the flow, and started the router at M2 so that
+it lays no M1 wires or patches beside the cells' pins. It rebuilt from the
+power grid stage on the same netlist. Global route and detailed route closed
+with no overflow and no router violation in the first call, and the repair
+stage passed the database unchanged.
+
+.. code-block:: text
+
+   scene        setup_wns    setup_tns   hold_wns
+   slow              16.4          0.0       25.6
+   fast             108.4          0.0       10.3
+   shift_slow       421.7          0.0       20.6
+   shift_fast       570.4          0.0       12.5
+
+The sign-off command's run on run 15, with every check but the gate-level
+simulation (``excerpts/signoff_run15.json``), passed 26 checks. Its
+recorded figures are in ``runs/signoff.csv``, which the sign-off command
+writes when it runs with ``--record``. The
+gate-level simulation, run alone afterwards with ten jobs, passed all 40 runs
+(five bench runs on the synthesized and the final netlist, from three random
+starts and from all ones) in 17 minutes, at about 820 ns of simulated time a
+second. The earlier estimate of 16 hours had taken its rate from the power
+check's workload run, which also records activity. IR drop was
+1.74% on VDD (11.0 mV at store macro 18, the easternmost column, which has no
+M9 strap over it) and 1.47% on VSS, and the deck ran clean on its 90 windows.
+Setup slack was +17.4 ps and hold +12.1 ps at sign-off. The mutant check
+stayed open at 24 of 30 (bar 26) and 17 of 20 in control logic. The project's
+own scripts all passed, as the next lines show.
+
+.. code-block:: text
+
+   utilization   core 62.3%, store band 49.2%, channels 28.1%, south 72.8%
+   hold share    2.78% of standard-cell area
+   SLVT share    9.74% of 117,770 cells
+   clock tree    SS skew clk_tx 34.9, clk_rx 45.0, clk_cfg 10.8, clk_scan 51.7 ps
+                 SS insertion 351.8, 350.3, 327.8, 323.3 ps; no clock pin over
+                 its slew limit at SS, TT or FF in either mode
+   hold report   worst hold by clock pair and macro +26.7 (SS), +19.5 (TT),
+                 +12.1 (FF) ps in func, +12.1 ps at FF in shift
+   scan shift    16 chains of 1,576 or 1,577 flops shift through
+   four-state    no control output unknown in 293 clk_tx cycles after reset
