@@ -1737,6 +1737,11 @@ module gmp_port_tb;
     registers(map);
   endtask
 
+  // The receive walk of the 80 slots and the 64 cycles after it take about
+  // 150 receive cycles from the COMMIT write, so 180 leaves room for the
+  // crossing and the clk_cfg phase
+  localparam int COMMIT_LEAD = 180;
+
   // Register tests on a running port whose map uses tributaries 0 to 5,
   // with tributary 3 in pass-through
   task automatic registers(input gmp_map map);
@@ -1789,11 +1794,20 @@ module gmp_port_tb;
                             write_response, read_response, write_period, read_period, data));
     end
 
-    // A slot with a tributary of 80 or more is unassigned: commit it
+    // A slot with a tributary of 80 or more is unassigned: commit it. The
+    // commit reaches the receive side COMMIT_LEAD cycles before its
+    // multiframe start, far outside the few cycles where either start may
+    // take it, so the walk and the wait after it must end before that start.
+    // Transmit leads receive, so it takes the commit a multiframe later.
+    while (mapper.cycles_to_multiframe() != COMMIT_LEAD) begin
+      @(posedge clk_rx);
+    end
     commit_count++;
     register_write(ADDRESS_COMMIT, 32'h1);
     register_expect(ADDRESS_COMMIT, 32'h1, 32'h1, "COMMIT pending");
     register_write(ADDRESS_COMMIT, 32'h1, SLVERR);
+    until_receive_frame(1);
+    register_expect(ADDRESS_COMMIT, 32'h3, 32'hFFFF_FFFF, "COMMIT after the receive multiframe start");
     wait_commit(3.0);
     register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after the second commit");
     register_write(ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0);
