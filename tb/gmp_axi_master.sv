@@ -8,6 +8,7 @@ module gmp_axi_master #(
 ) (
   input  logic        clock,
   input  logic        cfg_phase,
+  input  logic        scan_clock,
   output logic        awvalid,
   input  logic        awready,
   output logic [12:0] awaddr,
@@ -207,6 +208,48 @@ module gmp_axi_master #(
     end
     if (!completed && !abort) begin
       bench_error($sformatf("AXI read 0x%04x got no response in %0d clk_cfg periods", address, TIMEOUT_PERIODS));
+    end
+    release_bus();
+    accesses++;
+    busy = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Read in test mode
+  // --------------------------------------------------------------------------
+
+  // Every root runs on scan_clock, so the slave is sampled before each
+  // rising edge and driven after it, without cfg_phase.
+  task automatic scan_read(input logic [12:0] address, output logic [31:0] data, output logic [1:0] response,
+                           output bit completed);
+    int periods;
+    busy = 1'b1;
+    completed = 1'b0;
+    response = 2'bxx;
+    data = 'x;
+    @(posedge scan_clock);
+    #(DRIVE_DELAY_NS);
+    arvalid = 1'b1;
+    araddr = address;
+    rready = 1'b1;
+    periods = 0;
+    while (!completed && periods < 64) begin
+      @(negedge scan_clock);
+      sampled_arready = arready;
+      sampled_rvalid = rvalid;
+      sampled_rdata = rdata;
+      sampled_rresp = rresp;
+      @(posedge scan_clock);
+      #(DRIVE_DELAY_NS);
+      periods++;
+      if (arvalid && sampled_arready === 1'b1) begin
+        arvalid = 1'b0;
+      end
+      if (sampled_rvalid === 1'b1) begin
+        data = sampled_rdata;
+        response = sampled_rresp;
+        completed = 1'b1;
+      end
     end
     release_bus();
     accesses++;

@@ -49,6 +49,8 @@ module gmp_port_tb;
   logic clk_tx;
   logic clk_rx;
   logic clk_scan;
+  bit   clocks_held = 1'b0;
+  bit   scan_clock_enable = 1'b0;
   logic rst_tx_n;
   logic rst_rx_n;
   logic rst_cfg_n;
@@ -124,25 +126,26 @@ module gmp_port_tb;
   );
 
   gmp_axi_master axi (
-    .clock     (clk_tx),
-    .cfg_phase (cfg_phase),
-    .awvalid   (s_axil_awvalid),
-    .awready   (s_axil_awready),
-    .awaddr    (s_axil_awaddr),
-    .wvalid    (s_axil_wvalid),
-    .wready    (s_axil_wready),
-    .wdata     (s_axil_wdata),
-    .wstrb     (s_axil_wstrb),
-    .bvalid    (s_axil_bvalid),
-    .bready    (s_axil_bready),
-    .bresp     (s_axil_bresp),
-    .arvalid   (s_axil_arvalid),
-    .arready   (s_axil_arready),
-    .araddr    (s_axil_araddr),
-    .rvalid    (s_axil_rvalid),
-    .rready    (s_axil_rready),
-    .rdata     (s_axil_rdata),
-    .rresp     (s_axil_rresp)
+    .clock      (clk_tx),
+    .cfg_phase  (cfg_phase),
+    .scan_clock (clk_scan),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .awaddr     (s_axil_awaddr),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .wdata      (s_axil_wdata),
+    .wstrb      (s_axil_wstrb),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .bresp      (s_axil_bresp),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .araddr     (s_axil_araddr),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp)
   );
 
   gmp_rx_driver receive (
@@ -175,7 +178,9 @@ module gmp_port_tb;
     clk_tx = 1'b0;
     forever begin
       #(tx_period_ns / 2.0);
-      clk_tx = ~clk_tx;
+      if (!clocks_held || clk_tx) begin
+        clk_tx = ~clk_tx;
+      end
     end
   end
 
@@ -184,7 +189,21 @@ module gmp_port_tb;
     #(0.05 + 0.6 * ($urandom % 1000) / 1000.0);
     forever begin
       #(rx_period_ns / 2.0);
-      clk_rx = ~clk_rx;
+      if (!clocks_held || clk_rx) begin
+        clk_rx = ~clk_rx;
+      end
+    end
+  end
+
+  // Scan clock, only for the test mode check
+  localparam real SCAN_PERIOD_NS = 5.0;
+
+  initial begin
+    clk_scan = 1'b0;
+    forever begin
+      wait (scan_clock_enable);
+      #(SCAN_PERIOD_NS / 2.0);
+      clk_scan = ~clk_scan;
     end
   end
 
@@ -1849,6 +1868,71 @@ module gmp_port_tb;
     register_write(ADDRESS_ALARMS, 32'h1);
     register_expect(ADDRESS_ALARMS, 32'h0, 32'h1, "ALARMS after writing one");
     check_receive_counters("registers");
+    scan_clock_roots();
+  endtask
+
+  // test_mode selects clk_scan at every clock root. With clk_tx and clk_rx
+  // stopped, cfg_phase alternates and the AXI slave answers, and every
+  // output changes only at a rising edge of clk_scan.
+  task automatic scan_clock_roots();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    bit          done;
+    transmit.judge = 1'b0;
+    check_phase = 1'b0;
+    clocks_held = 1'b1;
+    #(4.0 * tx_period_ns);
+    test_mode = 1'b1;
+    scan_clock_enable = 1'b1;
+    done = 1'b0;
+    fork
+      begin
+        axi.scan_read(ADDRESS_ID, data, response, completed);
+        if (!completed || response !== OKAY || data !== ID_VALUE) begin
+          bench_error($sformatf("test mode: ID read on clk_scan ended %0d with %b and 0x%08x", completed, response, data));
+        end
+        repeat (4) begin
+          @(posedge clk_scan);
+        end
+        done = 1'b1;
+      end
+      scan_edge_check(done);
+    join
+    scan_clock_enable = 1'b0;
+  endtask
+
+  // Outputs are sampled after each edge of clk_scan: a falling edge must
+  // leave them as the rising edge before it set them.
+  task automatic scan_edge_check(ref bit done);
+    logic [BUS_BITS+42:0] after_rise;
+    logic [BUS_BITS+42:0] after_fall;
+    logic                 previous_phase;
+    int                   edges;
+    edges = 0;
+    previous_phase = cfg_phase;
+    while (!done) begin
+      @(posedge clk_scan);
+      #(SCAN_PERIOD_NS / 4.0);
+      after_rise = {tx_data, tx_valid, cfg_phase, s_axil_awready, s_axil_wready, s_axil_arready,
+                    s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, s_axil_rdata};
+      if (edges > 0 && cfg_phase === previous_phase) begin
+        bench_error($sformatf("test mode: cfg_phase stayed %b over a rising edge of clk_scan", cfg_phase));
+      end
+      previous_phase = cfg_phase;
+      @(negedge clk_scan);
+      #(SCAN_PERIOD_NS / 4.0);
+      after_fall = {tx_data, tx_valid, cfg_phase, s_axil_awready, s_axil_wready, s_axil_arready,
+                    s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, s_axil_rdata};
+      if (after_fall !== after_rise) begin
+        bench_error($sformatf("test mode: outputs changed at a falling edge of clk_scan, rvalid %b to %b, arready %b to %b",
+                              after_rise[34], after_fall[34], after_rise[38], after_fall[38]));
+      end
+      edges++;
+    end
+    if (edges < 8) begin
+      bench_error($sformatf("test mode: only %0d clk_scan cycles checked", edges));
+    end
   endtask
   // --------------------------------------------------------------------------
   // Checks that hold in every run
@@ -1935,7 +2019,6 @@ module gmp_port_tb;
     rst_tx_n = 1'b0;
     rst_rx_n = 1'b0;
     rst_cfg_n = 1'b0;
-    clk_scan = 1'b0;
     scan_in = '0;
     scan_en = 1'b0;
     test_mode = 1'b0;
