@@ -393,3 +393,17 @@ own scripts all passed, as the next lines show.
                  +12.1 (FF) ps in func, +12.1 ps at FF in shift
    scan shift    16 chains of 1,576 or 1,577 flops shift through
    four-state    no control output unknown in 293 clk_tx cycles after reset
+
+Two testbench changes then took the mutant check from 24 to 26 of 30. The
+alignment and registers run times a map commit 180 receive cycles before a
+multiframe start and checks that the receive side takes it at that start,
+which catches a map walk longer than its 80 slots. The same run ends in test
+mode with clk_scan at 5 ns and checks that every clock root runs on it, which
+catches an inverted scan clock at the configuration root. The lock, design,
+bench, coverage and mutant checks then passed at commit 8094fb5 (lines 97.8%,
+branches 96.9%, mutants 26 of 30 and 17 of 20). The survivors left are listed
+in the mutant report. For each of them no effect at the ports has been found
+by reasoning, but none of them is proved equivalent. The gate-level
+simulation on the final testbench and layout run 15 passed all 40 runs again
+(24 minutes with eight jobs, beside other runs). No single run of every check
+has been made on this state.
