@@ -85,3 +85,13 @@ min    = 451.0
 [[goal]]
 figure = "bench_tx_gbps"
 min    = 451.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: die 270.756 x 157.14 um, core 266.436 x 152.82 um, with
+# the frozen netlist's cells and macros at 62% of the core after placement.
+[[goal]]
+figure = "die_area_um2"
+max    = 42550.0
