@@ -106,8 +106,11 @@ CI_EQUIV_WALL = 1200
 
 # Every check of the sign-off command, then the project's own on the routed
 # layout, which it times on a fresh extraction. Both run before the verdict.
+# SIGNOFF_FLAGS passes --record after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: flow-finish flow-views
 	status=0; \
-	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
+	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_SPEF=build/checks/final.spef || status=1; \
 	exit $$status
