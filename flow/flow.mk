@@ -14,17 +14,13 @@ RTL_FILES      = $(sort $(RTL_PACKAGES)) $(wildcard rtl/lib/*.sv) \
 
 FLOW_COMMON    = flow/libraries.tcl flow/settings.tcl
 
-# Routed design and hand-off views.
+# Routed design.
 FINAL_FILES    = $(addprefix $(FLOW_DIR)/,final.odb final.def final.v final.spef final_func.sdc final_shift.sdc)
-VIEW_CORNERS   = slow typical fast
-FLOW_VIEWS     = $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/gmp_port.lef \
-                 $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/gmp_port_$(corner).lib) \
-                 $(FINAL_FILES)
 
 export FLOW_DIR
 
 .PHONY: flow-synth flow-floorplan flow-power-grid flow-scan flow-place flow-check flow-early flow-clean \
-        flow-cts flow-global-route flow-route flow-finish flow-views
+        flow-cts flow-global-route flow-route flow-finish flow-views views
 
 flow-synth:      $(FLOW_DIR)/synth.v
 flow-floorplan:  $(FLOW_DIR)/1_floorplan.odb
@@ -35,7 +31,7 @@ flow-cts:        $(FLOW_DIR)/5_cts.odb
 flow-global-route: $(FLOW_DIR)/6_global_route.odb
 flow-route:      $(FLOW_DIR)/8_eco_route.odb
 flow-finish:     $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
-flow-views:      $(FLOW_VIEWS)
+flow-views:      views
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -132,11 +128,50 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/routed_picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(READ_LAYOUT) flow/routed_picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
 
-# Timing views one corner a session, the abstract with the slow one.
-$(FLOW_DIR)/views/gmp_port_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/typical_corner.tcl $(FUNC_SDC)
-	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
 
-$(FLOW_DIR)/views/gmp_port.lef: $(FLOW_DIR)/views/gmp_port_slow.lib
+# Everything that chip integration takes, in one folder. The netlist is the
+# one that the equivalence check proves equal to the RTL.
+HANDOFF_DIR     ?= build/handoff
+VIEW_CORNERS     = slow typical fast
+HANDOFF_COPIES   = $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.odb .def .gds .v .spef)
+HANDOFF_SDC      = $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+HANDOFF_LIBERTY  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_VIEWS    = $(HANDOFF_COPIES) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
+                   $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.rpt
+
+views: $(HANDOFF_DIR)/SHA256SUMS
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+	@echo "views: PASS, $(words $(HANDOFF_VIEWS)) files in $(HANDOFF_DIR)"
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timer names the slow library in every set_driving_cell that it writes.
+# The hand-off copy leaves that name out, so that the file reads at every
+# corner. A constraint file that sources another would not stand alone.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/final_%.sdc
+	@mkdir -p $(@D)
+	@if grep -n '^[[:space:]]*source' $<; then echo "FAIL  $< sources another file"; exit 1; fi
+	@grep -q '^create_clock' $< || { echo "FAIL  $< creates no clock"; exit 1; }
+	sed 's/^\(set_driving_cell\) -library [^ ]*/\1/' $< > $@
+
+# Timing views one corner a session, the abstract and pin map with the slow
+# one.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
+                                     flow/views.tcl flow/typical_corner.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs
+	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_DB=$(FLOW_DIR)/final.odb VIEW_SPEF=$(FLOW_DIR)/final.spef \
+	    VIEW_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(LAYOUT) flow/views.tcl \
+	    > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+	@grep -q '^library (gmp_port_$*)' $@ || { echo "FAIL  no library in $@"; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.rpt: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib
 
 # ------------------------------------------------------------------------------
 # Checks

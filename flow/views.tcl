@@ -1,43 +1,175 @@
 # ------------------------------------------------------------------------------
 # views.tcl
-# Abstract and timing view of the routed block
+# Abstract and timing views of the routed block
 # ------------------------------------------------------------------------------
 
 source flow/libraries.tcl
 source flow/typical_corner.tcl
 
 set corner   $::env(VIEW_CORNER)
-set view_dir $flow_dir/views
+set view_dir $::env(VIEW_DIR)
+set work_dir $flow_dir/views
+file mkdir $view_dir $work_dir
+
+set corner_names {slow "SS, 0.63 V, 100 C" typical "TT, 0.70 V, 25 C" fast "FF, 0.77 V, 0 C"}
 
 # One corner a session: with several loaded, the fast view would take the
 # slow clock-to-output and hide hold at the top.
 foreach lib $corner_libs($corner) {
     read_liberty $lib
 }
-read_db $flow_dir/final.odb
-read_spef $flow_dir/final.spef
+read_db $::env(VIEW_DB)
+read_spef $::env(VIEW_SPEF)
 
-# The SDC's driving cells would be counted into every arc of the model, the
-# clock port's too, so the view is timed from a copy of the constraints
-# without them. The top adds its own drivers.
-file mkdir $view_dir
-set source [open constraints/gmp_port_func.sdc]
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The model is timed from the hand-off constraints without their driving
+# cells. A driving cell on the clock port is counted into every arc of the
+# model and makes hold at the top look better than flat timing. The top adds
+# its own drivers.
+set source [open $::env(VIEW_SDC)]
 set lines  [split [read $source] \n]
 close $source
-set view_sdc [open $view_dir/view_$corner.sdc w]
+set view_sdc $work_dir/view_$corner.sdc
+set output [open $view_sdc w]
 foreach line $lines {
     if {![string match set_driving_cell* $line]} {
-        puts $view_sdc $line
+        puts $output $line
     }
 }
-close $view_sdc
+close $output
+read_sdc $view_sdc
 
-set ::clock_tree_built 1
-read_sdc $view_dir/view_$corner.sdc
-set_propagated_clock [all_clocks]
+# ------------------------------------------------------------------------------
+# Ports that meet a macro
+# ------------------------------------------------------------------------------
 
-write_timing_model -library_name gmp_port_$corner $view_dir/gmp_port_$corner.lib
-
-if {$corner eq "slow"} {
-    write_abstract_lef $view_dir/gmp_port.lef
+proc is_macro_pin {pin} {
+    get_property [$pin instance] is_macro
 }
+
+set macro_ports {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {VDD VSS} || [llength [get_clocks -quiet $name]]} continue
+    if {[get_property $port direction] eq "input"} {
+        set reached [get_fanout -from $port -endpoints_only -trace_arcs enabled]
+    } else {
+        set reached [get_fanin -to $port -startpoints_only -trace_arcs enabled]
+    }
+    foreach pin $reached {
+        if {[get_property $pin is_port]} continue
+        if {[is_macro_pin $pin]} {
+            lappend macro_ports $name
+            break
+        }
+    }
+}
+puts "ports whose arcs start or end at a macro pin: [llength $macro_ports]"
+
+# ------------------------------------------------------------------------------
+# Timing view
+# ------------------------------------------------------------------------------
+
+set model $work_dir/model_$corner.lib
+write_timing_model -library_name gmp_port_$corner $model
+
+# Every figure of the model that rests on the macros' typical-only view is
+# named in its header.
+set estimates [list \
+    "The store and state macros (fakeregfile_128x64, fakeram7_128x64) have a" \
+    "typical timing view only. It serves at this corner with a derate of 0.90" \
+    "early and 1.10 late, so every figure below that rests on it is an estimate:" \
+    "" \
+    "  - the clock-tree path figures (min_clock_tree_path, max_clock_tree_path)," \
+    "    because the trees also drive the macros' clock pins, whose load is taken" \
+    "    from the typical view," \
+    "  - the cell area, which includes the 25 macros," \
+    "  - the arcs of every port whose paths start or end at a macro pin:"]
+if {[llength $macro_ports]} {
+    foreach name [lsort -dictionary $macro_ports] {
+        lappend estimates "      $name"
+    }
+} else {
+    lappend estimates "      none, since every port path ends or starts at a register."
+}
+lappend estimates "" "Every other figure comes from the kit's $corner corner libraries."
+
+set input [open $model]
+set body  [read $input]
+close $input
+set output [open $view_dir/gmp_port_$corner.lib w]
+puts $output "/*"
+puts $output " * gmp_port timing view, corner $corner ([dict get $corner_names $corner]), functional mode."
+puts $output " * Written by flow/views.tcl from the routed database, its extracted"
+puts $output " * parasitics and [file tail $::env(VIEW_SDC)] without set_driving_cell."
+puts $output " *"
+foreach line $estimates {
+    puts $output [string trimright " * $line"]
+}
+puts $output " */"
+puts -nonewline $output $body
+close $output
+
+# ------------------------------------------------------------------------------
+# Abstract and pin map
+# ------------------------------------------------------------------------------
+
+if {$corner ne "slow"} {
+    exit
+}
+
+# Every layer in use is blocked over the whole block, so chip signals are
+# routed around it and reach only the pins.
+write_abstract_lef -bloat_occupied_layers $view_dir/gmp_port.lef
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set pins  {}
+foreach bterm [$block getBTerms] {
+    set group [regsub {\[\d+\]$} [$bterm getName] {}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {[$box xMin] <= [$die xMin]} {
+                set edge west
+                set position $y
+            } elseif {[$box xMax] >= [$die xMax]} {
+                set edge east
+                set position $y
+            } elseif {[$box yMin] <= [$die yMin]} {
+                set edge south
+                set position $x
+            } elseif {[$box yMax] >= [$die yMax]} {
+                set edge north
+                set position $x
+            } else {
+                set edge over
+                set position $x
+            }
+            dict lappend pins [list $group [string tolower [$bterm getIoType]] $edge] [list $layer $position [$bterm getName]]
+        }
+    }
+}
+
+set report [open $view_dir/gmp_port_pins.rpt w]
+puts $report "Pins of gmp_port by group and edge, centres in um from the die's southwest corner"
+puts $report ""
+puts $report [format "%-24s %-7s %-6s %-8s %6s  %-20s %s" group dir edge layers shapes span pitch]
+foreach key [lsort -index 0 [dict keys $pins]] {
+    lassign $key group direction edge
+    set shapes    [dict get $pins $key]
+    set layers    [lsort -unique [lmap shape $shapes { lindex $shape 0 }]]
+    set positions [lsort -real [lmap shape $shapes { lindex $shape 1 }]]
+    set first     [lindex $positions 0]
+    set last      [lindex $positions end]
+    set pitch     [expr {[llength $positions] > 1 ? ($last - $first) / ([llength $positions] - 1) : 0.0}]
+    puts $report [format "%-24s %-7s %-6s %-8s %6d  %8.2f to %8.2f  %.3f" $group $direction $edge [join $layers ,] \
+        [llength $shapes] $first $last $pitch]
+}
+close $report
