@@ -104,7 +104,12 @@ check-clock-tree: $(if $(CHECK_SPEF),check-extract)
 	$(call run_sessions,clock_tree); \
 	exit $$overall
 
-check-hold-report: $(if $(CHECK_SPEF),check-extract)
+# The hold report reads any routed layout, a DEF in CHECK_LAYOUT with its SPEF
+# in CHECK_SPEF. CHECK_EXTRACT=0 takes that SPEF as it is, where it comes
+# from the same layout, in place of a fresh extraction into it.
+CHECK_EXTRACT  ?= 1
+
+check-hold-report: $(if $(and $(CHECK_SPEF),$(filter 1,$(CHECK_EXTRACT))),check-extract)
 	$(call run_sessions,hold_report); \
 	for session in $(CHECK_SESSIONS); do \
 	    cat $(CHECK_DIR)/hold_report/$$session.rpt 2>/dev/null || echo "Hold slack, $$session: no report"; echo; \

@@ -11,9 +11,13 @@ lassign [read_timing $block] mode corner
 set report_file     [require_env HOLD_REPORT]
 set expected_macros [expr {[info exists ::env(CHECK_MACROS)] && $::env(CHECK_MACROS) ne "" ? $::env(CHECK_MACROS) : 25}]
 
-# Enough for every endpoint of the design in one group.
-set all_paths 1000000
+# Enough for every endpoint of the design in one group. Endpoints closer
+# than the margin to a miss are counted apart.
+set all_paths   1000000
+set near_margin 10.0
 
+# Worst path of a group and its endpoints under the margin and below zero:
+# {slack startpoint endpoint near failing}, or nothing without a path.
 proc path_summary {arguments} {
     set ends [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 {*}$arguments]
     if {![llength $ends]} {
@@ -22,21 +26,28 @@ proc path_summary {arguments} {
     set worst {}
     foreach end $ends {
         if {$worst eq "" || [get_property $end slack] < [lindex $worst 0]} {
-            set worst [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+            set worst [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+                           [get_full_name [get_property $end endpoint]]]
         }
     }
+    set near    {}
     set failing {}
     foreach end [find_timing_paths -path_delay min -group_path_count $::all_paths -endpoint_path_count 1 \
-                     -slack_max 0 {*}$arguments] {
+                     -slack_max $::near_margin {*}$arguments] {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        if {[get_property $end slack] < $::near_margin} {
+            dict set near $endpoint 1
+        }
         if {[get_property $end slack] < 0} {
-            dict set failing [get_full_name [get_property $end endpoint]] 1
+            dict set failing $endpoint 1
         }
     }
-    list {*}$worst [dict size $failing]
+    list {*}$worst [dict size $near] [dict size $failing]
 }
 
 set report [open $report_file w]
 puts $report "Hold slack, mode $mode, corner $corner"
+puts $report "Endpoints counted under $near_margin ps and below 0 ps"
 puts $report ""
 set violations 0
 set worst_slack {}
@@ -53,17 +64,17 @@ proc record {worst count} {
 # Clock pairs
 # ------------------------------------------------------------------------------
 
-puts $report [format "%-10s %-10s %12s %10s  %s" launch capture worst_ps violations worst_endpoint]
+puts $report [format "%-9s %-9s %9s %6s %6s  %s" launch capture worst_ps <10ps <0ps "startpoint -> endpoint"]
 foreach launch [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     foreach capture [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         set summary [path_summary [list -from [get_clocks $launch] -to [get_clocks $capture]]]
         if {![llength $summary]} {
-            puts $report [format "%-10s %-10s %12s %10s" $launch $capture "no path" -]
+            puts $report [format "%-9s %-9s %9s %6s %6s" $launch $capture "no path" - -]
             continue
         }
-        lassign $summary worst endpoint count
+        lassign $summary worst start end near count
         record $worst $count
-        puts $report [format "%-10s %-10s %12.1f %10d  %s" $launch $capture $worst $count $endpoint]
+        puts $report [format "%-9s %-9s %9.1f %6d %6d  %s -> %s" $launch $capture $worst $near $count $start $end]
     }
 }
 puts $report ""
@@ -82,7 +93,7 @@ if {[llength $macros] != $expected_macros} {
     abort "macros found [llength $macros], expected $expected_macros"
 }
 
-puts $report [format "%-44s %-20s %6s %12s %10s  %s" macro master pins worst_ps violations worst_pin]
+puts $report [format "%-44s %-18s %5s %9s %6s %6s  %s" macro master pins worst_ps <10ps <0ps "startpoint -> pin"]
 set macro_pins 0
 foreach entry [lsort -dictionary -index 0 $macros] {
     lassign $entry name master
@@ -103,13 +114,13 @@ foreach entry [lsort -dictionary -index 0 $macros] {
     incr macro_pins [llength $data_inputs]
     set summary [path_summary [list -to $data_inputs]]
     if {![llength $summary]} {
-        puts $report [format "%-44s %-20s %6d %12s %10s" $name $master [llength $data_inputs] "no path" -]
+        puts $report [format "%-44s %-18s %5d %9s %6s %6s" $name $master [llength $data_inputs] "no path" - -]
         continue
     }
-    lassign $summary worst endpoint count
+    lassign $summary worst start end near count
     record $worst $count
-    puts $report [format "%-44s %-20s %6d %12.1f %10d  %s" $name $master [llength $data_inputs] $worst $count \
-        [lindex [split $endpoint /] end]]
+    puts $report [format "%-44s %-18s %5d %9.1f %6d %6d  %s -> %s" $name $master [llength $data_inputs] $worst \
+        $near $count $start [lindex [split $end /] end]]
 }
 close $report
 note "report $report_file, [llength $macros] macros with $macro_pins data input pins"
