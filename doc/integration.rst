@@ -12,27 +12,22 @@ gmp_port Integration Notes
 
 gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
-side. Its core is about 230 × 115 µm, with the long side east-west, and the
-outline given in its LEF view is fixed at RTL freeze. Its ports, stream format
-and registers are specified in the gmp_port Interface, and its structure in
-the gmp_port Specification.
+side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
+outline is fixed at RTL freeze. It holds about 118,000 cells and 25 SRAM
+macros in ASAP7. Its ports, stream format and registers are specified in the
+gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
+Specification.
 
-The pins are grouped by edge, as the next table shows.
-
-============ ============================================== ========= ======
-Edge         Pins                                           Layers    Count
-============ ============================================== ========= ======
-West         rx_data, rx_valid, rx_frame_start              M4, M6    325
-East         tx_data, tx_valid, tx_multiframe_start         M4, M6    322
-South        s_axil ports, cfg_phase, scan ports            M5, M7    143
-Southwest    clk_tx, clk_rx, clk_scan, the three resets     M5, M7    6
-============ ============================================== ========= ======
-
-The receive and transmit pins lie along the southern 48 µm of their edges,
-in lane order from south to north. The power pins are the M9 straps.
+The block is not yet signed off. Figures in these notes come from layout
+run 15, the best routed layout so far, and from the sign-off command's run on
+it. Each table that holds such figures names its source, and all of them are
+taken again from the final layout.
 
 2. Clocks
 =========
+
+2.1 Clock inputs
+----------------
 
 The block takes three clocks at its southwest corner. clk_tx at 1.41 GHz comes
 from the chip synthesizer and is the main clock. clk_rx at 1.41 GHz ±100 ppm is
@@ -46,30 +41,60 @@ clk_cfg is clk_tx divided by two inside the block and is not a port. It runs
 through a transmit reset alone and a configuration reset alone, and stops low
 only while rst_tx_n and rst_cfg_n are both asserted.
 
-The port budgets count from the mean clock arrival at the block's port
-registers, and the Liberty views give that insertion delay for each clock. The
-chip's clock trees must be balanced so that the deframer's and the framer's
-registers see their clock at that same time. The block's trees are built to a
-target of about 320 ps at SS, within the specification's 380 ps.
+2.2 Insertion delay
+-------------------
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip's trees must be balanced to that arrival. The deframer's launching
+registers must see clk_rx, and the framer's registers clk_tx, at the time at
+which the block's registers see them, which is the block's clock pin plus the
+mean arrival below. A chip tree that treats the block's clock pin as a sink
+therefore gives it this insertion delay at the corner at which the tree is
+built. The Liberty views carry the same clock paths inside their arcs, so a
+timer at the top needs nothing more.
+
+The next table gives the mean arrival from each clock pin at each corner, as
+the sign-off command measured it on layout run 15. clk_cfg is counted from the
+clk_tx pin, and clk_scan in shift mode.
+
+========= ========= ========= ========= =============================
+Clock     SS        TT        FF        Port registers from the mean
+========= ========= ========= ========= =============================
+clk_rx    311.1 ps  241.7 ps  205.6 ps  8.7 ps at SS, 5.8 ps at FF
+clk_tx    317.0 ps  247.1 ps  210.9 ps  9.1 ps at SS, 12.9 ps at FF
+clk_cfg   314.9 ps  240.6 ps  201.4 ps  2.8 ps at SS, 2.9 ps at FF
+clk_scan  280.5 ps  217.7 ps  185.0 ps  18.4 ps at SS, 16.5 ps at FF
+========= ========= ========= ========= =============================
+
+The farthest clk_tx port register at TT and FF is the second stage of the
+rst_tx_n level synchronizer, which has no hold check at its port. The latest
+sinks lie in the store band, and the block's own clock check on the same
+layout gave an insertion of at most 351.8 ps for clk_tx, 350.3 ps for clk_rx,
+327.8 ps for clk_cfg and 323.3 ps for clk_scan at SS, with skew of 34.9, 45.0,
+10.8 and 51.7 ps, all within the specification's limits.
+
+2.3 Configuration phase
+-----------------------
 
 The AXI4-Lite ports are timed on clk_cfg. A master that runs on clk_tx must act
-only on the rising edges of clk_cfg, and cfg_phase shows them. cfg_phase is high
-in the clk_tx cycle that starts a clk_cfg period. The master registers
-cfg_phase on clk_tx and uses the registered value as the enable of every
-register that drives or samples the AXI4-Lite ports. The enabled edges are then
-exactly the rising edges of clk_cfg, and the ports meet their 710 ps budgets.
-A master that divides clk_tx on its own cannot know the phase, so it must not
-drive these ports.
+only on the rising edges of clk_cfg, and cfg_phase shows them. cfg_phase is a
+clk_tx register output that is high in the clk_tx cycle that starts a clk_cfg
+period, and low while the divider is held. The master registers cfg_phase on
+clk_tx and uses the registered value as the enable of every register that
+drives or samples the AXI4-Lite ports. The enabled edges are then exactly the
+rising edges of clk_cfg, and the ports meet their 710 ps budgets. cfg_phase
+itself has the budget of the transmit outputs. A master that divides clk_tx on
+its own cannot know the phase, so it must not drive these ports.
 
 3. Resets
 =========
 
 The three resets are active low and asserted asynchronously, and the block
 releases each one through a synchronizer in every domain that it reaches. Each
-must be asserted for at least 11.35 ns, which is 16 clk_tx periods, with
-clk_tx running, and rst_rx_n also with clk_rx running. A reset that is
-released while its clock is stopped is released inside the block when the
-clock starts.
+must be asserted for at least 11.35 ns, which is 16 clk_tx periods or 8
+clk_cfg periods, with clk_tx running, and rst_rx_n also with clk_rx running. A
+reset that is released while its clock is stopped is released inside the
+block when the clock starts.
 
 Any order and any overlap of the three resets is allowed. At power-on all
 three are asserted together, which also clears the committed slot map. A
@@ -77,13 +102,43 @@ practical order is to release rst_tx_n and rst_cfg_n first, program the block,
 and release rst_rx_n once clk_rx is stable. The effect of each reset alone is
 specified in the gmp_port Interface, section 10. Software learns that a side
 is ready from the STATUS register. In shift mode the three resets must be held
-high, so that no reset synchronizer clears while the chains shift.
+high, so that no reset synchronizer changes state while the chains shift.
 
-4. Port timing
+4. Pins
+=======
+
+The signal pins stand on the die's edges, in lane order from south to north on
+the west and east edges. The next table gives each group with its edge,
+layers and the span of its pin centres along that edge, measured from the
+die's southwest corner, as placed in layout run 15.
+
+=============================== ======= ====== ======= ===================
+Group                           Edge    Count  Layers  Span (µm)
+=============================== ======= ====== ======= ===================
+rx_frame_start, rx_valid        West    5      M4, M6  58.86 to 64.14
+rx_data                         West    320    M4, M6  62.41 to 86.93
+tx_valid                        East    1      M6      69.52
+tx_data                         East    320    M4, M6  64.91 to 86.70
+tx_multiframe_start             East    1      M4      14.22
+clk_tx, clk_rx, clk_scan        South   3      M5, M7  11.82 to 11.92
+rst_tx_n, rst_rx_n, rst_cfg_n   South   3      M5, M7  11.66 to 11.79
+scan_en, test_mode              South   2      M5, M7  14.22
+cfg_phase                       South   1      M7      16.02
+scan_in                         South   16     M5, M7  14.32 to 256.53
+scan_out                        South   16     M5, M7  120.30 to 121.26
+s_axil ports                    South   108    M5, M7  154.57 to 206.48
+=============================== ======= ====== ======= ===================
+
+``make views`` writes the full map, group by group, to
+``build/handoff/gmp_port_pins.rpt``. The power pins are described in
+section 7.
+
+5. Port timing
 ==============
 
 The budgets below are measured at the block's pins from the mean clock arrival
-at its port registers, and they include the setup and hold of those registers.
+at its registers, and they include the setup and hold of the port registers.
+They are the specification's, as the block's constraints state them.
 
 ==================== ========== ================================= =====================
 Group                Clock      Budget                            Hold
@@ -93,70 +148,258 @@ Transmit outputs     clk_tx     Output delay 280 ps               Framer hold 15
 Marker input         clk_tx     Input delay 320 ps                0 ps
 AXI4-Lite inputs     clk_cfg    Input delay 710 ps                0 ps
 AXI4-Lite outputs    clk_cfg    Output delay 710 ps               0 ps
+Scan ports in shift  clk_scan   Input and output delay 1000 ps    0 ps
 ==================== ========== ================================= =====================
 
 The receive inputs are rx_data, rx_valid and rx_frame_start, and the transmit
 outputs are tx_data, tx_valid and cfg_phase. The marker input is
-tx_multiframe_start.
+tx_multiframe_start. In functional mode the scan ports are idle and timed
+against clk_tx at a fifth of its period.
 
-The block's constraints take a BUFx4 of the kit as the driver of every input
-and a load of 4 fF on every output. A driver or load beyond these must be
-agreed, because it changes the margins. The receive inputs and transmit
-outputs close with about 8 ps of hold margin when the block's port registers
-are within 10 ps of their mean, which the block's clock tree ensures. The
-inputs with a hold budget of 0 ps carry delay cells inside the block.
+The block's constraints take a BUFx4 of the kit as the driver of every input,
+a BUFx8 as the driver of each clock, and a load of 4 fF on every output. A
+driver or load beyond these must be agreed, because it changes the margins.
+The receive inputs and transmit outputs close with about 8 ps of hold margin
+when the block's port registers are within 10 ps of their mean. The inputs
+with a hold budget of 0 ps carry hold buffers inside the block.
 
-5. Scan
+The worst output paths of layout run 15, as the sign-off command timed them in
+functional mode, are given next.
+
+==================== ========== ========== ==========
+Check                SS         TT         FF
+==================== ========== ========== ==========
+Output setup slack   46.2 ps    136.4 ps   189.7 ps
+Output hold slack    107.0 ps   63.8 ps    38.8 ps
+==================== ========== ========== ==========
+
+6. Scan
 =======
 
-The block has 16 scan chains, from scan_in to scan_out, stitched by location
-after placement. Chains cross clock domains, with a lockup latch at each
-crossing. In shift mode test_mode and scan_en are 1 and every register shifts
-on clk_scan at up to 200 MHz. test_mode selects clk_scan at every clock root of
-the block, clk_cfg included, so the divider takes no part in shift. Capture
-with scan_en at 0 and test_mode at 1 runs on clk_scan but is not a signed-off
-mode. A shift simulation of every chain is part of the block's sign-off. In
-functional operation test_mode and scan_en must be held at 0.
+The block has 16 scan chains, stitched by location after placement. In shift
+mode test_mode and scan_en are 1 and every register shifts on clk_scan at up
+to 200 MHz. test_mode selects clk_scan at every clock root of the block,
+clk_cfg included, so the divider takes no part in shift. A chain that passes
+from one clock domain to another has a lockup latch at each crossing, which
+takes the bit in the low phase of clk_scan after the launching edge. The kit's
+scan flop has only an inverting output, so a chain passes a bit either true or
+inverted. Capture with scan_en at 0 and test_mode at 1 runs on clk_scan but is
+not a signed-off mode. In functional operation test_mode and scan_en must be
+held at 0.
 
-6. Power
+The chains of layout run 15 are listed below, as the scan shift simulation of
+the block's own checks traced them. A chain's output port is not always the
+one of its input's index.
+
+======= ============ ============= ======= ================ ==========
+Chain   Input        Output        Flops   Lockup latches   Polarity
+======= ============ ============= ======= ================ ==========
+0       scan_in[0]   scan_out[15]  1577    1                Inverted
+1       scan_in[1]   scan_out[1]   1576    3                True
+2       scan_in[2]   scan_out[5]   1576    2                True
+3       scan_in[3]   scan_out[6]   1576    3                True
+4       scan_in[4]   scan_out[3]   1576    3                True
+5       scan_in[5]   scan_out[10]  1576    3                True
+6       scan_in[6]   scan_out[4]   1576    3                True
+7       scan_in[7]   scan_out[11]  1576    2                True
+8       scan_in[8]   scan_out[12]  1576    2                True
+9       scan_in[9]   scan_out[2]   1576    2                True
+10      scan_in[10]  scan_out[0]   1577    2                Inverted
+11      scan_in[11]  scan_out[13]  1577    3                Inverted
+12      scan_in[12]  scan_out[14]  1577    2                Inverted
+13      scan_in[13]  scan_out[7]   1576    3                True
+14      scan_in[14]  scan_out[8]   1576    3                True
+15      scan_in[15]  scan_out[9]   1576    3                True
+======= ============ ============= ======= ================ ==========
+
+The chains hold 25,220 scan flops and 40 lockup latches. A bit reaches its
+output 1,575 or 1,576 shift cycles after it enters, so a load takes 1,577
+cycles. The simulation shifted a random pattern through every chain of the
+routed netlist and saw each bit at its output at that count.
+
+7. Power
 ========
 
+7.1 Supply pins
+---------------
+
 The block has one supply pair, VDD and VSS, with no power domains and no power
-switches. The power pins are the M9 straps of its mesh, at a pitch of 10.8 µm,
-and the chip's grid must connect to them along their length. M8 and M9 carry
-only power inside the block. The LEF view blocks M1 to M9 over the whole block
-apart from the pins, so chip signals are routed around it.
+switches. Its power pins are the M9 straps of its mesh, which run north-south
+over the whole height of the core. M8 and M9 carry only power inside the
+block. The next table gives the straps of layout run 15, from its LEF view.
 
-The static IR analysis takes 2.0 mW for each of the 20 store macros and for
-the dual-clock context macro, 1.0 mW for each of the four single-port state
-macros, and the logic's power from the testbench's workload run. The
-specification allows the block 2% of the supply on each rail, measured from its
-M9 pins, and the estimate is about 9 mV of the 12.6 mV at 0.63 V. The chip's
-drop up to the block's pins adds to this, so the chip must budget its own
-share separately. The north band, which holds the store, draws about two thirds
-of the block's current.
+======= ======== ======== ========= ============================ ==================
+Net     Straps   Width    Pitch     Centres, x (µm)              Extent, y (µm)
+======= ======== ======== ========= ============================ ==================
+VDD     24       1.6 µm   10.8 µm   10.16 to 258.56              2.151 to 154.989
+VSS     25       1.6 µm   10.8 µm   7.56 to 266.76               2.151 to 154.989
+======= ======== ======== ========= ============================ ==================
 
-7. Hand-off views
+The chip's grid must join every strap along its whole length, with M9 straps
+of its own laid over the block's at the same pitch and offsets, or with vias
+from the layer above along each strap. The block's IR analysis feeds each
+strap along its length in this way. A chip grid that reaches the straps only
+at a few points, or misses some of them, gives a larger drop than the figure
+below. The LEF view blocks every layer from M1 to M9 over the whole outline,
+so chip signals are routed around the block, and the chip's own M8 and M9
+straps stop at the block's edge except where they lie over its pins.
+
+7.2 IR drop
+-----------
+
+The static IR analysis takes the power of the workload run at SS, with full
+traffic on both sides. Each macro's power is its Liberty power at the run's
+activity plus the specification's 2.0 mW for each store macro and the
+dual-clock context macro and 1.0 mW for each single-port state macro. The
+fakeram views have a typical power view only and are not the memories that
+the chip will use, so these additions make the figure conservative. The next
+table gives the figures of the sign-off command's run on layout run 15, for
+the window from 87,479.5 ns to 112,446.2 ns of the workload run.
+
+============================================ ============================================
+Figure                                       Value
+============================================ ============================================
+Power of the block                           296.7 mW
+Macro power, all 25 macros                   224.2 mW
+Each store macro and the context macro       7.7 mW from Liberty + 2.0 mW = 9.7 mW
+Each state macro                             3.9 mW from Liberty + 1.0 mW = 4.9 mW
+Worst drop on VDD                            11.0 mV, 1.74%, at store macro 18
+Worst drop on VSS                            9.3 mV, 1.47%, at a clock buffer of the band
+============================================ ============================================
+
+The specification allows 2% of the 0.63 V supply, 12.6 mV, on each rail,
+measured from the block's M9 pins. The chip's drop up to those pins adds to
+this, so the chip must budget its own share separately. The worst drop lies at
+the easternmost store column, which has no M9 strap over it.
+
+8. Hand-off views
 =================
 
-The views below are built from the block's own checkout by its Makefile.
+8.1 Building the views
+----------------------
 
-======================== ==========================================================
-View                     Contents
-======================== ==========================================================
-GDS                      Routed layout, macros as references (see below)
-LEF                      Outline, pins, blockages on M1 to M9
-Liberty                  Timing of the block at SS, TT and FF, with clock insertion
-Netlist                  Routed Verilog netlist with scan chains
-SPEF                     Extracted parasitics at each corner
-SDC                      Constraints for func and for shift
-Reports                  Hold by clock pair and macro at every corner, hold-buffer
-                         share
-======================== ==========================================================
+``make views`` builds every view into ``build/handoff/`` from the routed
+design of the flow, after ``make signoff`` or ``make flow-finish`` has made
+it, and writes a ``SHA256SUMS`` file beside them. ``make signoff`` builds them
+too. The views read nothing outside the block's checkout and the kit. The next
+table lists them.
+
+========================= ===================================================================
+File                      Contents
+========================= ===================================================================
+gmp_port.odb              Routed database of the layout tool
+gmp_port.def              The same routed design as DEF, for tools that read no database
+gmp_port.gds              Routed layout, macros as references without geometry
+gmp_port.lef              Abstract with outline, pins and blockages on M1 to M9
+gmp_port_slow.lib         Timing view at SS, 0.63 V, 100 °C, functional mode
+gmp_port_typical.lib      Timing view at TT, 0.70 V, 25 °C, functional mode
+gmp_port_fast.lib         Timing view at FF, 0.77 V, 0 °C, functional mode
+gmp_port.v                Routed netlist with scan chains, without fill and tap cells
+gmp_port.spef             Parasitics extracted from the routed layout
+gmp_port_func.sdc         Constraints of the functional mode
+gmp_port_shift.sdc        Constraints of the scan shift mode
+gmp_port_pins.rpt         Pin map by group, edge and layer
+========================= ===================================================================
+
+The netlist is the one that ``make equivalence`` proves equal to the RTL,
+with scan_en and test_mode at 0. The sign-off command's rtl and equivalence
+checks read the same routed database through its DEF. The SPEF comes from the
+kit's single set of extraction rules and serves all three corners.
+
+The constraint files are those that the timer writes for the routed design, so
+they stand alone and name each port's clock reference pin. The timer names the
+slow library in every set_driving_cell, and the hand-off copy leaves that name
+out, so that the files read at every corner. The build fails if either file
+sources another.
+
+Each timing view is written in a session of its own, with only its corner's
+libraries loaded, because with several corners in one session the fast view
+takes the slow clock-to-output and hides hold misses at the top. The views are
+written from the functional constraints without their driving cells, because
+a driving cell on the clock port is counted into every arc of the model and
+makes hold at the top look better than flat timing. The top supplies its own
+drivers. Path exceptions that name a -through or -to point are left out of the
+model, which can only make it tighter. Scan shift has no timing view, and is
+timed at the top from the shift constraints on the netlist and SPEF.
+
+8.2 Estimates in the timing views
+---------------------------------
 
 The store and state macros are the kit's fakeram views, which have a typical
-timing view only and no layout. The GDS therefore refers to the macros by name
-without their geometry, which the chip supplies with the memories that it
-uses. Their timing in the block's Liberty views carries a 10% derate and is an
-estimate. The README of the block states whether the design
-is signed off and lists every target against its measured figure.
+timing view only. It serves at every corner with a derate of 0.90 early and
+1.10 late. The figures of the Liberty views that rest on it are estimates, and
+each view's header says so. They are the clock-tree path figures, because the
+trees also drive the macros' clock pins, whose load comes from the typical
+view, and the cell area, which includes the macros. No port arc rests on a
+macro, because every port path starts or ends at a register, which the view
+script checks for each port at each corner.
+
+9. Hold
+=======
+
+9.1 Hold report
+---------------
+
+``make check-hold-report`` times the routed layout at SS, TT and FF in both
+modes, one session for each, and writes ``build/checks/hold_by_pair_macro.rpt``.
+For every launch and capture clock pair, and for the data input pins of each of
+the 25 macros, it gives the worst hold slack with the startpoint and endpoint
+of its path, the count of endpoints under 10 ps and the count below 0 ps. It
+fails on any endpoint below 0 ps. It reads any routed layout, a DEF in
+CHECK_LAYOUT and its parasitics in CHECK_SPEF, for example::
+
+    make check-hold-report CHECK_LAYOUT=build/handoff/gmp_port.def \
+        CHECK_SPEF=build/handoff/gmp_port.spef CHECK_EXTRACT=0
+
+Without CHECK_EXTRACT=0 the layout is first extracted again into CHECK_SPEF.
+A layout database is turned into a DEF by ``make check-layout-def``.
+
+The next table gives the worst hold slack and the endpoints under 10 ps of
+layout run 15 in each mode and corner, timed on the parasitics of the block's
+own extraction.
+
+======= ========== ========== ========== =====================
+Mode    SS         TT         FF         Endpoints under 10 ps
+======= ========== ========== ========== =====================
+func    26.7 ps    19.5 ps    12.1 ps    0 at every corner
+shift   26.3 ps    19.5 ps    12.1 ps    0 at every corner
+======= ========== ========== ========== =====================
+
+The macro input pins hold with far more margin, at least 310.2 ps in
+functional mode at FF, because their registers launch on the falling edge.
+
+9.2 Hold-buffer share
+---------------------
+
+The specification allows hold buffers and delay cells up to 7% of the
+standard-cell area. Delay cells are the kit's HB cells, which count wherever
+they stand, because synthesis and setup repair never choose them. Hold
+buffers are the buffers that hold repair inserts, which it names ``hold``
+followed by a number. They are told from the buffers of the clock tree, of
+slew and fanout repair, of setup repair and of the ports by that name, since
+those steps give their cells other names. The standard-cell area counts every
+cell but the macros, tap, fill and decap cells.
+
+``make check-hold-share`` measures the share on a routed layout, a DEF in
+CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
+HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
+its buffers otherwise. On layout run 15 it counted 6,305 hold buffers of
+494.9 µm² and no delay cell, against 17,811.0 µm² of standard cells, so the
+share is 2.78%.
+
+10. Typical-only memory views
+=============================
+
+The kit's fakeram memories stand in for the chip's memories. They have a
+typical timing and power view only and no layout. The following rest on them
+and are estimates until the chip's memories replace them:
+
+* every timing path that starts or ends at a macro pin, at every corner, with
+  the 10% derate above, in the block's sign-off and in its hold report,
+* the clock-tree path figures and the area of the block's Liberty views,
+* the macro power and therefore the IR drop of section 7.2,
+* the GDS, which refers to the macros by name without their geometry, and
+  the layout checks, which take the macros as black boxes at their LEF pins.
+
+The chip must supply the memories' layout in its GDS merge, and time the
+block again with the memories' own views once it has them.
