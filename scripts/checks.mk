@@ -168,4 +168,8 @@ check-own-faults:
 	    && $(CHECK_DIR)/faults/scan_shift/obj/scan_shift +verilator+rand+reset+2,gmp_port_own:scan_shift_chain1)
 	$(call expect_failure,four_state,$(FOUR_STATE_SIMULATION) --top four_state_tb tests/cases/unreset_valid.sv \
 	    tests/four_state_tb.sv,gmp_port_own:four_state)
+	$(call expect_failure,handoff_sdc,rm -rf $(CHECK_DIR)/faults/handoff && mkdir -p $(CHECK_DIR)/faults/flow \
+	    && cp constraints/gmp_port_func.sdc $(CHECK_DIR)/faults/flow/final_func.sdc \
+	    && $(MAKE) --no-print-directory $(CHECK_DIR)/faults/handoff/gmp_port_func.sdc FLOW_DIR=$(CHECK_DIR)/faults/flow \
+	    HANDOFF_DIR=$(CHECK_DIR)/faults/handoff -o $(CHECK_DIR)/faults/flow/final_func.sdc,sources another file)
 	$(call expect_failure,decision_latency,python3 scripts/decision_latency.py tests/cases/decision_unbounded.sv,gmp_port_own:decision_latency)
