@@ -20,8 +20,8 @@ Specification.
 
 The block is not yet signed off. Figures in these notes come from layout
 run 15, the best routed layout so far, and from the sign-off command's run on
-it. Each table that holds such figures names its source, and all of them are
-taken again from the final layout.
+it. Each table or sentence that gives such a figure names its run, and every
+one of them is to be taken again from the final layout.
 
 2. Clocks
 =========
@@ -365,8 +365,9 @@ func    26.7 ps    19.5 ps    12.1 ps    0 at every corner
 shift   26.3 ps    19.5 ps    12.1 ps    0 at every corner
 ======= ========== ========== ========== =====================
 
-The macro input pins hold with far more margin, at least 310.2 ps in
-functional mode at FF, because their registers launch on the falling edge.
+In the same run the macro input pins held with far more margin, at least
+310.2 ps in functional mode at FF, because their registers launch on the
+falling edge.
 
 9.2 Hold-buffer share
 ---------------------
