@@ -104,7 +104,12 @@ check-clock-tree: $(if $(CHECK_SPEF),check-extract)
 	$(call run_sessions,clock_tree); \
 	exit $$overall
 
-check-hold-report: $(if $(CHECK_SPEF),check-extract)
+# The hold report reads any routed layout, a DEF in CHECK_LAYOUT with its SPEF
+# in CHECK_SPEF. CHECK_EXTRACT=0 takes that SPEF as it is, where it comes
+# from the same layout, in place of a fresh extraction into it.
+CHECK_EXTRACT  ?= 1
+
+check-hold-report: $(if $(and $(CHECK_SPEF),$(filter 1,$(CHECK_EXTRACT))),check-extract)
 	$(call run_sessions,hold_report); \
 	for session in $(CHECK_SESSIONS); do \
 	    cat $(CHECK_DIR)/hold_report/$$session.rpt 2>/dev/null || echo "Hold slack, $$session: no report"; echo; \
@@ -163,4 +168,8 @@ check-own-faults:
 	    && $(CHECK_DIR)/faults/scan_shift/obj/scan_shift +verilator+rand+reset+2,gmp_port_own:scan_shift_chain1)
 	$(call expect_failure,four_state,$(FOUR_STATE_SIMULATION) --top four_state_tb tests/cases/unreset_valid.sv \
 	    tests/four_state_tb.sv,gmp_port_own:four_state)
+	$(call expect_failure,handoff_sdc,rm -rf $(CHECK_DIR)/faults/handoff && mkdir -p $(CHECK_DIR)/faults/flow \
+	    && cp constraints/gmp_port_func.sdc $(CHECK_DIR)/faults/flow/final_func.sdc \
+	    && $(MAKE) --no-print-directory $(CHECK_DIR)/faults/handoff/gmp_port_func.sdc FLOW_DIR=$(CHECK_DIR)/faults/flow \
+	    HANDOFF_DIR=$(CHECK_DIR)/faults/handoff -o $(CHECK_DIR)/faults/flow/final_func.sdc,sources another file)
 	$(call expect_failure,decision_latency,python3 scripts/decision_latency.py tests/cases/decision_unbounded.sv,gmp_port_own:decision_latency)
