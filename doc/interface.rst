@@ -446,9 +446,12 @@ bits 0 and 1 are both 1 (section 9).
 The IMP_LOW and IMP_HIGH addresses of all tributaries write one pair of staging
 registers, by byte strobe. A write to IMP_HIGH[t] then stores both staging
 words as the program of tributary t, so software writes IMP_LOW[t] first and
-then IMP_HIGH[t], each with all strobes set. A read of IMP_LOW[t] or
-IMP_HIGH[t] returns the stored program of tributary t, never the staging
-registers.
+then IMP_HIGH[t], each with all strobes set. A write with partial strobes
+changes only the strobed bytes of its staging register, and the other bytes
+keep their staged value, whatever the program of the addressed tributary
+holds. A write with no strobe set changes neither staging register nor any
+program. A read of IMP_LOW[t] or IMP_HIGH[t] returns the stored program of
+tributary t, never the staging registers.
 
 9. AXI4-Lite behaviour
 ======================
@@ -511,7 +514,8 @@ the effect of each reset alone.
    * - rst_tx_n
      - tx_valid and tx_data go to 0 at the first clk_tx rising edge after
        rst_tx_n falls. UNDERFLOWS, TX_JC, the impairment
-       programs, the rate counters, the integrators and the held values clear,
+       programs and their staging registers, the rate counters, the
+       integrators and the held values clear,
        and every store restarts. The transmit side takes the committed map
        again at its first multiframe start. While a commit is pending after
        the reset, every tributary is held until the release. Transmit ready

@@ -48,6 +48,7 @@ module config_regs import gmp_pkg::*; (
   output logic                   transmit_access_write,
   output logic [10:0]            transmit_access_address,
   output logic [31:0]            transmit_access_write_data,
+  output logic [3:0]             transmit_access_write_strobe,
   input  logic                   transmit_access_done,
   input  logic [31:0]            transmit_access_read_data,
 
@@ -102,7 +103,6 @@ module config_regs import gmp_pkg::*; (
   logic [12:0] access_address;
   logic [31:0] access_write_data;
   logic [3:0]  access_write_strobe;
-  logic        merge_pending;
 
   logic        awready;
   logic        wready;
@@ -165,10 +165,8 @@ module config_regs import gmp_pkg::*; (
   logic        transmit_status_mapped;
   logic        commit_write;
   logic        commit_allowed;
-  logic        full_strobe;
   logic [10:0] transmit_address;
   logic [31:0] local_read_data;
-  logic [31:0] merged_write_data;
 
   // ==========================================================================
   // Status crossings
@@ -293,8 +291,6 @@ module config_regs import gmp_pkg::*; (
   // handshake before it becomes ready, so the copy must not change then.
   assign commit_allowed = !commit_pending && receive_available && transmit_available;
 
-  assign full_strobe = access_write_strobe == 4'hF;
-
   // Local read multiplexer
   always_comb begin
     local_read_data = '0;
@@ -332,15 +328,6 @@ module config_regs import gmp_pkg::*; (
     end
   end
 
-  // Byte merge for partial transmit writes
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      merged_write_data[8*i +: 8] = access_write_strobe[i]
-                                  ? access_write_data[8*i +: 8]
-                                  : transmit_access_read_data[8*i +: 8];
-    end
-  end
-
   // ==========================================================================
   // Access sequence
   // ==========================================================================
@@ -359,7 +346,6 @@ module config_regs import gmp_pkg::*; (
       s_axil_rresp               <= RESPONSE_OKAY;
       s_axil_rdata               <= '0;
       access_is_write            <= 1'b0;
-      merge_pending              <= 1'b0;
       transmit_access_request    <= 1'b0;
       transmit_access_write      <= 1'b0;
     end else begin
@@ -415,14 +401,11 @@ module config_regs import gmp_pkg::*; (
             end else if (!access_is_write) begin
               transmit_access_write <= 1'b0;
               state                 <= TRANSMIT_ISSUE;
-            end else if (is_transmit_program && full_strobe) begin
-              transmit_access_write      <= 1'b1;
-              transmit_access_write_data <= access_write_data;
-              state                      <= TRANSMIT_ISSUE;
             end else if (is_transmit_program && access_write_strobe != 4'h0) begin
-              transmit_access_write <= 1'b0;
-              merge_pending         <= 1'b1;
-              state                 <= TRANSMIT_ISSUE;
+              transmit_access_write        <= 1'b1;
+              transmit_access_write_data   <= access_write_data;
+              transmit_access_write_strobe <= access_write_strobe;
+              state                        <= TRANSMIT_ISSUE;
             end
           end else if (access_is_write && commit_write && !commit_allowed) begin
             s_axil_bresp <= RESPONSE_SLVERR;
@@ -451,10 +434,9 @@ module config_regs import gmp_pkg::*; (
         // Four-phase: a new request waits until done has fallen
         TRANSMIT_ISSUE: begin
           if (!transmit_available) begin
-            merge_pending <= 1'b0;
-            s_axil_bresp  <= RESPONSE_SLVERR;
-            s_axil_rresp  <= RESPONSE_SLVERR;
-            state         <= RESPONSE;
+            s_axil_bresp <= RESPONSE_SLVERR;
+            s_axil_rresp <= RESPONSE_SLVERR;
+            state        <= RESPONSE;
           end else if (!transmit_access_done) begin
             transmit_access_request <= 1'b1;
             state                   <= TRANSMIT_WAIT;
@@ -464,21 +446,13 @@ module config_regs import gmp_pkg::*; (
         TRANSMIT_WAIT: begin
           if (!transmit_available) begin
             transmit_access_request <= 1'b0;
-            merge_pending           <= 1'b0;
             s_axil_bresp            <= RESPONSE_SLVERR;
             s_axil_rresp            <= RESPONSE_SLVERR;
             state                   <= RESPONSE;
           end else if (transmit_access_done) begin
             transmit_access_request <= 1'b0;
             s_axil_rdata            <= transmit_access_read_data;
-            if (merge_pending) begin
-              merge_pending              <= 1'b0;
-              transmit_access_write      <= 1'b1;
-              transmit_access_write_data <= merged_write_data;
-              state                      <= TRANSMIT_ISSUE;
-            end else begin
-              state <= RESPONSE;
-            end
+            state                   <= RESPONSE;
           end
         end
 

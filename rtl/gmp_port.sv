@@ -107,6 +107,7 @@ module gmp_port import gmp_pkg::*; (
   logic        transmit_access_write;
   logic [10:0] transmit_access_address;
   logic [31:0] transmit_access_write_data;
+  logic [3:0]  transmit_access_write_strobe;
   logic        transmit_access_done;
   logic [31:0] transmit_access_read_data;
 
@@ -213,6 +214,7 @@ module gmp_port import gmp_pkg::*; (
     .access_write               (transmit_access_write),
     .access_address             (transmit_access_address),
     .access_write_data          (transmit_access_write_data),
+    .access_write_strobe        (transmit_access_write_strobe),
     .access_done                (transmit_access_done),
     .access_read_data           (transmit_access_read_data),
     .ready                      (transmit_ready),
@@ -313,6 +315,7 @@ module gmp_port import gmp_pkg::*; (
     .transmit_access_write         (transmit_access_write),
     .transmit_access_address       (transmit_access_address),
     .transmit_access_write_data    (transmit_access_write_data),
+    .transmit_access_write_strobe  (transmit_access_write_strobe),
     .transmit_access_done          (transmit_access_done),
     .transmit_access_read_data     (transmit_access_read_data),
     .receive_ready                 (receive_ready),

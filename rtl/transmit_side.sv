@@ -28,6 +28,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   input  logic                      access_write,
   input  logic [10:0]               access_address,
   input  logic [31:0]               access_write_data,
+  input  logic [3:0]                access_write_strobe,
   output logic                      access_done,
   output logic [31:0]               access_read_data,
   output logic                      ready,
@@ -419,6 +420,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .access_write         (access_write),
     .access_address       (access_address),
     .access_write_data    (access_write_data),
+    .access_write_strobe  (access_write_strobe),
     .access_done          (access_done),
     .access_read_data     (access_read_data),
     .cm_sent              (cm_sent));

@@ -41,6 +41,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   input  logic                    access_write,
   input  logic [10:0]             access_address,
   input  logic [31:0]             access_write_data,
+  input  logic [3:0]              access_write_strobe,
   output logic                    access_done,
   output logic [31:0]             access_read_data,
   input  logic [CM_BITS-1:0]      cm_sent [TRIBUTARIES]);
@@ -67,6 +68,9 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   logic                     prefer_flush;
   logic [6:0]               decision_row;
   logic [31:0]              staged_low;
+  logic [31:0]              staged_high;
+  logic [31:0]              written_low;
+  logic [31:0]              written_high;
   logic [63:0]              state_write_row;
   logic [63:0]              program_write_row;
 
@@ -101,6 +105,14 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   assign flush_advance   = (phase == FLUSH_WRITE) || (phase == IDLE && !grant_decision && !grant_access && !grant_flush);
 
   assign pending_tributary = access_reading ? access_tributary_latched : flush_tributary;
+
+  // Staging words after the strobed bytes of a write
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      written_low[8*i +: 8]  = access_write_strobe[i] ? access_write_data[8*i +: 8] : staged_low[8*i +: 8];
+      written_high[8*i +: 8] = access_write_strobe[i] ? access_write_data[8*i +: 8] : staged_high[8*i +: 8];
+    end
+  end
   assign flush_done        = (phase == FLUSH_TAKE);
   assign decision_finished = (phase == DECISION) && decision_write;
   assign ready             = (phase != SWEEP);
@@ -128,6 +140,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
       prefer_flush             <= 1'b0;
       decision_row             <= '0;
       staged_low               <= '0;
+      staged_high              <= '0;
       flush_amount             <= '0;
       access_done              <= 1'b0;
       access_read_data         <= '0;
@@ -190,12 +203,13 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
               access_done      <= 1'b1;
             end else if (access_write) begin
               if (!access_status && !access_high) begin
-                staged_low <= access_write_data & LOW_FIELDS;
+                staged_low <= written_low & LOW_FIELDS;
               end else if (!access_status) begin
+                staged_high          <= written_high & HIGH_FIELDS;
                 program_enable       <= 1'b1;
                 program_write_enable <= 1'b1;
                 program_address      <= access_tributary;
-                program_write_row    <= {access_write_data & HIGH_FIELDS, staged_low};
+                program_write_row    <= {written_high & HIGH_FIELDS, staged_low};
               end
               access_done <= 1'b1;
             end else begin
