@@ -27,11 +27,19 @@ SCAN_SIMULATOR  = verilator --binary --timing -j $(FLOW_THREADS) -Wno-fatal -Wno
 
 FOUR_STATE_FILES = $(RTL_FILES) models/fakeregfile_128x64.sv models/fakeram7_128x64.sv tests/four_state_tb.sv
 
+# The synthesized netlist is read before scan insertion, because the chains
+# would make every register a reader of the one before it.
+UNREAD_NETLIST  ?= $(FLOW_DIR)/synth.v
+UNREAD_LIBERTY   = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+UNREAD_ALLOWED   =
+UNREAD_CHECK     = python3 scripts/unread_registers.py $(addprefix --allow ,$(UNREAD_ALLOWED))
+
 .PHONY: check-own check-own-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
-        check-hold-report check-scan-shift check-four-state check-decision-latency
+        check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers
 
 check-own: check-utilization check-hold-share check-vt-share check-clock-tree check-hold-report \
-           check-scan-shift check-four-state check-decision-latency
+           check-scan-shift check-four-state check-decision-latency check-unread-registers
 
 # ------------------------------------------------------------------------------
 # Layout databases
@@ -124,6 +132,9 @@ check-four-state:
 check-decision-latency:
 	$(call run_check,decision_latency,python3 scripts/decision_latency.py rtl/cm_decision.sv)
 
+check-unread-registers:
+	$(call run_check,unread_registers,$(UNREAD_CHECK) $(UNREAD_NETLIST) $(UNREAD_LIBERTY))
+
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
@@ -164,3 +175,4 @@ check-own-faults:
 	$(call expect_failure,four_state,$(FOUR_STATE_SIMULATION) --top four_state_tb tests/cases/unreset_valid.sv \
 	    tests/four_state_tb.sv,gmp_port_own:four_state)
 	$(call expect_failure,decision_latency,python3 scripts/decision_latency.py tests/cases/decision_unbounded.sv,gmp_port_own:decision_latency)
+	$(call expect_failure,unread_registers,$(UNREAD_CHECK) tests/cases/unread_registers.v $(UNREAD_LIBERTY),gmp_port_own:unread_registers)
