@@ -170,14 +170,15 @@ bound.
 
 The receive side writes, for each tributary, the applied Cm and CnD and a
 valid bit into the dual-clock context macro. The bank is the receive
-multiframe parity, the row 64 × bank + (t div 2), and the 32-bit half t mod 2
-(byte enables 0x0F or 0xF0). The half holds the applied Cm in bits 9 to 0, the
-CnD in bits 20 to 10 and the valid bit in bit 23, and its other bits are not
-written. The CRC status stays in the receive history row that RX_JC reads,
-since the transmit side forms its own CRC over what it sends. At each receive
-multiframe end a 3-bit Gray count of completed multiframes advances, and the
-transmit side reads only the bank that this count, synchronized, shows
-complete.
+multiframe parity, the row 64 × bank + (t div 2), and the 32-bit half t mod 2.
+The half holds the applied Cm in bits 9 to 0, the CnD in bits 20 to 10 and the
+valid bit in bit 23, and its other bits are not written. Only the three low
+bytes of the half are enabled (byte enables 0x07 or 0x70), because its top
+byte holds no record bit. The CRC status stays in the receive history row
+that RX_JC reads, since the transmit side forms its own CRC over what it
+sends. At each receive multiframe end a 3-bit Gray count of completed
+multiframes advances, and the transmit side reads only the bank that this
+count, synchronized, shows complete.
 
 The next write into a bank follows the first complete JC of the multiframe
 after next, at least 763 cycles into it. The count that retires the bank

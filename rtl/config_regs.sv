@@ -3,7 +3,7 @@
 // AXI4-Lite register file, commit and side access
 // ----------------------------------------------------------------------------
 
-module config_regs import gmp_pkg::*; (
+module config_regs import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
   input  logic                   clock,
   input  logic                   reset,
   input  logic                   power_on,
@@ -39,15 +39,15 @@ module config_regs import gmp_pkg::*; (
 
   // Receive access, toggle handshake into clk_rx
   output logic                   receive_access_request_toggle,
-  output logic [10:0]            receive_access_address,
+  output logic [10:2]            receive_access_address,
   input  logic                   receive_access_done_toggle,
   input  logic [31:0]            receive_access_read_data,
 
   // Transmit access, synchronous four-phase handshake
   output logic                   transmit_access_request,
   output logic                   transmit_access_write,
-  output logic [10:0]            transmit_access_address,
-  output logic [31:0]            transmit_access_write_data,
+  output logic [10:2]            transmit_access_address,
+  output logic [ACCESS_WRITE_BITS-1:0] transmit_access_write_data,
   output logic [3:0]             transmit_access_write_strobe,
   input  logic                   transmit_access_done,
   input  logic [31:0]            transmit_access_read_data,
@@ -100,8 +100,8 @@ module config_regs import gmp_pkg::*; (
 
   state_type   state;
   logic        access_is_write;
-  logic [12:0] access_address;
-  logic [31:0] access_write_data;
+  logic [12:2] access_address;
+  logic [ACCESS_WRITE_BITS-1:0] access_write_data;
   logic [3:0]  access_write_strobe;
 
   logic        awready;
@@ -165,7 +165,7 @@ module config_regs import gmp_pkg::*; (
   logic        transmit_status_mapped;
   logic        commit_write;
   logic        commit_allowed;
-  logic [10:0] transmit_address;
+  logic [10:2] transmit_address;
   logic [31:0] local_read_data;
 
   // ==========================================================================
@@ -278,8 +278,13 @@ module config_regs import gmp_pkg::*; (
   // Transmit offset
   // Both blocks are packed to eight bytes a tributary, with bit 10 marking the status block.
   assign transmit_address = is_transmit_status
-                          ? {1'b1, receive_index, access_address[2], 2'b00}
-                          : {1'b0, program_index[6:0], access_address[2], 2'b00};
+                          ? {1'b1, receive_index, access_address[2]}
+                          : {1'b0, program_index[6:0], access_address[2]};
+
+  // Byte offsets and write bits above every register's fields are ignored
+  logic unused_port_bits;
+
+  assign unused_port_bits = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], s_axil_wdata[31:ACCESS_WRITE_BITS]};
 
   assign commit_write = is_local
                      && access_address[9:2] == ADDRESS_COMMIT[9:2]
@@ -367,8 +372,8 @@ module config_regs import gmp_pkg::*; (
           awready             <= 1'b0;
           wready              <= 1'b0;
           access_is_write     <= 1'b1;
-          access_address      <= s_axil_awaddr;
-          access_write_data   <= s_axil_wdata;
+          access_address      <= s_axil_awaddr[12:2];
+          access_write_data   <= s_axil_wdata[ACCESS_WRITE_BITS-1:0];
           access_write_strobe <= s_axil_wstrb;
           state               <= DECODE;
         end
@@ -376,7 +381,7 @@ module config_regs import gmp_pkg::*; (
         ACCEPT_READ: begin
           arready         <= 1'b0;
           access_is_write <= 1'b0;
-          access_address  <= s_axil_araddr;
+          access_address  <= s_axil_araddr[12:2];
           state           <= DECODE;
         end
 
@@ -487,7 +492,7 @@ module config_regs import gmp_pkg::*; (
       receive_request_register <= 1'b0;
     end else if (state == RECEIVE_ISSUE && receive_available && receive_idle) begin
       receive_request_register <= !receive_request_register;
-      receive_access_address   <= access_address[10:0];
+      receive_access_address   <= access_address[10:2];
     end
   end
 

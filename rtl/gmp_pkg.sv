@@ -49,6 +49,16 @@ package gmp_pkg;
   localparam logic [31:0] CONTEXT_RECORD_BITS = 32'h009F_FFFF;
   localparam logic [63:0] CONTEXT_ROW_BITS    = {2{CONTEXT_RECORD_BITS}};
 
+  // Justification bytes as captured, defined bits only
+  typedef struct packed {
+    logic [7:0] jc1;
+    logic [7:0] jc2;
+    logic [7:0] jc3;
+    logic [5:0] jc4;
+    logic [4:0] jc5;
+    logic [4:0] jc6;
+  } jc_bytes_t;
+
   // Transmit cadence
   localparam int TX_LATENCY    = 64;
   localparam int PERIOD_BITS   = 17;

@@ -6,7 +6,7 @@
 module justification_decode import gmp_pkg::*; (
   input  logic                   clock,
   input  logic                   reset,
-  input  logic [7:0]             overhead       [SLICES][6],
+  input  jc_bytes_t              overhead       [SLICES],
   input  logic [SLICES-1:0]      overhead_ready,
   input  logic [4:0]             overhead_frame [SLICES],
   input  logic                   run,
@@ -167,7 +167,7 @@ module justification_decode import gmp_pkg::*; (
   // Decode
   // ==========================================================================
 
-  logic [7:0]          jc [6];
+  jc_bytes_t           jc;
   logic [CM_FIELD_BITS-1:0] cm_field;
   logic [10:0]         cnd_field;
   logic                cm_good;
@@ -175,19 +175,14 @@ module justification_decode import gmp_pkg::*; (
   logic [CM_BITS-1:0]  cm_received;
   logic [CND_BITS-1:0] cnd_received;
 
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      jc[i] = overhead[slice][i];
-    end
-  end
-
-  assign cm_field  = {jc[0], jc[1][7:2]};
-  assign cnd_field = {jc[3][5:0], jc[4][4:0]};
+  assign jc        = overhead[slice];
+  assign cm_field  = {jc.jc1, jc.jc2[7:2]};
+  assign cnd_field = {jc.jc4, jc.jc5};
 
   always_ff @(posedge clock) begin
     if (step == LOOKUP) begin
-      cm_good      <= crc8({jc[0], jc[1]}) == jc[2] && cm_field <= CM_FIELD_BITS'(CM_MAX);
-      cnd_good     <= crc5(cnd_field) == jc[5][4:0];
+      cm_good      <= crc8({jc.jc1, jc.jc2}) == jc.jc3 && cm_field <= CM_FIELD_BITS'(CM_MAX);
+      cnd_good     <= crc5(cnd_field) == jc.jc6;
       cm_received  <= cm_field[CM_BITS-1:0];
       cnd_received <= cnd_field;
     end
@@ -249,23 +244,36 @@ module justification_decode import gmp_pkg::*; (
   // ==========================================================================
 
   logic [31:0] context_record;
+  logic        context_write_low;
+  logic        context_write_high;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      context_write_enable      <= 1'b0;
-      context_write_address     <= '0;
-      context_write_byte_enable <= '0;
+      context_write_enable  <= 1'b0;
+      context_write_address <= '0;
+      context_write_low     <= 1'b0;
+      context_write_high    <= 1'b0;
     end else begin
       context_write_enable <= step == MERGE;
       if (step == MERGE) begin
-        context_write_address     <= {bank, tributary[6:1]};
-        context_write_byte_enable <= tributary[0] ? 8'hF0 : 8'h0F;
-        context_record            <= record;
+        context_write_address <= {bank, tributary[6:1]};
+        context_write_low     <= !tributary[0];
+        context_write_high    <= tributary[0];
+        context_record        <= record;
       end
     end
   end
 
   assign context_write_data = {2{context_record}} & CONTEXT_ROW_BITS;
+
+  // Byte enables of the written half
+  // A byte that holds no record bit is never written, so it gets no enable.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      context_write_byte_enable[i]     = context_write_low && CONTEXT_RECORD_BITS[8*i +: 8] != '0;
+      context_write_byte_enable[i + 4] = context_write_high && CONTEXT_RECORD_BITS[8*i +: 8] != '0;
+    end
+  end
 
   // ==========================================================================
   // History memory port

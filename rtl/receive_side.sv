@@ -26,7 +26,7 @@ module receive_side import gmp_pkg::*; (
   output logic                 map_taken_toggle,
   input  logic                 release_toggle,
   input  logic                 access_request_toggle,
-  input  logic [10:0]          access_address,
+  input  logic [10:2]          access_address,
   output logic                 access_done_toggle,
   output logic [31:0]          access_read_data,
   output logic                 ready,
@@ -51,7 +51,7 @@ module receive_side import gmp_pkg::*; (
   logic [SLICES-1:0] lane_slip;
   logic        overhead_ready_lane [SLICES];
   logic [4:0]  overhead_frame [SLICES];
-  logic [7:0]  overhead       [SLICES][6];
+  jc_bytes_t   overhead       [SLICES];
   logic [SLICES-1:0] overhead_ready;
 
   for (genvar s = 0; s < SLICES; s++) begin : lane
@@ -357,17 +357,12 @@ module receive_side import gmp_pkg::*; (
   // Register access
   // ==========================================================================
 
-  // Registers are whole words, so the byte offset within a word is ignored.
-  logic unused_byte_offset;
-
-  assign unused_byte_offset = ^access_address[1:0];
-
   rx_access access (
     .clock                 (clock),
     .reset                 (reset),
     .ready                 (ready),
     .access_request_toggle (access_request_toggle),
-    .access_address        (access_address[10:2]),
+    .access_address        (access_address),
     .access_done_toggle    (access_done_toggle),
     .access_read_data      (access_read_data),
     .history_request       (history_request),

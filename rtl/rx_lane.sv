@@ -18,7 +18,7 @@ module rx_lane import gmp_pkg::*; (
   output logic        locked,
   output logic        overhead_ready,
   output logic [4:0]  overhead_frame,
-  output logic [7:0]  overhead [6]
+  output jc_bytes_t   overhead
 );
 
   // ==========================================================================
@@ -182,13 +182,20 @@ module rx_lane import gmp_pkg::*; (
 
   assign capture = lane_valid && lane_cycle == '0 && lane_row != 2'(ROWS - 1);
 
-  // Column 16 carries JC1 to JC3, column 15 carries JC4 to JC6.
+  // Column 16 carries JC1 to JC3, column 15 carries JC4 to JC6. The bits
+  // that JC4 to JC6 leave undefined are not kept.
   always_ff @(posedge clock) begin
-    for (int r = 0; r < 3; r++) begin
-      if (capture && lane_row == 2'(r)) begin
-        overhead[r]     <= lane_data[15:8];
-        overhead[r + 3] <= lane_data[7:0];
-      end
+    if (capture && lane_row == 2'd0) begin
+      overhead.jc1 <= lane_data[15:8];
+      overhead.jc4 <= lane_data[5:0];
+    end
+    if (capture && lane_row == 2'd1) begin
+      overhead.jc2 <= lane_data[15:8];
+      overhead.jc5 <= lane_data[4:0];
+    end
+    if (capture && lane_row == 2'd2) begin
+      overhead.jc3 <= lane_data[15:8];
+      overhead.jc6 <= lane_data[4:0];
     end
   end
 

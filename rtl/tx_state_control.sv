@@ -39,8 +39,8 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   // Register access
   input  logic                    access_request,
   input  logic                    access_write,
-  input  logic [10:0]             access_address,
-  input  logic [31:0]             access_write_data,
+  input  logic [10:2]             access_address,
+  input  logic [ACCESS_WRITE_BITS-1:0] access_write_data,
   input  logic [3:0]              access_write_strobe,
   output logic                    access_done,
   output logic [31:0]             access_read_data,
@@ -69,6 +69,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   logic [6:0]               decision_row;
   logic [31:0]              staged_low;
   logic [31:0]              staged_high;
+  logic [31:0]              write_word;
   logic [31:0]              written_low;
   logic [31:0]              written_high;
   logic [63:0]              state_write_row;
@@ -91,7 +92,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   assign access_status    = access_address[10];
   assign access_tributary = access_address[9:3];
   assign access_high      = access_address[2];
-  assign access_mapped    = access_tributary < 7'(TRIBUTARIES) && access_address[1:0] == 2'b00;
+  assign access_mapped    = access_tributary < 7'(TRIBUTARIES);
 
   // Arbitration
   logic grant_decision;
@@ -107,10 +108,12 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   assign pending_tributary = access_reading ? access_tributary_latched : flush_tributary;
 
   // Staging words after the strobed bytes of a write
+  assign write_word = 32'(access_write_data);
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      written_low[8*i +: 8]  = access_write_strobe[i] ? access_write_data[8*i +: 8] : staged_low[8*i +: 8];
-      written_high[8*i +: 8] = access_write_strobe[i] ? access_write_data[8*i +: 8] : staged_high[8*i +: 8];
+      written_low[8*i +: 8]  = access_write_strobe[i] ? write_word[8*i +: 8] : staged_low[8*i +: 8];
+      written_high[8*i +: 8] = access_write_strobe[i] ? write_word[8*i +: 8] : staged_high[8*i +: 8];
     end
   end
   assign flush_done        = (phase == FLUSH_TAKE);

@@ -35,4 +35,7 @@ package tx_state_pkg;
   localparam logic [63:0] STATE_FIELDS   = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam logic [63:0] PROGRAM_FIELDS = {HIGH_FIELDS, LOW_FIELDS};
 
+  // Write data bits that either register image uses
+  localparam int ACCESS_WRITE_BITS = $clog2({1'b0, LOW_FIELDS | HIGH_FIELDS} + 33'd1);
+
 endpackage
