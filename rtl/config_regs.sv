@@ -41,7 +41,7 @@ module config_regs import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
   output logic                   receive_access_request_toggle,
   output logic [10:2]            receive_access_address,
   input  logic                   receive_access_done_toggle,
-  input  logic [31:0]            receive_access_read_data,
+  input  logic [RECEIVE_READ_BITS-1:0] receive_access_read_data,
 
   // Transmit access, synchronous four-phase handshake
   output logic                   transmit_access_request,
@@ -50,7 +50,7 @@ module config_regs import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
   output logic [ACCESS_WRITE_BITS-1:0] transmit_access_write_data,
   output logic [3:0]             transmit_access_write_strobe,
   input  logic                   transmit_access_done,
-  input  logic [31:0]            transmit_access_read_data,
+  input  logic [TRANSMIT_READ_BITS-1:0] transmit_access_read_data,
 
   // Receive status, clk_rx
   input  logic                   receive_ready,
@@ -431,7 +431,7 @@ module config_regs import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
             s_axil_rresp <= RESPONSE_SLVERR;
             state        <= RESPONSE;
           end else if (receive_idle) begin
-            s_axil_rdata <= receive_access_read_data;
+            s_axil_rdata <= 32'(receive_access_read_data);
             state        <= RESPONSE;
           end
         end
@@ -456,7 +456,7 @@ module config_regs import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
             state                   <= RESPONSE;
           end else if (transmit_access_done) begin
             transmit_access_request <= 1'b0;
-            s_axil_rdata            <= transmit_access_read_data;
+            s_axil_rdata            <= 32'(transmit_access_read_data);
             state                   <= RESPONSE;
           end
         end

@@ -66,4 +66,8 @@ package gmp_pkg;
   // Register map
   localparam logic [31:0] ID_VALUE = 32'h474D_5000 + SLICES;
 
+  // Read data bits of each side, up to the top field of RX_JC and TX_JC
+  localparam int RECEIVE_READ_BITS  = CM_BITS + CND_BITS + 2;
+  localparam int TRANSMIT_READ_BITS = CM_BITS + CND_BITS + POINTER_BITS;
+
 endpackage

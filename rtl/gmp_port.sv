@@ -102,14 +102,14 @@ module gmp_port import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
   logic        receive_access_request_toggle;
   logic [10:2] receive_access_address;
   logic        receive_access_done_toggle;
-  logic [31:0] receive_access_read_data;
+  logic [RECEIVE_READ_BITS-1:0] receive_access_read_data;
   logic        transmit_access_request;
   logic        transmit_access_write;
   logic [10:2] transmit_access_address;
   logic [ACCESS_WRITE_BITS-1:0] transmit_access_write_data;
   logic [3:0]  transmit_access_write_strobe;
   logic        transmit_access_done;
-  logic [31:0] transmit_access_read_data;
+  logic [TRANSMIT_READ_BITS-1:0] transmit_access_read_data;
 
   // Status
   logic                   receive_ready;

@@ -28,7 +28,7 @@ module receive_side import gmp_pkg::*; (
   input  logic                 access_request_toggle,
   input  logic [10:2]          access_address,
   output logic                 access_done_toggle,
-  output logic [31:0]          access_read_data,
+  output logic [RECEIVE_READ_BITS-1:0] access_read_data,
   output logic                 ready,
   output logic [SLICES-1:0]    lane_locked,
   output logic                 slices_aligned,

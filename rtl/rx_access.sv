@@ -10,7 +10,7 @@ module rx_access import gmp_pkg::*; (
   input  logic        access_request_toggle,
   input  logic [10:2] access_address,
   output logic        access_done_toggle,
-  output logic [31:0] access_read_data,
+  output logic [RECEIVE_READ_BITS-1:0] access_read_data,
   output logic        history_request,
   output logic        counter_request,
   output logic [6:0]  access_row,
@@ -50,16 +50,16 @@ module rx_access import gmp_pkg::*; (
         history_request    <= 1'b0;
         access_done_toggle <= !access_done_toggle;
         case (field)
-          FIELD_JC:          access_read_data <= {9'h000, history_data[22:0]};
-          FIELD_CRC8_ERRORS: access_read_data <= {16'h0000, history_data[38:23]};
-          FIELD_CRC5_ERRORS: access_read_data <= {16'h0000, history_data[54:39]};
+          FIELD_JC:          access_read_data <= history_data[22:0];
+          FIELD_CRC8_ERRORS: access_read_data <= RECEIVE_READ_BITS'(history_data[38:23]);
+          FIELD_CRC5_ERRORS: access_read_data <= RECEIVE_READ_BITS'(history_data[54:39]);
           default:           access_read_data <= '0;
         endcase
       end
       if (counter_request && counter_valid) begin
         counter_request    <= 1'b0;
         access_done_toggle <= !access_done_toggle;
-        access_read_data   <= {16'h0000, counter_data};
+        access_read_data   <= RECEIVE_READ_BITS'(counter_data);
       end
     end else if (ready && request_sync != request_seen) begin
       request_seen <= request_sync;

@@ -30,7 +30,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   input  logic [ACCESS_WRITE_BITS-1:0] access_write_data,
   input  logic [3:0]                access_write_strobe,
   output logic                      access_done,
-  output logic [31:0]               access_read_data,
+  output logic [TRANSMIT_READ_BITS-1:0] access_read_data,
   output logic                      ready,
   output logic [16:0]               marker_period,
   output logic                      marker_period_good,

@@ -43,10 +43,10 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   input  logic [ACCESS_WRITE_BITS-1:0] access_write_data,
   input  logic [3:0]              access_write_strobe,
   output logic                    access_done,
-  output logic [31:0]             access_read_data,
+  output logic [TRANSMIT_READ_BITS-1:0] access_read_data,
   input  logic [CM_BITS-1:0]      cm_sent [TRIBUTARIES]);
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     SWEEP,
     IDLE,
     DECISION,
@@ -278,16 +278,15 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
 
         ACCESS_DATA: begin
           if (access_status_latched && access_high_latched) begin
-            access_read_data <= {16'h0000, state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending)};
+            access_read_data <= TRANSMIT_READ_BITS'(state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending));
           end else if (access_status_latched) begin
-            access_read_data <= {6'b000000,
-                                 state_read_data[FILL_LOW +: POINTER_BITS],
+            access_read_data <= {state_read_data[FILL_LOW +: POINTER_BITS],
                                  state_read_data[CND_SENT_LOW +: CND_BITS],
                                  access_cm};
           end else if (access_high_latched) begin
-            access_read_data <= program_read_data[63:32] & HIGH_FIELDS;
+            access_read_data <= TRANSMIT_READ_BITS'(program_read_data[63:32] & HIGH_FIELDS);
           end else begin
-            access_read_data <= program_read_data[31:0] & LOW_FIELDS;
+            access_read_data <= TRANSMIT_READ_BITS'(program_read_data[31:0] & LOW_FIELDS);
           end
           access_done    <= 1'b1;
           access_reading <= 1'b0;
