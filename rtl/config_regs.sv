@@ -3,7 +3,7 @@
 // AXI4-Lite register file, commit and side access
 // ----------------------------------------------------------------------------
 
-module config_regs import gmp_pkg::*; (
+module config_regs import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
   input  logic                   clock,
   input  logic                   reset,
   input  logic                   power_on,
@@ -39,17 +39,18 @@ module config_regs import gmp_pkg::*; (
 
   // Receive access, toggle handshake into clk_rx
   output logic                   receive_access_request_toggle,
-  output logic [10:0]            receive_access_address,
+  output logic [10:2]            receive_access_address,
   input  logic                   receive_access_done_toggle,
-  input  logic [31:0]            receive_access_read_data,
+  input  logic [RECEIVE_READ_BITS-1:0] receive_access_read_data,
 
   // Transmit access, synchronous four-phase handshake
   output logic                   transmit_access_request,
   output logic                   transmit_access_write,
-  output logic [10:0]            transmit_access_address,
-  output logic [31:0]            transmit_access_write_data,
+  output logic [10:2]            transmit_access_address,
+  output logic [ACCESS_WRITE_BITS-1:0] transmit_access_write_data,
+  output logic [3:0]             transmit_access_write_strobe,
   input  logic                   transmit_access_done,
-  input  logic [31:0]            transmit_access_read_data,
+  input  logic [TRANSMIT_READ_BITS-1:0] transmit_access_read_data,
 
   // Receive status, clk_rx
   input  logic                   receive_ready,
@@ -99,10 +100,9 @@ module config_regs import gmp_pkg::*; (
 
   state_type   state;
   logic        access_is_write;
-  logic [12:0] access_address;
-  logic [31:0] access_write_data;
+  logic [12:2] access_address;
+  logic [ACCESS_WRITE_BITS-1:0] access_write_data;
   logic [3:0]  access_write_strobe;
-  logic        merge_pending;
 
   logic        awready;
   logic        wready;
@@ -165,10 +165,8 @@ module config_regs import gmp_pkg::*; (
   logic        transmit_status_mapped;
   logic        commit_write;
   logic        commit_allowed;
-  logic        full_strobe;
-  logic [10:0] transmit_address;
+  logic [10:2] transmit_address;
   logic [31:0] local_read_data;
-  logic [31:0] merged_write_data;
 
   // ==========================================================================
   // Status crossings
@@ -280,8 +278,13 @@ module config_regs import gmp_pkg::*; (
   // Transmit offset
   // Both blocks are packed to eight bytes a tributary, with bit 10 marking the status block.
   assign transmit_address = is_transmit_status
-                          ? {1'b1, receive_index, access_address[2], 2'b00}
-                          : {1'b0, program_index[6:0], access_address[2], 2'b00};
+                          ? {1'b1, receive_index, access_address[2]}
+                          : {1'b0, program_index[6:0], access_address[2]};
+
+  // Byte offsets and write bits above every register's fields are ignored
+  logic unused_port_bits;
+
+  assign unused_port_bits = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], s_axil_wdata[31:ACCESS_WRITE_BITS]};
 
   assign commit_write = is_local
                      && access_address[9:2] == ADDRESS_COMMIT[9:2]
@@ -292,8 +295,6 @@ module config_regs import gmp_pkg::*; (
   // After its reset the receive side samples the committed copy without a
   // handshake before it becomes ready, so the copy must not change then.
   assign commit_allowed = !commit_pending && receive_available && transmit_available;
-
-  assign full_strobe = access_write_strobe == 4'hF;
 
   // Local read multiplexer
   always_comb begin
@@ -332,15 +333,6 @@ module config_regs import gmp_pkg::*; (
     end
   end
 
-  // Byte merge for partial transmit writes
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      merged_write_data[8*i +: 8] = access_write_strobe[i]
-                                  ? access_write_data[8*i +: 8]
-                                  : transmit_access_read_data[8*i +: 8];
-    end
-  end
-
   // ==========================================================================
   // Access sequence
   // ==========================================================================
@@ -359,7 +351,6 @@ module config_regs import gmp_pkg::*; (
       s_axil_rresp               <= RESPONSE_OKAY;
       s_axil_rdata               <= '0;
       access_is_write            <= 1'b0;
-      merge_pending              <= 1'b0;
       transmit_access_request    <= 1'b0;
       transmit_access_write      <= 1'b0;
     end else begin
@@ -381,8 +372,8 @@ module config_regs import gmp_pkg::*; (
           awready             <= 1'b0;
           wready              <= 1'b0;
           access_is_write     <= 1'b1;
-          access_address      <= s_axil_awaddr;
-          access_write_data   <= s_axil_wdata;
+          access_address      <= s_axil_awaddr[12:2];
+          access_write_data   <= s_axil_wdata[ACCESS_WRITE_BITS-1:0];
           access_write_strobe <= s_axil_wstrb;
           state               <= DECODE;
         end
@@ -390,7 +381,7 @@ module config_regs import gmp_pkg::*; (
         ACCEPT_READ: begin
           arready         <= 1'b0;
           access_is_write <= 1'b0;
-          access_address  <= s_axil_araddr;
+          access_address  <= s_axil_araddr[12:2];
           state           <= DECODE;
         end
 
@@ -415,14 +406,11 @@ module config_regs import gmp_pkg::*; (
             end else if (!access_is_write) begin
               transmit_access_write <= 1'b0;
               state                 <= TRANSMIT_ISSUE;
-            end else if (is_transmit_program && full_strobe) begin
-              transmit_access_write      <= 1'b1;
-              transmit_access_write_data <= access_write_data;
-              state                      <= TRANSMIT_ISSUE;
             end else if (is_transmit_program && access_write_strobe != 4'h0) begin
-              transmit_access_write <= 1'b0;
-              merge_pending         <= 1'b1;
-              state                 <= TRANSMIT_ISSUE;
+              transmit_access_write        <= 1'b1;
+              transmit_access_write_data   <= access_write_data;
+              transmit_access_write_strobe <= access_write_strobe;
+              state                        <= TRANSMIT_ISSUE;
             end
           end else if (access_is_write && commit_write && !commit_allowed) begin
             s_axil_bresp <= RESPONSE_SLVERR;
@@ -443,7 +431,7 @@ module config_regs import gmp_pkg::*; (
             s_axil_rresp <= RESPONSE_SLVERR;
             state        <= RESPONSE;
           end else if (receive_idle) begin
-            s_axil_rdata <= receive_access_read_data;
+            s_axil_rdata <= 32'(receive_access_read_data);
             state        <= RESPONSE;
           end
         end
@@ -451,10 +439,9 @@ module config_regs import gmp_pkg::*; (
         // Four-phase: a new request waits until done has fallen
         TRANSMIT_ISSUE: begin
           if (!transmit_available) begin
-            merge_pending <= 1'b0;
-            s_axil_bresp  <= RESPONSE_SLVERR;
-            s_axil_rresp  <= RESPONSE_SLVERR;
-            state         <= RESPONSE;
+            s_axil_bresp <= RESPONSE_SLVERR;
+            s_axil_rresp <= RESPONSE_SLVERR;
+            state        <= RESPONSE;
           end else if (!transmit_access_done) begin
             transmit_access_request <= 1'b1;
             state                   <= TRANSMIT_WAIT;
@@ -464,21 +451,13 @@ module config_regs import gmp_pkg::*; (
         TRANSMIT_WAIT: begin
           if (!transmit_available) begin
             transmit_access_request <= 1'b0;
-            merge_pending           <= 1'b0;
             s_axil_bresp            <= RESPONSE_SLVERR;
             s_axil_rresp            <= RESPONSE_SLVERR;
             state                   <= RESPONSE;
           end else if (transmit_access_done) begin
             transmit_access_request <= 1'b0;
-            s_axil_rdata            <= transmit_access_read_data;
-            if (merge_pending) begin
-              merge_pending              <= 1'b0;
-              transmit_access_write      <= 1'b1;
-              transmit_access_write_data <= merged_write_data;
-              state                      <= TRANSMIT_ISSUE;
-            end else begin
-              state <= RESPONSE;
-            end
+            s_axil_rdata            <= 32'(transmit_access_read_data);
+            state                   <= RESPONSE;
           end
         end
 
@@ -513,7 +492,7 @@ module config_regs import gmp_pkg::*; (
       receive_request_register <= 1'b0;
     end else if (state == RECEIVE_ISSUE && receive_available && receive_idle) begin
       receive_request_register <= !receive_request_register;
-      receive_access_address   <= access_address[10:0];
+      receive_access_address   <= access_address[10:2];
     end
   end
 

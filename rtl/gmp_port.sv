@@ -3,7 +3,7 @@
 // GMP demapper, elastic store and impaired remapper
 // ----------------------------------------------------------------------------
 
-module gmp_port import gmp_pkg::*; (
+module gmp_port import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
   input  logic                clk_tx,
   input  logic                clk_rx,
   input  logic                clk_scan,
@@ -100,15 +100,16 @@ module gmp_port import gmp_pkg::*; (
 
   // Register access
   logic        receive_access_request_toggle;
-  logic [10:0] receive_access_address;
+  logic [10:2] receive_access_address;
   logic        receive_access_done_toggle;
-  logic [31:0] receive_access_read_data;
+  logic [RECEIVE_READ_BITS-1:0] receive_access_read_data;
   logic        transmit_access_request;
   logic        transmit_access_write;
-  logic [10:0] transmit_access_address;
-  logic [31:0] transmit_access_write_data;
+  logic [10:2] transmit_access_address;
+  logic [ACCESS_WRITE_BITS-1:0] transmit_access_write_data;
+  logic [3:0]  transmit_access_write_strobe;
   logic        transmit_access_done;
-  logic [31:0] transmit_access_read_data;
+  logic [TRANSMIT_READ_BITS-1:0] transmit_access_read_data;
 
   // Status
   logic                   receive_ready;
@@ -213,6 +214,7 @@ module gmp_port import gmp_pkg::*; (
     .access_write               (transmit_access_write),
     .access_address             (transmit_access_address),
     .access_write_data          (transmit_access_write_data),
+    .access_write_strobe        (transmit_access_write_strobe),
     .access_done                (transmit_access_done),
     .access_read_data           (transmit_access_read_data),
     .ready                      (transmit_ready),
@@ -313,6 +315,7 @@ module gmp_port import gmp_pkg::*; (
     .transmit_access_write         (transmit_access_write),
     .transmit_access_address       (transmit_access_address),
     .transmit_access_write_data    (transmit_access_write_data),
+    .transmit_access_write_strobe  (transmit_access_write_strobe),
     .transmit_access_done          (transmit_access_done),
     .transmit_access_read_data     (transmit_access_read_data),
     .receive_ready                 (receive_ready),

@@ -39,13 +39,14 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   // Register access
   input  logic                    access_request,
   input  logic                    access_write,
-  input  logic [10:0]             access_address,
-  input  logic [31:0]             access_write_data,
+  input  logic [10:2]             access_address,
+  input  logic [ACCESS_WRITE_BITS-1:0] access_write_data,
+  input  logic [3:0]              access_write_strobe,
   output logic                    access_done,
-  output logic [31:0]             access_read_data,
+  output logic [TRANSMIT_READ_BITS-1:0] access_read_data,
   input  logic [CM_BITS-1:0]      cm_sent [TRIBUTARIES]);
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     SWEEP,
     IDLE,
     DECISION,
@@ -67,6 +68,10 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   logic                     prefer_flush;
   logic [6:0]               decision_row;
   logic [31:0]              staged_low;
+  logic [31:0]              staged_high;
+  logic [31:0]              write_word;
+  logic [31:0]              written_low;
+  logic [31:0]              written_high;
   logic [63:0]              state_write_row;
   logic [63:0]              program_write_row;
 
@@ -87,7 +92,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   assign access_status    = access_address[10];
   assign access_tributary = access_address[9:3];
   assign access_high      = access_address[2];
-  assign access_mapped    = access_tributary < 7'(TRIBUTARIES) && access_address[1:0] == 2'b00;
+  assign access_mapped    = access_tributary < 7'(TRIBUTARIES);
 
   // Arbitration
   logic grant_decision;
@@ -101,6 +106,16 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   assign flush_advance   = (phase == FLUSH_WRITE) || (phase == IDLE && !grant_decision && !grant_access && !grant_flush);
 
   assign pending_tributary = access_reading ? access_tributary_latched : flush_tributary;
+
+  // Staging words after the strobed bytes of a write
+  assign write_word = 32'(access_write_data);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      written_low[8*i +: 8]  = access_write_strobe[i] ? write_word[8*i +: 8] : staged_low[8*i +: 8];
+      written_high[8*i +: 8] = access_write_strobe[i] ? write_word[8*i +: 8] : staged_high[8*i +: 8];
+    end
+  end
   assign flush_done        = (phase == FLUSH_TAKE);
   assign decision_finished = (phase == DECISION) && decision_write;
   assign ready             = (phase != SWEEP);
@@ -128,6 +143,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
       prefer_flush             <= 1'b0;
       decision_row             <= '0;
       staged_low               <= '0;
+      staged_high              <= '0;
       flush_amount             <= '0;
       access_done              <= 1'b0;
       access_read_data         <= '0;
@@ -190,12 +206,13 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
               access_done      <= 1'b1;
             end else if (access_write) begin
               if (!access_status && !access_high) begin
-                staged_low <= access_write_data & LOW_FIELDS;
+                staged_low <= written_low & LOW_FIELDS;
               end else if (!access_status) begin
+                staged_high          <= written_high & HIGH_FIELDS;
                 program_enable       <= 1'b1;
                 program_write_enable <= 1'b1;
                 program_address      <= access_tributary;
-                program_write_row    <= {access_write_data & HIGH_FIELDS, staged_low};
+                program_write_row    <= {written_high & HIGH_FIELDS, staged_low};
               end
               access_done <= 1'b1;
             end else begin
@@ -261,16 +278,15 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
 
         ACCESS_DATA: begin
           if (access_status_latched && access_high_latched) begin
-            access_read_data <= {16'h0000, state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending)};
+            access_read_data <= TRANSMIT_READ_BITS'(state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending));
           end else if (access_status_latched) begin
-            access_read_data <= {6'b000000,
-                                 state_read_data[FILL_LOW +: POINTER_BITS],
+            access_read_data <= {state_read_data[FILL_LOW +: POINTER_BITS],
                                  state_read_data[CND_SENT_LOW +: CND_BITS],
                                  access_cm};
           end else if (access_high_latched) begin
-            access_read_data <= program_read_data[63:32] & HIGH_FIELDS;
+            access_read_data <= TRANSMIT_READ_BITS'(program_read_data[63:32] & HIGH_FIELDS);
           end else begin
-            access_read_data <= program_read_data[31:0] & LOW_FIELDS;
+            access_read_data <= TRANSMIT_READ_BITS'(program_read_data[31:0] & LOW_FIELDS);
           end
           access_done    <= 1'b1;
           access_reading <= 1'b0;
