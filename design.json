@@ -87,7 +87,7 @@
     "plusargs": [
       "+test=workload+overflow+impairments+crc_errors",
       "+test=maps+map_change",
-      "+test=alignment+registers",
+      "+test=alignment+registers+staging",
       "+test=drift",
       "+test=resets_minimum+resets_alone +verilator+rand+reset+2"
     ]

@@ -215,6 +215,18 @@ package gmp_model_pkg;
     return value;
   endfunction
 
+  function automatic impairment_t impairment_words(input logic [31:0] low, input logic [31:0] high);
+    impairment_t setting;
+    setting.offset_enable = low[0];
+    setting.freeze = low[1];
+    setting.corrupt_enable = low[2];
+    setting.offset = low[15:8];
+    setting.rate = low[24:16];
+    setting.cm_mask = high[13:0];
+    setting.crc_mask = high[21:14];
+    return setting;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Slot map
   // --------------------------------------------------------------------------
@@ -795,6 +807,12 @@ package gmp_model_pkg;
     bit          lane_reported  [SLICES];
     logic [7:0]  lane_jc        [SLICES][6];
 
+    // Impairment staging pair and stored programs
+    logic [31:0] staging_low;
+    logic [31:0] staging_high;
+    logic [31:0] program_low  [TRIBUTARIES];
+    logic [31:0] program_high [TRIBUTARIES];
+
     // Decisions per tributary
     hypothesis_t hypotheses [QUEUE_ROWS][$];
     impairment_t settings   [QUEUE_ROWS][$];
@@ -854,6 +872,8 @@ package gmp_model_pkg;
         no_gap[t] = 1'b0;
         settings[t].push_back(none);
         setting_time[t].push_back(0.0);
+        program_low[t] = '0;
+        program_high[t] = '0;
         unsure[t] = 1'b1;
         unsure_from[t] = -2;
         restart_to[t] = 0.0;
@@ -879,6 +899,8 @@ package gmp_model_pkg;
       jc_errors = 0;
       stream_errors = 0;
       zero_only_from = -1.0;
+      staging_low = '0;
+      staging_high = '0;
       if (!$value$plusargs("trace_tributary=%d", trace_tributary)) begin
         trace_tributary = -1;
       end
@@ -924,9 +946,13 @@ package gmp_model_pkg;
     endfunction
 
     // Transmit reset clears the transmit counters
+    // The staging pair has no stated value after the reset, so a program
+    // formed from it before both words are written again is an error.
     function void transmit_reset(realtime deadline);
       impairment_t none;
       none = '0;
+      staging_low = 'x;
+      staging_high = 'x;
       for (int t = 0; t < TRIBUTARIES; t++) begin
         restart(t, deadline);
         underflows[t] = 0;
@@ -934,6 +960,8 @@ package gmp_model_pkg;
         unsure_zero_times[t].delete();
         settings[t].push_back(none);
         setting_time[t].push_back($realtime);
+        program_low[t] = '0;
+        program_high[t] = '0;
         spread_setting[t] = -1;
         spread_phases[t] = '1;
         cm_current[t] = -1;
@@ -1016,6 +1044,29 @@ package gmp_model_pkg;
     function void set_setting(int t, impairment_t setting);
       settings[t].push_back(setting);
       setting_time[t].push_back($realtime);
+    endfunction
+
+    // IMP_LOW and IMP_HIGH of every tributary write the staging pair byte
+    // by byte. A write to IMP_HIGH stores the whole pair as the program.
+    function void program_write(int t, bit high, logic [31:0] data, logic [3:0] strobe);
+      impairment_t setting;
+      for (int i = 0; i < 4; i++) begin
+        if (strobe[i] && high) begin
+          staging_high[8 * i +: 8] = data[8 * i +: 8];
+        end else if (strobe[i]) begin
+          staging_low[8 * i +: 8] = data[8 * i +: 8];
+        end
+      end
+      if (!high) begin
+        return;
+      end
+      if ($isunknown({staging_low, staging_high})) begin
+        bench_error($sformatf("bench: program of tributary %0d formed from staging bytes written before the transmit reset", t));
+      end
+      setting = impairment_words(staging_low, staging_high);
+      program_low[t] = impairment_low(setting);
+      program_high[t] = impairment_high(setting);
+      set_setting(t, setting);
     endfunction
 
     function impairment_t current_setting(int t);

@@ -297,10 +297,22 @@ module gmp_port_tb;
     end
   endtask
 
+  // Impairment register write, mirrored in the model's staging pair
+  task automatic program_write(input int t, input bit high, input logic [31:0] data, input logic [3:0] strobe);
+    logic [12:0] address;
+    logic [1:0]  response;
+    bit          completed;
+    address = (high ? ADDRESS_IMP_HIGH : ADDRESS_IMP_LOW) + 13'(8 * t);
+    axi.write(address, data, strobe, response, completed);
+    if (completed && response !== OKAY) begin
+      bench_error($sformatf("write 0x%04x = 0x%08x with strobes %b answered %b", address, data, strobe, response));
+    end
+    transmit_model.program_write(t, high, data, strobe);
+  endtask
+
   task automatic write_setting(input int t, input impairment_t setting);
-    register_write(ADDRESS_IMP_LOW + 13'(8 * t), impairment_low(setting));
-    register_write(ADDRESS_IMP_HIGH + 13'(8 * t), impairment_high(setting));
-    transmit_model.set_setting(t, setting);
+    program_write(t, 1'b0, impairment_low(setting), 4'hF);
+    program_write(t, 1'b1, impairment_high(setting), 4'hF);
   endtask
 
   task automatic wait_ready(input int limit_periods);
@@ -1188,7 +1200,7 @@ module gmp_port_tb;
     register_expect(ADDRESS_ALARMS, 32'h0, 32'hFFFF_FFFF, {what, ", after clearing"});
   endtask
 
-  task automatic run_alignment(input bit then_registers);
+  task automatic run_alignment(input bit then_registers, input bit then_staging = 1'b0);
     gmp_map map;
     int     frame;
     int     late_slots [2];
@@ -1296,7 +1308,7 @@ module gmp_port_tb;
     tx_cycles(MULTIFRAME_CYCLES / 4);
     check_counters("alignment");
     if (then_registers) begin
-      registers(map);
+      registers(map, then_staging);
     end
   endtask
 
@@ -1763,7 +1775,7 @@ module gmp_port_tb;
 
   // Register tests on a running port whose map uses tributaries 0 to 5,
   // with tributary 3 in pass-through
-  task automatic registers(input gmp_map map);
+  task automatic registers(input gmp_map map, input bit then_staging = 1'b0);
     impairment_t setting;
     logic [31:0] data;
     logic [1:0]  write_response;
@@ -1838,9 +1850,8 @@ module gmp_port_tb;
     setting.rate = 9'd128;
     setting.cm_mask = 14'h0040;
     setting.crc_mask = 8'h00;
-    register_write(ADDRESS_IMP_LOW + 13'(8 * 40), impairment_low(setting));
-    register_write(ADDRESS_IMP_HIGH + 13'(8 * 4), impairment_high(setting));
-    transmit_model.set_setting(4, setting);
+    program_write(40, 1'b0, impairment_low(setting), 4'hF);
+    program_write(4, 1'b1, impairment_high(setting), 4'hF);
     register_expect(ADDRESS_IMP_LOW + 13'(8 * 4), impairment_low(setting), 32'hFFFF_FFFF, "IMP_LOW of the stored tributary");
     register_expect(ADDRESS_IMP_HIGH + 13'(8 * 4), impairment_high(setting), 32'hFFFF_FFFF, "IMP_HIGH of the stored tributary");
     register_expect(ADDRESS_IMP_LOW + 13'(8 * 40), 32'h0, 32'hFFFF_FFFF, "IMP_LOW of the staging address");
@@ -1868,7 +1879,123 @@ module gmp_port_tb;
     register_write(ADDRESS_ALARMS, 32'h1);
     register_expect(ADDRESS_ALARMS, 32'h0, 32'h1, "ALARMS after writing one");
     check_receive_counters("registers");
+    if (then_staging) begin
+      staging();
+    end
     scan_clock_roots();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: staging
+  // --------------------------------------------------------------------------
+
+  task automatic run_staging();
+    gmp_map map;
+    map = single_slot_map(12);
+    for (int t = 0; t < 12; t++) begin
+      map.pass_through[t] = t % 3 == 0;
+    end
+    plan_receive(map, 500, 900);
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(10, 4.0, "staging, before");
+    staging();
+  endtask
+
+  // Tributary under test, and the one whose program fills the staging pair
+  localparam int STAGED_TRIBUTARY = 7;
+  localparam int OTHER_TRIBUTARY  = 9;
+
+  // Wherever a byte of the result could come from two of these words, they
+  // differ in its used bits, so each byte shows which write it came from.
+  // The result offsets Cm by +3 and corrupts every multiframe, where the
+  // stored program's bytes would give -4 and rate 85.
+  localparam logic [31:0] STORED_LOW   = 32'h0055_FC00;
+  localparam logic [31:0] STORED_HIGH  = 32'h000F_2A55;
+  localparam logic [31:0] OTHER_LOW    = 32'h0080_0004;
+  localparam logic [31:0] OTHER_HIGH   = 32'h0030_D081;
+  localparam logic [31:0] STAGED_LOW   = 32'h0100_0302;
+  localparam logic [31:0] PARTIAL_LOW  = 32'hFEAA_5A05;
+  localparam logic [31:0] PARTIAL_HIGH = 32'hEE25_EEEE;
+  localparam logic [3:0]  LOW_STROBE   = 4'b0001;
+  localparam logic [3:0]  HIGH_STROBE  = 4'b0100;
+
+  // Reads a program word and compares it with the model byte by byte
+  task automatic expect_program(input int t, input bit high, input string where);
+    logic [12:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0]  response;
+    string       name;
+    if (high) begin
+      name = "IMP_HIGH";
+      address = ADDRESS_IMP_HIGH + 13'(8 * t);
+      expected = transmit_model.program_high[t];
+    end else begin
+      name = "IMP_LOW";
+      address = ADDRESS_IMP_LOW + 13'(8 * t);
+      expected = transmit_model.program_low[t];
+    end
+    register_read(address, data, response);
+    if (response !== OKAY) begin
+      bench_error($sformatf("%s: read of %s[%0d] answered %b", where, name, t, response));
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (data[8 * i +: 8] !== expected[8 * i +: 8]) begin
+        bench_error($sformatf("%s: %s[%0d] byte %0d reads 0x%02x, expected 0x%02x (word 0x%08x, expected 0x%08x)",
+                              where, name, t, i, data[8 * i +: 8], expected[8 * i +: 8], data, expected));
+      end
+    end
+  endtask
+
+  // A program for one tributary, another pair left in staging, then a byte
+  // written to each staging word. The program that takes effect is the
+  // staging pair, byte by byte, and never the stored program.
+  task automatic staging();
+    int t;
+    int jc_start;
+    int corrupted_start;
+    int checks_start;
+    longint limit;
+    t = STAGED_TRIBUTARY;
+
+    // Stored program, then the other tributary's pair
+    program_write(t, 1'b0, STORED_LOW, 4'hF);
+    program_write(t, 1'b1, STORED_HIGH, 4'hF);
+    program_write(OTHER_TRIBUTARY, 1'b0, OTHER_LOW, 4'hF);
+    program_write(OTHER_TRIBUTARY, 1'b1, OTHER_HIGH, 4'hF);
+
+    // New low word, not applied, then one byte of it
+    program_write(t, 1'b0, STAGED_LOW, 4'hF);
+    program_write(t, 1'b0, PARTIAL_LOW, LOW_STROBE);
+    expect_program(t, 1'b0, "staging, before the apply");
+    expect_program(t, 1'b1, "staging, before the apply");
+
+    // One byte of the high word applies the pair
+    program_write(t, 1'b1, PARTIAL_HIGH, HIGH_STROBE);
+    jc_start = transmit_model.jc_count[t];
+    corrupted_start = transmit_model.corrupted_count[t];
+    checks_start = transmit_model.decision_checks[t];
+    expect_program(t, 1'b0, "staging, after the apply");
+    expect_program(t, 1'b1, "staging, after the apply");
+    expect_program(OTHER_TRIBUTARY, 1'b0, "staging, other tributary");
+    expect_program(OTHER_TRIBUTARY, 1'b1, "staging, other tributary");
+
+    // Effect at the transmit port. The first JC may come from a decision
+    // made before the apply, every later one is corrupted.
+    limit = transmit_cycle + cycles_of(4.0);
+    while (transmit_model.jc_count[t] < jc_start + 3 && transmit_cycle < limit) begin
+      tx_cycles(500);
+    end
+    if (transmit_model.jc_count[t] - jc_start < 3 || transmit_model.decision_checks[t] - checks_start < 3) begin
+      bench_error($sformatf("staging: tributary %0d sent %0d JC after the apply, %0d of them judged, 3 needed",
+                            t, transmit_model.jc_count[t] - jc_start, transmit_model.decision_checks[t] - checks_start));
+    end
+    if (transmit_model.corrupted_count[t] - corrupted_start < 2) begin
+      bench_error($sformatf("staging: tributary %0d corrupted %0d of its JC after the apply at rate %0d",
+                            t, transmit_model.corrupted_count[t] - corrupted_start, transmit_model.current_setting(t).rate));
+    end
+    check_jc_registers('{t, OTHER_TRIBUTARY}, "staging");
   endtask
 
   // test_mode selects clk_scan at every clock root. With clk_tx and clk_rx
@@ -2007,6 +2134,7 @@ module gmp_port_tb;
       "workload+overflow+impairments+crc_errors": return 15.0;
       "maps+map_change":                          return 17.0;
       "alignment+registers":                      return 16.0;
+      "alignment+registers+staging":              return 20.0;
       "drift":                                    return 8.0;
       "resets_minimum+resets_alone":              return 28.0;
       default:                                    return 24.0;
@@ -2046,6 +2174,8 @@ module gmp_port_tb;
       "maps+map_change":                         run_maps(1'b1);
       "maps":                                    run_maps(1'b0);
       "alignment+registers":                     run_alignment(1'b1);
+      "alignment+registers+staging":             run_alignment(1'b1, 1'b1);
+      "staging":                                 run_staging();
       "alignment":                               run_alignment(1'b0);
       "registers":                               run_registers();
       "map_change":                              run_map_change();
