@@ -86,7 +86,7 @@
     "seconds": 80,
     "plusargs": [
       "+test=workload+overflow+impairments+crc_errors",
-      "+test=maps+map_change",
+      "+test=maps+map_change+late_commit",
       "+test=alignment+registers+staging",
       "+test=drift",
       "+test=resets_minimum+resets_alone +verilator+rand+reset+2"

@@ -1148,7 +1148,7 @@ module gmp_port_tb;
   // Run: maps
   // --------------------------------------------------------------------------
 
-  task automatic run_maps(input bit then_change);
+  task automatic run_maps(input bit then_change, input bit then_late_commit = 1'b0);
     gmp_map map;
     gmp_map whole;
     bit     taken [TRIBUTARIES];
@@ -1183,6 +1183,9 @@ module gmp_port_tb;
     rebase_touched();
     check_jc_registers('{37}, "maps, one tributary");
     check_counters("maps, one tributary");
+    if (then_late_commit) begin
+      late_commit(whole, 37);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1462,6 +1465,115 @@ module gmp_port_tb;
     bring_up(map, 20.0, 1'b0);
     wait_delivery(10, 4.0, "map_change, before");
     change_map(map, "map_change", taken);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: late_commit
+  // --------------------------------------------------------------------------
+
+  task automatic run_late_commit();
+    gmp_map whole;
+    whole = new();
+    for (int g = 0; g < SLOTS; g++) begin
+      whole.owner[g] = 37;
+    end
+    whole.derive();
+    plan_receive(whole, 600, 800);
+    mapper.plan_cm[37] = 700;
+    mapper.plan_cnd[37] = 1279;
+    bring_up(whole, 20.0, 1'b0);
+    wait_delivery(20, 4.0, "late_commit, before");
+    late_commit(whole, 37);
+  endtask
+
+  // Waits until the port has sent the JC of a tributary in a multiframe
+  task automatic until_transmit_jc(input int t, input int multiframe);
+    int frame;
+    frame = active_map.last_slot[t] % SLOTS_PER_SLICE;
+    while (transmit_model.multiframe < multiframe ||
+           (transmit_model.multiframe == multiframe && (transmit_model.frame < frame ||
+                                                        (transmit_model.frame == frame && transmit_model.row < ROWS - 1)))) begin
+      tx_cycles(200);
+    end
+  endtask
+
+  // The COMMIT write lands this many cycles into frame 19 of a transmit
+  // multiframe at the port, after the decision scan for frame 0 has begun
+  // and far enough from the multiframe start for the walk to end first.
+  localparam int LATE_COMMIT_CYCLES = 500;
+
+  // A commit that reaches the transmit side during frame 19 is taken at the
+  // multiframe start after next, because the frame 0 decisions of the next
+  // multiframe are already made with the old map. The receive side takes it
+  // at its own next start, so COMMIT shows a multiframe with the receive
+  // side alone done. The commit changes only the mode of a tributary from
+  // filter to pass-through. On 80 slots its filter CnD is a multiple of 20,
+  // so a received CnD of 1279 in its JC shows which mode made the decision.
+  task automatic late_commit(input gmp_map map, input int t);
+    gmp_map next;
+    int     receive_target;
+    int     transmit_target;
+    int     jc_start;
+    int     checks_start;
+    int     position;
+    bit     reachable;
+
+    next = new();
+    next.copy(map);
+    next.pass_through[t] = 1'b1;
+    write_map(next);
+    reachable = 1'b0;
+    for (int u = 0; u < 64; u++) begin
+      reachable |= filter_cnd(u, map.size[t]) == mapper.plan_cnd[t];
+    end
+    if (map.pass_through[t] || reachable) begin
+      bench_error($sformatf("bench: tributary %0d must start in filter mode with a received CnD that filter mode can't send", t));
+    end
+
+    // Commit in frame 19, a few frames ahead of the receive multiframe start
+    forever begin
+      position = transmit_model.row * ROW_CYCLES + transmit_model.cycle;
+      if (transmit_model.frame == FRAMES - 1 && position >= LATE_COMMIT_CYCLES && position < LATE_COMMIT_CYCLES + 100) begin
+        break;
+      end
+      tx_cycles(10);
+    end
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 2;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    if (mapper.frame > FRAMES - 3) begin
+      bench_error("bench: late commit came too close to a receive multiframe start");
+    end
+    mapper.schedule_map(next, receive_target);
+    transmit_model.schedule_map(next, transmit_target);
+    active_map.copy(next);
+    jc_start = transmit_model.jc_count[t];
+    checks_start = transmit_model.decision_checks[t];
+
+    // Receive side switched, transmit side not yet
+    while (transmit_model.multiframe < transmit_target - 1 || transmit_model.frame < 10) begin
+      tx_cycles(200);
+    end
+    register_expect(ADDRESS_COMMIT, 32'h3, 32'hFFFF_FFFF, "late_commit: COMMIT between the receive and the transmit switch");
+
+    // Last JC in filter mode, then the first in pass-through
+    until_transmit_jc(t, transmit_target - 1);
+    if (transmit_model.sent_cnd[t] == mapper.plan_cnd[t]) begin
+      bench_error($sformatf("late_commit: tributary %0d sent the received CnD %0d in multiframe %0d, before the transmit side may take the commit",
+                            t, transmit_model.sent_cnd[t], transmit_model.multiframe));
+    end
+    wait_commit(2.0);
+    register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "late_commit: COMMIT after both switches");
+    until_transmit_jc(t, transmit_target);
+    if (transmit_model.sent_cnd[t] != mapper.plan_cnd[t]) begin
+      bench_error($sformatf("late_commit: tributary %0d sent CnD %0d in multiframe %0d, expected the received %0d in pass-through",
+                            t, transmit_model.sent_cnd[t], transmit_model.multiframe, mapper.plan_cnd[t]));
+    end
+    if (transmit_model.jc_count[t] - jc_start < 3 || transmit_model.decision_checks[t] - checks_start < 3) begin
+      bench_error($sformatf("late_commit: tributary %0d sent %0d JC after the commit, %0d of them judged, 3 needed",
+                            t, transmit_model.jc_count[t] - jc_start, transmit_model.decision_checks[t] - checks_start));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2133,6 +2245,7 @@ module gmp_port_tb;
     case (name)
       "workload+overflow+impairments+crc_errors": return 15.0;
       "maps+map_change":                          return 17.0;
+      "maps+map_change+late_commit":              return 22.0;
       "alignment+registers":                      return 16.0;
       "alignment+registers+staging":              return 20.0;
       "drift":                                    return 8.0;
@@ -2172,6 +2285,8 @@ module gmp_port_tb;
     case (test_name)
       "workload+overflow+impairments+crc_errors": run_traffic();
       "maps+map_change":                         run_maps(1'b1);
+      "maps+map_change+late_commit":             run_maps(1'b1, 1'b1);
+      "late_commit":                             run_late_commit();
       "maps":                                    run_maps(1'b0);
       "alignment+registers":                     run_alignment(1'b1);
       "alignment+registers+staging":             run_alignment(1'b1, 1'b1);
