@@ -297,10 +297,22 @@ module gmp_port_tb;
     end
   endtask
 
+  // Impairment register write, mirrored in the model's staging pair
+  task automatic program_write(input int t, input bit high, input logic [31:0] data, input logic [3:0] strobe);
+    logic [12:0] address;
+    logic [1:0]  response;
+    bit          completed;
+    address = (high ? ADDRESS_IMP_HIGH : ADDRESS_IMP_LOW) + 13'(8 * t);
+    axi.write(address, data, strobe, response, completed);
+    if (completed && response !== OKAY) begin
+      bench_error($sformatf("write 0x%04x = 0x%08x with strobes %b answered %b", address, data, strobe, response));
+    end
+    transmit_model.program_write(t, high, data, strobe);
+  endtask
+
   task automatic write_setting(input int t, input impairment_t setting);
-    register_write(ADDRESS_IMP_LOW + 13'(8 * t), impairment_low(setting));
-    register_write(ADDRESS_IMP_HIGH + 13'(8 * t), impairment_high(setting));
-    transmit_model.set_setting(t, setting);
+    program_write(t, 1'b0, impairment_low(setting), 4'hF);
+    program_write(t, 1'b1, impairment_high(setting), 4'hF);
   endtask
 
   task automatic wait_ready(input int limit_periods);
@@ -1136,7 +1148,7 @@ module gmp_port_tb;
   // Run: maps
   // --------------------------------------------------------------------------
 
-  task automatic run_maps(input bit then_change);
+  task automatic run_maps(input bit then_change, input bit then_late_commit = 1'b0);
     gmp_map map;
     gmp_map whole;
     bit     taken [TRIBUTARIES];
@@ -1171,6 +1183,9 @@ module gmp_port_tb;
     rebase_touched();
     check_jc_registers('{37}, "maps, one tributary");
     check_counters("maps, one tributary");
+    if (then_late_commit) begin
+      late_commit(whole, 37);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1188,7 +1203,7 @@ module gmp_port_tb;
     register_expect(ADDRESS_ALARMS, 32'h0, 32'hFFFF_FFFF, {what, ", after clearing"});
   endtask
 
-  task automatic run_alignment(input bit then_registers);
+  task automatic run_alignment(input bit then_registers, input bit then_staging = 1'b0);
     gmp_map map;
     int     frame;
     int     late_slots [2];
@@ -1296,7 +1311,7 @@ module gmp_port_tb;
     tx_cycles(MULTIFRAME_CYCLES / 4);
     check_counters("alignment");
     if (then_registers) begin
-      registers(map);
+      registers(map, then_staging);
     end
   endtask
 
@@ -1450,6 +1465,115 @@ module gmp_port_tb;
     bring_up(map, 20.0, 1'b0);
     wait_delivery(10, 4.0, "map_change, before");
     change_map(map, "map_change", taken);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: late_commit
+  // --------------------------------------------------------------------------
+
+  task automatic run_late_commit();
+    gmp_map whole;
+    whole = new();
+    for (int g = 0; g < SLOTS; g++) begin
+      whole.owner[g] = 37;
+    end
+    whole.derive();
+    plan_receive(whole, 600, 800);
+    mapper.plan_cm[37] = 700;
+    mapper.plan_cnd[37] = 1279;
+    bring_up(whole, 20.0, 1'b0);
+    wait_delivery(20, 4.0, "late_commit, before");
+    late_commit(whole, 37);
+  endtask
+
+  // Waits until the port has sent the JC of a tributary in a multiframe
+  task automatic until_transmit_jc(input int t, input int multiframe);
+    int frame;
+    frame = active_map.last_slot[t] % SLOTS_PER_SLICE;
+    while (transmit_model.multiframe < multiframe ||
+           (transmit_model.multiframe == multiframe && (transmit_model.frame < frame ||
+                                                        (transmit_model.frame == frame && transmit_model.row < ROWS - 1)))) begin
+      tx_cycles(200);
+    end
+  endtask
+
+  // The COMMIT write lands this many cycles into frame 19 of a transmit
+  // multiframe at the port, after the decision scan for frame 0 has begun
+  // and far enough from the multiframe start for the walk to end first.
+  localparam int LATE_COMMIT_CYCLES = 500;
+
+  // A commit that reaches the transmit side during frame 19 is taken at the
+  // multiframe start after next, because the frame 0 decisions of the next
+  // multiframe are already made with the old map. The receive side takes it
+  // at its own next start, so COMMIT shows a multiframe with the receive
+  // side alone done. The commit changes only the mode of a tributary from
+  // filter to pass-through. On 80 slots its filter CnD is a multiple of 20,
+  // so a received CnD of 1279 in its JC shows which mode made the decision.
+  task automatic late_commit(input gmp_map map, input int t);
+    gmp_map next;
+    int     receive_target;
+    int     transmit_target;
+    int     jc_start;
+    int     checks_start;
+    int     position;
+    bit     reachable;
+
+    next = new();
+    next.copy(map);
+    next.pass_through[t] = 1'b1;
+    write_map(next);
+    reachable = 1'b0;
+    for (int u = 0; u < 64; u++) begin
+      reachable |= filter_cnd(u, map.size[t]) == mapper.plan_cnd[t];
+    end
+    if (map.pass_through[t] || reachable) begin
+      bench_error($sformatf("bench: tributary %0d must start in filter mode with a received CnD that filter mode can't send", t));
+    end
+
+    // Commit in frame 19, a few frames ahead of the receive multiframe start
+    forever begin
+      position = transmit_model.row * ROW_CYCLES + transmit_model.cycle;
+      if (transmit_model.frame == FRAMES - 1 && position >= LATE_COMMIT_CYCLES && position < LATE_COMMIT_CYCLES + 100) begin
+        break;
+      end
+      tx_cycles(10);
+    end
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 2;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    if (mapper.frame > FRAMES - 3) begin
+      bench_error("bench: late commit came too close to a receive multiframe start");
+    end
+    mapper.schedule_map(next, receive_target);
+    transmit_model.schedule_map(next, transmit_target);
+    active_map.copy(next);
+    jc_start = transmit_model.jc_count[t];
+    checks_start = transmit_model.decision_checks[t];
+
+    // Receive side switched, transmit side not yet
+    while (transmit_model.multiframe < transmit_target - 1 || transmit_model.frame < 10) begin
+      tx_cycles(200);
+    end
+    register_expect(ADDRESS_COMMIT, 32'h3, 32'hFFFF_FFFF, "late_commit: COMMIT between the receive and the transmit switch");
+
+    // Last JC in filter mode, then the first in pass-through
+    until_transmit_jc(t, transmit_target - 1);
+    if (transmit_model.sent_cnd[t] == mapper.plan_cnd[t]) begin
+      bench_error($sformatf("late_commit: tributary %0d sent the received CnD %0d in multiframe %0d, before the transmit side may take the commit",
+                            t, transmit_model.sent_cnd[t], transmit_model.multiframe));
+    end
+    wait_commit(2.0);
+    register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "late_commit: COMMIT after both switches");
+    until_transmit_jc(t, transmit_target);
+    if (transmit_model.sent_cnd[t] != mapper.plan_cnd[t]) begin
+      bench_error($sformatf("late_commit: tributary %0d sent CnD %0d in multiframe %0d, expected the received %0d in pass-through",
+                            t, transmit_model.sent_cnd[t], transmit_model.multiframe, mapper.plan_cnd[t]));
+    end
+    if (transmit_model.jc_count[t] - jc_start < 3 || transmit_model.decision_checks[t] - checks_start < 3) begin
+      bench_error($sformatf("late_commit: tributary %0d sent %0d JC after the commit, %0d of them judged, 3 needed",
+                            t, transmit_model.jc_count[t] - jc_start, transmit_model.decision_checks[t] - checks_start));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1763,7 +1887,7 @@ module gmp_port_tb;
 
   // Register tests on a running port whose map uses tributaries 0 to 5,
   // with tributary 3 in pass-through
-  task automatic registers(input gmp_map map);
+  task automatic registers(input gmp_map map, input bit then_staging = 1'b0);
     impairment_t setting;
     logic [31:0] data;
     logic [1:0]  write_response;
@@ -1838,9 +1962,8 @@ module gmp_port_tb;
     setting.rate = 9'd128;
     setting.cm_mask = 14'h0040;
     setting.crc_mask = 8'h00;
-    register_write(ADDRESS_IMP_LOW + 13'(8 * 40), impairment_low(setting));
-    register_write(ADDRESS_IMP_HIGH + 13'(8 * 4), impairment_high(setting));
-    transmit_model.set_setting(4, setting);
+    program_write(40, 1'b0, impairment_low(setting), 4'hF);
+    program_write(4, 1'b1, impairment_high(setting), 4'hF);
     register_expect(ADDRESS_IMP_LOW + 13'(8 * 4), impairment_low(setting), 32'hFFFF_FFFF, "IMP_LOW of the stored tributary");
     register_expect(ADDRESS_IMP_HIGH + 13'(8 * 4), impairment_high(setting), 32'hFFFF_FFFF, "IMP_HIGH of the stored tributary");
     register_expect(ADDRESS_IMP_LOW + 13'(8 * 40), 32'h0, 32'hFFFF_FFFF, "IMP_LOW of the staging address");
@@ -1868,7 +1991,123 @@ module gmp_port_tb;
     register_write(ADDRESS_ALARMS, 32'h1);
     register_expect(ADDRESS_ALARMS, 32'h0, 32'h1, "ALARMS after writing one");
     check_receive_counters("registers");
+    if (then_staging) begin
+      staging();
+    end
     scan_clock_roots();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: staging
+  // --------------------------------------------------------------------------
+
+  task automatic run_staging();
+    gmp_map map;
+    map = single_slot_map(12);
+    for (int t = 0; t < 12; t++) begin
+      map.pass_through[t] = t % 3 == 0;
+    end
+    plan_receive(map, 500, 900);
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(10, 4.0, "staging, before");
+    staging();
+  endtask
+
+  // Tributary under test, and the one whose program fills the staging pair
+  localparam int STAGED_TRIBUTARY = 7;
+  localparam int OTHER_TRIBUTARY  = 9;
+
+  // Wherever a byte of the result could come from two of these words, they
+  // differ in its used bits, so each byte shows which write it came from.
+  // The result offsets Cm by +3 and corrupts every multiframe, where the
+  // stored program's bytes would give -4 and rate 85.
+  localparam logic [31:0] STORED_LOW   = 32'h0055_FC00;
+  localparam logic [31:0] STORED_HIGH  = 32'h000F_2A55;
+  localparam logic [31:0] OTHER_LOW    = 32'h0080_0004;
+  localparam logic [31:0] OTHER_HIGH   = 32'h0030_D081;
+  localparam logic [31:0] STAGED_LOW   = 32'h0100_0302;
+  localparam logic [31:0] PARTIAL_LOW  = 32'hFEAA_5A05;
+  localparam logic [31:0] PARTIAL_HIGH = 32'hEE25_EEEE;
+  localparam logic [3:0]  LOW_STROBE   = 4'b0001;
+  localparam logic [3:0]  HIGH_STROBE  = 4'b0100;
+
+  // Reads a program word and compares it with the model byte by byte
+  task automatic expect_program(input int t, input bit high, input string where);
+    logic [12:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0]  response;
+    string       name;
+    if (high) begin
+      name = "IMP_HIGH";
+      address = ADDRESS_IMP_HIGH + 13'(8 * t);
+      expected = transmit_model.program_high[t];
+    end else begin
+      name = "IMP_LOW";
+      address = ADDRESS_IMP_LOW + 13'(8 * t);
+      expected = transmit_model.program_low[t];
+    end
+    register_read(address, data, response);
+    if (response !== OKAY) begin
+      bench_error($sformatf("%s: read of %s[%0d] answered %b", where, name, t, response));
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (data[8 * i +: 8] !== expected[8 * i +: 8]) begin
+        bench_error($sformatf("%s: %s[%0d] byte %0d reads 0x%02x, expected 0x%02x (word 0x%08x, expected 0x%08x)",
+                              where, name, t, i, data[8 * i +: 8], expected[8 * i +: 8], data, expected));
+      end
+    end
+  endtask
+
+  // A program for one tributary, another pair left in staging, then a byte
+  // written to each staging word. The program that takes effect is the
+  // staging pair, byte by byte, and never the stored program.
+  task automatic staging();
+    int t;
+    int jc_start;
+    int corrupted_start;
+    int checks_start;
+    longint limit;
+    t = STAGED_TRIBUTARY;
+
+    // Stored program, then the other tributary's pair
+    program_write(t, 1'b0, STORED_LOW, 4'hF);
+    program_write(t, 1'b1, STORED_HIGH, 4'hF);
+    program_write(OTHER_TRIBUTARY, 1'b0, OTHER_LOW, 4'hF);
+    program_write(OTHER_TRIBUTARY, 1'b1, OTHER_HIGH, 4'hF);
+
+    // New low word, not applied, then one byte of it
+    program_write(t, 1'b0, STAGED_LOW, 4'hF);
+    program_write(t, 1'b0, PARTIAL_LOW, LOW_STROBE);
+    expect_program(t, 1'b0, "staging, before the apply");
+    expect_program(t, 1'b1, "staging, before the apply");
+
+    // One byte of the high word applies the pair
+    program_write(t, 1'b1, PARTIAL_HIGH, HIGH_STROBE);
+    jc_start = transmit_model.jc_count[t];
+    corrupted_start = transmit_model.corrupted_count[t];
+    checks_start = transmit_model.decision_checks[t];
+    expect_program(t, 1'b0, "staging, after the apply");
+    expect_program(t, 1'b1, "staging, after the apply");
+    expect_program(OTHER_TRIBUTARY, 1'b0, "staging, other tributary");
+    expect_program(OTHER_TRIBUTARY, 1'b1, "staging, other tributary");
+
+    // Effect at the transmit port. The first JC may come from a decision
+    // made before the apply, every later one is corrupted.
+    limit = transmit_cycle + cycles_of(4.0);
+    while (transmit_model.jc_count[t] < jc_start + 3 && transmit_cycle < limit) begin
+      tx_cycles(500);
+    end
+    if (transmit_model.jc_count[t] - jc_start < 3 || transmit_model.decision_checks[t] - checks_start < 3) begin
+      bench_error($sformatf("staging: tributary %0d sent %0d JC after the apply, %0d of them judged, 3 needed",
+                            t, transmit_model.jc_count[t] - jc_start, transmit_model.decision_checks[t] - checks_start));
+    end
+    if (transmit_model.corrupted_count[t] - corrupted_start < 2) begin
+      bench_error($sformatf("staging: tributary %0d corrupted %0d of its JC after the apply at rate %0d",
+                            t, transmit_model.corrupted_count[t] - corrupted_start, transmit_model.current_setting(t).rate));
+    end
+    check_jc_registers('{t, OTHER_TRIBUTARY}, "staging");
   endtask
 
   // test_mode selects clk_scan at every clock root. With clk_tx and clk_rx
@@ -2006,7 +2245,9 @@ module gmp_port_tb;
     case (name)
       "workload+overflow+impairments+crc_errors": return 15.0;
       "maps+map_change":                          return 17.0;
+      "maps+map_change+late_commit":              return 22.0;
       "alignment+registers":                      return 16.0;
+      "alignment+registers+staging":              return 20.0;
       "drift":                                    return 8.0;
       "resets_minimum+resets_alone":              return 28.0;
       default:                                    return 24.0;
@@ -2044,8 +2285,12 @@ module gmp_port_tb;
     case (test_name)
       "workload+overflow+impairments+crc_errors": run_traffic();
       "maps+map_change":                         run_maps(1'b1);
+      "maps+map_change+late_commit":             run_maps(1'b1, 1'b1);
+      "late_commit":                             run_late_commit();
       "maps":                                    run_maps(1'b0);
       "alignment+registers":                     run_alignment(1'b1);
+      "alignment+registers+staging":             run_alignment(1'b1, 1'b1);
+      "staging":                                 run_staging();
       "alignment":                               run_alignment(1'b0);
       "registers":                               run_registers();
       "map_change":                              run_map_change();
