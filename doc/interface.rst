@@ -456,11 +456,20 @@ registers.
 The slave serves one access at a time. It raises s_axil_awready and
 s_axil_wready together, in a cycle in which both s_axil_awvalid and
 s_axil_wvalid are high, and s_axil_arready when s_axil_arvalid is high, and
-only while no access is in progress. Accesses are served in the order in which
-they are presented, and a write and a read presented in the same cycle are
-served write first. The response is held until the master takes it, and the
-next access is accepted after that. A write takes the bytes whose strobe is
-set.
+only while no access is in progress. A write counts as presented from the
+first cycle in which its address and its data are both valid. When the slave
+is free and finds a write and a read presented, it serves the write first,
+whether the two arrived in the same cycle or the read arrived earlier while
+another access was in progress. A read is served ahead of a write whose
+address or data is not yet valid. The response is held until the master takes
+it, and the next access is accepted after that. A write takes the bytes whose
+strobe is set.
+
+A read that follows a write to the same register returns the value after
+that write. A write and a read of one register presented together therefore
+read the new program from IMP_HIGH, the stored program from IMP_LOW (the write
+changes only the staging register), and the bits left after the clear from
+ALARMS.
 
 The responses are listed below.
 
@@ -567,6 +576,22 @@ COMMIT write and a data-side reset       A COMMIT write is refused with SLVERR w
                                          reset.
 Shadow write while pending               Allowed. The pending commit uses the map as it was at its
                                          COMMIT write.
+Commit after a commit completes          Accepted as soon as COMMIT bit 0 reads 0, although the
+                                         transmit side may still hold the tributaries of the previous
+                                         commit until its next multiframe start. A tributary touched by
+                                         both commits stays held until the second release and then
+                                         restarts once.
+Configuration reset and a pending commit The commit goes on and completes. The COMMIT bits keep their
+                                         values through the reset.
+Data-side reset and a pending commit     The side that is reset takes the committed map again after its
+                                         reset, which counts as taking the commit, and COMMIT bit 0
+                                         clears once both sides have taken it. After a transmit reset
+                                         every tributary is held until the release.
+Configuration reset during a write       The write is abandoned without a response and has taken effect
+                                         either as a whole or not at all. An IMP_HIGH write has stored
+                                         the whole program of its tributary or left the old one, and a
+                                         COMMIT write has started a commit or not, as COMMIT bit 0 then
+                                         shows.
 Map change and touched tributaries       Each side holds a touched tributary from shortly after the
                                          COMMIT write, within 200 cycles of its clock. The receive
                                          side holds it until the release, and the transmit side until
@@ -581,9 +606,20 @@ Map change and touched tributaries       Each side holds a touched tributary fro
 IMP write and a decision                 A decision made after the IMP_HIGH response uses the new
                                          program. A decision that meets the write uses the old or the
                                          new program as a whole, never a mix.
+Staging write and a decision             An IMP_LOW write changes only the staging register. Decisions,
+                                         and reads of IMP_LOW[t], use the stored program until the
+                                         IMP_HIGH[t] write that stores a new one.
+Staging and a configuration reset        The staging registers are on the transmit side and keep their
+                                         contents through a configuration reset, so an IMP_HIGH[t] write
+                                         after the reset stores the IMP_LOW value written before it.
 ALARMS clear and an event                An event in the cycle of a clearing write leaves the bit set.
-Counter read and a pending event         The read returns the count held in memory. An event that is
-                                         still pending is added within one flush sweep (section 12).
+Counter read while it counts             A read never clears a counter, and successive reads of one
+                                         counter never decrease, apart from the 16-bit wrap. A read of
+                                         OVERFLOWS returns the count held in memory, so an overflow
+                                         still pending is added within one flush sweep (section 12). A
+                                         read of UNDERFLOWS adds the pending count, so it includes every
+                                         underflow counted before the read. CRC8_ERRORS and CRC5_ERRORS
+                                         are written together with RX_JC.
 RX_JC or TX_JC read and an update        The read returns the old or the new state as a whole.
 Context banks (received Cm to transmit)  The transmit side reads only the bank that the synchronized
                                          multiframe count shows complete. The receive side rewrites
@@ -606,7 +642,7 @@ Latency                                           Cycles
 ================================================= ===================================
 Marker cycle to first window of the multiframe    64 clk_tx (TX_LATENCY)
 Fill sample to Cm ready                           At most 12 clk_tx, exact figure set by the RTL
-Flush sweep of pending counts                     Set by the RTL
+Flush sweep of pending overflow counts            320 clk_rx (4 for each tributary)
 AXI write, address accepted to response           Set by the RTL, per address range
 AXI read, address accepted to data                Set by the RTL, per address range
 Reset release to receive ready                    Set by the RTL, clk_rx
