@@ -318,4 +318,164 @@ module gmp_axi_master #(
     busy = 1'b0;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Order of waiting requests
+  // --------------------------------------------------------------------------
+
+  // A first write keeps the slave busy by holding bready low. A read is
+  // presented behind it, then a second write, and bready is released.
+  // Returns the clk_cfg period in which each of the two was accepted.
+  task automatic read_then_write_behind(input logic [12:0] first_address, input logic [31:0] first_data,
+                                        input logic [12:0] read_address, input logic [12:0] write_address,
+                                        input logic [31:0] write_data, output logic [31:0] read_data,
+                                        output logic [1:0] read_response, output int read_accepted,
+                                        output int write_accepted);
+    bit ok;
+    bit first_done;
+    bit write_done;
+    bit read_done;
+    int periods;
+    busy = 1'b1;
+    first_done = 1'b0;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    read_accepted = -1;
+    write_accepted = -1;
+    read_response = 2'bxx;
+    read_data = 'x;
+    configuration_edge(ok);
+    awvalid = 1'b1;
+    awaddr = first_address;
+    wvalid = 1'b1;
+    wdata = first_data;
+    wstrb = 4'hF;
+    bready = 1'b0;
+    periods = 0;
+
+    // First write accepted and its response held
+    while (sampled_bvalid !== 1'b1 && periods < TIMEOUT_PERIODS) begin
+      configuration_edge(ok);
+      periods++;
+      if (sampled_awready === 1'b1) begin
+        awvalid = 1'b0;
+      end
+      if (sampled_wready === 1'b1) begin
+        wvalid = 1'b0;
+      end
+    end
+
+    // Read first, the second write two periods later
+    arvalid = 1'b1;
+    araddr = read_address;
+    rready = 1'b1;
+    repeat (2) begin
+      configuration_edge(ok);
+    end
+    awvalid = 1'b1;
+    awaddr = write_address;
+    wvalid = 1'b1;
+    wdata = write_data;
+    repeat (2) begin
+      configuration_edge(ok);
+    end
+    bready = 1'b1;
+    periods = 0;
+    while (!(first_done && write_done && read_done) && periods < TIMEOUT_PERIODS) begin
+      configuration_edge(ok);
+      periods++;
+      if (awvalid && sampled_awready === 1'b1) begin
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        write_accepted = periods;
+      end
+      if (arvalid && sampled_arready === 1'b1) begin
+        arvalid = 1'b0;
+        read_accepted = periods;
+      end
+      if (sampled_bvalid === 1'b1) begin
+        if (!first_done) begin
+          first_done = 1'b1;
+        end else begin
+          write_done = 1'b1;
+          bready = 1'b0;
+        end
+      end
+      if (!read_done && sampled_rvalid === 1'b1) begin
+        read_done = 1'b1;
+        read_data = sampled_rdata;
+        read_response = sampled_rresp;
+        rready = 1'b0;
+      end
+    end
+    if (!(first_done && write_done && read_done)) begin
+      bench_error("AXI requests waiting behind a held response did not all complete");
+    end
+    release_bus();
+    accesses += 3;
+    busy = 1'b0;
+  endtask
+
+  // The write address is presented together with a read, and the write data
+  // only some periods later. Returns the period in which each was accepted.
+  task automatic read_beside_address(input logic [12:0] write_address, input logic [31:0] write_data,
+                                     input logic [12:0] read_address, input int data_delay,
+                                     output logic [31:0] read_data, output logic [1:0] read_response,
+                                     output int read_accepted, output int write_accepted);
+    bit ok;
+    bit write_done;
+    bit read_done;
+    int periods;
+    busy = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    read_accepted = -1;
+    write_accepted = -1;
+    read_response = 2'bxx;
+    read_data = 'x;
+    configuration_edge(ok);
+    awvalid = 1'b1;
+    awaddr = write_address;
+    bready = 1'b1;
+    arvalid = 1'b1;
+    araddr = read_address;
+    rready = 1'b1;
+    periods = 0;
+    while (!(write_done && read_done) && periods < TIMEOUT_PERIODS) begin
+      configuration_edge(ok);
+      periods++;
+      if (periods == data_delay) begin
+        wvalid = 1'b1;
+        wdata = write_data;
+        wstrb = 4'hF;
+      end
+      if (awvalid && sampled_awready === 1'b1) begin
+        awvalid = 1'b0;
+        write_accepted = periods;
+      end
+      if (wvalid && sampled_wready === 1'b1) begin
+        wvalid = 1'b0;
+      end
+      if (arvalid && sampled_arready === 1'b1) begin
+        arvalid = 1'b0;
+        read_accepted = periods;
+      end
+      if (!write_done && sampled_bvalid === 1'b1) begin
+        write_done = 1'b1;
+        bready = 1'b0;
+      end
+      if (!read_done && sampled_rvalid === 1'b1) begin
+        read_done = 1'b1;
+        read_data = sampled_rdata;
+        read_response = sampled_rresp;
+        rready = 1'b0;
+      end
+    end
+    if (!(write_done && read_done)) begin
+      bench_error("AXI read beside a write address did not complete with the write");
+    end
+    release_bus();
+    accesses += 2;
+    busy = 1'b0;
+  endtask
+
 endmodule

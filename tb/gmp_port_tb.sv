@@ -508,7 +508,7 @@ module gmp_port_tb;
 
   // Commit after a receive multiframe start, so that transmit switches at
   // its next start and receive TRANSMIT_LEAD cycles later at its own
-  task automatic commit_map(input gmp_map map);
+  task automatic commit_map(input gmp_map map, input bit reset_while_pending = 1'b0);
     int receive_target;
     int transmit_target;
     bit touched [TRIBUTARIES];
@@ -520,6 +520,13 @@ module gmp_port_tb;
     commit_count++;
     if (mapper.frame > 14) begin
       bench_error("bench: commit came too late in the receive multiframe");
+    end
+
+    // Configuration reset during the handover: the commit goes on
+    if (reset_while_pending) begin
+      tx_cycles(150);
+      configuration_reset(minimum_reset_ns());
+      register_expect(ADDRESS_COMMIT, 32'h1, 32'h7, "COMMIT pending after a configuration reset");
     end
     for (int t = 0; t < TRIBUTARIES; t++) begin
       touched[t] = !active_map.same_slots(map, t);
@@ -1063,12 +1070,31 @@ module gmp_port_tb;
 
   // Every tributary underflows while the receive side is in reset. The
   // reset lasts five frames and must end by frame 14.
+  localparam int COUNTED_TRIBUTARY = 44;
+
   task automatic underflow_reset(input string where);
+    logic [31:0] previous;
+    int          reads;
+    int          rises;
     while (!(mapper.row == 0 && mapper.frame <= 8)) begin
       @(posedge clk_rx);
     end
     #(0.05);
-    receive_reset(cycles_ns(MULTIFRAME_CYCLES / 4));
+
+    // UNDERFLOWS read back to back while it counts
+    reads = 0;
+    rises = 0;
+    fork
+      receive_reset(cycles_ns(MULTIFRAME_CYCLES / 4));
+      begin
+        tx_cycles(400);
+        read_counter_run(COUNTED_TRIBUTARY, 1'b1, MULTIFRAME_CYCLES / 4 - 800, previous, reads, rises,
+                         {where, ", UNDERFLOWS while counting"});
+      end
+    join
+    if (rises < reads / 2) begin
+      bench_error($sformatf("%s: UNDERFLOWS[%0d] rose in only %0d of %0d reads while counting", where, COUNTED_TRIBUTARY, rises, reads));
+    end
     tx_cycles(MULTIFRAME_CYCLES / 8);
     for (int t = 0; t < TRIBUTARIES; t++) begin
       if (active_map.size[t] > 0 && transmit_model.underflows[t] < 100) begin
@@ -1117,10 +1143,11 @@ module gmp_port_tb;
     check_crc_registers(CRC_FIRST, "crc_errors");
     $display("FIGURE workload_to_ns %0.1f", $realtime);
 
-    // Offsets, freeze and overflow side by side
+    // Offsets, freeze and overflow side by side, with staging writes
+    // throughout the multiframe of decisions that follows
     start_offsets();
     start_overflow();
-    tx_cycles(MULTIFRAME_CYCLES);
+    stage_while_applied(MULTIFRAME_CYCLES, "impairments, staging");
     change_offset("impairments, offsets");
     end_overflow("overflow");
     end_offsets();
@@ -1128,6 +1155,8 @@ module gmp_port_tb;
     check_corruption(CORRUPT_FIRST, "impairments");
     check_offsets("impairments");
     check_crc_totals(CRC_FIRST, CRC_COUNT, "crc_errors");
+    expect_read_keeps(ADDRESS_CRC8_ERRORS + 13'(16 * CRC_FIRST), "crc_errors, CRC8_ERRORS read twice");
+    expect_read_keeps(ADDRESS_CRC5_ERRORS + 13'(16 * (CRC_FIRST + 1)), "crc_errors, CRC5_ERRORS read twice");
     check_counters("workload, after impairments and overflow");
     underflow_reset("overflow, receive reset");
   endtask
@@ -1156,6 +1185,7 @@ module gmp_port_tb;
         taken[t] = t == 0 || t == 3 || t == 41 || t == 79 || (map.size[t] == 0 && t < 60);
       end
       change_map(map, "map_change", taken);
+      commit_pair("map_change, two commits in a row");
     end
 
     // One tributary on all 80 slots
@@ -1459,38 +1489,53 @@ module gmp_port_tb;
   // Receive fast until every listed tributary has dropped words, then slow
   // until every one has underflowed
   task automatic drift(input int list [$], input real ppm);
-    int     gaps_before [TRIBUTARIES];
-    int     underflows_before [TRIBUTARIES];
-    longint limit;
-    bit     all;
+    int          gaps_before [TRIBUTARIES];
+    int          underflows_before [TRIBUTARIES];
+    longint      limit;
+    bit          all;
+    logic [31:0] previous;
+    int          reads;
+    int          rises;
 
     foreach (list[i]) begin
       gaps_before[list[i]] = transmit_model.gaps[list[i]];
       underflows_before[list[i]] = transmit_model.underflows[list[i]];
     end
 
-    // Receive fast: the stores fill up and drop words
+    // Receive fast: the stores fill up and drop words. The first
+    // tributary's OVERFLOWS is read back to back meanwhile.
     set_rx_ppm(ppm);
     limit = transmit_cycle + longint'(4.0 * MULTIFRAME_CYCLES * 16.0 * 1.0e6 / (CM_MAX * ppm));
+    reads = 0;
+    rises = 0;
     do begin
-      tx_cycles(2000);
+      read_counter_run(list[0], 1'b0, 2000, previous, reads, rises, "drift, OVERFLOWS while counting");
       all = 1'b1;
       foreach (list[i]) begin
         all &= transmit_model.gaps[list[i]] > gaps_before[list[i]];
       end
     end while (!all && transmit_cycle < limit);
+    if (rises == 0) begin
+      bench_error($sformatf("drift: OVERFLOWS[%0d] never rose in %0d reads while words were dropped", list[0], reads));
+    end
     check_counters("drift, receive fast");
 
-    // Receive slow: the stores drain and underflow
+    // Receive slow: the stores drain and underflow, and the first
+    // tributary's UNDERFLOWS is read back to back
     set_rx_ppm(-ppm);
     limit = transmit_cycle + longint'(4.0 * MULTIFRAME_CYCLES * 16.0 * 1.0e6 / (CM_MAX * ppm));
+    reads = 0;
+    rises = 0;
     do begin
-      tx_cycles(2000);
+      read_counter_run(list[0], 1'b1, 2000, previous, reads, rises, "drift, UNDERFLOWS while counting");
       all = 1'b1;
       foreach (list[i]) begin
         all &= transmit_model.underflows[list[i]] > underflows_before[list[i]];
       end
     end while (!all && transmit_cycle < limit);
+    if (rises == 0) begin
+      bench_error($sformatf("drift: UNDERFLOWS[%0d] never rose in %0d reads while the store ran empty", list[0], reads));
+    end
     set_rx_ppm(0.0);
     tx_cycles(MULTIFRAME_CYCLES / 8);
     check_counters("drift, receive slow");
@@ -1586,6 +1631,15 @@ module gmp_port_tb;
     register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after the configuration reset");
     register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the configuration reset");
     tx_cycles(MULTIFRAME_CYCLES / 4);
+
+    // Configuration reset while a commit of the same map is pending: the
+    // commit completes and no tributary restarts
+    commit_same_map("COMMIT pending before a configuration reset");
+    tx_cycles(100);
+    configuration_reset(minimum_reset_ns());
+    register_expect(ADDRESS_COMMIT, 32'h1, 32'h7, "COMMIT pending after a configuration reset");
+    wait_commit(3.0);
+    register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after a configuration reset while pending");
     for (t = 0; t < 24; t++) begin
       transmit_model.no_zero[t] = 1'b0;
     end
@@ -1603,6 +1657,8 @@ module gmp_port_tb;
         if (response !== OKAY) begin
           bench_error($sformatf("resets_alone: TX_JC during the receive reset answered %b", response));
         end
+        register_write(ADDRESS_COMMIT, 32'h1, SLVERR);
+        register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after a write refused in the receive reset");
       end
     join
     read_after_reset(ADDRESS_RX_JC + 13'(16 * 5), 32'h0, "resets_alone, first access after the receive reset");
@@ -1620,6 +1676,8 @@ module gmp_port_tb;
         read_expect_error(ADDRESS_TX_JC + 13'(16 * 6), "resets_alone, TX_JC during the transmit reset");
         read_expect_error(ADDRESS_IMP_LOW + 13'(8 * 6), "resets_alone, IMP_LOW during the transmit reset");
         register_expect(ADDRESS_CRC8_ERRORS + 13'(16 * 6), 32'h0, 32'hFFFF_FFFF, "CRC8_ERRORS during the transmit reset");
+        register_write(ADDRESS_COMMIT, 32'h1, SLVERR);
+        register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after a write refused in the transmit reset");
       end
     join
     read_after_reset(ADDRESS_TX_JC + 13'(16 * 6), 32'h0, "resets_alone, first access after the transmit reset");
@@ -1684,8 +1742,10 @@ module gmp_port_tb;
   localparam int SWEEP_CYCLES = 32;
 
   task automatic run_resets_minimum(input bit then_alone);
-    gmp_map map;
-    int     t;
+    gmp_map      map;
+    int          t;
+    logic [31:0] stored_low;
+    logic [31:0] stored_high;
 
     // From a random start, every reset together for the minimum length
     map = single_slot_map(24);
@@ -1699,6 +1759,13 @@ module gmp_port_tb;
     // Configuration reset in each cycle of a receive-side read
     for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
       reset_during_access(2, offset, ADDRESS_RX_JC + 13'(16 * (offset % 24)));
+    end
+
+    // Configuration reset in each cycle of an IMP_HIGH write
+    stored_low = 32'h0;
+    stored_high = 32'h0;
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+      reset_during_program_write(offset, stored_low, stored_high);
     end
 
     // Transmit reset in each cycle of a transmit-side read, while words are
@@ -1715,7 +1782,10 @@ module gmp_port_tb;
 
     // Receive reset in each cycle of a receive-side read, released by frame
     // 14 of a receive multiframe; every other one together with the
-    // configuration reset, and the last together with the transmit reset
+    // configuration reset, and the last together with the transmit reset.
+    // A commit of the same map is pending through all of them.
+    until_receive_frame(9);
+    commit_same_map("COMMIT pending before the receive reset sweep");
     until_receive_frame(10);
     for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
       if (offset == SWEEP_CYCLES - 1) begin
@@ -1733,7 +1803,8 @@ module gmp_port_tb;
       end
       tx_cycles(11 + offset);
     end
-    register_expect(ADDRESS_COMMIT, 32'h0, 32'h1, "COMMIT after the reset sweeps");
+    wait_commit(4.0);
+    register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after the reset sweeps");
     wait_delivery(20, 5.0, "resets_minimum, after the reset sweeps");
     check_counters("resets_minimum, after the reset sweeps");
     if (then_alone) begin
@@ -1805,6 +1876,56 @@ module gmp_port_tb;
     register_expect(ADDRESS_TRIB_MODE + 13'(4 * 70), 32'h1, 32'hFFFF_FFFF, "TRIB_MODE after writing ones");
     register_write(ADDRESS_TRIB_MODE + 13'(4 * 70), 32'h0);
 
+    // A write waiting behind a held response goes ahead of an earlier read
+    axi.read_then_write_behind(ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0000_00D1, ADDRESS_SLOT_MAP + 13'(4 * free),
+                               ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0000_00D2, data, read_response,
+                               read_period, write_period);
+    if (read_response !== OKAY || data !== 32'hD2 || write_period < 0 || read_period < write_period) begin
+      bench_error($sformatf("registers: read waiting before a write answered %b with 0x%08x, accepted in period %0d, the write in %0d",
+                            read_response, data, read_period, write_period));
+    end
+
+    // A read goes ahead of a write whose data comes late
+    axi.read_beside_address(ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0000_00D3, ADDRESS_SLOT_MAP + 13'(4 * free), 6,
+                            data, read_response, read_period, write_period);
+    if (read_response !== OKAY || data !== 32'hD2 || read_period < 0 || write_period < read_period) begin
+      bench_error($sformatf("registers: read beside a write address answered %b with 0x%08x, accepted in period %0d, the write in %0d",
+                            read_response, data, read_period, write_period));
+    end
+    register_expect(ADDRESS_SLOT_MAP + 13'(4 * free), 32'hD3, 32'hFFFF_FFFF, "SLOT_MAP after the write with late data");
+
+    // Write and read of one transmit register together: the read returns
+    // the new program. A read of IMP_LOW beside its own write returns the
+    // stored program, since the write goes to staging only.
+    setting = '0;
+    setting.offset = 8'h5A;
+    setting.rate = 9'd77;
+    setting.cm_mask = 14'h2A5;
+    setting.crc_mask = 8'h3C;
+    register_write(ADDRESS_IMP_LOW + 13'(8 * PROGRAM_TRIBUTARY), impairment_low(setting));
+    axi.write_and_read(ADDRESS_IMP_HIGH + 13'(8 * PROGRAM_TRIBUTARY), impairment_high(setting),
+                       ADDRESS_IMP_HIGH + 13'(8 * PROGRAM_TRIBUTARY), data,
+                       write_response, read_response, write_period, read_period);
+    if (write_response !== OKAY || read_response !== OKAY || data !== impairment_high(setting) || write_period > read_period) begin
+      bench_error($sformatf("registers: IMP_HIGH write and read together answered %b/%b after %0d/%0d periods with 0x%08x",
+                            write_response, read_response, write_period, read_period, data));
+    end
+    axi.write_and_read(ADDRESS_IMP_LOW + 13'(8 * PROGRAM_TRIBUTARY), 32'h0000_0007,
+                       ADDRESS_IMP_LOW + 13'(8 * PROGRAM_TRIBUTARY), data,
+                       write_response, read_response, write_period, read_period);
+    if (write_response !== OKAY || read_response !== OKAY || data !== impairment_low(setting) || write_period > read_period) begin
+      bench_error($sformatf("registers: IMP_LOW write and read together answered %b/%b after %0d/%0d periods with 0x%08x, expected the stored 0x%08x",
+                            write_response, read_response, write_period, read_period, data, impairment_low(setting)));
+    end
+
+    // Clearing write and read of ALARMS together: the read sees the clear
+    axi.write_and_read(ADDRESS_ALARMS, 32'h0000_0007, ADDRESS_ALARMS, data,
+                       write_response, read_response, write_period, read_period);
+    if (write_response !== OKAY || read_response !== OKAY || data !== 32'h0 || write_period > read_period) begin
+      bench_error($sformatf("registers: ALARMS clear and read together answered %b/%b after %0d/%0d periods with 0x%08x",
+                            write_response, read_response, write_period, read_period, data));
+    end
+
     // A write and a read presented together: the write goes first
     axi.write_and_read(ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0000_00D7, ADDRESS_SLOT_MAP + 13'(4 * free), data,
                        write_response, read_response, write_period, read_period);
@@ -1825,10 +1946,18 @@ module gmp_port_tb;
     register_write(ADDRESS_COMMIT, 32'h1);
     register_expect(ADDRESS_COMMIT, 32'h1, 32'h1, "COMMIT pending");
     register_write(ADDRESS_COMMIT, 32'h1, SLVERR);
+
+    // Shadow writes while the commit is pending: the pending commit keeps
+    // its own copy, so tributary 0 keeps its slot and mode
+    register_write(ADDRESS_SLOT_MAP + 13'(4 * active_map.last_slot[0]), 32'h0000_00CD);
+    register_write(ADDRESS_TRIB_MODE, {31'b0, !active_map.pass_through[0]});
+    register_expect(ADDRESS_SLOT_MAP + 13'(4 * active_map.last_slot[0]), 32'hCD, 32'hFFFF_FFFF, "SLOT_MAP written while pending");
     until_receive_frame(1);
     register_expect(ADDRESS_COMMIT, 32'h3, 32'hFFFF_FFFF, "COMMIT after the receive multiframe start");
     wait_commit(3.0);
     register_expect(ADDRESS_COMMIT, 32'h6, 32'hFFFF_FFFF, "COMMIT after the second commit");
+    register_write(ADDRESS_SLOT_MAP + 13'(4 * active_map.last_slot[0]), active_map.slot_register(active_map.last_slot[0]));
+    register_write(ADDRESS_TRIB_MODE, {31'b0, active_map.pass_through[0]});
     register_write(ADDRESS_SLOT_MAP + 13'(4 * free), 32'h0);
     shadow_map.copy(active_map);
 
@@ -1852,6 +1981,7 @@ module gmp_port_tb;
 
     // Justification registers against both streams
     check_jc_registers('{0, 1, 2, 3}, "registers");
+    jc_reads_across_update(3, "registers, JC reads across an update");
 
     // Alarms: clear by writing ones only
     until_receive_frame(2);
@@ -1934,6 +2064,284 @@ module gmp_port_tb;
       bench_error($sformatf("test mode: only %0d clk_scan cycles checked", edges));
     end
   endtask
+
+  // --------------------------------------------------------------------------
+  // Requests that meet
+  // --------------------------------------------------------------------------
+
+  localparam logic [31:0] LOW_FIELDS  = 32'h01FF_FF07;
+  localparam logic [31:0] HIGH_FIELDS = 32'h003F_FFFF;
+
+  // No map of the runs that use it gives this tributary a slot, so its
+  // program never reaches a decision
+  localparam int PROGRAM_TRIBUTARY = 70;
+
+  // Reads one counter back to back for the given number of cycles. A read
+  // never returns less than the one before it. Each read joins the queue
+  // that check_counters compares with the model.
+  task automatic read_counter_run(input int t, input bit underflow, input longint cycles,
+                                  inout logic [31:0] previous, inout int reads, inout int rises,
+                                  input string where);
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [15:0] step;
+    realtime     read_start;
+    longint      end_cycle;
+    end_cycle = transmit_cycle + cycles;
+    while (transmit_cycle < end_cycle) begin
+      read_start = $realtime;
+      if (underflow) begin
+        register_read(ADDRESS_UNDERFLOWS + 13'(16 * t), value, response);
+        pending_underflow.push_back('{t, value, response, read_start - cycles_ns(1000), $realtime + cycles_ns(600)});
+      end else begin
+        register_read(ADDRESS_OVERFLOWS + 13'(16 * t), value, response);
+        pending_overflow.push_back('{t, value, response, read_start - cycles_ns(1000), $realtime + cycles_ns(100)});
+      end
+      if (response !== OKAY) begin
+        bench_error($sformatf("%s: counter read of tributary %0d answered %b", where, t, response));
+      end else if (reads > 0) begin
+        step = value[15:0] - previous[15:0];
+        if (step >= 16'h8000) begin
+          bench_error($sformatf("%s: %s[%0d] went back from %0d to %0d", where,
+                                underflow ? "UNDERFLOWS" : "OVERFLOWS", t, previous[15:0], value[15:0]));
+        end else if (step != 16'h0) begin
+          rises++;
+        end
+      end
+      previous = value;
+      reads++;
+    end
+  endtask
+
+  // Two reads of a counter that does not count return the same value, so a
+  // read clears nothing
+  task automatic expect_read_keeps(input logic [12:0] address, input string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [1:0]  response;
+    register_read(address, first, response);
+    register_read(address, second, response);
+    if (response !== OKAY || second !== first || first[15:0] == 16'h0) begin
+      bench_error($sformatf("%s: two reads of 0x%04x gave %0d and %0d (%b), expected the same nonzero count",
+                            what, address, first, second, response));
+    end
+  endtask
+
+  // IMP_LOW writes of every tributary, with a program that would show in
+  // every JC, while the decisions apply the stored programs. Reads of
+  // IMP_LOW return the stored program throughout.
+  task automatic stage_while_applied(input longint cycles, input string where);
+    impairment_t harmful;
+    impairment_t stored;
+    longint      end_cycle;
+    int          k;
+    int          u;
+    harmful = '0;
+    harmful.offset_enable = 1'b1;
+    harmful.offset = 8'sd100;
+    harmful.freeze = 1'b1;
+    harmful.corrupt_enable = 1'b1;
+    harmful.rate = 9'd256;
+    end_cycle = transmit_cycle + cycles;
+    k = 0;
+    while (transmit_cycle < end_cycle) begin
+      register_write(ADDRESS_IMP_LOW + 13'(8 * (k % TRIBUTARIES)), impairment_low(harmful));
+      if (k % 8 == 0) begin
+        u = OFFSET_TRIBUTARY[(k / 8) % OFFSET_COUNT];
+        stored = transmit_model.current_setting(u);
+        register_expect(ADDRESS_IMP_LOW + 13'(8 * u), impairment_low(stored), LOW_FIELDS,
+                        $sformatf("%s, IMP_LOW[%0d] while staging", where, u));
+      end
+      k++;
+    end
+    $display("BENCH %s: %0d staging writes", where, k);
+  endtask
+
+  // Reads RX_JC and TX_JC of a pass-through tributary in turn while its
+  // received Cm and CnD change once. Each register shows the old pair or the
+  // new one, never a mix, and never the old one again after the new.
+  task automatic jc_reads_across_update(input int t, input string where);
+    int          old_cm;
+    int          old_cnd;
+    int          new_cm;
+    int          new_cnd;
+    bit          shows_new [2];
+    int          mixed [2];
+    string       first_mix [2];
+    int          reads;
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [12:0] address;
+    longint      limit;
+    longint      settled;
+    string       name;
+
+    old_cm = mapper.plan_cm[t];
+    old_cnd = mapper.plan_cnd[t];
+    new_cm = old_cm > 900 ? old_cm - 7 : old_cm + 7;
+    new_cnd = (old_cnd + 5) % (16 * active_map.size[t]);
+    until_receive_frame((active_map.last_slot[t] % SLOTS_PER_SLICE + 5) % FRAMES);
+    mapper.plan_cm[t] = new_cm;
+    mapper.plan_cnd[t] = new_cnd;
+
+    shows_new = '{1'b0, 1'b0};
+    mixed = '{0, 0};
+    reads = 0;
+    settled = -1;
+    limit = transmit_cycle + cycles_of(3.5);
+    while (transmit_cycle < limit && (settled < 0 || transmit_cycle < settled)) begin
+      for (int r = 0; r < 2; r++) begin
+        address = (r == 0 ? ADDRESS_RX_JC : ADDRESS_TX_JC) + 13'(16 * t);
+        name = r == 0 ? "RX_JC" : "TX_JC";
+        register_read(address, value, response);
+        reads++;
+        if (response !== OKAY) begin
+          bench_error($sformatf("%s: %s[%0d] answered %b", where, name, t, response));
+        end else if (int'(value[9:0]) == new_cm && int'(value[20:10]) == new_cnd) begin
+          shows_new[r] = 1'b1;
+        end else if (int'(value[9:0]) == old_cm && int'(value[20:10]) == old_cnd) begin
+          if (shows_new[r]) begin
+            bench_error($sformatf("%s: %s[%0d] went back to the old Cm %0d and CnD %0d", where, name, t, old_cm, old_cnd));
+          end
+        end else begin
+          if (mixed[r] == 0) begin
+            first_mix[r] = $sformatf("Cm %0d CnD %0d at %0.1f ns, receive frame %0d", value[9:0], value[20:10], $realtime, mapper.frame);
+          end
+          mixed[r]++;
+        end
+      end
+      if (settled < 0 && shows_new[0] && shows_new[1]) begin
+        settled = transmit_cycle + 2 * FRAME_CYCLES;
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      name = r == 0 ? "RX_JC" : "TX_JC";
+      if (mixed[r] > 0) begin
+        bench_error($sformatf("%s: %0d reads of %s[%0d] mixed the old pair (Cm %0d, CnD %0d) and the new pair (Cm %0d, CnD %0d), first %s",
+                              where, mixed[r], name, t, old_cm, old_cnd, new_cm, new_cnd, first_mix[r]));
+      end
+      if (!shows_new[r]) begin
+        bench_error($sformatf("%s: %s[%0d] never showed Cm %0d and CnD %0d", where, name, t, new_cm, new_cnd));
+      end
+    end
+    $display("BENCH %s: %0d JC reads of tributary %0d", where, reads, t);
+  endtask
+
+  // A configuration reset meets an IMP_HIGH write. The program is then the
+  // old pair or the new one as a whole, and staging written before the reset
+  // is still there after it.
+  task automatic reset_during_program_write(input int offset, inout logic [31:0] stored_low,
+                                            inout logic [31:0] stored_high);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] read_low;
+    logic [31:0] read_high;
+    logic [1:0]  response;
+    bit          completed;
+    low = (32'(offset + 1) << 16 | 32'((offset * 37) % 256) << 8 | 32'(offset % 8)) & LOW_FIELDS;
+    high = (32'(offset + 1) * 32'h0001_1111) & HIGH_FIELDS;
+    register_write(ADDRESS_IMP_LOW + 13'(8 * PROGRAM_TRIBUTARY), low);
+    fork
+      axi.write(ADDRESS_IMP_HIGH + 13'(8 * PROGRAM_TRIBUTARY), high, 4'hF, response, completed);
+      begin
+        tx_cycles(offset);
+        configuration_reset(minimum_reset_ns());
+      end
+    join
+    register_read(ADDRESS_IMP_LOW + 13'(8 * PROGRAM_TRIBUTARY), read_low, response);
+    register_read(ADDRESS_IMP_HIGH + 13'(8 * PROGRAM_TRIBUTARY), read_high, response);
+    if (read_low === low && read_high === high) begin
+      stored_low = low;
+      stored_high = high;
+    end else if (read_low === stored_low && read_high === stored_high) begin
+      if (completed && response === OKAY) begin
+        bench_error($sformatf("resets_minimum: IMP_HIGH write answered OKAY at reset offset %0d but left the old program", offset));
+      end
+      register_write(ADDRESS_IMP_HIGH + 13'(8 * PROGRAM_TRIBUTARY), high);
+      register_expect(ADDRESS_IMP_LOW + 13'(8 * PROGRAM_TRIBUTARY), low, 32'hFFFF_FFFF,
+                      $sformatf("IMP_LOW from staging written before the configuration reset at offset %0d", offset));
+      stored_low = low;
+      stored_high = high;
+    end else begin
+      bench_error($sformatf("resets_minimum: configuration reset at offset %0d of an IMP_HIGH write left 0x%08x 0x%08x, neither the old program 0x%08x 0x%08x nor the new 0x%08x 0x%08x",
+                            offset, read_low, read_high, stored_low, stored_high, low, high));
+      stored_low = read_low;
+      stored_high = read_high;
+    end
+  endtask
+
+  // Two commits in a row on a running port. The second is written as soon
+  // as the first has completed, while the transmit side still holds the
+  // first one's tributaries, and moves one of them again. A configuration
+  // reset meets the second while it is pending.
+  task automatic commit_pair(input string where);
+    gmp_map first;
+    gmp_map second;
+    int     moved;
+    int     swapped;
+    int     origin;
+    int     free [$];
+
+    moved = -1;
+    swapped = -1;
+    for (int t = 1; t < TRIBUTARIES; t++) begin
+      if (active_map.size[t] == 1 && t != 3 && t != 41 && t != 79) begin
+        if (moved < 0) begin
+          moved = t;
+        end else if (swapped < 0) begin
+          swapped = t;
+        end
+      end
+    end
+    for (int g = 0; g < SLOTS; g++) begin
+      if (active_map.owner[g] < 0) begin
+        free.push_back(g);
+      end
+    end
+    if (moved < 0 || swapped < 0 || free.size() < 2) begin
+      bench_error("bench: no tributaries or free slots for two commits in a row");
+      return;
+    end
+    origin = active_map.last_slot[moved];
+
+    first = new();
+    first.copy(active_map);
+    first.owner[origin] = -1;
+    first.owner[free[0]] = moved;
+    first.derive();
+
+    second = new();
+    second.copy(first);
+    second.owner[free[0]] = -1;
+    second.owner[free[1]] = moved;
+    second.owner[active_map.last_slot[swapped]] = -1;
+    second.owner[origin] = swapped;
+    second.derive();
+
+    $display("BENCH %s: tributary %0d moves from slot %0d to %0d and %0d, tributary %0d to slot %0d",
+             where, moved, origin, free[0], free[1], swapped, origin);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      transmit_model.no_zero[t] = second.size[t] > 0 && active_map.same_slots(first, t) && first.same_slots(second, t);
+    end
+    commit_map(first);
+    commit_map(second, 1'b1);
+    wait_delivery(20, 4.0, {where, ", after"});
+    rebase_touched();
+    check_counters(where);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      transmit_model.no_zero[t] = 1'b0;
+    end
+  endtask
+
+  // A commit of the map in force touches no tributary. The shadow copy is
+  // written again first, because a configuration reset may have cleared it.
+  task automatic commit_same_map(input string what);
+    write_map(active_map);
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    register_expect(ADDRESS_COMMIT, 32'h1, 32'h7, what);
+  endtask
+
   // --------------------------------------------------------------------------
   // Checks that hold in every run
   // --------------------------------------------------------------------------
@@ -2005,10 +2413,10 @@ module gmp_port_tb;
     end
     case (name)
       "workload+overflow+impairments+crc_errors": return 15.0;
-      "maps+map_change":                          return 17.0;
-      "alignment+registers":                      return 16.0;
+      "maps+map_change":                          return 22.0;
+      "alignment+registers":                      return 20.0;
       "drift":                                    return 8.0;
-      "resets_minimum+resets_alone":              return 28.0;
+      "resets_minimum+resets_alone":              return 32.0;
       default:                                    return 24.0;
     endcase
   endfunction
