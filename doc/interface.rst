@@ -555,6 +555,11 @@ address or resource, or states that their order is free.
 ======================================== =================================================================
 Requests                                 Outcome
 ======================================== =================================================================
+AXI write and read presented together    The write is served first, and a read of the same register
+                                         returns the value after the write (section 9).
+AXI write and read waiting               A waiting write is served before a waiting read, whatever
+                                         order they arrived in. A read goes ahead of a write whose
+                                         address or data is not yet valid.
 Shadow write and traffic                 SLOT_MAP and TRIB_MODE writes change only the shadow copy. They
                                          take effect through a commit, at the next multiframe start of
                                          each side.
