@@ -429,8 +429,8 @@ RX_JC           9 to 0    RO       Applied Cm
 RX_JC           20 to 10  RO       Applied CnD
 RX_JC           21        RO       Latest CRC-8 good
 RX_JC           22        RO       Latest CRC-5 good
-TX_JC           9 to 0    RO       Cm sent, before corruption
-TX_JC           20 to 10  RO       CnD sent
+TX_JC           9 to 0    RO       Cm of the latest decision, before corruption
+TX_JC           20 to 10  RO       CnD of the latest decision
 TX_JC           25 to 21  RO       Fill sampled by the latest decision
 =============== ========= ======== ============================================================
 
@@ -442,6 +442,16 @@ bits for lanes beyond SLICES read 0. COMMIT bit 0 stays set until both sides
 have taken the commit and the touched tributaries have been released. A write
 of 1 to COMMIT bit 0 is accepted only while no commit is pending and STATUS
 bits 0 and 1 are both 1 (section 9).
+
+The three TX_JC fields always belong to one decision, the latest made for the
+tributary, with the Cm after offset and saturation (section 6.2). They change
+together when that decision is made, early in the frame before the one that
+carries its JC, so TX_JC shows a new Cm and CnD about one frame before the
+stream carries them. While a tributary is held, TX_JC reads Cm 0 and CnD 0,
+the values that every decision of the hold sends, and its fill field is that of
+the latest decision. A tributary that a map change leaves without slots gets
+no further decision. After its hold it reads Cm 0 with the CnD and fill of its
+last decision.
 
 The IMP_LOW and IMP_HIGH addresses of all tributaries write one pair of staging
 registers, by byte strobe. A write to IMP_HIGH[t] then stores both staging
@@ -609,8 +619,8 @@ Map change and touched tributaries       Each side holds a touched tributary fro
                                          and the transmit side sends its data words as zero bytes and
                                          counts no underflows. Every decision made while a tributary is
                                          held sends Cm 0 and CnD 0, so its JC bytes are 0, its
-                                         distribution uses Cm 0, and TX_JC shows Cm 0 from the start of
-                                         the hold. The tributary then restarts in start-up. Untouched
+                                         distribution uses Cm 0, and TX_JC shows Cm 0 and CnD 0 from the
+                                         start of the hold. The tributary then restarts in start-up. Untouched
                                          tributaries stay byte-exact throughout.
 IMP write and a decision                 A decision made after the IMP_HIGH response uses the new
                                          program. A decision that meets the write uses the old or the
@@ -629,7 +639,9 @@ Counter read while it counts             A read never clears a counter, and succ
                                          read of UNDERFLOWS adds the pending count, so it includes every
                                          underflow counted before the read. CRC8_ERRORS and CRC5_ERRORS
                                          are written together with RX_JC.
-RX_JC or TX_JC read and an update        The read returns the old or the new state as a whole.
+RX_JC or TX_JC read and an update        The read returns the old or the new state as a whole. For
+                                         TX_JC these are the fields of the previous and of the new
+                                         decision (section 8.2).
 Context banks (received Cm to transmit)  The transmit side reads only the bank that the synchronized
                                          multiframe count shows complete. The receive side rewrites
                                          that bank only in the multiframe after next, hundreds of

@@ -154,7 +154,10 @@ status) in the other. The transmit state row of a tributary holds 62 of its
 underflow count (16), the CnD sent (11) and the latest fill sample (5). The
 CnD sent doubles as the held CnD, because the two are equal while an offset or
 freeze is active. The Cm sent is kept in the distributor's registers, where it
-is needed every round.
+is needed every round. The distributor takes it only at the start of the frame
+that carries the JC, a frame after the decision has written the row, so a read
+of TX_JC takes the Cm from the lane that stages or sends the JC while there is
+one, and the row and the Cm then come from the same decision.
 
 Events are first counted in small pending counts in registers, one per
 tributary and counter, and a flush sweep adds them to the memory rows in turn,

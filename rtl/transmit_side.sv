@@ -138,6 +138,9 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic [SLICES-1:0]      sent_valid;
   logic [6:0]             sent_tributary [SLICES];
   logic [CM_BITS-1:0]     sent_cm        [SLICES];
+  logic [SLICES-1:0]      staged_valid;
+  logic [6:0]             staged_tributary [SLICES];
+  logic [CM_BITS-1:0]     staged_cm        [SLICES];
 
   tx_map map (
     .clock                  (clock),
@@ -423,6 +426,13 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .access_write_strobe  (access_write_strobe),
     .access_done          (access_done),
     .access_read_data     (access_read_data),
+    .held                 (held),
+    .staged_valid         (staged_valid),
+    .staged_tributary     (staged_tributary),
+    .staged_cm            (staged_cm),
+    .sent_valid           (sent_valid),
+    .sent_tributary       (sent_tributary),
+    .sent_cm              (sent_cm),
     .cm_sent              (cm_sent));
 
   state_ram #(
@@ -461,6 +471,9 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
       .overhead_crc8      (overhead_crc8),
       .overhead_cnd       (overhead_cnd),
       .overhead_crc5      (overhead_crc5),
+      .staged_valid       (staged_valid[s]),
+      .staged_tributary   (staged_tributary[s]),
+      .staged_cm          (staged_cm[s]),
       .frame_start_8      (frame_start_8),
       .sent_valid         (sent_valid[s]),
       .sent_tributary     (sent_tributary[s]),

@@ -15,6 +15,9 @@ module tx_lane import gmp_pkg::*; (
   input  logic [7:0]              overhead_crc8,
   input  logic [CND_BITS-1:0]     overhead_cnd,
   input  logic [4:0]              overhead_crc5,
+  output logic                    staged_valid,
+  output logic [6:0]              staged_tributary,
+  output logic [CM_BITS-1:0]      staged_cm,
 
   // Frame start at the rotation stage, and the Cm sent in this frame
   input  logic                    frame_start_8,
@@ -35,9 +38,6 @@ module tx_lane import gmp_pkg::*; (
 
   logic [OVERHEAD_BITS-1:0] staged;
   logic [OVERHEAD_BITS-1:0] active;
-  logic                     staged_valid;
-  logic [6:0]               staged_tributary;
-  logic [CM_BITS-1:0]       staged_cm;
 
   // Staged overhead, taken at the frame start
   always_ff @(posedge clock) begin

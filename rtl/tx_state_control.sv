@@ -44,6 +44,15 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   input  logic [3:0]              access_write_strobe,
   output logic                    access_done,
   output logic [TRANSMIT_READ_BITS-1:0] access_read_data,
+
+  // Cm of the latest decisions
+  input  logic [TRIBUTARIES-1:0]  held,
+  input  logic [SLICES-1:0]       staged_valid,
+  input  logic [6:0]              staged_tributary [SLICES],
+  input  logic [CM_BITS-1:0]      staged_cm        [SLICES],
+  input  logic [SLICES-1:0]       sent_valid,
+  input  logic [6:0]              sent_tributary   [SLICES],
+  input  logic [CM_BITS-1:0]      sent_cm          [SLICES],
   input  logic [CM_BITS-1:0]      cm_sent [TRIBUTARIES]);
 
   typedef enum logic [2:0] {
@@ -86,6 +95,9 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   logic [6:0]               access_tributary_latched;
   logic                     access_reading;
   logic [CM_BITS-1:0]       access_cm;
+  logic                     access_in_lane;
+  logic [CM_BITS-1:0]       access_lane_cm;
+  logic                     access_held;
   logic [PENDING_BITS-1:0]  access_pending;
 
   assign access_open      = access_request && !access_done;
@@ -116,6 +128,28 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
       written_high[8*i +: 8] = access_write_strobe[i] ? write_word[8*i +: 8] : staged_high[8*i +: 8];
     end
   end
+
+  // Cm of the decision whose row is read
+  // A decision writes its row a frame before its JC goes out, but cm_sent
+  // takes the Cm only at that frame start, one lane a cycle. A read takes the
+  // Cm from the lane that still stages or sends it, registered beside the
+  // cm_sent selection so that the wide path keeps its length.
+  logic [SLICES-1:0]  staged_match;
+  logic [SLICES-1:0]  sent_match;
+  logic [CM_BITS-1:0] staged_value;
+  logic [CM_BITS-1:0] sent_value;
+
+  always_comb begin
+    staged_value = '0;
+    sent_value   = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      staged_match[s] = staged_valid[s] && staged_tributary[s] == access_tributary_latched;
+      sent_match[s]   = sent_valid[s] && sent_tributary[s] == access_tributary_latched;
+      staged_value    = staged_value | (staged_match[s] ? staged_cm[s] : '0);
+      sent_value      = sent_value | (sent_match[s] ? sent_cm[s] : '0);
+    end
+  end
+
   assign flush_done        = (phase == FLUSH_TAKE);
   assign decision_finished = (phase == DECISION) && decision_write;
   assign ready             = (phase != SWEEP);
@@ -152,6 +186,9 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
       access_tributary_latched <= '0;
       access_reading           <= 1'b0;
       access_cm                <= '0;
+      access_in_lane           <= 1'b0;
+      access_lane_cm           <= '0;
+      access_held              <= 1'b0;
       access_pending           <= '0;
       state_enable             <= 1'b0;
       state_write_enable       <= 1'b0;
@@ -268,9 +305,12 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
 
         // Counter and Cm taken while the row is read
         ACCESS_WAIT: begin
-          access_cm      <= cm_sent[access_tributary_latched];
-          access_pending <= pending_count;
-          wait_count     <= wait_count + 1'b1;
+          access_cm        <= cm_sent[access_tributary_latched];
+          access_in_lane   <= |{staged_match, sent_match};
+          access_lane_cm   <= (|staged_match) ? staged_value : sent_value;
+          access_held      <= held[access_tributary_latched];
+          access_pending   <= pending_count;
+          wait_count       <= wait_count + 1'b1;
           if (wait_count == 2'd1) begin
             phase <= ACCESS_DATA;
           end
@@ -280,9 +320,10 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
           if (access_status_latched && access_high_latched) begin
             access_read_data <= TRANSMIT_READ_BITS'(state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending));
           end else if (access_status_latched) begin
+            // A held tributary shows the Cm 0 and CnD 0 that its decisions send.
             access_read_data <= {state_read_data[FILL_LOW +: POINTER_BITS],
-                                 state_read_data[CND_SENT_LOW +: CND_BITS],
-                                 access_cm};
+                                 access_held ? CND_BITS'(0) : state_read_data[CND_SENT_LOW +: CND_BITS],
+                                 access_held ? CM_BITS'(0) : access_in_lane ? access_lane_cm : access_cm};
           end else if (access_high_latched) begin
             access_read_data <= TRANSMIT_READ_BITS'(program_read_data[63:32] & HIGH_FIELDS);
           end else begin
