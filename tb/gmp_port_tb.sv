@@ -1177,8 +1177,12 @@ module gmp_port_tb;
   // Run: alignment
   // --------------------------------------------------------------------------
 
+  // A demapper stop abandons the words accepted in the round in progress, so
+  // a loss window opens two rounds before the event that it marks.
+  localparam int ROUND_CYCLES = SLOTS_PER_SLICE * BLOCK_BYTES / LANE_BYTES;
+
   function automatic void mark_loss(input int frames_before, input int frames_after);
-    transmit_model.loss_start.push_back($realtime - cycles_ns(frames_before * FRAME_CYCLES));
+    transmit_model.loss_start.push_back($realtime - cycles_ns(frames_before * FRAME_CYCLES + 2 * ROUND_CYCLES));
     transmit_model.loss_end.push_back($realtime + cycles_ns(frames_after * FRAME_CYCLES));
   endfunction
 
