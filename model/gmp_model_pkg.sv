@@ -28,12 +28,22 @@ package gmp_model_pkg;
   localparam int POSITIONS         = 952;
   localparam int CM_MAX            = POSITIONS;
   localparam int START_FILL        = 8;
+  localparam int STORE_WORDS       = 16;
   localparam int INTEGRAL_LIMIT    = 2047;
   localparam int HISTORY_DEPTH     = 8;
 
   // Arrays of queues are sized to a power of two: the simulator loses a
   // queue method call on an element of an array of any other size.
   localparam int QUEUE_ROWS        = 128;
+
+  // Arrival times are kept for the latest ARRIVAL_DEPTH words of each
+  // tributary, more than a dropped run of two multiframes at full rate.
+  localparam int ARRIVAL_DEPTH     = 8192;
+
+  // A word taken by the transmit side counts as held until this many clk_tx
+  // cycles after it has left the port, because its read is published once a
+  // round and then crosses a two-stage synchronizer.
+  localparam int HELD_CYCLES       = 64;
 
   // Word phases of the transmit checker
   localparam int PHASE_NORMAL  = 0;
@@ -369,6 +379,10 @@ package gmp_model_pkg;
     int          first_slot     [TRIBUTARIES];
     realtime     window_period;
 
+    // First-block arrival of recent words
+    int unsigned arrival_serial [TRIBUTARIES][ARRIVAL_DEPTH];
+    realtime     arrival_at     [TRIBUTARIES][ARRIVAL_DEPTH];
+
     // Block cache per lane
     int          cache_block    [SLICES];
     int          cache_tributary[SLICES];
@@ -410,6 +424,10 @@ package gmp_model_pkg;
         crc8_errors[t] = 0;
         crc5_errors[t] = 0;
         history_count[t] = 0;
+        for (int k = 0; k < ARRIVAL_DEPTH; k++) begin
+          arrival_serial[t][k] = 0;
+          arrival_at[t][k] = 0.0;
+        end
       end
       for (int s = 0; s < SLICES; s++) begin
         omfi_offset[s] = 0;
@@ -564,6 +582,16 @@ package gmp_model_pkg;
       return $realtime;
     endfunction
 
+    // Time at which the first block of a recent word was sent
+    function bit arrival(int t, int unsigned serial, output realtime moment);
+      moment = 0.0;
+      if (arrival_serial[t][serial % ARRIVAL_DEPTH] != serial) begin
+        return 1'b0;
+      end
+      moment = arrival_at[t][serial % ARRIVAL_DEPTH];
+      return 1'b1;
+    endfunction
+
     function logic [7:0] overhead_byte(int slice, int column);
       int t;
       if (row == ROWS - 1) begin
@@ -602,6 +630,10 @@ package gmp_model_pkg;
           cache_data[slice] = data_position(round + 1, cm_current[t]);
           cache_serial[slice] = word_base[t] + words_through(round + 1, cm_current[t]);
           cache_rank[slice] = map.rank[g];
+          if (cache_data[slice] && cache_rank[slice] == 0) begin
+            arrival_serial[t][cache_serial[slice] % ARRIVAL_DEPTH] = cache_serial[slice];
+            arrival_at[t][cache_serial[slice] % ARRIVAL_DEPTH] = $realtime;
+          end
         end
       end
       if (!cache_data[slice]) begin
@@ -787,6 +819,10 @@ package gmp_model_pkg;
     realtime     zero_only_from;
     realtime     zero_only_to;
 
+    // Words taken from each store since its first word after a restart
+    bit          store_known    [TRIBUTARIES];
+    realtime     taken_times    [QUEUE_ROWS][$];
+
     // Block state per lane
     int          lane_mode      [SLICES];
     int          lane_tributary [SLICES];
@@ -816,6 +852,7 @@ package gmp_model_pkg;
     longint byte_errors;
     int     jc_errors;
     int     stream_errors;
+    int     drop_checks;
 
     function new(gmp_mapper source_model, realtime period);
       impairment_t none;
@@ -852,6 +889,7 @@ package gmp_model_pkg;
         restarts[t] = 0;
         no_zero[t] = 1'b0;
         no_gap[t] = 1'b0;
+        store_known[t] = 1'b0;
         settings[t].push_back(none);
         setting_time[t].push_back(0.0);
         unsure[t] = 1'b1;
@@ -878,6 +916,7 @@ package gmp_model_pkg;
       byte_errors = 0;
       jc_errors = 0;
       stream_errors = 0;
+      drop_checks = 0;
       zero_only_from = -1.0;
       if (!$value$plusargs("trace_tributary=%d", trace_tributary)) begin
         trace_tributary = -1;
@@ -909,6 +948,12 @@ package gmp_model_pkg;
       restart_to[t] = deadline;
       startup_time[t] = deadline;
       hypotheses[t].delete();
+      forget_store(t);
+    endfunction
+
+    function void forget_store(int t);
+      store_known[t] = 1'b0;
+      taken_times[t].delete();
     endfunction
 
     // Latest time at which the port restarts a tributary
@@ -1097,6 +1142,7 @@ package gmp_model_pkg;
             skip_until[t] = multiframe;
             word_block[t] = 0;
             hypotheses[t].delete();
+            forget_store(t);
           end
         end
         map.copy(pending_map);
@@ -1260,6 +1306,48 @@ package gmp_model_pkg;
       end
     endfunction
 
+    // Words taken from the store that the receive side may still count as
+    // held at a given time
+    function int held_at(int t, realtime moment);
+      realtime limit;
+      int      low;
+      int      high;
+      int      middle;
+      limit = moment - HELD_CYCLES * cycle_ns;
+      low = 0;
+      high = taken_times[t].size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (taken_times[t][middle] < limit) begin
+          low = middle + 1;
+        end else begin
+          high = middle;
+        end
+      end
+      return taken_times[t].size() - low;
+    endfunction
+
+    // A word may be dropped only when it finds the store full. Every word
+    // accepted before it has left the port by now, so the words held when it
+    // arrived are those that left the port after that time.
+    function void check_drops(int t, int unsigned first, int unsigned last);
+      realtime moment;
+      int      held;
+      for (int unsigned serial = first; serial <= last; serial++) begin
+        if (!source.arrival(t, serial, moment)) begin
+          bench_error($sformatf("tributary %0d dropped word %0d, whose arrival is no longer known", t, serial));
+          return;
+        end
+        drop_checks++;
+        held = held_at(t, moment);
+        if (held < STORE_WORDS) begin
+          bench_error($sformatf("tributary %0d dropped word %0d, received at %0.3f ns, while the store held at most %0d words",
+                                t, serial, moment, held));
+          return;
+        end
+      end
+    endfunction
+
     function void finish_word(int t, int unsigned serial);
       if (t == trace_tributary) begin
         $display("BENCH trace %0.3f ns: tributary %0d word %0d phase %0d last %0d multiframe %0d",
@@ -1303,6 +1391,9 @@ package gmp_model_pkg;
             int      missing;
             dropped = source.word_time(t, last_serial[t] + 1);
             missing = int'(serial - last_serial[t] - 1);
+            if (store_known[t] && forgive[t] == 0 && !in_loss_window(dropped)) begin
+              check_drops(t, last_serial[t] + 1, serial - 1);
+            end
             if (forgive[t] > 0) begin
               unsure_gap_times[t].push_back(dropped);
               unsure_gap_counts[t].push_back(missing < forgive[t] ? missing : forgive[t]);
@@ -1343,8 +1434,16 @@ package gmp_model_pkg;
             bench_error($sformatf("tributary %0d sent old word %0d after a restart (last %0d)", t, serial, last_serial[t]));
           end
           phase[t] = PHASE_NORMAL;
+          forget_store(t);
+          store_known[t] = 1'b1;
         end
       endcase
+      if (store_known[t]) begin
+        taken_times[t].push_back($realtime);
+        if (taken_times[t].size() > 4 * STORE_WORDS) begin
+          void'(taken_times[t].pop_front());
+        end
+      end
       last_serial[t] = serial;
       forgive[t] = 0;
     endfunction

@@ -1986,8 +1986,8 @@ module gmp_port_tb;
     verdict_given = 1'b1;
     $display("BENCH run %s: %0d receive windows, %0d transmit windows, %0d transmit multiframes, %0d AXI accesses, %0d commits",
              test_name, receive_windows, transmit_windows, transmit_model.multiframe + 1, axi.accesses, commit_count);
-    $display("BENCH checks: %0d byte errors, %0d JC errors, %0d stream errors",
-             transmit_model.byte_errors, transmit_model.jc_errors, transmit_model.stream_errors);
+    $display("BENCH checks: %0d byte errors, %0d JC errors, %0d stream errors, %0d dropped words checked",
+             transmit_model.byte_errors, transmit_model.jc_errors, transmit_model.stream_errors, transmit_model.drop_checks);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
