@@ -1222,8 +1222,12 @@ module gmp_port_tb;
   // Run: alignment
   // --------------------------------------------------------------------------
 
+  // A demapper stop abandons the words accepted in the round in progress, so
+  // a loss window opens two rounds before the event that it marks.
+  localparam int ROUND_CYCLES = SLOTS_PER_SLICE * BLOCK_BYTES / LANE_BYTES;
+
   function automatic void mark_loss(input int frames_before, input int frames_after);
-    transmit_model.loss_start.push_back($realtime - cycles_ns(frames_before * FRAME_CYCLES));
+    transmit_model.loss_start.push_back($realtime - cycles_ns(frames_before * FRAME_CYCLES + 2 * ROUND_CYCLES));
     transmit_model.loss_end.push_back($realtime + cycles_ns(frames_after * FRAME_CYCLES));
   endfunction
 
@@ -2629,8 +2633,8 @@ module gmp_port_tb;
     verdict_given = 1'b1;
     $display("BENCH run %s: %0d receive windows, %0d transmit windows, %0d transmit multiframes, %0d AXI accesses, %0d commits",
              test_name, receive_windows, transmit_windows, transmit_model.multiframe + 1, axi.accesses, commit_count);
-    $display("BENCH checks: %0d byte errors, %0d JC errors, %0d stream errors",
-             transmit_model.byte_errors, transmit_model.jc_errors, transmit_model.stream_errors);
+    $display("BENCH checks: %0d byte errors, %0d JC errors, %0d stream errors, %0d dropped words checked",
+             transmit_model.byte_errors, transmit_model.jc_errors, transmit_model.stream_errors, transmit_model.drop_checks);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
