@@ -16,11 +16,12 @@ failing case, its severity, the fix now in the gmp_port Specification, and the
 test or run that covers it. Test names are those of the top-level testbench,
 whose five runs each take several tests in turn (test=overflow runs in the
 run workload+overflow+impairments+crc_errors, test=map_change in
-maps+map_change, test=registers in alignment+registers, and test=resets_alone
+maps+map_change+late_commit, test=registers in alignment+registers+staging, and test=resets_alone
 in resets_minimum+resets_alone). A row stays open until its covering test or
 run has passed. Rows 21 to 23
 were found by reasoning while the map handover was built, and each was shown
-by a directed simulation before and after its fix.
+by a directed simulation before and after its fix. Row 24 was found by a
+bench test after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +258,15 @@ by a directed simulation before and after its fix.
        until the release.
      - test=resets_alone
      - Passed (bench at commit 56a4396)
+   * - 24
+     - A TX_JC read while a tributary's Cm and CnD change. The decision
+       writes CnD and fill into the state row a frame before the JC goes out,
+       but the Cm field came from the distributor's register, which takes the
+       new Cm only at the start of the JC frame. For about one frame a read
+       returned the old Cm with the new CnD, a pair never sent.
+     - Moderate
+     - A read takes the Cm from the lane that stages or sends the
+       tributary's JC, and otherwise from the distributor, so all three fields
+       belong to the latest decision. A held tributary reads Cm 0 and CnD 0.
+     - test=registers (jc_reads_across_update)
+     - Passed (bench at commit 91260c1)
