@@ -68,13 +68,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Cells and macros over the core at the starting utilization, east-west twice
-# as long as north-south, on whole rows and sites.
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_rows   [expr {int(ceil(sqrt($core_area * $core_aspect) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width  [expr {$core_sites * $site_width}]
+# Fixed outline on whole sites and rows
+set core_rows  [expr {round($core_height / $row_height)}]
+set core_sites [expr {round($core_width / $site_width)}]
+if {abs($core_rows * $row_height - $core_height) > 1e-6 || abs($core_sites * $site_width - $core_width) > 1e-6} {
+    error "outline: core $core_width x $core_height um is not on whole sites and rows"
+}
 
 # Store columns need their channel wide enough to keep taps in its rows.
 set store_master [[ord::get_db] findMaster fakeregfile_128x64]
@@ -82,21 +81,13 @@ set store_width  [expr {[$store_master getWidth] / double($dbu)}]
 set store_height [expr {[$store_master getHeight] / double($dbu)}]
 set column_pitch [expr {$core_width / $store_columns}]
 if {$column_pitch - $store_width - $macro_halo_x < $channel_min_width} {
-    set core_sites   [expr {int(ceil($store_columns * ($store_width + $macro_halo_x + $channel_min_width) / $site_width))}]
-    set core_width   [expr {$core_sites * $site_width}]
-    set column_pitch [expr {$core_width / $store_columns}]
+    error [format "outline: store channels %.2f um wide, at least %.1f needed" \
+        [expr {$column_pitch - $store_width - $macro_halo_x}] $channel_min_width]
 }
 
-# The band holds only the store and its routing logic, so the rest of the
-# logic and the south macros must fit below it at the same utilization. Where
-# they would not, the core grows north-south and the band stays as it is.
+# Starting utilization south of the store band
 set band_height  [expr {$store_rows * $store_height + $macro_halo_y + $row_height}]
-set south_area   [expr {($cell_area - $store_logic_area + $macro_area - $band_macro_area) / $core_utilization}]
-set south_rows   [expr {int(ceil(($south_area / $core_width + $band_height) / $row_height))}]
-if {$south_rows > $core_rows} {
-    set core_rows   $south_rows
-    set core_height [expr {$core_rows * $row_height}]
-}
+set south_use    [expr {($cell_area - $store_logic_area + $macro_area - $band_macro_area) / ($core_width * ($core_height - $band_height))}]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -110,9 +101,9 @@ initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
                      -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "outline: core %.2f x %.2f um, cells %.0f um2 (store logic %.0f um2), macros %.0f um2, utilization %.1f%%" \
+puts [format "outline: core %.3f x %.3f um, cells %.0f um2 (store logic %.0f um2), macros %.0f um2, utilization %.1f%%, south %.1f%%" \
     $core_width $core_height $cell_area $store_logic_area $macro_area \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $south_use}]]
 
 # ------------------------------------------------------------------------------
 # Store band

@@ -7,9 +7,10 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# Cells and macros over the core, and the core's height over its width.
-set core_utilization  0.62
-set core_aspect       0.5
+# Core and die fixed at RTL freeze, 4,934 sites by 566 rows. A netlist after
+# the freeze keeps them, so that the macro columns and the grid stay put.
+set core_width        266.436
+set core_height       152.82
 set core_margin       2.16
 set row_height        0.27
 set site_width        0.054

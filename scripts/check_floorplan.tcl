@@ -34,8 +34,6 @@ proc um {value} {
 # Flow settings
 # ------------------------------------------------------------------------------
 
-judge [expr {$core_utilization == 0.62}]                 "starting utilization setting $core_utilization (target 0.62)"
-judge [expr {$core_aspect == 0.5}]                       "aspect setting $core_aspect (target north-south over east-west 0.5)"
 judge [expr {$scan_chains == 16}]                        "scan chain setting $scan_chains (target 16)"
 judge [expr {[lindex [split $signal_layers -] end] eq "M7"}] "signal layers $signal_layers (top M7)"
 judge [expr {$supply_pin_layer eq "M9"}]                 "supply pin layer $supply_pin_layer (M9)"
@@ -45,12 +43,32 @@ judge [expr {$channel_min_width >= 14.0}]                "least channel width $c
 # Outline and utilization
 # ------------------------------------------------------------------------------
 
+# Core and die fixed at RTL freeze, corner to corner, to the database unit.
+set frozen_core {2.16 2.16 268.596 154.98}
+set frozen_die  {0.0 0.0 270.756 157.14}
+
+proc outline_text {box} {
+    format "(%.3f, %.3f) to (%.3f, %.3f) um" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc matches {box corners} {
+    global dbu
+    set exact 1
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] corner $corners {
+        set exact [expr {$exact && $value == round($corner * $dbu)}]
+    }
+    return $exact
+}
+
 set core   [$block getCoreArea]
 set die    [$block getDieArea]
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
-judge [expr {$core_w / $core_h >= 1.6 && $core_w / $core_h <= 2.4}] \
-    [format "outline %.1f x %.1f um, east-west %.2f times north-south (about 2)" $core_w $core_h [expr {$core_w / $core_h}]]
+judge [matches $core $frozen_core] "core [outline_text $core] (frozen: [join $frozen_core {, }])"
+judge [matches $die $frozen_die]   "die [outline_text $die] (frozen: [join $frozen_die {, }])"
+judge [expr {abs($core_margin + $core_width - [lindex $frozen_core 2]) < 1e-6
+             && abs($core_margin + $core_height - [lindex $frozen_core 3]) < 1e-6}] \
+    "outline setting $core_width x $core_height um from $core_margin um"
 
 # One region a slice, with a channel beside each of its macros.
 set channels {}

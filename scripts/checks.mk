@@ -151,6 +151,7 @@ check-own-faults:
 	    CHECK_LAYOUT=tests/cases/slvt_heavy.def CHECK_TIMEOUT=0.1,timed out)
 	$(call expect_failure,hold_share,CHECK_LAYOUT=tests/cases/hold_heavy.def $(FAULT_RUN) scripts/hold_share.tcl,gmp_port_own:hold_buffer_share)
 	$(call expect_failure,vt_share,CHECK_LAYOUT=tests/cases/slvt_heavy.def $(FAULT_RUN) scripts/vt_share.tcl,gmp_port_own:slvt_share)
+	$(call expect_failure,floorplan,CHECK_DEF=tests/cases/moved_outline.def $(FAULT_RUN) scripts/check_floorplan.tcl,FAIL  core)
 	$(call expect_failure,utilization,CHECK_LAYOUT=tests/cases/crowded_channel.def $(FAULT_RUN) scripts/utilization.tcl,gmp_port_own:utilization_channels)
 	$(call expect_failure,clock_tree,CHECK_LAYOUT=tests/cases/skewed_clock.def CHECK_SDC=tests/cases/skewed_clock.sdc \
 	    CHECK_CLOCKS=clk_tx CHECK_MODE=func CHECK_CORNER=ss $(FAULT_RUN) scripts/clock_tree.tcl,gmp_port_own:skew_clk_tx)
