@@ -433,11 +433,37 @@ The first synthesis at full size gave 104,684 cells with 25,498 registers and
 scan flops and repair brought the cell area to about 17,300 µm². The store
 logic that may sit in the channels is only about a quarter of the channel
 area, so a core at 62% overall would leave the south region near 72% before
-repair and above 80% after it. The floorplan script therefore sizes the core
-so that the south region starts at 62%. It keeps each channel at least 14 µm
-wide and the shape close to 2:1. The result is a core of 266.4 × 147.7 µm
-(1.8:1) at 56.1% overall. This outline is derived again from the frozen
-netlist at RTL freeze.
+repair and above 80% after it. The core is therefore sized so that the south
+region starts at 62%, with each channel at least 14 µm wide.
+
+The outline was fixed at RTL freeze from the frozen netlist, which holds
+14,689 µm² of standard cells (2,424 µm² of them store logic) and 7,343 µm² of
+macros (5,618 µm² of them in the store band). The core and die are fixed
+figures in the flow settings from then on, so that a later netlist or ECO
+moves neither the outline nor the macro columns. The following table gives
+the derivation, in which rows are 0.27 µm and sites 0.054 µm.
+
+=================== ==================================================== ========================
+Quantity            Rule                                                 Result
+=================== ==================================================== ========================
+Core area           (14,689 + 7,343) / 0.62                              35,535 µm²
+2:1 height          √(35,535 / 2), up to whole rows                      133.38 µm (494 rows)
+Core width          35,535 / 133.38, up to whole sites                   266.436 µm (4,934 sites)
+Channel width       266.436 / 10 − 8.36 − 1.08                           17.2 µm
+South region depth  (14,689 − 2,424 + 7,343 − 5,618) / 0.62 / 266.436    84.69 µm
+Band depth          2 × 33.6 + 0.54 + 0.27                               68.01 µm
+Core height         84.69 + 68.01, up to whole rows                      152.82 µm (566 rows)
+Die                 core with 2.16 µm on every side                      270.756 × 157.14 µm
+=================== ==================================================== ========================
+
+The core is 1.74:1 and not 2:1. Its width comes from the 2:1 rectangle of the
+whole area, but the depth of the store band is set by its two rows of macros,
+and the band holds logic in only about a quarter of its channels. The rest of
+the logic and the south macros need 84.69 µm below the band to start at 62%,
+which makes the core 19.44 µm taller than the 2:1 rectangle, at 54.1% overall.
+The die area is 42,547 µm², within the specification's limit of 42,550 µm².
+The floorplan and placement check fails a layout whose core or die differs
+from these figures by one database unit.
 
 10.2 Store band
 ---------------
