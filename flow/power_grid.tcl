@@ -18,6 +18,57 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------------------
+# Mesh positions
+# ------------------------------------------------------------------------------
+
+# The M8 and M9 mesh repeats at a whole fraction of the store column pitch, no
+# wider than 10.8 um, so that an M9 strap pair lies over the middle of every
+# store column. Pairs along the four core edges feed the rows at the ends.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set column_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || ![regexp $store_pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend column_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $core_margin}]
+}
+set column_centres [lsort -real -unique $column_centres]
+if {[llength $column_centres] != $store_columns} {
+    error "power grid: [llength $column_centres] store columns found, $store_columns expected"
+}
+set column_pitch [expr {([lindex $column_centres end] - [lindex $column_centres 0]) / ($store_columns - 1)}]
+
+proc on_grid {value} {
+    expr {floor($value * 250 + 1e-6) / 250.0}
+}
+
+set mesh_width   1.6
+set mesh_spacing 1.0
+set pair_width   [expr {2 * $mesh_width + $mesh_spacing}]
+set mesh_pitch   [on_grid [expr {$column_pitch / ceil($column_pitch / 10.8)}]]
+
+# An offset places the centre of a pair's first strap, but pdngen takes no
+# offset beyond the core width less a pair, so the east pair stands half a
+# strap inside the core edge. The M9 pairs between the edge pairs are centred
+# on the first column. Those that would crowd an edge pair are left out.
+set edge_offset [expr {$mesh_width / 2}]
+set east_offset [on_grid [expr {$core_width - $pair_width}]]
+set first       [expr {[lindex $column_centres 0] - $pair_width / 2 + $mesh_width / 2}]
+while {$first - $mesh_pitch >= $edge_offset + $pair_width + $mesh_spacing} {
+    set first [expr {$first - $mesh_pitch}]
+}
+set first    [on_grid $first]
+set m9_pairs [expr {int(floor(($east_offset - $mesh_spacing - $pair_width - $first) / $mesh_pitch)) + 1}]
+
+# M8 pairs run from the south edge to the north edge, at the pitch nearest
+# the mesh pitch that fits a whole number of them.
+set m8_pitch [on_grid [expr {($core_height - $pair_width) / round(($core_height - $pair_width) / $mesh_pitch)}]]
+
+puts [format "power grid: column pitch %.3f um, mesh pitch %.3f um with %d M9 pairs between the edge pairs, M8 pitch %.3f um" \
+    $column_pitch $mesh_pitch $m9_pairs $m8_pitch]
+
+# ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
 
@@ -35,8 +86,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 8.1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 5.4
+
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset $edge_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset $first -number_of_straps $m9_pairs
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $core_width \
+    -offset $edge_offset -number_of_straps 1
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $core_width \
+    -offset $east_offset -number_of_straps 1
 
 # Vias from M6 up are spaced wider than pdngen's own arrays, which break the
 # cut spacing rules of V6 and the GDS check of V8.
