@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # channels.tcl
-# New repeaters in the store channels join their group
+# Store channel fences and the repeaters that join them
 # ------------------------------------------------------------------------------
 
 # Repair and the clock tree add buffers that belong to no group, and the
@@ -29,4 +29,46 @@ proc claim_channel_repeaters {} {
         }
     }
     puts "store channels: $claimed repeaters joined"
+}
+
+# The tree builder keeps its buffers out of every fence, so the leaf buffers
+# of the channel registers and the macro clock buffers stood in a strip along
+# the band's south edge at four times the average power density, and moving
+# them after the tree was built cost clk_rx 18 ps of skew. The fences are
+# therefore lifted while the tree is built, so that its buffers are placed and
+# balanced beside their sinks, and set again after it with the same members.
+proc lift_channel_fences {} {
+    set block  [ord::get_db_block]
+    set fences {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL" || ![regexp {^store_slice_\d+$} [$region getName]]} continue
+        set boxes   [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set members [$group getInsts]
+        lappend fences [list [$region getName] [$group getName] $boxes $members]
+        foreach inst $members {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    puts "store channels: [llength $fences] fences lifted"
+    return $fences
+}
+
+proc restore_channel_fences {fences} {
+    set block [ord::get_db_block]
+    foreach fence $fences {
+        lassign $fence region_name group_name boxes members
+        set region [odb::dbRegion_create $block $region_name]
+        $region setRegionType EXCLUSIVE
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        set group [odb::dbGroup_create $region $group_name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+    }
+    puts "store channels: [llength $fences] fences set again"
 }

@@ -87,6 +87,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40.0
 set clock_max_slew 50.0
 
+set fences [lift_channel_fences]
 clock_tree_synthesis -root_buf      $clock_root_buffer \
                      -buf_list      $clock_buffers \
                      -no_inverters \
@@ -100,6 +101,8 @@ foreach entry $macro_clock_pins {
     lassign $entry iterm root_pin
     hang_on_leaf $iterm [$root_pin getNet]
 }
+restore_channel_fences $fences
+claim_channel_repeaters
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
