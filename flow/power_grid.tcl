@@ -78,9 +78,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
 # The single-cut M2 to M5 via stacks on the 18 nm rails are the largest
 # resistance between a cell and M9, so the M5 straps stand 2.7 um apart. At
-# 10.8 um the clock buffers along the store band's south edge dropped 83 mV.
-# The M6 offset puts a strap pair just south of the band, whose edge rows
-# carry four times the average power density.
+# 4.05 um a clock buffer at the end of a channel row, beside a store macro's
+# keep-out, dropped 2.14%. The M6 offset puts a strap pair just south of the
+# band.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 2.7
