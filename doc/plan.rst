@@ -496,7 +496,11 @@ South region     10,994      1,726          5,000          61%
 ================ =========== ============== ============== ==============
 
 The receive and transmit logic is kept out of the channels, which carry the
-escape routing of 420 macro pins each. Slices take the columns in order from
+escape routing of 420 macro pins each. The clock tree is built with the fences
+lifted, so that the leaf buffers of the channel registers and the buffers of
+the macro clock pins stand beside their sinks, and each buffer in a channel
+then joins that channel's fence. Built outside the fences they formed a strip
+along the south edge of the band at four times the average power density. Slices take the columns in order from
 west to east, so slice s uses the five macro positions from 5s, counted down
 each column and then eastward.
 
@@ -531,10 +535,14 @@ south to north in lane order.
 
 Signals use M2 to M7 and reach the cells' M1 pins by vias. The power grid
 uses the kit's M1 and M2 rails, M5 straps every 2.7 µm, M6 straps every
-10.8 µm with a pair just south of the store band, M7 straps every 10.8 µm, and
-an M8 and M9 mesh at a pitch of 10.8 µm. Over each macro its own M5 straps
-every 2.16 µm reach the macros' M4 power pins, with M6 straps every 5.4 µm and
-M7 straps every 4.32 µm above them. The M9 straps are the block's power pins.
+10.8 µm with a pair just south of the store band, and M7 straps every
+10.8 µm. The M8 and M9 mesh repeats at a third of the store column pitch
+(8.88 µm), so that an M9 pair of straps lies over the middle of every store
+column, and a pair of each runs along every core edge. The M8 pitch is eased
+to 8.74 µm so that whole pairs fit between the south and north edges. Over
+each macro its own M5 straps every 2.16 µm reach the macros' M4 power pins,
+with M6 straps every 5.4 µm and M7 straps every 4.32 µm above them. The M9
+straps are the block's power pins.
 
 11. Clock trees
 ===============
