@@ -38,6 +38,12 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 13   Repair stage, finish  +28.2       0         +11.7 (FF)  0         0           17,790
 14   Finish, extracted     +9.6        0         +8.7 (FF)   0         0           17,737
 15   Finish, extracted     +16.4       0         +8.7 (FF)   0         0           17,811
+16   Finish, extracted     +28.3       0         +6.1 (FF)   0         0           17,789
+17   Finish, extracted     +21.5       0         +12.0 (FF)  0         0           17,816
+18   Finish, extracted     +13.9       0         +8.2 (FF)   0         0           17,711
+19   Finish, extracted     +30.1       0         +6.8 (FF)   0         0           17,727
+20   Finish, extracted     +20.2       0         +14.1 (FF)  0         0           17,766
+21   Finish, extracted     +13.9       0         +8.2 (FF)   0         0           17,711
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
 Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
@@ -407,3 +413,105 @@ by reasoning, but none of them is proved equivalent. The gate-level
 simulation on the final testbench and layout run 15 passed all 40 runs again
 (24 minutes with eight jobs, beside other runs). No single run of every check
 has been made on this state.
+
+13. Runs 16 to 21, fixed outline, supply mesh and channel clock buffers
+=======================================================================
+
+Runs 16 to 21 take the netlist of runs 14 and 15 (RTL of commit 56a4396)
+with six threads in every stage. Each of them reached the extracted layout
+with no overflow and no router violation. The drop figures of this section
+marked (s) come from a static analysis of each routed layout in a session of
+its own, with the sign-off command's layer resistances, its power per
+instance from the sign-off run on run 15 (by name, else the mean of the
+cell's master) and the M9 pins as sources. On run 15 it repeated the
+sign-off figures exactly (1.74% on VDD, 1.47% on VSS).
+
+Run 16 holds the outline at the figures fixed at RTL freeze, which are those
+of run 15, so its core and macro columns did not move. It also lays the M8
+and M9 mesh from the store column pitch. In run 15 the mesh repeated every
+10.8 µm from the west core edge, drifted against the column pitch of
+26.64 µm, and left the easternmost column without an M9 strap, where store
+macro 18 had the worst drop (11.0 mV). The mesh now repeats at a third of the
+column pitch with an M9 pair centred on every column and a pair along every
+core edge. With only the grid rebuilt on run 15, the worst VDD drop moved off
+store macro 18 and fell from 10.96 to 10.46 mV (s), while VSS rose from 9.28
+to 9.70 mV (s).
+
+The worst drop then lay in a strip just south of the store band, as in run 14.
+The tree builder places its buffers clear of every fence, so the leaf buffers
+of the channel registers (414 in run 15) and the buffers of the macro clock
+pins all stood in the rows at 85 to 87 µm, below the channels that they
+serve. Run 17 moved each of them after the tree to the middle of its loads
+in the channel of their slice and made it a member of that fence. The drop
+fell to 1.29% (s), but the tree had been balanced for the old places, and
+clk_rx reached 65.0 ps of skew and 384.1 ps of insertion at SS, over the
+specification's 60 ps and 380 ps, at store 19 in the northeast. Run 18
+therefore lifts the fences while the tree is built and sets them again with
+the same members right after it, so that the tree builder places and
+balances the buffers beside their sinks. 244 buffers then stood in the
+channels and joined their fences, the strip was gone, and clk_rx skew was
+37.7 ps.
+
+The M5 pitch was judged on the drop maps of runs 18 to 20, with only the
+grid rebuilt, as the next lines show. The worst places at wider pitches are
+large clock buffers at the ends of channel rows, beside a store macro's
+keep-out, where the nearest strap is up to 4 µm away along the M2 rail.
+A pitch of a fifth of the column pitch, phased to put a strap at the west
+end of every channel, moved the worst place to the east ends.
+
+.. code-block:: text
+
+   layout  M5 pitch (um)      VDD (s)  VSS (s)  worst place
+   16      2.7                1.83%    1.72%    leaf buffers at the band's south edge
+   16      5.4                2.99%    2.98%    leaf buffers at the band's south edge
+   18      2.7                1.15%    1.13%    clock buffer in the column 6 channel
+   18      5.4                1.65%    1.58%    clock buffers in the channels
+   19      2.7                1.06%    1.04%    store macro 19, macro clock buffer
+   19      3.6                1.29%    1.42%    channel rows
+   19      4.05               1.50%    1.22%    macro clock buffer, north edge
+   19      5.328, phased      2.15%    2.37%    macro clock buffer, channel east end
+   19      5.4                2.20%    2.09%    clock buffer, channel west end
+
+Run 19 built the whole flow with M5 at 5.4 µm and run 20 with 4.05 µm. The
+sign-off command's IR check failed run 20 at 2.14% on VDD (13.5 mV at
+``clkbuf_5_8__f__05680_``, at the east end of a row in the column 6
+channel) and 1.50% on VSS, although its setup and hold were the best of
+these runs (+30.4 ps and +13.9 ps at sign-off). The M5 straps therefore stay
+at 2.7 µm. Run 21 rebuilt run 18 from the grid stage with the committed
+scripts and gave the same figures to the last digit.
+
+The next table compares the layouts by the flow's own timing after
+extraction, with hold as the worst of the fast corner's sessions, and the
+sign-off command's figures where it ran.
+
+.. code-block:: text
+
+                             run 15     run 16     run 18/21   run 20
+   M5 pitch, buffers         2.7, out   2.7, out   2.7, in     4.05, in
+   setup SS (ps)             +16.4      +28.3      +13.9       +20.2
+   hold FF (ps)              +8.7       +6.1       +8.2        +14.1
+   overflow, router DRC      0, 0       0, 0       0, 0        0, 0
+   IR VDD, VSS (s)           1.74 1.47  1.83 1.72  1.15 1.13   1.98 1.37
+   IR VDD, VSS (sign-off)    1.74 1.47  not run    1.18 1.17   2.14 1.50
+   sign-off setup, hold (ps) +17.4 +12.1  not run  +22.6 +11.4 +30.4 +13.9
+   cells                     117,770    117,688    116,293     116,767
+   hold-buffer share         2.78%      2.64%      2.76%       2.97%
+   clk_rx skew, max (ps)     42.9 363.9 47.4 363.5 37.7 365.5  41.2 345.5
+
+Run 21 is kept. The sign-off command's checks of placement, macros, grid,
+routing, constraints, exceptions, slack, clocks, electrical rules, power and
+IR passed on it. Its worst drop is 7.45 mV on VDD and 7.38 mV on VSS, both at
+``clkbuf_5_6__f__05680_`` in the column 6 channel, against 10.96 and 9.28 mV
+in run 15. Power in the workload window is 293.1 mW. The goals check reported
+an error only because the bench figures come from checks that this run left
+out, and its outline goal passed (die 42,547 µm²).
+
+The kept layout is not better in every figure. Its sign-off hold slack is
+0.7 ps below run 15 (+11.4 against +12.1 ps, shift mode at FF), and the
+flow's own setup slack after extraction is 14.4 ps below run 16 and 2.5 ps
+below run 15, while the sign-off setup slack is 5.2 ps above run 15. Among
+runs 18 to 20, which differ only in the M5 pitch, setup after extraction
+ranged from +13.9 to +30.1 ps, so these differences lie within the spread of
+the flow itself. The worst setup path runs from the configuration register
+``committed_slot_map[53]`` into the transmit map (``walk_new_entry[3]``).
+
