@@ -1265,19 +1265,21 @@ module gmp_port_tb;
     expect_status(32'h0000_007F, 32'h0000_007F, "STATUS after relock");
     expect_alarms(32'h1, "ALARMS after loss of lock");
 
-    // Lane 3 locks to other frame numbers: locked but not aligned
+    // Lanes 1 and 3 lock to other frame numbers: locked but not aligned
     until_receive_frame(4);
+    mapper.omfi_offset[1] = 5;
     mapper.omfi_offset[3] = 5;
     mark_loss(0, 13);
     for (frame = 5; frame < FRAMES; frame++) begin
       mapper.blind_frame[frame] = 1'b1;
     end
     // The third mismatching frame and the next one are consecutive, so the
-    // lane is locked again from the OMFI of frame 7
+    // lanes are locked again from the OMFI of frame 7
     until_receive_frame(8);
-    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS one frame after lane 3 lost lock");
+    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS one frame after lanes 1 and 3 lost lock");
     until_receive_frame(10);
-    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS with lane 3 on other frame numbers");
+    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS with lanes 1 and 3 on other frame numbers");
+    mapper.omfi_offset[1] = 0;
     mapper.omfi_offset[3] = 0;
     until_receive_frame(17);
     expect_status(32'h0000_007F, 32'h0000_007F, "STATUS after realignment");
