@@ -1173,6 +1173,58 @@ module gmp_port_tb;
     check_counters("maps, one tributary");
   endtask
 
+  // Tributaries 20 to 39 take the slots of slice 3, so each one's JC is the
+  // last taken in its frame. In one receive multiframe their CRC-8 fails
+  // while RX_JC of tributary 50 is read back to back, and each must keep
+  // its own Cm of the multiframe before, not one from the register read.
+  localparam int HISTORY_FIRST  = 20;
+  localparam int HISTORY_READER = 50;
+
+  task automatic history_reads();
+    gmp_map      map;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          target;
+    int          reads;
+
+    map = new();
+    for (int i = 0; i < SLOTS_PER_SLICE; i++) begin
+      map.owner[SLOTS_PER_SLICE * (SLICES - 1) + i] = HISTORY_FIRST + i;
+    end
+    map.owner[10] = HISTORY_READER;
+    map.derive();
+    for (int t = HISTORY_FIRST; t < HISTORY_FIRST + SLOTS_PER_SLICE; t++) begin
+      mapper.plan_cm[t] = 400 + $urandom % 400;
+      mapper.plan_cnd[t] = $urandom % 16;
+    end
+    mapper.plan_cm[HISTORY_READER] = 880;
+    mapper.plan_cnd[HISTORY_READER] = 7;
+    commit_map(map);
+    wait_delivery(20, 4.0, "history_reads, after the map change");
+    rebase_touched();
+
+    until_receive_frame(10);
+    target = mapper.multiframe + 1;
+    for (int t = HISTORY_FIRST; t < HISTORY_FIRST + SLOTS_PER_SLICE; t++) begin
+      mapper.plan_crc8_flip[t] = 8'h24;
+      mapper.plan_cm[t] = saturate(mapper.plan_cm[t] + 5, 1, CM_MAX);
+    end
+    while (mapper.multiframe < target) begin
+      @(posedge clk_rx);
+    end
+    reads = 0;
+    while (mapper.multiframe == target) begin
+      register_read(ADDRESS_RX_JC + 13'(16 * HISTORY_READER), data, response);
+      reads++;
+    end
+    if (reads < 200) begin
+      bench_error($sformatf("history_reads: only %0d RX_JC reads in the multiframe with CRC-8 errors", reads));
+    end
+    wait_delivery(20, 4.0, "history_reads, after the CRC-8 errors");
+    check_jc_registers('{HISTORY_FIRST, HISTORY_FIRST + 6, HISTORY_FIRST + 13, HISTORY_READER}, "history_reads");
+    check_counters("history_reads");
+  endtask
+
   // --------------------------------------------------------------------------
   // Run: alignment
   // --------------------------------------------------------------------------
@@ -2007,7 +2059,7 @@ module gmp_port_tb;
     end
     case (name)
       "workload+overflow+impairments+crc_errors": return 15.0;
-      "maps+map_change":                          return 17.0;
+      "maps+map_change":                          return 24.0;
       "alignment+registers":                      return 16.0;
       "drift":                                    return 8.0;
       "resets_minimum+resets_alone":              return 28.0;
@@ -2045,7 +2097,10 @@ module gmp_port_tb;
 
     case (test_name)
       "workload+overflow+impairments+crc_errors": run_traffic();
-      "maps+map_change":                         run_maps(1'b1);
+      "maps+map_change": begin
+        run_maps(1'b1);
+        history_reads();
+      end
       "maps":                                    run_maps(1'b0);
       "alignment+registers":                     run_alignment(1'b1);
       "alignment":                               run_alignment(1'b0);
