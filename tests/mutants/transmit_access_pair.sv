@@ -1,0 +1,275 @@
+// ----------------------------------------------------------------------------
+// transmit_access_pair.sv
+// Register file and its mutant beside one transmit side
+// ----------------------------------------------------------------------------
+
+module transmit_access_pair import gmp_pkg::*; (
+  input  logic                   clk_tx,
+  input  logic                   clk_rx,
+  input  logic                   clk_scan,
+  input  logic                   rst_tx_n,
+  input  logic                   rst_rx_n,
+  input  logic                   rst_cfg_n,
+  input  logic                   test_mode,
+
+  // Register file inputs, shared by both copies
+  input  logic                   s_axil_awvalid,
+  input  logic [12:0]            s_axil_awaddr,
+  input  logic                   s_axil_wvalid,
+  input  logic [31:0]            s_axil_wdata,
+  input  logic [3:0]             s_axil_wstrb,
+  input  logic                   s_axil_bready,
+  input  logic                   s_axil_arvalid,
+  input  logic [12:0]            s_axil_araddr,
+  input  logic                   s_axil_rready,
+  input  logic                   receive_map_taken_toggle,
+  input  logic                   transmit_map_taken_toggle,
+  input  logic                   receive_access_done_toggle,
+  input  logic [31:0]            receive_access_read_data,
+  input  logic                   receive_ready,
+  input  logic [SLICES-1:0]      lane_locked,
+  input  logic                   slices_aligned,
+  input  logic                   lock_lost_toggle,
+  input  logic                   misalignment_toggle,
+  input  logic [PERIOD_BITS-1:0] marker_period,
+  input  logic                   marker_period_good,
+  input  logic                   period_alarm_toggle,
+
+  // Transmit state control inputs
+  input  logic [63:0]            state_read_data,
+  input  logic [63:0]            program_read_data,
+  input  logic                   decision_request,
+  input  logic [6:0]             decision_tributary,
+  input  logic                   decision_write,
+  input  logic [63:0]            decision_write_data,
+  input  logic [4:0]             pending_count,
+  input  logic [TRIBUTARIES-1:0] pending_waiting,
+  input  logic [CM_BITS-1:0]     cm_sent [TRIBUTARIES],
+
+  output logic                   outputs_differ
+);
+
+  logic                   clock_tx;
+  logic                   clock_rx;
+  logic                   clock_cfg;
+  logic                   cfg_phase;
+  logic                   rx_reset;
+  logic                   tx_reset;
+  logic                   cfg_reset;
+  logic                   tx_reset_in_rx;
+  logic                   rx_reset_in_tx;
+  logic                   rx_reset_in_cfg;
+  logic                   tx_reset_in_cfg;
+  logic                   power_on_cfg;
+  logic                   transmit_ready;
+  logic                   transmit_access_done;
+  logic [31:0]            transmit_access_read_data;
+  logic                   state_enable;
+  logic                   state_write_enable;
+  logic [6:0]             state_address;
+  logic [63:0]            state_write_data;
+  logic                   program_enable;
+  logic                   program_write_enable;
+  logic [6:0]             program_address;
+  logic [63:0]            program_write_data;
+  logic                   decision_grant;
+  logic                   decision_finished;
+  logic [6:0]             pending_tributary;
+  logic                   flush_done;
+  logic                   s_axil_awready_original;
+  logic                   s_axil_wready_original;
+  logic                   s_axil_bvalid_original;
+  logic [1:0]             s_axil_bresp_original;
+  logic                   s_axil_arready_original;
+  logic                   s_axil_rvalid_original;
+  logic [31:0]            s_axil_rdata_original;
+  logic [1:0]             s_axil_rresp_original;
+  logic [7:0]             committed_slot_map_original [SLOTS];
+  logic [TRIBUTARIES-1:0] committed_pass_through_original;
+  logic                   map_request_toggle_original;
+  logic                   release_toggle_original;
+  logic                   receive_access_request_toggle_original;
+  logic [10:0]            receive_access_address_original;
+  logic                   transmit_access_request_original;
+  logic                   transmit_access_write_original;
+  logic [10:0]            transmit_access_address_original;
+  logic [31:0]            transmit_access_write_data_original;
+  logic                   s_axil_awready_mutant;
+  logic                   s_axil_wready_mutant;
+  logic                   s_axil_bvalid_mutant;
+  logic [1:0]             s_axil_bresp_mutant;
+  logic                   s_axil_arready_mutant;
+  logic                   s_axil_rvalid_mutant;
+  logic [31:0]            s_axil_rdata_mutant;
+  logic [1:0]             s_axil_rresp_mutant;
+  logic [7:0]             committed_slot_map_mutant [SLOTS];
+  logic [TRIBUTARIES-1:0] committed_pass_through_mutant;
+  logic                   map_request_toggle_mutant;
+  logic                   release_toggle_mutant;
+  logic                   receive_access_request_toggle_mutant;
+  logic [10:0]            receive_access_address_mutant;
+  logic                   transmit_access_request_mutant;
+  logic                   transmit_access_write_mutant;
+  logic [10:0]            transmit_access_address_mutant;
+  logic [31:0]            transmit_access_write_data_mutant;
+
+  clock_reset u_clock_reset (
+    .clk_tx          (clk_tx),
+    .clk_rx          (clk_rx),
+    .clk_scan        (clk_scan),
+    .rst_tx_n        (rst_tx_n),
+    .rst_rx_n        (rst_rx_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .test_mode       (test_mode),
+    .clock_tx        (clock_tx),
+    .clock_rx        (clock_rx),
+    .clock_cfg       (clock_cfg),
+    .cfg_phase       (cfg_phase),
+    .rx_reset        (rx_reset),
+    .tx_reset        (tx_reset),
+    .cfg_reset       (cfg_reset),
+    .tx_reset_in_rx  (tx_reset_in_rx),
+    .rx_reset_in_tx  (rx_reset_in_tx),
+    .rx_reset_in_cfg (rx_reset_in_cfg),
+    .tx_reset_in_cfg (tx_reset_in_cfg),
+    .power_on_cfg    (power_on_cfg));
+
+  // Both copies see the transmit side that the original drives. Up to the
+  // first cycle in which their outputs differ, that is the transmit side
+  // that each would drive alone.
+  config_regs u_config_regs (
+    .clock                         (clock_cfg),
+    .reset                         (cfg_reset),
+    .power_on                      (power_on_cfg),
+    .receive_reset                 (rx_reset_in_cfg),
+    .transmit_reset                (tx_reset_in_cfg),
+    .s_axil_awvalid                (s_axil_awvalid),
+    .s_axil_awready                (s_axil_awready_original),
+    .s_axil_awaddr                 (s_axil_awaddr),
+    .s_axil_wvalid                 (s_axil_wvalid),
+    .s_axil_wready                 (s_axil_wready_original),
+    .s_axil_wdata                  (s_axil_wdata),
+    .s_axil_wstrb                  (s_axil_wstrb),
+    .s_axil_bvalid                 (s_axil_bvalid_original),
+    .s_axil_bready                 (s_axil_bready),
+    .s_axil_bresp                  (s_axil_bresp_original),
+    .s_axil_arvalid                (s_axil_arvalid),
+    .s_axil_arready                (s_axil_arready_original),
+    .s_axil_araddr                 (s_axil_araddr),
+    .s_axil_rvalid                 (s_axil_rvalid_original),
+    .s_axil_rready                 (s_axil_rready),
+    .s_axil_rdata                  (s_axil_rdata_original),
+    .s_axil_rresp                  (s_axil_rresp_original),
+    .committed_slot_map            (committed_slot_map_original),
+    .committed_pass_through        (committed_pass_through_original),
+    .map_request_toggle            (map_request_toggle_original),
+    .release_toggle                (release_toggle_original),
+    .receive_map_taken_toggle      (receive_map_taken_toggle),
+    .transmit_map_taken_toggle     (transmit_map_taken_toggle),
+    .receive_access_request_toggle (receive_access_request_toggle_original),
+    .receive_access_address        (receive_access_address_original),
+    .receive_access_done_toggle    (receive_access_done_toggle),
+    .receive_access_read_data      (receive_access_read_data),
+    .transmit_access_request       (transmit_access_request_original),
+    .transmit_access_write         (transmit_access_write_original),
+    .transmit_access_address       (transmit_access_address_original),
+    .transmit_access_write_data    (transmit_access_write_data_original),
+    .transmit_access_done          (transmit_access_done),
+    .transmit_access_read_data     (transmit_access_read_data),
+    .receive_ready                 (receive_ready),
+    .lane_locked                   (lane_locked),
+    .slices_aligned                (slices_aligned),
+    .lock_lost_toggle              (lock_lost_toggle),
+    .misalignment_toggle           (misalignment_toggle),
+    .transmit_ready                (transmit_ready),
+    .marker_period                 (marker_period),
+    .marker_period_good            (marker_period_good),
+    .period_alarm_toggle           (period_alarm_toggle));
+
+  config_regs_mutant u_config_regs_mutant (
+    .clock                         (clock_cfg),
+    .reset                         (cfg_reset),
+    .power_on                      (power_on_cfg),
+    .receive_reset                 (rx_reset_in_cfg),
+    .transmit_reset                (tx_reset_in_cfg),
+    .s_axil_awvalid                (s_axil_awvalid),
+    .s_axil_awready                (s_axil_awready_mutant),
+    .s_axil_awaddr                 (s_axil_awaddr),
+    .s_axil_wvalid                 (s_axil_wvalid),
+    .s_axil_wready                 (s_axil_wready_mutant),
+    .s_axil_wdata                  (s_axil_wdata),
+    .s_axil_wstrb                  (s_axil_wstrb),
+    .s_axil_bvalid                 (s_axil_bvalid_mutant),
+    .s_axil_bready                 (s_axil_bready),
+    .s_axil_bresp                  (s_axil_bresp_mutant),
+    .s_axil_arvalid                (s_axil_arvalid),
+    .s_axil_arready                (s_axil_arready_mutant),
+    .s_axil_araddr                 (s_axil_araddr),
+    .s_axil_rvalid                 (s_axil_rvalid_mutant),
+    .s_axil_rready                 (s_axil_rready),
+    .s_axil_rdata                  (s_axil_rdata_mutant),
+    .s_axil_rresp                  (s_axil_rresp_mutant),
+    .committed_slot_map            (committed_slot_map_mutant),
+    .committed_pass_through        (committed_pass_through_mutant),
+    .map_request_toggle            (map_request_toggle_mutant),
+    .release_toggle                (release_toggle_mutant),
+    .receive_map_taken_toggle      (receive_map_taken_toggle),
+    .transmit_map_taken_toggle     (transmit_map_taken_toggle),
+    .receive_access_request_toggle (receive_access_request_toggle_mutant),
+    .receive_access_address        (receive_access_address_mutant),
+    .receive_access_done_toggle    (receive_access_done_toggle),
+    .receive_access_read_data      (receive_access_read_data),
+    .transmit_access_request       (transmit_access_request_mutant),
+    .transmit_access_write         (transmit_access_write_mutant),
+    .transmit_access_address       (transmit_access_address_mutant),
+    .transmit_access_write_data    (transmit_access_write_data_mutant),
+    .transmit_access_done          (transmit_access_done),
+    .transmit_access_read_data     (transmit_access_read_data),
+    .receive_ready                 (receive_ready),
+    .lane_locked                   (lane_locked),
+    .slices_aligned                (slices_aligned),
+    .lock_lost_toggle              (lock_lost_toggle),
+    .misalignment_toggle           (misalignment_toggle),
+    .transmit_ready                (transmit_ready),
+    .marker_period                 (marker_period),
+    .marker_period_good            (marker_period_good),
+    .period_alarm_toggle           (period_alarm_toggle));
+
+  tx_state_control state_control (
+    .clock                (clock_tx),
+    .reset                (tx_reset),
+    .ready                (transmit_ready),
+    .state_enable         (state_enable),
+    .state_write_enable   (state_write_enable),
+    .state_address        (state_address),
+    .state_write_data     (state_write_data),
+    .state_read_data      (state_read_data),
+    .program_enable       (program_enable),
+    .program_write_enable (program_write_enable),
+    .program_address      (program_address),
+    .program_write_data   (program_write_data),
+    .program_read_data    (program_read_data),
+    .decision_request     (decision_request),
+    .decision_tributary   (decision_tributary),
+    .decision_grant       (decision_grant),
+    .decision_write       (decision_write),
+    .decision_write_data  (decision_write_data),
+    .decision_finished    (decision_finished),
+    .pending_tributary    (pending_tributary),
+    .pending_count        (pending_count),
+    .pending_waiting      (pending_waiting),
+    .flush_done           (flush_done),
+    .access_request       (transmit_access_request_original),
+    .access_write         (transmit_access_write_original),
+    .access_address       (transmit_access_address_original),
+    .access_write_data    (transmit_access_write_data_original),
+    .access_done          (transmit_access_done),
+    .access_read_data     (transmit_access_read_data),
+    .cm_sent              (cm_sent));
+
+  // Output comparison
+  // The mutated branch sets the request and the state together, so a
+  // difference anywhere shows first on the transmit access request.
+  assign outputs_differ = transmit_access_request_original != transmit_access_request_mutant;
+
+endmodule
