@@ -1218,6 +1218,58 @@ module gmp_port_tb;
     end
   endtask
 
+  // Tributaries 20 to 39 take the slots of slice 3, so each one's JC is the
+  // last taken in its frame. In one receive multiframe their CRC-8 fails
+  // while RX_JC of tributary 50 is read back to back, and each must keep
+  // its own Cm of the multiframe before, not one from the register read.
+  localparam int HISTORY_FIRST  = 20;
+  localparam int HISTORY_READER = 50;
+
+  task automatic history_reads();
+    gmp_map      map;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          target;
+    int          reads;
+
+    map = new();
+    for (int i = 0; i < SLOTS_PER_SLICE; i++) begin
+      map.owner[SLOTS_PER_SLICE * (SLICES - 1) + i] = HISTORY_FIRST + i;
+    end
+    map.owner[10] = HISTORY_READER;
+    map.derive();
+    for (int t = HISTORY_FIRST; t < HISTORY_FIRST + SLOTS_PER_SLICE; t++) begin
+      mapper.plan_cm[t] = 400 + $urandom % 400;
+      mapper.plan_cnd[t] = $urandom % 16;
+    end
+    mapper.plan_cm[HISTORY_READER] = 880;
+    mapper.plan_cnd[HISTORY_READER] = 7;
+    commit_map(map);
+    wait_delivery(20, 4.0, "history_reads, after the map change");
+    rebase_touched();
+
+    until_receive_frame(10);
+    target = mapper.multiframe + 1;
+    for (int t = HISTORY_FIRST; t < HISTORY_FIRST + SLOTS_PER_SLICE; t++) begin
+      mapper.plan_crc8_flip[t] = 8'h24;
+      mapper.plan_cm[t] = saturate(mapper.plan_cm[t] + 5, 1, CM_MAX);
+    end
+    while (mapper.multiframe < target) begin
+      @(posedge clk_rx);
+    end
+    reads = 0;
+    while (mapper.multiframe == target) begin
+      register_read(ADDRESS_RX_JC + 13'(16 * HISTORY_READER), data, response);
+      reads++;
+    end
+    if (reads < 200) begin
+      bench_error($sformatf("history_reads: only %0d RX_JC reads in the multiframe with CRC-8 errors", reads));
+    end
+    wait_delivery(20, 4.0, "history_reads, after the CRC-8 errors");
+    check_jc_registers('{HISTORY_FIRST, HISTORY_FIRST + 6, HISTORY_FIRST + 13, HISTORY_READER}, "history_reads");
+    check_counters("history_reads");
+  endtask
+
   // --------------------------------------------------------------------------
   // Run: alignment
   // --------------------------------------------------------------------------
@@ -1314,19 +1366,21 @@ module gmp_port_tb;
     expect_status(32'h0000_007F, 32'h0000_007F, "STATUS after relock");
     expect_alarms(32'h1, "ALARMS after loss of lock");
 
-    // Lane 3 locks to other frame numbers: locked but not aligned
+    // Lanes 1 and 3 lock to other frame numbers: locked but not aligned
     until_receive_frame(4);
+    mapper.omfi_offset[1] = 5;
     mapper.omfi_offset[3] = 5;
     mark_loss(0, 13);
     for (frame = 5; frame < FRAMES; frame++) begin
       mapper.blind_frame[frame] = 1'b1;
     end
     // The third mismatching frame and the next one are consecutive, so the
-    // lane is locked again from the OMFI of frame 7
+    // lanes are locked again from the OMFI of frame 7
     until_receive_frame(8);
-    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS one frame after lane 3 lost lock");
+    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS one frame after lanes 1 and 3 lost lock");
     until_receive_frame(10);
-    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS with lane 3 on other frame numbers");
+    expect_status(32'h0000_003F, 32'h0000_007F, "STATUS with lanes 1 and 3 on other frame numbers");
+    mapper.omfi_offset[1] = 0;
     mapper.omfi_offset[3] = 0;
     until_receive_frame(17);
     expect_status(32'h0000_007F, 32'h0000_007F, "STATUS after realignment");
@@ -2656,10 +2710,10 @@ module gmp_port_tb;
     end
     case (name)
       "workload+overflow+impairments+crc_errors": return 15.0;
-      "maps+map_change":                          return 22.0;
-      "maps+map_change+late_commit":              return 27.0;
+      "maps+map_change":                          return 24.0;
+      "maps+map_change+late_commit":              return 34.0;
       "alignment+registers":                      return 20.0;
-      "alignment+registers+staging":              return 24.0;
+      "alignment+registers+staging":              return 26.0;
       "drift":                                    return 8.0;
       "resets_minimum+resets_alone":              return 32.0;
       default:                                    return 24.0;
@@ -2696,8 +2750,14 @@ module gmp_port_tb;
 
     case (test_name)
       "workload+overflow+impairments+crc_errors": run_traffic();
-      "maps+map_change":                         run_maps(1'b1);
-      "maps+map_change+late_commit":             run_maps(1'b1, 1'b1);
+      "maps+map_change": begin
+        run_maps(1'b1);
+        history_reads();
+      end
+      "maps+map_change+late_commit": begin
+        run_maps(1'b1, 1'b1);
+        history_reads();
+      end
       "late_commit":                             run_late_commit();
       "maps":                                    run_maps(1'b0);
       "alignment+registers":                     run_alignment(1'b1);
