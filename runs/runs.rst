@@ -407,3 +407,42 @@ by reasoning, but none of them is proved equivalent. The gate-level
 simulation on the final testbench and layout run 15 passed all 40 runs again
 (24 minutes with eight jobs, beside other runs). No single run of every check
 has been made on this state.
+
+13. Mutant check, seven survivors answered
+==========================================
+
+The mutant check at 8094fb5 left seven survivors. Each was traced to its
+effect at the ports, and then caught by a bench check, proved equivalent at
+its unit, or left with its reason. Two bench changes catch two of them. The
+alignment run now unlocks lanes 1 and 3 together and checks that both lock
+again from the third mismatching OMFI and the next, which catches a lane that
+needs one frame more to relock. The maps run adds a map with tributaries 20
+to 39 on the slots of slice 3, gives them CRC-8 errors in one receive
+multiframe while RX_JC of tributary 50 is read back to back, and checks that
+each keeps its own Cm, which catches a register read that leaks into a kept
+Cm. The maps run grew from 6.6 s to 11.6 s, and the five runs from 29.8 s to
+35.0 s.
+
+The check with ``--only lock,design,bench,mutants`` at dd856dd passed
+(34 minutes with two jobs, beside other runs). The table compares the two
+runs.
+
+==========================  ================  ================
+Figure                      8094fb5           dd856dd
+==========================  ================  ================
+All modules caught          26 of 30          27 of 30
+Control logic caught        17 of 20          18 of 20
+Bench runs                  5 of 5 pass       5 of 5 pass
+==========================  ================  ================
+
+The survivors left are these. The extra read of half B in overhead windows
+(``tx_position.sv`` line 204) and the unreset write enable of the stores
+(``store_write.sv`` line 158) are proved to change no output of their units
+for any inputs. The transmit request that ignores a done still high
+(``config_regs.sv`` line 458) is proved equivalent with ``test_mode`` and
+``scan_en`` at 0, and in capture on clk_scan it shortens a partial-strobe
+write by one cycle. The transmit reset seen one clk_cfg cycle early
+(``reset_sync.sv`` line 18) differs at ALARMS bit 2, where the original drops
+a bad marker period that ends in that cycle. The sent Cm rewritten in every
+cycle (``tx_distributor.sv`` line 44) is hidden by the hold of a map change
+as far as reasoning goes, but no proof finished.
