@@ -369,7 +369,8 @@ whatever its length.
 ----------------
 
 Every register is 32 bits wide at a byte address. Address bits 1 and 0 are
-ignored. Unused bits read 0, and the index t runs over tributaries 0 to 79 and
+ignored, and so are write data bits 31 to 25, which lie above every field.
+Unused bits read 0, and the index t runs over tributaries 0 to 79 and
 g over slots 0 to 20 × SLICES − 1. The registers are listed below.
 
 =================== ================== ====== ========== =========================================

@@ -176,6 +176,17 @@ names  = ["scan_lockup_*"]
 reason = "Lockup latches stand where a scan chain passes from one clock domain to another. Each is transparent in the phase after its launching edge, so the next flop takes the value half a period later."
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
+          "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "The AXI4-Lite port keeps the bus's full width. Every register is a 32-bit word, so the two byte-offset bits of each address select nothing, and no register field lies above bit 24 of the write data, so those bits are written to no register."
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
