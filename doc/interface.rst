@@ -554,7 +554,7 @@ the effect of each reset alone.
      - As for each reset alone. clk_cfg stays low while rst_tx_n and
        rst_cfg_n are both asserted.
 
-A reset of one side does not raise ALARMS bits. A configuration reset during
+A reset of one side does not raise ALARMS bits. The configuration side takes a data side's events only once it sees that side's reset end, through its own three-stage synchronizer, so an event in the first clk_cfg cycles after a data-side reset may be lost. A bad marker period that ends within a few clk_tx cycles of the end of a transmit reset is such a case. A configuration reset during
 an AXI access abandons that access without a response. The first access after
 the reset is accepted only once the abandoned one has finished inside the
 block, which the minimum reset length already ensures. An access that meets the
