@@ -20,8 +20,10 @@ maps+map_change+late_commit, test=registers in alignment+registers+staging, and 
 in resets_minimum+resets_alone). A row stays open until its covering test or
 run has passed. Rows 21 to 23
 were found by reasoning while the map handover was built, and each was shown
-by a directed simulation before and after its fix. Row 24 was found by a
-bench test after the RTL freeze.
+by a directed simulation before and after its fix. Rows 24 to 34 were found
+after the RTL freeze by directed tests, a trace of the bench, a netlist
+check and the layout runs, and rows 25 to 27 led to the RTL changes after
+the freeze that the README lists.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +272,122 @@ bench test after the RTL freeze.
        belong to the latest decision. A held tributary reads Cm 0 and CnD 0.
      - test=registers (jc_reads_across_update)
      - Passed (bench at commit 91260c1)
+   * - 25
+     - The floorplan sized the core from each netlist's cell area, so any
+       netlist after the freeze, or an ECO, moved the outline and all ten
+       store columns. A core 100 sites wider gives a die of 276.156 x
+       157.14 µm (43,395 µm²), over the specification's 42,550 µm².
+     - Serious
+     - The outline is fixed at the freeze's figures, core 266.436 x
+       152.82 µm and die 270.756 x 157.14 µm, derived in section 10.1 of the
+       gmp_port Specification. The floorplan check fails any other core or
+       die, shown once on a moved outline.
+     - Floorplan check, sign-off goals check (die_area_um2)
+     - Passed (layout run 21)
+   * - 26
+     - A write to IMP_LOW or IMP_HIGH with partial strobes. The RTL merged
+       the strobed bytes with the tributary's stored program instead of the
+       staging register, so a program staged and then patched byte by byte
+       took bytes that were never written to staging (read back 0x0055FC05
+       for 0x01000305, and the port sent JC that no written program explains).
+     - Moderate
+     - Both staging words are registers that take exactly the strobed
+       bytes. IMP_HIGH applies the pair. A write with no strobes changes
+       nothing, and a transmit reset clears staging.
+     - test=staging
+     - Passed (bench at commit 66e7716; failed at 711df9d)
+   * - 27
+     - The synthesized netlist held 52 registers that nothing read (byte
+       offsets of the access addresses, write data above every field,
+       undefined JC bits, two context byte enables), and 15 more that only
+       held a constant.
+     - Minor
+     - Each removed at its cause in the RTL. A netlist check lists every
+       register with no reader and fails on any, shown once on a bad netlist.
+     - make check-unread-registers (0 of 25,196)
+     - Passed (synthesized netlist of commit 91260c1)
+   * - 28
+     - A drop of tributary 72 at about 90 µs in the workload run. After a
+       store restart the transmit side sends Cm 0 until a received Cm
+       arrives, so start-up cannot end and the store overflows for a
+       multiframe (1,711 words counted). Start-up then ends with 16 words
+       held instead of 8, and while the filter drains about one word a
+       multiframe, single words are dropped and counted (word 2822,
+       OVERFLOWS[72] = 1,712).
+     - Moderate
+     - None in the RTL. This is the outcome that section 5 and 6.1 of the
+       gmp_port Interface specify. The bench now checks that every counted
+       drop finds the store full. A start-up that ends at 8 words would need
+       a change of the specification and the RTL.
+     - Drop check in every bench run
+     - Open (outcome as specified, no overflow margin after a restart)
+   * - 29
+     - The bench opened each loss window at the lane event that it marks, so
+       words that arrived up to eight windows earlier were taken for
+       overflows although their stores held 2 or 3 words (tributaries 10 and
+       13 at the late frame start of the alignment run).
+     - Minor
+     - The loss window opens two rounds before its lane event, and every
+       counted drop must find the store full.
+     - test=alignment
+     - Passed (bench at commit 66e7716)
+   * - 30
+     - A COMMIT that reaches the transmit side in frame 19, after the frame 0
+       decision scan has begun. Without the arming fix of commit 56a4396 the
+       map switched at the next boundary, with decisions made on the old map.
+       No test covered the fix.
+     - Serious
+     - The transmit map switches only at a boundary for which it was armed
+       before frame 19's scan. A directed test commits 500 cycles into frame
+       19 and checks COMMIT and the mode of each JC. With the fix reverted in
+       a scratch copy it fails 4 checks.
+     - test=late_commit
+     - Passed (bench at commit 66e7716)
+   * - 31
+     - Seven mutants survived the bench: tx_position:204, rx_lane:141,
+       tx_distributor:44, reset_sync:18, justification_decode:240,
+       store_write:158 and config_regs:458. The one at reset_sync:18 shows
+       that a bad marker period ending right after a transmit reset is lost
+       from ALARMS.
+     - Minor
+     - Tests catch rx_lane:141 (lanes 1 and 3 relock together) and
+       justification_decode:240 (RX_JC reads under CRC-8 errors). The
+       equivalence proofs in tools/ prove tx_position:204, store_write:158
+       and, in functional mode, config_regs:458. Section 10 of the gmp_port
+       Interface now states that an event in the first clk_cfg cycles after a
+       data-side reset may be lost. tx_distributor:44 stays undecided.
+     - Mutant check, tools/mutant_proofs.sh
+     - Open for tx_distributor:44 and reset_sync:18
+   * - 32
+     - The M8 and M9 mesh repeated every 10.8 µm from the west edge, drifted
+       against the 26.64 µm column pitch and left the east store column
+       without M9 (11.0 of 12.6 mV at store macro 18). The tree builder put
+       the channel clock buffers outside their fences, in a strip that drew
+       8.4 µW/µm² along the band's south edge.
+     - Serious
+     - The mesh repeats at a third of the column pitch, with an M9 pair on
+       every column and every core edge. The tree is built with the channel
+       fences lifted, so its buffers stand beside their sinks. M5 stays at
+       2.7 µm, since 4.05 µm failed the IR limit (layout run 20).
+     - Sign-off IR check
+     - Passed (layout run 21, 1.18% VDD, 1.17% VSS)
+   * - 33
+     - Section 9 of the gmp_port Interface said that accesses are served in
+       the order presented, but a write waiting behind a held response is
+       served before an earlier read, and a read goes ahead of a write whose
+       data is late.
+     - Minor
+     - Section 9 states write first among waiting requests, and when a write
+       counts as presented.
+     - test=registers (read_then_write_behind, read_beside_address)
+     - Passed (bench at commit 66e7716)
+   * - 34
+     - Section 11 of the gmp_port Interface did not state the outcome of a
+       data-side reset during a pending commit, a commit straight after
+       another, a configuration reset during a write, a staging write while
+       a program is applied, or a counter read while it counts.
+     - Minor
+     - Rows added to section 11, each with its outcome.
+     - test=commit_pair, stage_while_applied, reset_during_program_write,
+       read_counter_run, resets_alone
+     - Passed (bench at commit 66e7716)
