@@ -2216,7 +2216,9 @@ module gmp_port_tb;
   localparam logic [31:0] STAGED_LOW   = 32'h0100_0302;
   localparam logic [31:0] PARTIAL_LOW  = 32'hFEAA_5A05;
   localparam logic [31:0] PARTIAL_HIGH = 32'hEE25_EEEE;
+  localparam logic [31:0] SECOND_LOW   = 32'hFEAA_03FA;
   localparam logic [3:0]  LOW_STROBE   = 4'b0001;
+  localparam logic [3:0]  SECOND_STROBE = 4'b0010;
   localparam logic [3:0]  HIGH_STROBE  = 4'b0100;
 
   // Reads a program word and compares it with the model byte by byte
@@ -2268,6 +2270,9 @@ module gmp_port_tb;
     // New low word, not applied, then one byte of it
     program_write(t, 1'b0, STAGED_LOW, 4'hF);
     program_write(t, 1'b0, PARTIAL_LOW, LOW_STROBE);
+
+    // Byte 1 rewritten with its staged value, and byte 0 of the data unlike it
+    program_write(t, 1'b0, SECOND_LOW, SECOND_STROBE);
     expect_program(t, 1'b0, "staging, before the apply");
     expect_program(t, 1'b1, "staging, before the apply");
 
