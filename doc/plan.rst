@@ -209,7 +209,9 @@ At a data word's first block the receive side accepts the word when
 (w_next − r_sync) mod 32 < 16. The transmit side computes the fill as
 (w_sync − r_next) mod 32, which lies in 0 to 16, and reads when it is above 0,
 or leaves start-up when it reaches 8. Here w_sync and r_sync are the other
-side's published pointers after a two-stage synchronizer.
+side's published pointers after a two-stage synchronizer. The full, empty and
+start-up tests are registered, so each uses the pointers of the cycle before
+the word's first block. At the ports this acts as one more synchronizer stage.
 
 A row is therefore read only after the write pointer that covers it has been
 published and synchronized, and written only after the synchronized read
@@ -511,7 +513,7 @@ each column and then eastward.
 10.3 South region
 -----------------
 
-The south region is 47.8 µm deep. From west to east it holds a strip of
+The south region takes the core below the store band, 84.8 µm deep and 22,595 µm² in layout run 22. From west to east it holds a strip of
 receive port registers along the west edge, the two receive state macros
 stacked and mirrored so that their pins face east, the receive logic in the
 southwest, the configuration logic in the south centre with the dual-clock
@@ -529,10 +531,11 @@ context macro stands at the middle of the south edge.
 --------------------
 
 The receive pins lie on the west edge and the transmit pins on the east edge,
-both on M4 and M6 along the 47.8 µm of the south region, so that they meet the
-port registers and not the store channels. 325 receive pins on two layers give
-a pitch of about 0.29 µm on each, which is six M4 tracks or four and a half M6
-tracks. The 322 transmit pins are placed the same way. The configuration and
+both on M4 and M6 within the south region, from 12 µm above the core's south
+edge up to the store band, so that they meet the port registers and not the
+store channels. The pin placer gathers them next to their registers, and in
+layout run 22 the 325 receive pins span 64.1 to 86.9 µm and the 322 transmit
+pins 64.7 to 86.8 µm above the die's south edge. The configuration and
 test pins, 143 in all, lie on the south edge on M5 and M7, and the clock and
 reset pins at the southwest corner of the south edge. Lanes are placed from
 south to north in lane order.
