@@ -13,15 +13,15 @@ gmp_port Integration Notes
 gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
-outline is fixed at RTL freeze. It holds about 118,000 cells and 25 SRAM
-macros in ASAP7. Its ports, stream format and registers are specified in the
-gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
-Specification.
+outline is fixed at RTL freeze. In layout run 22 it holds 116,806 placed
+cells and 25 SRAM macros in ASAP7. Its ports, stream format and registers are
+specified in the gmp_port Interface, and its structure, budgets and floorplan
+in the gmp_port Specification.
 
-The block is not yet signed off. Figures in these notes come from layout
-run 15, the best routed layout so far, and from the sign-off command's run on
-it. Each table or sentence that gives such a figure names its run, and every
-one of them is to be taken again from the final layout.
+Figures in these notes come from layout run 22, the routed layout of the
+frozen RTL, from the sign-off command's first full run on it and from the
+block's own checks in that run. Each table or sentence that gives such a
+figure names its run.
 
 2. Clocks
 =========
@@ -33,8 +33,9 @@ The block takes three clocks at its southwest corner. clk_tx at 1.41 GHz comes
 from the chip synthesizer and is the main clock. clk_rx at 1.41 GHz ±100 ppm is
 the deframer's recovered clock and is asynchronous to clk_tx. clk_scan at
 200 MHz is used only for scan shift. The setup uncertainty of 3% of the period
-covers the clocks' jitter. The half-period paths beside the macros keep 150 to
-200 ps of margin, so the duty cycle of clk_tx and clk_rx must stay within 45%
+covers the clocks' jitter. In layout run 22 the half-period paths beside the
+macros keep at least 64.2 ps of setup margin at SS, as the sign-off command
+timed them. The duty cycle of clk_tx and clk_rx must therefore stay within 45%
 to 55%, which costs at most 35 ps of that margin.
 
 clk_cfg is clk_tx divided by two inside the block and is not a port. It runs
@@ -54,24 +55,26 @@ built. The Liberty views carry the same clock paths inside their arcs, so a
 timer at the top needs nothing more.
 
 The next table gives the mean arrival from each clock pin at each corner, as
-the sign-off command measured it on layout run 15. clk_cfg is counted from the
+the sign-off command measured it on layout run 22. clk_cfg is counted from the
 clk_tx pin, and clk_scan in shift mode.
 
 ========= ========= ========= ========= =============================
 Clock     SS        TT        FF        Port registers from the mean
 ========= ========= ========= ========= =============================
-clk_rx    311.1 ps  241.7 ps  205.6 ps  8.7 ps at SS, 5.8 ps at FF
-clk_tx    317.0 ps  247.1 ps  210.9 ps  9.1 ps at SS, 12.9 ps at FF
-clk_cfg   314.9 ps  240.6 ps  201.4 ps  2.8 ps at SS, 2.9 ps at FF
-clk_scan  280.5 ps  217.7 ps  185.0 ps  18.4 ps at SS, 16.5 ps at FF
+clk_rx    294.3 ps  227.9 ps  193.3 ps  2.5 ps at SS, 3.1 ps at FF
+clk_tx    297.7 ps  231.6 ps  197.4 ps  10.9 ps at SS, 9.3 ps at FF
+clk_cfg   293.6 ps  222.4 ps  185.1 ps  2.2 ps at SS, 2.2 ps at FF
+clk_scan  262.3 ps  202.9 ps  171.9 ps  12.5 ps at SS, 13.6 ps at FF
 ========= ========= ========= ========= =============================
 
-The farthest clk_tx port register at TT and FF is the second stage of the
-rst_tx_n level synchronizer, which has no hold check at its port. The latest
-sinks lie in the store band, and the block's own clock check on the same
-layout gave an insertion of at most 351.8 ps for clk_tx, 350.3 ps for clk_rx,
-327.8 ps for clk_cfg and 323.3 ps for clk_scan at SS, with skew of 34.9, 45.0,
-10.8 and 51.7 ps, all within the specification's limits.
+The farthest clk_tx port register at SS is a transmit output register whose
+clock comes late, which costs output setup margin only. At TT and FF it is the
+last register of scan chain 3, which drives scan_out[5] and is idle in
+functional operation. The latest clk_tx, clk_rx and clk_scan sinks lie in the
+store band. The block's own clock check on layout run 22 gave an insertion of
+at most 341.8 ps for clk_tx, 319.5 ps for clk_rx, 305.5 ps for clk_cfg and
+304.8 ps for clk_scan at SS, with skew of 42.0, 25.5, 10.8 and 44.5 ps, all
+within the specification's limits.
 
 2.3 Configuration phase
 -----------------------
@@ -110,23 +113,23 @@ high, so that no reset synchronizer changes state while the chains shift.
 The signal pins stand on the die's edges, in lane order from south to north on
 the west and east edges. The next table gives each group with its edge,
 layers and the span of its pin centres along that edge, measured from the
-die's southwest corner, as placed in layout run 15.
+die's southwest corner, as placed in layout run 22.
 
 =============================== ======= ====== ======= ===================
 Group                           Edge    Count  Layers  Span (µm)
 =============================== ======= ====== ======= ===================
-rx_frame_start, rx_valid        West    5      M4, M6  58.86 to 64.14
-rx_data                         West    320    M4, M6  62.41 to 86.93
-tx_valid                        East    1      M6      69.52
-tx_data                         East    320    M4, M6  64.91 to 86.70
+rx_frame_start, rx_valid        West    5      M4, M6  68.24 to 74.89
+rx_data                         West    320    M4, M6  64.14 to 86.93
+tx_valid                        East    1      M4      67.50
+tx_data                         East    320    M4, M6  64.72 to 86.80
 tx_multiframe_start             East    1      M4      14.22
 clk_tx, clk_rx, clk_scan        South   3      M5, M7  11.82 to 11.92
 rst_tx_n, rst_rx_n, rst_cfg_n   South   3      M5, M7  11.66 to 11.79
-scan_en, test_mode              South   2      M5, M7  14.22
-cfg_phase                       South   1      M7      16.02
-scan_in                         South   16     M5, M7  14.32 to 256.53
-scan_out                        South   16     M5, M7  120.30 to 121.26
-s_axil ports                    South   108    M5, M7  154.57 to 206.48
+scan_en, test_mode              South   2      M5, M7  14.22 to 14.86
+cfg_phase                       South   1      M7      16.14
+scan_in                         South   16     M5, M7  14.89 to 256.53
+scan_out                        South   16     M5, M7  87.37 to 88.52
+s_axil ports                    South   108    M5, M7  14.22 to 208.91
 =============================== ======= ====== ======= ===================
 
 ``make views`` writes the full map, group by group, to
@@ -163,14 +166,14 @@ The receive inputs and transmit outputs close with about 8 ps of hold margin
 when the block's port registers are within 10 ps of their mean. The inputs
 with a hold budget of 0 ps carry hold buffers inside the block.
 
-The worst output paths of layout run 15, as the sign-off command timed them in
+The worst output paths of layout run 22, as the sign-off command timed them in
 functional mode, are given next.
 
 ==================== ========== ========== ==========
 Check                SS         TT         FF
 ==================== ========== ========== ==========
-Output setup slack   46.2 ps    136.4 ps   189.7 ps
-Output hold slack    107.0 ps   63.8 ps    38.8 ps
+Output setup slack   81.7 ps    164.7 ps   209.5 ps
+Output hold slack    104.5 ps   63.9 ps    39.3 ps
 ==================== ========== ========== ==========
 
 6. Scan
@@ -187,33 +190,33 @@ inverted. Capture with scan_en at 0 and test_mode at 1 runs on clk_scan but is
 not a signed-off mode. In functional operation test_mode and scan_en must be
 held at 0.
 
-The chains of layout run 15 are listed below, as the scan shift simulation of
+The chains of layout run 22 are listed below, as the scan shift simulation of
 the block's own checks traced them. A chain's output port is not always the
 one of its input's index.
 
 ======= ============ ============= ======= ================ ==========
 Chain   Input        Output        Flops   Lockup latches   Polarity
 ======= ============ ============= ======= ================ ==========
-0       scan_in[0]   scan_out[15]  1577    1                Inverted
-1       scan_in[1]   scan_out[1]   1576    3                True
-2       scan_in[2]   scan_out[5]   1576    2                True
-3       scan_in[3]   scan_out[6]   1576    3                True
-4       scan_in[4]   scan_out[3]   1576    3                True
-5       scan_in[5]   scan_out[10]  1576    3                True
-6       scan_in[6]   scan_out[4]   1576    3                True
-7       scan_in[7]   scan_out[11]  1576    2                True
-8       scan_in[8]   scan_out[12]  1576    2                True
-9       scan_in[9]   scan_out[2]   1576    2                True
-10      scan_in[10]  scan_out[0]   1577    2                Inverted
-11      scan_in[11]  scan_out[13]  1577    3                Inverted
-12      scan_in[12]  scan_out[14]  1577    2                Inverted
-13      scan_in[13]  scan_out[7]   1576    3                True
-14      scan_in[14]  scan_out[8]   1576    3                True
-15      scan_in[15]  scan_out[9]   1576    3                True
+0       scan_in[0]   scan_out[15]  1574    1                True
+1       scan_in[1]   scan_out[1]   1574    3                True
+2       scan_in[2]   scan_out[6]   1574    3                True
+3       scan_in[3]   scan_out[5]   1574    3                True
+4       scan_in[4]   scan_out[3]   1574    3                True
+5       scan_in[5]   scan_out[4]   1574    3                True
+6       scan_in[6]   scan_out[10]  1574    3                True
+7       scan_in[7]   scan_out[11]  1574    2                True
+8       scan_in[8]   scan_out[12]  1574    2                True
+9       scan_in[9]   scan_out[2]   1573    2                Inverted
+10      scan_in[10]  scan_out[13]  1574    2                True
+11      scan_in[11]  scan_out[0]   1574    2                True
+12      scan_in[12]  scan_out[9]   1574    2                True
+13      scan_in[13]  scan_out[14]  1574    3                True
+14      scan_in[14]  scan_out[7]   1574    3                True
+15      scan_in[15]  scan_out[8]   1574    3                True
 ======= ============ ============= ======= ================ ==========
 
-The chains hold 25,220 scan flops and 40 lockup latches. A bit reaches its
-output 1,575 or 1,576 shift cycles after it enters, so a load takes 1,577
+The chains hold 25,183 scan flops and 40 lockup latches. A bit reaches its
+output 1,572 or 1,573 shift cycles after it enters, so a load takes 1,574
 cycles. The simulation shifted a random pattern through every chain of the
 routed netlist and saw each bit at its output at that count.
 
@@ -226,17 +229,22 @@ routed netlist and saw each bit at its output at that count.
 The block has one supply pair, VDD and VSS, with no power domains and no power
 switches. Its power pins are the M9 straps of its mesh, which run north-south
 over the whole height of the core. M8 and M9 carry only power inside the
-block. The next table gives the straps of layout run 15, from its LEF view.
+block. The next table gives the straps of layout run 22, from its LEF view.
 
 ======= ======== ======== ========= ============================ ==================
 Net     Straps   Width    Pitch     Centres, x (µm)              Extent, y (µm)
 ======= ======== ======== ========= ============================ ==================
-VDD     24       1.6 µm   10.8 µm   10.16 to 258.56              2.151 to 154.989
-VSS     25       1.6 µm   10.8 µm   7.56 to 266.76               2.151 to 154.989
+VDD     30       1.6 µm   8.88 µm   5.56 to 267.00               2.151 to 154.989
+VSS     30       1.6 µm   8.88 µm   2.96 to 264.40               2.151 to 154.989
 ======= ======== ======== ========= ============================ ==================
 
+The pitch is a third of the store column pitch, so that a pair of straps lies
+over every store column. The two westernmost straps of each net stand
+11.29 µm apart and the two easternmost 10.39 µm apart, so that a pair runs
+along each core edge.
+
 The chip's grid must join every strap along its whole length, with M9 straps
-of its own laid over the block's at the same pitch and offsets, or with vias
+of its own laid over the block's at the same centres, or with vias
 from the layer above along each strap. The block's IR analysis feeds each
 strap along its length in this way. A chip grid that reaches the straps only
 at a few points, or misses some of them, gives a larger drop than the figure
@@ -253,24 +261,24 @@ activity plus the specification's 2.0 mW for each store macro and the
 dual-clock context macro and 1.0 mW for each single-port state macro. The
 fakeram views have a typical power view only and are not the memories that
 the chip will use, so these additions make the figure conservative. The next
-table gives the figures of the sign-off command's run on layout run 15, for
+table gives the figures of the sign-off command's run on layout run 22, for
 the window from 87,479.5 ns to 112,446.2 ns of the workload run.
 
 ============================================ ============================================
 Figure                                       Value
 ============================================ ============================================
-Power of the block                           296.7 mW
+Power of the block                           292.7 mW
 Macro power, all 25 macros                   224.2 mW
 Each store macro and the context macro       7.7 mW from Liberty + 2.0 mW = 9.7 mW
 Each state macro                             3.9 mW from Liberty + 1.0 mW = 4.9 mW
-Worst drop on VDD                            11.0 mV, 1.74%, at store macro 18
-Worst drop on VSS                            9.3 mV, 1.47%, at a clock buffer of the band
+Worst drop on VDD                            7.26 mV, 1.15%, at a clock buffer
+Worst drop on VSS                            7.34 mV, 1.17%, at a store 12 wrapper cell
 ============================================ ============================================
 
 The specification allows 2% of the 0.63 V supply, 12.6 mV, on each rail,
 measured from the block's M9 pins. The chip's drop up to those pins adds to
-this, so the chip must budget its own share separately. The worst drop lies at
-the easternmost store column, which has no M9 strap over it.
+this, so the chip must budget its own share separately. The worst drop on
+both rails lies just west of store macro 12, between two pairs of M9 straps.
 
 8. Hand-off views
 =================
@@ -355,18 +363,18 @@ Without CHECK_EXTRACT=0 the layout is first extracted again into CHECK_SPEF.
 A layout database is turned into a DEF by ``make check-layout-def``.
 
 The next table gives the worst hold slack and the endpoints under 10 ps of
-layout run 15 in each mode and corner, timed on the parasitics of the block's
+layout run 22 in each mode and corner, timed on the parasitics of the block's
 own extraction.
 
 ======= ========== ========== ========== =====================
 Mode    SS         TT         FF         Endpoints under 10 ps
 ======= ========== ========== ========== =====================
-func    26.7 ps    19.5 ps    12.1 ps    0 at every corner
-shift   26.3 ps    19.5 ps    12.1 ps    0 at every corner
+func    31.7 ps    20.7 ps    11.9 ps    0 at every corner
+shift   20.5 ps    17.8 ps    11.9 ps    0 at every corner
 ======= ========== ========== ========== =====================
 
 In the same run the macro input pins held with far more margin, at least
-310.2 ps in functional mode at FF, because their registers launch on the
+326.8 ps in functional mode at FF, because their registers launch on the
 falling edge.
 
 9.2 Hold-buffer share
@@ -384,9 +392,9 @@ cell but the macros, tap, fill and decap cells.
 ``make check-hold-share`` measures the share on a routed layout, a DEF in
 CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
 HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
-its buffers otherwise. On layout run 15 it counted 6,305 hold buffers of
-494.9 µm² and no delay cell, against 17,811.0 µm² of standard cells, so the
-share is 2.78%.
+its buffers otherwise. On layout run 22 it counted 5,850 hold buffers of
+461.1 µm² and no delay cell, against 17,688.6 µm² of standard cells, so the
+share is 2.61%.
 
 10. Typical-only memory views
 =============================
