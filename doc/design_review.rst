@@ -283,7 +283,7 @@ the freeze that the README lists.
        gmp_port Specification. The floorplan check fails any other core or
        die, shown once on a moved outline.
      - Floorplan check, sign-off goals check (die_area_um2)
-     - Passed (layout run 21)
+     - Passed (clean sign-off run, layout run 22)
    * - 26
      - A write to IMP_LOW or IMP_HIGH with partial strobes. The RTL merged
        the strobed bytes with the tributary's stored program instead of the
@@ -346,7 +346,8 @@ the freeze that the README lists.
    * - 31
      - Seven mutants survived the bench: tx_position:204, rx_lane:141,
        tx_distributor:44, reset_sync:18, justification_decode:240,
-       store_write:158 and config_regs:458. The one at reset_sync:18 shows
+       store_write:158 and config_regs:458 (line 445 after the staging
+       change). The one at reset_sync:18 shows
        that a bad marker period ending right after a transmit reset is lost
        from ALARMS.
      - Minor
@@ -370,7 +371,7 @@ the freeze that the README lists.
        fences lifted, so its buffers stand beside their sinks. M5 stays at
        2.7 µm, since 4.05 µm failed the IR limit (layout run 20).
      - Sign-off IR check
-     - Passed (layout run 21, 1.18% VDD, 1.17% VSS)
+     - Passed (clean sign-off run, layout run 22, 1.15% VDD, 1.17% VSS)
    * - 33
      - Section 9 of the gmp_port Interface said that accesses are served in
        the order presented, but a write waiting behind a held response is

@@ -44,6 +44,7 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 19   Finish, extracted     +30.1       0         +6.8 (FF)   0         0           17,727
 20   Finish, extracted     +20.2       0         +14.1 (FF)  0         0           17,766
 21   Finish, extracted     +13.9       0         +8.2 (FF)   0         0           17,711
+22   Finish, extracted     +17.2       0         +12.1 (FF)  0         0           17,689
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
 Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
@@ -554,3 +555,64 @@ write by one cycle. The transmit reset seen one clk_cfg cycle early
 a bad marker period that ends in that cycle. The sent Cm rewritten in every
 cycle (``tx_distributor.sv`` line 44) is hidden by the hold of a map change
 as far as reasoning goes, but no proof finished.
+
+15. Run 22, frozen RTL and the clean sign-off run
+=================================================
+
+Run 22 is the layout of the RTL frozen again at commit 91260c1, after the
+partial-strobe staging writes, the removal of the registers that nothing
+read and the TX_JC read of one decision. It uses the flow of run 21 inside
+the fixed outline, with the default threads (four for synthesis and
+placement, eight for the clock tree, routing and finish). The layout was
+built twice from fresh clones, at commits 66e7716 and 253c926, and both gave
+the same DEF byte for byte.
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 253c926,
+with an empty build folder, built the flow and the hand-off views in about
+eight minutes and ran every check of the sign-off command in 31 minutes,
+followed by the project's own scripts. The sign-off command ended in
+SIGNOFF PASS with 28 checks passed and six not applicable (frozen, antenna,
+rebuilt, levels, faults, record), and every own script passed. The run at
+commit 66e7716 had failed only the structure check, on 11 AXI input bits that
+the RTL no longer reads (the byte offset of both addresses and the write data
+above bit 24). They are now listed with their reason, and the register map
+states that they are ignored. Its report excerpt is
+``runs/excerpts/signoff_run22.json``, and ``runs/signoff.csv`` holds its
+recorded figures.
+
+The table compares run 22 with the runs before it. Sign-off figures are the
+sign-off command's, own figures the project's scripts on the sign-off
+run's layout.
+
+.. code-block:: text
+
+                                  run 15       run 21       run 22
+   RTL                            56a4396      56a4396      91260c1
+   synthesized cells              104,432      104,432      104,418
+   registers                      25,245       25,245       25,208
+   placed cells                   117,770      116,293      116,806
+   cell area (um2)                17,811       17,711       17,689
+   sign-off setup, func SS (ps)   +17.4        +22.6        +25.4
+   sign-off hold, FF (ps)         +12.1        +11.4        +11.9
+   router and deck DRC            0, clean     0, not run   0, clean
+   IR VDD, VSS (sign-off)         1.74 1.47%   1.18 1.17%   1.15 1.17%
+   power (mW)                     296.7        293.1        292.7
+   hold-buffer share              2.78%        2.76%        2.61%
+   SLVT share                     9.74%        n/a          7.47%
+   skew tx, rx, cfg at SS (ps)    34.9 45.0    n/a          42.0 25.5
+                                  10.8                      10.8
+   insertion tx, rx, cfg (ps)     351.8 350.3  n/a          341.8 319.5
+                                  327.8                     305.5
+   mutants, all and control       24/30 17/20  n/a          27/30 18/20
+   coverage lines, branches       97.8 96.9%   n/a          98.4 97.3%
+
+The worst drops are 7.26 mV on VDD at a clock buffer in the column 6 channel
+and 7.34 mV on VSS at store macro 12, against the specification's 12.6 mV.
+The gate-level simulation passed all 40 runs, and the mutant check caught 27
+of 30 and 18 of 20, with survivors at tx_position.sv line 204,
+tx_distributor.sv line 44, reset_sync.sv line 18, store_write.sv line 158
+and config_regs.sv line 445 (section 14). The deck ran on 90 of the die's
+448 windows, as the sign-off command does at this size, and the other
+windows were not checked. The hold report by clock pair and macro found no
+endpoint under 10 ps in either mode at any corner, with a worst slack of
+11.9 ps at FF.
