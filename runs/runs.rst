@@ -616,3 +616,19 @@ and config_regs.sv line 445 (section 14). The deck ran on 90 of the die's
 windows were not checked. The hold report by clock pair and macro found no
 endpoint under 10 ps in either mode at any corner, with a worst slack of
 11.9 ps at FF.
+
+16. Release run
+===============
+
+The release run of the sign-off command, ``signoff run
+signoff/gmp_port.toml --release -j 6``, judged layout run 22 from a clean
+checkout of commit eaa24b0, which adds only records and documents to the
+commit of the clean sign-off run. It ran every check, compared the run's
+figures with ``runs/signoff.csv`` and allowed no open item. It ended in
+SIGNOFF PASS in 69 minutes, with 29 checks passed and five not applicable
+(frozen, antenna, rebuilt, levels, faults), and its 19 recorded figures lay
+within 2% of the clean run's. The mutant check repeated 27 of 30 and 18 of
+20, and the gate-level simulation passed all 40 runs again. An earlier
+attempt of the same run was stopped by the machine's memory limit while the
+project's own scripts and continuous integration ran beside it, and gave no
+verdict. The excerpt of its report is ``runs/excerpts/signoff_release.json``.
