@@ -506,6 +506,27 @@ in run 15. Power in the workload window is 293.1 mW. The goals check reported
 an error only because the bench figures come from checks that this run left
 out, and its outline goal passed (die 42,547 µm²).
 
+The project's own scripts (``make check-own``) all passed on run 21, timed
+on a fresh extraction, as the next lines show, and the routed netlist proved
+equal to the RTL.
+
+.. code-block:: text
+
+   utilization   core 62.1%, store band 49.3%, channels 28.4%, south 72.3%
+   hold share    2.76% of standard-cell area
+   SLVT share    7.85% of 116,293 cells
+   clock tree    SS skew clk_tx 41.7, clk_rx 40.1, clk_cfg 13.3, clk_scan 43.4 ps
+                 SS insertion 343.8, 349.4, 313.3, 312.0 ps; no clock pin over
+                 its slew limit at SS, TT or FF in either mode
+   hold report   worst hold by clock pair and macro +34.3 (SS), +22.1 (TT),
+                 +12.0 (FF) ps in func, +10.5 ps at FF in shift
+   scan shift    16 chains of 1,576 or 1,577 flops shift through
+   four-state    no control output unknown in 293 clk_tx cycles after reset
+
+The sign-off command's DRC, LVS, equivalence, RTL, gate-level simulation and
+mutant checks were not run on this layout, so no single run of every check
+stands for it.
+
 The kept layout is not better in every figure. Its sign-off hold slack is
 0.7 ps below run 15 (+11.4 against +12.1 ps, shift mode at FF), and the
 flow's own setup slack after extraction is 14.4 ps below run 16 and 2.5 ps
