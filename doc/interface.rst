@@ -237,27 +237,63 @@ RX_JC shows and that pass-through carries to the transmit side.
 
 Every tributary has a store of 16 words, whatever its size. The transmit side
 sends a tributary's words in the order in which the receive side accepted
-them, so its client data is carried byte-exact as long as the rules below
-neither drop nor insert a word.
+them. A word leaves the store when the transmit side takes it, and in
+start-up also when the transmit side discards it.
 
 The receive side accepts a data word when fewer than 16 words are held.
 Otherwise it drops the whole word and the tributary's overflow count advances
 by one.
 
+The transmit side tests the fill at every word start of the tributary, which
+is the tributary's first block in a round, whether its word is data or stuff.
+The fill tested is the one seen one clk_tx cycle before that block. A word is
+seen only once its last block has been written and its write pointer has
+passed a two-stage synchronizer into clk_tx, so the tested fill lags the
+accepted words. Wherever this section says that a word start or a word finds
+a fill, it is this tested fill.
+
 After every store restart the tributary is in start-up. In start-up each
 transmit data word is sent as zero bytes without taking a word from the store,
 and nothing is counted. Start-up ends at the first transmit data word whose
-start finds 8 words or more in the store, and that word is the first one taken
-from the store. Stuff positions never end start-up. Afterwards each transmit data word takes one
-word from the store, and a data word that finds the store empty is sent as
-zero bytes and advances the tributary's underflow count by one.
+start finds 8 words or more, and that word is the first one taken from the
+store. Stuff positions never end start-up. Afterwards each transmit data word
+takes one word from the store, and a data word that finds the store empty is
+sent as zero bytes and advances the tributary's underflow count by one.
+
+In start-up every word start of the tributary that takes no word and finds 8
+words or more discards the oldest word of the store. These are its stuff
+positions, its data words that do not end start-up, and every position while
+the tributary is held by a map change (section 11). A discard reads nothing
+and is counted nowhere. A word start that takes a word never discards, so at
+most one word leaves the store in a round. No discard is made while the
+receive side is in reset, or while the tributary's offset or freeze is
+enabled as its latest decision read them (section 6.2). After a transmit
+reset the offset and freeze enables count as off until a decision reads them.
+A freeze that holds Cm 0 thus keeps the tributary in start-up, and its store
+overflows and counts as stated above.
+
+The first word taken is therefore the oldest word held when start-up ends,
+not the first word accepted after the restart. After a start-up without
+offset or freeze the store then holds 8 to 11 words, so the first word taken
+is one of the 8th to 11th most recently accepted words. From that word on the
+tributary's client data is carried byte-exact as long as no overflow or
+underflow occurs.
 
 A store restart empties the store. It follows a receive or transmit reset and
 a map change that touches the tributary. While the receive side is in reset,
 every transmit data word of a tributary that has left start-up is sent as zero
 bytes and counted as an underflow, and start-up begins when the receive reset
-ends. While the transmit side is in reset, the receive side drops every data
-word without counting it.
+ends. From the assertion of rst_tx_n until the transmit side has taken its
+map again at its first multiframe start after the reset, and for up to three
+clk_rx cycles after that, the receive side drops every data word of every
+tributary without counting it and keeps every store empty. A late first
+tx_multiframe_start after the reset makes this time longer (section 7). The
+power-on reset is the same case.
+
+With every tributary in filter mode, no offset or freeze enabled and clk_rx
+within ±100 ppm of nominal, no overflow is counted through the start-up that
+follows the power-on reset, a receive reset, a transmit reset, both resets, or
+a map change that touches the tributary.
 
 Pass-through carries the received Cm, so it keeps the fill constant only when
 the framer is timed from the received signal. With clk_rx and clk_tx apart in
@@ -537,7 +573,9 @@ the effect of each reset alone.
        programs and their staging registers, the rate counters, the
        integrators and the held values clear,
        and every store restarts. The transmit side takes the committed map
-       again at its first multiframe start. While a commit is pending after
+       again at its first multiframe start, and until then the receive side
+       drops every data word without counting it (section 5). While a
+       commit is pending after
        the reset, every tributary is held until the release. Transmit ready
        is 0 until its memories have been cleared.
      - tx_multiframe_start is ignored. AXI accesses to transmit resources and
@@ -621,11 +659,16 @@ Map change and touched tributaries       Each side holds a touched tributary fro
                                          counts no underflows. Every decision made while a tributary is
                                          held sends Cm 0 and CnD 0, so its JC bytes are 0, its
                                          distribution uses Cm 0, and TX_JC shows Cm 0 and CnD 0 from the
-                                         start of the hold. The tributary then restarts in start-up. Untouched
-                                         tributaries stay byte-exact throughout.
+                                         start of the hold. The tributary restarts in start-up at the
+                                         release, and the transmit side discards as section 5 states
+                                         during the rest of its hold. Untouched tributaries stay
+                                         byte-exact throughout.
 IMP write and a decision                 A decision made after the IMP_HIGH response uses the new
                                          program. A decision that meets the write uses the old or the
-                                         new program as a whole, never a mix.
+                                         new program as a whole, never a mix. The start-up discard
+                                         follows the offset and freeze enables of the latest decision,
+                                         so a new program changes it from the tributary's next
+                                         decision on (section 5).
 Staging write and a decision             An IMP_LOW write changes only the staging register. Decisions,
                                          and reads of IMP_LOW[t], use the stored program until the
                                          IMP_HIGH[t] write that stores a new one.
@@ -650,7 +693,8 @@ Context banks (received Cm to transmit)  The transmit side reads only the bank t
                                          never meets a write of its bank.
 Store row read and write                 Cannot meet. A row is read only after its word's write
                                          pointer has been published and synchronized, and written only
-                                         when the synchronized read pointer shows the row free.
+                                         when the synchronized read pointer shows the row free, because
+                                         its word has been taken or discarded.
 ======================================== =================================================================
 
 12. Latencies

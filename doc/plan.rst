@@ -62,7 +62,7 @@ justification_decode      clk_rx    CRC-8 and CRC-5 checks, received Cm and CnD,
 rx_distributor            clk_rx    80 accumulators, data or stuff for each tributary and round
 store_write, per slice    clk_rx    Transport to the columns, byte rotation, masks, addresses
 write_pointer             clk_rx    Word acceptance, local and published write pointers
-pointer_sync              both      Gray pointers in both directions
+pointer_sync              both      Gray pointers in both directions, transmit map-retake flag
 cm_decision               clk_tx    Loop filter or pass-through
 impairment                clk_tx    Offset, freeze and corruption, rate generator
 tx_distributor            clk_tx    80 accumulators driven by the chosen Cm
@@ -208,7 +208,9 @@ from it (transmit). Only the published pointers cross.
 At a data word's first block the receive side accepts the word when
 (w_next − r_sync) mod 32 < 16. The transmit side computes the fill as
 (w_sync − r_next) mod 32, which lies in 0 to 16, and reads when it is above 0,
-or leaves start-up when it reaches 8. Here w_sync and r_sync are the other
+or leaves start-up when it reaches 8. In start-up the same test at 8 also
+advances r_next without a read at a word start that reads nothing, which is
+the start-up discard of section 14. Here w_sync and r_sync are the other
 side's published pointers after a two-stage synchronizer. The full, empty and
 start-up tests are registered, so each uses the pointers of the cycle before
 the word's first block. At the ports this acts as one more synchronizer stage.
@@ -227,8 +229,9 @@ map change each side holds a touched tributary from the end of its own walk
 (section 8.4). A held tributary takes no words on the receive side and reads
 none on the transmit side, and neither side counts an overflow or underflow
 for it. The receive side clears its write pointer at its switch and the
-transmit side clears its read pointer at the release, and both stay at zero
-until the restart.
+transmit side clears its read pointer at the release. The write pointer stays
+at zero until the receive side restarts the tributary, and the read pointer
+moves only by start-up discards until the transmit side restarts it.
 
 Clearing a pointer is a jump of several Gray bits, so the other side must not
 use the pointer while it crosses. The transmit side sees the commit first and
@@ -240,7 +243,10 @@ tributary only after the other side's cleared pointer has crossed. The receive
 side waits 16 clk_rx cycles after it sees the release, against about 5 for the
 read pointer cleared at the release to pass its synchronizer, and the transmit
 side waits for its next multiframe start. The first fill or full test after a
-restart therefore never sees the old pointer.
+restart therefore never sees the old pointer. A start-up discard during the
+transmit hold before the release can use a write pointer that is still
+crossing, but the release clears the read pointer after it, and the receive
+side reads no read pointer of a held tributary.
 
 6. Cm decision and impairment
 =============================
@@ -344,7 +350,9 @@ power_on_cfg       clk_cfg   all three     Committed map, commit state
 ================== ========= ============= ==================================================
 
 A reset of one clock domain alone clears that domain and restarts every store,
-because the reset copies clear the pointers on the other data side. Both ends
+because the reset copies clear the pointers on the other data side. After a
+transmit reset the receive side keeps its pointers cleared until the transmit
+side has taken its map again (section 14). Both ends
 of every handshake that crosses into the reset domain are cleared together, so
 no handshake is left half open and no alarm is raised by the reset. The
 committed map survives every reset but the power-on reset, and each data side
@@ -403,6 +411,7 @@ From                To                 What                                     
 =================== ================== ======================================== =============================================
 clk_rx              clk_tx             80 write pointers                        Gray, two stages, bound of one clk_tx period
 clk_tx              clk_rx             80 read pointers                         Gray, two stages, bound of one clk_rx period
+clk_tx              clk_rx             Map not taken since the transmit reset   Level, two-stage synchronizer
 clk_rx              clk_tx             Received Cm and CnD                      Context banks, qualified by a Gray count
 clk_cfg             clk_rx             Committed map, release, register access  Toggle handshake, data held while open
 clk_rx              clk_cfg            Map taken, access done, status, alarms   Toggles and levels through two stages
@@ -748,3 +757,93 @@ measure the rest, which the next table lists.
      - Assertion in every testbench run
    * - Hold by clock pair and macro
      - Hold report at every corner
+
+14. Release 1.1
+===============
+
+14.1 Cause
+----------
+
+Release 1.0 leaves the start-up overflow open (gmp_port Design Review,
+row 28). After a store restart the transmit side has no received Cm for up to
+a multiframe, so it sends Cm 0, takes no word, and cannot end start-up. The
+receive side meanwhile fills the 16-word store and drops the rest of the
+multiframe, about 1,700 counted drops a tributary after every restart.
+Start-up then ends with 16 words held, and while the filter drains the surplus
+about one word a multiframe, single words are still dropped and counted. A
+test set that counts overflows at every start-up and map change is not
+acceptable to its user.
+
+Release 1.1 makes two changes. The rules that they give at the ports are
+stated in the gmp_port Interface, section 5, and nothing changes in the
+registers or in the decision after start-up.
+
+14.2 Start-up discard
+---------------------
+
+While a tributary is in start-up, a word start that reads nothing advances
+r_next by one when the registered start-up test of section 5 shows 8 words or
+more, and the published pointer follows as it does after a read. The macro is
+not read and nothing is counted. The test is the one that ends start-up, so
+no fill test is added on the transmit path. A word start that reads never
+discards, so each pointer still moves by one at most once a round and every
+Gray step stays a single bit. During a receive reset the reset copy holds
+r_next at zero, so no discard is made. The receive side writes at most one
+word a round, so when start-up ends the store holds 8 words plus those still
+in publication and synchronization, which gives the range of the first word
+sent that the gmp_port Interface, section 5, states. Start-up ends as in
+release 1.0, at the first data word that finds 8 words or more.
+
+The discard also runs while a map change holds the tributary, because the
+transmit side holds it until its next multiframe start after the release
+while the receive side has already restarted it. It is stopped while the
+tributary's offset or freeze is enabled, so that a frozen Cm of 0 overflows
+and counts as the user asked. The program sits in the single-port impairment
+macro, which the decision reads once a multiframe, so it cannot be read at
+every word start. One flag per tributary on clk_tx therefore holds the
+offset-or-freeze enable that the latest decision read. The transmit reset
+clears the flags.
+
+14.3 Receive side after a transmit reset
+----------------------------------------
+
+After a transmit reset the transmit side runs no round until its cadence has
+restarted and it has taken its map again, one to two marker periods, so it
+cannot discard. A flag on clk_tx is set by the transmit reset and cleared when
+the transmit side takes its map. It reaches clk_rx through a new two-stage
+synchronizer, and while it is set the receive side holds every pointer at
+zero and drops every data word uncounted, as it does during the reset itself
+through the reset copy of section 8.3. Power-on is the same case. The
+crossing has its own row in section 9 and its own entry in the sign-off
+configuration.
+
+The change adds the registers listed below. The first draft of the change
+expected only the synchronizer (gmp_port Design Review, row 40).
+
+============================== ========= ======= =====================================
+Registers                      Clock     Count   Use
+============================== ========= ======= =====================================
+Map-retake synchronizer        clk_rx    2       Flag of section 14.3 into clk_rx
+Offset-or-freeze flags         clk_tx    80      One a tributary, section 14.2
+============================== ========= ======= =====================================
+
+14.4 ECO
+--------
+
+Release 1.1 is made as a functional ECO on the routed layout of release 1.0.
+The RTL and scripts of release 1.0 stay as they are, so that make rebuilds its
+routed database, and the RTL change is a patch that make applies to a copy.
+The patched RTL is synthesized with the same script. The fan-in cones of the
+registers that differ are copied into the routed database and the gates left
+without a load are removed. Only new and resized cells are placed, with every
+other cell locked. The new flops are scan flops in chains of their own clock,
+clocked from nearby leaf buffers of their tree, and the touched nets are
+routed again incrementally.
+
+The ECO has its own sign-off configuration with the limits of this
+specification. Its frozen table compares the result with release 1.0 (ports,
+pins, pin order, outline, placement, and the clock tree with the added flops
+listed as exceptions), and the cells added, removed and moved and the nets
+rerouted are recorded in the gmp_port Layout Runs. Every target is measured
+again on the ECO layout, and release 1.1 is signed off on a clean run.
+Release 1.0 stays buildable from its release commit.
