@@ -17,13 +17,17 @@ test or run that covers it. Test names are those of the top-level testbench,
 whose five runs each take several tests in turn (test=overflow runs in the
 run workload+overflow+impairments+crc_errors, test=map_change in
 maps+map_change+late_commit, test=registers in alignment+registers+staging, and test=resets_alone
-in resets_minimum+resets_alone). A row stays open until its covering test or
+in resets_minimum+resets_alone). Release 1.1 adds a sixth run, startup, which
+the rows that it covers name with their checks. A row stays open until its covering test or
 run has passed. Rows 21 to 23
 were found by reasoning while the map handover was built, and each was shown
 by a directed simulation before and after its fix. Rows 24 to 34 were found
 after the RTL freeze by directed tests, a trace of the bench, a netlist
 check and the layout runs, and rows 25 to 27 led to the RTL changes after
-the freeze that the README lists.
+the freeze that the README lists. Rows 35 to 39 come from a review of the
+release 1.1 change (gmp_port Specification, section 14) given the
+requirements, the plan and the changed sections, and row 40 was found when
+the change was built.
 
 .. list-table::
    :header-rows: 1
@@ -315,12 +319,16 @@ the freeze that the README lists.
        multiframe, single words are dropped and counted (word 2822,
        OVERFLOWS[72] = 1,712).
      - Moderate
-     - None in the RTL. This is the outcome that section 5 and 6.1 of the
-       gmp_port Interface specify. The bench now checks that every counted
-       drop finds the store full. A start-up that ends at 8 words would need
-       a change of the specification and the RTL.
-     - Drop check in every bench run
-     - Open (outcome as specified, no overflow margin after a restart)
+     - Release 1.1. In start-up a word start that takes no word discards
+       the oldest word once it finds 8 words, and after a transmit reset the
+       receive side drops uncounted until the transmit side has taken its
+       map again (gmp_port Specification, section 14, and rows 35 to 40). The
+       bench checks that every counted drop finds the store full.
+     - Run startup (OVERFLOWS 0 and no lost word after power-on, a receive
+       reset alone, a transmit reset alone, both resets with late markers
+       and a map change, with clk_rx at +100 and −100 ppm and 1-slot and
+       80-slot tributaries), drop check in every bench run
+     - Closed by release 1.1 once run startup passes (not yet run)
    * - 29
      - The bench opened each loss window at the lane event that it marks, so
        words that arrived up to eight windows earlier were taken for
@@ -392,3 +400,70 @@ the freeze that the README lists.
      - test=commit_pair, stage_while_applied, reset_during_program_write,
        read_counter_run, resets_alone
      - Passed (bench at commit 66e7716)
+   * - 35
+     - A transmit reset of 16 cycles in traffic with a received Cm of 900.
+       The cadence restarts only at the second marker and the map is taken
+       again at a multiframe start, so no transmit round runs for one to two
+       marker periods while the receive side keeps writing. Each tributary
+       overflows by 900 to 1,800 words before any discard can run. Power-on
+       and both resets with late markers are the same case.
+     - Serious
+     - The receive side drops every data word uncounted from the transmit
+       reset until the transmit side has taken its map again, through a flag
+       that a new two-stage synchronizer carries into clk_rx. The crossing
+       has its own row in section 9 of the gmp_port Specification and its
+       own entry in the sign-off configuration.
+     - Run startup (power-on, transmit reset alone, both resets with late
+       markers: OVERFLOWS 0, no lost word)
+     - Open (run startup not yet run)
+   * - 36
+     - Freeze set on a newly added tributary before its first decision holds
+       Cm 0, so start-up never ends and the discard throws every received
+       word away uncounted.
+     - Moderate
+     - No discard while the tributary's offset or freeze is enabled as its
+       latest decision read them. The overflows are then counted as in
+       release 1.0.
+     - Run startup (freeze and offset in start-up, overflows counted)
+     - Open (run startup not yet run)
+   * - 37
+     - A discard at a word start whose data word also takes a word moves the
+       read pointer by two while its Gray copy is published by one, so the
+       receive side sees a 15-word store until the next restart.
+     - Moderate
+     - A discard only at a word start that takes no word.
+     - Bench assertion in every run: the read pointer moves at most once a
+       round, and the published Gray pointer equals it at every round start
+     - Open (assertion not yet run)
+   * - 38
+     - A new fill test for 8 words or more needs 80 clk_tx flops, which
+       change the scan chains and the clock tree, or an unregistered compare
+       on the path that release 1.0 moved a cycle ahead.
+     - Moderate
+     - The registered start-up test (8 words or more) is reused, and no flop
+       is added for the test.
+     - ECO figures of the layout in the gmp_port Layout Runs (cells and flops
+       added, setup slack at SS on the read-pointer paths)
+     - Open (ECO not yet run)
+   * - 39
+     - Section 5 of the gmp_port Interface let words leave the store only
+       when taken, so the first word sent after start-up was the first word
+       accepted. With the discard it is a later one, and a bench written from
+       that section reports the discarded words as lost.
+     - Moderate
+     - Section 5 of the gmp_port Interface states the discard rule, the
+       range of the first word sent and byte-exactness from it.
+     - Run startup (first word sent in the stated range, byte-exact from it)
+     - Open (run startup not yet run)
+   * - 40
+     - The offset-or-freeze gating needs the enable of every tributary at
+       every word start, but the program sits in the single-port impairment
+       macro, which the decision reads once a multiframe. The draft of the
+       change expected only the two synchronizer flops.
+     - Moderate
+     - 80 clk_tx flops hold the enable that each tributary's latest decision
+       read, and the transmit reset clears them. They are scan flops in
+       clk_tx chains (gmp_port Specification, section 14).
+     - Run startup (freeze and offset in start-up), ECO figures of the
+       layout in the gmp_port Layout Runs (flops added)
+     - Open (run startup and ECO not yet run)
