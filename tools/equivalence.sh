@@ -28,7 +28,8 @@ done
 libraries+=($lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_128x64.lib)
 
 # Reference without the scan outputs
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design=${EQUIV_DESIGN:-design.json}
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 (cd "$work" && gatesyn ref --top gmp_port $(printf -- '--lib %s ' "${libraries[@]}") \
     --remove-port scan_out --findings ref_findings.txt -o in/ref.v \
     $(for file in $rtl; do echo "$root/$file"; done)) > "$work/ref.log" 2>&1

@@ -36,7 +36,8 @@ export FLOW_EXTRACT_HOOK = tools/extraction_hook.tcl
 READ_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) $(OPEN_TOOL) -exit
 
 # Equivalence of a netlist against the RTL: netlist, hints folder, work folder.
-EQUIVALENCE = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL=$(EQUIV_WALL) tools/equivalence.sh
+EQUIVALENCE = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL=$(EQUIV_WALL) EQUIV_DESIGN=$(EQUIV_DESIGN) \
+              tools/equivalence.sh
 
 # Four-state simulation of a bench: top and sources follow. It exits with 1 on
 # an error or a failed assertion.
