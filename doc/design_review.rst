@@ -27,7 +27,8 @@ check and the layout runs, and rows 25 to 27 led to the RTL changes after
 the freeze that the README lists. Rows 35 to 39 come from a review of the
 release 1.1 change (gmp_port Specification, section 14) given the
 requirements, the plan and the changed sections, and row 40 was found when
-the change was built.
+the change was built. Rows 41 to 44 come from a second review of the written
+rules of release 1.1, given the same documents.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +468,52 @@ the change was built.
      - Run startup (freeze and offset in start-up), ECO figures of the
        layout in the gmp_port Layout Runs (flops added)
      - Open (run startup and ECO not yet run)
+   * - 41
+     - A transmit reset, then a commit while the map is not yet taken. The
+       transmit side takes its map at the second marker and clears the
+       restart flag, but holds every tributary until the release. The
+       receive side writes untouched tributaries, the transmit side
+       discards from them, and at the release it restarts them all: a read
+       pointer at 16 jumps to 0, two Gray bits at once, with the write
+       pointer at 25, and about 9 overflows are counted.
+     - Serious
+     - The restart flag stays set until the release of a commit that was
+       pending at the transmit reset (gmp_port Specification, section 14.3;
+       gmp_port Interface, section 5).
+     - Run startup (transmit reset with a commit pending: OVERFLOWS 0)
+     - Open (check not yet run)
+   * - 42
+     - In start-up at a received Cm of 952 with a marker period of 32,667, a
+       gap of 128 cycles in rx_valid and the catch-up that follows leave
+       about 11 words tested and 12 held, outside the stated range of the
+       first word sent.
+     - Moderate
+     - Section 5 of the gmp_port Interface states the range and the
+       no-overflow rule under a bound on the receive side's bursts, and how
+       far a gap moves the range.
+     - Run startup (gap in rx_valid during start-up, first word within the
+       range that section 5 states for the gap)
+     - Open (check not yet run)
+   * - 43
+     - A tributary runs with freeze enabled, is removed from the map, freeze
+       is turned off and the tributary is added again. Its flag still holds
+       the old freeze until its first decision, so no discard runs and
+       about 560 overflows are counted.
+     - Moderate
+     - Every store restart of the tributary, and the receive reset, clear
+       its flag (gmp_port Specification, section 14.2).
+     - Run startup (tributary added again after a freeze: OVERFLOWS 0)
+     - Open (check not yet run)
+   * - 44
+     - A tributary still in start-up is touched by a map change. The receive
+       side clears its write pointer at its switch while the transmit side
+       still holds the old read pointer, so the tested fill reads 20 and the
+       transmit side discards down to 8 before the release. The
+       specification said the fill lies in 0 to 16.
+     - Minor
+     - The specification states the window before the release in which the
+       tested fill can read above 16, and that the release restarts both
+       pointers, so no word is lost.
+     - Run startup (map change during start-up: OVERFLOWS 0, byte-exact
+       from the first word sent)
+     - Open (check not yet run)

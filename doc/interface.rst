@@ -268,14 +268,19 @@ and is counted nowhere. A word start that takes a word never discards, so at
 most one word leaves the store in a round. No discard is made while the
 receive side is in reset, or while the tributary's offset or freeze is
 enabled as its latest decision read them (section 6.2). After a transmit
-reset the offset and freeze enables count as off until a decision reads them.
+reset, and after every store restart of the tributary, the offset and freeze
+enables count as off until a decision reads them.
 A freeze that holds Cm 0 thus keeps the tributary in start-up, and its store
 overflows and counts as stated above.
 
 The first word taken is therefore the oldest word held when start-up ends,
 not the first word accepted after the restart. After a start-up without
 offset or freeze the store then holds 8 to 11 words, so the first word taken
-is one of the 8th to 11th most recently accepted words. From that word on the
+is one of the 8th to 11th most recently accepted words. This range holds while
+the receive side accepts at most one word more than the transmit side has
+rounds in any interval of start-up. A gap in rx_valid followed by data at the
+full rate breaks that bound by the rounds of the gap, and the store then
+holds up to that many words more. From that word on the
 tributary's client data is carried byte-exact as long as no overflow or
 underflow occurs.
 
@@ -286,12 +291,14 @@ bytes and counted as an underflow, and start-up begins when the receive reset
 ends. From the assertion of rst_tx_n until the transmit side has taken its
 map again at its first multiframe start after the reset, and for up to three
 clk_rx cycles after that, the receive side drops every data word of every
-tributary without counting it and keeps every store empty. A late first
+tributary without counting it and keeps every store empty. Where a commit was
+pending at the reset, this lasts until the release of that commit, when the
+transmit side restarts every tributary that it held. A late first
 tx_multiframe_start after the reset makes this time longer (section 7). The
 power-on reset is the same case.
 
-With every tributary in filter mode, no offset or freeze enabled and clk_rx
-within ±100 ppm of nominal, no overflow is counted through the start-up that
+With every tributary in filter mode, no offset or freeze enabled, clk_rx
+within ±100 ppm of nominal and the receive bound above, no overflow is counted through the start-up that
 follows the power-on reset, a receive reset, a transmit reset, both resets, or
 a map change that touches the tributary.
 

@@ -801,8 +801,16 @@ tributary's offset or freeze is enabled, so that a frozen Cm of 0 overflows
 and counts as the user asked. The program sits in the single-port impairment
 macro, which the decision reads once a multiframe, so it cannot be read at
 every word start. One flag per tributary on clk_tx therefore holds the
-offset-or-freeze enable that the latest decision read. The transmit reset
-clears the flags.
+offset-or-freeze enable that the latest decision read. The transmit reset, the
+receive reset and every restart of the tributary clear its flag, so that a
+flag left from a tributary's earlier life never stops the discard of a new
+one.
+
+Before the release of a map change a held tributary that is still in start-up
+may discard against a receive pointer that the receive side has already
+cleared, so its tested fill can read above 16 for a few rounds. The release
+restarts both pointers, so no word is lost, but the fill range of section 5
+holds only outside that window.
 
 14.3 Receive side after a transmit reset
 ----------------------------------------
@@ -810,7 +818,12 @@ clears the flags.
 After a transmit reset the transmit side runs no round until its cadence has
 restarted and it has taken its map again, one to two marker periods, so it
 cannot discard. A flag on clk_tx is set by the transmit reset and cleared when
-the transmit side takes its map. It reaches clk_rx through a new two-stage
+the transmit side takes its map. Where a commit was pending at the reset, the
+transmit side holds every tributary until that commit's release and then
+restarts them all, so the flag stays set until the release. Cleared at the
+map take, it would let the receive side fill the stores of untouched
+tributaries while the transmit side discarded from them, and the restart at
+the release would then move their read pointers by more than one Gray step. It reaches clk_rx through a new two-stage
 synchronizer, and while it is set the receive side holds every pointer at
 zero and drops every data word uncounted, as it does during the reset itself
 through the reset copy of section 8.3. Power-on is the same case. The
@@ -823,6 +836,7 @@ expected only the synchronizer (gmp_port Design Review, row 40).
 ============================== ========= ======= =====================================
 Registers                      Clock     Count   Use
 ============================== ========= ======= =====================================
+Restart flag                   clk_tx    1       Flag of section 14.3
 Map-retake synchronizer        clk_rx    2       Flag of section 14.3 into clk_rx
 Offset-or-freeze flags         clk_tx    80      One a tributary, section 14.2
 ============================== ========= ======= =====================================
