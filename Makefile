@@ -10,18 +10,21 @@ SIGNOFF_OUT   = build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 -include scripts/checks.mk
 
-.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff
+.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff \
+        eco-check eco-early
 
-all: flow-place
+all: eco-finish
 
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
 
-lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM scripts/lint_waivers.vlt --top-module $(DESIGN_TOP) $(RTL_FILES) models/*.sv
+# The RTL of release 1.1 is the frozen RTL with its patch applied.
+lint: eco-source
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM scripts/lint_waivers.vlt --top-module $(DESIGN_TOP) $(ECO_RTL_FILES) models/*.sv
 
 docs:
 	@mkdir -p build/docs
@@ -33,22 +36,23 @@ docs:
 # Function
 # ------------------------------------------------------------------------------
 
-bench:
+bench: eco-source
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: eco-source
 	signoff run $(SIGNOFF_TOML) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage:
+coverage: eco-source
 	signoff run $(SIGNOFF_TOML) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # Pass-through drift at 100 ppm over about 190 multiframes, outside CI.
 BENCH_FILES = model/gmp_model_pkg.sv tb/gmp_bench_pkg.sv tb/gmp_axi_master.sv tb/gmp_rx_driver.sv \
               tb/gmp_tx_monitor.sv tb/gmp_port_tb.sv
 
-drift-long:
+drift-long: eco-source
 	$(FOUR_STATE_SIMULATION) --timescale 1ns/1fs --top gmp_port_tb models/fakeregfile_128x64.sv \
-	    models/fakeram7_128x64.sv $(RTL_FILES) $(BENCH_FILES) +test=drift +drift_ppm=100 +period_ns=0.7092
+	    models/fakeram7_128x64.sv $(ECO_RTL_FILES) $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES)) \
+	    +test=drift +drift_ppm=100 +period_ns=0.7092
 
 # ------------------------------------------------------------------------------
 # Equivalence of the last netlist of the flow
@@ -57,10 +61,13 @@ drift-long:
 $(FLOW_DIR)/placed.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ $(LAYOUT) flow/write_netlist.tcl > $(FLOW_DIR)/logs/write_netlist.log 2>&1
 
-EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
+# The patched layout against the RTL of release 1.1.
+EQUIV_NETLIST ?= $(ECO_FLOW_DIR)/final.v
+EQUIV_HINTS   ?= $(ECO_FLOW_DIR)/hints
+EQUIV_DESIGN  ?= eco/design.json
 
 equivalence: $(EQUIV_NETLIST)
-	$(EQUIVALENCE) $(EQUIV_NETLIST) $(FLOW_DIR)/hints build/equivalence
+	$(EQUIVALENCE) $(EQUIV_NETLIST) $(EQUIV_HINTS) build/equivalence
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -76,20 +83,37 @@ ci:
 # each other in memory.
 SIGNOFF_JOBS = 4
 
-ci-function: lint docs
+ci-function: lint docs eco-source
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-ci-layout: flow-place flow-check flow-early ci-route ci-equivalence
+# Release 1.0's layout from its commit, then the patch through detailed
+# routing and extraction.
+ci-layout: release-1.0-check eco-check eco-early ci-route ci-equivalence
 
 # The sign-off command judges the routed layout: legal macros and cells,
 # connected supplies, routed nets without DRC violations, constraints that
 # match, and slack in both modes at every corner.
 CI_LAYOUT_CHECKS = placement,macros,grid,routing,sdc,constrained,exceptions,slack
 
-ci-route: $(FINAL_FILES)
+ECO_FINAL_FILES = $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v final.spef final_func.sdc final_shift.sdc)
+
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+$(ECO_FINAL_FILES) &: $(ECO_FLOW_DIR)/7_route.odb
+	$(ECO_FINISH) $(ECO_FINAL_FILES)
+endif
+
+# The floorplan and scan rules, and the early check, read the patched layout
+# as it was placed, before fill.
+eco-check: $(ECO_FLOW_DIR)/7_route.odb
+	CHECK_DEF=$(ECO_FLOW_DIR)/placed.def $(READ_LAYOUT) scripts/check_floorplan.tcl
+
+eco-early: $(ECO_FLOW_DIR)/7_route.odb
+	signoff run $(SIGNOFF_TOML) --early $(ECO_FLOW_DIR)/placed.def
+
+ci-route: $(ECO_FINAL_FILES)
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
 
-ci-equivalence: $(FINAL_FILES)
+ci-equivalence: $(ECO_FINAL_FILES)
 	@if $(MAKE) --no-print-directory equivalence EQUIV_WALL=$(CI_EQUIV_WALL); then \
 	    echo "equivalence: PASS"; \
 	elif grep -q '^equivalence ' signoff/pending; then \
@@ -109,8 +133,13 @@ CI_EQUIV_WALL = 1200
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-signoff: flow-finish flow-views
+# Release 1.1: release 1.0's layout rebuilt from its commit and checked to be
+# layout run 22, the patch, and the views. make signoff-1.0 signs off release
+# 1.0 in its own tree.
+signoff: release-1.0-check eco-views
 	status=0; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
-	$(MAKE) --no-print-directory check-own CHECK_SPEF=build/checks/final.spef || status=1; \
+	$(MAKE) --no-print-directory check-own FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	    DECISION_RTL=$(ECO_SOURCE)/rtl/cm_decision.sv FOUR_STATE_BENCH=$(ECO_SOURCE)/tests/four_state_tb.sv \
+	    CHECK_SPEF=build/checks/final.spef || status=1; \
 	exit $$status

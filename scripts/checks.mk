@@ -25,7 +25,9 @@ SCAN_SIMULATOR  = verilator --binary --timing -j $(FLOW_THREADS) -Wno-fatal -Wno
                   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
                   -I$(CURDIR)/scripts --top-module scan_shift_bench
 
-FOUR_STATE_FILES = $(RTL_FILES) models/fakeregfile_128x64.sv models/fakeram7_128x64.sv tests/four_state_tb.sv
+FOUR_STATE_BENCH ?= tests/four_state_tb.sv
+FOUR_STATE_FILES = $(RTL_FILES) models/fakeregfile_128x64.sv models/fakeram7_128x64.sv $(FOUR_STATE_BENCH)
+DECISION_RTL     ?= rtl/cm_decision.sv
 
 # The synthesized netlist is read before scan insertion, because the chains
 # would make every register a reader of the one before it.
@@ -135,7 +137,7 @@ check-four-state:
 	    --top four_state_tb $(FOUR_STATE_FILES))
 
 check-decision-latency:
-	$(call run_check,decision_latency,python3 scripts/decision_latency.py rtl/cm_decision.sv)
+	$(call run_check,decision_latency,python3 scripts/decision_latency.py $(DECISION_RTL))
 
 check-unread-registers:
 	$(call run_check,unread_registers,$(UNREAD_CHECK) $(UNREAD_NETLIST) $(UNREAD_LIBERTY))
@@ -186,3 +188,5 @@ check-own-faults:
 	    HANDOFF_DIR=$(CHECK_DIR)/faults/handoff -o $(CHECK_DIR)/faults/flow/final_func.sdc,sources another file)
 	$(call expect_failure,decision_latency,python3 scripts/decision_latency.py tests/cases/decision_unbounded.sv,gmp_port_own:decision_latency)
 	$(call expect_failure,unread_registers,$(UNREAD_CHECK) tests/cases/unread_registers.v $(UNREAD_LIBERTY),gmp_port_own:unread_registers)
+	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_base_wrong.expected \
+	    $(RELEASE_BASE_FLOW)/final.def $(RELEASE_BASE_FLOW)/final_slack.rpt,not layout run 22)

@@ -4,13 +4,29 @@
 # ------------------------------------------------------------------------------
 
 include = "signoff/gmp_port.limits.toml"
-design  = "design.json"
+design  = "eco/design.json"
 patience = 3
 
+# Release 1.1: the patched RTL and the layout that the functional patch made
+# from release 1.0's routed layout.
 [files]
-synth = "build/flow/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "build/eco/flow/synth.v"
+def   = "build/eco/flow/final.def"
+gds   = "build/eco/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+
+# Release 1.0's layout, rebuilt from its commit, is the start. Its ports,
+# pins, outline and placement stay, and its clock tree gains only the new
+# registers' clock pins.
+[frozen]
+start  = "build/release_1_0/source/build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_transmit_side.read_pointer.impaired*", "u_transmit_side.map.restarting*", "u_pointer_sync.u_map_retake.stage*",
+          "u_transmit_side.read_pointer._*", "u_receive_side.pointers._*", "remap*", "rebuffer5955"]
+reason = "The 80 offset-or-freeze enables, the restart flag and the two stages of its synchronizer are new registers, each on the leaf net of its nearest flop of the same clock. The read pointers' next-state gates, the gate of the store run flag, and the remapped and rebuffered gates of the release's repair that fed only them, drive nothing after the patch and are removed."
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -123,6 +139,13 @@ scheme = "synchroniser"
 from   = ["u_transmit_side.read_pointer.read_pointer_gray"]
 to     = ["u_pointer_sync.tributary[*].u_read_pointer.stage"]
 reason = "Each read pointer is Gray coded and moves by one at most once per round, so one bit changes at a time. The SDC bounds the crossing to one clk_rx period."
+
+# Transmit map flag into clk_rx
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_transmit_side.map.restarting"]
+to     = ["u_pointer_sync.u_map_retake.stage"]
+reason = "The restart flag is a register set by the transmit reset and cleared once the transmit side has taken its map and released a commit that was pending at the reset. It is one bit that changes once each way, so two stages suffice. The receive side takes no store word while the synchronized flag is set, so words written before the transmit side runs again are never counted as overflows."
 
 # Context macro qualifier
 [[crossing]]
