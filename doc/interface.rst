@@ -288,7 +288,9 @@ A store restart empties the store. It follows a receive or transmit reset and
 a map change that touches the tributary. While the receive side is in reset,
 every transmit data word of a tributary that has left start-up is sent as zero
 bytes and counted as an underflow, and start-up begins when the receive reset
-ends. From the assertion of rst_tx_n until the transmit side has taken its
+ends. A word that is being sent when the receive reset reaches the transmit
+side is sent as zero bytes from that block on, so such a word can mix data
+and zero bytes. From the assertion of rst_tx_n until the transmit side has taken its
 map again at its first multiframe start after the reset, and for up to three
 clk_rx cycles after that, the receive side drops every data word of every
 tributary without counting it and keeps every store empty. Where a commit was
