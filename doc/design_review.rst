@@ -28,7 +28,8 @@ the freeze that the README lists. Rows 35 to 39 come from a review of the
 release 1.1 change (gmp_port Specification, section 14) given the
 requirements, the plan and the changed sections, and row 40 was found when
 the change was built. Rows 41 to 44 come from a second review of the written
-rules of release 1.1, given the same documents.
+rules of release 1.1, given the same documents, and rows 45 and 46 from the
+bench runs of the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +518,26 @@ rules of release 1.1, given the same documents.
      - Run startup (map change during start-up: OVERFLOWS 0, byte-exact
        from the first word sent)
      - Open (check not yet run)
+   * - 45
+     - A 1-slot tributary at Cm 17 after a map change. Each word that
+       arrives is discarded at the tributary's next word start, which is
+       nearly always stuff, so the tested fill is 7 whenever a data word
+       starts, start-up never ends and the tributary sends no data (bench run
+       maps, 4 multiframes without a data word).
+     - Serious
+     - The discard needs 9 words or more, so 8 stay for the data word that
+       ends start-up. The register of the empty test holds that test in
+       start-up, where nothing underflows, so no flop is added.
+     - test=maps (mixed sizes: every tributary delivers data), run startup
+     - Open (check not yet run on the final RTL)
+   * - 46
+     - A map change touching a tributary in start-up: the transmit side
+       restarts its read pointer at the release while the receive side
+       restarts the write pointer a few cycles later, so the tested fill
+       reads the old write pointer, far above 16, and discards run the read
+       pointer past the write pointer (bench runs alignment and resets_alone:
+       words out of order and drops with the store not full).
+     - Serious
+     - No discard on a tested fill above 16.
+     - test=alignment, resets_alone, run startup
+     - Open (check not yet run on the final RTL)

@@ -260,8 +260,11 @@ store. Stuff positions never end start-up. Afterwards each transmit data word
 takes one word from the store, and a data word that finds the store empty is
 sent as zero bytes and advances the tributary's underflow count by one.
 
-In start-up every word start of the tributary that takes no word and finds 8
-words or more discards the oldest word of the store. These are its stuff
+In start-up every word start of the tributary that takes no word and finds 9
+to 16 words discards the oldest word of the store, so that 8 words stay for
+the data word that ends start-up. A fill that reads above 16 comes from a
+write pointer that the receive side has not yet restarted, and no word is
+discarded on it. These are its stuff
 positions, its data words that do not end start-up, and every position while
 the tributary is held by a map change (section 11). A discard reads nothing
 and is counted nowhere. A word start that takes a word never discards, so at
@@ -275,8 +278,8 @@ overflows and counts as stated above.
 
 The first word taken is therefore the oldest word held when start-up ends,
 not the first word accepted after the restart. After a start-up without
-offset or freeze the store then holds 8 to 11 words, so the first word taken
-is one of the 8th to 11th most recently accepted words. This range holds while
+offset or freeze the store then holds 8 to 12 words, so the first word taken
+is one of the 8th to 12th most recently accepted words. This range holds while
 the receive side accepts at most one word more than the transmit side has
 rounds in any interval of start-up. A gap in rx_valid followed by data at the
 full rate breaks that bound by the rounds of the gap, and the store then

@@ -782,15 +782,21 @@ registers or in the decision after start-up.
 ---------------------
 
 While a tributary is in start-up, a word start that reads nothing advances
-r_next by one when the registered start-up test of section 5 shows 8 words or
-more, and the published pointer follows as it does after a read. The macro is
-not read and nothing is counted. The test is the one that ends start-up, so
-no fill test is added on the transmit path. A word start that reads never
+r_next by one when the registered fill test shows 9 to 16 words, and the
+published pointer follows as it does after a read. The macro is not read and
+nothing is counted. A discard already at 8 words would take each word as it
+arrived, so the tested fill would sit at 7 whenever a data word started, and
+at a low Cm start-up would never end (gmp_port Design Review, row 45). No
+flop is added for the test: in start-up nothing underflows, so the register
+of the empty test holds the test of 9 to 16 words there. A fill that reads
+above 16 comes from a write pointer that the receive side has not yet
+restarted after a map change, and a discard on it would run the read pointer
+past the write pointer (row 46). A word start that reads never
 discards, so each pointer still moves by one at most once a round and every
 Gray step stays a single bit. During a receive reset the reset copy holds
 r_next at zero, so no discard is made. The receive side writes at most one
-word a round, so when start-up ends the store holds 8 words plus those still
-in publication and synchronization, which gives the range of the first word
+word a round, so when start-up ends the store holds 8 or 9 words plus those
+still in publication and synchronization, which gives the range of the first word
 sent that the gmp_port Interface, section 5, states. Start-up ends as in
 release 1.0, at the first data word that finds 8 words or more.
 
