@@ -14,9 +14,9 @@ include flow/eco.mk
 -include scripts/checks.mk
 
 .PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff \
-        eco-check eco-early
+        release-1.1-check release-1.1-early
 
-all: eco-finish
+all: release-1.1-finish
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -61,9 +61,9 @@ drift-long: eco-source
 $(FLOW_DIR)/placed.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ $(LAYOUT) flow/write_netlist.tcl > $(FLOW_DIR)/logs/write_netlist.log 2>&1
 
-# The patched layout against the RTL of release 1.1.
-EQUIV_NETLIST ?= $(ECO_FLOW_DIR)/final.v
-EQUIV_HINTS   ?= $(ECO_FLOW_DIR)/hints
+# The layout of release 1.1 against its RTL.
+EQUIV_NETLIST ?= $(RELEASE_FLOW_DIR)/final.v
+EQUIV_HINTS   ?= $(RELEASE_FLOW_DIR)/hints
 EQUIV_DESIGN  ?= eco/design.json
 
 equivalence: $(EQUIV_NETLIST)
@@ -86,34 +86,26 @@ SIGNOFF_JOBS = 4
 ci-function: lint docs eco-source
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Release 1.0's layout from its commit, then the patch through detailed
-# routing and extraction.
-ci-layout: release-1.0-check eco-check eco-early ci-route ci-equivalence
+# Release 1.1's netlist laid out in the fixed outline with the release 1.0
+# floorplan, through detailed routing and extraction.
+ci-layout: release-1.1-place release-1.1-check release-1.1-early ci-route ci-equivalence
 
 # The sign-off command judges the routed layout: legal macros and cells,
 # connected supplies, routed nets without DRC violations, constraints that
 # match, and slack in both modes at every corner.
 CI_LAYOUT_CHECKS = placement,macros,grid,routing,sdc,constrained,exceptions,slack
 
-ECO_FINAL_FILES = $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v final.spef final_func.sdc final_shift.sdc)
+# The floorplan and scan rules, and the early check, read the placed layout.
+release-1.1-check: release-1.1-place
+	CHECK_DEF=$(RELEASE_FLOW_DIR)/placed.def $(READ_LAYOUT) scripts/check_floorplan.tcl
 
-ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
-$(ECO_FINAL_FILES) &: $(ECO_FLOW_DIR)/7_route.odb
-	$(ECO_FINISH) $(ECO_FINAL_FILES)
-endif
+release-1.1-early: release-1.1-place
+	signoff run $(SIGNOFF_TOML) --early $(RELEASE_FLOW_DIR)/placed.def
 
-# The floorplan and scan rules, and the early check, read the patched layout
-# as it was placed, before fill.
-eco-check: $(ECO_FLOW_DIR)/7_route.odb
-	CHECK_DEF=$(ECO_FLOW_DIR)/placed.def $(READ_LAYOUT) scripts/check_floorplan.tcl
-
-eco-early: $(ECO_FLOW_DIR)/7_route.odb
-	signoff run $(SIGNOFF_TOML) --early $(ECO_FLOW_DIR)/placed.def
-
-ci-route: $(ECO_FINAL_FILES)
+ci-route: release-1.1-route
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
 
-ci-equivalence: $(ECO_FINAL_FILES)
+ci-equivalence: release-1.1-route
 	@if $(MAKE) --no-print-directory equivalence EQUIV_WALL=$(CI_EQUIV_WALL); then \
 	    echo "equivalence: PASS"; \
 	elif grep -q '^equivalence ' signoff/pending; then \
@@ -134,12 +126,12 @@ CI_EQUIV_WALL = 1200
 SIGNOFF_FLAGS ?=
 
 # Release 1.1: release 1.0's layout rebuilt from its commit and checked to be
-# layout run 22, the patch, and the views. make signoff-1.0 signs off release
-# 1.0 in its own tree.
-signoff: release-1.0-check eco-views
+# layout run 22, which the frozen check compares against, and release 1.1's
+# layout and views. make signoff-1.0 signs off release 1.0 in its own tree.
+signoff: release-1.0-check release-1.1-views
 	status=0; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
-	$(MAKE) --no-print-directory check-own FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	$(MAKE) --no-print-directory check-own FLOW_DIR=$(RELEASE_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
 	    DECISION_RTL=$(ECO_SOURCE)/rtl/cm_decision.sv FOUR_STATE_BENCH=$(ECO_SOURCE)/tests/four_state_tb.sv \
 	    CHECK_SPEF=build/checks/final.spef || status=1; \
 	exit $$status

@@ -84,7 +84,33 @@ $(ECO_SOURCE)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv
 eco-source: $(ECO_SOURCE)/patched
 
 # ------------------------------------------------------------------------------
-# Patch
+# Release 1.1 layout
+# ------------------------------------------------------------------------------
+
+# The patched RTL laid out by the release's own stages in the fixed outline
+# and with the release 1.0 floorplan, in a folder of its own. The functional
+# patch below did not route at the size that the final change needs (gmp_port
+# Layout Runs, section 17).
+RELEASE_FLOW_DIR  = build/flow11
+RELEASE_RTL_FILES := $(ECO_RTL_FILES)
+RELEASE_MAKE      = $(MAKE) --no-print-directory FLOW_DIR=$(RELEASE_FLOW_DIR) RTL_FILES="$(RELEASE_RTL_FILES)"
+
+.PHONY: release-1.1-place release-1.1-route release-1.1-finish release-1.1-views
+
+release-1.1-place: $(ECO_SOURCE)/patched
+	$(RELEASE_MAKE) flow-place
+
+release-1.1-route: $(ECO_SOURCE)/patched
+	$(RELEASE_MAKE) $(addprefix $(RELEASE_FLOW_DIR)/,final.odb final.def final.v final.spef final_func.sdc final_shift.sdc)
+
+release-1.1-finish: $(ECO_SOURCE)/patched
+	$(RELEASE_MAKE) flow-finish
+
+release-1.1-views: release-1.1-finish
+	$(RELEASE_MAKE) views
+
+# ------------------------------------------------------------------------------
+# Functional patch
 # ------------------------------------------------------------------------------
 
 # The finish below runs the release's stages in a make of its own, whose

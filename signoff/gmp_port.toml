@@ -7,26 +7,24 @@ include = "signoff/gmp_port.limits.toml"
 design  = "eco/design.json"
 patience = 3
 
-# Release 1.1: the patched RTL and the layout that the functional patch made
-# from release 1.0's routed layout.
+# Release 1.1: the patched RTL and its layout in the fixed outline with the
+# release 1.0 floorplan.
 [files]
-synth = "build/eco/flow/synth.v"
-def   = "build/eco/flow/final.def"
-gds   = "build/eco/flow/final.gds"
+synth = "build/flow11/synth.v"
+def   = "build/flow11/final.def"
+gds   = "build/flow11/final.gds"
 
 # ------------------------------------------------------------------------------
-# Patch
+# Release 1.0 comparison
 # ------------------------------------------------------------------------------
 
-# Release 1.0's layout, rebuilt from its commit, is the start. Its ports,
-# pins, outline and placement stay, and its clock tree gains only the new
-# registers' clock pins.
+# Release 1.0's layout, rebuilt from its commit, is the start. The layout of
+# release 1.1 keeps its ports, pins, pin order and outline. Placement and the
+# clock tree are laid out again, because the functional patch on the routed
+# database did not route.
 [frozen]
-start  = "build/release_1_0/source/build/flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_transmit_side.read_pointer.impaired*", "u_transmit_side.map.restarting*", "u_pointer_sync.u_map_retake.stage*",
-          "u_transmit_side.read_pointer._*", "u_receive_side.pointers._*", "remap*", "rebuffer5955"]
-reason = "The 80 offset-or-freeze enables, the restart flag and the two stages of its synchronizer are new registers, each on the leaf net of its nearest flop of the same clock. The read pointers' next-state gates, the gate of the store run flag, and the remapped and rebuffered gates of the release's repair that fed only them, drive nothing after the patch and are removed."
+start = "build/release_1_0/source/build/flow/final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Modes
