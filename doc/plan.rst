@@ -847,23 +847,27 @@ Map-retake synchronizer        clk_rx    2       Flag of section 14.3 into clk_r
 Offset-or-freeze flags         clk_tx    80      One a tributary, section 14.2
 ============================== ========= ======= =====================================
 
-14.4 ECO
---------
+14.4 ECO and layout
+-------------------
 
-Release 1.1 is made as a functional ECO on the routed layout of release 1.0.
-The RTL and scripts of release 1.0 stay as they are, so that make rebuilds its
-routed database, and the RTL change is a patch that make applies to a copy.
-The patched RTL is synthesized with the same script. The fan-in cones of the
-registers that differ are copied into the routed database and the gates left
+Release 1.1 was to be made as a functional ECO on the routed layout of
+release 1.0. The RTL and scripts of release 1.0 stay as they are, and its
+routed database is rebuilt from the release commit. The RTL change is a patch
+that make applies to a copy, and the patched RTL is synthesized with the same
+script. The fan-in cones of the registers that differ are copied into the
+routed database, each reused net proved equal by a solver, and the gates left
 without a load are removed. Only new and resized cells are placed, with every
-other cell locked. The new flops are scan flops in chains of their own clock,
+other cell locked, the new flops are scan flops in chains of their own clock,
 clocked from nearby leaf buffers of their tree, and the touched nets are
 routed again incrementally.
 
-The ECO has its own sign-off configuration with the limits of this
-specification. Its frozen table compares the result with release 1.0 (ports,
-pins, pin order, outline, placement, and the clock tree with the added flops
-listed as exceptions), and the cells added, removed and moved and the nets
-rerouted are recorded in the gmp_port Layout Runs. Every target is measured
-again on the ECO layout, and release 1.1 is signed off on a clean run.
-Release 1.0 stays buildable from its release commit.
+The final change touches the start-up tests, reads and underflow counts of
+all 80 tributaries, so its patch came to 3.9% of the cells and its detailed
+route did not converge (gmp_port Layout Runs, section 17). Release 1.1 is
+therefore laid out by the release's own stages in the outline fixed at the
+first freeze, with the release 1.0 floorplan and grid, and with every signal
+pin copied from release 1.0's layout, so that ports, pins, pin order and
+outline stay as released. Placement and the clock tree are built again. The
+sign-off configuration compares the result with release 1.0 in its frozen
+table, and every target of this specification is measured again on the new
+layout. Release 1.0 stays buildable from its release commit.

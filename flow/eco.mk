@@ -93,17 +93,19 @@ eco-source: $(ECO_SOURCE)/patched
 # Layout Runs, section 17).
 RELEASE_FLOW_DIR  = build/flow11
 RELEASE_RTL_FILES := $(ECO_RTL_FILES)
-RELEASE_MAKE      = $(MAKE) --no-print-directory FLOW_DIR=$(RELEASE_FLOW_DIR) RTL_FILES="$(RELEASE_RTL_FILES)"
+RELEASE_MAKE      = FLOW_PIN_DEF=$(RELEASE_BASE_FLOW)/final.def $(MAKE) --no-print-directory FLOW_DIR=$(RELEASE_FLOW_DIR) \
+                    RTL_FILES="$(RELEASE_RTL_FILES)"
 
 .PHONY: release-1.1-place release-1.1-route release-1.1-finish release-1.1-views
 
-release-1.1-place: $(ECO_SOURCE)/patched
+# The pins come from release 1.0's layout, so that build goes first.
+release-1.1-place: $(ECO_SOURCE)/patched $(RELEASE_BASE_FILES)
 	$(RELEASE_MAKE) flow-place
 
-release-1.1-route: $(ECO_SOURCE)/patched
+release-1.1-route: $(ECO_SOURCE)/patched $(RELEASE_BASE_FILES)
 	$(RELEASE_MAKE) $(addprefix $(RELEASE_FLOW_DIR)/,final.odb final.def final.v final.spef final_func.sdc final_shift.sdc)
 
-release-1.1-finish: $(ECO_SOURCE)/patched
+release-1.1-finish: $(ECO_SOURCE)/patched $(RELEASE_BASE_FILES)
 	$(RELEASE_MAKE) flow-finish
 
 release-1.1-views: release-1.1-finish

@@ -291,4 +291,9 @@ set_io_pin_constraint -pin_names $corner_names -region bottom:0-$corner_length
 
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
 
+# A later release keeps the released pins.
+if {[info exists ::env(FLOW_PIN_DEF)] && $::env(FLOW_PIN_DEF) ne ""} {
+    source flow/pin_copy.tcl
+}
+
 write_db $flow_dir/1_floorplan.odb

@@ -653,3 +653,73 @@ within 2% of the clean run's. The mutant check repeated 27 of 30 and 18 of
 attempt of the same run was stopped by the machine's memory limit while the
 project's own scripts and continuous integration ran beside it, and gave no
 verdict. The excerpt of its report is ``runs/excerpts/signoff_release.json``.
+
+17. Release 1.1, functional patch on layout run 22
+==================================================
+
+Release 1.1 was first made as a functional patch on the routed database of
+release 1.0. ``make release-1.0-layout`` rebuilds that database from the
+files of the commit whose message says "Release 1.0", in a folder of its own,
+and ``make release-1.0-check`` shows it to be layout run 22: the DEF has
+611,291 components and 119,851 nets, its SHA-256 begins 06ef34ba9786af4c as
+recorded, and the flow's slack of every scene equals the figures recorded for
+run 22. The rebuild took 4 minutes 44 seconds.
+
+The patch stages are scripted and driven by make (``flow/eco.mk``). The
+patched RTL is synthesized with the release's script. ``flow/eco_patch.py``
+simulates both netlists on 16,384 random patterns over their registers and
+ports, takes every register input whose value differs, or whose cone reaches
+a new register, as changed, and copies its fan-in cone from the new netlist
+down to nets that the routed design already has. Each reused routed net is
+proved equal to its new counterpart by the Z3 solver, and a refuted pair is
+left out in the next attempt. Gates that then drive nothing are removed.
+``flow/eco_apply.tcl`` places the new cells near their connections with every
+other cell locked, gives each new flop the leaf clock net of its nearest flop
+of the same clock and stitches it into a chain that keeps the 16 chains
+within one flop of each other, repairs the new cells with the release locked,
+and routes the touched nets incrementally. The release's own stages then
+place the router's markers, fill, extract and write the GDS and views.
+
+The patch was run three times as the RTL change grew, as the next table
+shows. Patch share counts the cells added and the new registers against the
+116,831 cells of the routed design.
+
+====  ==============================  ======  ========  ==========  =======  =========================
+Try   RTL change                      Added   Removed   Registers   Share    Outcome
+====  ==============================  ======  ========  ==========  =======  =========================
+A     Discard at 8, receive run flag  2,020   1,109     643 + 82    1.80%    Routed, 0 DRC; 121
+                                                                             registers wrong in equiv
+B     As A, restart flag, proofs      2,354   1,342     644 + 83    2.09%    Routed, 0 DRC, flow WNS
+                                                                             +3.1 ps, hold +12.0 ps
+C     Final: discard at 9 to 16       4,496   1,951     916 + 83    3.92%    Not routed
+====  ==============================  ======  ========  ==========  =======  =========================
+
+Try A matched reused nets by their random-pattern values alone. The
+equivalence check then found 121 registers of the read pointers whose next
+state differed from the new netlist, and on the RTL of try B still 27 after
+the patterns were raised from 4,096 to 16,384: functions that differ only in
+rare states had the same values. The solver proofs of try B settle every reused net (2,581 to 3,993
+proved in each run, up to 92 refuted in the first attempt of a run), and the
+frozen check passed on try B with the removed gates and the new flops listed.
+Try B's RTL still missed two faults that the bench found (gmp_port Design
+Review, rows 45 and 46), and the fix made the start-up tests of 80
+tributaries switch with the restart and take part in the reads and the
+underflow counts, so 916 register inputs changed. The patch of try C, with
+659 more cells from repair, had to route 9,327 nets again, most of them in
+the read pointer logic of the south-east region, which runs at 72% before the
+patch. Its detailed route did not converge:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 16275.
+    [INFO DRT-0199]   Number of violations = 1691.
+    [INFO DRT-0199]   Number of violations = 1558.
+    [INFO DRT-0199]   Number of violations = 2691.
+
+It was stopped after 32 iterations and 13 minutes. With no time left for
+three well-founded attempts on the final change, the patched netlist was laid
+out instead by the release's own stages in the fixed outline and with the
+release 1.0 floorplan, its signal pins copied from release 1.0's DEF
+(``flow/pin_copy.tcl``). The patch flow stays in the repository
+(``make eco-route``) and is listed open: a patch of the final change smaller
+than 1% of the cells, and a route of it, were not reached.
