@@ -322,7 +322,7 @@ bench runs of the changed RTL.
        OVERFLOWS[72] = 1,712).
      - Moderate
      - Release 1.1. In start-up a word start that takes no word discards
-       the oldest word once it finds 8 words, and after a transmit reset the
+       the oldest word once it finds 9 to 16 words, and after a transmit reset the
        receive side drops uncounted until the transmit side has taken its
        map again (gmp_port Specification, section 14, and rows 35 to 40). The
        bench checks that every counted drop finds the store full.
@@ -330,7 +330,8 @@ bench runs of the changed RTL.
        reset alone, a transmit reset alone, both resets with late markers
        and a map change, with clk_rx at +100 and −100 ppm and 1-slot and
        80-slot tributaries), drop check in every bench run
-     - Closed by release 1.1 once run startup passes (not yet run)
+     - Closed by release 1.1 (bench of release 1.1, run startup: OVERFLOWS
+       unchanged through every clean start-up)
    * - 29
      - The bench opened each loss window at the lane event that it marks, so
        words that arrived up to eight windows earlier were taken for
@@ -417,7 +418,7 @@ bench runs of the changed RTL.
        own entry in the sign-off configuration.
      - Run startup (power-on, transmit reset alone, both resets with late
        markers: OVERFLOWS 0, no lost word)
-     - Open (run startup not yet run)
+     - Passed (bench of release 1.1, run startup)
    * - 36
      - Freeze set on a newly added tributary before its first decision holds
        Cm 0, so start-up never ends and the discard throws every received
@@ -427,7 +428,7 @@ bench runs of the changed RTL.
        latest decision read them. The overflows are then counted as in
        release 1.0.
      - Run startup (freeze and offset in start-up, overflows counted)
-     - Open (run startup not yet run)
+     - Passed (bench of release 1.1, run startup)
    * - 37
      - A discard at a word start whose data word also takes a word moves the
        read pointer by two while its Gray copy is published by one, so the
@@ -436,7 +437,7 @@ bench runs of the changed RTL.
      - A discard only at a word start that takes no word.
      - Bench assertion in every run: the read pointer moves at most once a
        round, and the published Gray pointer equals it at every round start
-     - Open (assertion not yet run)
+     - Passed (assertions in the read pointer unit, every bench run of release 1.1)
    * - 38
      - A new fill test for 8 words or more needs 80 clk_tx flops, which
        change the scan chains and the clock tree, or an unregistered compare
@@ -446,7 +447,7 @@ bench runs of the changed RTL.
        is added for the test.
      - ECO figures of the layout in the gmp_port Layout Runs (cells and flops
        added, setup slack at SS on the read-pointer paths)
-     - Open (ECO not yet run)
+     - Passed (no flop for the test; clean sign-off run of release 1.1, gmp_port Layout Runs, section 18)
    * - 39
      - Section 5 of the gmp_port Interface let words leave the store only
        when taken, so the first word sent after start-up was the first word
@@ -456,7 +457,7 @@ bench runs of the changed RTL.
      - Section 5 of the gmp_port Interface states the discard rule, the
        range of the first word sent and byte-exactness from it.
      - Run startup (first word sent in the stated range, byte-exact from it)
-     - Open (run startup not yet run)
+     - Passed (bench of release 1.1, run startup)
    * - 40
      - The offset-or-freeze gating needs the enable of every tributary at
        every word start, but the program sits in the single-port impairment
@@ -468,7 +469,7 @@ bench runs of the changed RTL.
        clk_tx chains (gmp_port Specification, section 14).
      - Run startup (freeze and offset in start-up), ECO figures of the
        layout in the gmp_port Layout Runs (flops added)
-     - Open (run startup and ECO not yet run)
+     - Passed (bench of release 1.1, run startup; 83 flops in the layout of release 1.1)
    * - 41
      - A transmit reset, then a commit while the map is not yet taken. The
        transmit side takes its map at the second marker and clears the
@@ -482,7 +483,7 @@ bench runs of the changed RTL.
        pending at the transmit reset (gmp_port Specification, section 14.3;
        gmp_port Interface, section 5).
      - Run startup (transmit reset with a commit pending: OVERFLOWS 0)
-     - Open (check not yet run)
+     - Passed (bench of release 1.1; the check fails on the RTL that cleared the flag at the map take)
    * - 42
      - In start-up at a received Cm of 952 with a marker period of 32,667, a
        gap of 128 cycles in rx_valid and the catch-up that follows leave
@@ -494,7 +495,7 @@ bench runs of the changed RTL.
        far a gap moves the range.
      - Run startup (gap in rx_valid during start-up, first word within the
        range that section 5 states for the gap)
-     - Open (check not yet run)
+     - Open (the check passes, but the transmit side runs at full rate there, so the catch-up case of the finding is not reproduced)
    * - 43
      - A tributary runs with freeze enabled, is removed from the map, freeze
        is turned off and the tributary is added again. Its flag still holds
@@ -504,7 +505,7 @@ bench runs of the changed RTL.
      - Every store restart of the tributary, and the receive reset, clear
        its flag (gmp_port Specification, section 14.2).
      - Run startup (tributary added again after a freeze: OVERFLOWS 0)
-     - Open (check not yet run)
+     - Open (the check passes, but it also passes on the RTL without the fix, so it does not show the fault)
    * - 44
      - A tributary still in start-up is touched by a map change. The receive
        side clears its write pointer at its switch while the transmit side
@@ -517,7 +518,7 @@ bench runs of the changed RTL.
        pointers, so no word is lost.
      - Run startup (map change during start-up: OVERFLOWS 0, byte-exact
        from the first word sent)
-     - Open (check not yet run)
+     - Passed (bench of release 1.1, run startup)
    * - 45
      - A 1-slot tributary at Cm 17 after a map change. Each word that
        arrives is discarded at the tributary's next word start, which is
@@ -529,7 +530,7 @@ bench runs of the changed RTL.
        ends start-up. The register of the empty test holds that test in
        start-up, where nothing underflows, so no flop is added.
      - test=maps (mixed sizes: every tributary delivers data), run startup
-     - Open (check not yet run on the final RTL)
+     - Passed (bench of release 1.1, test=maps and run startup)
    * - 46
      - A map change touching a tributary in start-up: the transmit side
        restarts its read pointer at the release while the receive side
@@ -540,4 +541,4 @@ bench runs of the changed RTL.
      - Serious
      - No discard on a tested fill above 16.
      - test=alignment, resets_alone, run startup
-     - Open (check not yet run on the final RTL)
+     - Passed (bench of release 1.1, test=alignment and resets_alone)

@@ -51,7 +51,7 @@ $(FLOW_DIR)/synth.v: SYNTH_RTL = $(RTL_FILES)
 # Layout stages
 # ------------------------------------------------------------------------------
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/pin_copy.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/pin_copy.tcl $(FLOW_PIN_DEF) $(FLOW_COMMON)
 	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/logs/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/floorplan.log; exit 1)
 
 $(FLOW_DIR)/2_power_grid.odb: $(FLOW_DIR)/1_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON)
