@@ -13,15 +13,18 @@ gmp_port Integration Notes
 gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
-outline is fixed at RTL freeze. In layout run 22 it holds 116,806 placed
-cells and 25 SRAM macros in ASAP7. Its ports, stream format and registers are
+outline is fixed at RTL freeze. In layout run 24, release 1.1, it holds
+118,390 placed cells and 25 SRAM macros in ASAP7. Its ports, stream format and registers are
 specified in the gmp_port Interface, and its structure, budgets and floorplan
 in the gmp_port Specification.
 
-Figures in these notes come from layout run 22, the routed layout of the
-frozen RTL, from the sign-off command's first full run on it and from the
-block's own checks in that run. Each table or sentence that gives such a
-figure names its run.
+Release 1.1 keeps release 1.0's outline, floorplan, grid, pins and pin
+order, so sections 4 and 7.1 hold for both releases. Figures of clocks, IR
+drop and hold come from layout run 24, the routed layout of release 1.1, and
+its clean sign-off run and own checks. Figures of port timing, scan chains
+and the half-period margin are still those of layout run 22, release 1.0, and
+were not measured again. Each table or sentence that gives a figure names its
+run.
 
 2. Clocks
 =========
@@ -55,26 +58,24 @@ built. The Liberty views carry the same clock paths inside their arcs, so a
 timer at the top needs nothing more.
 
 The next table gives the mean arrival from each clock pin at each corner, as
-the sign-off command measured it on layout run 22. clk_cfg is counted from the
+the sign-off command measured it on layout run 24. clk_cfg is counted from the
 clk_tx pin, and clk_scan in shift mode.
 
 ========= ========= ========= ========= =============================
 Clock     SS        TT        FF        Port registers from the mean
 ========= ========= ========= ========= =============================
-clk_rx    294.3 ps  227.9 ps  193.3 ps  2.5 ps at SS, 3.1 ps at FF
-clk_tx    297.7 ps  231.6 ps  197.4 ps  10.9 ps at SS, 9.3 ps at FF
-clk_cfg   293.6 ps  222.4 ps  185.1 ps  2.2 ps at SS, 2.2 ps at FF
-clk_scan  262.3 ps  202.9 ps  171.9 ps  12.5 ps at SS, 13.6 ps at FF
+clk_rx    319.1 ps  246.5 ps  208.7 ps  7.3 ps at SS, 5.9 ps at FF
+clk_tx    323.0 ps  251.1 ps  213.6 ps  11.8 ps at SS, 8.7 ps at FF
+clk_cfg   316.6 ps  243.9 ps  206.0 ps  2.4 ps at SS, 2.4 ps at FF
+clk_scan  287.2 ps  222.0 ps  187.9 ps  13.4 ps at SS, 11.6 ps at FF
 ========= ========= ========= ========= =============================
 
-The farthest clk_tx port register at SS is a transmit output register whose
-clock comes late, which costs output setup margin only. At TT and FF it is the
-last register of scan chain 3, which drives scan_out[5] and is idle in
-functional operation. The latest clk_tx, clk_rx and clk_scan sinks lie in the
-store band. The block's own clock check on layout run 22 gave an insertion of
-at most 341.8 ps for clk_tx, 319.5 ps for clk_rx, 305.5 ps for clk_cfg and
-304.8 ps for clk_scan at SS, with skew of 42.0, 25.5, 10.8 and 44.5 ps, all
-within the specification's limits.
+The farthest clk_tx port register is a read data register of store macro 13
+at SS and TT and of store macro 5 at FF. The latest clk_tx, clk_rx and
+clk_scan sinks lie in the store band. The block's own clock check on layout
+run 24 gave an insertion of at most 357.2 ps for clk_tx, 355.3 ps for
+clk_rx, 328.8 ps for clk_cfg and 327.5 ps for clk_scan at SS, with skew of
+42.2, 47.4, 9.1 and 53.5 ps, all within the specification's limits.
 
 2.3 Configuration phase
 -----------------------
@@ -261,24 +262,25 @@ activity plus the specification's 2.0 mW for each store macro and the
 dual-clock context macro and 1.0 mW for each single-port state macro. The
 fakeram views have a typical power view only and are not the memories that
 the chip will use, so these additions make the figure conservative. The next
-table gives the figures of the sign-off command's run on layout run 22, for
-the window from 87,479.5 ns to 112,446.2 ns of the workload run.
+table gives the figures of the sign-off command's run on layout run 24, for
+the window from 87,479.5 ns to 112,446 ns of the workload run.
 
 ============================================ ============================================
 Figure                                       Value
 ============================================ ============================================
-Power of the block                           292.7 mW
+Power of the block                           292.2 mW
 Macro power, all 25 macros                   224.2 mW
 Each store macro and the context macro       7.7 mW from Liberty + 2.0 mW = 9.7 mW
 Each state macro                             3.9 mW from Liberty + 1.0 mW = 4.9 mW
-Worst drop on VDD                            7.26 mV, 1.15%, at a clock buffer
-Worst drop on VSS                            7.34 mV, 1.17%, at a store 12 wrapper cell
+Worst drop on VDD                            8.23 mV, 1.31%, at a store 5 wrapper cell
+Worst drop on VSS                            7.59 mV, 1.20%, at a clock buffer
 ============================================ ============================================
 
 The specification allows 2% of the 0.63 V supply, 12.6 mV, on each rail,
 measured from the block's M9 pins. The chip's drop up to those pins adds to
 this, so the chip must budget its own share separately. The worst drop on
-both rails lies just west of store macro 12, between two pairs of M9 straps.
+both rails lies near x = 98 µm, y = 104 µm, at the west side of store
+macro 5.
 
 8. Hand-off views
 =================
@@ -392,9 +394,9 @@ cell but the macros, tap, fill and decap cells.
 ``make check-hold-share`` measures the share on a routed layout, a DEF in
 CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
 HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
-its buffers otherwise. On layout run 22 it counted 5,850 hold buffers of
-461.1 µm² and no delay cell, against 17,688.6 µm² of standard cells, so the
-share is 2.61%.
+its buffers otherwise. On layout run 24 it counted 5,505 hold buffers of
+431.1 µm² and no delay cell, against 17,811.0 µm² of standard cells, so the
+share is 2.42%.
 
 10. Typical-only memory views
 =============================

@@ -5,14 +5,15 @@
 # ------------------------------------------------------------------------------
 """Writes the edits that turn the routed base design into the new netlist.
 
-Usage: eco_patch.py BASE_SYNTH NEW_SYNTH BASE_ROUTED LEF... --tcl EDITS.tcl --report REPORT.txt
+Usage: eco_patch.py NEW_SYNTH BASE_ROUTED BASE_DEF --lef LEF... --liberty LIB...
+       --solver-dir DIR --tcl EDITS.tcl --report REPORT.txt
 
-Every net of both syntheses is given a structural signature over registers,
-macros and ports, through buffers. A register, macro input or output port of
-the new netlist whose input signature differs from the base is changed. Its
-fan-in cone is copied from the new netlist down to nets whose signature the
-base has under a name that the routed design still holds, and gates of the
-routed design that then drive nothing are removed.
+Both netlists are simulated on random patterns over registers, macros and
+ports. A register or macro input, or output port, of the new netlist changes
+where its value differs from the routed design's or its cone reaches a new
+register. Its fan-in cone is copied from the new netlist down to nets whose
+value the routed design already has, each such reuse proved by the solver,
+and gates of the routed design that then drive nothing are removed.
 """
 
 import argparse

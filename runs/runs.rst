@@ -45,9 +45,13 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 20   Finish, extracted     +20.2       0         +14.1 (FF)  0         0           17,766
 21   Finish, extracted     +13.9       0         +8.2 (FF)   0         0           17,711
 22   Finish, extracted     +17.2       0         +12.1 (FF)  0         0           17,689
+23   Patch, routing        n/a         n/a       n/a         0         2,691       n/a
+24   Finish, extracted     +16.7       0         +9.8 (FF)   0         0           17,811
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
-Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
+Run 23 is the functional patch of the final release 1.1 change on run 22
+(section 17), stopped in detailed routing. Run 24 is release 1.1 laid out in
+the fixed outline with release 1.0's floorplan and pins (section 18). Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
 clocks. Runs 3 and 4 used propagated clocks with placement and global-route
 estimates, and run 6 used extracted parasitics with one corner loaded in each
 timing session.
@@ -723,3 +727,66 @@ release 1.0 floorplan, its signal pins copied from release 1.0's DEF
 (``flow/pin_copy.tcl``). The patch flow stays in the repository
 (``make eco-route``) and is listed open: a patch of the final change smaller
 than 1% of the cells, and a route of it, were not reached.
+
+18. Run 24, release 1.1 and its clean sign-off run
+==================================================
+
+Run 24 lays out the netlist of release 1.1 with the release's own stages:
+the outline fixed at the first freeze, release 1.0's floorplan, macros, grid
+and fences, and release 1.0's signal pins, which ``flow/pin_copy.tcl`` places
+again from release 1.0's DEF after the pin placer has run (796 signal pins).
+Synthesis gave 106,174 cells and 25,291 registers, 83 more than release 1.0.
+The route was clean, and the flow's own timing gave +16.7 ps of setup at SS
+and +9.8 ps of hold at FF. The whole layout took about 7 minutes.
+
+The clean sign-off run, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone of commit 407b149 with an empty build folder, rebuilt release 1.0's
+layout from its release commit and showed it to be layout run 22, laid out
+release 1.1, and ended in SIGNOFF PASS with 29 checks passed and five not
+applicable (antenna, rebuilt, levels, faults, record). The frozen check
+passed on ports, pins, pin order and outline against release 1.0:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 398 s
+    PASS  slack        42 of 42 items passed, 710 s
+    PASS  equiv        6 of 6 items passed, 2246 s
+    PASS  gatesim      14 of 14 items passed, 3380 s
+    SIGNOFF PASS gmp_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS runs from a write pointer synchronizer into the
+new start-up test of the read pointers (``read_pointer.empty[51]``), with
++27.1 ps, so the read pointer paths that release 1.0 moved a cycle ahead keep
+their margin (gmp_port Design Review, row 38). The targets of release 1.1
+stand beside release 1.0's in the next table. Release 1.0's figures are those
+of its clean run (section 15), and release 1.1's those of this run.
+
+======================================  ===========================  ===========================
+Target                                  Release 1.0 (run 22)         Release 1.1 (run 24)
+======================================  ===========================  ===========================
+Setup slack, func SS                    +25.4 ps                     +27.1 ps
+Setup slack, shift SS                   +318.3 ps                    +403.9 ps
+Hold slack, FF                          +11.9 ps                     +10.5 ps
+Hold buffers, share of cell area        2.61%                        2.42%
+Skew at SS, clk_tx, clk_rx, clk_cfg     42.0, 25.5, 10.8 ps          42.2, 47.4, 9.1 ps
+Skew at SS, clk_scan                    44.5 ps                      53.5 ps
+Insertion at SS, clk_tx, clk_rx         341.8, 319.5 ps              357.2, 355.3 ps
+Insertion at SS, clk_cfg, clk_scan      305.5, 304.8 ps              328.8, 327.5 ps
+SLVT share of cells                     7.47%                        7.63%
+Static IR drop, VDD and VSS             1.15%, 1.17%                 1.31%, 1.20%
+Power in the workload window            292.7 mW                     292.2 mW
+Die area                                42,547 µm²                   42,547 µm²
+Synthesized cells, registers            104,418, 25,208              106,174, 25,291
+Placed cells, cell area                 116,806, 17,689 µm²          118,390, 17,811 µm²
+Throughput, receive and transmit        451.27, 451.21 Gb/s          451.27, 451.21 Gb/s
+Coverage, lines and branches            98.4%, 97.3%                 98.3%, 97.3%
+Mutants caught                          27 of 30, 18 of 20           27 of 30, 18 of 20
+======================================  ===========================  ===========================
+
+The IR drop rose by 0.16 points on VDD, to 8.23 mV at a cell of store
+macro 5's wrapper, and the clk_rx tree, built again, is 35.8 ps later and
+21.9 ps wider than release 1.0's. Both stay within their limits, and their
+causes were not analysed further. Against
+release 1.0 the frozen check's figures count 9,863 cells added, 8,279
+removed, 35,384 resized, 108,396 moved and 123,558 nets routed again, the
+figures of a new layout and not of a patch.
