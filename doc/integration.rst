@@ -365,18 +365,18 @@ Without CHECK_EXTRACT=0 the layout is first extracted again into CHECK_SPEF.
 A layout database is turned into a DEF by ``make check-layout-def``.
 
 The next table gives the worst hold slack and the endpoints under 10 ps of
-layout run 22 in each mode and corner, timed on the parasitics of the block's
+layout run 24 in each mode and corner, timed on the parasitics of the block's
 own extraction.
 
 ======= ========== ========== ========== =====================
 Mode    SS         TT         FF         Endpoints under 10 ps
 ======= ========== ========== ========== =====================
-func    31.7 ps    20.7 ps    11.9 ps    0 at every corner
-shift   20.5 ps    17.8 ps    11.9 ps    0 at every corner
+func    27.3 ps    16.5 ps    10.5 ps    0 at every corner
+shift   27.3 ps    16.5 ps    10.5 ps    0 at every corner
 ======= ========== ========== ========== =====================
 
 In the same run the macro input pins held with far more margin, at least
-326.8 ps in functional mode at FF, because their registers launch on the
+325.9 ps in functional mode at FF, because their registers launch on the
 falling edge.
 
 9.2 Hold-buffer share

@@ -113,10 +113,12 @@ RELEASE_MAKE      = FLOW_PIN_DEF=$(RELEASE_PINS) $(MAKE) --no-print-directory FL
 release-1.1-place: $(ECO_SOURCE)/patched
 	$(RELEASE_MAKE) flow-place
 
-release-1.1-route: $(ECO_SOURCE)/patched
+# Later stages wait for the placement, so that two makes never build one
+# stage side by side.
+release-1.1-route: release-1.1-place
 	$(RELEASE_MAKE) $(addprefix $(RELEASE_FLOW_DIR)/,final.odb final.def final.v final.spef final_func.sdc final_shift.sdc)
 
-release-1.1-finish: $(ECO_SOURCE)/patched
+release-1.1-finish: release-1.1-place
 	$(RELEASE_MAKE) flow-finish
 
 release-1.1-views: release-1.1-finish
