@@ -790,3 +790,29 @@ causes were not analysed further. Against
 release 1.0 the frozen check's figures count 9,863 cells added, 8,279
 removed, 35,384 resized, 108,396 moved and 123,558 nets routed again, the
 figures of a new layout and not of a patch.
+
+19. Release run of release 1.1
+==============================
+
+The release run of the sign-off command, ``signoff run
+signoff/gmp_port.toml --release -j 6``, judged layout run 24 from a clean
+checkout of commit 855f987. Against commit 407b149 of the clean run it adds
+the committed extract of release 1.0's pins, which the flow reads in place of
+the rebuilt DEF, the design review's status and the record of the clean run. It ran every check, compared the run's figures with
+``runs/signoff.csv`` and allowed no open item. It ended in SIGNOFF PASS in
+about 117 minutes, beside the project's own scripts and a run of continuous
+integration, with 30 checks passed and four not applicable (antenna, rebuilt,
+levels, faults):
+
+::
+
+    PASS  frozen       4 of 4 items passed, 276 s
+    PASS  gatesim      14 of 14 items passed, 6704 s
+    PASS  mutants      2 of 2 items passed, 6790 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gmp_port: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The mutant check repeated 27 of 30 and 18 of 20, with the same survivors as
+the clean run. Continuous integration (``.ci/run`` in a clean clone of
+commit 0332878, with an empty HOME) exited 0 in about 47 minutes beside it.
+The excerpt of the report is ``runs/excerpts/signoff_release_1_1.json``.
