@@ -10,21 +10,20 @@ SIGNOFF_OUT   = build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/releases.mk
 include flow/eco.mk
 -include scripts/checks.mk
 
-.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff \
-        release-1.1-check release-1.1-early
+.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff
 
-all: release-1.1-finish
+all: flow-finish
 
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
 
-# The RTL of release 1.1 is the frozen RTL with its patch applied.
-lint: eco-source
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM scripts/lint_waivers.vlt --top-module $(DESIGN_TOP) $(ECO_RTL_FILES) models/*.sv
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM scripts/lint_waivers.vlt --top-module $(DESIGN_TOP) $(RTL_FILES) models/*.sv
 
 docs:
 	@mkdir -p build/docs
@@ -36,22 +35,22 @@ docs:
 # Function
 # ------------------------------------------------------------------------------
 
-bench: eco-source
+bench:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants: eco-source
+mutants:
 	signoff run $(SIGNOFF_TOML) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage: eco-source
+coverage:
 	signoff run $(SIGNOFF_TOML) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # Pass-through drift at 100 ppm over about 190 multiframes, outside CI.
 BENCH_FILES = model/gmp_model_pkg.sv tb/gmp_bench_pkg.sv tb/gmp_axi_master.sv tb/gmp_rx_driver.sv \
               tb/gmp_tx_monitor.sv tb/gmp_port_tb.sv
 
-drift-long: eco-source
+drift-long:
 	$(FOUR_STATE_SIMULATION) --timescale 1ns/1fs --top gmp_port_tb models/fakeregfile_128x64.sv \
-	    models/fakeram7_128x64.sv $(ECO_RTL_FILES) $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES)) \
+	    models/fakeram7_128x64.sv $(RTL_FILES) $(BENCH_FILES) \
 	    +test=drift +drift_ppm=100 +period_ns=0.7092
 
 # ------------------------------------------------------------------------------
@@ -61,10 +60,9 @@ drift-long: eco-source
 $(FLOW_DIR)/placed.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ $(LAYOUT) flow/write_netlist.tcl > $(FLOW_DIR)/logs/write_netlist.log 2>&1
 
-# The layout of release 1.1 against its RTL.
-EQUIV_NETLIST ?= $(RELEASE_FLOW_DIR)/final.v
-EQUIV_HINTS   ?= $(RELEASE_FLOW_DIR)/hints
-EQUIV_DESIGN  ?= eco/design.json
+EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
+EQUIV_HINTS   ?= $(FLOW_DIR)/hints
+EQUIV_DESIGN  ?= design.json
 
 equivalence: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $(EQUIV_NETLIST) $(EQUIV_HINTS) build/equivalence
@@ -83,29 +81,21 @@ ci:
 # each other in memory.
 SIGNOFF_JOBS = 4
 
-ci-function: lint docs eco-source
+ci-function: lint docs
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Release 1.1's netlist laid out in the fixed outline with the release 1.0
-# floorplan, through detailed routing and extraction.
-ci-layout: release-1.1-place release-1.1-check release-1.1-early ci-route ci-equivalence
+# The full-size layout through detailed routing and extraction.
+ci-layout: flow-place flow-check flow-early ci-route ci-equivalence
 
 # The sign-off command judges the routed layout: legal macros and cells,
 # connected supplies, routed nets without DRC violations, constraints that
 # match, and slack in both modes at every corner.
 CI_LAYOUT_CHECKS = placement,macros,grid,routing,sdc,constrained,exceptions,slack
 
-# The floorplan and scan rules, and the early check, read the placed layout.
-release-1.1-check: release-1.1-place
-	CHECK_DEF=$(RELEASE_FLOW_DIR)/placed.def $(READ_LAYOUT) scripts/check_floorplan.tcl
-
-release-1.1-early: release-1.1-place
-	signoff run $(SIGNOFF_TOML) --early $(RELEASE_FLOW_DIR)/placed.def
-
-ci-route: release-1.1-route
+ci-route: $(FINAL_FILES)
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
 
-ci-equivalence: release-1.1-route
+ci-equivalence: $(FINAL_FILES)
 	@if $(MAKE) --no-print-directory equivalence EQUIV_WALL=$(CI_EQUIV_WALL); then \
 	    echo "equivalence: PASS"; \
 	elif grep -q '^equivalence ' signoff/pending; then \
@@ -125,13 +115,11 @@ CI_EQUIV_WALL = 1200
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-# Release 1.1: release 1.0's layout rebuilt from its commit and checked to be
-# layout run 22, which the frozen check compares against, and release 1.1's
-# layout and views. make signoff-1.0 signs off release 1.0 in its own tree.
-signoff: release-1.0-check release-1.1-views
+# Release 1.1's layout rebuilt from its commit and checked to be layout run
+# 24, which the frozen check compares against, and release 1.2's layout and
+# views.
+signoff: release-1.1-check views
 	status=0; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
-	$(MAKE) --no-print-directory check-own FLOW_DIR=$(RELEASE_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-	    DECISION_RTL=$(ECO_SOURCE)/rtl/cm_decision.sv FOUR_STATE_BENCH=$(ECO_SOURCE)/tests/four_state_tb.sv \
-	    CHECK_SPEF=build/checks/final.spef || status=1; \
+	$(MAKE) --no-print-directory check-own CHECK_SPEF=build/checks/final.spef || status=1; \
 	exit $$status

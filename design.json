@@ -89,7 +89,9 @@
       "+test=maps+map_change+late_commit",
       "+test=alignment+registers+staging",
       "+test=drift",
-      "+test=resets_minimum+resets_alone +verilator+rand+reset+2"
+      "+test=resets_minimum+resets_alone +verilator+rand+reset+2",
+      "+test=startup +rx_ppm=100",
+      "+test=startup +rx_ppm=-100 +whole_first"
     ]
   },
   "spec": "doc/plan.rst",

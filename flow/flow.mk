@@ -14,6 +14,12 @@ RTL_FILES      = $(sort $(RTL_PACKAGES)) $(wildcard rtl/lib/*.sv) \
 
 FLOW_COMMON    = flow/libraries.tcl flow/settings.tcl
 
+# Every release keeps the signal and supply pins of release 1.0, copied from
+# the committed extract of its DEF.
+RELEASE_PINS   = flow/release_1_0_pins.def
+FLOW_PIN_DEF  ?= $(RELEASE_PINS)
+export FLOW_PIN_DEF
+
 # Routed design.
 FINAL_FILES    = $(addprefix $(FLOW_DIR)/,final.odb final.def final.v final.spef final_func.sdc final_shift.sdc)
 

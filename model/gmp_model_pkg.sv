@@ -45,6 +45,14 @@ package gmp_model_pkg;
   // round and then crosses a two-stage synchronizer.
   localparam int HELD_CYCLES       = 64;
 
+  // A clean start-up ends with 8 to 11 words held, the first of them taken
+  localparam int START_HELD_MAX    = 11;
+
+  // A word start lies before its first block leaves the port, and a word is
+  // accepted after its first block has arrived; together within this many
+  // clk_tx cycles
+  localparam int START_MARGIN_CYCLES = 64;
+
   // Word phases of the transmit checker
   localparam int PHASE_NORMAL  = 0;
   localparam int PHASE_PENDING = 1;
@@ -747,6 +755,41 @@ package gmp_model_pkg;
       return port_crc5_good[t];
     endfunction
 
+    // Words whose first block arrived from one time up to another
+    function int arrivals_between(int t, realtime from, realtime to);
+      int count;
+      count = 0;
+      for (int k = 0; k < ARRIVAL_DEPTH; k++) begin
+        if (arrival_serial[t][k] != 0 && arrival_at[t][k] >= from && arrival_at[t][k] < to) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Oldest word whose first block arrived at or after a time, 0 if none
+    function int unsigned first_arrival_from(int t, realtime from);
+      int unsigned oldest;
+      oldest = 0;
+      for (int k = 0; k < ARRIVAL_DEPTH; k++) begin
+        if (arrival_serial[t][k] != 0 && arrival_at[t][k] >= from && (oldest == 0 || arrival_serial[t][k] < oldest)) begin
+          oldest = arrival_serial[t][k];
+        end
+      end
+      return oldest;
+    endfunction
+
+    // Words after a given one whose first block arrived before a time
+    function int newer_before(int t, int unsigned serial, realtime limit);
+      realtime moment;
+      int      count;
+      count = 0;
+      for (int unsigned next = serial + 1; arrival(t, next, moment) && moment < limit; next++) begin
+        count++;
+      end
+      return count;
+    endfunction
+
     // Multiframe that the next window belongs to
     function int next_multiframe();
       return (frame == 0 && row == 0 && cycle == 0) ? multiframe + 1 : multiframe;
@@ -831,6 +874,24 @@ package gmp_model_pkg;
     realtime     zero_only_from;
     realtime     zero_only_to;
 
+    // A word in flight when a receive reset reaches the transmit side is
+    // sent as zero bytes from that block on
+    realtime     cut_from;
+    realtime     cut_to;
+    bit          word_cut       [TRIBUTARIES];
+    int          cut_words;
+
+    // First word taken after a restart. A discarding start-up takes one of
+    // the 8th to 11th newest words accepted; a start-up without discard, under
+    // an offset or freeze, takes the oldest word accepted from accept_from on.
+    bit          discard_check  [TRIBUTARIES];
+    bit          keep_check     [TRIBUTARIES];
+    realtime     accept_from    [TRIBUTARIES];
+    realtime     word_start_at  [TRIBUTARIES];
+    int          held_extra     [TRIBUTARIES];
+    int          first_checks   [TRIBUTARIES];
+    int          first_errors;
+
     // Words taken from each store since its first word after a restart
     bit          store_known    [TRIBUTARIES];
     realtime     taken_times    [QUEUE_ROWS][$];
@@ -908,6 +969,12 @@ package gmp_model_pkg;
         no_zero[t] = 1'b0;
         no_gap[t] = 1'b0;
         store_known[t] = 1'b0;
+        discard_check[t] = 1'b0;
+        keep_check[t] = 1'b0;
+        accept_from[t] = -1.0;
+        word_start_at[t] = 0.0;
+        first_checks[t] = 0;
+        held_extra[t] = 0;
         settings[t].push_back(none);
         setting_time[t].push_back(0.0);
         program_low[t] = '0;
@@ -937,6 +1004,7 @@ package gmp_model_pkg;
       jc_errors = 0;
       stream_errors = 0;
       drop_checks = 0;
+      first_errors = 0;
       zero_only_from = -1.0;
       staging_low = '0;
       staging_high = '0;
@@ -944,6 +1012,12 @@ package gmp_model_pkg;
         trace_tributary = -1;
       end
       zero_only_to = -1.0;
+      cut_from = -1.0;
+      cut_to = -1.0;
+      cut_words = 0;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        word_cut[t] = 1'b0;
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1347,7 +1421,15 @@ package gmp_model_pkg;
       end
       if (block == 0) begin
         word_serial[t] = serial;
-      end else if (serial != word_serial[t]) begin
+        word_start_at[t] = $realtime;
+        word_cut[t] = 1'b0;
+      end else if (serial == 0 && word_serial[t] != 0 && !word_cut[t] &&
+                   $realtime >= cut_from && $realtime <= cut_to) begin
+        word_cut[t] = 1'b1;
+        cut_words++;
+      end else if (word_cut[t] && serial != 0) begin
+        bench_error($sformatf("tributary %0d word %0d carries data again in block %0d after its zero blocks", t, word_serial[t], block));
+      end else if (!word_cut[t] && serial != word_serial[t]) begin
         bench_error($sformatf("tributary %0d word mixes serial %0d and %0d (block %0d)", t, word_serial[t], serial, block));
       end
       word_block[t] = block + 1;
@@ -1432,7 +1514,12 @@ package gmp_model_pkg;
         return;
       end
       data_words[t]++;
-      if ($realtime >= zero_only_from && $realtime <= zero_only_to) begin
+
+      // Whether a cut word counts as an underflow is not stated
+      if (word_cut[t]) begin
+        unsure_zero_times[t].push_back($realtime);
+      end
+      if ($realtime >= zero_only_from && $realtime <= zero_only_to && !word_cut[t]) begin
         bench_error($sformatf("tributary %0d sent data word %0d while only zero words may be sent", t, serial));
       end
       case (phase[t])
@@ -1487,6 +1574,7 @@ package gmp_model_pkg;
           phase[t] = PHASE_NORMAL;
           forget_store(t);
           store_known[t] = 1'b1;
+          check_first_word(t, serial);
         end
       endcase
       if (store_known[t]) begin
@@ -1497,6 +1585,37 @@ package gmp_model_pkg;
       end
       last_serial[t] = serial;
       forgive[t] = 0;
+    endfunction
+
+    // The words held when start-up ends are the first one taken and those
+    // accepted after it. Near the word start a newer word may or may not
+    // have been accepted yet, so the count lies between two arrival limits.
+    function void check_first_word(int t, int unsigned serial);
+      int          newer_low;
+      int          newer_high;
+      int unsigned oldest;
+      if (discard_check[t]) begin
+        discard_check[t] = 1'b0;
+        first_checks[t]++;
+        newer_high = source.newer_before(t, serial, word_start_at[t]);
+        newer_low = source.newer_before(t, serial, word_start_at[t] - START_MARGIN_CYCLES * cycle_ns);
+        if (newer_high < START_FILL - 1 || newer_low > START_HELD_MAX + held_extra[t] - 1) begin
+          first_errors++;
+          bench_error($sformatf("tributary %0d took word %0d first after its restart, with %0d to %0d newer words arrived by its start; 8 to %0d words held are due",
+                                t, serial, newer_low, newer_high, START_HELD_MAX + held_extra[t]));
+        end
+        held_extra[t] = 0;
+      end
+      if (keep_check[t]) begin
+        keep_check[t] = 1'b0;
+        first_checks[t]++;
+        oldest = source.first_arrival_from(t, accept_from[t]);
+        if (serial != oldest) begin
+          first_errors++;
+          bench_error($sformatf("tributary %0d took word %0d first after a start-up under offset or freeze, where nothing may be discarded; the oldest word accepted is %0d",
+                                t, serial, oldest));
+        end
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1747,10 +1866,19 @@ package gmp_model_pkg;
           (multiframe >= unsure_from[t] && multiframe <= unsure_from[t] + 1)) begin
         unsure[t] = 1'b0;
         hypotheses[t].delete();
+        setting = settings[t][last_setting];
         made.setting = last_setting;
-        made.impaired = settings[t][last_setting].offset_enable || settings[t][last_setting].freeze;
-        made.held_cm = made.impaired ? cm : 0;
+        made.impaired = setting.offset_enable || setting.freeze;
+        made.held_cm = 0;
         made.held_cnd = made.impaired ? cnd : 0;
+
+        // The sent Cm carries the offset; a saturated one hides the held Cm
+        if (made.impaired) begin
+          made.held_cm = cm - (setting.offset_enable ? int'(setting.offset) : 0);
+          if (setting.offset_enable && (cm == 0 || cm == CM_MAX)) begin
+            unsure[t] = 1'b1;
+          end
+        end
         made.integral_any = 1'b1;
         made.integral = 0;
         made.received = -1;

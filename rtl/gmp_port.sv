@@ -89,6 +89,8 @@ module gmp_port import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
   logic [POINTER_BITS-1:0] read_pointer_gray_sync  [TRIBUTARIES];
   logic [2:0]              multiframe_count_gray;
   logic [2:0]              multiframe_count_gray_sync;
+  logic                    map_retake;
+  logic                    map_retake_sync;
 
   // Committed map
   logic [7:0]             committed_slot_map [SLOTS];
@@ -156,6 +158,7 @@ module gmp_port import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
     .clock                     (clock_rx),
     .reset                     (rx_reset),
     .transmit_reset            (tx_reset_in_rx),
+    .transmit_map_pending      (map_retake_sync),
     .rx_data                   (rx_data),
     .rx_valid                  (rx_valid),
     .rx_frame_start            (rx_frame_start),
@@ -209,6 +212,7 @@ module gmp_port import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
     .committed_slot_map         (committed_slot_map),
     .committed_pass_through     (committed_pass_through),
     .map_taken_toggle           (transmit_map_taken_toggle),
+    .map_retake                 (map_retake),
     .release_toggle             (release_toggle),
     .access_request             (transmit_access_request),
     .access_write               (transmit_access_write),
@@ -271,7 +275,9 @@ module gmp_port import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
     .read_pointer_gray          (read_pointer_gray),
     .read_pointer_gray_sync     (read_pointer_gray_sync),
     .multiframe_count_gray      (multiframe_count_gray),
-    .multiframe_count_gray_sync (multiframe_count_gray_sync)
+    .multiframe_count_gray_sync (multiframe_count_gray_sync),
+    .map_retake                 (map_retake),
+    .map_retake_sync            (map_retake_sync)
   );
 
   // ==========================================================================

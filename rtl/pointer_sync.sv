@@ -11,7 +11,9 @@ module pointer_sync import gmp_pkg::*; (
   input  logic [POINTER_BITS-1:0] read_pointer_gray       [TRIBUTARIES],
   output logic [POINTER_BITS-1:0] read_pointer_gray_sync  [TRIBUTARIES],
   input  logic [2:0]              multiframe_count_gray,
-  output logic [2:0]              multiframe_count_gray_sync
+  output logic [2:0]              multiframe_count_gray_sync,
+  input  logic                    map_retake,
+  output logic                    map_retake_sync
 );
 
   for (genvar t = 0; t < TRIBUTARIES; t++) begin : tributary
@@ -46,6 +48,16 @@ module pointer_sync import gmp_pkg::*; (
     .clock (transmit_clock),
     .d     (multiframe_count_gray),
     .q     (multiframe_count_gray_sync)
+  );
+
+  // Transmit map retake into clk_rx
+  sync_cell #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_map_retake (
+    .clock (receive_clock),
+    .d     (map_retake),
+    .q     (map_retake_sync)
   );
 
 endmodule

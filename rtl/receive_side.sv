@@ -7,6 +7,7 @@ module receive_side import gmp_pkg::*; (
   input  logic                 clock,
   input  logic                 reset,
   input  logic                 transmit_reset,
+  input  logic                 transmit_map_pending,
   input  logic [319:0]         rx_data,
   input  logic                 rx_valid,
   input  logic [SLICES-1:0]    rx_frame_start,
@@ -240,12 +241,18 @@ module receive_side import gmp_pkg::*; (
   logic                   write_event   [SLICES];
   logic [3:0]             write_address [SLICES];
   logic [TRIBUTARIES-1:0] overflow;
+  logic                   store_run;
+
+  // After a transmit reset the transmit side runs no rounds until it has
+  // taken its map again, so the stores take no word and count no overflow
+  // until then.
+  assign store_run = run && !transmit_map_pending;
 
   write_pointer pointers (
     .clock                  (clock),
     .reset                  (reset),
     .transmit_reset         (transmit_reset),
-    .run                    (run),
+    .run                    (store_run),
     .run_start              (run_start),
     .first_block            (first_block),
     .data_flag              (data_flag),

@@ -23,6 +23,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   input  logic [7:0]                committed_slot_map      [SLOTS],
   input  logic [TRIBUTARIES-1:0]    committed_pass_through,
   output logic                      map_taken_toggle,
+  output logic                      map_retake,
   input  logic                      release_toggle,
   input  logic                      access_request,
   input  logic                      access_write,
@@ -151,6 +152,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .committed_slot_map     (committed_slot_map),
     .committed_pass_through (committed_pass_through),
     .map_taken_toggle       (map_taken_toggle),
+    .map_retake             (map_retake),
     .release_toggle         (release_toggle),
     .block_start_1          (block_start_1),
     .block_slot_1           (block_slot_1),
@@ -188,6 +190,10 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic [PENDING_BITS-1:0] pending_count;
   logic [TRIBUTARIES-1:0]  pending_waiting;
   logic                    flush_done;
+  logic                    base_valid;
+  logic [6:0]              base_tributary;
+  logic                    row_offset_enable;
+  logic                    row_freeze;
 
   tx_read_pointer read_pointer (
     .clock                   (clock),
@@ -201,6 +207,9 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .data_word               (data_word),
     .held                    (held),
     .restart_tributaries     (restart_tributaries),
+    .decision_valid          (base_valid),
+    .decision_tributary      (base_tributary),
+    .decision_impaired       (row_offset_enable || row_freeze),
     .block_parity_3          (block_parity_3),
     .word_read_3             (word_read_3),
     .word_older_3            (word_older_3),
@@ -264,9 +273,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic                       decision_finished;
   logic [63:0]                state_read_data;
   logic [63:0]                program_read_data;
-  logic                       base_valid;
   logic [1:0]                 base_lane;
-  logic [6:0]                 base_tributary;
   logic                       base_held;
   logic [CM_BITS-1:0]         base_cm;
   logic [CND_BITS-1:0]        base_cnd;
@@ -276,8 +283,6 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic [7:0]                 row_rate_count;
   logic [15:0]                row_underflows;
   logic [CND_BITS-1:0]        row_cnd_sent;
-  logic                       row_offset_enable;
-  logic                       row_freeze;
   logic                       row_corrupt_enable;
   logic [7:0]                 row_offset;
   logic [RATE_BITS-1:0]       row_rate;

@@ -14,6 +14,7 @@ module tx_map import gmp_pkg::*; (
   input  logic [7:0]             committed_slot_map [SLOTS],
   input  logic [TRIBUTARIES-1:0] committed_pass_through,
   output logic                   map_taken_toggle,
+  output logic                   map_retake,
   input  logic                   release_toggle,
 
   // Slot look-up
@@ -44,6 +45,7 @@ module tx_map import gmp_pkg::*; (
   logic [TRIBUTARIES-1:0] let_go;
   logic                   pending;
   logic                   holding_all;
+  logic                   restarting;
   logic                   release_early;
   logic [6:0]             walk_slot;
   logic [7:0]             walk_old;
@@ -184,6 +186,21 @@ module tx_map import gmp_pkg::*; (
       end
     end
   end
+
+  // Restart flag for the receive side
+  // Set by the reset and cleared once the map has been taken and, where a
+  // commit was pending at the reset, once every tributary has been released.
+  // Until then the transmit side restarts its stores, so the receive side
+  // must not fill them.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      restarting <= 1'b1;
+    end else begin
+      restarting <= retake || holding_all;
+    end
+  end
+
+  assign map_retake = restarting;
 
   // Slot look-up
   always_ff @(posedge clock) begin

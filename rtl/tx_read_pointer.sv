@@ -18,6 +18,11 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
   input  logic [TRIBUTARIES-1:0]  held,
   input  logic [TRIBUTARIES-1:0]  restart_tributaries,
 
+  // Offset and freeze enables of each decision
+  input  logic                    decision_valid,
+  input  logic [6:0]              decision_tributary,
+  input  logic                    decision_impaired,
+
   // Word state look-up stage
   input  logic                    block_parity_3,
   output logic [TRIBUTARIES-1:0]  word_read_3,
@@ -65,17 +70,44 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
   logic [TRIBUTARIES-1:0] word_start;
   logic [TRIBUTARIES-1:0] flushing;
   logic                   receive_reset_previous;
+  logic [TRIBUTARIES-1:0] impaired;
+
+  // Offset or freeze as the last decision read them, off after a restart
+  logic [TRIBUTARIES-1:0] impaired_next;
+
+  always_comb begin
+    impaired_next = impaired & ~restart_tributaries;
+    if (decision_valid && int'(decision_tributary) < TRIBUTARIES) begin
+      impaired_next[decision_tributary] = decision_impaired;
+    end
+    if (reset || receive_reset) begin
+      impaired_next = '0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    impaired <= impaired_next;
+  end
 
   // Fill tests, one cycle ahead of the decision
+  // Start-up discards only from 9 words, so that a data word still finds 8
+  // at a low Cm. Nothing underflows in start-up, so the empty test there
+  // holds the discard test, switched with the restart that begins start-up
+  // and with the offset or freeze enable, under which nothing is discarded.
+  // A fill above 16 is a write pointer that the receive side has not yet
+  // restarted, and is never discarded from.
   always_ff @(posedge clock) begin
     for (int t = 0; t < TRIBUTARIES; t++) begin
       logic [POINTER_BITS-1:0] fill;
-      fill = gray_to_binary(write_pointer_gray_sync[t]) - read_pointer_next[t];
+      logic                    starting;
+      fill     = gray_to_binary(write_pointer_gray_sync[t]) - read_pointer_next[t];
+      starting = (startup[t] || restart_tributaries[t] || (receive_reset_previous && !receive_reset)) && !impaired_next[t];
       if (reset) begin
         empty[t]       <= 1'b1;
         start_ready[t] <= 1'b0;
       end else begin
-        empty[t]       <= (fill == '0);
+        empty[t]       <= starting ? (fill > POINTER_BITS'(START_FILL) && fill <= POINTER_BITS'(STORE_WORDS))
+                                   : (fill == '0);
         start_ready[t] <= (fill >= POINTER_BITS'(START_FILL));
       end
     end
@@ -101,6 +133,7 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
     end
   end
 
+
   // Word decision
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -120,6 +153,7 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
         logic staying;
         logic reading;
         logic underflow;
+        logic discard;
 
         staying   = startup[t] && !start_ready[t];
         reading   = 1'b0;
@@ -131,11 +165,17 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
           if (receive_reset) begin
             underflow = !startup[t];
           end else begin
-            reading    = !staying && !empty[t];
-            underflow  = !staying && empty[t];
+            reading    = startup[t] ? start_ready[t] : !empty[t];
+            underflow  = !startup[t] && empty[t];
             startup[t] <= staying;
           end
         end
+
+        // Start-up discard: a word start that takes no word drops the oldest
+        // word while more than 8 are held, so the store never fills before the
+        // first received Cm. An offset or freeze keeps the store as the user
+        // set it.
+        discard = word_start[t] && startup[t] && empty[t] && !impaired[t] && !reading;
 
         if (word_start[t]) begin
           word_read[t][block_parity_2] <= reading;
@@ -152,7 +192,7 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
             startup[t] <= 1'b1;
           end
         end else begin
-          if (reading) begin
+          if (reading || discard) begin
             read_pointer_next[t]       <= read_pointer_next[t] + 1'b1;
             publish[t][block_parity_2] <= 1'b1;
           end
@@ -186,6 +226,58 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
   end
 
   assign pending_count = (int'(pending_tributary) < TRIBUTARIES) ? underflow_pending[pending_tributary] : '0;
+
+  // Checks armed by the reset
+  // A random start state sets a one-bit flag as often as not, so the checks wait
+  // for a 32-bit key that only the reset writes.
+  localparam logic [31:0] ARMED_KEY = 32'h6A09_E667;
+
+  logic [31:0]             armed;
+  logic [TRIBUTARIES-1:0]  moved;
+  logic [TRIBUTARIES-1:0]  disturbed;
+  logic [POINTER_BITS-1:0] round_pointer [TRIBUTARIES];
+  logic [POINTER_BITS-1:0] previous      [TRIBUTARIES];
+  logic                    published;
+  logic                    round_seen;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      armed <= ARMED_KEY;
+    end
+  end
+
+  // Pointer moves at most once a round, and the published pointer equals the
+  // pointer that the round started with once that round's start reaches the
+  // publication stage. A move shows one cycle after its word start.
+  always_ff @(posedge clock) begin
+    published  <= round_start_6;
+    round_seen <= round_start_2;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      logic restarting;
+      restarting = reset || receive_reset || restart_tributaries[t];
+      previous[t] <= read_pointer_next[t];
+      if (round_start_2) begin
+        round_pointer[t] <= read_pointer_next[t];
+        disturbed[t]     <= restarting;
+      end else if (restarting) begin
+        disturbed[t] <= 1'b1;
+      end
+      if (round_seen) begin
+        moved[t] <= 1'b0;
+      end
+      if (read_pointer_next[t] != previous[t]) begin
+        if (armed == ARMED_KEY && !restarting && !disturbed[t]) begin
+          assert ((!moved[t] || round_seen) && read_pointer_next[t] == previous[t] + 1'b1)
+            else $error("read pointer %0d moved twice in a round or by more than one", t);
+        end
+        moved[t] <= 1'b1;
+      end
+      if (armed == ARMED_KEY && published && !disturbed[t] && !restarting) begin
+        assert (read_pointer_gray[t] == binary_to_gray(round_pointer[t]))
+          else $error("published read pointer %0d differs from the pointer at the round start", t);
+      end
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < TRIBUTARIES; t++) begin

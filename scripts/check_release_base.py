@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # check_release_base.py
-# Rebuilt release 1.0 layout against layout run 22
+# Rebuilt release layout against its recorded layout run
 # ------------------------------------------------------------------------------
 """Usage: check_release_base.py EXPECTED FINAL_DEF FINAL_SLACK_REPORT"""
 
@@ -28,13 +28,13 @@ try:
             continue
         if words[0] == "slack" and len(words) == 5:
             expected["slack"][words[1]] = [float(word) for word in words[2:]]
-        elif words[0] in ("def_sha256", "components", "nets") and len(words) == 2:
+        elif words[0] in ("run", "def_sha256", "components", "nets") and len(words) == 2:
             expected[words[0]] = words[1]
         else:
             fail(f"unparsed line in {expected_path}: {line.strip()}")
 except OSError as error:
     fail(f"missing input {error.filename}")
-for key in ("def_sha256", "components", "nets"):
+for key in ("run", "def_sha256", "components", "nets"):
     if key not in expected:
         fail(f"{expected_path} gives no {key}")
 if not expected["slack"]:
@@ -75,6 +75,6 @@ for scene, figures in expected["slack"].items():
 if digest.hexdigest() != expected["def_sha256"]:
     errors.append(f"DEF sha256 {digest.hexdigest()} against {expected['def_sha256']}")
 if errors:
-    fail("not layout run 22: " + "; ".join(errors))
-print(f"PASS  release base is layout run 22: {counts['components']} components, {counts['nets']} nets, "
+    fail(f"not layout run {expected['run']}: " + "; ".join(errors))
+print(f"PASS  release base is layout run {expected['run']}: {counts['components']} components, {counts['nets']} nets, "
       f"DEF sha256 {digest.hexdigest()[:16]}, slack as recorded in {len(slack)} scenes")

@@ -189,4 +189,4 @@ check-own-faults:
 	$(call expect_failure,decision_latency,python3 scripts/decision_latency.py tests/cases/decision_unbounded.sv,gmp_port_own:decision_latency)
 	$(call expect_failure,unread_registers,$(UNREAD_CHECK) tests/cases/unread_registers.v $(UNREAD_LIBERTY),gmp_port_own:unread_registers)
 	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_base_wrong.expected \
-	    $(RELEASE_BASE_FLOW)/final.def $(RELEASE_BASE_FLOW)/final_slack.rpt,not layout run 22)
+	    $(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_1_FLOW)/final_slack.rpt,not layout run 24)

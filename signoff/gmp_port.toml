@@ -4,26 +4,25 @@
 # ------------------------------------------------------------------------------
 
 include = "signoff/gmp_port.limits.toml"
-design  = "eco/design.json"
+design  = "design.json"
 patience = 3
 
-# Release 1.1: the patched RTL and its layout in the fixed outline with the
-# release 1.0 floorplan.
+# Release 1.2: release 1.1's RTL, laid out with spare cells in the fixed
+# outline with the floorplan and pins of releases 1.0 and 1.1.
 [files]
-synth = "build/flow11/synth.v"
-def   = "build/flow11/final.def"
-gds   = "build/flow11/final.gds"
+synth = "build/flow/synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
-# Release 1.0 comparison
+# Release 1.1 comparison
 # ------------------------------------------------------------------------------
 
-# Release 1.0's layout, rebuilt from its commit, is the start. The layout of
-# release 1.1 keeps its ports, pins, pin order and outline. Placement and the
-# clock tree are laid out again, because the functional patch on the routed
-# database did not route.
+# Release 1.1's layout, rebuilt from its commit, is the start. Release 1.2
+# keeps its ports, pins, pin order and outline. Placement and the clock tree
+# are laid out again around the spare cells.
 [frozen]
-start = "build/release_1_0/source/build/flow/final.def"
+start = "build/release_1_1/source/build/flow11/final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
