@@ -114,7 +114,7 @@ puts -nonewline $output $body
 close $output
 
 # ------------------------------------------------------------------------------
-# Abstract and pin map
+# Abstract
 # ------------------------------------------------------------------------------
 
 if {$corner ne "slow"} {
@@ -123,12 +123,132 @@ if {$corner ne "slow"} {
 
 # Every layer in use is blocked over the whole block, so chip signals are
 # routed around it and reach only the pins.
-write_abstract_lef -bloat_occupied_layers $view_dir/gmp_port.lef
+set written $work_dir/abstract.lef
+write_abstract_lef -bloat_occupied_layers $written
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set pins  {}
+# ------------------------------------------------------------------------------
+# Supply columns on M9
+# ------------------------------------------------------------------------------
+
+# The straps stop at the core edge, inside the die, so an opening over the pins
+# alone would stop the chip's own M9 straps at the block's edge. M9 is opened in a
+# column over each strap from the south edge to the north edge, the strap's
+# width plus the kit's spacing for that width and length on each side.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set die       [$block getDieArea]
+set top_layer [[ord::get_db_tech] findLayer M9]
+
+set columns  {}
+set spacings {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M9"} continue
+            if {[$box getDX] >= [$box getDY]} {
+                error "views: [$bterm getName] has an M9 shape that is not a north-south strap"
+            }
+            set spacing [$top_layer getSpacing [$box getDX] [$box getDY]]
+            lappend columns [list [expr {max([$box xMin] - $spacing, [$die xMin])}] \
+                                  [expr {min([$box xMax] + $spacing, [$die xMax])}]]
+            dict incr spacings [format "%s %.3f um wide, spacing %.3f um" [$bterm getName] \
+                [expr {[$box getDX] / double($dbu)}] [expr {$spacing / double($dbu)}]]
+        }
+    }
+}
+if {![llength $columns]} {
+    error "views: no supply pin on M9"
+}
+dict for {straps count} $spacings {
+    puts "supply straps: $count of $straps"
+}
+
+# A VDD and VSS strap one spacing apart share one opening.
+set openings {}
+foreach column [lsort -integer -index 0 $columns] {
+    lassign $column west east
+    if {[llength $openings] && $west <= [lindex $openings end 1]} {
+        lset openings end 1 [expr {max($east, [lindex $openings end 1])}]
+    } else {
+        lappend openings $column
+    }
+}
+
+proc microns {value} {
+    string trimright [string trimright [format %.3f [expr {$value / double($::dbu)}]] 0] .
+}
+
+set rectangles {}
+set west [$die xMin]
+foreach opening $openings {
+    lassign $opening opening_west opening_east
+    if {$opening_west > $west} {
+        lappend rectangles [format "     RECT  %s %s %s %s ;" [microns $west] [microns [$die yMin]] \
+            [microns $opening_west] [microns [$die yMax]]]
+    }
+    puts [format "M9 opening x %.3f to %.3f, %.3f um wide" [microns $opening_west] [microns $opening_east] \
+        [microns [expr {$opening_east - $opening_west}]]]
+    set west $opening_east
+}
+if {$west < [$die xMax]} {
+    lappend rectangles [format "     RECT  %s %s %s %s ;" [microns $west] [microns [$die yMin]] \
+        [microns [$die xMax]] [microns [$die yMax]]]
+}
+puts "abstract: [llength $columns] supply straps, [llength $openings] M9 openings, [llength $rectangles] M9 obstructions"
+
+# ------------------------------------------------------------------------------
+# Abstract with the M9 openings
+# ------------------------------------------------------------------------------
+
+# The written M9 obstruction is replaced, and every other line is kept as the
+# tool wrote it, pins included.
+set input [open $written]
+set lines [split [string trimright [read $input] \n] \n]
+close $input
+
+set result         {}
+set in_obstruction 0
+set layer          {}
+set replaced       0
+foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set keyword [lindex $words 0]
+    if {$keyword eq "OBS"} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && $keyword eq "END"} {
+        set in_obstruction 0
+        set layer {}
+    } elseif {$in_obstruction && $keyword eq "LAYER"} {
+        set layer [lindex $words 1]
+    } elseif {$in_obstruction && $layer eq "M9"} {
+        if {![regexp {^RECT( [-0-9.]+){4} ;$} [join $words]]} {
+            error "views: unexpected M9 obstruction line in $written: $line"
+        }
+        continue
+    }
+    lappend result $line
+    if {$keyword eq "LAYER" && $layer eq "M9"} {
+        lappend result {*}$rectangles
+        incr replaced
+    }
+    if {$keyword eq "VERSION"} {
+        set result [linsert $result end-1 "# M9 opened over the supply straps, die edge to die edge, by flow/views.tcl"]
+    }
+}
+if {$replaced != 1} {
+    error "views: $replaced M9 obstructions in $written, one expected"
+}
+
+set output [open $view_dir/gmp_port.lef w]
+puts $output [join $result \n]
+close $output
+
+# ------------------------------------------------------------------------------
+# Pin map
+# ------------------------------------------------------------------------------
+
+set pins {}
 foreach bterm [$block getBTerms] {
     set group [regsub {\[\d+\]$} [$bterm getName] {}]
     foreach bpin [$bterm getBPins] {

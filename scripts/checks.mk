@@ -37,11 +37,16 @@ UNREAD_LIBERTY   = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) 
 UNREAD_ALLOWED   =
 UNREAD_CHECK     = python3 scripts/unread_registers.py $(addprefix --allow ,$(UNREAD_ALLOWED))
 
+# The abstract is judged against the kit's spacing rules for its supply
+# straps.
+CHECK_ABSTRACT ?= $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
 .PHONY: check-own check-own-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
-        check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers
+        check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract
 
 check-own: check-utilization check-hold-share check-vt-share check-clock-tree check-hold-report \
-           check-scan-shift check-four-state check-decision-latency check-unread-registers
+           check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract
 
 # ------------------------------------------------------------------------------
 # Layout databases
@@ -142,6 +147,9 @@ check-decision-latency:
 check-unread-registers:
 	$(call run_check,unread_registers,$(UNREAD_CHECK) $(UNREAD_NETLIST) $(UNREAD_LIBERTY))
 
+check-abstract:
+	$(call run_check,abstract,python3 scripts/check_abstract.py $(CHECK_ABSTRACT) $(TECH_LEF))
+
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
@@ -188,5 +196,7 @@ check-own-faults:
 	    HANDOFF_DIR=$(CHECK_DIR)/faults/handoff -o $(CHECK_DIR)/faults/flow/final_func.sdc,sources another file)
 	$(call expect_failure,decision_latency,python3 scripts/decision_latency.py tests/cases/decision_unbounded.sv,gmp_port_own:decision_latency)
 	$(call expect_failure,unread_registers,$(UNREAD_CHECK) tests/cases/unread_registers.v $(UNREAD_LIBERTY),gmp_port_own:unread_registers)
+	$(call expect_failure,abstract,python3 scripts/check_abstract.py tests/cases/blocked_column.lef $(TECH_LEF),gmp_port_own:abstract_column_overlaps)
+	$(call expect_failure,abstract_unparsed,python3 scripts/check_abstract.py tests/cases/truncated_abstract.lef $(TECH_LEF),ends inside a statement)
 	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_base_wrong.expected \
 	    $(RELEASE_BASE_FLOW)/final.def $(RELEASE_BASE_FLOW)/final_slack.rpt,not layout run 22)
