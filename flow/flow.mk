@@ -138,7 +138,8 @@ HANDOFF_DIR     ?= build/handoff
 VIEW_CORNERS     = slow typical fast
 HANDOFF_COPIES   = $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.odb .def .gds .v .spef)
 HANDOFF_SDC      = $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
-HANDOFF_LIBERTY  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_LIBERTY  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_shift_$(corner).lib)
 HANDOFF_VIEWS    = $(HANDOFF_COPIES) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
                    $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.rpt
 
@@ -161,16 +162,30 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/final_%.sdc
 	@grep -q '^create_clock' $< || { echo "FAIL  $< creates no clock"; exit 1; }
 	sed 's/^\(set_driving_cell\) -library [^ ]*/\1/' $< > $@
 
-# Timing views one corner a session, the abstract and pin map with the slow
-# one.
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
-                                     flow/views.tcl flow/typical_corner.tcl $(FLOW_COMMON)
-	@mkdir -p $(FLOW_DIR)/logs
-	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_DB=$(FLOW_DIR)/final.odb VIEW_SPEF=$(FLOW_DIR)/final.spef \
-	    VIEW_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(LAYOUT) flow/views.tcl \
-	    > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
-	@grep -q '^library (gmp_port_$*)' $@ || { echo "FAIL  no library in $@"; exit 1; }
+# Timing views one corner and mode a session: mode, corner, library name.
+# Each view must read back in the open timer under its own library name.
+VIEW_INPUTS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/typical_corner.tcl \
+              scripts/check_liberty.tcl $(FLOW_COMMON)
 
+define write_view
+	@mkdir -p $(FLOW_DIR)/logs
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_DB=$(FLOW_DIR)/final.odb VIEW_SPEF=$(FLOW_DIR)/final.spef \
+	    VIEW_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).sdc $(LAYOUT) flow/views.tcl \
+	    > $(FLOW_DIR)/logs/views_$(1)_$(2).log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$(1)_$(2).log; exit 1)
+	CHECK_LIBERTY=$@ CHECK_LIBRARY=$(3) $(READ_LAYOUT) scripts/check_liberty.tcl > $(FLOW_DIR)/logs/check_$(3).log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/logs/check_$(3).log; \
+	    grep -q '^liberty: PASS' $(FLOW_DIR)/logs/check_$(3).log && [ $$status -eq 0 ] \
+	    || { echo "FAIL  $@ does not read back as $(3)"; rm -f $@; exit 1; }
+endef
+
+# The shift rule has the shorter stem, so make takes it for the shift views.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEW_INPUTS) $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+	$(call write_view,shift,$*,$(DESIGN_TOP)_shift_$*)
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_INPUTS) $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc
+	$(call write_view,func,$*,$(DESIGN_TOP)_$*)
+
+# The abstract and pin map come with the functional slow view.
 $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.rpt: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib
 
 # ------------------------------------------------------------------------------

@@ -7,14 +7,27 @@ source flow/libraries.tcl
 source flow/typical_corner.tcl
 
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
 set view_dir $::env(VIEW_DIR)
 set work_dir $flow_dir/views
 file mkdir $view_dir $work_dir
 
 set corner_names {slow "SS, 0.63 V, 100 C" typical "TT, 0.70 V, 25 C" fast "FF, 0.77 V, 0 C"}
+set mode_names   {func "functional mode" shift "scan shift mode"}
+if {![dict exists $mode_names $mode]} {
+    error "views: mode $mode is neither func nor shift"
+}
 
-# One corner a session: with several loaded, the fast view would take the
-# slow clock-to-output and hide hold at the top.
+# The functional views keep the names of release 1.1, so that the chip's
+# library lists still find them.
+if {$mode eq "func"} {
+    set library gmp_port_$corner
+} else {
+    set library gmp_port_shift_$corner
+}
+
+# One corner and mode a session: with several corners loaded, the fast view
+# would take the slow clock-to-output and hide hold at the top.
 foreach lib $corner_libs($corner) {
     read_liberty $lib
 }
@@ -32,7 +45,7 @@ read_spef $::env(VIEW_SPEF)
 set source [open $::env(VIEW_SDC)]
 set lines  [split [read $source] \n]
 close $source
-set view_sdc $work_dir/view_$corner.sdc
+set view_sdc $work_dir/view_${mode}_$corner.sdc
 set output [open $view_sdc w]
 foreach line $lines {
     if {![string match set_driving_cell* $line]} {
@@ -73,15 +86,16 @@ puts "ports whose arcs start or end at a macro pin: [llength $macro_ports]"
 # Timing view
 # ------------------------------------------------------------------------------
 
-set model $work_dir/model_$corner.lib
-write_timing_model -library_name gmp_port_$corner $model
+set model $work_dir/model_${mode}_$corner.lib
+write_timing_model -library_name $library $model
 
 # Every figure of the model that rests on the macros' typical-only view is
 # named in its header.
 set estimates [list \
     "The store and state macros (fakeregfile_128x64, fakeram7_128x64) have a" \
-    "typical timing view only. It serves at this corner with a derate of 0.90" \
-    "early and 1.10 late, so every figure below that rests on it is an estimate:" \
+    "typical timing view only. It serves at this corner in [dict get $mode_names $mode] with a" \
+    "derate of 0.90 early and 1.10 late, so every figure below that rests on it" \
+    "is an estimate:" \
     "" \
     "  - the clock-tree path figures (min_clock_tree_path, max_clock_tree_path)," \
     "    because the trees also drive the macros' clock pins, whose load is taken" \
@@ -100,12 +114,18 @@ lappend estimates "" "Every other figure comes from the kit's $corner corner lib
 set input [open $model]
 set body  [read $input]
 close $input
-set output [open $view_dir/gmp_port_$corner.lib w]
+set output [open $view_dir/$library.lib w]
 puts $output "/*"
-puts $output " * gmp_port timing view, corner $corner ([dict get $corner_names $corner]), functional mode."
+puts $output " * gmp_port timing view, corner $corner ([dict get $corner_names $corner]), [dict get $mode_names $mode]."
 puts $output " * Written by flow/views.tcl from the routed database, its extracted"
 puts $output " * parasitics and [file tail $::env(VIEW_SDC)] without set_driving_cell."
 puts $output " *"
+if {$mode eq "shift"} {
+    puts $output " * The constraints hold test_mode and scan_en at 1 and clk_tx and clk_rx at 0,"
+    puts $output " * so clk_scan is the only clock, every arc is timed on it, and those four pins"
+    puts $output " * carry no arc. The chip must hold them at these values while the chains shift."
+    puts $output " *"
+}
 foreach line $estimates {
     puts $output [string trimright " * $line"]
 }
@@ -117,7 +137,7 @@ close $output
 # Abstract
 # ------------------------------------------------------------------------------
 
-if {$corner ne "slow"} {
+if {$corner ne "slow" || $mode ne "func"} {
     exit
 }
 

@@ -198,5 +198,7 @@ check-own-faults:
 	$(call expect_failure,unread_registers,$(UNREAD_CHECK) tests/cases/unread_registers.v $(UNREAD_LIBERTY),gmp_port_own:unread_registers)
 	$(call expect_failure,abstract,python3 scripts/check_abstract.py tests/cases/blocked_column.lef $(TECH_LEF),gmp_port_own:abstract_column_overlaps)
 	$(call expect_failure,abstract_unparsed,python3 scripts/check_abstract.py tests/cases/truncated_abstract.lef $(TECH_LEF),ends inside a statement)
+	$(call expect_failure,liberty_name,CHECK_LIBERTY=tests/cases/wrong_library.lib CHECK_LIBRARY=gmp_port_shift_slow \
+	    $(FAULT_RUN) scripts/check_liberty.tcl,FAIL  library gmp_port_slow)
 	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_base_wrong.expected \
 	    $(RELEASE_BASE_FLOW)/final.def $(RELEASE_BASE_FLOW)/final_slack.rpt,not layout run 22)
