@@ -23,8 +23,10 @@ order, so sections 4 and 7.1 hold for both releases. Figures of clocks, IR
 drop and hold come from layout run 24, the routed layout of release 1.1, and
 its clean sign-off run and own checks. Figures of port timing, scan chains
 and the half-period margin are still those of layout run 22, release 1.0, and
-were not measured again. Each table or sentence that gives a figure names its
-run.
+were not measured again. The abstract of section 7.2 and the timing views of
+section 8 are those that the view scripts of release 1.2 build, here from the
+routed layout of layout run 24, and their figures come from that build. Each
+table or sentence that gives a figure names its run.
 
 2. Clocks
 =========
@@ -230,7 +232,8 @@ routed netlist and saw each bit at its output at that count.
 The block has one supply pair, VDD and VSS, with no power domains and no power
 switches. Its power pins are the M9 straps of its mesh, which run north-south
 over the whole height of the core. M8 and M9 carry only power inside the
-block. The next table gives the straps of layout run 22, from its LEF view.
+block. The next table gives the straps of layout run 24, from its LEF view.
+They are the same as those of layout run 22.
 
 ======= ======== ======== ========= ============================ ==================
 Net     Straps   Width    Pitch     Centres, x (µm)              Extent, y (µm)
@@ -245,15 +248,66 @@ over every store column. The two westernmost straps of each net stand
 along each core edge.
 
 The chip's grid must join every strap along its whole length, with M9 straps
-of its own laid over the block's at the same centres, or with vias
-from the layer above along each strap. The block's IR analysis feeds each
-strap along its length in this way. A chip grid that reaches the straps only
-at a few points, or misses some of them, gives a larger drop than the figure
-below. The LEF view blocks every layer from M1 to M9 over the whole outline,
-so chip signals are routed around the block, and the chip's own M8 and M9
-straps stop at the block's edge except where they lie over its pins.
+of its own laid over the block's at the same centres. The block's IR analysis
+feeds each strap along its length in this way. A chip grid that reaches the
+straps only at a few points, or misses some of them, gives a larger drop than
+the figure of section 7.3.
 
-7.2 IR drop
+7.2 Supply columns of the abstract
+----------------------------------
+
+The LEF view blocks M1 to M8 over the whole outline, so chip signals and the
+chip's M8 straps stop at the block's edge. The signal pins lie under that
+blockage, as the layout tool writes it. M9 is blocked everywhere except in a
+column over each supply strap, which runs from the die's south edge to its
+north edge (y = 0 to 157.14 µm) and spans the strap's width plus the kit's M9
+spacing for that width on each side. The spacing table of the kit's
+technology LEF gives 1.0 µm beside a wire wider than 1.0 µm that runs
+alongside another for more than 1.8 µm, so each 1.6 µm strap has a column
+3.6 µm wide. The VSS strap of a pair and the VDD strap east of it stand
+1.0 µm apart, so their two columns join into one opening 6.2 µm wide.
+
+The next table gives the M9 openings of the abstract that ``make views``
+built from layout run 24, as ``make check-abstract`` read them from the LEF.
+Each opening runs from y = 0 to 157.14 µm.
+
+=========== ====== ====================== ====================== ========
+Pairs       Count  First opening, x       Last opening, x        Pitch
+=========== ====== ====================== ====================== ========
+West edge   1      1.16 to 7.36 µm
+Mesh        28     12.448 to 18.648 µm    252.208 to 258.408 µm  8.88 µm
+East edge   1      262.596 to 268.796 µm
+=========== ====== ====================== ====================== ========
+
+Between two mesh openings M9 stays blocked over 2.68 µm. The blocked strips
+beside the edge pairs are 5.088 µm wide in the west and 4.188 µm in the east,
+and those along the die's west and east edges 1.16 µm and 1.96 µm.
+
+The chip joins the block by an M9 strap of its own over each of the 60
+straps, 1.6 µm wide and on the same centre, which crosses the block's south
+edge, its north edge or both inside the column. Such a strap keeps the kit's
+1.0 µm from the blockage on either side and from the other net's strap of the
+pair, and it lies on the block's strap from y = 2.151 to 154.989 µm, where
+the two join along their whole length. Over the 2.151 µm between each die
+edge and the end of the block's strap it crosses the empty column. A chip
+strap wider than 1.6 µm, or off the block's centre, comes closer to the
+blockage than the kit allows. The chip's M9 straps at other positions stop at
+the block's edge. Straps on the Pad layer cannot take the place of the
+chip's M9 straps, because Pad straps over the VSS and VDD straps of a pair,
+whose centres are 2.6 µm apart, keep the Pad layer's 2.0 µm spacing only if
+they are at most 0.6 µm wide. No chip-level layout has joined the straps in this
+way yet, so the openings rest on the kit's rules alone.
+
+``make check-abstract`` fails on an abstract where an M9 blockage reaches
+into the column of a supply pin, where M9 is open outside the columns, or
+where M1 to M8 leave part of the outline open. It takes the spacing from the
+kit's technology LEF for each strap's width and length, and it judges the
+supply pins only, because every signal pin lies under the blockage of M1 to
+M8. On the abstract built from layout run 24 it found no overlap. On release
+1.1's abstract, which blocked M9 over the whole outline, it found 60, one for
+each strap.
+
+7.3 IR drop
 -----------
 
 The static IR analysis takes the power of the workload run at SS, with full
@@ -294,22 +348,25 @@ it, and writes a ``SHA256SUMS`` file beside them. ``make signoff`` builds them
 too. The views read nothing outside the block's checkout and the kit. The next
 table lists them.
 
-========================= ===================================================================
-File                      Contents
-========================= ===================================================================
-gmp_port.odb              Routed database of the layout tool
-gmp_port.def              The same routed design as DEF, for tools that read no database
-gmp_port.gds              Routed layout, macros as references without geometry
-gmp_port.lef              Abstract with outline, pins and blockages on M1 to M9
-gmp_port_slow.lib         Timing view at SS, 0.63 V, 100 °C, functional mode
-gmp_port_typical.lib      Timing view at TT, 0.70 V, 25 °C, functional mode
-gmp_port_fast.lib         Timing view at FF, 0.77 V, 0 °C, functional mode
-gmp_port.v                Routed netlist with scan chains, without fill and tap cells
-gmp_port.spef             Parasitics extracted from the routed layout
-gmp_port_func.sdc         Constraints of the functional mode
-gmp_port_shift.sdc        Constraints of the scan shift mode
-gmp_port_pins.rpt         Pin map by group, edge and layer
-========================= ===================================================================
+========================== =========================================================================
+File                       Contents
+========================== =========================================================================
+gmp_port.odb               Routed database of the layout tool
+gmp_port.def               The same routed design as DEF, for tools that read no database
+gmp_port.gds               Routed layout, macros as references without geometry
+gmp_port.lef               Abstract with outline and pins, M1 to M8 blocked, M9 open over the straps
+gmp_port_slow.lib          Timing view at SS, 0.63 V, 100 °C, functional mode
+gmp_port_typical.lib       Timing view at TT, 0.70 V, 25 °C, functional mode
+gmp_port_fast.lib          Timing view at FF, 0.77 V, 0 °C, functional mode
+gmp_port_shift_slow.lib    Timing view at SS, 0.63 V, 100 °C, scan shift mode
+gmp_port_shift_typical.lib Timing view at TT, 0.70 V, 25 °C, scan shift mode
+gmp_port_shift_fast.lib    Timing view at FF, 0.77 V, 0 °C, scan shift mode
+gmp_port.v                 Routed netlist with scan chains, without fill and tap cells
+gmp_port.spef              Parasitics extracted from the routed layout
+gmp_port_func.sdc          Constraints of the functional mode
+gmp_port_shift.sdc         Constraints of the scan shift mode
+gmp_port_pins.rpt          Pin map by group, edge and layer
+========================== =========================================================================
 
 The netlist is the one that ``make equivalence`` proves equal to the RTL,
 with scan_en and test_mode at 0. The sign-off command's rtl and equivalence
@@ -322,27 +379,39 @@ slow library in every set_driving_cell, and the hand-off copy leaves that name
 out, so that the files read at every corner. The build fails if either file
 sources another.
 
-Each timing view is written in a session of its own, with only its corner's
-libraries loaded, because with several corners in one session the fast view
-takes the slow clock-to-output and hides hold misses at the top. The views are
-written from the functional constraints without their driving cells, because
-a driving cell on the clock port is counted into every arc of the model and
-makes hold at the top look better than flat timing. The top supplies its own
-drivers. Path exceptions that name a -through or -to point are left out of the
-model, which can only make it tighter. Scan shift has no timing view, and is
-timed at the top from the shift constraints on the netlist and SPEF.
+The block has a timing view for each corner in each mode. Each is written
+in a session of its own, with only its corner's libraries loaded, because with
+several corners in one session the fast view takes the slow clock-to-output
+and hides hold misses at the top. The views are written from the hand-off
+constraints of their mode without the driving cells, because a driving cell
+on the clock port is counted into every arc of the model and makes hold at the
+top look better than flat timing. The top supplies its own drivers. Path
+exceptions that name a -through or -to point are left out of the functional
+model, which can only make it tighter. The shift constraints hold no such
+exception.
+
+The functional views keep the file names of release 1.1, and the scan shift
+views add ``shift`` to them. The library name inside each view is its file
+name without the extension, such as gmp_port_shift_slow. The shift
+constraints hold test_mode and scan_en at 1 and clk_tx and clk_rx at 0, so
+clk_scan is the only clock of the shift views, every arc is timed on it, and
+those four pins carry no arc. The chip must hold them at these values while
+the chains shift. After writing each view the build reads it back in the open
+timer and fails on a view that does not read, or whose library is not named
+after its file. In the views built from layout run 24 all six read back with
+796 ports, and each shift view holds 1,559 arcs, all timed on clk_scan.
 
 8.2 Estimates in the timing views
 ---------------------------------
 
 The store and state macros are the kit's fakeram views, which have a typical
 timing view only. It serves at every corner with a derate of 0.90 early and
-1.10 late. The figures of the Liberty views that rest on it are estimates, and
-each view's header says so. They are the clock-tree path figures, because the
-trees also drive the macros' clock pins, whose load comes from the typical
-view, and the cell area, which includes the macros. No port arc rests on a
-macro, because every port path starts or ends at a register, which the view
-script checks for each port at each corner.
+1.10 late. The figures of the Liberty views that rest on it are estimates, in
+both modes, and each view's header says so. They are the clock-tree path
+figures, because the trees also drive the macros' clock pins, whose load comes
+from the typical view, and the cell area, which includes the macros. No port
+arc rests on a macro, because every port path starts or ends at a register,
+which the view script checks for each port at each corner and mode.
 
 9. Hold
 =======
@@ -408,7 +477,7 @@ and are estimates until the chip's memories replace them:
 * every timing path that starts or ends at a macro pin, at every corner, with
   the 10% derate above, in the block's sign-off and in its hold report,
 * the clock-tree path figures and the area of the block's Liberty views,
-* the macro power and therefore the IR drop of section 7.2,
+* the macro power and therefore the IR drop of section 7.3,
 * the GDS, which refers to the macros by name without their geometry, and
   the layout checks, which take the macros as black boxes at their LEF pins.
 
