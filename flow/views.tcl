@@ -142,7 +142,7 @@ if {$corner ne "slow" || $mode ne "func"} {
 }
 
 # Every layer in use is blocked over the whole block, so chip signals are
-# routed around it and reach only the pins.
+# routed around it and reach only the pins. M9 is opened below.
 set written $work_dir/abstract.lef
 write_abstract_lef -bloat_occupied_layers $written
 
@@ -150,10 +150,11 @@ write_abstract_lef -bloat_occupied_layers $written
 # Supply columns on M9
 # ------------------------------------------------------------------------------
 
-# The straps stop at the core edge, inside the die, so an opening over the pins
-# alone would stop the chip's own M9 straps at the block's edge. M9 is opened in a
-# column over each strap from the south edge to the north edge, the strap's
-# width plus the kit's spacing for that width and length on each side.
+# The straps stop at the core edge, inside the die, so an opening over the
+# pins alone would stop the chip's own M9 straps at the block's edge. M9 is
+# opened in a column over each strap from the south edge to the north edge,
+# the strap's width plus the kit's spacing for that width and length on each
+# side.
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set die       [$block getDieArea]
