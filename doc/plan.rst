@@ -871,3 +871,288 @@ outline stay as released. Placement and the clock tree are built again. The
 sign-off configuration compares the result with release 1.0 in its frozen
 table, and every target of this specification is measured again on the new
 layout. Release 1.0 stays buildable from its release commit.
+
+15. Release 1.2
+===============
+
+15.1 Cause
+----------
+
+Release 1.1 could not be made as a patch on the released layout. Its change
+of 4,496 cells did not route in the read pointer logic of the southeast,
+where the south region runs at about 72% (gmp_port Layout Runs, section 17),
+and the block holds no spare cells, so a fault found after the base layers
+are fixed could not be mended in metal alone. Chip integration also needs two
+views that release 1.1 lacks: an abstract whose supply pins the chip's grid
+can reach, and timing views of the scan-shift mode.
+
+Release 1.2 adds spare cells, a correct abstract and the shift-mode timing
+views, and changes no function. Its RTL, reference model and testbench are
+those of release 1.1, and nothing changes at the ports, in the registers or
+in the targets of this specification. The release exists for the one after
+it, which is to mend a fault in metal only on release 1.2's layout, with a
+frozen table that keeps release 1.2's base layers. The change was reviewed
+against the requirements, this specification and release 1.1 as it landed,
+and rows 47 to 53 of the gmp_port Design Review hold the findings.
+
+15.2 Sources
+------------
+
+Release 1.1 was kept as patches on the sources of release 1.0. In release 1.2
+the patches are folded into ``rtl/``, ``model/`` and ``tb/``: each file that
+they touch is applied and committed, the reference model included, because the
+testbench calls functions that the patch changed there. The next patch
+therefore applies to the release's own sources.
+
+Three files that the build still reads move out of ``eco/`` to where they
+belong. Release 1.0's pin extract is now ``flow/release_1_0_pins.def``, the
+pin source that keeps the pins and pin order of releases 1.0 and 1.1. The
+recorded figures of the release bases are ``runs/release_1_0.expected`` and
+``runs/release_1_1.expected``, and the design description is ``design.json``
+at the top of the repository. ``eco/`` then holds only the next change, and
+no patch is pending.
+
+Synthesis of ``rtl/`` with release 1.1's script must give release 1.1's
+netlist byte for byte. ``make release-1.1-check`` shows the rebuilt release
+1.1 layout to be layout run 24 and compares the two synthesized netlists.
+Equivalence proves the routed layout of release 1.2 against the RTL in
+``rtl/``. Releases 1.0 and 1.1 stay buildable: ``make release-1.0-layout`` and
+``make release-1.1-layout`` extract the commits whose messages say "Release
+1.0" and "Release 1.1" into separate folders and build them there by the rules
+of their commits.
+
+15.3 Spare cells
+----------------
+
+Spare cells are added in groups after global placement and before the clock
+trees, to about 1% of the standard-cell area. A group holds the kinds that
+small fixes use, all of them cells of the kit, as the next table gives. The
+budget takes the smallest cell of each kind in the kit, counted in sites of
+0.054 µm on rows of 0.27 µm, and the last column gives the count in the layout
+of release 1.2.
+
+=================== ================== ==================== ====================== ====================
+Kind                Cell               Per group            Sites in a group       In the layout
+=================== ================== ==================== ====================== ====================
+Inverter            @@CELL_INVERTER@@  2                    6                      @@COUNT_INVERTER@@
+Buffer              @@CELL_BUFFER@@    2                    10                     @@COUNT_BUFFER@@
+Two-input NAND      @@CELL_NAND2@@     2                    8                      @@COUNT_NAND2@@
+Two-input NOR       @@CELL_NOR2@@      2                    8                      @@COUNT_NOR2@@
+Two-input XOR       @@CELL_XOR2@@      1                    9                      @@COUNT_XOR2@@
+AOI22               @@CELL_AOI22@@     1                    6                      @@COUNT_AOI22@@
+OAI22               @@CELL_OAI22@@     1                    6                      @@COUNT_OAI22@@
+Tie-high            TIEHIx1            1                    3                      @@COUNT_TIEHI@@
+Tie-low             TIELOx1            1                    3                      @@COUNT_TIELO@@
+Flop, rising edge   DFFHQNx1           2 (1 in a channel)   40 (20 in a channel)   @@COUNT_DFFHQN@@
+Flop, falling edge  DFFLQNx1           0 (1 in a channel)   0 (20 in a channel)    @@COUNT_DFFLQN@@
+Group                                  15                   99 (5.35 µm)           @@SPARE_COUNT@@
+=================== ================== ==================== ====================== ====================
+
+A group of 99 sites is 1.443 µm². The spares are cells of the kit's
+@@SPARE_VT@@ library. Buffers are taken from the kit's buffers and not from
+its HB delay cells, which the hold-buffer share counts wherever they stand.
+
+The inputs of the gates and the D inputs of the flops are tied to the group's
+two tie cells, and the outputs are left open. A group has 24 such inputs of
+about 0.5 fF each, about 12 fF for its two tie cells. The gates are
+dont_touch, so that repair neither removes them, since they drive nothing, nor
+resizes them. A fix later connects a spare by metal alone, cutting its inputs
+from the tie cells.
+
+15.4 Placement of the spares
+----------------------------
+
+The south region is 266.4 µm wide and 84.8 µm deep (section 10.3). A grid of
+about 16 µm over it has 17 columns of 15.67 µm and 6 rows of 14.13 µm, which
+gives 102 points, each at the centre of its cell of the grid. No point of the
+region lies farther than √(7.84² + 7.07²) = 10.6 µm from a grid point, and a
+spare of a given kind lies at most 2.7 µm along the row from its group's
+centre. A logic cell therefore has a spare of each kind within 13.2 µm,
+against the rule of 15 µm in a straight line. On a grid of 20 µm the same sum
+gives 16.8 µm, over the rule (gmp_port Design Review, row 48). A grid point
+that falls on one of the five south macros or its halo puts its group on the
+nearest free site outside the halo.
+
+The grid is denser in the read pointer logic of the southeast, where the
+patch of release 1.1 failed to route. There a group is added midway between
+each pair of neighbouring points east-west, which halves the pitch to about
+7.8 µm. A fix in that logic is likely to touch many tributaries at once, and
+a spare farther away would add wire where routing is hardest.
+
+Each store channel is 17.2 µm wide (section 10.1) and about 67.5 µm tall, the
+band's 68.01 µm less the macro halo. It holds three groups, at a sixth, a half
+and five sixths of its height and centred east-west. The groups are then
+22.5 µm apart, and no point of the channel lies more than 11.25 µm north or
+south and 8.6 µm east or west of a group's centre, 14.2 µm in all. One group at
+mid-height would leave the ends of the channel about 34 µm from a spare. With
+14.2 µm to the centre, less than 1 µm is left for the spread of the group
+itself. The channel groups are therefore placed as compact blocks of four
+rows, 1.35 µm long, whose cells lie within 0.9 µm of the group's centre. A
+logic cell in a corner of the channel midway between two groups can then lie
+up to 15.0 µm from the farthest kind of the group. The rule is at its limit
+there, and the spare report judges the cells as placed.
+
+Each channel group lies inside the fence of the slice whose macro it stands
+beside, and joins that slice's channel fence group, so that detailed
+placement keeps it there and the floorplan check accepts it as store logic
+(gmp_port Design Review, row 51). In a column whose two macros belong to
+different slices, the middle group stands just inside one of the two fences.
+Placement keeps routing room beside each group, judged from the congestion
+map of the global route after placement, and a group moved for room must
+still meet the distance rule.
+
+The 102 groups of the south grid and the 30 of the channels make 132, and the
+read pointer logic of the southeast adds @@GROUPS_SOUTHEAST@@. At 1.443 µm² a
+group, 132 groups take 190.5 µm², which is 1.07% of the 17,811 µm² of standard
+cells of layout run 24, against 178 µm² for 1%. The next table gives the
+spares of the layout by region, with the clocks of their flops. Each group
+holds the mix of the table in section 15.3, and the count of a kind in a
+region is its count per group times the region's groups.
+
+===================================== ================ ============================ ============================
+Region                                Flop clocks      Groups                       Area (µm²)
+===================================== ================ ============================ ============================
+Receive logic, southwest              clk_rx           @@GROUPS_RECEIVE@@           @@AREA_RECEIVE@@
+Configuration logic, south centre     clk_cfg          @@GROUPS_CONFIGURATION@@     @@AREA_CONFIGURATION@@
+Transmit logic, southeast             clk_tx           @@GROUPS_TRANSMIT@@          @@AREA_TRANSMIT@@
+Added in the read pointer logic       clk_tx           @@GROUPS_SOUTHEAST@@         @@AREA_SOUTHEAST@@
+Store channels                        clk_rx, clk_tx   30                           @@AREA_CHANNELS@@
+Total                                                  @@SPARE_GROUPS@@             @@SPARE_AREA@@
+===================================== ================ ============================ ============================
+
+The groups added in the read pointer logic are also counted in the row of the
+transmit logic. The total area is @@SPARE_AREA_SHARE@@ of the standard-cell
+area of release 1.2's layout.
+
+15.5 Spare flops
+----------------
+
+Spare flops are non-scan flops, DFFHQNx1 and, where a falling-edge register is
+needed, DFFLQNx1. They stay out of the 16 chains, and the floorplan check's
+scan-flop count and scan-enable rule, the chains and the shift simulation are
+those of release 1.1 (gmp_port Design Review, row 53). A fix that uses a spare
+flop lists it as unscanned. With D tied, a spare flop only reloads its
+constant at each clk_scan edge in shift mode.
+
+The flops are not dont_touch, because a dont_touch flop stops the tree
+builder, and each is clocked by the domain of its region: clk_rx in the
+receive logic, clk_tx in the transmit logic and clk_cfg in the configuration
+logic. The trees balance them with the other sinks, and in shift mode they
+take clk_scan through the clock muxes as the other registers do. The south
+groups hold two DFFHQNx1 each.
+
+The store channels run on three edges: the macro input registers on the
+falling edge of clk_rx, the write unit on the rising edge of clk_rx and the
+read data registers on the rising edge of clk_tx. A register before a macro
+input cannot be made from a rising-edge spare. Its hold at FF would be about
+35 − 55 − 8 − 10 = −38 ps, from a clock-to-output of 35 ps, the macro's hold
+of 55 ps with derate, 8 ps of uncertainty and 10 ps of skew (section 12.2),
+and the buffers that would mend it cannot be added in metal (gmp_port Design
+Review, row 52). A falling-edge register launches half a period earlier and
+keeps the 316 ps of margin of section 12.2. Each channel group therefore
+holds a DFFLQNx1 on clk_rx, and a DFFHQNx1 on clk_tx in the two end groups
+and on clk_rx in the middle group. A channel then holds three falling-edge
+flops on clk_rx, one rising-edge flop on clk_rx and two on clk_tx, and the
+ten channels 30, 10 and 20.
+
+15.6 Spare report
+-----------------
+
+A short script, the spare report, lists the spares by kind, region and
+channel, with each flop's kind and clock. On release 1.2's layout it fails
+where a logic cell has no spare of some kind within 15 µm in a straight line
+between cell centres, where a channel lacks its falling-edge flop on clk_rx
+or its rising-edge flop on clk_tx, and where a spare input is not tied or a
+spare output is connected. A logic cell is any placed standard cell other
+than spares, tap, fill and decap cells. The report is seen to fail once on a
+bad DEF in ``tests/cases/``.
+
+On the layout of a later metal-only ECO the distance rule cannot hold. A used
+spare becomes logic, and the nearest free spare of that kind for its
+neighbours then lies a pitch away, beyond 15 µm. The release that the spares
+exist for would then fail the report (gmp_port Design Review, row 49). In its
+ECO mode the report therefore compares the layout with release 1.2's. It fails
+where a spare that no fix uses has changed kind, place or tie-off, and it
+gives the distance coverage, the share of logic cells with a spare of each
+kind within 15 µm, as a figure without judging it. The ECO mode is seen to
+fail once on a moved spare and once on an untied one.
+
+15.7 Counting
+-------------
+
+Spare cells are placed cells and count in placement, utilization, power, IR
+drop, and the hold-buffer and SLVT shares. They are not in the synthesized
+netlist, and the synthesized cell count and the check of the registers that
+nothing reads, which reads that netlist, count without them.
+
+With the figures of layout run 24, the 190.5 µm² of 132 groups raise the
+utilization of the core from 62.3% to about 62.8% and that of the south region
+by about 0.7 points, and lower the hold-buffer share from 2.42% to about 2.39%
+(431.1 µm² of 18,001.5 µm²). The groups of the read pointer logic add to these
+figures. About 2,000 spare cells, 15 a group, join the 118,390 placed cells,
+so the SLVT share falls slightly unless the spares are SLVT cells. The power
+of the spares is their leakage and the clock pins of the spare flops, and the
+workload run's power and the IR analysis include it.
+
+15.8 Abstract and shift-mode views
+----------------------------------
+
+The M9 straps, which are the block's supply pins, end 2.15 µm inside the die,
+at y = 2.151 to 154.989 µm of 157.14 µm. With M9 open only over each pin, a
+chip M9 strap on the same centre meets the obstruction at the block's edge and
+must stop there. The block's strap then joins nothing. Vias from the kit's Pad
+layer do not fit either, because the VDD and VSS centres of a pair are 2.6 µm
+apart and the Pad layer needs 2.0 µm of spacing (gmp_port Design Review, row
+47).
+
+The abstract of release 1.2 therefore blocks M1 to M8 over the whole outline,
+and M9 everywhere except a column over each supply strap that runs from the
+die's south edge to its north edge. A column is the strap's width plus the
+kit's spacing for that width on each side, 1.6 + 2 × 1.0 = 3.6 µm, where
+1.0 µm is the M9 spacing of the kit's technology LEF for wires 1.0 µm wide or
+more that run side by side for 1.8 µm or more. A chip M9 strap of the same
+width on the same centre then crosses the block's edge and lies on the
+block's strap along its whole length. The columns of a VDD and VSS pair,
+2.6 µm apart, join into one opening 6.2 µm wide, and M9 stays blocked over
+the 2.68 µm between pairs at the regular pitch of 8.88 µm. Signal pins stay
+under the block-wide obstruction of M1 to M8, as the layout tool writes it.
+
+The abstract script (``make check-abstract``) fails on an abstract where an M9
+obstruction overlaps the column of a supply pin anywhere between the die's
+south and north edges. It judges the supply pins only, because the obstruction
+of M1 to M8 covers all signal pins by design (gmp_port Design Review, row 53).
+It is seen to fail once on a bad LEF in ``tests/cases/``.
+
+Release 1.2 adds Liberty views of the scan-shift mode at SS, TT and FF to the
+three functional ones. They are written from the shift-mode constraints, one
+corner in a session as the functional views are. In shift mode clk_scan is the
+only clock (section 8.2) and times all arcs of these views, and the chip holds
+test_mode and scan_en at 1 while the chains shift. Figures that rest on the
+macros' typical-only views are estimates, as in the functional views.
+
+15.9 Layout
+-----------
+
+Release 1.2 is laid out by the release's own stages in the outline fixed at
+the first freeze, with release 1.1's floorplan, macros, grid and fences, and
+with the signal pins of ``flow/release_1_0_pins.def``, which are those of
+releases 1.0 and 1.1. The spares go in after global placement, so placement
+and the clock trees are built again around them, and the result is a new
+layout and not a patch on release 1.1's.
+
+The sign-off configuration compares the layout with release 1.1's, rebuilt
+from its release commit and shown to be layout run 24, in a frozen table that
+keeps ports, pins, pin order and outline. Each target of this specification is
+measured again on the new layout, and release 1.2 is signed off on a clean
+run. The checks that release 1.2 adds are listed below.
+
+====================================== ========================================================
+Check                                  Fails on
+====================================== ========================================================
+Spare report                           A logic cell without a spare of each kind within 15 µm,
+                                       a channel without its two flops, an untied spare
+Spare report, ECO mode                 An unused spare moved, changed in kind or untied
+Abstract script                        An M9 obstruction over a supply column
+Synthesized netlist against 1.1        Any byte that differs from release 1.1's netlist
+Frozen table against release 1.1       A change of ports, pins, pin order or outline
+====================================== ========================================================
