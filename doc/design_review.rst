@@ -29,7 +29,9 @@ release 1.1 change (gmp_port Specification, section 14) given the
 requirements, the plan and the changed sections, and row 40 was found when
 the change was built. Rows 41 to 44 come from a second review of the written
 rules of release 1.1, given the same documents, and rows 45 and 46 from the
-bench runs of the changed RTL.
+bench runs of the changed RTL. Rows 47 to 53 come from a review of the
+release 1.2 change (gmp_port Specification, section 15) given the
+requirements, the plan and release 1.1 as it landed.
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +544,96 @@ bench runs of the changed RTL.
      - No discard on a tested fill above 16.
      - test=alignment, resets_alone, run startup
      - Passed (bench of release 1.1, test=alignment and resets_alone)
+   * - 47
+     - The M9 supply straps end 2.15 µm inside the die (y = 2.151 to
+       154.989 µm of 157.14 µm). With M9 open in the abstract only over each
+       pin, a chip M9 strap on the same centre meets the obstruction at the
+       block's edge and must stop there, so the block's strap joins nothing.
+       Vias from the Pad layer do not fit either, since the VDD and VSS
+       centres are 2.6 µm apart and the Pad layer needs 2.0 µm of spacing.
+       The draft also took 0.04 µm for the spacing of M9, whose wide-metal
+       spacing is 1.0 µm.
+     - Serious
+     - The abstract opens M9 in a column over each supply strap from the
+       die's south edge to its north edge, the strap's width plus 1.0 µm on
+       each side (gmp_port Specification, section 15.8).
+     - Abstract script (make check-abstract) on the released LEF, every
+       supply column free of M9 obstruction from edge to edge; failing on a
+       bad LEF in tests/cases
+     - Open (runs of release 1.2 pending)
+   * - 48
+     - A store channel is about 68 µm tall and 15 µm of logic wide, so with
+       one group at mid-height a cell at its north end is 34 µm from a
+       spare. On a grid of 20 µm the centre of a square is 14.1 µm from its
+       groups, plus up to 2.6 µm along a group of 5.3 µm, 16.7 µm in all,
+       over the rule of 15 µm.
+     - Serious
+     - A grid of about 16 µm over the south region (about 100 groups) and
+       three groups in each channel, about 130 groups and 190 µm², 1.1% of
+       the cell area.
+     - Spare report on release 1.2's layout, every logic cell within 15 µm
+       of a spare of each kind, by region; failing on a bad DEF in
+       tests/cases
+     - Open (runs of release 1.2 pending)
+   * - 49
+     - On the next release's metal-only ECO a used spare becomes logic, and
+       the nearest free spare of that kind for its neighbours lies one pitch
+       away, beyond 15 µm. The sign-off of the release that the spares exist
+       for would then fail the spare report.
+     - Serious
+     - The distance rule holds on release 1.2's layout. On an ECO layout the
+       report checks that every unused spare is unchanged in kind, place and
+       tie-off, and gives the distance coverage as a figure.
+     - Spare report in its ECO mode, failing on a moved and on an untied
+       spare
+     - Open (runs of release 1.2 pending)
+   * - 50
+     - The testbench patch also changes the reference model
+       (model/gmp_model_pkg.sv, arrivals_between and three other functions
+       that the bench calls), and the build reads three more files in eco/:
+       release 1.0's pin extract, the recorded figures of the release 1.0
+       base and the design description. Folding only rtl/ and tb/ breaks the
+       bench, emptying eco/ stops the build, and without the pin extract the
+       pin placer's pins differ from release 1.1's and the frozen pins and
+       pin order checks fail.
+     - Serious
+     - Every file that the patches touch is folded, model/ included. The
+       three files move out of eco/ to flow/, runs/ and the top of the
+       repository, where the build still reads them.
+     - CI and the clean sign-off run on the folded sources, synthesized
+       netlist equal to release 1.1's (make release-1.1-check), frozen pins
+       and pin order against release 1.1
+     - Open (runs of release 1.2 pending)
+   * - 51
+     - The channels are exclusive fences and only buffers and inverters are
+       claimed for them, so detailed placement moves the spare NAND, NOR,
+       XOR, AOI22, OAI22, tie and flop cells out, or the floorplan check
+       fails them as foreign cells.
+     - Moderate
+     - The channel spares join their slice's channel fence group.
+     - Floorplan check with the channel spares in place, spare report by
+       channel
+     - Open (runs of release 1.2 pending)
+   * - 52
+     - Channel logic runs on the falling edge of clk_rx (macro input
+       registers), the rising edge of clk_rx and the rising edge of clk_tx.
+       A fix that needs a register before a macro input gets only a
+       rising-edge spare, whose hold at FF is about 35 − 55 − 8 − 10 =
+       −38 ps, and the buffers that would mend it cannot be added in metal.
+     - Moderate
+     - Each channel holds falling-edge flops on clk_rx and rising-edge flops
+       on clk_tx (gmp_port Specification, section 15.5).
+     - Spare report, flop kind and clock by channel
+     - Open (runs of release 1.2 pending)
+   * - 53
+     - A scan-flop spare left out of the chains fails the floorplan check's
+       scan-flop count and scan-enable rule, and the shift simulation stops
+       on it. The abstract's block-wide obstruction of M1 to M8 also covers
+       every signal pin, so an abstract check on all pins fails a correct
+       LEF.
+     - Moderate
+     - Spare flops are non-scan (DFFHQNx1, DFFLQNx1), out of the chains,
+       with D tied. The abstract script judges the supply pins only.
+     - Floorplan check and scan shift simulation unchanged on release 1.2,
+       abstract script on the released LEF
+     - Open (runs of release 1.2 pending)
