@@ -15,7 +15,7 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $flow_dir/4_place.odb
+read_db $flow_dir/4_spares.odb
 read_sdc -mode func constraints/gmp_port_func.sdc
 source $platform_dir/setRC.tcl
 

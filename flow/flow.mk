@@ -26,7 +26,7 @@ flow-synth:      $(FLOW_DIR)/synth.v
 flow-floorplan:  $(FLOW_DIR)/1_floorplan.odb
 flow-power-grid: $(FLOW_DIR)/2_power_grid.odb
 flow-scan:       $(FLOW_DIR)/3_scan.odb
-flow-place:      $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/placed.png
+flow-place:      $(FLOW_DIR)/4_spares.odb $(FLOW_DIR)/placed.png $(FLOW_DIR)/spares.png
 flow-cts:        $(FLOW_DIR)/5_cts.odb
 flow-global-route: $(FLOW_DIR)/6_global_route.odb
 flow-route:      $(FLOW_DIR)/8_eco_route.odb
@@ -67,6 +67,17 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/placed.def &: $(FLOW_DIR)/3_scan.odb flow/pl
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(READ_LAYOUT) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
+# Spare groups join the placed design before the clock tree, so that the tree
+# builder takes the spare flops as sinks.
+$(FLOW_DIR)/4_spares.odb $(FLOW_DIR)/spares.def &: $(FLOW_DIR)/4_place.odb flow/spares.tcl $(FLOW_COMMON)
+	$(LAYOUT) flow/spares.tcl > $(FLOW_DIR)/logs/spares.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/spares.log; exit 1)
+
+# Spare groups in the highlight colour, which needs the viewer.
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/spares.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPEN_TOOL) -gui flow/picture.tcl > $(FLOW_DIR)/logs/spares_picture.log 2>&1
+	@test -s $@ || { echo "FAIL  no picture $@"; exit 1; }
+
 # Clock tree, routing and finish run on more threads than the early stages.
 ROUTE_THREADS ?= 8
 CLOCK_SCRIPTS  = flow/clock_tree.tcl flow/reports.tcl flow/report_clocks.tcl
@@ -80,7 +91,7 @@ define report_clocks
 endef
 
 $(FLOW_DIR)/5_cts.odb: private FLOW_THREADS = $(ROUTE_THREADS)
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(CLOCK_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_spares.odb flow/cts.tcl $(CLOCK_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON)
 	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/logs/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/cts.log; exit 1)
 	$(call report_clocks,5_cts,placement)
 
@@ -177,10 +188,10 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.rpt: $(HANDOF
 # Checks
 # ------------------------------------------------------------------------------
 
-flow-check: $(FLOW_DIR)/placed.def
+flow-check: $(FLOW_DIR)/spares.def
 	CHECK_DEF=$< $(READ_LAYOUT) scripts/check_floorplan.tcl
 
-flow-early: $(FLOW_DIR)/placed.def
+flow-early: $(FLOW_DIR)/spares.def
 	signoff run signoff/$(DESIGN_TOP).toml --early $<
 
 flow-clean:
