@@ -242,15 +242,28 @@ puts [format "spares: south grid %d x %d at %.2f x %.2f um, %d points on macros 
 # gets a group in the middle of every grid square that it fills to a fifth.
 set read_pointer_pattern {^u_transmit_side\.read_pointer\.}
 set read_pointer_share   0.2
-foreach inst [$block getInsts] {
-    if {![regexp $read_pointer_pattern [$inst getName]]} continue
+
+# Grid square between four points that holds a cell's centre, as column,row.
+proc square_of {inst} {
+    global core pitch_x pitch_y
     set box [$inst getBBox]
     set column [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / double([dbu $pitch_x]) - 0.5)}]
     set row    [expr {int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / double([dbu $pitch_y]) - 0.5)}]
-    if {![info exists read_pointer_area($column,$row)]} {
-        set read_pointer_area($column,$row) 0.0
+    return $column,$row
+}
+
+proc cell_area {inst} {
+    set box [$inst getBBox]
+    expr {[um [$box getDX]] * [um [$box getDY]]}
+}
+
+foreach inst [$block getInsts] {
+    if {![regexp $read_pointer_pattern [$inst getName]]} continue
+    set key [square_of $inst]
+    if {![info exists read_pointer_area($key)]} {
+        set read_pointer_area($key) 0.0
     }
-    set read_pointer_area($column,$row) [expr {$read_pointer_area($column,$row) + [um [$box getDX]] * [um [$box getDY]]}]
+    set read_pointer_area($key) [expr {$read_pointer_area($key) + [cell_area $inst]}]
 }
 set dense 0
 set read_pointer_squares {}
@@ -269,14 +282,11 @@ puts "spares: $dense groups added in the read pointer logic"
 
 # Utilization and extent of those squares, before and after the spares.
 proc read_pointer_use {} {
-    global block core pitch_x pitch_y read_pointer_squares
+    global block pitch_x pitch_y read_pointer_squares
     set used 0.0
     foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set column [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / double([dbu $pitch_x]) - 0.5)}]
-        set row    [expr {int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / double([dbu $pitch_y]) - 0.5)}]
-        if {"$column,$row" in $read_pointer_squares} {
-            set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+        if {[square_of $inst] in $read_pointer_squares} {
+            set used [expr {$used + [cell_area $inst]}]
         }
     }
     expr {100 * $used / ([llength $read_pointer_squares] * $pitch_x * $pitch_y)}
@@ -314,6 +324,20 @@ foreach edge $column_edges {
     if {![llength $xs]} {
         error "spares: no store logic in channel column $column"
     }
+
+    # The clock tree hangs each macro clock pin on a buffer in the channel,
+    # west of the pin, so the pins count as store logic here.
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![regexp $store_pattern [$inst getName]]} continue
+        if {[[$inst getBBox] xMin] < $x1 || [[$inst getBBox] xMin] > $x1 + [dbu [expr {2 * $macro_halo_x}]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+            lassign [$iterm getAvgXY] found px py
+            if {$found} {
+                lappend ys $py
+            }
+        }
+    }
     set x      [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set bottom [tcl::mathfunc::min {*}$ys]
     set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom}]
@@ -333,11 +357,14 @@ foreach edge $column_edges {
     }
 }
 
-# Logic cells of the south region left farther than this from every group
-# point get a group of their own, at the farthest first. The margin to the
-# 15 um rule leaves room for the length of a group.
-set fill_reach  12.5
-set fill_bucket [dbu 16.0]
+# Places of the south region left farther than this from every group point
+# get a group of their own, the farthest first. They are taken on a lattice
+# of 2 um outside the macros, so that cells that repair adds later are
+# covered too. The margin to the 15 um rule leaves room for the length of a
+# group.
+set fill_reach   12.0
+set fill_step    [dbu 2.0]
+set fill_bucket  [dbu 16.0]
 
 proc fill_key {x y} {
     global fill_bucket
@@ -360,21 +387,29 @@ proc point_distance {x y} {
     return $nearest
 }
 
+proc in_macro {x y} {
+    global keepouts
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach entry $groups {
     lassign $entry region group x y
     lappend fill_points([fill_key $x $y]) [list $x $y]
 }
 set uncovered {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$inst getGroup] ne "NULL"} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y >= $band_bottom} continue
-    set distance [point_distance $x $y]
-    if {$distance > [dbu $fill_reach]} {
-        lappend uncovered [list $distance $x $y]
+for {set y [$core yMin]} {$y < $band_bottom} {incr y $fill_step} {
+    for {set x [$core xMin]} {$x < [$core xMax]} {incr x $fill_step} {
+        if {[in_macro $x $y]} continue
+        set distance [point_distance $x $y]
+        if {$distance > [dbu $fill_reach]} {
+            lappend uncovered [list $distance $x $y]
+        }
     }
 }
 set filled 0
@@ -386,7 +421,7 @@ foreach entry [lsort -real -decreasing -index 0 $uncovered] {
     lappend fill_points([fill_key $gx $gy]) [list $gx $gy]
     incr filled
 }
-puts "spares: [llength $uncovered] south cells beyond $fill_reach um of the grid, $filled groups added for them"
+puts "spares: [llength $uncovered] south places beyond $fill_reach um of the grid, $filled groups added for them"
 
 # ------------------------------------------------------------------------------
 # Cells
@@ -505,6 +540,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement
 
+# Later stages legalize again around their new buffers, which moved a quarter
+# of the spares by up to 3 um and took some cells beyond the reach. Spares are
+# locked from here on, also for a metal-only change.
+foreach inst $spares {
+    $inst setPlacementStatus LOCKED
+}
+
 proc displacement {inst start} {
     lassign [$inst getLocation] x y
     lassign $start x0 y0
@@ -521,41 +563,43 @@ set design_max   [tcl::mathfunc::max 0 {*}$design_moves]
 # Report
 # ------------------------------------------------------------------------------
 
-set cell_area  0.0
-set spare_area 0.0
+set standard_area 0.0
+set spare_area    0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [regexp {^TAPCELL} [$master getName]]} continue
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set cell_area [expr {$cell_area + $area}]
+    set standard_area [expr {$standard_area + [cell_area $inst]}]
     if {[string match spare_* [$inst getName]]} {
-        set spare_area [expr {$spare_area + $area}]
+        set spare_area [expr {$spare_area + [cell_area $inst]}]
         regexp {^spare_([a-z0-9]+)_[a-z0-9]+_([a-z0-9]+)_\d+$} [$inst getName] -> region kind
         dict incr kind_count $kind
         dict incr region_count($region) $kind
     }
 }
 
-set report [open $flow_dir/spares.rpt w]
-puts $report [format "Spare groups    %d (south %d, channels %d)" [llength $groups] $south_count [expr {[llength $groups] - $south_count}]]
-puts $report [format "Spare cells     %d, %.1f um2, %.2f%% of %.0f um2 of standard cells (taps left out)" \
-    [llength $spares] $spare_area [expr {100 * $spare_area / ($cell_area - $spare_area)}] [expr {$cell_area - $spare_area}]]
-puts $report [format "South grid      %d x %d, pitch %.2f x %.2f um, %d read pointer groups" \
-    $grid_columns $grid_rows $pitch_x $pitch_y $dense]
-puts $report [format "Read pointers   %d squares within %s, utilization %.1f%% before and %.1f%% after" \
+set lines {}
+lappend lines [format "Spare groups    %d (south %d, channels %d)" [llength $groups] $south_count [expr {[llength $groups] - $south_count}]]
+lappend lines [format "Spare cells     %d, %.1f um2, %.2f%% of %.0f um2 of standard cells (taps left out)" \
+    [llength $spares] $spare_area [expr {100 * $spare_area / ($standard_area - $spare_area)}] [expr {$standard_area - $spare_area}]]
+lappend lines [format "South grid      %d x %d, pitch %.2f x %.2f um, %d points dropped, %d read pointer groups, %d filled" \
+    $grid_columns $grid_rows $pitch_x $pitch_y $dropped $dense $filled]
+lappend lines [format "Read pointers   %d squares within %s, utilization %.1f%% before and %.1f%% after" \
     [llength $read_pointer_squares] $read_pointer_extent $read_pointer_before [read_pointer_use]]
-puts $report [format "Legalization    spares moved up to %.2f um (mean %.2f), %d design cells up to %.2f um" \
+lappend lines [format "Legalization    spares moved up to %.2f um (mean %.2f), %d design cells up to %.2f um" \
     $spare_max $spare_mean $design_moved $design_max]
-puts $report ""
+lappend lines ""
 set kinds [dict keys $kind_count]
-puts $report [format "%-10s %s %6s" region [join [lmap kind $kinds { format %6s $kind }] ""] total]
+lappend lines [format "%-10s %s %6s" region [join [lmap kind $kinds { format %6s $kind }] ""] total]
 foreach region [lsort [array names region_count]] {
     set counts [lmap kind $kinds { expr {[dict exists $region_count($region) $kind] ? [dict get $region_count($region) $kind] : 0} }]
-    puts $report [format "%-10s %s %6d" $region [join [lmap count $counts { format %6d $count }] ""] [::tcl::mathop::+ {*}$counts]]
+    lappend lines [format "%-10s %s %6d" $region [join [lmap count $counts { format %6d $count }] ""] [::tcl::mathop::+ {*}$counts]]
 }
-puts $report [format "%-10s %s %6d" total [join [lmap kind $kinds { format %6d [dict get $kind_count $kind] }] ""] [llength $spares]]
+lappend lines [format "%-10s %s %6d" total [join [lmap kind $kinds { format %6d [dict get $kind_count $kind] }] ""] [llength $spares]]
+
+set report [open $flow_dir/spares.rpt w]
+puts $report [join $lines \n]
 close $report
-puts [exec cat $flow_dir/spares.rpt]
+puts [join $lines \n]
 
 write_db  $flow_dir/4_spares.odb
 write_def $flow_dir/spares.def
