@@ -37,11 +37,16 @@ UNREAD_LIBERTY   = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) 
 UNREAD_ALLOWED   =
 UNREAD_CHECK     = python3 scripts/unread_registers.py $(addprefix --allow ,$(UNREAD_ALLOWED))
 
+# Spare cells of the layout. SPARE_BASE names the DEF of the release that
+# placed them, for a metal-only change made on it.
+SPARE_BASE      ?=
+SPARE_REPORT     = python3 scripts/spare_report.py $(addprefix --lef ,$(STREAM_LEFS))
+
 .PHONY: check-own check-own-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
-        check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers
+        check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers check-spares
 
 check-own: check-utilization check-hold-share check-vt-share check-clock-tree check-hold-report \
-           check-scan-shift check-four-state check-decision-latency check-unread-registers
+           check-scan-shift check-four-state check-decision-latency check-unread-registers check-spares
 
 # ------------------------------------------------------------------------------
 # Layout databases
@@ -142,6 +147,9 @@ check-decision-latency:
 check-unread-registers:
 	$(call run_check,unread_registers,$(UNREAD_CHECK) $(UNREAD_NETLIST) $(UNREAD_LIBERTY))
 
+check-spares:
+	$(call run_check,spare_report,$(SPARE_REPORT) $(CHECK_LAYOUT) $(if $(SPARE_BASE),--base $(SPARE_BASE)))
+
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
@@ -188,5 +196,11 @@ check-own-faults:
 	    HANDOFF_DIR=$(CHECK_DIR)/faults/handoff -o $(CHECK_DIR)/faults/flow/final_func.sdc,sources another file)
 	$(call expect_failure,decision_latency,python3 scripts/decision_latency.py tests/cases/decision_unbounded.sv,gmp_port_own:decision_latency)
 	$(call expect_failure,unread_registers,$(UNREAD_CHECK) tests/cases/unread_registers.v $(UNREAD_LIBERTY),gmp_port_own:unread_registers)
+	$(call expect_failure,spare_missing,$(SPARE_REPORT) tests/cases/missing.def,missing input)
+	$(call expect_failure,spare_reach,$(SPARE_REPORT) tests/cases/spare_far_nand.def,gmp_port_own:spare_distance_nand2)
+	$(call expect_failure,spare_eco_moved,$(SPARE_REPORT) tests/cases/spare_eco_moved.def \
+	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*nor2_0 .moved)
+	$(call expect_failure,spare_eco_untied,$(SPARE_REPORT) tests/cases/spare_eco_untied.def \
+	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*xor2_0 .untied)
 	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_base_wrong.expected \
 	    $(RELEASE_BASE_FLOW)/final.def $(RELEASE_BASE_FLOW)/final_slack.rpt,not layout run 22)
