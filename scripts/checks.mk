@@ -42,11 +42,17 @@ UNREAD_CHECK     = python3 scripts/unread_registers.py $(addprefix --allow ,$(UN
 CHECK_ABSTRACT ?= $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# Spare cells of the layout. SPARE_BASE names the DEF of the release that
+# placed them, for a metal-only change made on it.
+SPARE_BASE      ?=
+SPARE_REPORT     = python3 scripts/spare_report.py $(addprefix --lef ,$(STREAM_LEFS))
+
 .PHONY: check-own check-own-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
-        check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract
+        check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract \
+        check-spares
 
 check-own: check-utilization check-hold-share check-vt-share check-clock-tree check-hold-report \
-           check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract
+           check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract check-spares
 
 # ------------------------------------------------------------------------------
 # Layout databases
@@ -150,6 +156,9 @@ check-unread-registers:
 check-abstract:
 	$(call run_check,abstract,python3 scripts/check_abstract.py $(CHECK_ABSTRACT) $(TECH_LEF))
 
+check-spares:
+	$(call run_check,spare_report,$(SPARE_REPORT) $(CHECK_LAYOUT) $(if $(SPARE_BASE),--base $(SPARE_BASE)))
+
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
@@ -200,5 +209,11 @@ check-own-faults:
 	$(call expect_failure,abstract_unparsed,python3 scripts/check_abstract.py tests/cases/truncated_abstract.lef $(TECH_LEF),ends inside a statement)
 	$(call expect_failure,liberty_name,CHECK_LIBERTY=tests/cases/wrong_library.lib CHECK_LIBRARY=gmp_port_shift_slow \
 	    $(FAULT_RUN) scripts/check_liberty.tcl,FAIL  library gmp_port_slow)
+	$(call expect_failure,spare_missing,$(SPARE_REPORT) tests/cases/missing.def,missing input)
+	$(call expect_failure,spare_reach,$(SPARE_REPORT) tests/cases/spare_far_nand.def,gmp_port_own:spare_distance_nand2)
+	$(call expect_failure,spare_eco_moved,$(SPARE_REPORT) tests/cases/spare_eco_moved.def \
+	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*nor2_0 .moved)
+	$(call expect_failure,spare_eco_untied,$(SPARE_REPORT) tests/cases/spare_eco_untied.def \
+	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*xor2_0 .untied)
 	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_base_wrong.expected \
 	    $(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_1_FLOW)/final_slack.rpt,not layout run 24)
