@@ -87,13 +87,23 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40.0
 set clock_max_slew 50.0
 
+# Leaf clusters are bounded in sinks and span. Left open, the tree builder
+# chose between leaves of about 32 and of up to 64 sinks on small netlist
+# changes, and with the larger ones clk_rx lost a level and its far branches
+# came 20 ps late. The span keeps a lone sink, such as a lockup latch below a
+# channel or a spare flop, off a distant leaf.
+set clock_cluster_size     32
+set clock_cluster_diameter 45.0
+
 set fences [lift_channel_fences]
-clock_tree_synthesis -root_buf      $clock_root_buffer \
-                     -buf_list      $clock_buffers \
+clock_tree_synthesis -root_buf                     $clock_root_buffer \
+                     -buf_list                     $clock_buffers \
                      -no_inverters \
-                     -apply_ndr     none \
-                     -max_skew      $clock_max_skew \
-                     -max_slew      $clock_max_slew
+                     -apply_ndr                    none \
+                     -max_skew                     $clock_max_skew \
+                     -max_slew                     $clock_max_slew \
+                     -sink_clustering_size         $clock_cluster_size \
+                     -sink_clustering_max_diameter $clock_cluster_diameter
 
 $divider_clock connect [$tx_root_pin getNet]
 
