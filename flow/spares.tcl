@@ -281,10 +281,11 @@ foreach key [lsort [array names read_pointer_area]] {
 puts "spares: $dense groups added in the read pointer logic"
 
 # Utilization and extent of those squares, before and after the spares.
-proc read_pointer_use {} {
+proc read_pointer_use {{with_spares 1}} {
     global block pitch_x pitch_y read_pointer_squares
     set used 0.0
     foreach inst [$block getInsts] {
+        if {!$with_spares && [string match spare_* [$inst getName]]} continue
         if {[square_of $inst] in $read_pointer_squares} {
             set used [expr {$used + [cell_area $inst]}]
         }
@@ -583,8 +584,8 @@ lappend lines [format "Spare cells     %d, %.1f um2, %.2f%% of %.0f um2 of stand
     [llength $spares] $spare_area [expr {100 * $spare_area / ($standard_area - $spare_area)}] [expr {$standard_area - $spare_area}]]
 lappend lines [format "South grid      %d x %d, pitch %.2f x %.2f um, %d points dropped, %d read pointer groups, %d filled" \
     $grid_columns $grid_rows $pitch_x $pitch_y $dropped $dense $filled]
-lappend lines [format "Read pointers   %d squares within %s, utilization %.1f%% before and %.1f%% after" \
-    [llength $read_pointer_squares] $read_pointer_extent $read_pointer_before [read_pointer_use]]
+lappend lines [format "Read pointers   %d squares within %s, utilization %.1f%% before, %.1f%% after, %.1f%% of it logic" \
+    [llength $read_pointer_squares] $read_pointer_extent $read_pointer_before [read_pointer_use] [read_pointer_use 0]]
 lappend lines [format "Legalization    spares moved up to %.2f um (mean %.2f), %d design cells up to %.2f um" \
     $spare_max $spare_mean $design_moved $design_max]
 lappend lines ""
