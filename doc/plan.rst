@@ -926,103 +926,99 @@ of their commits.
 
 Spare cells are added in groups after global placement and before the clock
 trees, to about 1% of the standard-cell area. A group holds the kinds that
-small fixes use, all of them cells of the kit, as the next table gives. The
-budget takes the smallest cell of each kind in the kit, counted in sites of
-0.054 µm on rows of 0.27 µm, and the last column gives the count in the layout
-of release 1.2.
+small fixes use, all of them cells of the kit's RVT library, the flavour of
+four in five placed cells, so that a fix gets the delays that its neighbours
+were timed with and the SLVT share does not grow. The smallest drives
+(``*xp*``) are left out, because the flow bars them for routability. The next
+table gives a group's cells and their count in the layout of release 1.2
+(layout run 25).
 
-=================== ================== ==================== ====================== ====================
-Kind                Cell               Per group            Sites in a group       In the layout
-=================== ================== ==================== ====================== ====================
-Inverter            @@CELL_INVERTER@@  2                    6                      @@COUNT_INVERTER@@
-Buffer              @@CELL_BUFFER@@    2                    10                     @@COUNT_BUFFER@@
-Two-input NAND      @@CELL_NAND2@@     2                    8                      @@COUNT_NAND2@@
-Two-input NOR       @@CELL_NOR2@@      2                    8                      @@COUNT_NOR2@@
-Two-input XOR       @@CELL_XOR2@@      1                    9                      @@COUNT_XOR2@@
-AOI22               @@CELL_AOI22@@     1                    6                      @@COUNT_AOI22@@
-OAI22               @@CELL_OAI22@@     1                    6                      @@COUNT_OAI22@@
-Tie-high            TIEHIx1            1                    3                      @@COUNT_TIEHI@@
-Tie-low             TIELOx1            1                    3                      @@COUNT_TIELO@@
-Flop, rising edge   DFFHQNx1           2 (1 in a channel)   40 (20 in a channel)   @@COUNT_DFFHQN@@
-Flop, falling edge  DFFLQNx1           0 (1 in a channel)   0 (20 in a channel)    @@COUNT_DFFLQN@@
-Group                                  15                   99 (5.35 µm)           @@SPARE_COUNT@@
-=================== ================== ==================== ====================== ====================
+=================== ================== ===================== ====================
+Kind                Cell               Per group             In the layout
+=================== ================== ===================== ====================
+Inverter            INVx1              2                     280
+Buffer              BUFx2              2                     280
+Two-input NAND      NAND2x1            2                     280
+Two-input NOR       NOR2x1             2                     280
+Two-input XOR       XOR2x2             1                     140
+AOI22               AOI22x1            1                     140
+OAI22               OAI22x1            1                     140
+Tie-high            TIEHIx1            1                     140
+Tie-low             TIELOx1            1                     140
+Flop, rising edge   DFFHQNx1           1                     140
+Flop, falling edge  DFFLQNx1           1 in a channel        30
+Group               14 (15 in a channel)                     1,990
+=================== ======================================== ====================
 
-A group of 99 sites is 1.443 µm². The spares are cells of the kit's
-@@SPARE_VT@@ library. Buffers are taken from the kit's buffers and not from
-its HB delay cells, which the hold-buffer share counts wherever they stand.
+A south group takes 1.414 µm² and a channel group 1.706 µm². XOR2x2 is used
+because it is narrower than XOR2x1. Buffers are taken from the kit's buffers
+and not from its HB delay cells, which the hold-buffer share counts wherever
+they stand.
 
-The inputs of the gates and the D inputs of the flops are tied to the group's
-two tie cells, and the outputs are left open. A group has 24 such inputs of
-about 0.5 fF each, about 12 fF for its two tie cells. The gates are
-dont_touch, so that repair neither removes them, since they drive nothing, nor
+The inputs of the NAND gates are tied to the group's tie-high cell, and the
+inputs of every other gate and the D inputs of the flops to its tie-low cell,
+so that a fix can use a gate with only some of its inputs. The outputs are
+left open. A group has at most 27 tied inputs of about 0.5 fF, about 14 fF on
+its two tie cells. The gates, the tie cells and the tie nets are dont_touch,
+so that repair neither removes the gates, since they drive nothing, nor
 resizes them. A fix later connects a spare by metal alone, cutting its inputs
-from the tie cells.
+from the tie nets.
 
 15.4 Placement of the spares
 ----------------------------
 
 The south region is 266.4 µm wide and 84.8 µm deep (section 10.3). A grid of
-about 16 µm over it has 17 columns of 15.67 µm and 6 rows of 14.13 µm, which
-gives 102 points, each at the centre of its cell of the grid. No point of the
-region lies farther than √(7.84² + 7.07²) = 10.6 µm from a grid point, and a
-spare of a given kind lies at most 2.7 µm along the row from its group's
-centre. A logic cell therefore has a spare of each kind within 13.2 µm,
-against the rule of 15 µm in a straight line. On a grid of 20 µm the same sum
-gives 16.8 µm, over the rule (gmp_port Design Review, row 48). A grid point
-that falls on one of the five south macros or its halo puts its group on the
-nearest free site outside the halo.
+17 columns of 15.67 µm and 5 rows of 16.96 µm covers it, starting half a pitch
+in from the core's southwest corner, so that each of the 85 points stands at
+the centre of its cell of the grid. No point of the region lies farther than
+√(7.84² + 8.48²) = 11.5 µm from a grid point, and a group's cells start in
+three rows about 1.8 µm long around its point. A logic cell therefore has a
+spare of each kind within about 12.5 µm, against the rule of 15 µm in a
+straight line. On a grid of 20 µm the same sum gives 16.8 µm, over the rule
+(gmp_port Design Review, row 48). The 8 grid points that fall on a south
+macro or its halo are dropped.
 
-The grid is denser in the read pointer logic of the southeast, where the
-patch of release 1.1 failed to route. There a group is added midway between
-each pair of neighbouring points east-west, which halves the pitch to about
-7.8 µm. A fix in that logic is likely to touch many tributaries at once, and
-a spare farther away would add wire where routing is hardest.
+The grid is denser in the read pointer logic, where the patch of release 1.1
+failed to route. Every square of the grid that this logic fills to a fifth or
+more gets a group at its centre as well. In the placement of release 1.2 the
+logic lies in 13 squares between x = 104.0 and 182.4 µm, east of the
+configuration logic, and these take 13 groups, so the pitch there is about
+11 µm. A fix in that logic is likely to touch many tributaries at once, and a
+spare farther away would add wire where routing is hardest. The places of the
+south region that are still farther than 12 µm from a group, along the
+macros and the edges, are then taken on a lattice of 2 µm, the farthest first,
+and each gets a group, 20 in all. The margin of 3 µm to the rule covers the
+length of a group and the cells that repair adds later.
 
-Each store channel is 17.2 µm wide (section 10.1) and about 67.5 µm tall, the
-band's 68.01 µm less the macro halo. It holds three groups, at a sixth, a half
-and five sixths of its height and centred east-west. The groups are then
-22.5 µm apart, and no point of the channel lies more than 11.25 µm north or
-south and 8.6 µm east or west of a group's centre, 14.2 µm in all. One group at
-mid-height would leave the ends of the channel about 34 µm from a spare. With
-14.2 µm to the centre, less than 1 µm is left for the spread of the group
-itself. The channel groups are therefore placed as compact blocks of four
-rows, 1.35 µm long, whose cells lie within 0.9 µm of the group's centre. A
-logic cell in a corner of the channel midway between two groups can then lie
-up to 15.0 µm from the farthest kind of the group. The rule is at its limit
-there, and the spare report judges the cells as placed.
+Each store channel is 17.2 µm wide (section 10.1) and about 67.5 µm tall. Its
+column holds three groups, at a sixth, a half and five sixths of the height of
+its store logic, the macro clock buffers included, and across the middle of
+that logic. One group at mid-height would leave the ends of the channel about
+34 µm from a spare. Each channel group joins the fence group of the slice
+whose channel holds it, so that detailed placement keeps it there and the
+floorplan check accepts it as store logic (gmp_port Design Review, row 51).
 
-Each channel group lies inside the fence of the slice whose macro it stands
-beside, and joins that slice's channel fence group, so that detailed
-placement keeps it there and the floorplan check accepts it as store logic
-(gmp_port Design Review, row 51). In a column whose two macros belong to
-different slices, the middle group stands just inside one of the two fences.
-Placement keeps routing room beside each group, judged from the congestion
-map of the global route after placement, and a group moved for room must
-still meet the distance rule.
+The groups are legalized with the design's cells left in place unless a spare
+needs their sites, and are then locked, so that later legalization around
+new buffers cannot move them out of reach. The region of a south group is
+the domain of most registers in a window of 24 µm around it. The next table
+gives the spares of layout run 25 by region, with the clocks of their flops.
 
-The 102 groups of the south grid and the 30 of the channels make 132, and the
-read pointer logic of the southeast adds @@GROUPS_SOUTHEAST@@. At 1.443 µm² a
-group, 132 groups take 190.5 µm², which is 1.07% of the 17,811 µm² of standard
-cells of layout run 24, against 178 µm² for 1%. The next table gives the
-spares of the layout by region, with the clocks of their flops. Each group
-holds the mix of the table in section 15.3, and the count of a kind in a
-region is its count per group times the region's groups.
+===================================== ================ ========== ============
+Region                                Flop clocks      Groups     Area (µm²)
+===================================== ================ ========== ============
+Receive logic, southwest              clk_rx           40         56.6
+Configuration logic, south centre     clk_cfg          8          11.3
+Transmit logic, south centre and east clk_tx           62         87.7
+Store channels                        clk_rx, clk_tx   30         51.2
+Total                                                  140        206.7
+===================================== ================ ========== ============
 
-===================================== ================ ============================ ============================
-Region                                Flop clocks      Groups                       Area (µm²)
-===================================== ================ ============================ ============================
-Receive logic, southwest              clk_rx           @@GROUPS_RECEIVE@@           @@AREA_RECEIVE@@
-Configuration logic, south centre     clk_cfg          @@GROUPS_CONFIGURATION@@     @@AREA_CONFIGURATION@@
-Transmit logic, southeast             clk_tx           @@GROUPS_TRANSMIT@@          @@AREA_TRANSMIT@@
-Added in the read pointer logic       clk_tx           @@GROUPS_SOUTHEAST@@         @@AREA_SOUTHEAST@@
-Store channels                        clk_rx, clk_tx   30                           @@AREA_CHANNELS@@
-Total                                                  @@SPARE_GROUPS@@             @@SPARE_AREA@@
-===================================== ================ ============================ ============================
-
-The groups added in the read pointer logic are also counted in the row of the
-transmit logic. The total area is @@SPARE_AREA_SHARE@@ of the standard-cell
-area of release 1.2's layout.
+The 13 groups of the read pointer logic are counted in the transmit logic.
+The total is 1.16% of the other standard-cell area of release 1.2's layout,
+over the 1% planned, because of the 20 groups along the macros and edges that
+the distance rule needs. On layout run 25 the farthest logic cell from a spare
+of some kind is 14.0 µm away in a channel and 13.0 µm in the south region.
 
 15.5 Spare flops
 ----------------
@@ -1035,11 +1031,12 @@ flop lists it as unscanned. With D tied, a spare flop only reloads its
 constant at each clk_scan edge in shift mode.
 
 The flops are not dont_touch, because a dont_touch flop stops the tree
-builder, and each is clocked by the domain of its region: clk_rx in the
-receive logic, clk_tx in the transmit logic and clk_cfg in the configuration
-logic. The trees balance them with the other sinks, and in shift mode they
-take clk_scan through the clock muxes as the other registers do. The south
-groups hold two DFFHQNx1 each.
+builder. Each takes the output of its domain's clock mux, the net that the
+domain's registers take before the tree, so the tree builder balances it with
+the other sinks, and in shift mode it takes clk_scan through the mux as the
+other registers do. A south flop is clocked by the domain of its region:
+clk_rx in the receive logic, clk_tx in the transmit logic and clk_cfg in the
+configuration logic.
 
 The store channels run on three edges: the macro input registers on the
 falling edge of clk_rx, the write unit on the rising edge of clk_rx and the
@@ -1049,11 +1046,8 @@ input cannot be made from a rising-edge spare. Its hold at FF would be about
 of 55 ps with derate, 8 ps of uncertainty and 10 ps of skew (section 12.2),
 and the buffers that would mend it cannot be added in metal (gmp_port Design
 Review, row 52). A falling-edge register launches half a period earlier and
-keeps the 316 ps of margin of section 12.2. Each channel group therefore
-holds a DFFLQNx1 on clk_rx, and a DFFHQNx1 on clk_tx in the two end groups
-and on clk_rx in the middle group. A channel then holds three falling-edge
-flops on clk_rx, one rising-edge flop on clk_rx and two on clk_tx, and the
-ten channels 30, 10 and 20.
+keeps the margin of section 12.2. Each channel group therefore holds a
+DFFLQNx1 on clk_rx and a DFFHQNx1 on clk_tx, three of each in a channel.
 
 15.6 Spare report
 -----------------
@@ -1083,16 +1077,10 @@ fail once on a moved spare and once on an untied one.
 Spare cells are placed cells and count in placement, utilization, power, IR
 drop, and the hold-buffer and SLVT shares. They are not in the synthesized
 netlist, and the synthesized cell count and the check of the registers that
-nothing reads, which reads that netlist, count without them.
-
-With the figures of layout run 24, the 190.5 µm² of 132 groups raise the
-utilization of the core from 62.3% to about 62.8% and that of the south region
-by about 0.7 points, and lower the hold-buffer share from 2.42% to about 2.39%
-(431.1 µm² of 18,001.5 µm²). The groups of the read pointer logic add to these
-figures. About 2,000 spare cells, 15 a group, join the 118,390 placed cells,
-so the SLVT share falls slightly unless the spares are SLVT cells. The power
-of the spares is their leakage and the clock pins of the spare flops, and the
-workload run's power and the IR analysis include it.
+nothing reads, which reads that netlist, count without them. The 206.7 µm²
+of spares raise the utilization of the south region by about 0.9 points, and
+the power of the spares is their leakage and the clock pins of the spare
+flops, which the workload run's power and the IR analysis include.
 
 15.8 Abstract and shift-mode views
 ----------------------------------
