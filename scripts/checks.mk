@@ -49,7 +49,7 @@ SPARE_REPORT     = python3 scripts/spare_report.py $(addprefix --lef ,$(STREAM_L
 
 .PHONY: check-own check-own-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
         check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract \
-        check-spares
+        check-spares congestion-spares
 
 check-own: check-utilization check-hold-share check-vt-share check-clock-tree check-hold-report \
            check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract check-spares
@@ -158,6 +158,28 @@ check-abstract:
 
 check-spares:
 	$(call run_check,spare_report,$(SPARE_REPORT) $(CHECK_LAYOUT) $(if $(SPARE_BASE),--base $(SPARE_BASE)))
+
+# ------------------------------------------------------------------------------
+# Congestion of the spare placement
+# ------------------------------------------------------------------------------
+
+# Global-route congestion maps of release 1.1's placement and of the placement
+# with spares, before the clock tree, over the die, the read pointer squares
+# of the spare stage and a box around each group. A report, not a check.
+CONGESTION_DIR  = $(CHECK_DIR)/congestion
+CONGESTION_BASE = $(RELEASE_1_1_FLOW)/placed.def
+CONGESTION_MAP  = FLOW_DIR=$(CONGESTION_DIR) QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) $(OPEN_TOOL) -gui
+
+congestion-spares: $(FLOW_DIR)/spares.def $(RELEASE_1_1_FILES)
+	@mkdir -p $(CONGESTION_DIR)
+	CONGESTION_DEF=$(CONGESTION_BASE) CONGESTION_MAP=$(CONGESTION_DIR)/base.csv $(CONGESTION_MAP) \
+	    scripts/congestion_map.tcl > $(CONGESTION_DIR)/base.log 2>&1
+	CONGESTION_DEF=$(FLOW_DIR)/spares.def CONGESTION_MAP=$(CONGESTION_DIR)/spares.csv $(CONGESTION_MAP) \
+	    scripts/congestion_map.tcl > $(CONGESTION_DIR)/spares.log 2>&1
+	python3 scripts/congestion_compare.py $(CONGESTION_DIR)/base.csv $(CONGESTION_DIR)/spares.csv $(FLOW_DIR)/spares.def \
+	    --area $$(sed -n 's/^Read pointers .* x \([0-9.]*\) to \([0-9.]*\) um, y \([0-9.]*\) to \([0-9.]*\) um.*/\1 \3 \2 \4/p' \
+	    $(FLOW_DIR)/spares.rpt) > $(CONGESTION_DIR)/congestion.rpt
+	@cat $(CONGESTION_DIR)/congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Bad inputs
