@@ -142,8 +142,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
 	    STREAM_CELL_GDS="$(STREAM_CELLS)" klayout -b -r flow/stream_gds.py > $(FLOW_DIR)/logs/stream_gds.log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/logs/stream_gds.log; exit 1)
 
+# The spare groups stand out in the routed picture too.
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/routed_picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ $(READ_LAYOUT) flow/routed_picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPEN_TOOL) -gui flow/routed_picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+	@test -s $@ || { echo "FAIL  no picture $@"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off views
