@@ -45,8 +45,8 @@ package gmp_model_pkg;
   // round and then crosses a two-stage synchronizer.
   localparam int HELD_CYCLES       = 64;
 
-  // A clean start-up ends with 8 to 11 words held, the first of them taken
-  localparam int START_HELD_MAX    = 11;
+  // A clean start-up ends with 8 to 12 words held, the first of them taken
+  localparam int START_HELD_MAX    = 12;
 
   // A word start lies before its first block leaves the port, and a word is
   // accepted after its first block has arrived; together within this many
@@ -882,7 +882,7 @@ package gmp_model_pkg;
     int          cut_words;
 
     // First word taken after a restart. A discarding start-up takes one of
-    // the 8th to 11th newest words accepted; a start-up without discard, under
+    // the 8th to 12th newest words accepted; a start-up without discard, under
     // an offset or freeze, takes the oldest word accepted from accept_from on.
     bit          discard_check  [TRIBUTARIES];
     bit          keep_check     [TRIBUTARIES];

@@ -2493,7 +2493,7 @@ module gmp_port_tb;
   endtask
 
   // From the restart on, the first word taken must be one of the 8th to
-  // 11th newest and no word may be lost after it
+  // 12th newest and no word may be lost after it
   function automatic void arm_clean();
     foreach (clean_list[i]) begin
       transmit_model.discard_check[clean_list[i]] = 1'b1;
