@@ -90,7 +90,7 @@
       "+test=alignment+registers+staging",
       "+test=drift",
       "+test=resets_minimum+resets_alone +verilator+rand+reset+2",
-      "+test=startup +rx_ppm=100",
+      "+test=startup +rx_ppm=100 +marker_period=32667",
       "+test=startup +rx_ppm=-100 +whole_first"
     ]
   },

@@ -828,6 +828,7 @@ package gmp_model_pkg;
     gmp_map    pending_map;
     int        switch_multiframe;
     realtime   cycle_ns;
+    realtime   multiframe_ns;
 
     // Stream position of the next valid window
     int      multiframe;
@@ -937,6 +938,7 @@ package gmp_model_pkg;
       impairment_t none;
       source = source_model;
       cycle_ns = period;
+      multiframe_ns = MULTIFRAME_CYCLES * period;
       map = new();
       pending_map = new();
       switch_multiframe = -1;
@@ -1262,7 +1264,7 @@ package gmp_model_pkg;
               restarts[t]++;
             end
             restart_time[t] = $realtime;
-            restart_to[t] = $realtime + MULTIFRAME_CYCLES * cycle_ns;
+            restart_to[t] = $realtime + multiframe_ns;
             startup_time[t] = restart_to[t];
             skip_until[t] = multiframe;
             word_block[t] = 0;
@@ -1603,6 +1605,9 @@ package gmp_model_pkg;
           first_errors++;
           bench_error($sformatf("tributary %0d took word %0d first after its restart, with %0d to %0d newer words arrived by its start; 8 to %0d words held are due",
                                 t, serial, newer_low, newer_high, START_HELD_MAX + held_extra[t]));
+        end else if (held_extra[t] > 0) begin
+          $display("BENCH tributary %0d took word %0d first after a receive gap, with %0d to %0d newer words arrived by its start; 8 to %0d words held are due",
+                   t, serial, newer_low, newer_high, START_HELD_MAX + held_extra[t]);
         end
         held_extra[t] = 0;
       end
@@ -1849,7 +1854,7 @@ package gmp_model_pkg;
       lowest = received_window(t, previous_jc_time[t] < 0.0 ? $realtime : previous_jc_time[t] - margin, cms, cnds, indexes);
 
       // A tributary without an accepted Cm since its restart has a received Cm of 0
-      if ($realtime < restart_time[t] + 3.0 * MULTIFRAME_CYCLES * cycle_ns || cms.size() == 0) begin
+      if ($realtime < restart_time[t] + 3.0 * multiframe_ns || cms.size() == 0) begin
         cms.push_back(0);
         cnds.push_back(0);
         indexes.push_back(-2);

@@ -22,6 +22,7 @@ package gmp_bench_pkg;
   bit      receive_enable     = 1'b0;
   real     receive_rate       = 1.0;
   real     receive_credit     = 0.0;
+  bit      receive_backlog    = 1'b0;
   bit      receive_late_start [SLICES];
   longint  receive_windows    = 0;
 

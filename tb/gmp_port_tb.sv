@@ -257,7 +257,7 @@ module gmp_port_tb;
   endtask
 
   function automatic longint cycles_of(input real multiframes);
-    return longint'(multiframes * MULTIFRAME_CYCLES);
+    return longint'(multiframes * marker_period);
   endfunction
 
   task automatic until_receive_frame(input int frame);
@@ -557,7 +557,7 @@ module gmp_port_tb;
     for (int t = 0; t < TRIBUTARIES; t++) begin
       if (touched[t]) begin
         transmit_model.restart_by(t, $realtime + cycles_ns(500));
-        rebase_after[t] = $realtime + cycles_ns(MULTIFRAME_CYCLES);
+        rebase_after[t] = $realtime + cycles_ns(marker_period);
       end
     end
   endtask
@@ -584,9 +584,10 @@ module gmp_port_tb;
     transmit_held = 1'b1;
     shadow_map.clear();
 
-    // Streams
+    // Streams. Every cycle is valid at the throughput period; with a longer
+    // marker period the receive stream keeps to the transmit multiframe rate.
     if (every_cycle) begin
-      receive_rate = 1.0;
+      receive_rate = real'(MULTIFRAME_CYCLES) / real'(marker_period);
     end else begin
       match_receive_rate();
     end
@@ -2434,6 +2435,16 @@ module gmp_port_tb;
     return ppm;
   endfunction
 
+  // A marker period above the throughput period leaves the transmit side
+  // short of full rate, and the receive stream then keeps to its rate
+  function automatic int startup_period();
+    int period;
+    if (!$value$plusargs("marker_period=%d", period)) begin
+      period = MULTIFRAME_CYCLES;
+    end
+    return period;
+  endfunction
+
   // The kept tributaries take JC frames 2 and 3. After power-on their first
   // decisions then come after their programs are written and before their
   // first words arrive, and until a decision has read a program the
@@ -2637,12 +2648,24 @@ module gmp_port_tb;
     marker_enable = 1'b1;
   endtask
 
-  // A gap in rx_valid in the middle of a start-up. The store may then hold
-  // one word more for every round of the gap when start-up ends.
+  // A gap in rx_valid in the middle of a start-up. Below the full rate the
+  // windows of the gap follow it at the full rate, so the receive side takes
+  // one word more than the transmit side has rounds for every round of the
+  // gap, and the store may hold that many words more when start-up ends. At
+  // a received Cm of 952 a word arrives every round, and the discard of one
+  // word a round never takes the surplus back. The receive side demaps from
+  // the first multiframe start after its reset and accepts the Cm there, so
+  // the stores fill from the second. The gap comes early in that
+  // multiframe, while the transmit side still sends Cm 0.
   localparam int GAP_CYCLES = 128;
 
   task automatic receive_gap(input int list [$]);
-    tx_cycles(MULTIFRAME_CYCLES / 2);
+    int first_filled;
+    first_filled = mapper.multiframe + 2;
+    while (mapper.multiframe < first_filled) begin
+      @(posedge clk_rx);
+    end
+    until_receive_frame(2);
     foreach (list[i]) begin
       transmit_model.held_extra[list[i]] = GAP_CYCLES / ROUND_CYCLES;
       if (!transmit_model.discard_check[list[i]]) begin
@@ -2650,11 +2673,13 @@ module gmp_port_tb;
       end
     end
     @(posedge clk_rx);
+    receive_backlog = receive_rate < 1.0;
     receive_enable = 1'b0;
     repeat (GAP_CYCLES) begin
       @(posedge clk_rx);
     end
     receive_enable = 1'b1;
+    receive_backlog = 1'b0;
   endtask
 
   // A commit of the same map after a transmit reset and before the
@@ -2751,8 +2776,9 @@ module gmp_port_tb;
   // whole one, with clk_rx fast or slow: power-on, a receive reset alone, a
   // transmit reset alone, both resets with late markers, and a map change
   // that removes every old tributary and adds the new ones. The first map
-  // meets the four restarts and the second the map change. The kept pair
-  // is programmed on the one-slot map before its first decision.
+  // meets the four restarts and the second the map change. The receive
+  // reset comes at a received Cm of 952 with a gap in rx_valid. The kept
+  // pair is programmed on the one-slot map before its first decision.
   // Every step checks in one place, because the simulator copies a task
   // into each place that calls it.
   task automatic run_startup();
@@ -2770,8 +2796,11 @@ module gmp_port_tb;
     bit     whole_first;
     bit     keep;
     real    limit;
+    int     planned_cm [TRIBUTARIES];
 
     set_rx_ppm(startup_ppm());
+    marker_period = startup_period();
+    transmit_model.multiframe_ns = cycles_ns(marker_period);
     whole_first = $test$plusargs("whole_first");
     for (int t = 0; t < NARROW_COUNT; t++) begin
       if (t < KEPT_FROZEN) begin
@@ -2821,6 +2850,10 @@ module gmp_port_tb;
           where = {"startup, ", first_size, ", receive reset"};
           until_receive_frame(6);
           expect_clean(first_all, 1'b1, where);
+          foreach (first_all[i]) begin
+            planned_cm[first_all[i]] = mapper.plan_cm[first_all[i]];
+            mapper.plan_cm[first_all[i]] = CM_MAX;
+          end
           receive_reset(minimum_reset_ns());
           foreach (first_all[i]) begin
             own_counts[first_all[i]] = 1'b0;
@@ -2876,6 +2909,11 @@ module gmp_port_tb;
       check_clean(where, limit);
       if (keep) begin
         check_kept({where, ", freeze and offset"}, 3.0);
+      end
+      if (step == 1) begin
+        foreach (first_all[i]) begin
+          mapper.plan_cm[first_all[i]] = planned_cm[first_all[i]];
+        end
       end
     end
   endtask
@@ -3277,6 +3315,7 @@ module gmp_port_tb;
     end
     #(0.001);
     transmit_model.cycle_ns = tx_period_ns;
+    transmit_model.multiframe_ns = cycles_ns(marker_period);
     watchdog_ns = run_length(test_name) * MULTIFRAME_CYCLES * tx_period_ns;
 
     case (test_name)

@@ -33,7 +33,8 @@ module gmp_rx_driver
       @(posedge clock);
       #(DRIVE_DELAY_NS);
 
-      // Rate of valid windows
+      // Rate of valid windows. Windows held back while the stream is stopped
+      // with a backlog go out at the full rate once it runs again.
       send = 1'b0;
       if (receive_enable) begin
         receive_credit += receive_rate;
@@ -41,6 +42,8 @@ module gmp_rx_driver
           receive_credit -= 1.0;
           send = 1'b1;
         end
+      end else if (receive_backlog) begin
+        receive_credit += receive_rate;
       end
 
       if (send) begin
