@@ -2713,36 +2713,94 @@ module gmp_port_tb;
     end
   endtask
 
+  // A commit late in frame 19 of a transmit multiframe. The receive side
+  // takes it at its next start and the transmit side one multiframe later,
+  // so the release and the restart of the touched tributaries come with the
+  // transmit switch, after the receive side has accepted their Cm.
+  task automatic commit_map_late(input gmp_map map);
+    int receive_target;
+    int transmit_target;
+    int position;
+    bit touched [TRIBUTARIES];
+    write_map(map);
+    forever begin
+      position = transmit_model.row * ROW_CYCLES + transmit_model.cycle;
+      if (transmit_model.frame == FRAMES - 1 && position >= LATE_COMMIT_CYCLES && position < LATE_COMMIT_CYCLES + 100) begin
+        break;
+      end
+      tx_cycles(10);
+    end
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 2;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    if (mapper.frame > FRAMES - 3) begin
+      bench_error("bench: late commit came too close to a receive multiframe start");
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      touched[t] = !active_map.same_slots(map, t);
+    end
+    mapper.schedule_map(map, receive_target);
+    transmit_model.schedule_map(map, transmit_target);
+    active_map.copy(map);
+    while (transmit_model.multiframe < transmit_target) begin
+      tx_cycles(100);
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (touched[t]) begin
+        transmit_model.restart_by(t, $realtime + cycles_ns(500));
+        rebase_after[t] = $realtime + cycles_ns(marker_period);
+      end
+    end
+  endtask
+
   // A tributary frozen long enough for a decision to read the freeze
   // leaves the map, the freeze ends while it has no slot, and it returns
-  localparam int RETURNING_TRIBUTARY = 0;
-
-  task automatic freeze_remove_return(input string where);
+  // through a late commit. Its first decision after the release then comes
+  // only at its JC frame, so the tributary with the latest JC frame returns:
+  // a freeze flag left from before its removal would stop the discard for
+  // most of a multiframe while its store fills.
+  task automatic freeze_remove_return(input int list [$], input string where);
     impairment_t setting;
     gmp_map      without;
     gmp_map      with_it;
     int          returning [$];
-    returning.push_back(RETURNING_TRIBUTARY);
+    int          removed;
+    int          t;
+    t = list[0];
+    foreach (list[i]) begin
+      if (active_map.last_slot[list[i]] % SLOTS_PER_SLICE > active_map.last_slot[t] % SLOTS_PER_SLICE) begin
+        t = list[i];
+      end
+    end
+    returning.push_back(t);
     with_it = new();
     with_it.copy(active_map);
     without = new();
     without.copy(active_map);
     for (int g = 0; g < SLOTS; g++) begin
-      if (without.owner[g] == RETURNING_TRIBUTARY) begin
+      if (without.owner[g] == t) begin
         without.owner[g] = -1;
       end
     end
     without.derive();
     setting = '0;
     setting.freeze = 1'b1;
-    write_setting(RETURNING_TRIBUTARY, setting);
+    write_setting(t, setting);
     tx_cycles(MULTIFRAME_CYCLES + 2 * FRAME_CYCLES);
     commit_map(without);
+    removed = transmit_model.multiframe;
     setting = '0;
-    write_setting(RETURNING_TRIBUTARY, setting);
+    write_setting(t, setting);
     expect_clean(returning, 1'b0, where);
     arm_clean();
-    commit_map(with_it);
+
+    // Back once the transmit side no longer holds it
+    while (transmit_model.multiframe == removed) begin
+      tx_cycles(100);
+    end
+    $display("BENCH %s: tributary %0d returns with its JC in frame %0d", where, t, with_it.last_slot[t] % SLOTS_PER_SLICE);
+    commit_map_late(with_it);
   endtask
 
   // Two map changes in a row that touch the whole tributary, the second
@@ -2890,7 +2948,7 @@ module gmp_port_tb;
         end
         6: begin
           where = {"startup, ", second_size, ", returned after a freeze"};
-          freeze_remove_return(where);
+          freeze_remove_return(second_clean, where);
         end
         default: begin
           where = {"startup, ", second_size, ", map change"};
