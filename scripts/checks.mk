@@ -37,7 +37,7 @@ UNREAD_LIBERTY   = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) 
 UNREAD_ALLOWED   =
 UNREAD_CHECK     = python3 scripts/unread_registers.py $(addprefix --allow ,$(UNREAD_ALLOWED))
 
-.PHONY: check-own check-own-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
+.PHONY: check-own check-own-faults check-bench-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
         check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers
 
 check-own: check-utilization check-hold-share check-vt-share check-clock-tree check-hold-report \
@@ -161,7 +161,7 @@ endef
 
 FAULT_RUN = FLOW_DIR=$(FLOW_DIR) timeout $(CHECK_TIMEOUT) env $(READ_LAYOUT)
 
-check-own-faults:
+check-own-faults: check-bench-faults
 	$(call expect_failure,missing_layout,CHECK_LAYOUT=tests/cases/missing.def $(FAULT_RUN) scripts/hold_share.tcl,missing input)
 	$(call expect_failure,missing_tool,$(MAKE) --no-print-directory check-hold-share CHECK_DIR=$(CHECK_DIR)/faults \
 	    CHECK_LAYOUT=tests/cases/slvt_heavy.def OPEN_TOOL=$(CHECK_DIR)/no_such_tool,exit status 127)
@@ -190,3 +190,20 @@ check-own-faults:
 	$(call expect_failure,unread_registers,$(UNREAD_CHECK) tests/cases/unread_registers.v $(UNREAD_LIBERTY),gmp_port_own:unread_registers)
 	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_base_wrong.expected \
 	    $(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_1_FLOW)/final_slack.rpt,not layout run 24)
+
+# Bench cases: the patch goes onto a copy of the sources, where the bench
+# must fail with the named message. startup_flag_kept takes out the clear of
+# the freeze flag at a restart and a receive reset (gmp_port Design Review,
+# row 43). startup_gap_unallowed takes the allowance of a receive gap out of
+# the first-word check, which shows that the catch-up after the gap moves the
+# first word sent beyond 8 to 12 words (row 42).
+BENCH_CASE_DIR = $(CURDIR)/$(CHECK_DIR)/faults/bench
+BENCH_CASE     = sh -c 'dir=$(BENCH_CASE_DIR)/$$0; rm -rf $$dir && mkdir -p $$dir \
+                 && git ls-files | tar -cf - -T - | tar -xf - -C $$dir \
+                 && patch -s -d $$dir -p1 < tests/cases/$$0.patch \
+                 && cd $$dir && signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only design,bench --out build/bench; \
+                 status=$$?; grep -h "^BENCH ERROR" $$dir/build/bench/bench/run.*.log; exit $$status'
+
+check-bench-faults:
+	$(call expect_failure,startup_flag_kept,$(BENCH_CASE) startup_flag_kept,returned after a freeze: OVERFLOWS)
+	$(call expect_failure,startup_gap_unallowed,$(BENCH_CASE) startup_gap_unallowed,first after its restart)
