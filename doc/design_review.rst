@@ -493,9 +493,18 @@ bench runs of the changed RTL.
      - Section 5 of the gmp_port Interface states the range and the
        no-overflow rule under a bound on the receive side's bursts, and how
        far a gap moves the range.
-     - Run startup (gap in rx_valid during start-up, first word within the
-       range that section 5 states for the gap)
-     - Open (the check passes, but the transmit side runs at full rate there, so the catch-up case of the finding is not reproduced)
+     - Run startup at a marker period of 32,667 (receive reset at a
+       received Cm of 952, then a gap of 128 cycles in rx_valid while the
+       stores fill and the transmit side still sends Cm 0, with the windows
+       of the gap sent at the full rate after it). The first word sent must
+       lie within 8 to 16 words, the range that section 5 states for a gap
+       of four rounds, with OVERFLOWS 0. Case startup_gap_unallowed of make
+       check-bench-faults holds the same run to 8 to 12 words.
+     - Passed (bench at commit 39dd41e). The case is reproduced: the first
+       words sent on the ten tributaries lie 12 to 15 words back, and with
+       the gap allowance taken out of the check the run fails with 3 errors.
+       The fix is in the interface alone, so there is no RTL without it to
+       run.
    * - 43
      - A tributary runs with freeze enabled, is removed from the map, freeze
        is turned off and the tributary is added again. Its flag still holds
@@ -504,8 +513,19 @@ bench runs of the changed RTL.
      - Moderate
      - Every store restart of the tributary, and the receive reset, clear
        its flag (gmp_port Specification, section 14.2).
-     - Run startup (tributary added again after a freeze: OVERFLOWS 0)
-     - Open (the check passes, but it also passes on the RTL without the fix, so it does not show the fault)
+     - Run startup with the whole tributary first (returned after a
+       freeze). The tributary with the latest JC frame returns through a
+       commit late in frame 19, so its release comes with the transmit
+       switch, after the receive side has accepted its Cm, and its first
+       decision comes only at its JC frame. OVERFLOWS 0 and byte-exact from
+       the first word sent. Case startup_flag_kept of make
+       check-bench-faults runs it on the RTL without the clear.
+     - Passed (bench at commit 39dd41e). On the RTL whose flag neither a
+       restart nor a receive reset clears, the run fails with 1 error
+       (OVERFLOWS 682 on the returned tributary) and every other run
+       passes. No run shows the clear at a receive reset, because every
+       mapped tributary has a decision before its store fills again from
+       the second receive multiframe after the reset.
    * - 44
      - A tributary still in start-up is touched by a map change. The receive
        side clears its write pointer at its switch while the transmit side
