@@ -257,7 +257,7 @@ module gmp_port_tb;
   endtask
 
   function automatic longint cycles_of(input real multiframes);
-    return longint'(multiframes * MULTIFRAME_CYCLES);
+    return longint'(multiframes * marker_period);
   endfunction
 
   task automatic until_receive_frame(input int frame);
@@ -557,7 +557,7 @@ module gmp_port_tb;
     for (int t = 0; t < TRIBUTARIES; t++) begin
       if (touched[t]) begin
         transmit_model.restart_by(t, $realtime + cycles_ns(500));
-        rebase_after[t] = $realtime + cycles_ns(MULTIFRAME_CYCLES);
+        rebase_after[t] = $realtime + cycles_ns(marker_period);
       end
     end
   endtask
@@ -584,9 +584,10 @@ module gmp_port_tb;
     transmit_held = 1'b1;
     shadow_map.clear();
 
-    // Streams
+    // Streams. Every cycle is valid at the throughput period; with a longer
+    // marker period the receive stream keeps to the transmit multiframe rate.
     if (every_cycle) begin
-      receive_rate = 1.0;
+      receive_rate = real'(MULTIFRAME_CYCLES) / real'(marker_period);
     end else begin
       match_receive_rate();
     end
@@ -2434,6 +2435,16 @@ module gmp_port_tb;
     return ppm;
   endfunction
 
+  // A marker period above the throughput period leaves the transmit side
+  // short of full rate, and the receive stream then keeps to its rate
+  function automatic int startup_period();
+    int period;
+    if (!$value$plusargs("marker_period=%d", period)) begin
+      period = MULTIFRAME_CYCLES;
+    end
+    return period;
+  endfunction
+
   // The kept tributaries take JC frames 2 and 3. After power-on their first
   // decisions then come after their programs are written and before their
   // first words arrive, and until a decision has read a program the
@@ -2493,7 +2504,7 @@ module gmp_port_tb;
   endtask
 
   // From the restart on, the first word taken must be one of the 8th to
-  // 11th newest and no word may be lost after it
+  // 12th newest and no word may be lost after it
   function automatic void arm_clean();
     foreach (clean_list[i]) begin
       transmit_model.discard_check[clean_list[i]] = 1'b1;
@@ -2637,12 +2648,24 @@ module gmp_port_tb;
     marker_enable = 1'b1;
   endtask
 
-  // A gap in rx_valid in the middle of a start-up. The store may then hold
-  // one word more for every round of the gap when start-up ends.
+  // A gap in rx_valid in the middle of a start-up. Below the full rate the
+  // windows of the gap follow it at the full rate, so the receive side takes
+  // one word more than the transmit side has rounds for every round of the
+  // gap, and the store may hold that many words more when start-up ends. At
+  // a received Cm of 952 a word arrives every round, and the discard of one
+  // word a round never takes the surplus back. The receive side demaps from
+  // the first multiframe start after its reset and accepts the Cm there, so
+  // the stores fill from the second. The gap comes early in that
+  // multiframe, while the transmit side still sends Cm 0.
   localparam int GAP_CYCLES = 128;
 
   task automatic receive_gap(input int list [$]);
-    tx_cycles(MULTIFRAME_CYCLES / 2);
+    int first_filled;
+    first_filled = mapper.multiframe + 2;
+    while (mapper.multiframe < first_filled) begin
+      @(posedge clk_rx);
+    end
+    until_receive_frame(2);
     foreach (list[i]) begin
       transmit_model.held_extra[list[i]] = GAP_CYCLES / ROUND_CYCLES;
       if (!transmit_model.discard_check[list[i]]) begin
@@ -2650,11 +2673,13 @@ module gmp_port_tb;
       end
     end
     @(posedge clk_rx);
+    receive_backlog = receive_rate < 1.0;
     receive_enable = 1'b0;
     repeat (GAP_CYCLES) begin
       @(posedge clk_rx);
     end
     receive_enable = 1'b1;
+    receive_backlog = 1'b0;
   endtask
 
   // A commit of the same map after a transmit reset and before the
@@ -2688,36 +2713,94 @@ module gmp_port_tb;
     end
   endtask
 
+  // A commit late in frame 19 of a transmit multiframe. The receive side
+  // takes it at its next start and the transmit side one multiframe later,
+  // so the release and the restart of the touched tributaries come with the
+  // transmit switch, after the receive side has accepted their Cm.
+  task automatic commit_map_late(input gmp_map map);
+    int receive_target;
+    int transmit_target;
+    int position;
+    bit touched [TRIBUTARIES];
+    write_map(map);
+    forever begin
+      position = transmit_model.row * ROW_CYCLES + transmit_model.cycle;
+      if (transmit_model.frame == FRAMES - 1 && position >= LATE_COMMIT_CYCLES && position < LATE_COMMIT_CYCLES + 100) begin
+        break;
+      end
+      tx_cycles(10);
+    end
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 2;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    if (mapper.frame > FRAMES - 3) begin
+      bench_error("bench: late commit came too close to a receive multiframe start");
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      touched[t] = !active_map.same_slots(map, t);
+    end
+    mapper.schedule_map(map, receive_target);
+    transmit_model.schedule_map(map, transmit_target);
+    active_map.copy(map);
+    while (transmit_model.multiframe < transmit_target) begin
+      tx_cycles(100);
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (touched[t]) begin
+        transmit_model.restart_by(t, $realtime + cycles_ns(500));
+        rebase_after[t] = $realtime + cycles_ns(marker_period);
+      end
+    end
+  endtask
+
   // A tributary frozen long enough for a decision to read the freeze
   // leaves the map, the freeze ends while it has no slot, and it returns
-  localparam int RETURNING_TRIBUTARY = 0;
-
-  task automatic freeze_remove_return(input string where);
+  // through a late commit. Its first decision after the release then comes
+  // only at its JC frame, so the tributary with the latest JC frame returns:
+  // a freeze flag left from before its removal would stop the discard for
+  // most of a multiframe while its store fills.
+  task automatic freeze_remove_return(input int list [$], input string where);
     impairment_t setting;
     gmp_map      without;
     gmp_map      with_it;
     int          returning [$];
-    returning.push_back(RETURNING_TRIBUTARY);
+    int          removed;
+    int          t;
+    t = list[0];
+    foreach (list[i]) begin
+      if (active_map.last_slot[list[i]] % SLOTS_PER_SLICE > active_map.last_slot[t] % SLOTS_PER_SLICE) begin
+        t = list[i];
+      end
+    end
+    returning.push_back(t);
     with_it = new();
     with_it.copy(active_map);
     without = new();
     without.copy(active_map);
     for (int g = 0; g < SLOTS; g++) begin
-      if (without.owner[g] == RETURNING_TRIBUTARY) begin
+      if (without.owner[g] == t) begin
         without.owner[g] = -1;
       end
     end
     without.derive();
     setting = '0;
     setting.freeze = 1'b1;
-    write_setting(RETURNING_TRIBUTARY, setting);
+    write_setting(t, setting);
     tx_cycles(MULTIFRAME_CYCLES + 2 * FRAME_CYCLES);
     commit_map(without);
+    removed = transmit_model.multiframe;
     setting = '0;
-    write_setting(RETURNING_TRIBUTARY, setting);
+    write_setting(t, setting);
     expect_clean(returning, 1'b0, where);
     arm_clean();
-    commit_map(with_it);
+
+    // Back once the transmit side no longer holds it
+    while (transmit_model.multiframe == removed) begin
+      tx_cycles(100);
+    end
+    $display("BENCH %s: tributary %0d returns with its JC in frame %0d", where, t, with_it.last_slot[t] % SLOTS_PER_SLICE);
+    commit_map_late(with_it);
   endtask
 
   // Two map changes in a row that touch the whole tributary, the second
@@ -2751,8 +2834,9 @@ module gmp_port_tb;
   // whole one, with clk_rx fast or slow: power-on, a receive reset alone, a
   // transmit reset alone, both resets with late markers, and a map change
   // that removes every old tributary and adds the new ones. The first map
-  // meets the four restarts and the second the map change. The kept pair
-  // is programmed on the one-slot map before its first decision.
+  // meets the four restarts and the second the map change. The receive
+  // reset comes at a received Cm of 952 with a gap in rx_valid. The kept
+  // pair is programmed on the one-slot map before its first decision.
   // Every step checks in one place, because the simulator copies a task
   // into each place that calls it.
   task automatic run_startup();
@@ -2770,8 +2854,11 @@ module gmp_port_tb;
     bit     whole_first;
     bit     keep;
     real    limit;
+    int     planned_cm [TRIBUTARIES];
 
     set_rx_ppm(startup_ppm());
+    marker_period = startup_period();
+    transmit_model.multiframe_ns = cycles_ns(marker_period);
     whole_first = $test$plusargs("whole_first");
     for (int t = 0; t < NARROW_COUNT; t++) begin
       if (t < KEPT_FROZEN) begin
@@ -2821,6 +2908,10 @@ module gmp_port_tb;
           where = {"startup, ", first_size, ", receive reset"};
           until_receive_frame(6);
           expect_clean(first_all, 1'b1, where);
+          foreach (first_all[i]) begin
+            planned_cm[first_all[i]] = mapper.plan_cm[first_all[i]];
+            mapper.plan_cm[first_all[i]] = CM_MAX;
+          end
           receive_reset(minimum_reset_ns());
           foreach (first_all[i]) begin
             own_counts[first_all[i]] = 1'b0;
@@ -2857,7 +2948,7 @@ module gmp_port_tb;
         end
         6: begin
           where = {"startup, ", second_size, ", returned after a freeze"};
-          freeze_remove_return(where);
+          freeze_remove_return(second_clean, where);
         end
         default: begin
           where = {"startup, ", second_size, ", map change"};
@@ -2876,6 +2967,11 @@ module gmp_port_tb;
       check_clean(where, limit);
       if (keep) begin
         check_kept({where, ", freeze and offset"}, 3.0);
+      end
+      if (step == 1) begin
+        foreach (first_all[i]) begin
+          mapper.plan_cm[first_all[i]] = planned_cm[first_all[i]];
+        end
       end
     end
   endtask
@@ -3277,6 +3373,7 @@ module gmp_port_tb;
     end
     #(0.001);
     transmit_model.cycle_ns = tx_period_ns;
+    transmit_model.multiframe_ns = cycles_ns(marker_period);
     watchdog_ns = run_length(test_name) * MULTIFRAME_CYCLES * tx_period_ns;
 
     case (test_name)
