@@ -580,7 +580,9 @@ requirements, the plan and release 1.1 as it landed.
      - Abstract script (make check-abstract) on the released LEF, every
        supply column free of M9 obstruction from edge to edge; failing on a
        bad LEF in tests/cases
-     - Open (runs of release 1.2 pending)
+     - Passed (abstract script on the abstract of layout run 25 in its clean
+       sign-off run, 60 supply columns free; it fails on the bad LEF of
+       tests/cases with 6 overlaps, and on release 1.1's abstract with 60)
    * - 48
      - A store channel is about 68 µm tall and 15 µm of logic wide, so with
        one group at mid-height a cell at its north end is 34 µm from a
@@ -594,7 +596,9 @@ requirements, the plan and release 1.1 as it landed.
      - Spare report on release 1.2's layout, every logic cell within 15 µm
        of a spare of each kind, by region; failing on a bad DEF in
        tests/cases
-     - Open (runs of release 1.2 pending)
+     - Passed (spare report on layout run 25, no logic cell farther than
+       15 µm, farthest 14.0 µm in a channel and 13.0 µm in the south region;
+       it fails on a bad DEF of tests/cases)
    * - 49
      - On the next release's metal-only ECO a used spare becomes logic, and
        the nearest free spare of that kind for its neighbours lies one pitch
@@ -606,7 +610,8 @@ requirements, the plan and release 1.1 as it landed.
        tie-off, and gives the distance coverage as a figure.
      - Spare report in its ECO mode, failing on a moved and on an untied
        spare
-     - Open (runs of release 1.2 pending)
+     - Passed (the ECO mode fails on a moved and on an untied spare of
+       tests/cases; no metal-only ECO layout exists yet)
    * - 50
      - The testbench patch also changes the reference model
        (model/gmp_model_pkg.sv, arrivals_between and three other functions
@@ -623,7 +628,9 @@ requirements, the plan and release 1.1 as it landed.
      - CI and the clean sign-off run on the folded sources, synthesized
        netlist equal to release 1.1's (make release-1.1-check), frozen pins
        and pin order against release 1.1
-     - Open (runs of release 1.2 pending)
+     - Passed (synthesized netlist byte-equal to release 1.1's, and frozen
+       pins and pin order unchanged, in the clean sign-off run of release
+       1.2; CI on the folded sources)
    * - 51
      - The channels are exclusive fences and only buffers and inverters are
        claimed for them, so detailed placement moves the spare NAND, NOR,
@@ -633,7 +640,8 @@ requirements, the plan and release 1.1 as it landed.
      - The channel spares join their slice's channel fence group.
      - Floorplan check with the channel spares in place, spare report by
        channel
-     - Open (runs of release 1.2 pending)
+     - Passed (floorplan check on the placement of layout run 25 with its
+       spares; spare report, no channel spare outside its fence)
    * - 52
      - Channel logic runs on the falling edge of clk_rx (macro input
        registers), the rising edge of clk_rx and the rising edge of clk_tx.
@@ -644,7 +652,8 @@ requirements, the plan and release 1.1 as it landed.
      - Each channel holds falling-edge flops on clk_rx and rising-edge flops
        on clk_tx (gmp_port Specification, section 15.5).
      - Spare report, flop kind and clock by channel
-     - Open (runs of release 1.2 pending)
+     - Passed (spare report on layout run 25, three DFFLQNx1 on clk_rx and
+       three DFFHQNx1 on clk_tx in each of the ten channels)
    * - 53
      - A scan-flop spare left out of the chains fails the floorplan check's
        scan-flop count and scan-enable rule, and the shift simulation stops
@@ -656,4 +665,6 @@ requirements, the plan and release 1.1 as it landed.
        with D tied. The abstract script judges the supply pins only.
      - Floorplan check and scan shift simulation unchanged on release 1.2,
        abstract script on the released LEF
-     - Open (runs of release 1.2 pending)
+     - Passed (floorplan check, 16 chains and no spare flop in them; scan
+       shift simulation through all 16 chains of layout run 25; the abstract
+       script judges the supply pins only)

@@ -47,11 +47,14 @@ Run  Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC count
 22   Finish, extracted     +17.2       0         +12.1 (FF)  0         0           17,689
 23   Patch, routing        n/a         n/a       n/a         0         2,691       n/a
 24   Finish, extracted     +16.7       0         +9.8 (FF)   0         0           17,811
+25   Finish, extracted     +2.9        0         +10.5 (FF)  0         0           18,030
 ===  ====================  ==========  ========  ==========  ========  ==========  ===========
 
 Run 23 is the functional patch of the final release 1.1 change on run 22
 (section 17), stopped in detailed routing. Run 24 is release 1.1 laid out in
-the fixed outline with release 1.0's floorplan and pins (section 18). Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
+the fixed outline with release 1.0's floorplan and pins (section 18). Run 25
+is release 1.2, with spare cells and bounded clock-tree leaves (sections 20
+and 21). Run 1 used ideal clocks and placement wire estimates. Run 2 also used ideal
 clocks. Runs 3 and 4 used propagated clocks with placement and global-route
 estimates, and run 6 used extracted parasitics with one corner loaded in each
 timing session.
@@ -816,3 +819,55 @@ The mutant check repeated 27 of 30 and 18 of 20, with the same survivors as
 the clean run. Continuous integration (``.ci/run`` in a clean clone of
 commit 0332878, with an empty HOME) exited 0 in about 47 minutes beside it.
 The excerpt of the report is ``runs/excerpts/signoff_release_1_1.json``.
+
+20. clk_rx tree of run 24
+=========================
+
+The clk_rx tree of run 24 was 35.8 ps later and 21.9 ps wider at SS than that
+of run 22, with the same flow scripts, tool build, thread count and
+constraints. Building each run's tree again from its own placed database gave
+back its tree exactly, so the difference came from the placements. The
+latest sink at SS, lockup latch ``scan_lockup_15_39``, was not the cause. It
+shares its leaf with 39 write-data registers of store 18 and is 0.3 ps later
+than they are, and with all 39 lockup latches taken off the trees the clk_rx
+spread stayed at 41.5 ps against 41.4.
+
+The width came from the tree builder's free choice of leaf size, up to 64
+sinks. On run 24's placement it built clk_rx one level shallower than on run
+22's, with 297 buffers and 279 leaves of mostly 44 to 47 sinks against 407
+buffers and 377 leaves of about 32. The far branches then came late, the
+worst being ``clkbuf_5_10__f`` in the northeast, which drives 33 leaf buffers
+whose sinks spread from 344 to 370 ps after extraction. The choice flips on
+small changes: with 90 of the 11,514 clk_tx sinks taken away, clk_tx got 198
+leaves and clk_rx 382. About 10 ps of the skew came from the early end, the
+clock pin of state macro ``rx_state0``, whose buffer hangs on the branch above
+a leaf and is about 17 ps faster than the heavier leaves beside it.
+
+The later insertion came from the root balance, which lines every tree up
+with the latest one. The clk_rx tree's own mean was unchanged (317.0 ps in run
+22, 315.2 ps in run 24), but the configuration registers were placed about
+77 µm further east, which made the clk_cfg trunk 150 µm long instead of 83 µm
+and clk_cfg 27 ps later, so clk_tx took three balance buffers instead of two
+and clk_rx three instead of one. That part follows the netlist change and is
+not the flow's.
+
+The flow now bounds each leaf to 32 sinks within 45 µm
+(``flow/cts.tcl``). On run 24's placement the project's clock check gave the
+following skew and insertion at SS.
+
+==========  ==============================  ==============================
+Domain      Run 24, skew / insertion (ps)   Bounded leaves (ps)
+==========  ==============================  ==============================
+clk_tx      42.2 / 357.2                    31.0 / 352.0
+clk_rx      47.4 / 355.3                    35.3 / 360.9
+clk_cfg     9.1 / 328.8                     12.5 / 330.9
+clk_scan    53.5 / 327.5                    40.0 / 327.3
+==========  ==============================  ==============================
+
+On that trial layout the receive input ports missed hold by 3.3 ps in shift
+mode at FF in the flow's per-corner report, which the flow's session with
+both corners loaded read as +12.9 ps, so its repair did not see it. The miss
+did not recur in run 25, whose placement includes the spares (section 21),
+and the project's hold report passed there in both modes at every corner.
+The 39 lockup latches are placed outside the channel fences, 40 to 60 µm from
+both neighbours in 18 cases, as in release 1.0. That is left as it is.
