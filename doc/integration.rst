@@ -13,20 +13,40 @@ gmp_port Integration Notes
 gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
-outline is fixed at RTL freeze. In layout run 24, release 1.1, it holds
-118,390 placed cells and 25 SRAM macros in ASAP7. Its ports, stream format and registers are
-specified in the gmp_port Interface, and its structure, budgets and floorplan
-in the gmp_port Specification.
+outline is fixed at RTL freeze. In layout run 25, release 1.2, it holds
+120,114 placed cells and 25 SRAM macros in ASAP7, and its core is at 62.9%
+utilization. Its ports, stream format and registers are specified in the
+gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
+Specification.
 
-Release 1.1 keeps release 1.0's outline, floorplan, grid, pins and pin
-order, so sections 4 and 7.1 hold for both releases. Figures of clocks, IR
-drop and hold come from layout run 24, the routed layout of release 1.1, and
-its clean sign-off run and own checks. Figures of port timing, scan chains
-and the half-period margin are still those of layout run 22, release 1.0, and
-were not measured again. The abstract of section 7.2 and the timing views of
-section 8 are those that the view scripts of release 1.2 build, here from the
-routed layout of layout run 24, and their figures come from that build. Each
-table or sentence that gives a figure names its run.
+Release 1.2 has the RTL of release 1.1 and adds 1,990 spare cells in 140
+groups, 206.7 µm² in all, which are counted in the placed cells above. They
+serve metal-only fixes once the base layers are fixed. Such a fix is made by
+the block's owners on the block database and reaches the chip as a new release
+of the views, and the chip does not connect spares itself. The spare gates
+have their inputs on their group's tie cells and their outputs open, so they
+and the tie cells draw leakage only. The spare flops are non-scan flops
+outside the 16 chains, with D tied low and the output open. A spare flop in
+the south region takes the clock of its region's logic, clk_rx, clk_tx or
+clk_cfg, and each store channel holds falling-edge flops on clk_rx and
+rising-edge flops on clk_tx. In shift mode they take clk_scan as the other
+registers do. The spare flops are therefore sinks of the clock trees, and
+their clock pins add a little power. Every spare's instance name begins with
+``spare_``. Their kinds and places are given in the gmp_port Specification,
+section 15.
+
+Release 1.2 keeps the outline, floorplan, grid, pins and pin order of
+releases 1.0 and 1.1. The pins of section 4 and the straps of section 7.1 are
+therefore those of layout runs 22 and 24, and the abstract of section 7.2,
+built from layout run 25, is the same file as that built from layout run 24.
+Placement, clock trees and routing are new in layout run 25, because the
+spares go in after global placement and each clock-tree leaf is bounded to 32
+sinks within 45 µm. Figures of clocks, port timing, hold, IR drop, power and
+cell counts therefore come from layout run 25, its sign-off run and the
+block's own checks on it, and the views of section 8 are built from it. The
+figures of the scan chains in section 6 are still those of layout run 22,
+release 1.0, and were not traced again. Each table or sentence that gives a
+figure names its run.
 
 2. Clocks
 =========
@@ -38,10 +58,11 @@ The block takes three clocks at its southwest corner. clk_tx at 1.41 GHz comes
 from the chip synthesizer and is the main clock. clk_rx at 1.41 GHz ±100 ppm is
 the deframer's recovered clock and is asynchronous to clk_tx. clk_scan at
 200 MHz is used only for scan shift. The setup uncertainty of 3% of the period
-covers the clocks' jitter. In layout run 22 the half-period paths beside the
-macros keep at least 64.2 ps of setup margin at SS, as the sign-off command
-timed them. The duty cycle of clk_tx and clk_rx must therefore stay within 45%
-to 55%, which costs at most 35 ps of that margin.
+covers the clocks' jitter. In layout run 25 the half-period paths beside the
+macros keep at least 56.5 ps of setup margin at SS, as the sign-off command
+timed them. The least is the path into a falling-edge read address register
+of store macro 9. The duty cycle of clk_tx and clk_rx must therefore stay
+within 45% to 55%, which costs at most 35 ps of that margin.
 
 clk_cfg is clk_tx divided by two inside the block and is not a port. It runs
 through a transmit reset alone and a configuration reset alone, and stops low
@@ -73,11 +94,30 @@ clk_scan  287.2 ps  222.0 ps  187.9 ps  13.4 ps at SS, 11.6 ps at FF
 ========= ========= ========= ========= =============================
 
 The farthest clk_tx port register is a read data register of store macro 13
-at SS and TT and of store macro 5 at FF. The latest clk_tx, clk_rx and
-clk_scan sinks lie in the store band. The block's own clock check on layout
-run 24 gave an insertion of at most 357.2 ps for clk_tx, 355.3 ps for
-clk_rx, 328.8 ps for clk_cfg and 327.5 ps for clk_scan at SS, with skew of
-42.2, 47.4, 9.1 and 53.5 ps, all within the specification's limits.
+at SS and TT and of store macro 5 at FF.
+
+The block's own clock check times every tree of layout run 25 on the block's
+own extraction, in both modes at every corner. The next table gives each
+domain's skew and its insertion delay, which is the arrival at its latest
+sink. The specification's limits of 60 ps of skew and 380 ps of insertion
+(450 ps for clk_cfg) are judged at SS, and every domain met them. No pin of
+the trees was over its slew limit at any corner.
+
+======== ===== ======== ======== ======== ============= ============= =============
+Clock    Mode  Skew, SS Skew, TT Skew, FF Insertion, SS Insertion, TT Insertion, FF
+======== ===== ======== ======== ======== ============= ============= =============
+clk_tx   func  41.4 ps  36.9 ps  36.4 ps  360.4 ps      282.0 ps      241.5 ps
+clk_rx   func  27.5 ps  25.5 ps  27.7 ps  340.9 ps      265.0 ps      225.9 ps
+clk_cfg  func  11.1 ps  7.2 ps   5.9 ps   331.8 ps      255.0 ps      214.7 ps
+clk_scan shift 43.5 ps  42.1 ps  44.1 ps  323.3 ps      255.3 ps      219.9 ps
+======== ===== ======== ======== ======== ============= ============= =============
+
+The latest clk_tx, clk_rx and clk_scan sinks lie in the store band, at the
+read address registers of store macro 17 and the write registers of store
+macro 19. At SS the latest clk_cfg sink is a spare flop of the configuration
+logic. On layout run 24, before the leaves were bounded, the check gave skew
+of 42.2, 47.4, 9.1 and 53.5 ps and insertion of 357.2, 355.3, 328.8 and
+327.5 ps at SS for clk_tx, clk_rx, clk_cfg and clk_scan.
 
 2.3 Configuration phase
 -----------------------
@@ -116,7 +156,9 @@ high, so that no reset synchronizer changes state while the chains shift.
 The signal pins stand on the die's edges, in lane order from south to north on
 the west and east edges. The next table gives each group with its edge,
 layers and the span of its pin centres along that edge, measured from the
-die's southwest corner, as placed in layout run 22.
+die's southwest corner, as placed in layout run 22. The pin map that
+``make views`` writes is the same, byte for byte, for layout runs 22, 24
+and 25.
 
 =============================== ======= ====== ======= ===================
 Group                           Edge    Count  Layers  Span (µm)
@@ -169,21 +211,21 @@ The receive inputs and transmit outputs close with about 8 ps of hold margin
 when the block's port registers are within 10 ps of their mean. The inputs
 with a hold budget of 0 ps carry hold buffers inside the block.
 
-The worst output paths of layout run 22, as the sign-off command timed them in
-functional mode, are given next.
+The worst output paths of layout run 25, as the sign-off command timed them in
+functional mode, are given next. All of them end at tx_data.
 
 ==================== ========== ========== ==========
 Check                SS         TT         FF
 ==================== ========== ========== ==========
-Output setup slack   81.7 ps    164.7 ps   209.5 ps
-Output hold slack    104.5 ps   63.9 ps    39.3 ps
+Output setup slack   65.1 ps    153.7 ps   196.4 ps
+Output hold slack    134.9 ps   81.9 ps    52.3 ps
 ==================== ========== ========== ==========
 
 6. Scan
 =======
 
 The block has 16 scan chains, stitched by location after placement. In shift
-mode test_mode and scan_en are 1 and every register shifts on clk_scan at up
+mode test_mode and scan_en are 1 and every scan flop shifts on clk_scan at up
 to 200 MHz. test_mode selects clk_scan at every clock root of the block,
 clk_cfg included, so the divider takes no part in shift. A chain that passes
 from one clock domain to another has a lockup latch at each crossing, which
@@ -193,9 +235,15 @@ inverted. Capture with scan_en at 0 and test_mode at 1 runs on clk_scan but is
 not a signed-off mode. In functional operation test_mode and scan_en must be
 held at 0.
 
+The spare flops of section 1 are non-scan flops and lie in no chain. In shift
+mode they take clk_scan and only load their tied D input again, so a test
+program treats them as unscanned flops that hold a constant.
+
 The chains of layout run 22 are listed below, as the scan shift simulation of
 the block's own checks traced them. A chain's output port is not always the
-one of its input's index.
+one of its input's index. The chains were not traced again on layout run 25,
+whose scan insertion swapped 25,266 flops against the 25,183 of run 22, so
+the flop counts of run 25 differ from those of the table.
 
 ======= ============ ============= ======= ================ ==========
 Chain   Input        Output        Flops   Lockup latches   Polarity
@@ -232,8 +280,8 @@ routed netlist and saw each bit at its output at that count.
 The block has one supply pair, VDD and VSS, with no power domains and no power
 switches. Its power pins are the M9 straps of its mesh, which run north-south
 over the whole height of the core. M8 and M9 carry only power inside the
-block. The next table gives the straps of layout run 24, from its LEF view.
-They are the same as those of layout run 22.
+block. The next table gives the straps of layout run 25, from its LEF view.
+They are the same as those of layout runs 22 and 24.
 
 ======= ======== ======== ========= ============================ ==================
 Net     Straps   Width    Pitch     Centres, x (µm)              Extent, y (µm)
@@ -268,8 +316,10 @@ alongside another for more than 1.8 µm, so each 1.6 µm strap has a column
 1.0 µm apart, so their two columns join into one opening 6.2 µm wide.
 
 The next table gives the M9 openings of the abstract that ``make views``
-built from layout run 24, as ``make check-abstract`` read them from the LEF.
-Each opening runs from y = 0 to 157.14 µm.
+built from layout run 25, as the view script reported them. Each opening runs
+from y = 0 to 157.14 µm. The file is the same, byte for byte, as the abstract
+built from layout run 24, in which ``make check-abstract`` read the same
+openings.
 
 =========== ====== ====================== ====================== ========
 Pairs       Count  First opening, x       Last opening, x        Pitch
@@ -303,9 +353,9 @@ into the column of a supply pin, where M9 is open outside the columns, or
 where M1 to M8 leave part of the outline open. It takes the spacing from the
 kit's technology LEF for each strap's width and length, and it judges the
 supply pins only, because every signal pin lies under the blockage of M1 to
-M8. On the abstract built from layout run 24 it found no overlap. On release
-1.1's abstract, which blocked M9 over the whole outline, it found 60, one for
-each strap.
+M8. On the abstract built from layout runs 24 and 25 it found no overlap. On
+release 1.1's abstract, which blocked M9 over the whole outline, it found 60,
+one for each strap.
 
 7.3 IR drop
 -----------
@@ -369,8 +419,10 @@ gmp_port_pins.rpt          Pin map by group, edge and layer
 ========================== =========================================================================
 
 The netlist is the one that ``make equivalence`` proves equal to the RTL,
-with scan_en and test_mode at 0. The sign-off command's rtl and equivalence
-checks read the same routed database through its DEF. The SPEF comes from the
+with scan_en and test_mode at 0. It holds the spare cells, as the DEF and the
+GDS do, and a spare drives nothing, so it takes no part in that proof. The
+sign-off command's rtl and equivalence checks read the same routed database
+through its DEF. The SPEF comes from the
 kit's single set of extraction rules and serves all three corners.
 
 The constraint files are those that the timer writes for the routed design, so
@@ -398,8 +450,9 @@ clk_scan is the only clock of the shift views, every arc is timed on it, and
 those four pins carry no arc. The chip must hold them at these values while
 the chains shift. After writing each view the build reads it back in the open
 timer and fails on a view that does not read, or whose library is not named
-after its file. In the views built from layout run 24 all six read back with
-796 ports, and each shift view holds 1,559 arcs, all timed on clk_scan.
+after its file. In the views built from layout run 25 all six read back with
+796 ports, and each shift view holds 1,559 arcs, all timed on clk_scan, as in
+the views built from layout run 24.
 
 8.2 Estimates in the timing views
 ---------------------------------
@@ -433,20 +486,27 @@ CHECK_LAYOUT and its parasitics in CHECK_SPEF, for example::
 Without CHECK_EXTRACT=0 the layout is first extracted again into CHECK_SPEF.
 A layout database is turned into a DEF by ``make check-layout-def``.
 
-The next table gives the worst hold slack and the endpoints under 10 ps of
-layout run 24 in each mode and corner, timed on the parasitics of the block's
-own extraction.
+The next table gives the worst hold slack by launch and capture clock of
+layout run 25 at each corner, timed on the parasitics of the block's own
+extraction. No endpoint of any pair or macro was under 10 ps in either mode
+at any corner. Between clk_rx and the other two functional clocks there is no
+timed path.
 
-======= ========== ========== ========== =====================
-Mode    SS         TT         FF         Endpoints under 10 ps
-======= ========== ========== ========== =====================
-func    27.3 ps    16.5 ps    10.5 ps    0 at every corner
-shift   27.3 ps    16.5 ps    10.5 ps    0 at every corner
-======= ========== ========== ========== =====================
+========= ========= ====== ========== ========== ==========
+Launch    Capture   Mode   SS         TT         FF
+========= ========= ====== ========== ========== ==========
+clk_tx    clk_tx    func   25.5 ps    18.0 ps    11.6 ps
+clk_rx    clk_rx    func   28.2 ps    19.9 ps    12.9 ps
+clk_cfg   clk_cfg   func   44.1 ps    25.0 ps    13.8 ps
+clk_tx    clk_cfg   func   48.9 ps    30.7 ps    19.2 ps
+clk_cfg   clk_tx    func   136.6 ps   87.3 ps    56.4 ps
+clk_scan  clk_scan  shift  25.5 ps    18.0 ps    11.6 ps
+========= ========= ====== ========== ========== ==========
 
-In the same run the macro input pins held with far more margin, at least
-325.9 ps in functional mode at FF, because their registers launch on the
-falling edge.
+The data input pins of the 25 macros held with far more margin, at least
+354.8, 336.2 and 322.1 ps at SS, TT and FF in functional mode, because their
+registers launch on the falling edge. On layout run 24 the worst hold slack
+was 27.3, 16.5 and 10.5 ps at SS, TT and FF in both modes.
 
 9.2 Hold-buffer share
 ---------------------
@@ -463,9 +523,10 @@ cell but the macros, tap, fill and decap cells.
 ``make check-hold-share`` measures the share on a routed layout, a DEF in
 CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
 HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
-its buffers otherwise. On layout run 24 it counted 5,505 hold buffers of
-431.1 µm² and no delay cell, against 17,811.0 µm² of standard cells, so the
-share is 2.42%.
+its buffers otherwise. On layout run 25 it counted 4,823 hold buffers of
+393.1 µm² and no delay cell, against 18,030.2 µm² of standard cells, so the
+share is 2.18%. The standard-cell area includes the spare cells, and the spare
+buffers do not count as hold buffers, because they are named ``spare_``.
 
 10. Typical-only memory views
 =============================
