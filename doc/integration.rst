@@ -41,12 +41,14 @@ therefore those of layout runs 22 and 24, and the abstract of section 7.2,
 built from layout run 25, is the same file as that built from layout run 24.
 Placement, clock trees and routing are new in layout run 25, because the
 spares go in after global placement and each clock-tree leaf is bounded to 32
-sinks within 45 µm. Figures of clocks, port timing, hold, IR drop, power and
-cell counts therefore come from layout run 25, its sign-off run and the
-block's own checks on it, and the views of section 8 are built from it. The
-figures of the scan chains in section 6 are still those of layout run 22,
-release 1.0, and were not traced again. Each table or sentence that gives a
-figure names its run.
+sinks within 45 µm. Figures of clocks, port timing, hold and cell counts
+therefore come from layout run 25, from the sign-off command's timing of it
+and the block's own checks on it, and the views of section 8 are built from
+it. The spread of the port registers in section 2.2 and the power and IR drop
+of section 7.3 are still those of layout run 24, because the sign-off
+command's full run on layout run 25 had not ended. The figures of the scan
+chains in section 6 are still those of layout run 22, release 1.0, and were
+not traced again. Each table or sentence that gives a figure names its run.
 
 2. Clocks
 =========
@@ -80,21 +82,36 @@ therefore gives it this insertion delay at the corner at which the tree is
 built. The Liberty views carry the same clock paths inside their arcs, so a
 timer at the top needs nothing more.
 
-The next table gives the mean arrival from each clock pin at each corner, as
-the sign-off command measured it on layout run 24. clk_cfg is counted from the
-clk_tx pin, and clk_scan in shift mode.
+The next table gives the mean arrival from each clock pin at each corner on
+layout run 25. It is the mean of the register arrivals that the sign-off
+command's timer reported for that layout. clk_cfg is counted from the clk_tx
+pin, and clk_scan in shift mode.
 
-========= ========= ========= ========= =============================
-Clock     SS        TT        FF        Port registers from the mean
-========= ========= ========= ========= =============================
-clk_rx    319.1 ps  246.5 ps  208.7 ps  7.3 ps at SS, 5.9 ps at FF
-clk_tx    323.0 ps  251.1 ps  213.6 ps  11.8 ps at SS, 8.7 ps at FF
-clk_cfg   316.6 ps  243.9 ps  206.0 ps  2.4 ps at SS, 2.4 ps at FF
-clk_scan  287.2 ps  222.0 ps  187.9 ps  13.4 ps at SS, 11.6 ps at FF
-========= ========= ========= ========= =============================
+========= ========= ========= =========
+Clock     SS        TT        FF
+========= ========= ========= =========
+clk_rx    313.5 ps  242.2 ps  205.0 ps
+clk_tx    318.7 ps  247.0 ps  209.6 ps
+clk_cfg   320.7 ps  246.0 ps  206.6 ps
+clk_scan  281.4 ps  217.2 ps  183.7 ps
+========= ========= ========= =========
 
-The farthest clk_tx port register is a read data register of store macro 13
-at SS and TT and of store macro 5 at FF.
+The sign-off command's clock check measures the spread of the port registers
+from that mean, and its run on layout run 25 had not ended. The next table
+therefore gives the spread of layout run 24, where the means at SS were 319.1,
+323.0, 316.6 and 287.2 ps in the order of the table above.
+
+========= ============ ============
+Clock     SS           FF
+========= ============ ============
+clk_rx    7.3 ps       5.9 ps
+clk_tx    11.8 ps      8.7 ps
+clk_cfg   2.4 ps       2.4 ps
+clk_scan  13.4 ps      11.6 ps
+========= ============ ============
+
+On layout run 24 the farthest clk_tx port register was a read data register
+of store macro 13 at SS and TT and of store macro 5 at FF.
 
 The block's own clock check times every tree of layout run 25 on the block's
 own extraction, in both modes at every corner. The next table gives each
@@ -367,7 +384,9 @@ dual-clock context macro and 1.0 mW for each single-port state macro. The
 fakeram views have a typical power view only and are not the memories that
 the chip will use, so these additions make the figure conservative. The next
 table gives the figures of the sign-off command's run on layout run 24, for
-the window from 87,479.5 ns to 112,446 ns of the workload run.
+the window from 87,479.5 ns to 112,446 ns of the workload run. They were not
+measured again on layout run 25, whose 1,990 spare cells add their leakage
+and the clock pins of the 170 spare flops.
 
 ============================================ ============================================
 Figure                                       Value
