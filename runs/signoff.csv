@@ -3,16 +3,16 @@ gmp_port,bench_rx_gbps,451.27
 gmp_port,bench_tx_gbps,451.21
 gmp_port,bench_workload_from_ns,87479.5
 gmp_port,bench_workload_to_ns,112446
-gmp_port,cell_area_um2,17811
+gmp_port,cell_area_um2,18030.2
 gmp_port,core_area_um2,40716.7
 gmp_port,die_area_um2,42546.6
 gmp_port,excepted_endpoints,3274
 gmp_port,exceptions,18
-gmp_port,hold_slack_ns,0.010468
+gmp_port,hold_slack_ns,0.011614
 gmp_port,max_delays_ns,0.709
 gmp_port,period_ns,0.7092
-gmp_port,power_mw,292.205
-gmp_port,setup_slack_ns,0.027098
+gmp_port,power_mw,292.977
+gmp_port,setup_slack_ns,0.017659
 gmp_port,synth_cells,106174
 gmp_port,timed_endpoints,108372
-gmp_port,wire_length_um,835221
+gmp_port,wire_length_um,834581
