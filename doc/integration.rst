@@ -44,11 +44,8 @@ spares go in after global placement and each clock-tree leaf is bounded to 32
 sinks within 45 µm. Figures of clocks, port timing, hold and cell counts
 therefore come from layout run 25, from the sign-off command's timing of it
 and the block's own checks on it, and the views of section 8 are built from
-it. The spread of the port registers in section 2.2 and the power and IR drop
-of section 7.3 are still those of layout run 24, because the sign-off
-command's full run on layout run 25 had not ended. The figures of the scan
-chains in section 6 are still those of layout run 22, release 1.0, and were
-not traced again. Each table or sentence that gives a figure names its run.
+it, in the clean sign-off run of release 1.2, and so do the scan chains of
+section 6. Each table or sentence that gives a figure names its run.
 
 2. Clocks
 =========
@@ -97,21 +94,23 @@ clk_scan  281.4 ps  217.2 ps  183.7 ps
 ========= ========= ========= =========
 
 The sign-off command's clock check measures the spread of the port registers
-from that mean, and its run on layout run 25 had not ended. The next table
-therefore gives the spread of layout run 24, where the means at SS were 319.1,
-323.0, 316.6 and 287.2 ps in the order of the table above.
+from that mean. The next table gives the spread of layout run 25 in its clean
+sign-off run.
 
 ========= ============ ============
 Clock     SS           FF
 ========= ============ ============
-clk_rx    7.3 ps       5.9 ps
-clk_tx    11.8 ps      8.7 ps
-clk_cfg   2.4 ps       2.4 ps
-clk_scan  13.4 ps      11.6 ps
+clk_rx    5.2 ps       2.6 ps
+clk_tx    10.4 ps      8.6 ps
+clk_cfg   2.7 ps       2.0 ps
+clk_scan  13.9 ps      15.9 ps
 ========= ============ ============
 
-On layout run 24 the farthest clk_tx port register was a read data register
-of store macro 13 at SS and TT and of store macro 5 at FF.
+On layout run 25 the farthest clk_tx port register is a read address register
+of the transmit reader of slice 0 (``read_address[22]``) at SS, TT and FF.
+At SS it lies 10.4 ps from the mean, beyond the 10 ps that the port margins
+of the specification assume, and within the sign-off command's bar of
+35.5 ps.
 
 The block's own clock check times every tree of layout run 25 on the block's
 own extraction, in both modes at every corner. The next table gives each
@@ -256,35 +255,33 @@ The spare flops of section 1 are non-scan flops and lie in no chain. In shift
 mode they take clk_scan and only load their tied D input again, so a test
 program treats them as unscanned flops that hold a constant.
 
-The chains of layout run 22 are listed below, as the scan shift simulation of
-the block's own checks traced them. A chain's output port is not always the
-one of its input's index. The chains were not traced again on layout run 25,
-whose scan insertion swapped 25,266 flops against the 25,183 of run 22, so
-the flop counts of run 25 differ from those of the table.
+The chains of layout run 25 are listed below, as the scan shift simulation of
+the block's own checks traced them in the clean sign-off run. A chain's output
+port is not always the one of its input's index.
 
 ======= ============ ============= ======= ================ ==========
 Chain   Input        Output        Flops   Lockup latches   Polarity
 ======= ============ ============= ======= ================ ==========
-0       scan_in[0]   scan_out[15]  1574    1                True
-1       scan_in[1]   scan_out[1]   1574    3                True
-2       scan_in[2]   scan_out[6]   1574    3                True
-3       scan_in[3]   scan_out[5]   1574    3                True
-4       scan_in[4]   scan_out[3]   1574    3                True
-5       scan_in[5]   scan_out[4]   1574    3                True
-6       scan_in[6]   scan_out[10]  1574    3                True
-7       scan_in[7]   scan_out[11]  1574    2                True
-8       scan_in[8]   scan_out[12]  1574    2                True
-9       scan_in[9]   scan_out[2]   1573    2                Inverted
-10      scan_in[10]  scan_out[13]  1574    2                True
-11      scan_in[11]  scan_out[0]   1574    2                True
-12      scan_in[12]  scan_out[9]   1574    2                True
-13      scan_in[13]  scan_out[14]  1574    3                True
-14      scan_in[14]  scan_out[7]   1574    3                True
-15      scan_in[15]  scan_out[8]   1574    3                True
+0       scan_in[0]   scan_out[15]  1580    1                True
+1       scan_in[1]   scan_out[1]   1579    3                Inverted
+2       scan_in[2]   scan_out[6]   1579    3                Inverted
+3       scan_in[3]   scan_out[5]   1579    2                Inverted
+4       scan_in[4]   scan_out[3]   1579    3                Inverted
+5       scan_in[5]   scan_out[4]   1579    3                Inverted
+6       scan_in[6]   scan_out[10]  1579    3                Inverted
+7       scan_in[7]   scan_out[11]  1579    2                Inverted
+8       scan_in[8]   scan_out[12]  1579    2                Inverted
+9       scan_in[9]   scan_out[2]   1579    2                Inverted
+10      scan_in[10]  scan_out[13]  1580    2                True
+11      scan_in[11]  scan_out[0]   1579    2                Inverted
+12      scan_in[12]  scan_out[9]   1579    2                Inverted
+13      scan_in[13]  scan_out[14]  1579    3                Inverted
+14      scan_in[14]  scan_out[7]   1579    3                Inverted
+15      scan_in[15]  scan_out[8]   1579    3                Inverted
 ======= ============ ============= ======= ================ ==========
 
-The chains hold 25,183 scan flops and 40 lockup latches. A bit reaches its
-output 1,572 or 1,573 shift cycles after it enters, so a load takes 1,574
+The chains hold 25,266 scan flops and 39 lockup latches. A bit reaches its
+output 1,578 or 1,579 shift cycles after it enters, so a load takes 1,580
 cycles. The simulation shifted a random pattern through every chain of the
 routed netlist and saw each bit at its output at that count.
 
@@ -383,27 +380,27 @@ activity plus the specification's 2.0 mW for each store macro and the
 dual-clock context macro and 1.0 mW for each single-port state macro. The
 fakeram views have a typical power view only and are not the memories that
 the chip will use, so these additions make the figure conservative. The next
-table gives the figures of the sign-off command's run on layout run 24, for
-the window from 87,479.5 ns to 112,446 ns of the workload run. They were not
-measured again on layout run 25, whose 1,990 spare cells add their leakage
-and the clock pins of the 170 spare flops.
+table gives the figures of the clean sign-off run of layout run 25, for the
+window from 87,479.5 ns to 112,446 ns of the workload run. They include the
+leakage of the 1,990 spare cells and the clock pins of the 170 spare flops.
 
 ============================================ ============================================
 Figure                                       Value
 ============================================ ============================================
-Power of the block                           292.2 mW
+Power of the block                           293.0 mW
 Macro power, all 25 macros                   224.2 mW
 Each store macro and the context macro       7.7 mW from Liberty + 2.0 mW = 9.7 mW
 Each state macro                             3.9 mW from Liberty + 1.0 mW = 4.9 mW
-Worst drop on VDD                            8.23 mV, 1.31%, at a store 5 wrapper cell
-Worst drop on VSS                            7.59 mV, 1.20%, at a clock buffer
+Worst drop on VDD                            6.96 mV, 1.10%, at a store 5 wrapper cell
+Worst drop on VSS                            6.63 mV, 1.05%, at the clk_rx root buffer
 ============================================ ============================================
 
 The specification allows 2% of the 0.63 V supply, 12.6 mV, on each rail,
 measured from the block's M9 pins. The chip's drop up to those pins adds to
 this, so the chip must budget its own share separately. The worst drop on
-both rails lies near x = 98 µm, y = 104 µm, at the west side of store
-macro 5.
+VDD lies near x = 99 µm, y = 104 µm, at the west side of store macro 5, and
+on VSS near x = 14 µm, y = 3 µm, at the root buffer of a clock tree beside
+the clock pins.
 
 8. Hand-off views
 =================
