@@ -3,7 +3,7 @@
 # Functional patch of the released layout
 # ------------------------------------------------------------------------------
 
-.PHONY: eco-source eco-synth eco-patch eco-route eco-finish eco-views
+.PHONY: eco-source eco-synth eco-patch eco-route
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -14,6 +14,7 @@
 ECO_DIR       = build/eco
 ECO_SOURCE    = $(ECO_DIR)/source
 ECO_FLOW_DIR  = $(ECO_DIR)/flow
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
 ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 
@@ -78,19 +79,5 @@ $(ECO_FLOW_DIR)/7_route.odb: $(ECO_FLOW_DIR)/edits.tcl $(ECO_BASE_FILES) flow/ec
 	@grep '^eco:' $(ECO_FLOW_DIR)/logs/eco_apply.log | grep -v ' ahead of '
 
 eco-route: $(ECO_FLOW_DIR)/7_route.odb
-
-# The release's own stages finish the patched layout: the router's markers,
-# fill, extraction, GDS, picture and hand-off views. The patch's folder has no
-# global route of its own, and that make takes it as old, so that the routed
-# patch is not routed again.
-ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
-ECO_FINISH      = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-                  -o $(ECO_FLOW_DIR)/6_global_route.odb
-
-eco-finish: $(ECO_FLOW_DIR)/7_route.odb
-	$(ECO_FINISH) flow-finish
-
-eco-views: eco-finish
-	$(ECO_FINISH) views
 
 endif

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 .PHONY: FORCE release-1.0-layout release-1.0-check release-1.0-pins signoff-1.0 \
-        release-1.1-layout release-1.1-check signoff-1.1
+        release-1.1-layout release-1.1-check signoff-1.1 release-1.2-layout release-1.2-check signoff-1.2
 
 FORCE:
 
@@ -108,3 +108,36 @@ release-1.1-check: $(RELEASE_1_1_FILES) $(FLOW_DIR)/synth.v
 # The extracted tree has no history of its own, so git reads this one's.
 signoff-1.1: $(RELEASE_1_1_SOURCE)/Makefile
 	GIT_DIR=$(abspath $(shell git rev-parse --git-dir 2>/dev/null)) $(RELEASE_1_1_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# ------------------------------------------------------------------------------
+# Release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.2 was laid out in build/flow of its tree; its routed database is
+# the start of release 1.3's metal-only change.
+RELEASE_1_2_DIR    = build/release_1_2
+RELEASE_1_2_SOURCE = $(RELEASE_1_2_DIR)/source
+RELEASE_1_2_FLOW   = $(RELEASE_1_2_SOURCE)/build/flow
+RELEASE_1_2_FILES  = $(addprefix $(RELEASE_1_2_FLOW)/,final.odb final.def final.v final_slack.rpt synth.v)
+RELEASE_1_2_MAKE   = $(RELEASE_MAKE_CLEAN) -C $(RELEASE_1_2_SOURCE)
+
+$(RELEASE_1_2_DIR)/commit: FORCE
+	$(call release_commit,Release 1.2)
+
+$(RELEASE_1_2_SOURCE)/Makefile: $(RELEASE_1_2_DIR)/commit
+	$(release_source)
+
+$(RELEASE_1_2_FILES) &: $(RELEASE_1_2_SOURCE)/Makefile
+	$(RELEASE_1_2_MAKE) build/flow/final.odb
+
+release-1.2-layout: $(RELEASE_1_2_FILES)
+
+# The rebuilt layout must be layout run 25, the start of the metal-only
+# change and of its frozen check.
+release-1.2-check: $(RELEASE_1_2_FILES)
+	python3 scripts/check_release_base.py runs/release_1_2.expected $(RELEASE_1_2_FLOW)/final.def \
+	    $(RELEASE_1_2_FLOW)/final_slack.rpt
+
+# Release 1.2's own sign-off in its tree, which rebuilds release 1.1 there.
+signoff-1.2: $(RELEASE_1_2_SOURCE)/Makefile
+	GIT_DIR=$(abspath $(shell git rev-parse --git-dir 2>/dev/null)) $(RELEASE_1_2_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
