@@ -77,7 +77,8 @@ def pick(argument, unit):
     return path
 
 
-# Stages of B are matched to A's by pin and edge, in order; the rest are listed.
+# Stages of B are matched to those of A by pin and edge, in order. The rest are
+# listed as found in one report only.
 def compare_side(side, first, second):
     taken = 0
     for stage in first:
