@@ -424,7 +424,7 @@ g over slots 0 to 20 × SLICES − 1. The registers are listed below.
 =================== ================== ====== ========== =========================================
 Address             Name               Access Reset      Contents
 =================== ================== ====== ========== =========================================
-0x0000              ID                 RO     0x474D5004 0x474D5000 + SLICES
+0x0000              ID                 RO     0x474D5014 Name, metal revision and SLICES
 0x0004              COMMIT             RW     0          Commit of the slot map and modes
 0x0008              STATUS             RO     0          Readiness, lock and alignment
 0x000C              ALARMS             RW1C   0          Sticky alarms
@@ -453,6 +453,9 @@ The fields of the registers with more than one field are listed next.
 =============== ========= ======== ============================================================
 Register        Bits      Access   Field
 =============== ========= ======== ============================================================
+ID              31 to 8   RO       0x474D50, "GMP" in ASCII
+ID              7 to 4    RO       Metal revision
+ID              3 to 0    RO       SLICES
 COMMIT          0         RW       Reads 1 while a commit is pending. A write of 1 commits
 COMMIT          1         RO       The receive side has taken the latest commit
 COMMIT          2         RO       The transmit side has taken the latest commit
@@ -491,6 +494,39 @@ bits for lanes beyond SLICES read 0. COMMIT bit 0 stays set until both sides
 have taken the commit and the touched tributaries have been released. A write
 of 1 to COMMIT bit 0 is accepted only while no commit is pending and STATUS
 bits 0 and 1 are both 1 (section 9).
+
+The metal revision is raised by each release that changes the metal layers
+alone. It is set from tie cells, so that such a change can raise it again. The next table gives ID for each release with four slices.
+
+=========== ================ ============
+Release     Metal revision   ID
+=========== ================ ============
+1.0 to 1.2  0                0x474D5004
+1.3         1                0x474D5014
+=========== ================ ============
+
+Each ALARMS bit is set by an event on a data side: bit 0 when a locked lane
+loses lock and bit 1 when all lanes are locked but not aligned, both on
+clk_rx, and bit 2 when a marker period ends bad or the period count reaches
+131,071, on clk_tx. The data side signals an event by inverting a toggle of
+its own for that bit, and the configuration side sets the bit when the toggle,
+taken through a two-stage synchronizer on clk_cfg, differs from its value one
+clk_cfg cycle before. A toggle that has been inverted holds its new value for
+at least three clk_rx cycles (bits 0 and 1) or two clk_tx cycles (bit 2), so
+that at least one clk_cfg edge outside the synchronizer's window samples it.
+An event of the same bit within that hold does not invert the toggle again
+and is merged into the one that did. Since the bit is sticky, one inversion
+sets it, so a merged event changes nothing that software can see. Events of
+different bits are never merged.
+
+In releases 1.0 to 1.2 (metal revision 0) a toggle holds for one cycle only.
+Two events of one bit one clk_rx cycle apart, such as two lanes that lose
+lock in consecutive cycles, then invert the toggle back within half a clk_cfg
+period, and both are lost about half the time. Two bad marker periods that
+end on consecutive clk_tx cycles lose bit 2 on one of the two clk_cfg phases.
+Events of bit 0 two clk_rx cycles apart, and of bit 1, which are never
+closer, give a pulse of about one clk_cfg period and are lost only at a
+clk_rx phase inside the synchronizer's window.
 
 The three TX_JC fields always belong to one decision, the latest made for the
 tributary, with the Cm after offset and saturation (section 6.2). They change
@@ -552,7 +588,9 @@ addresses 0x1000 to 0x17FF, and the transmit
 resources are 0x0800 to 0x0FFF and 0x1800 to 0x1FFF, mapped or not. An access
 that is under way when its side enters reset also ends with SLVERR. No response
 is ever DECERR, and no access is left without a response while the
-configuration side is out of reset.
+configuration side is out of reset. In releases 1.0 to 1.2 (metal revision 0)
+an unmapped address in these ranges answers as in the second and third rows,
+with OKAY, even while its side is not ready.
 
 10. Resets
 ==========
@@ -604,8 +642,18 @@ the effect of each reset alone.
      - As for each reset alone. clk_cfg stays low while rst_tx_n and
        rst_cfg_n are both asserted.
 
-A reset of one side does not raise ALARMS bits. The configuration side takes a data side's events only once it sees that side's reset end, through its own three-stage synchronizer, so an event in the first clk_cfg cycles after a data-side reset may be lost. A bad marker period that ends within a few clk_tx cycles of the end of a transmit reset is such a case. A configuration reset during
-an AXI access abandons that access without a response. The first access after
+A reset of one side does not raise ALARMS bits. A data-side reset clears
+that side's alarm toggles, and the configuration side masks the side's events
+while it sees the side in reset, so that the clear is not taken for an event.
+The mask follows the assertion of the reset within about one clk_cfg cycle,
+sooner than an inverted toggle passes its synchronizer, and it ends only once
+the configuration side's own three-stage synchronizer sees the reset end. An
+event in the last two clk_cfg cycles before a data-side reset asserts can
+therefore be lost, as well as one in the first clk_cfg cycles after it ends.
+A lane that loses lock about 1 ns before rst_rx_n falls, and a bad marker
+period that ends within a few clk_tx cycles of the end of a transmit reset,
+are such cases. A configuration reset during an AXI access abandons that
+access without a response. The first access after
 the reset is accepted only once the abandoned one has finished inside the
 block, which the minimum reset length already ensures. An access that meets the
 rise of receive ready or transmit ready ends either with SLVERR or with OKAY
@@ -688,6 +736,10 @@ Staging and a configuration reset        The staging registers are on the transm
                                          contents through a configuration reset, so an IMP_HIGH[t] write
                                          after the reset stores the IMP_LOW value written before it.
 ALARMS clear and an event                An event in the cycle of a clearing write leaves the bit set.
+Two events of one ALARMS bit             An event less than three clk_rx cycles (bits 0 and 1) or two
+                                         clk_tx cycles (bit 2) after the event that last inverted the
+                                         toggle is merged into it, and the bit is set once (section
+                                         8.2). Events of different bits are never merged.
 Counter read while it counts             A read never clears a counter, and successive reads of one
                                          counter never decrease, apart from the 16-bit wrap. A read of
                                          OVERFLOWS returns the count held in memory, so an overflow
