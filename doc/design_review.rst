@@ -31,7 +31,16 @@ the change was built. Rows 41 to 44 come from a second review of the written
 rules of release 1.1, given the same documents, and rows 45 and 46 from the
 bench runs of the changed RTL. Rows 47 to 53 come from a review of the
 release 1.2 change (gmp_port Specification, section 15) given the
-requirements, the plan and release 1.1 as it landed.
+requirements, the plan and release 1.1 as it landed. Rows 54 to 58 come from
+a reading of release 1.2's RTL against the gmp_port Interface, given the
+requirements and release 1.2 as it landed. Release 1.3 mends rows 54 and 55
+in metal and leaves rows 56 to 58 open. Rows 59 to 63 come from a review of
+the release 1.3 change (gmp_port Specification, section 16) given the
+requirements, the plan and release 1.2 as it landed. Release 1.3 adds four
+bench runs: alarm_pairs+side_reset_slverr+identity+reset_loss for its fixes,
+and held_cnd_freeze, rx_jc_map_change and back_to_back_commit, one for each
+fault left open, which fail and stand in signoff/pending. ``make
+eco-bench-base`` runs the new cases on release 1.2's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -668,3 +677,184 @@ requirements, the plan and release 1.1 as it landed.
      - Passed (floorplan check, 16 chains and no spare flop in them; scan
        shift simulation through all 16 chains of layout run 25; the abstract
        script judges the supply pins only)
+   * - 54
+     - Lanes 0 and 1 locked, with lane 1's frame start one clk_rx cycle
+       after lane 0's, and three frames of bad OMFI on both. Lane 0 unlocks
+       and inverts the lock-lost toggle, and lane 1 unlocks a cycle later and
+       inverts it back. The pulse of 0.71 ns is half a clk_cfg period, the
+       two-stage clk_cfg synchronizer misses it about half the time, and
+       ALARMS bit 0 stays 0 after the lanes lock again. Two bad marker
+       periods that end on consecutive clk_tx cycles lose bit 2 in the same
+       way on one clk_cfg phase. Section 10 of the gmp_port Interface
+       allowed a lost event only just after a data-side reset.
+     - Moderate
+     - Release 1.3, in metal. An inverted toggle holds for three clk_rx
+       cycles (lock lost and misalignment, in rx_sequencer) or two clk_tx
+       cycles (bad period, in tx_cadence), and an event within the hold is
+       merged into it, since the bit is sticky (gmp_port Specification,
+       section 16.2; gmp_port Interface, section 8.2).
+     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (one-cycle
+       lock-loss pairs stepped across one clk_cfg period of phase, one
+       bad-period pair at each cfg_phase), failing on release 1.2's RTL
+       (make eco-bench-base); assertion of row 60 in every run
+     - Open until the run of release 1.3 passes and the same cases fail on
+       release 1.2's RTL
+
+       .. figures: to be filled from the clean run
+   * - 55
+     - rst_rx_n held low. An AXI read of 0x1500, an unmapped address of the
+       receive range, returns OKAY with 0, and so do reads of 0x1808 and
+       0x0A80 while transmit ready is 0. Section 9 of the gmp_port Interface
+       gives SLVERR for these ranges, mapped or not.
+     - Minor
+     - Release 1.3, in metal. The decode of config_regs tests readiness
+       before the mapped test, so the whole receive range while receive
+       ready is 0, and both transmit ranges while transmit ready is 0,
+       answer SLVERR (gmp_port Specification, section 16.3).
+     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (unmapped
+       receive and transmit addresses read and written while each side is
+       not ready), failing on release 1.2's RTL (make eco-bench-base)
+     - Open until the run of release 1.3 passes and the same cases fail on
+       release 1.2's RTL
+
+       .. figures: to be filled from the clean run
+   * - 56
+     - Tributary t in filter mode sends Cm 476 and CnD 640, its program
+       enables freeze (IMP_LOW[t] = 0x2, IMP_HIGH[t] = 0), and a commit adds
+       a slot to t. Every decision of the hold writes CnD 0 into the state
+       row and keeps the held Cm, so after the hold the JC carries Cm 476
+       with CnD 0 for as long as the freeze lasts, and TX_JC shows the same.
+       Section 6.2 of the gmp_port Interface holds the Cm and CnD of the last
+       decision before the freeze.
+     - Moderate
+     - None in release 1.3. A fix needs an 11-bit held CnD for each
+       tributary, 880 bits that the state rows do not have, so it waits for
+       a release that changes the base layers (gmp_port Specification,
+       section 16.7).
+     - Run held_cnd_freeze in the sign-off bench, listed in signoff/pending
+       with its error count
+     - Open in release 1.3
+
+       .. figures: to be filled from the clean run
+   * - 57
+     - RX_JC[t] shows Cm 476, and a commit removes every slot of t. After
+       COMMIT bit 0 reads 0, RX_JC[t] still reads 476 until the next receive
+       reset, and a tributary that the commit resized shows its old Cm until
+       its first JC under the new map. Section 4.2 of the gmp_port Interface
+       puts the Cm in force at 0 after a map change that touches the
+       tributary.
+     - Minor
+     - None in release 1.3. The fix needs an 80-to-1 select on clk_rx,
+       about 100 gates, too many for a change made of spare cells (gmp_port
+       Specification, section 16.7).
+     - Run rx_jc_map_change in the sign-off bench, listed in
+       signoff/pending with its error count
+     - Open in release 1.3
+
+       .. figures: to be filled from the clean run
+   * - 58
+     - A first commit touches t and is released 40 clk_tx cycles before the
+       transmit multiframe start, and a second commit touching t follows
+       about 24 cycles after the release. At that multiframe start the
+       transmit side lets t go, and the walk of the second commit holds it
+       again only about 107 cycles after the release. With an offset enabled
+       and t's JC in frame 1, the JC carries the held Cm plus the offset
+       while the next multiframe is distributed with Cm 0. Section 11 of the
+       gmp_port Interface keeps t held until the second release.
+     - Minor
+     - None in release 1.3. The fix delays the release of other
+       tributaries and changes section 11 of the gmp_port Interface, so it
+       waits for a release that changes the base layers (gmp_port
+       Specification, section 16.7).
+     - Run back_to_back_commit in the sign-off bench, listed in
+       signoff/pending with its error count
+     - Open in release 1.3
+
+       .. figures: to be filled from the clean run
+   * - 59
+     - With the cases of rows 56 to 58 run only under a separate target,
+       the sign-off bench, continuous integration and the release run all
+       pass, and release 1.3 would be called signed off while its own bench
+       shows it breaking the interface three times.
+     - Serious
+     - The three cases join the sign-off bench runs and stand in
+       signoff/pending with their error counts. Release 1.3 is not signed off
+       on them, the README says so, and no run with the release bars is made
+       while they are open.
+     - Clean sign-off run of release 1.3 (make signoff), showing exactly
+       those three items open
+     - Open until the clean run is made
+
+       .. figures: to be filled from the clean run
+   * - 60
+     - Holding a flip for three cycles needs to know whether it came one or
+       two cycles before, and the existing registers look back one cycle
+       only. With one hold flop, lanes 0 and 2 losing lock two cycles apart
+       give a pulse of 1418.26 ps against the clk_cfg period of 1418.4 ps,
+       still lost. A hold shared by both toggles merges a lock loss into a
+       misalignment and never sets bit 0. The spare flops within 13 µm of
+       the lock-lost toggle are clk_tx flops, and the nearest clk_rx ones
+       are 17.8 and 26.5 µm away.
+     - Serious
+     - Two clk_rx flops for each rx_sequencer toggle, taken from the receive
+       groups and timed with their wire, and one clk_tx flop in tx_cadence
+       (gmp_port Specification, sections 16.2 and 16.5).
+     - Assertion in every bench run that an inverted clk_rx toggle holds
+       for three clk_rx cycles and a clk_tx toggle for two; slack of the
+       changed paths at every corner and mode in the clean sign-off run;
+       spare report in its ECO mode (every unused spare unchanged)
+     - Open until the clean run is made
+
+       .. figures: to be filled from the clean run
+   * - 61
+     - Pairs of bit 1 events and bit 0 pairs two cycles apart give pulses of
+       1418.26 to 1418.54 ps and are lost only inside a phase window of about
+       0.2 ps in zero-delay simulation, never at −100 ppm, and a one-cycle
+       bit 0 pair is lost only on about half the seeds, so single cases
+       cannot show the fault.
+     - Moderate
+     - Section 8.2 of the gmp_port Interface states which cases of releases
+       1.0 to 1.2 are lost only in the synchronizer's window. The others are
+       shown across phases.
+     - Run alarm_pairs+side_reset_slverr+identity+reset_loss: one-cycle
+       bit 0 pairs stepped across one clk_cfg period of phase (about half
+       lost on release 1.2's RTL), one bit 2 pair at each cfg_phase; the
+       assertion of row 60 for the rest
+     - Open until the run of release 1.3 passes and the same cases fail on
+       release 1.2's RTL
+
+       .. figures: to be filled from the clean run
+   * - 62
+     - The bench compared ID with the RTL package's own constant, so it
+       passes on releases 1.2 and 1.3 alike, and a patch with the revision in
+       the wrong bits passes the bench, equivalence and the RTL check. Bits
+       15 to 8 read 0x50, the "P" of "GMP", so a revision in bits 11 to 8
+       breaks the name.
+     - Moderate
+     - The metal revision is in ID bits 7 to 4, so ID reads 0x474D5014 with
+       four slices (gmp_port Interface, section 8.2). The bench holds the
+       interface's value as a constant of its own.
+     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (ID read
+       against the typed value), failing on release 1.2's RTL (make
+       eco-bench-base)
+     - Open until the run of release 1.3 passes and the case fails on
+       release 1.2's RTL
+
+       .. figures: to be filled from the clean run
+   * - 63
+     - A lane loses lock at a clk_rx edge t0 and rst_rx_n falls at
+       t0 + 1.0 ns. The receive reset is seen on clk_cfg by the second clk_cfg
+       edge, the cycle in which the synchronized toggle is compared, so the
+       event is masked and ALARMS bit 0 stays 0, in release 1.2 and in 1.3.
+       Section 10 of the gmp_port Interface allowed a loss only after a reset
+       ends.
+     - Moderate
+     - Section 10 of the gmp_port Interface states that an event in the last
+       two clk_cfg cycles before a data-side reset asserts can be lost as
+       well, because the mask that hides the reset's own clear of the toggle
+       covers both windows.
+     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (a lock loss
+       just before rst_rx_n, with the outcome that the interface states)
+     - Open until the run of release 1.3 passes
+
+       .. figures: to be filled from the clean run
