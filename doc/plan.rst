@@ -423,6 +423,9 @@ ports               every domain       Resets                                   
 The data of a handshake is held stable while the handshake is open and has a
 maximum delay of one period of the receiving clock, so it has settled before
 its qualifier has passed two stages.
+From release 1.3 an alarm toggle keeps each inversion for three clk_rx
+cycles, or two clk_tx cycles for the transmit alarm, so that a clk_cfg edge
+outside the synchronizer's window always samples it (section 16.2).
 
 10. Floorplan
 =============
@@ -1144,3 +1147,318 @@ Abstract script                        An M9 obstruction over a supply column
 Synthesized netlist against 1.1        Any byte that differs from release 1.1's netlist
 Frozen table against release 1.1       A change of ports, pins, pin order or outline
 ====================================== ========================================================
+
+16. Release 1.3
+===============
+
+16.1 Cause
+----------
+
+A reading of release 1.2's RTL against the gmp_port Interface found five
+functional faults (gmp_port Design Review, rows 54 to 58). Two of them fit in
+the spare cells of release 1.2: alarm events that the configuration side can
+miss, and an OKAY response from a side in reset. Release 1.3 mends these two
+in metal only on release 1.2's routed layout, and adds a metal revision to ID
+so that software can tell the mended block from release 1.2. The other three
+need new storage or many gates and wait for a release that changes every
+layer (section 16.7). The change was reviewed against the requirements, this
+specification and release 1.2 as it landed, and rows 59 to 63 of the gmp_port
+Design Review hold the findings.
+
+The change is made in metal because release 1.2's base layers are the ones
+that chip integration already holds. A metal-only change keeps every cell,
+its place and the clock trees, so the placement, the hold fixing and the
+timing of every path that the change does not touch stay as signed off, and
+only the metal masks are made again. This is the case that release 1.2's
+spare cells were added for (section 15.3). The RTL, reference model,
+testbench and stage scripts of release 1.2 stay as they are, so that make
+still rebuilds release 1.2's layout from them.
+
+16.2 Alarm toggles
+------------------
+
+Each data-side event reaches ALARMS as an inversion of a toggle register on
+its own clock, taken through a two-stage synchronizer on clk_cfg and compared
+with its value one clk_cfg cycle before (section 9). rx_sequencer has two
+toggles on clk_rx, lock_lost_toggle for ALARMS bit 0 and misalignment_toggle
+for bit 1, and tx_cadence has period_alarm_toggle on clk_tx for bit 2. In
+release 1.2 two events one clk_rx cycle apart invert a toggle and invert it
+back 0.71 ns later, half a clk_cfg period, and the synchronizer misses both
+about half the time: two lanes that lose lock in consecutive cycles can leave
+bit 0 at 0 (gmp_port Design Review, row 54). Pairs two clk_rx cycles apart
+give a pulse of 1418.3 to 1418.5 ps against the clk_cfg period of 1418.4 ps
+and are lost only inside the synchronizer's window. Two bad marker periods
+that end on consecutive clk_tx cycles lose bit 2 on one clk_cfg phase.
+
+In release 1.3 an inverted clk_rx toggle holds for three clk_rx cycles,
+2.1 ns, which is more than one clk_cfg period plus the synchronizer's window
+at the fast end of clk_rx, and an inverted clk_tx toggle holds for two clk_tx cycles, which
+always spans a clk_cfg edge because clk_cfg is clk_tx divided by two. An event
+within the hold is merged into the inversion before it. ALARMS bits are
+sticky and one inversion sets a bit, so a merged event changes nothing that
+software can see.
+
+A hold of three cycles must know whether the last inversion came one or two
+cycles before, and the registers of rx_sequencer look back one cycle only, so
+each clk_rx toggle gets two hold registers: the first is set in the cycle
+after an inversion and the second one cycle later. An event passes to the
+toggle only while both are clear. With one register, lanes 0 and 2 losing
+lock two cycles apart would still give a pulse of 1418.26 ps, and a hold
+shared by both toggles would merge a lock loss into a misalignment and never
+set bit 0 (row 60). The clk_tx toggle needs one hold register. The hold
+registers are new flip-flops with a few gates each and no new crossing.
+
+16.3 Response of a side in reset
+--------------------------------
+
+The gmp_port Interface, section 9, gives SLVERR for every access to the
+receive range (0x1000 to 0x17FF) while receive ready is 0, and to the
+transmit ranges (0x0800 to 0x0FFF and 0x1800 to 0x1FFF) while transmit ready
+is 0, mapped or not. The decode of config_regs in release 1.2 tests whether
+an address is mapped before it tests readiness, so an unmapped address in
+those ranges answers OKAY with 0 while its side is in reset (row 55). The
+unmapped addresses are 0x1500 to 0x17FF, 0x0A80 to 0x0FFF, 0x1808, 0x180C and
+0x1D00 to 0x1FFF. Release 1.3 makes the ready test first, so that the whole
+range of a side that is not ready answers SLVERR. COMMIT is a local address
+and keeps its own rule. The change is a few gates on clk_cfg.
+
+16.4 Metal revision
+-------------------
+
+ID bits 7 to 4 hold the metal revision, 0 in releases 1.0 to 1.2 and 1 in
+release 1.3, so ID reads 0x474D5014 with four slices and bytes 3 to 1 still
+read "GMP" in ASCII. Bits 15 to 8 are the "P" (0x50), so a revision in bits
+11 to 8 would break the name (row 62). The bits are driven from spare tie cells,
+so a later metal-only change can raise the revision again in the same way.
+
+16.5 Netlist change
+-------------------
+
+The patched RTL (``eco/rtl.patch``) is synthesized with release 1.2's script,
+and that netlist is the reference for equivalence. The logic that differs is
+then written by hand as a small netlist change made only of the spare kinds
+of section 15.3: inverters, buffers, NAND2, NOR2, XOR2, AOI22 and OAI22 gates,
+tie cells, and rising-edge (DFFHQNx1) and falling-edge (DFFLQNx1) flops. The
+existing AO33 gate that forms the next state of each toggle keeps its place
+and drive, and its two event inputs are moved to the held event, which is the
+event while the toggle's hold registers are clear. The next table gives the spare
+cells that each fix takes.
+
+==================================== ======== ================================================
+Fix                                  Clock    Spare cells
+==================================== ======== ================================================
+Hold of lock_lost_toggle             clk_rx   1 NAND2, 2 NOR2, 1 INV, 1 AOI22 used as a
+                                              two-input NOR, 2 DFFHQNx1
+Hold of misalignment_toggle          clk_rx   1 NAND2, 2 NOR2, 1 INV, 1 AOI22 used as a
+                                              two-input NOR, 2 DFFHQNx1
+Hold of period_alarm_toggle          clk_tx   1 NAND2, 1 INV, 1 NOR2, 1 DFFHQNx1
+Ready test before the mapped test    clk_cfg  A few gates, counted below
+ID bit 4                             clk_cfg  A few gates and a tie-high, counted below
+==================================== ======== ================================================
+
+.. figures: to be filled from the clean run
+.. (gates of the ready test and of ID bit 4 by kind, and the spare cells used
+.. by kind over the whole change, from metal-change)
+
+The new registers are spare flops of their own domain and edge, each used
+where it stands, and are listed below. The spare flops within 13 µm of
+lock_lost_toggle are clk_tx flops, and on layout run 25 the nearest clk_rx
+spare flops are 17.8 and 26.5 µm from it, so the four clk_rx flops come from
+the receive groups and their paths are timed with that wire (row 60). The spare flops were already sinks of their domain's tree, so
+the clock trees do not change. Spare flops are non-scan flops outside the 16
+chains, so the new registers are unscanned: the scan shift simulation and the
+chain checks are those of release 1.2, and the new registers are not tested
+by scan.
+
+.. figures: to be filled from the clean run
+.. (spare instance of each register, from metal-change)
+
+=================================== ============================ ======== ===== =================
+Register                            Unit                         Clock    Edge  Spare instance
+=================================== ============================ ======== ===== =================
+lock_lost_hold[0]                   u_receive_side.sequencer     clk_rx   rise
+lock_lost_hold[1]                   u_receive_side.sequencer     clk_rx   rise
+misalignment_hold[0]                u_receive_side.sequencer     clk_rx   rise
+misalignment_hold[1]                u_receive_side.sequencer     clk_rx   rise
+period_alarm_hold                   u_transmit_side.cadence      clk_tx   rise
+=================================== ============================ ======== ===== =================
+
+16.6 ECO on the routed database
+-------------------------------
+
+The start is release 1.2's routed database, rebuilt from the commit whose
+message says "Release 1.2" (``make release-1.2-layout``) and shown to be
+layout run 25 by its recorded figures in ``runs/release_1_2.expected``
+(``make release-1.2-check``). The stages that follow are listed below, each
+a make target.
+
+======================= ==============================================================
+Target                  Result
+======================= ==============================================================
+eco-source              Copy of the sources in build/eco/source with eco/rtl.patch and
+                        eco/bench.patch (testbench and reference model) applied
+eco-synth               Patched RTL synthesized with release 1.2's script
+metal-change            Netlist change mapped onto named spare cells
+metal-route             Rewired database, changed nets routed
+eco-finish              Extraction, final netlist and GDS
+eco-views               Hand-off views of release 1.3
+======================= ==============================================================
+
+The ECO stage rewires the routed database and changes no cell. Each new gate
+takes the unused spare of its kind nearest its loads, the spare's inputs are
+cut from their tie nets, and the existing pins that the change needs are
+reconnected. No cell is added, removed, resized or moved, fill cells
+included. Only the changed nets are routed again, on M1 to M7, and every
+other wire is kept as it was. Setup and hold on the changed paths must be
+met by the choice of spares and by spare buffers alone, since no cell can be
+added or resized.
+
+The sign-off configuration keeps the block's name and locked limits, reads
+the patched copy's design description (``eco/design.json``) and synthesized
+netlist, and compares the layout with release 1.2's in a frozen table. Its
+start is release 1.2's rebuilt final layout, and it keeps the items listed
+next.
+
+=========== ===============================================================
+Kept        Meaning
+=========== ===============================================================
+base_layers The same cells in the same places, fill cells included
+clock_tree  The cells, places and sinks of every clock tree
+ports       The block's ports
+pins        The shapes of every pin
+pin_order   The edge and order of the pins
+outline     The die and the core
+=========== ===============================================================
+
+The figures of the frozen check are given next. Cells added, removed,
+resized and moved must be 0.
+
+.. figures: to be filled from the clean run
+.. (figures of the frozen check against release 1.2)
+
+======================= ===========
+Figure                  Value
+======================= ===========
+Cells added
+Cells removed
+Cells resized
+Cells moved
+Nets routed again
+======================= ===========
+
+The worst slack of the changed paths is given next at every corner and mode.
+
+.. figures: to be filled from the clean run
+.. (worst setup and hold slack of the paths through the used spares)
+
+====== ====== ================== =================
+Mode   Corner Setup slack (ps)   Hold slack (ps)
+====== ====== ================== =================
+func   SS
+func   TT
+func   FF
+shift  SS
+shift  TT
+shift  FF
+====== ====== ================== =================
+
+The spare report runs in its ECO mode on the layout of release 1.3
+(section 15.6). It fails where a spare that the change does not use has
+changed kind, place or tie-off, and gives the share of logic cells with a
+spare of each kind within 15 µm as a figure.
+
+.. figures: to be filled from the clean run
+.. (spare report in ECO mode: spares used, unused spares unchanged, distance coverage)
+
+16.7 Faults left open
+---------------------
+
+Three faults of the review are left open in release 1.3. Each needs the base
+layers, and each has a bench run in the sign-off bench that shows it and a row
+in ``signoff/pending`` with its error count, so release 1.3 is not signed off
+on them and no run with the release bars is made while they are open (row
+59). The next table lists them.
+
+.. figures: to be filled from the clean run
+.. (error count of each run, as signoff/pending gives it)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 18 40
+
+   * - Row
+     - Fault
+     - Bench run
+     - Why it needs the base layers
+   * - 56
+     - A frozen or offset tributary that a commit touches sends its held Cm
+       with CnD 0 after the hold, and TX_JC shows the same (gmp_port
+       Interface, section 6.2).
+     - test=held_cnd_freeze
+     - During the hold every decision writes CnD 0 into the state row. A
+       fix needs an 11-bit held CnD for each tributary, 880 bits that the
+       state rows do not have.
+   * - 57
+     - RX_JC keeps the old Cm after a map change until the tributary's first
+       JC under the new map, and for good if the tributary lost its slots
+       (gmp_port Interface, section 4.2).
+     - test=rx_jc_map_change
+     - The fix needs an 80-to-1 select on clk_rx of about 100 gates, too many
+       for a change made of spare cells.
+   * - 58
+     - A tributary touched by two back-to-back commits is let go for about
+       100 clk_tx cycles between them, which shows with an offset or freeze
+       (gmp_port Interface, section 11).
+     - test=back_to_back_commit
+     - The fix delays the release of other tributaries and changes section
+       11 of the gmp_port Interface.
+
+Software can avoid each fault as follows. These are workarounds that follow
+from the gmp_port Interface, not fixes, and the bench runs above still fail.
+
+* Row 56. Turn a tributary's offset and freeze off before a commit that
+  touches it, and enable them again only after its hold has ended, one marker
+  period (MARKER_PERIOD gives its length) after COMMIT bit 0 reads 0. The
+  held Cm and CnD are then those of the latest decision, as section 6.2
+  states, though not the pair held before the commit. To hold a Cm taken from
+  the received stream, wait until TX_JC[t] shows a decision with a Cm other
+  than 0.
+* Row 57. After a commit that touches a tributary, take its received Cm as 0
+  and ignore RX_JC[t] until two receive multiframes (30,480 valid clk_rx
+  cycles each) have passed since COMMIT bit 0 read 0, and for as long as the
+  tributary has no slots. A CRC-8 error in that time (CRC8_ERRORS[t] advances) extends the
+  wait by a multiframe.
+* Row 58. Once COMMIT bit 0 reads 0, wait one more marker period before a
+  second commit that touches any tributary of the first, so that the
+  transmit side has let the first commit's tributaries go before the second
+  commit holds them again. Where the two commits cannot be spaced, keep the
+  offset and freeze of those tributaries off until the second commit's hold
+  has ended.
+
+16.8 Checks
+-----------
+
+Every target of this specification is measured again on the layout of
+release 1.3 in a clean sign-off run, and releases 1.0 to 1.2 stay buildable
+from their commits. The checks that release 1.3 adds or changes are listed
+below.
+
+========================================= ========================================================
+Check                                     Fails on
+========================================= ========================================================
+Release 1.2 rebuilt (release-1.2-check)   A figure that differs from layout run 25's record
+Frozen table against release 1.2          A cell added, removed, resized or moved, or a change of
+                                          the clock trees, ports, pins, pin order or outline
+Spare report, ECO mode                    An unused spare moved, changed in kind or untied
+Toggle hold assertion, every bench run    A clk_rx toggle inverted again within three clk_rx
+                                          cycles, or a clk_tx toggle within two
+Run alarm_pairs+side_reset_slverr+        A lost alarm pair, OKAY from a side in reset, ID other
+identity+reset_loss                       than 0x474D5014, an outcome of a loss before a reset
+                                          other than section 10 of the gmp_port Interface states
+Runs held_cnd_freeze, rx_jc_map_change,   The faults of section 16.7, listed in signoff/pending
+back_to_back_commit
+========================================= ========================================================
+
+``make eco-bench-base`` runs the new cases on release 1.2's RTL, where the
+cases of rows 54, 55 and 62 must fail and about half of the one-cycle lock-loss
+pairs of row 61 are lost.
