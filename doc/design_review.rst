@@ -816,10 +816,10 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
      - Section 8.2 of the gmp_port Interface states which cases of releases
        1.0 to 1.2 are lost only in the synchronizer's window. The others are
        shown across phases.
-     - Run alarm_pairs+side_reset_slverr+identity+reset_loss: one-cycle
-       bit 0 pairs stepped across one clk_cfg period of phase (about half
-       lost on release 1.2's RTL), one bit 2 pair at each cfg_phase; the
-       assertion of row 60 for the rest
+     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (one-cycle
+       bit 0 pairs stepped across one clk_cfg period of phase, about half
+       lost on release 1.2's RTL, and one bit 2 pair at each cfg_phase), and
+       the assertion of row 60 for the rest
      - Open until the run of release 1.3 passes and the same cases fail on
        release 1.2's RTL
 

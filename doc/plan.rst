@@ -1184,7 +1184,7 @@ toggles on clk_rx, lock_lost_toggle for ALARMS bit 0 and misalignment_toggle
 for bit 1, and tx_cadence has period_alarm_toggle on clk_tx for bit 2. In
 release 1.2 two events one clk_rx cycle apart invert a toggle and invert it
 back 0.71 ns later, half a clk_cfg period, and the synchronizer misses both
-about half the time: two lanes that lose lock in consecutive cycles can leave
+about half the time. Two lanes that lose lock in consecutive cycles can leave
 bit 0 at 0 (gmp_port Design Review, row 54). Pairs two clk_rx cycles apart
 give a pulse of 1418.3 to 1418.5 ps against the clk_cfg period of 1418.4 ps
 and are lost only inside the synchronizer's window. Two bad marker periods
@@ -1192,15 +1192,16 @@ that end on consecutive clk_tx cycles lose bit 2 on one clk_cfg phase.
 
 In release 1.3 an inverted clk_rx toggle holds for three clk_rx cycles,
 2.1 ns, which is more than one clk_cfg period plus the synchronizer's window
-at the fast end of clk_rx, and an inverted clk_tx toggle holds for two clk_tx cycles, which
-always spans a clk_cfg edge because clk_cfg is clk_tx divided by two. An event
+at the fast end of clk_rx. An inverted clk_tx toggle holds for two clk_tx
+cycles, which always spans a clk_cfg edge because clk_cfg is clk_tx divided
+by two. An event
 within the hold is merged into the inversion before it. ALARMS bits are
 sticky and one inversion sets a bit, so a merged event changes nothing that
 software can see.
 
 A hold of three cycles must know whether the last inversion came one or two
 cycles before, and the registers of rx_sequencer look back one cycle only, so
-each clk_rx toggle gets two hold registers: the first is set in the cycle
+each clk_rx toggle gets two hold registers. The first is set in the cycle
 after an inversion and the second one cycle later. An event passes to the
 toggle only while both are clear. With one register, lanes 0 and 2 losing
 lock two cycles apart would still give a pulse of 1418.26 ps, and a hold
@@ -1217,8 +1218,8 @@ transmit ranges (0x0800 to 0x0FFF and 0x1800 to 0x1FFF) while transmit ready
 is 0, mapped or not. The decode of config_regs in release 1.2 tests whether
 an address is mapped before it tests readiness, so an unmapped address in
 those ranges answers OKAY with 0 while its side is in reset (row 55). The
-unmapped addresses are 0x1500 to 0x17FF, 0x0A80 to 0x0FFF, 0x1808, 0x180C and
-0x1D00 to 0x1FFF. Release 1.3 makes the ready test first, so that the whole
+unmapped addresses are 0x1500 to 0x17FF, 0x0A80 to 0x0FFF, 0x1808 + 16t and
+0x180C + 16t, and 0x1D00 to 0x1FFF. Release 1.3 makes the ready test first, so that the whole
 range of a side that is not ready answers SLVERR. COMMIT is a local address
 and keeps its own rule. The change is a few gates on clk_cfg.
 
@@ -1228,21 +1229,22 @@ and keeps its own rule. The change is a few gates on clk_cfg.
 ID bits 7 to 4 hold the metal revision, 0 in releases 1.0 to 1.2 and 1 in
 release 1.3, so ID reads 0x474D5014 with four slices and bytes 3 to 1 still
 read "GMP" in ASCII. Bits 15 to 8 are the "P" (0x50), so a revision in bits
-11 to 8 would break the name (row 62). The bits are driven from spare tie cells,
-so a later metal-only change can raise the revision again in the same way.
+11 to 8 would break the name (row 62). The bits are driven from spare tie
+cells, so a later metal-only change can raise the revision again in the same
+way.
 
 16.5 Netlist change
 -------------------
 
 The patched RTL (``eco/rtl.patch``) is synthesized with release 1.2's script,
 and that netlist is the reference for equivalence. The logic that differs is
-then written by hand as a small netlist change made only of the spare kinds
+then written as a small netlist change made only of the spare kinds
 of section 15.3: inverters, buffers, NAND2, NOR2, XOR2, AOI22 and OAI22 gates,
 tie cells, and rising-edge (DFFHQNx1) and falling-edge (DFFLQNx1) flops. The
 existing AO33 gate that forms the next state of each toggle keeps its place
 and drive, and its two event inputs are moved to the held event, which is the
-event while the toggle's hold registers are clear. The next table gives the spare
-cells that each fix takes.
+event while the toggle's hold registers are clear. The next table gives the
+spare cells that each fix takes.
 
 ==================================== ======== ================================================
 Fix                                  Clock    Spare cells
@@ -1253,7 +1255,7 @@ Hold of misalignment_toggle          clk_rx   1 NAND2, 2 NOR2, 1 INV, 1 AOI22 us
                                               two-input NOR, 2 DFFHQNx1
 Hold of period_alarm_toggle          clk_tx   1 NAND2, 1 INV, 1 NOR2, 1 DFFHQNx1
 Ready test before the mapped test    clk_cfg  A few gates, counted below
-ID bit 4                             clk_cfg  A few gates and a tie-high, counted below
+ID bit 4                             clk_cfg  A few gates and spare tie cells, counted below
 ==================================== ======== ================================================
 
 .. figures: to be filled from the clean run
@@ -1264,17 +1266,18 @@ The new registers are spare flops of their own domain and edge, each used
 where it stands, and are listed below. The spare flops within 13 µm of
 lock_lost_toggle are clk_tx flops, and on layout run 25 the nearest clk_rx
 spare flops are 17.8 and 26.5 µm from it, so the four clk_rx flops come from
-the receive groups and their paths are timed with that wire (row 60). The spare flops were already sinks of their domain's tree, so
-the clock trees do not change. Spare flops are non-scan flops outside the 16
-chains, so the new registers are unscanned: the scan shift simulation and the
-chain checks are those of release 1.2, and the new registers are not tested
-by scan.
+the receive groups and their paths are timed with that wire (row 60). The
+spare flops were already sinks of their domain's tree, so the clock trees do
+not change. Spare flops are non-scan flops outside the 16
+chains, so the new registers are unscanned. The scan shift simulation and the
+chain checks are those of release 1.2, and scan does not test the new
+registers.
 
 .. figures: to be filled from the clean run
 .. (spare instance of each register, from metal-change)
 
 =================================== ============================ ======== ===== =================
-Register                            Unit                         Clock    Edge  Spare instance
+Register                            Instance                     Clock    Edge  Spare instance
 =================================== ============================ ======== ===== =================
 lock_lost_hold[0]                   u_receive_side.sequencer     clk_rx   rise
 lock_lost_hold[1]                   u_receive_side.sequencer     clk_rx   rise
@@ -1426,8 +1429,8 @@ from the gmp_port Interface, not fixes, and the bench runs above still fail.
 * Row 57. After a commit that touches a tributary, take its received Cm as 0
   and ignore RX_JC[t] until two receive multiframes (30,480 valid clk_rx
   cycles each) have passed since COMMIT bit 0 read 0, and for as long as the
-  tributary has no slots. A CRC-8 error in that time (CRC8_ERRORS[t] advances) extends the
-  wait by a multiframe.
+  tributary has no slots. A CRC-8 error in that time (CRC8_ERRORS[t]
+  advances) extends the wait by a multiframe.
 * Row 58. Once COMMIT bit 0 reads 0, wait one more marker period before a
   second commit that touches any tributary of the first, so that the
   transmit side has let the first commit's tributaries go before the second
@@ -1443,22 +1446,29 @@ release 1.3 in a clean sign-off run, and releases 1.0 to 1.2 stay buildable
 from their commits. The checks that release 1.3 adds or changes are listed
 below.
 
-========================================= ========================================================
-Check                                     Fails on
-========================================= ========================================================
-Release 1.2 rebuilt (release-1.2-check)   A figure that differs from layout run 25's record
-Frozen table against release 1.2          A cell added, removed, resized or moved, or a change of
-                                          the clock trees, ports, pins, pin order or outline
-Spare report, ECO mode                    An unused spare moved, changed in kind or untied
-Toggle hold assertion, every bench run    A clk_rx toggle inverted again within three clk_rx
-                                          cycles, or a clk_tx toggle within two
-Run alarm_pairs+side_reset_slverr+        A lost alarm pair, OKAY from a side in reset, ID other
-identity+reset_loss                       than 0x474D5014, an outcome of a loss before a reset
-                                          other than section 10 of the gmp_port Interface states
-Runs held_cnd_freeze, rx_jc_map_change,   The faults of section 16.7, listed in signoff/pending
-back_to_back_commit
-========================================= ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Fails on
+   * - Release 1.2 rebuilt (``make release-1.2-check``)
+     - A figure that differs from layout run 25's record
+   * - Frozen table against release 1.2
+     - A cell added, removed, resized or moved, or a change of the clock
+       trees, ports, pins, pin order or outline
+   * - Spare report, ECO mode
+     - An unused spare moved, changed in kind or untied
+   * - Toggle hold assertion, every bench run
+     - A clk_rx toggle inverted again within three clk_rx cycles, or a
+       clk_tx toggle within two
+   * - Run alarm_pairs+side_reset_slverr+identity+reset_loss
+     - A lost alarm pair, OKAY from a side in reset, ID other than
+       0x474D5014, or an outcome of a lock loss just before rst_rx_n that
+       section 10 of the gmp_port Interface does not allow
+   * - Runs held_cnd_freeze, rx_jc_map_change and back_to_back_commit
+     - The faults of section 16.7, listed in signoff/pending
 
 ``make eco-bench-base`` runs the new cases on release 1.2's RTL, where the
-cases of rows 54, 55 and 62 must fail and about half of the one-cycle lock-loss
-pairs of row 61 are lost.
+cases of rows 54, 55 and 62 must fail and about half of the one-cycle
+lock-loss pairs of row 61 are lost.
