@@ -15,7 +15,7 @@ include flow/eco.mk
 include flow/metal.mk
 -include scripts/checks.mk
 
-.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff
+.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-placed ci-route ci-equivalence equivalence signoff
 
 all: flow-finish
 
@@ -89,9 +89,13 @@ ci-function: lint docs eco-source
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 	$(MAKE) --no-print-directory check-coverage-passing
 
-# Release 1.2's layout rebuilt from its commit, and the metal-only change on
-# it through routing, extraction and GDS.
-ci-layout: release-1.2-check eco-finish ci-route ci-equivalence
+# Release 1.2's layout rebuilt from its commit, its placement held to the
+# floorplan and scan targets and to the sign-off command's early checks, and
+# the metal-only change on it through routing, extraction and GDS.
+ci-layout: release-1.2-check ci-placed eco-finish ci-route ci-equivalence
+
+ci-placed: release-1.2-check
+	$(MAKE) --no-print-directory FLOW_DIR=$(RELEASE_1_2_FLOW) -o $(RELEASE_1_2_FLOW)/spares.def flow-check flow-early
 
 # The sign-off command judges the routed layout: legal macros and cells,
 # connected supplies, routed nets without DRC violations, constraints that

@@ -1241,26 +1241,45 @@ and that netlist is the reference for equivalence. The logic that differs is
 then written as a small netlist change made only of the spare kinds
 of section 15.3: inverters, buffers, NAND2, NOR2, XOR2, AOI22 and OAI22 gates,
 tie cells, and rising-edge (DFFHQNx1) and falling-edge (DFFLQNx1) flops. The
-existing AO33 gate that forms the next state of each toggle keeps its place
-and drive, and its two event inputs are moved to the held event, which is the
-event while the toggle's hold registers are clear. The next table gives the
-spare cells that each fix takes.
+change, ``eco/netlist_change.txt``, names each existing net by a pin of
+release 1.2's routed netlist together with the function that it must have,
+and each new gate by its spare kind and its connections.
+
+The existing AO33 gate that forms the next state of each toggle keeps its
+place and drive, and its two event inputs are moved to the held event, the
+flip, which is the event while the toggle's hold registers are clear. The
+flip is formed beside the AO33 from the net that already reached it, so that
+the event path gains one gate and one inverter and its long wire keeps a
+single load: a NAND2 of the event and the hold's complement for the two
+clk_rx toggles, whose event arrives true, and a NOR2 of the event's
+complement and the hold for the clk_tx toggle. The first hold register takes
+the flip and the reset, the second the first and the reset.
+
+The read response's next value in DECODE gains the side-in-reset term,
+decode and (access_address[11] ? not transmit ready : access_address[12] and
+not receive ready), and the write response takes the same value beside its
+commit term. ID bit 4 takes the term that already sets ID bit 30, the ID
+address in DECODE out of reset, through a NAND2 whose other input stays on
+its group's tie-high net: that tie is the revision bit. The next table gives
+the spare cells that each fix takes.
 
 ==================================== ======== ================================================
 Fix                                  Clock    Spare cells
 ==================================== ======== ================================================
-Hold of lock_lost_toggle             clk_rx   1 NAND2, 2 NOR2, 1 INV, 1 AOI22 used as a
+Hold of lock_lost_toggle             clk_rx   2 NAND2, 2 INV, 1 NOR2, 1 AOI22 used as a
                                               two-input NOR, 2 DFFHQNx1
-Hold of misalignment_toggle          clk_rx   1 NAND2, 2 NOR2, 1 INV, 1 AOI22 used as a
+Hold of misalignment_toggle          clk_rx   2 NAND2, 2 INV, 1 NOR2, 1 AOI22 used as a
                                               two-input NOR, 2 DFFHQNx1
-Hold of period_alarm_toggle          clk_tx   1 NAND2, 1 INV, 1 NOR2, 1 DFFHQNx1
-Ready test before the mapped test    clk_cfg  A few gates, counted below
-ID bit 4                             clk_cfg  A few gates and spare tie cells, counted below
+Hold of period_alarm_toggle          clk_tx   2 INV, 2 NOR2, 1 DFFHQNx1
+Ready test before the mapped test    clk_cfg  1 NAND2, 1 OAI22, 1 AOI22, 1 INV
+ID bit 4, metal revision 1           clk_cfg  2 NAND2, one input on its tie-high net
 ==================================== ======== ================================================
 
-.. figures: to be filled from the clean run
-.. (gates of the ready test and of ID bit 4 by kind, and the spare cells used
-.. by kind over the whole change, from metal-change)
+In all the change takes 27 spare cells: 7 NAND2, 7 inverters, 4 NOR2, 3
+AOI22, 1 OAI22 and 5 rising-edge flops (``make metal-change``, report
+``build/eco/flow/metal/change.rpt``). No XOR2, buffer or falling-edge flop
+is used, and no tie cell: the revision bit is a tie that a used NAND2
+keeps.
 
 The new registers are spare flops of their own domain and edge, each used
 where it stands, and are listed below. The spare flops within 13 µm of
@@ -1273,18 +1292,19 @@ chains, so the new registers are unscanned. The scan shift simulation and the
 chain checks are those of release 1.2, and scan does not test the new
 registers.
 
-.. figures: to be filled from the clean run
-.. (spare instance of each register, from metal-change)
-
-=================================== ============================ ======== ===== =================
+=================================== ============================ ======== ===== ==========================
 Register                            Instance                     Clock    Edge  Spare instance
-=================================== ============================ ======== ===== =================
-lock_lost_hold[0]                   u_receive_side.sequencer     clk_rx   rise
-lock_lost_hold[1]                   u_receive_side.sequencer     clk_rx   rise
-misalignment_hold[0]                u_receive_side.sequencer     clk_rx   rise
-misalignment_hold[1]                u_receive_side.sequencer     clk_rx   rise
-period_alarm_hold                   u_transmit_side.cadence      clk_tx   rise
-=================================== ============================ ======== ===== =================
+=================================== ============================ ======== ===== ==========================
+lock_lost_hold[0]                   u_receive_side.sequencer     clk_rx   rise  spare_receive_g016_dffh_0
+lock_lost_hold[1]                   u_receive_side.sequencer     clk_rx   rise  spare_receive_g015_dffh_0
+misalignment_hold[0]                u_receive_side.sequencer     clk_rx   rise  spare_receive_g013_dffh_0
+misalignment_hold[1]                u_receive_side.sequencer     clk_rx   rise  spare_receive_g029_dffh_0
+period_alarm_hold                   u_transmit_side.cadence      clk_tx   rise  spare_transmit_g022_dffh_0
+=================================== ============================ ======== ===== ==========================
+
+The first hold flop of lock_lost_toggle stands 19.2 µm from the gates that it
+drives beside the toggle's AO33, and the second 28.5 µm; the misalignment
+flops stand 1.8 and 14.3 µm from theirs, and the clk_tx flop 2.5 µm.
 
 16.6 ECO on the routed database
 -------------------------------

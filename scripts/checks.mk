@@ -269,8 +269,8 @@ check-own-faults: check-bench-faults
 	$(call expect_failure,passing_bench_unknown,python3 scripts/passing_bench.py eco/design.json $(SIGNOFF_TOML) \
 	    tests/cases/pending_unknown_run.txt $(CHECK_DIR)/faults/passing,is not a run of the bench)
 
-# Bench cases: the patch goes onto a copy of the sources, where the bench
-# must fail with the named message. startup_flag_kept takes out the clear of
+# Bench cases: the patch goes onto the patched copy of a copy of the sources,
+# where the bench must fail with the named message. startup_flag_kept takes out the clear of
 # the freeze flag at a restart and a receive reset (gmp_port Design Review,
 # row 43). startup_gap_unallowed takes the allowance of a receive gap out of
 # the first-word check, which shows that the catch-up after the gap moves the
@@ -278,7 +278,8 @@ check-own-faults: check-bench-faults
 BENCH_CASE_DIR = $(CURDIR)/$(CHECK_DIR)/faults/bench
 BENCH_CASE     = sh -c 'dir=$(BENCH_CASE_DIR)/$$0; rm -rf $$dir && mkdir -p $$dir \
                  && git ls-files | tar -cf - -T - | tar -xf - -C $$dir \
-                 && patch -s -d $$dir -p1 < tests/cases/$$0.patch \
+                 && $(MAKE) --no-print-directory -C $$dir eco-source > /dev/null \
+                 && patch -s -d $$dir/$(ECO_SOURCE) -p1 < tests/cases/$$0.patch \
                  && cd $$dir && signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only design,bench --out build/bench; \
                  status=$$?; grep -h "^BENCH ERROR" $$dir/build/bench/bench/run.*.log; exit $$status'
 

@@ -4,26 +4,29 @@
 # ------------------------------------------------------------------------------
 
 include = "signoff/gmp_port.limits.toml"
-design  = "design.json"
+design  = "eco/design.json"
 patience = 3
 
-# Release 1.2: release 1.1's RTL, laid out with spare cells in the fixed
-# outline with the floorplan and pins of releases 1.0 and 1.1.
+# Release 1.3: release 1.2's routed layout with a metal-only change on its
+# spare cells, from the RTL and bench of release 1.2 with the patches in eco/.
+# The patched RTL synthesized with release 1.2's script is the reference for
+# equivalence.
 [files]
-synth = "build/flow/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "build/eco/flow/synth.v"
+def   = "build/eco/flow/final.def"
+gds   = "build/eco/flow/final.gds"
 
 # ------------------------------------------------------------------------------
-# Release 1.1 comparison
+# Release 1.2 comparison
 # ------------------------------------------------------------------------------
 
-# Release 1.1's layout, rebuilt from its commit, is the start. Release 1.2
-# keeps its ports, pins, pin order and outline. Placement and the clock tree
-# are laid out again around the spare cells.
+# Release 1.2's layout, rebuilt from its commit and checked to be layout run
+# 25, is the start. The change uses spare cells where they stand and rewires
+# only, so the base layers (every cell, fill included, in its place), the
+# clock tree, the ports, pins, pin order and outline stay as they are.
 [frozen]
-start = "build/release_1_1/source/build/flow11/final.def"
-keep  = ["ports", "pins", "pin_order", "outline"]
+start = "build/release_1_2/source/build/flow/final.def"
+keep  = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Modes
