@@ -35,8 +35,10 @@ rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))[
     $(for file in $rtl; do echo "$root/$file"; done)) > "$work/ref.log" 2>&1
 echo "reference: $(grep -c '^x ' "$work/ref_findings.txt" || true) places hold x, listed in $work/ref_findings.txt"
 
-# Netlist without the scan outputs
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+# Netlist without the scan outputs. EQUIV_RENAME, a file of lines 'INSTANCE
+# REGISTER', gives a spare flop that a metal-only change uses the name of the
+# synthesized register that it stands for, so that eqcheck can pair them.
+python3 - "$netlist" "$work/in/net.v" "${EQUIV_RENAME:-}" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 top = text.index("module gmp_port")
@@ -44,6 +46,15 @@ end = text.index("endmodule", top)
 head = text[top:end]
 head = re.sub(r"\boutput\s*(\[[^\]]*\])?\s*scan_out\s*;", "wire \\1 scan_out;", head, count=1)
 head = re.sub(r"(module gmp_port\s*\()([^;]*?)\);", lambda m: m[1] + ",".join(p for p in m[2].split(",") if p.strip() != "scan_out") + ");", head, count=1, flags=re.S)
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        if not line.split():
+            continue
+        instance, register = line.split()
+        head, count = re.subn(r"(\s)" + re.escape(instance) + r"(\s*\()", lambda m: m[1] + "\\" + register + " " + m[2], head)
+        if count != 1:
+            sys.exit(f"equivalence: {instance} found {count} times in {sys.argv[1]}")
+    print(f"equivalence: spare flops renamed after {sys.argv[3]}")
 open(sys.argv[2], "w").write(text[:top] + head + text[end:])
 PY
 

@@ -37,6 +37,7 @@ READ_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) $(OPEN_TOOL
 
 # Equivalence of a netlist against the RTL: netlist, hints folder, work folder.
 EQUIVALENCE = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL=$(EQUIV_WALL) EQUIV_DESIGN=$(EQUIV_DESIGN) \
+              EQUIV_RENAME=$(EQUIV_RENAME) \
               tools/equivalence.sh
 
 # Four-state simulation of a bench: top and sources follow. It exits with 1 on
