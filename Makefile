@@ -64,6 +64,7 @@ $(FLOW_DIR)/placed.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
 EQUIV_HINTS   ?= $(FLOW_DIR)/hints
 EQUIV_DESIGN  ?= design.json
+EQUIV_RENAME  ?=
 
 equivalence: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $(EQUIV_NETLIST) $(EQUIV_HINTS) build/equivalence
@@ -108,7 +109,7 @@ ci-route: eco-finish
 
 ci-equivalence: eco-finish
 	@if $(MAKE) --no-print-directory equivalence EQUIV_WALL=$(CI_EQUIV_WALL) EQUIV_NETLIST=$(ECO_FLOW_DIR)/final.v \
-	        EQUIV_HINTS=$(ECO_FLOW_DIR)/hints EQUIV_DESIGN=eco/design.json; then \
+	        EQUIV_HINTS=$(ECO_FLOW_DIR)/hints EQUIV_DESIGN=eco/design.json EQUIV_RENAME=$(METAL_DIR)/rename.txt; then \
 	    echo "equivalence: PASS"; \
 	elif grep -q '^equivalence ' signoff/pending; then \
 	    echo "equivalence: FAIL, listed in signoff/pending"; \

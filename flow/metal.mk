@@ -23,12 +23,13 @@ ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 
 # Each gate and flop of the change takes an unused spare of its kind, and the
 # changed layout's registers are proved equal to the new synthesis.
-$(METAL_DIR)/edits.tcl $(METAL_DIR)/nets.txt $(METAL_DIR)/change.rpt &: $(METAL_CHANGE) flow/metal_change.py \
+$(METAL_DIR)/edits.tcl $(METAL_DIR)/nets.txt $(METAL_DIR)/change.rpt $(METAL_DIR)/rename.txt &: $(METAL_CHANGE) flow/metal_change.py \
         flow/eco_patch.py $(ECO_FLOW_DIR)/synth.v $(METAL_BASE_FILES) | release-1.2-check
 	@mkdir -p $(METAL_DIR) $(ECO_FLOW_DIR)/logs
 	python3 flow/metal_change.py $(METAL_CHANGE) $(METAL_BASE_FLOW)/final.v $(METAL_BASE_FLOW)/final.def \
 	    $(ECO_FLOW_DIR)/synth.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --proof-dir $(METAL_DIR) \
 	    --tcl $(METAL_DIR)/edits.tcl --nets $(METAL_DIR)/nets.txt --report $(METAL_DIR)/change.rpt \
+	    --rename $(METAL_DIR)/rename.txt \
 	    > $(ECO_FLOW_DIR)/logs/metal_change.log 2>&1 || (tail -5 $(ECO_FLOW_DIR)/logs/metal_change.log; exit 1)
 	@sed -n '/^Spares used/,$$p' $(METAL_DIR)/change.rpt
 

@@ -8,7 +8,7 @@ a routed layout, and proves the changed layout equal to the new synthesis.
 
 Usage: metal_change.py CHANGE BASE_NETLIST BASE_DEF NEW_NETLIST --lef LEF...
        --liberty LIB... --proof-dir DIR --tcl EDITS.tcl --nets NETS.txt
-       --report REPORT.txt
+       --report REPORT.txt --rename RENAME.txt
 
 The change names existing nets by a pin of the routed netlist, each with the
 function that it must have; new gates and flops by their spare kind; and the
@@ -228,6 +228,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rename", required=True, help="spare flop and the synthesized register it stands for")
     arguments = parser.parse_args()
     for path in [arguments.change, arguments.base_netlist, arguments.base_def, arguments.new_netlist] \
             + arguments.lef + arguments.liberty:
@@ -538,6 +539,9 @@ def main():
         stream.write("\n".join(lines) + "\n")
     with open(arguments.nets, "w") as stream:
         stream.write("\n".join(sorted(changed_nets)) + "\n")
+    with open(arguments.rename, "w") as stream:
+        for instance, key in sorted(keys.items()):
+            stream.write(f"{instance} {new_registers[key]}\n")
 
     # Report
     kinds = defaultdict(int)

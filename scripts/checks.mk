@@ -260,7 +260,8 @@ check-own-faults: check-bench-faults
 	$(call expect_failure,metal_change_swapped,$(METAL_CHANGE_CHECK) tests/cases/metal_change_swapped.txt \
 	    $(RELEASE_1_2_FLOW)/final.v $(RELEASE_1_2_FLOW)/final.def $(ECO_FLOW_DIR)/synth.v --lef $(ECO_LEFS) \
 	    --liberty $(ECO_LIBERTY) --proof-dir $(CHECK_DIR)/faults/metal --tcl $(CHECK_DIR)/faults/metal/edits.tcl \
-	    --nets $(CHECK_DIR)/faults/metal/nets.txt --report $(CHECK_DIR)/faults/metal/change.rpt,differ from the new synthesis)
+	    --nets $(CHECK_DIR)/faults/metal/nets.txt --report $(CHECK_DIR)/faults/metal/change.rpt \
+	    --rename $(CHECK_DIR)/faults/metal/rename.txt,differ from the new synthesis)
 	$(call expect_failure,metal_compare_moved,mkdir -p $(CHECK_DIR)/faults/metal \
 	    && sed 's/^\(    - spare_receive_g000_nand2_0 .*\)( 9180 12690 )/\1( 9234 12690 )/' $(ECO_FLOW_DIR)/final.def \
 	    > $(CHECK_DIR)/faults/metal/moved.def \
