@@ -10,4 +10,32 @@ Patches of the next change
 A change to the released RTL, model or testbench is kept here as patches
 (``*.patch``, applied with ``patch -p1`` in file-name order). ``make
 eco-source`` applies them to a copy in ``build/eco/source``, so that the
-released sources and their layout stay as they are. No patch is pending.
+released sources and their layout stay as they are.
+
+Release 1.3 has two patches. ``rtl.patch`` holds the metal-only fixes of
+gmp_port Specification, section 13. ``bench.patch`` changes the testbench
+and adds the runs of design review rows 27 to 36. ``design.json`` is the
+block's description with every RTL, bench and model path in the patched copy.
+
+The runs that the bench patch adds are listed below.
+
+============================================================= ======================================================
+Run                                                           Case
+============================================================= ======================================================
+``+test=identity+side_reset_slverr+marker_pairs+alarm_pairs`` ID against 0x474D5014 (row 35), SLVERR of each side's
+                                                              unmapped addresses in its reset (row 28), bad marker
+                                                              period pairs at each cfg_phase and one-cycle lock-loss
+                                                              pairs over one clk_cfg period of phase (rows 27, 34)
+``+test=reset_loss``                                          Lock loss before a receive reset (row 36)
+``+test=held_cnd_freeze``                                     Held CnD over a map-change hold (row 29)
+``+test=rx_jc_map_change``                                    RX_JC after a map change (row 30)
+``+test=back_to_back_commit``                                 Second commit at a let-go (row 31)
+============================================================= ======================================================
+
+Every run also checks each ALARMS read against the lock losses and marker
+periods seen at the ports, and reads ALARMS once at its end.
+
+``make eco-bench`` runs the patched bench on the patched RTL. ``make
+eco-bench-base`` runs it on the released RTL of ``rtl/`` and writes
+``build/eco_bench_base/outcome.txt``. It passes only when exactly the runs of
+the new cases fail there.
