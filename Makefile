@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/releases.mk
 include flow/eco.mk
 include flow/metal.mk
+include flow/eco_bench.mk
 -include scripts/checks.mk
 
 .PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-placed ci-route ci-equivalence equivalence signoff
