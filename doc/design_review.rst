@@ -850,9 +850,11 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
        ends.
      - Moderate
      - Section 10 of the gmp_port Interface states that an event in the last
-       two clk_cfg cycles before a data-side reset asserts can be lost as
-       well, because the mask that hides the reset's own clear of the toggle
-       covers both windows.
+       clk_cfg cycles before a data-side reset asserts can be lost as well,
+       because the mask that hides the reset's own clear of the toggle covers
+       both windows. The finding gave two cycles; the bench lost a lock loss
+       whose lane fell 4.26 ns, three clk_cfg periods, before rst_rx_n, on
+       release 1.2 and 1.3 alike, so the interface gives three.
      - Run alarm_pairs+side_reset_slverr+identity+reset_loss (a lock loss
        just before rst_rx_n, with the outcome that the interface states)
      - Open until the run of release 1.3 passes

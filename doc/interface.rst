@@ -648,11 +648,11 @@ while it sees the side in reset, so that the clear is not taken for an event.
 The mask follows the assertion of the reset within about one clk_cfg cycle,
 sooner than an inverted toggle passes its synchronizer, and it ends only once
 the configuration side's own three-stage synchronizer sees the reset end. An
-event in the last two clk_cfg cycles before a data-side reset asserts can
-therefore be lost, as well as one in the first clk_cfg cycles after it ends.
-A lane that loses lock about 1 ns before rst_rx_n falls, and a bad marker
-period that ends within a few clk_tx cycles of the end of a transmit reset,
-are such cases. A configuration reset during an AXI access abandons that
+event whose toggle inversion comes in the last three clk_cfg cycles before a
+data-side reset asserts can therefore be lost, as well as one in the first
+clk_cfg cycles after it ends. A lane whose lock falls up to about 4.3 ns
+before rst_rx_n falls, and a bad marker period that ends within a few clk_tx
+cycles of the end of a transmit reset, are such cases. A configuration reset during an AXI access abandons that
 access without a response. The first access after
 the reset is accepted only once the abandoned one has finished inside the
 block, which the minimum reset length already ensures. An access that meets the
