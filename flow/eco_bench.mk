@@ -27,14 +27,15 @@ eco-bench: $(ECO_SOURCE)/patched $(ECO_BENCH_TOML)
 # Patched bench on the released RTL
 # ------------------------------------------------------------------------------
 
-# The released RTL of rtl/ with the patched bench and model. The runs of the
+# The released RTL of rtl/ with the patched bench and model. The run of the
 # faults mended in release 1.3 must fail, and so must the runs of the faults
-# left open. Every other run must pass.
+# left open. Every other run must pass, reset_loss included, since both
+# releases mask a side's events alike around its reset.
 ECO_BENCH_BASE_DIR  = build/eco_bench_base
 ECO_BENCH_BASE_JSON = $(ECO_BENCH_BASE_DIR)/design.json
 ECO_BENCH_BASE_TOML = $(ECO_BENCH_BASE_DIR)/eco_bench_base.toml
 ECO_BENCH_BASE_OUT  = $(SIGNOFF_OUT)/eco_bench_base
-ECO_BENCH_BASE_FAIL = test=identity+side_reset_slverr+marker_pairs+alarm_pairs test=reset_loss \
+ECO_BENCH_BASE_FAIL = test=identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs \
                       test=held_cnd_freeze test=rx_jc_map_change test=back_to_back_commit
 
 $(ECO_BENCH_BASE_JSON): eco/design.json
