@@ -45,6 +45,16 @@ of a marker period. A misalignment inverts its toggle one clk_rx edge sooner
 than that in release 1.3, so its window is one clk_rx cycle wider than the
 interface's.
 
+The ``rx_jc_map_change`` run also fails on a fault that no design review row
+names yet. When the transmit side restarts the resized tributary 1, its
+start-up discard flag still holds the test of the fill before the restart
+(13 words) for one cycle, and a word start in that cycle discards from the
+empty store. The read pointer then stands one word ahead of the write
+pointer, the fill reads 31, start-up ends at the first data word, and the
+tributary sends the store's words from before the hold, all of which gmp_port
+Interface, sections 5 and 11, forbid after a store restart. Its byte and word
+errors are left in the run's count.
+
 ``make eco-bench`` runs the patched bench on the patched RTL. ``make
 eco-bench-base`` runs it on the released RTL of ``rtl/`` and writes
 ``build/eco_bench_base/outcome.txt``. It passes only when exactly the first
