@@ -860,3 +860,23 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
      - Open until the run of release 1.3 passes
 
        .. figures: to be filled from the clean run
+   * - 64
+     - Found by the bench run of row 57, not by a reviewer. Tributary 1
+       (slot 35, Cm 834) gains slot 3 from tributary 0 in a commit. When the
+       transmit side restarts tributary 1 and its read pointer goes from 19
+       to 0, the start-up flags still hold the test of the fill before the
+       restart (13 words, "can discard") for one cycle, and a word start in
+       that cycle discards from the empty store. The read pointer stands one
+       word ahead of the write pointer, the fill reads 31, start-up ends, and
+       the tributary sends the store's words from before the hold
+       (tx_read_pointer.sv lines 99 to 112, 178 and 185 to 193, the same in
+       releases 1.2 and 1.3). Sections 5 and 11 of the gmp_port Interface
+       empty the store at a restart and start the tributary again in
+       start-up.
+     - Moderate
+     - Open in release 1.3: the restart must clear the start-up flags with
+       the pointers, new logic on clk_tx in the base layers.
+     - Run rx_jc_map_change, whose 99 errors count the 96 of this fault
+       beside those of row 57; listed in signoff/pending
+     - Open
+

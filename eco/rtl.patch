@@ -73,7 +73,7 @@ diff -ru a/rtl/rx_sequencer.sv b/rtl/rx_sequencer.sv
    always_ff @(posedge clock) begin
      if (reset) begin
        slices_aligned      <= 1'b0;
-@@ -67,14 +78,18 @@
+@@ -67,19 +78,33 @@
        locked_previous     <= '0;
        lock_lost_toggle    <= 1'b0;
        misalignment_toggle <= 1'b0;
@@ -97,6 +97,21 @@ diff -ru a/rtl/rx_sequencer.sv b/rtl/rx_sequencer.sv
          misalignment_toggle <= !misalignment_toggle;
        end
      end
+   end
+ 
++  // Hold check: a toggle inverts only after three cycles at its last value
++  lock_lost_held: assert property (@(posedge clock) disable iff (reset)
++    lock_lost_toggle != $past(lock_lost_toggle)
++    |-> $past(lock_lost_toggle) == $past(lock_lost_toggle, 2)
++        && $past(lock_lost_toggle, 2) == $past(lock_lost_toggle, 3));
++  misalignment_held: assert property (@(posedge clock) disable iff (reset)
++    misalignment_toggle != $past(misalignment_toggle)
++    |-> $past(misalignment_toggle) == $past(misalignment_toggle, 2)
++        && $past(misalignment_toggle, 2) == $past(misalignment_toggle, 3));
++
+   // ==========================================================================
+   // Block sequence
+   // ==========================================================================
 diff -ru a/rtl/tx_cadence.sv b/rtl/tx_cadence.sv
 --- a/rtl/tx_cadence.sv
 +++ b/rtl/tx_cadence.sv
@@ -110,7 +125,7 @@ diff -ru a/rtl/tx_cadence.sv b/rtl/tx_cadence.sv
    logic [PERIOD_BITS-1:0] sum;
    logic [PERIOD_BITS+1:0] wrapped;
  
-@@ -49,13 +52,30 @@
+@@ -49,13 +52,35 @@
    assign period_ok = marker_seen && (count >= PERIOD_BITS'(MULTIFRAME_CYCLES)) && (count != PERIOD_LIMIT);
    assign timeout   = !marker && (count == PERIOD_LIMIT - 1'b1);
  
@@ -132,6 +147,11 @@ diff -ru a/rtl/tx_cadence.sv b/rtl/tx_cadence.sv
 +    end
 +  end
 +
++  // Hold check: the toggle inverts only after two cycles at its last value
++  period_alarm_held: assert property (@(posedge clock) disable iff (reset)
++    period_alarm_toggle != $past(period_alarm_toggle)
++    |-> $past(period_alarm_toggle) == $past(period_alarm_toggle, 2));
++
    always_ff @(posedge clock) begin
      if (reset) begin
        marker_seen         <= 1'b0;
@@ -142,7 +162,7 @@ diff -ru a/rtl/tx_cadence.sv b/rtl/tx_cadence.sv
        period_next         <= '0;
      end else if (marker) begin
        marker_seen <= 1'b1;
-@@ -64,15 +84,11 @@
+@@ -64,15 +89,11 @@
          marker_period      <= count;
          marker_period_good <= period_ok;
          period_next        <= count;

@@ -15,11 +15,11 @@ ECO_BENCH_TOML = $(ECO_BENCH_DIR)/eco_bench.toml
 # The block's sign-off configuration, reading the patched copy's description
 $(ECO_BENCH_TOML): $(SIGNOFF_TOML) eco/design.json
 	@mkdir -p $(ECO_BENCH_DIR)
-	sed 's#^design *= *"design.json"#design  = "eco/design.json"#' $(SIGNOFF_TOML) > $@
+	sed 's#^design *= *"[^"]*"#design  = "eco/design.json"#' $(SIGNOFF_TOML) > $@
 	grep -q '^design  = "eco/design.json"' $@
 
-# Rows 29 to 31 of the design review stay open in release 1.3, so their runs
-# fail here and the verdict is FAIL.
+# The faults of gmp_port Design Review rows 56 to 58 stay open in release 1.3,
+# so their runs fail here and the verdict is FAIL.
 eco-bench: $(ECO_SOURCE)/patched $(ECO_BENCH_TOML)
 	signoff run $(ECO_BENCH_TOML) --only design,bench -j 4 --out $(SIGNOFF_OUT)/eco_bench
 
@@ -45,7 +45,7 @@ $(ECO_BENCH_BASE_JSON): eco/design.json
 	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 
 $(ECO_BENCH_BASE_TOML): $(SIGNOFF_TOML) $(ECO_BENCH_BASE_JSON)
-	sed 's#^design *= *"design.json"#design  = "$(ECO_BENCH_BASE_JSON)"#' $(SIGNOFF_TOML) > $@
+	sed 's#^design *= *"[^"]*"#design  = "$(ECO_BENCH_BASE_JSON)"#' $(SIGNOFF_TOML) > $@
 	grep -q '^design  = "$(ECO_BENCH_BASE_JSON)"' $@
 
 eco-bench-base: $(ECO_SOURCE)/patched $(ECO_BENCH_BASE_TOML)

@@ -271,7 +271,9 @@ check-own-faults: check-bench-faults
 	    tests/cases/pending_unknown_run.txt $(CHECK_DIR)/faults/passing,is not a run of the bench)
 
 # Bench cases: the patch goes onto the patched copy of a copy of the sources,
-# where the bench must fail with the named message. startup_flag_kept takes out the clear of
+# where the bench must fail with the named message. toggle_hold_removed lets
+# every lock-loss event through to its toggle, which the hold assertion of
+# the RTL must catch (gmp_port Design Review, row 60). startup_flag_kept takes out the clear of
 # the freeze flag at a restart and a receive reset (gmp_port Design Review,
 # row 43). startup_gap_unallowed takes the allowance of a receive gap out of
 # the first-word check, which shows that the catch-up after the gap moves the
@@ -285,5 +287,6 @@ BENCH_CASE     = sh -c 'dir=$(BENCH_CASE_DIR)/$$0; rm -rf $$dir && mkdir -p $$di
                  status=$$?; grep -h "^BENCH ERROR" $$dir/build/bench/bench/run.*.log; exit $$status'
 
 check-bench-faults:
+	$(call expect_failure,toggle_hold_removed,$(BENCH_CASE) toggle_hold_removed,lock_lost_held)
 	$(call expect_failure,startup_flag_kept,$(BENCH_CASE) startup_flag_kept,returned after a freeze: OVERFLOWS)
 	$(call expect_failure,startup_gap_unallowed,$(BENCH_CASE) startup_gap_unallowed,first after its restart)
