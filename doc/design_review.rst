@@ -693,7 +693,7 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
        cycles (bad period, in tx_cadence), and an event within the hold is
        merged into it, since the bit is sticky (gmp_port Specification,
        section 16.2; gmp_port Interface, section 8.2).
-     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (one-cycle
+     - Run identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs (one-cycle
        lock-loss pairs stepped across one clk_cfg period of phase, one
        bad-period pair at each cfg_phase), failing on release 1.2's RTL
        (make eco-bench-base); assertion of row 60 in every run
@@ -711,7 +711,7 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
        before the mapped test, so the whole receive range while receive
        ready is 0, and both transmit ranges while transmit ready is 0,
        answer SLVERR (gmp_port Specification, section 16.3).
-     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (unmapped
+     - Run identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs (unmapped
        receive and transmit addresses read and written while each side is
        not ready), failing on release 1.2's RTL (make eco-bench-base)
      - Open until the run of release 1.3 passes and the same cases fail on
@@ -816,7 +816,7 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
      - Section 8.2 of the gmp_port Interface states which cases of releases
        1.0 to 1.2 are lost only in the synchronizer's window. The others are
        shown across phases.
-     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (one-cycle
+     - Run identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs (one-cycle
        bit 0 pairs stepped across one clk_cfg period of phase, about half
        lost on release 1.2's RTL, and one bit 2 pair at each cfg_phase), and
        the assertion of row 60 for the rest
@@ -834,7 +834,7 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
      - The metal revision is in ID bits 7 to 4, so ID reads 0x474D5014 with
        four slices (gmp_port Interface, section 8.2). The bench holds the
        interface's value as a constant of its own.
-     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (ID read
+     - Run identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs (ID read
        against the typed value), failing on release 1.2's RTL (make
        eco-bench-base)
      - Open until the run of release 1.3 passes and the case fails on
@@ -855,7 +855,7 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
        both windows. The finding gave two cycles; the bench lost a lock loss
        whose lane fell 4.26 ns, three clk_cfg periods, before rst_rx_n, on
        release 1.2 and 1.3 alike, so the interface gives three.
-     - Run alarm_pairs+side_reset_slverr+identity+reset_loss (a lock loss
+     - Run reset_loss (lock losses
        just before rst_rx_n, with the outcome that the interface states)
      - Open until the run of release 1.3 passes
 
