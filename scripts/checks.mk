@@ -267,6 +267,13 @@ check-own-faults: check-bench-faults
 	    > $(CHECK_DIR)/faults/metal/moved.def \
 	    && python3 flow/metal_compare.py $(RELEASE_1_2_FLOW)/final.def $(CHECK_DIR)/faults/metal/moved.def \
 	    $(ECO_FLOW_DIR)/metal/nets.txt,section COMPONENTS differs)
+	$(call expect_failure,metal_splice_unknown,mkdir -p $(CHECK_DIR)/faults/metal && python3 flow/metal_splice.py \
+	    $(ECO_FLOW_DIR)/9_metal_edit.def $(ECO_FLOW_DIR)/metal_route_scratch.def tests/cases/metal_nets_unknown.txt \
+	    $(CHECK_DIR)/faults/metal/splice.def,has no entry for the changed net)
+	$(call expect_failure,metal_edit_moving,mkdir -p $(CHECK_DIR)/faults/metal/flow && printf 'spare_receive_g000_high\n' \
+	    > $(CHECK_DIR)/faults/metal/nets.txt && METAL_BASE_DB=$(RELEASE_1_2_FLOW)/final.odb \
+	    METAL_EDITS=tests/cases/metal_edit_moving.tcl METAL_NETS=$(CHECK_DIR)/faults/metal/nets.txt \
+	    FLOW_DIR=$(CHECK_DIR)/faults/metal/flow timeout $(CHECK_TIMEOUT) env $(LAYOUT) flow/metal_edit.tcl,metal edit: cell)
 	$(call expect_failure,passing_bench_unknown,python3 scripts/passing_bench.py eco/design.json $(SIGNOFF_TOML) \
 	    tests/cases/pending_unknown_run.txt $(CHECK_DIR)/faults/passing,is not a run of the bench)
 
