@@ -1353,57 +1353,74 @@ pin_order   The edge and order of the pins
 outline     The die and the core
 =========== ===============================================================
 
-The figures of the frozen check are given next. Cells added, removed,
-resized and moved must be 0.
-
-.. figures: to be filled from the clean run
-.. (figures of the frozen check against release 1.2)
+The figures of the frozen check in the clean sign-off run of release 1.3
+(commit 3a2ecaf, gmp_port Layout Runs, section 25) are given next. Cells
+added, removed, resized and moved must be 0, and every kept item passed.
 
 ======================= ===========
 Figure                  Value
 ======================= ===========
-Cells added
-Cells removed
-Cells resized
-Cells moved
-Nets routed again
+Cells added             0
+Cells removed           0
+Cells resized           0
+Cells moved             0
+Nets routed again       57
 ======================= ===========
 
-The worst slack of the changed paths is given next at every corner and mode.
+The 57 nets are the 27 new nets of the change and 30 existing nets whose
+pins changed: the tie nets of the used spares' groups, the nets that lost an
+input moved to a new net, and the nets that gained a new input. Of them, 51
+are routed again and 6 are left with their driver alone and no wire, such as
+the AO33's old event inputs. Every other net of release 1.2 keeps its
+connections and wires line for line in the DEF (``flow/metal_compare.py``).
+Section 16.5 lists the 27 spare cells that the change uses.
 
-.. figures: to be filled from the clean run
-.. (worst setup and hold slack of the paths through the used spares)
+The worst slack of the paths through the new nets is given next at every
+corner and mode, in the flow's timing of the extracted layout of the same
+run (``build/eco/flow/metal_paths_*.rpt``). No spare buffer was needed. The
+sign-off command's slack check passed in both modes at every corner, with the
+worst setup slack, +17.7 ps at SS, and hold slack, +11.6 ps at FF, on paths
+of release 1.2.
 
 ====== ====== ================== =================
 Mode   Corner Setup slack (ps)   Hold slack (ps)
 ====== ====== ================== =================
-func   SS
-func   TT
-func   FF
-shift  SS
-shift  TT
-shift  FF
+func   SS     +25.6              +89.4
+func   TT     +245.1             +56.0
+func   FF     +358.7             +37.1
+shift  SS     +3670.9            +89.4
+shift  TT     +4063.2            +56.0
+shift  FF     +4281.9            +37.1
 ====== ====== ================== =================
+
+The worst setup path runs from a lane's lock register through the lock-loss
+event, the flip NAND2 and its inverter beside the toggle's AO33, into
+lock_lost_toggle, and the first hold flop ends a path of the same length
+(gmp_port Layout Runs, section 24).
 
 The spare report runs in its ECO mode on the layout of release 1.3
 (section 15.6). It fails where a spare that the change does not use has
-changed kind, place or tie-off, and gives the share of logic cells with a
-spare of each kind within 15 µm as a figure.
+changed kind, place or tie-off, and gives the share of logic cells with an
+unused spare of each kind within 15 µm as a figure. In the clean run it
+counted 27 spares used, 0 unused spares changed and 0 spares added; the
+figures of distance coverage are given next.
 
-.. figures: to be filled from the clean run
-.. (spare report in ECO mode: spares used, unused spares unchanged, distance coverage)
+.. figures: spare report coverage
 
 16.7 Faults left open
 ---------------------
 
-Three faults of the review are left open in release 1.3. Each needs the base
-layers, and each has a bench run in the sign-off bench that shows it and a row
+Three faults of the review are left open in release 1.3, and a fourth that
+the bench found. Each needs the base layers, and each has a bench run in the sign-off bench that shows it and a row
 in ``signoff/pending`` with its error count, so release 1.3 is not signed off
 on them and no run with the release bars is made while they are open (row
 59). The next table lists them.
 
-.. figures: to be filled from the clean run
-.. (error count of each run, as signoff/pending gives it)
+In the clean sign-off run of release 1.3 (commit 3a2ecaf) the three runs
+failed with 4, 99 and 1 errors, on the RTL and on both netlists; the run of
+row 56 passed on both netlists from one of the four random starts. The run
+of row 57 also fails on a fourth fault that it found (row 64, below); 96 of
+its 99 errors are that fault's.
 
 .. list-table::
    :header-rows: 1
@@ -1435,6 +1452,14 @@ on them and no run with the release bars is made while they are open (row
      - test=back_to_back_commit
      - The fix delays the release of other tributaries and changes section
        11 of the gmp_port Interface.
+   * - 64
+     - A tributary that the transmit side restarts keeps the start-up flags
+       of the fill before the restart for one cycle, discards a word from
+       its empty store, and then sends store words from before the hold
+       (gmp_port Interface, sections 5 and 11).
+     - test=rx_jc_map_change
+     - The restart must clear the start-up flags with the pointers: new
+       logic on clk_tx in tx_read_pointer, not written in release 1.3.
 
 Software can avoid each fault as follows. These are workarounds that follow
 from the gmp_port Interface, not fixes, and the bench runs above still fail.
@@ -1482,13 +1507,31 @@ below.
    * - Toggle hold assertion, every bench run
      - A clk_rx toggle inverted again within three clk_rx cycles, or a
        clk_tx toggle within two
-   * - Run alarm_pairs+side_reset_slverr+identity+reset_loss
-     - A lost alarm pair, OKAY from a side in reset, ID other than
-       0x474D5014, or an outcome of a lock loss just before rst_rx_n that
-       section 10 of the gmp_port Interface does not allow
+   * - Run identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs
+     - ID other than 0x474D5014, OKAY from a side in reset, a lost alarm
+       pair of bit 0, 1 or 2
+   * - Run reset_loss
+     - An outcome of a lock loss just before rst_rx_n that section 10 of the
+       gmp_port Interface does not allow
+   * - Alarm check, every bench run
+     - An ALARMS read without a bit that an event seen at the ports set, or
+       with a bit that no event set
+   * - Metal change (``make metal-change``)
+     - A register of the changed netlist whose next state differs from the
+       patched synthesis, in simulation or by the solver
+   * - Metal compare, in ``make eco-finish``
+     - A change to any DEF section but NETS, or to a net outside the change
+   * - Coverage and mutants on the passing runs (``make
+       check-coverage-passing``)
+     - Coverage or mutants below their bars on the bench without the runs of
+       the open faults
    * - Runs held_cnd_freeze, rx_jc_map_change and back_to_back_commit
      - The faults of section 16.7, listed in signoff/pending
 
-``make eco-bench-base`` runs the new cases on release 1.2's RTL, where the
-cases of rows 54, 55 and 62 must fail and about half of the one-cycle
-lock-loss pairs of row 61 are lost.
+``make eco-bench-base`` runs the new bench on release 1.2's RTL, where the
+run of rows 54, 55, 61 and 62 failed with 45 errors: ID read 0x474D5004 (1),
+twelve unmapped addresses read and written with OKAY while their side was in
+reset (24), the bad-marker pair at cfg_phase 0 lost (2, with the alarm
+check's), 8 of the 16 one-cycle lock-loss pairs lost (16) and the
+misalignment pair lost (2). The runs of the open faults fail there too, and
+every other run passes, reset_loss among them.
