@@ -1405,7 +1405,27 @@ unused spare of each kind within 15 µm as a figure. In the clean run it
 counted 27 spares used, 0 unused spares changed and 0 spares added; the
 figures of distance coverage are given next.
 
-.. figures: spare report coverage
+================ ================================= ==================
+Spare kind       Logic cells within 15 µm (%)      Farthest (µm)
+================ ================================= ==================
+INV              100.00                            14.01
+BUF              100.00                            13.88
+NAND2            100.00                            14.10
+NOR2             100.00                            14.41
+XOR2             100.00                            13.75
+AOI22            99.99                             15.22
+OAI22            100.00                            13.48
+TIEHI            100.00                            13.73
+TIELO            100.00                            13.86
+Flop, any edge   99.39                             18.52
+================ ================================= ==================
+
+The figures count the 118,151 logic cells of the layout, the used spares
+among them, against the spares left unused. Where a used spare stood, the
+next spare of its kind is a group further away: the three AOI22 and five
+flops used left a few cells beyond 15 µm (farthest 15.22 and 18.52 µm,
+against 13.59 and 13.92 µm on release 1.2), which the report gives as a
+figure and does not judge; the next change in those places reaches further.
 
 16.7 Faults left open
 ---------------------
