@@ -8,11 +8,11 @@ gmp_port,core_area_um2,40716.7
 gmp_port,die_area_um2,42546.6
 gmp_port,excepted_endpoints,3274
 gmp_port,exceptions,18
-gmp_port,hold_slack_ns,0.011614
+gmp_port,hold_slack_ns,0.01161
 gmp_port,max_delays_ns,0.709
 gmp_port,period_ns,0.7092
-gmp_port,power_mw,292.977
+gmp_port,power_mw,292.98
 gmp_port,setup_slack_ns,0.017659
-gmp_port,synth_cells,106174
-gmp_port,timed_endpoints,108372
-gmp_port,wire_length_um,834581
+gmp_port,synth_cells,106103
+gmp_port,timed_endpoints,108382
+gmp_port,wire_length_um,834911
