@@ -1865,6 +1865,17 @@ package gmp_model_pkg;
       startup = startup_time[t] >= previous_jc_time[t] - margin || phase[t] != PHASE_NORMAL;
       surely_startup = phase[t] != PHASE_NORMAL;
 
+      // A decision of a map-change hold sends Cm 0 and CnD 0 and leaves the
+      // values that an offset or freeze holds as they were, so the decision
+      // after the hold starts the hypotheses again
+      setting = settings[t][last_setting];
+      if ((setting.offset_enable || setting.freeze) && cm == 0 && cnd == 0 &&
+          $realtime < restart_time[t] + 3.0 * multiframe_ns) begin
+        unsure[t] = 1'b1;
+        hypotheses[t].delete();
+        return;
+      end
+
       // A decision that may have met a restart, or that follows an
       // unexplained one, only starts the hypotheses again
       if (unsure[t] || restart_to[t] >= $realtime - 3.0 * FRAME_CYCLES * cycle_ns ||

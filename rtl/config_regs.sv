@@ -390,20 +390,24 @@ module config_regs import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
           s_axil_rresp <= RESPONSE_OKAY;
           s_axil_rdata <= local_read_data;
           state        <= RESPONSE;
-          if (is_receive && receive_mapped) begin
-            if (!receive_available) begin
-              s_axil_bresp <= RESPONSE_SLVERR;
-              s_axil_rresp <= RESPONSE_SLVERR;
-            end else if (!access_is_write) begin
+          if ((is_transmit_program && transmit_program_mapped)
+              || (is_transmit_status && transmit_status_mapped)) begin
+            transmit_access_address <= transmit_address;
+          end
+          // A side that is not ready answers its whole range, mapped or not
+          if (is_receive && !receive_available) begin
+            s_axil_bresp <= RESPONSE_SLVERR;
+            s_axil_rresp <= RESPONSE_SLVERR;
+          end else if (is_receive && receive_mapped) begin
+            if (!access_is_write) begin
               state <= RECEIVE_ISSUE;
             end
+          end else if ((is_transmit_program || is_transmit_status) && !transmit_available) begin
+            s_axil_bresp <= RESPONSE_SLVERR;
+            s_axil_rresp <= RESPONSE_SLVERR;
           end else if ((is_transmit_program && transmit_program_mapped)
                     || (is_transmit_status && transmit_status_mapped)) begin
-            transmit_access_address <= transmit_address;
-            if (!transmit_available) begin
-              s_axil_bresp <= RESPONSE_SLVERR;
-              s_axil_rresp <= RESPONSE_SLVERR;
-            end else if (!access_is_write) begin
+            if (!access_is_write) begin
               transmit_access_write <= 1'b0;
               state                 <= TRANSMIT_ISSUE;
             end else if (is_transmit_program && access_write_strobe != 4'h0) begin

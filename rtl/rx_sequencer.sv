@@ -60,6 +60,17 @@ module rx_sequencer import gmp_pkg::*; (
   assign aligned_now    = &lane_locked && positions_equal && !(|lane_slip);
   assign misaligned_now = &lane_locked && !positions_equal;
 
+  // Event hold: a flipped toggle holds for three cycles, so that the two-stage
+  // clk_cfg synchronizer sees it; an event inside the hold merges into the
+  // last flip. Each toggle has its own hold.
+  logic       lock_lost_flip;
+  logic       misalignment_flip;
+  logic [1:0] lock_lost_hold;
+  logic [1:0] misalignment_hold;
+
+  assign lock_lost_flip    = |(locked_previous & ~lane_locked) && !(|lock_lost_hold);
+  assign misalignment_flip = misaligned_now && !misaligned && !(|misalignment_hold);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       slices_aligned      <= 1'b0;
@@ -67,18 +78,32 @@ module rx_sequencer import gmp_pkg::*; (
       locked_previous     <= '0;
       lock_lost_toggle    <= 1'b0;
       misalignment_toggle <= 1'b0;
+      lock_lost_hold      <= '0;
+      misalignment_hold   <= '0;
     end else begin
-      slices_aligned  <= aligned_now;
-      misaligned      <= misaligned_now;
-      locked_previous <= lane_locked;
-      if (|(locked_previous & ~lane_locked)) begin
+      slices_aligned    <= aligned_now;
+      misaligned        <= misaligned_now;
+      locked_previous   <= lane_locked;
+      lock_lost_hold    <= {lock_lost_hold[0], lock_lost_flip};
+      misalignment_hold <= {misalignment_hold[0], misalignment_flip};
+      if (lock_lost_flip) begin
         lock_lost_toggle <= !lock_lost_toggle;
       end
-      if (misaligned_now && !misaligned) begin
+      if (misalignment_flip) begin
         misalignment_toggle <= !misalignment_toggle;
       end
     end
   end
+
+  // Hold check: a toggle inverts only after three cycles at its last value
+  lock_lost_held: assert property (@(posedge clock) disable iff (reset)
+    lock_lost_toggle != $past(lock_lost_toggle)
+    |-> $past(lock_lost_toggle) == $past(lock_lost_toggle, 2)
+        && $past(lock_lost_toggle, 2) == $past(lock_lost_toggle, 3));
+  misalignment_held: assert property (@(posedge clock) disable iff (reset)
+    misalignment_toggle != $past(misalignment_toggle)
+    |-> $past(misalignment_toggle) == $past(misalignment_toggle, 2)
+        && $past(misalignment_toggle, 2) == $past(misalignment_toggle, 3));
 
   // ==========================================================================
   // Block sequence

@@ -33,6 +33,9 @@ module tx_cadence import gmp_pkg::*; (
 
   logic                   period_ok;
   logic                   timeout;
+  logic                   period_alarm_event;
+  logic                   period_alarm_flip;
+  logic                   period_alarm_hold;
   logic [PERIOD_BITS-1:0] sum;
   logic [PERIOD_BITS+1:0] wrapped;
 
@@ -49,13 +52,35 @@ module tx_cadence import gmp_pkg::*; (
   assign period_ok = marker_seen && (count >= PERIOD_BITS'(MULTIFRAME_CYCLES)) && (count != PERIOD_LIMIT);
   assign timeout   = !marker && (count == PERIOD_LIMIT - 1'b1);
 
+  // Period alarm: a bad period at a marker, or no marker before the limit.
+  // A flipped toggle holds for two cycles, which span a clk_cfg edge; an
+  // event inside the hold merges into the last flip.
+  assign period_alarm_event = marker ? marker_seen && !period_ok : count != PERIOD_LIMIT && timeout;
+  assign period_alarm_flip  = period_alarm_event && !period_alarm_hold;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      period_alarm_toggle <= 1'b0;
+      period_alarm_hold   <= 1'b0;
+    end else begin
+      period_alarm_hold <= period_alarm_flip;
+      if (period_alarm_flip) begin
+        period_alarm_toggle <= !period_alarm_toggle;
+      end
+    end
+  end
+
+  // Hold check: the toggle inverts only after two cycles at its last value
+  period_alarm_held: assert property (@(posedge clock) disable iff (reset)
+    period_alarm_toggle != $past(period_alarm_toggle)
+    |-> $past(period_alarm_toggle) == $past(period_alarm_toggle, 2));
+
   always_ff @(posedge clock) begin
     if (reset) begin
       marker_seen         <= 1'b0;
       count               <= '0;
       marker_period       <= '0;
       marker_period_good  <= 1'b0;
-      period_alarm_toggle <= 1'b0;
       period_next         <= '0;
     end else if (marker) begin
       marker_seen <= 1'b1;
@@ -64,15 +89,11 @@ module tx_cadence import gmp_pkg::*; (
         marker_period      <= count;
         marker_period_good <= period_ok;
         period_next        <= count;
-        if (!period_ok) begin
-          period_alarm_toggle <= !period_alarm_toggle;
-        end
       end
     end else if (count != PERIOD_LIMIT) begin
       count <= count + 1'b1;
       if (timeout) begin
-        marker_period_good  <= 1'b0;
-        period_alarm_toggle <= !period_alarm_toggle;
+        marker_period_good <= 1'b0;
       end
     end
   end

@@ -24,6 +24,9 @@ package gmp_bench_pkg;
   real     receive_credit     = 0.0;
   bit      receive_backlog    = 1'b0;
   bit      receive_late_start [SLICES];
+  bit      receive_lane_delay [SLICES];
+  bit [7:0] receive_start_bits [SLICES];
+  int      receive_start_count = 0;
   longint  receive_windows    = 0;
 
   // --------------------------------------------------------------------------

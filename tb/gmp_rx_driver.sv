@@ -19,6 +19,10 @@ module gmp_rx_driver
   logic [BUS_BITS-1:0] window;
   logic [SLICES-1:0]   starts;
   logic [SLICES-1:0]   late;
+  logic [BUS_BITS-1:0] previous_window;
+  logic [SLICES-1:0]   previous_starts;
+  logic [LANE_BITS-1:0] lane_window;
+  bit                  lane_start;
   bit                  send;
 
   initial begin
@@ -26,8 +30,11 @@ module gmp_rx_driver
     rx_valid = 1'b0;
     rx_frame_start = '0;
     late = '0;
+    previous_window = '0;
+    previous_starts = '0;
     for (int s = 0; s < SLICES; s++) begin
       receive_late_start[s] = 1'b0;
+      receive_lane_delay[s] = 1'b0;
     end
     forever begin
       @(posedge clock);
@@ -59,6 +66,27 @@ module gmp_rx_driver
             late[s] = 1'b1;
             receive_late_start[s] = 1'b0;
           end
+        end
+
+        // A delayed lane sends each of its windows one valid cycle late
+        for (int s = 0; s < SLICES; s++) begin
+          lane_window = window[LANE_BITS * s +: LANE_BITS];
+          lane_start = starts[s];
+          if (receive_lane_delay[s]) begin
+            window[LANE_BITS * s +: LANE_BITS] = previous_window[LANE_BITS * s +: LANE_BITS];
+            starts[s] = previous_starts[s];
+          end
+          previous_window[LANE_BITS * s +: LANE_BITS] = lane_window;
+          previous_starts[s] = lane_start;
+        end
+        // Frame start bits that a run sets for the next windows, lowest bit
+        // first
+        if (receive_start_count > 0) begin
+          for (int s = 0; s < SLICES; s++) begin
+            starts[s] = receive_start_bits[s][0];
+            receive_start_bits[s] = receive_start_bits[s] >> 1;
+          end
+          receive_start_count--;
         end
         rx_data = window;
         rx_frame_start = starts;
