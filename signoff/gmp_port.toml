@@ -4,29 +4,27 @@
 # ------------------------------------------------------------------------------
 
 include = "signoff/gmp_port.limits.toml"
-design  = "eco/design.json"
+design  = "design.json"
 patience = 3
 
-# Release 1.3: release 1.2's routed layout with a metal-only change on its
-# spare cells, from the RTL and bench of release 1.2 with the patches in eco/.
-# The patched RTL synthesized with release 1.2's script is the reference for
-# equivalence.
+# Release 2.0: laid out again from its RTL in the outline fixed at the first
+# freeze, with the pins, pin order, supply grid and macro places of release
+# 1.3.
 [files]
-synth = "build/eco/flow/synth.v"
-def   = "build/eco/flow/final.def"
-gds   = "build/eco/flow/final.gds"
+synth = "build/flow/synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
-# Release 1.2 comparison
+# Release 1.3 comparison
 # ------------------------------------------------------------------------------
 
-# Release 1.2's layout, rebuilt from its commit and checked to be layout run
-# 25, is the start. The change uses spare cells where they stand and rewires
-# only, so the base layers (every cell, fill included, in its place), the
-# clock tree, the ports, pins, pin order and outline stay as they are.
+# Release 1.3's layout, rebuilt from its commit, is the start. Release 2.0
+# keeps its ports, pins, pin order and outline. Placement, the clock tree and
+# routing are laid out again.
 [frozen]
-start = "build/release_1_2/source/build/flow/final.def"
-keep  = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+start = "build/release_1_3/source/build/eco/flow/final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Modes
