@@ -11,12 +11,9 @@ SIGNOFF_OUT   = build/signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/releases.mk
-include flow/eco.mk
-include flow/metal.mk
-include flow/eco_bench.mk
 -include scripts/checks.mk
 
-.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-placed ci-route ci-equivalence equivalence signoff
+.PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff
 
 all: flow-finish
 
@@ -84,33 +81,25 @@ ci:
 # each other in memory.
 SIGNOFF_JOBS = 4
 
-# The function checks read the patched copy of the sources. The runs of the
-# faults that release 1.3 leaves open fail, and signoff/pending lists them;
-# coverage and mutants are measured on the other runs.
-ci-function: lint docs eco-source
+ci-function: lint docs
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
-	$(MAKE) --no-print-directory check-coverage-passing
 
-# Release 1.2's layout rebuilt from its commit, its placement held to the
-# floorplan and scan targets and to the sign-off command's early checks, and
-# the metal-only change on it through routing, extraction and GDS.
-ci-layout: release-1.2-check ci-placed eco-finish ci-route ci-equivalence
-
-ci-placed: release-1.2-check
-	$(MAKE) --no-print-directory FLOW_DIR=$(RELEASE_1_2_FLOW) -o $(RELEASE_1_2_FLOW)/spares.def flow-check flow-early
+# The full-size layout through detailed routing and extraction, and release
+# 1.3's layout rebuilt from its commit for the frozen check.
+ci-layout: flow-place flow-check flow-early release-1.3-check ci-route ci-equivalence
 
 # The sign-off command judges the routed layout: legal macros and cells,
 # connected supplies, routed nets without DRC violations, constraints that
-# match, slack in both modes at every corner, and release 1.2's base layers,
-# clock tree, pins and outline kept.
+# match, slack in both modes at every corner, and release 1.3's ports, pins,
+# pin order and outline kept.
 CI_LAYOUT_CHECKS = placement,macros,grid,routing,sdc,constrained,exceptions,slack,frozen
 
-ci-route: eco-finish
+ci-route: $(FINAL_FILES) release-1.3-check
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
+	$(MAKE) --no-print-directory check-floorplan-kept
 
-ci-equivalence: eco-finish
-	@if $(MAKE) --no-print-directory equivalence EQUIV_WALL=$(CI_EQUIV_WALL) EQUIV_NETLIST=$(ECO_FLOW_DIR)/final.v \
-	        EQUIV_HINTS=$(ECO_FLOW_DIR)/hints EQUIV_DESIGN=eco/design.json EQUIV_RENAME=$(METAL_DIR)/rename.txt; then \
+ci-equivalence: $(FINAL_FILES)
+	@if $(MAKE) --no-print-directory equivalence EQUIV_WALL=$(CI_EQUIV_WALL); then \
 	    echo "equivalence: PASS"; \
 	elif grep -q '^equivalence ' signoff/pending; then \
 	    echo "equivalence: FAIL, listed in signoff/pending"; \
@@ -129,17 +118,11 @@ CI_EQUIV_WALL = 1200
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-# Release 1.3: release 1.2's layout rebuilt from its commit and checked to be
-# layout run 25, which the frozen check compares against; the metal-only
-# change on it, its views, and the project's checks on the changed layout,
-# the spare report in its ECO mode against release 1.2's spares among them.
-METAL_CHECKS = FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) SPARE_BASE=$(RELEASE_1_2_FLOW)/final.def \
-               UNREAD_NETLIST=$(ECO_FLOW_DIR)/synth.v DECISION_RTL=$(ECO_SOURCE)/rtl/cm_decision.sv \
-               FOUR_STATE_FILES="$(ECO_RTL_FILES) models/fakeregfile_128x64.sv models/fakeram7_128x64.sv \
-               $(ECO_SOURCE)/tests/four_state_tb.sv"
-
-signoff: release-1.2-check eco-views
+# Release 1.3's layout rebuilt from its commit and checked to be layout run
+# 27, which the frozen check compares against, and release 2.0's layout and
+# views.
+signoff: release-1.3-check views
 	status=0; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
-	$(MAKE) --no-print-directory check-own $(METAL_CHECKS) CHECK_SPEF=build/checks/final.spef || status=1; \
+	$(MAKE) --no-print-directory check-own CHECK_SPEF=build/checks/final.spef || status=1; \
 	exit $$status

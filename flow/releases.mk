@@ -3,7 +3,7 @@
 # Earlier releases rebuilt from their release commits
 # ------------------------------------------------------------------------------
 
-.PHONY: FORCE release-1.0-layout release-1.0-check release-1.0-pins signoff-1.0 \
+.PHONY: FORCE release-1.0-layout release-1.0-check release-1.0-pins signoff-1.0 release-1.3-layout release-1.3-check signoff-1.3 \
         release-1.1-layout release-1.1-check signoff-1.1 release-1.2-layout release-1.2-check signoff-1.2
 
 FORCE:
@@ -141,3 +141,37 @@ release-1.2-check: $(RELEASE_1_2_FILES)
 # Release 1.2's own sign-off in its tree, which rebuilds release 1.1 there.
 signoff-1.2: $(RELEASE_1_2_SOURCE)/Makefile
 	GIT_DIR=$(abspath $(shell git rev-parse --git-dir 2>/dev/null)) $(RELEASE_1_2_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# ------------------------------------------------------------------------------
+# Release 1.3
+# ------------------------------------------------------------------------------
+
+# Release 1.3 is release 1.2's routed layout with a metal-only change, made in
+# build/eco/flow of its tree, which rebuilds release 1.2 there from this
+# history. Its routed layout is the start of release 2.0's frozen check.
+RELEASE_1_3_DIR    = build/release_1_3
+RELEASE_1_3_SOURCE = $(RELEASE_1_3_DIR)/source
+RELEASE_1_3_FLOW   = $(RELEASE_1_3_SOURCE)/build/eco/flow
+RELEASE_1_3_FILES  = $(addprefix $(RELEASE_1_3_FLOW)/,final.odb final.def final.v)
+RELEASE_1_3_MAKE   = GIT_DIR=$(abspath $(shell git rev-parse --git-dir 2>/dev/null)) $(RELEASE_MAKE_CLEAN) \
+                     -C $(RELEASE_1_3_SOURCE)
+
+$(RELEASE_1_3_DIR)/commit: FORCE
+	$(call release_commit,Release 1.3)
+
+$(RELEASE_1_3_SOURCE)/Makefile: $(RELEASE_1_3_DIR)/commit
+	$(release_source)
+
+$(RELEASE_1_3_FILES) &: $(RELEASE_1_3_SOURCE)/Makefile
+	$(RELEASE_1_3_MAKE) eco-finish
+
+release-1.3-layout: $(RELEASE_1_3_FILES)
+
+# The rebuilt layout must be layout run 27.
+release-1.3-check: $(RELEASE_1_3_FILES)
+	python3 scripts/check_release_base.py runs/release_1_3.expected $(RELEASE_1_3_FLOW)/final.def \
+	    $(RELEASE_1_3_FLOW)/final_slack.rpt
+
+# Release 1.3's own sign-off in its tree.
+signoff-1.3: $(RELEASE_1_3_SOURCE)/Makefile
+	$(RELEASE_1_3_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"

@@ -47,19 +47,17 @@ TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SPARE_BASE      ?=
 SPARE_REPORT     = python3 scripts/spare_report.py $(addprefix --lef ,$(STREAM_LEFS))
 
-# The metal-only change's own proof, run on a bad change.
-METAL_CHANGE_CHECK = python3 flow/metal_change.py
-
-# The design description whose bench the coverage and mutants stand-in reads.
-PASSING_DESIGN  ?= eco/design.json
+# Macro places and supply grid are those of the released layout that the
+# frozen check starts from.
+FLOORPLAN_BASE  ?= $(RELEASE_1_3_FLOW)/final.def
 
 .PHONY: check-own check-own-faults check-bench-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
         check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract \
-        check-spares check-coverage-passing congestion-spares
+        check-spares check-floorplan-kept congestion-spares
 
 check-own: check-utilization check-hold-share check-vt-share check-clock-tree check-hold-report \
            check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract check-spares \
-           check-coverage-passing
+           check-floorplan-kept
 
 # ------------------------------------------------------------------------------
 # Layout databases
@@ -166,16 +164,8 @@ check-abstract:
 check-spares:
 	$(call run_check,spare_report,$(SPARE_REPORT) $(CHECK_LAYOUT) $(if $(SPARE_BASE),--base $(SPARE_BASE)))
 
-# The sign-off command stops coverage and mutants at the first bench run that
-# fails, so with the open faults' runs in the bench it measures neither. They
-# are measured here on the bench without the runs that signoff/pending lists.
-PASSING_DIR = $(CHECK_DIR)/passing
-comma      := ,
-
-check-coverage-passing:
-	$(call run_check,coverage_passing,python3 scripts/passing_bench.py $(PASSING_DESIGN) $(SIGNOFF_TOML) signoff/pending \
-	    $(PASSING_DIR) && signoff run $(PASSING_DIR)/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock$(comma)design$(comma)coverage$(comma)mutants \
-	    --out $(PASSING_DIR)/signoff; python3 scripts/passing_bench.py --judge $(PASSING_DIR)/signoff/report.json)
+check-floorplan-kept: $(FLOORPLAN_BASE)
+	$(call run_check,floorplan_kept,python3 scripts/check_floorplan_kept.py $(FLOORPLAN_BASE) $(FLOW_DIR)/final.def)
 
 # ------------------------------------------------------------------------------
 # Congestion of the spare placement
@@ -255,30 +245,15 @@ check-own-faults: check-bench-faults
 	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*nor2_0 .moved)
 	$(call expect_failure,spare_eco_untied,$(SPARE_REPORT) tests/cases/spare_eco_untied.def \
 	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*xor2_0 .untied)
-	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_1_2_wrong.expected \
-	    $(RELEASE_1_2_FLOW)/final.def $(RELEASE_1_2_FLOW)/final_slack.rpt,not layout run 25)
-	$(call expect_failure,metal_change_swapped,$(METAL_CHANGE_CHECK) tests/cases/metal_change_swapped.txt \
-	    $(RELEASE_1_2_FLOW)/final.v $(RELEASE_1_2_FLOW)/final.def $(ECO_FLOW_DIR)/synth.v --lef $(ECO_LEFS) \
-	    --liberty $(ECO_LIBERTY) --proof-dir $(CHECK_DIR)/faults/metal --tcl $(CHECK_DIR)/faults/metal/edits.tcl \
-	    --nets $(CHECK_DIR)/faults/metal/nets.txt --report $(CHECK_DIR)/faults/metal/change.rpt \
-	    --rename $(CHECK_DIR)/faults/metal/rename.txt,differ from the new synthesis)
-	$(call expect_failure,metal_compare_moved,mkdir -p $(CHECK_DIR)/faults/metal \
-	    && sed 's/^\(    - spare_receive_g000_nand2_0 .*\)( 9180 12690 )/\1( 9234 12690 )/' $(ECO_FLOW_DIR)/final.def \
-	    > $(CHECK_DIR)/faults/metal/moved.def \
-	    && python3 flow/metal_compare.py $(RELEASE_1_2_FLOW)/final.def $(CHECK_DIR)/faults/metal/moved.def \
-	    $(ECO_FLOW_DIR)/metal/nets.txt,section COMPONENTS differs)
-	$(call expect_failure,metal_splice_unknown,mkdir -p $(CHECK_DIR)/faults/metal && python3 flow/metal_splice.py \
-	    $(ECO_FLOW_DIR)/9_metal_edit.def $(ECO_FLOW_DIR)/metal_route_scratch.def tests/cases/metal_nets_unknown.txt \
-	    $(CHECK_DIR)/faults/metal/splice.def,has no entry for the changed net)
-	$(call expect_failure,metal_edit_moving,mkdir -p $(CHECK_DIR)/faults/metal/flow && printf 'spare_receive_g000_high\n' \
-	    > $(CHECK_DIR)/faults/metal/nets.txt && METAL_BASE_DB=$(RELEASE_1_2_FLOW)/final.odb \
-	    METAL_EDITS=tests/cases/metal_edit_moving.tcl METAL_NETS=$(CHECK_DIR)/faults/metal/nets.txt \
-	    FLOW_DIR=$(CHECK_DIR)/faults/metal/flow timeout $(CHECK_TIMEOUT) env $(LAYOUT) flow/metal_edit.tcl,metal edit: cell)
-	$(call expect_failure,passing_bench_unknown,python3 scripts/passing_bench.py eco/design.json $(SIGNOFF_TOML) \
-	    tests/cases/pending_unknown_run.txt $(CHECK_DIR)/faults/passing,is not a run of the bench)
+	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_1_3_wrong.expected \
+	    $(RELEASE_1_3_FLOW)/final.def $(RELEASE_1_3_FLOW)/final_slack.rpt,not layout run 27)
+	$(call expect_failure,floorplan_kept,mkdir -p $(CHECK_DIR)/faults/floorplan \
+	    && sed '0,/^    - store\[9\].*fakeram7_128x64/s/\(^    - store\[9\].* ( \)\([0-9]*\) /\1 1\2 /' $(FLOW_DIR)/final.def \
+	    > $(CHECK_DIR)/faults/floorplan/moved.def \
+	    && python3 scripts/check_floorplan_kept.py $(FLOORPLAN_BASE) $(CHECK_DIR)/faults/floorplan/moved.def,FAIL  macro)
 
-# Bench cases: the patch goes onto the patched copy of a copy of the sources,
-# where the bench must fail with the named message. toggle_hold_removed lets
+# Bench cases: the patch goes onto a copy of the sources, where the bench
+# must fail with the named message. toggle_hold_removed lets
 # every lock-loss event through to its toggle, which the hold assertion of
 # the RTL must catch (gmp_port Design Review, row 60). startup_flag_kept takes out the clear of
 # the freeze flag at a restart and a receive reset (gmp_port Design Review,
@@ -288,8 +263,7 @@ check-own-faults: check-bench-faults
 BENCH_CASE_DIR = $(CURDIR)/$(CHECK_DIR)/faults/bench
 BENCH_CASE     = sh -c 'dir=$(BENCH_CASE_DIR)/$$0; rm -rf $$dir && mkdir -p $$dir \
                  && git ls-files | tar -cf - -T - | tar -xf - -C $$dir \
-                 && $(MAKE) --no-print-directory -C $$dir eco-source > /dev/null \
-                 && patch -s -d $$dir/$(ECO_SOURCE) -p1 < tests/cases/$$0.patch \
+                 && patch -s -d $$dir -p1 < tests/cases/$$0.patch \
                  && cd $$dir && signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only design,bench --out build/bench; \
                  status=$$?; grep -h "^BENCH ERROR" $$dir/build/bench/bench/run.*.log; exit $$status'
 
