@@ -17,11 +17,12 @@ transmitted tributary is either derived from the store fill by a loop filter or
 passed through from the received overhead, and it can be offset, frozen or
 corrupted on purpose. The block is configured over AXI4-Lite.
 
-The size parameter SLICES is the number of ODUC slices. It is 4 in this design
-(80 tributary slots and 80 tributaries, numbered 0 to 79), and the interface
-is defined for 2 to 4. This document gives everything that can be seen at the
-ports and registers. The internal structure is described in the gmp_port
-Specification.
+The size parameter SLICES is the number of ODUC slices. The block has
+20 × SLICES tributary slots and as many tributaries, both numbered from 0.
+SLICES is 4 in this design (80 slots and 80 tributaries, numbered 0 to 79),
+and the interface is defined for 2 to 4. This document gives everything that
+can be seen at the ports and registers. The internal structure is described
+in the gmp_port Specification.
 
 2. Ports
 ========
@@ -117,14 +118,14 @@ Blocks are numbered per slice within the multiframe as
 n = 952 × frame + 238 × row + q, with frame 0 to 19 and row 0 to 3 for
 rows 1 to 4. Block n
 belongs to slot n mod 20 of its slice and to round n div 20 (0 to 951), which
-is GMP position j = round + 1. Slot index g = 20 × slice + slot names the 80
-slots of the block.
+is GMP position j = round + 1. Slot index g = 20 × slice + slot names the
+20 × SLICES slots of the block.
 
-A tributary owns 1 to 80 slots, which may lie in any slices, and M is the
-number of its slots. Word j of a tributary is made of its blocks in round j,
-taken in (slot, slice) order, which is also their order in time. A word is
-16 × M bytes and is data or stuff as a whole. Position j carries data when
-(j × Cm) mod 952 < Cm, where Cm is the count in force for the multiframe.
+A tributary owns 1 to 20 × SLICES slots, which may lie in any slices, and M
+is the number of its slots. Word j of a tributary is made of its blocks in
+round j, taken in (slot, slice) order, which is also their order in time. A
+word is 16 × M bytes and is data or stuff as a whole. Position j carries data
+when (j × Cm) mod 952 < Cm, where Cm is the count in force for the multiframe.
 Stuff blocks are sent as zero bytes, and so are the blocks of unassigned slots.
 
 3.3 Overhead bytes
@@ -159,18 +160,24 @@ consecutive mismatches unlock the lane. An OMFI value of 20 or more never
 matches.
 
 When a frame start is missing, a new frame begins at the end of the previous
-one. A frame start that comes after such a frame has begun and before its OMFI
-restarts the lane's position without advancing its frame number, so one late
-frame start does not unlock the lane. A frame start anywhere else than at the
-end of the previous frame stops the demapper until the next multiframe start
-at which the slices are aligned. When the demapper stops in the middle of a
-round, the words of that round are dropped without being counted and are never
-published, so no partly written word reaches the transmit side.
+one. After a receive reset a lane begins a frame in the same way at its first
+valid cycle, so a frame that begins there counts toward lock even without its
+frame start. A frame start that comes after such a frame has begun and before
+its OMFI restarts the lane's position without advancing its frame number, so
+one late frame start does not unlock the lane. A frame start anywhere else than
+at the end of the previous frame breaks the alignment of the slices. A shift of
+a lane's data in mid-frame is not detected before that lane's next frame start,
+and the words demapped in between may be carried or dropped.
 
 The slices are aligned when every lane is locked, all lanes have the same
 frame number, and their frame starts fall in the same cycle. Only then is the
 stream demapped. While the slices are not aligned every position is treated
-as stuff, nothing is written to the stores, and no JC is taken.
+as stuff, nothing is written to the stores, and no JC is taken. Every loss of
+alignment, such as a misplaced frame start, a lane that unlocks or lanes that
+slip apart, stops the demapper until the next multiframe start at which the
+slices are aligned. When the demapper stops in the middle of a round, the
+words of that round are dropped without being counted and are never
+published, so no partly written word reaches the transmit side.
 
 3.5 Transmit stream
 -------------------
@@ -225,12 +232,13 @@ The Cm received in multiframe t governs multiframe t + 1 of that tributary.
 A Cm is accepted when its CRC-8 is good and its field is at most 952.
 Otherwise the Cm in force is kept for the next multiframe and the tributary's
 CRC-8 error count advances by one. A CnD is accepted when its CRC-5 is good,
-and otherwise the previous CnD is kept and the CRC-5 error count advances.
+and otherwise the CnD in force is kept and the CRC-5 error count advances.
 
 After a receive reset, and after a map change that touches the tributary, the
-tributary is all stuff (Cm = 0) until one Cm has been accepted. The Cm in
-force, which is the accepted value or the kept one, is the applied Cm that
-RX_JC shows and that pass-through carries to the transmit side.
+Cm and the CnD in force are 0 until one of each has been accepted, so the
+tributary is all stuff until its first Cm. The Cm and CnD in force, which are
+the accepted values or the kept ones, are the applied Cm and CnD that RX_JC
+shows and that pass-through carries to the transmit side.
 
 5. Elastic store
 ================
@@ -240,17 +248,29 @@ sends a tributary's words in the order in which the receive side accepted
 them. A word leaves the store when the transmit side takes it, and in
 start-up also when the transmit side discards it.
 
+Each side counts the words held from its own pointer, which moves at once,
+and the other side's pointer as published and passed through a two-stage
+synchronizer. The receive side publishes the words accepted in a round at the
+eighth clk_rx rising edge after the edge that samples the round's last window
+on rx_data, one cycle after the round's last block has been written. The
+transmit side publishes the words taken or discarded in a round at the clk_tx
+rising edge three cycles before the one that drives the first window of the
+next round onto tx_data. A pointer published at the edge that a test below
+names may count from the next cycle instead.
+
 The receive side accepts a data word when fewer than 16 words are held.
 Otherwise it drops the whole word and the tributary's overflow count advances
-by one.
+by one. The test counts a read pointer published before the clk_rx edge that
+follows the one sampling the window of the word's first block on rx_data, and
+not one published later.
 
 The transmit side tests the fill at every word start of the tributary, which
 is the tributary's first block in a round, whether its word is data or stuff.
-The fill tested is the one seen one clk_tx cycle before that block. A word is
-seen only once its last block has been written and its write pointer has
-passed a two-stage synchronizer into clk_tx, so the tested fill lags the
-accepted words. Wherever this section says that a word start or a word finds
-a fill, it is this tested fill.
+The test counts a write pointer published before the clk_tx rising edge ten
+cycles before the one that drives the window of the word start onto tx_data,
+and not one published later. The tested fill therefore lags the accepted
+words. Wherever this section says that a word start or a word finds a fill, it
+is this tested fill.
 
 After every store restart the tributary is in start-up. In start-up each
 transmit data word is sent as zero bytes without taking a word from the store,
@@ -321,7 +341,8 @@ The transmit side chooses the Cm and CnD of each tributary once per transmit
 multiframe, before the frame that carries the tributary's JC, and applies them
 in the next transmit multiframe. The received values that it uses are the
 latest that the receive side has completed, which are the applied Cm and CnD
-of section 4.2. A tributary with no accepted Cm since
+of section 4.2. A receive multiframe is completed only when the demapper ran
+through the whole of it (section 3.4). A tributary with no accepted Cm since
 its last restart has a received Cm of 0. After a map change that touches a
 tributary, the decision takes the tributary's received values only from a
 receive multiframe that completes after the transmit side has restarted the
@@ -346,8 +367,10 @@ value of I. The chosen values are then the following.
   bits of u.
 
 While a tributary in filter mode is in start-up, the integrator is held at 0,
-the chosen Cm is the received Cm and the chosen CnD is 0. After a store restart, and whenever an offset or freeze
-ends, the integrator starts again from 0.
+the chosen Cm is the received Cm and the chosen CnD is 0. After a store
+restart, and whenever an offset or freeze ends, the integrator starts again
+from 0. In pass-through it is held at 0, so it also starts from 0 when a
+commit that moves no slot sets filter mode.
 
 6.2 Offset and freeze
 ---------------------
@@ -418,8 +441,9 @@ whatever its length.
 
 Every register is 32 bits wide at a byte address. Address bits 1 and 0 are
 ignored, and so are write data bits 31 to 25, which lie above every field.
-Unused bits read 0, and the index t runs over tributaries 0 to 79 and
-g over slots 0 to 20 × SLICES − 1. The registers are listed below.
+Unused bits read 0, and the indices t and g run over tributaries and slots 0
+to 20 × SLICES − 1. The registers of higher tributaries and slots are unmapped
+addresses (section 9). The registers are listed below.
 
 =================== ================== ====== ========== =========================================
 Address             Name               Access Reset      Contents
@@ -479,15 +503,15 @@ IMP_HIGH        13 to 0   RW       Cm mask
 IMP_HIGH        21 to 14  RW       CRC-8 mask
 RX_JC           9 to 0    RO       Applied Cm
 RX_JC           20 to 10  RO       Applied CnD
-RX_JC           21        RO       Latest CRC-8 good
+RX_JC           21        RO       Latest Cm accepted (CRC-8 good and field at most 952)
 RX_JC           22        RO       Latest CRC-5 good
 TX_JC           9 to 0    RO       Cm of the latest decision, before corruption
 TX_JC           20 to 10  RO       CnD of the latest decision
 TX_JC           25 to 21  RO       Fill sampled by the latest decision
 =============== ========= ======== ============================================================
 
-A slot whose tributary field is 80 or more is treated as unassigned. The
-COMMIT bits are cleared when a new commit is accepted and otherwise only by
+A slot whose tributary field is 20 × SLICES or more is treated as unassigned.
+The COMMIT bits are cleared when a new commit is accepted and otherwise only by
 the power-on reset. Bits 1 and 2 stay set after a commit completes, and they
 read 0 after the power-on reset until a commit has been taken. STATUS
 bits for lanes beyond SLICES read 0. COMMIT bit 0 stays set until both sides
@@ -535,8 +559,10 @@ carries its JC, so TX_JC shows a new Cm and CnD about one frame before the
 stream carries them. While a tributary is held, TX_JC reads Cm 0 and CnD 0,
 the values that every decision of the hold sends, and its fill field is that of
 the latest decision. A tributary that a map change leaves without slots gets
-no further decision. After its hold it reads Cm 0 with the CnD and fill of its
-last decision.
+no decision after the transmit side has switched to the new map. After its
+hold it reads Cm 0 with the CnD and fill of its last decision, and that CnD is
+0 where the last decision was made during the hold, as for a JC in frame 0
+(section 11).
 
 The IMP_LOW and IMP_HIGH addresses of all tributaries write one pair of staging
 registers, by byte strobe. A write to IMP_HIGH[t] then stores both staging
@@ -586,9 +612,12 @@ Access to a transmit resource while transmit ready is 0   SLVERR      None, read
 Where two rows apply, the later one holds. The receive resources are the
 addresses 0x1000 to 0x17FF, and the transmit
 resources are 0x0800 to 0x0FFF and 0x1800 to 0x1FFF, mapped or not. An access
-that is under way when its side enters reset also ends with SLVERR. No response
-is ever DECERR, and no access is left without a response while the
-configuration side is out of reset. In releases 1.0 to 1.2 (metal revision 0)
+that is under way when its side's reset asserts also ends with SLVERR, unless
+its response appears by the second clk_cfg rising edge after the assertion, or
+by the third where the assertion meets an edge. Such an access ends with OKAY
+and the data or effect from before the reset, except that a receive read may
+then return 0 in any bit. No response is ever DECERR, and no access is left
+without a response while the configuration side is out of reset. In releases 1.0 to 1.2 (metal revision 0)
 an unmapped address in these ranges answers as in the second and third rows,
 with OKAY, even while its side is not ready.
 
@@ -676,16 +705,29 @@ AXI write and read waiting               A waiting write is served before a wait
 Shadow write and traffic                 SLOT_MAP and TRIB_MODE writes change only the shadow copy. They
                                          take effect through a commit, at the next multiframe start of
                                          each side.
-COMMIT write and a multiframe start      A commit that reaches a side within a few cycles of its
-                                         multiframe start is taken at that start or at the next one.
-                                         Either outcome is allowed. The transmit side makes the JC
-                                         decisions for frame 0 at the start of frame 19 of the
-                                         multiframe before, so it takes a commit at a multiframe start
-                                         only when it has marked the touched tributaries before frame
-                                         19 of the ending multiframe begins. Marking takes about 85
-                                         clk_tx cycles. A commit that reaches the transmit side less
-                                         than 100 clk_tx cycles before frame 19 begins, or later in
-                                         that multiframe, is taken at the following multiframe start.
+COMMIT write and a multiframe start      Each side takes a commit at the first multiframe start for
+                                         which it has marked the touched tributaries in time. The
+                                         transmit side makes the JC decisions for frame 0 at the start
+                                         of frame 19 of the multiframe before, so it takes a commit at a
+                                         multiframe start only when it has marked the touched
+                                         tributaries before frame 19 of the ending multiframe begins.
+                                         Marking takes about 85 clk_tx cycles. A commit that reaches the
+                                         transmit side less than 100 clk_tx cycles before frame 19
+                                         begins, or later in that multiframe, is taken at the following
+                                         multiframe start. The receive side synchronizes the request,
+                                         waits for an overhead look-up in progress, walks the
+                                         20 × SLICES slots and waits 64 cycles, and then switches at the
+                                         last window of a multiframe. It takes the commit at the start
+                                         that follows that window when the window is on rx_data at
+                                         least 40 × SLICES + 69 clk_rx cycles (229 with four slices)
+                                         after the address handshake of the COMMIT write, and at the
+                                         next start when it is there less than 20 × SLICES + 67 cycles
+                                         (147) after. Between the two either outcome is allowed. While
+                                         the receive demapper does not run (section 3.4), the receive
+                                         side takes a commit as soon as it has marked the touched
+                                         tributaries, and sets COMMIT bit 1 about 160 clk_rx cycles
+                                         after the write. The map then applies from the first
+                                         multiframe start at which the slices are aligned.
 Commit while pending                     Refused with SLVERR. The pending commit and the committed
                                          map are unchanged.
 COMMIT write and a data-side reset       A COMMIT write is refused with SLVERR while either ready bit
