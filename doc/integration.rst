@@ -158,13 +158,16 @@ clk_cfg periods, with clk_tx running, and rst_rx_n also with clk_rx running. A
 reset that is released while its clock is stopped is released inside the
 block when the clock starts.
 
-Any order and any overlap of the three resets is allowed. At power-on all
-three are asserted together, which also clears the committed slot map. A
-practical order is to release rst_tx_n and rst_cfg_n first, program the block,
-and release rst_rx_n once clk_rx is stable. The effect of each reset alone is
-specified in the gmp_port Interface, section 10. Software learns that a side
-is ready from the STATUS register. In shift mode the three resets must be held
-high, so that no reset synchronizer changes state while the chains shift.
+Any order and any overlap of the three resets is allowed, except at power-on.
+The power-on reset, which also clears the committed slot map, is all three
+asserted together for at least 11.35 ns, and a shorter time with all three
+asserted is not allowed. rst_rx_n is then released together with or after the
+first of rst_tx_n and rst_cfg_n. A practical order is to release rst_tx_n and
+rst_cfg_n first, program the block, and release rst_rx_n once clk_rx is
+stable. The effect of each reset alone is specified in the gmp_port
+Interface, section 10. Software learns that a side is ready from the STATUS
+register. In shift mode the three resets must be held high, so that no reset
+synchronizer changes state while the chains shift.
 
 4. Pins
 =======

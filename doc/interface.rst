@@ -627,9 +627,12 @@ with OKAY, even while its side is not ready.
 Each reset is asserted asynchronously and released in its own domain. The
 minimum assertion of each reset is 11.35 ns, which is 8 clk_cfg periods or
 16 clk_tx periods, with clk_tx running and, for rst_rx_n, clk_rx running. Any
-order and any overlap of the three resets is allowed. No port accepts a
-transfer while the logic behind it is in reset, as the next table shows with
-the effect of each reset alone.
+order and any overlap of the three resets is allowed, except for the power-on
+reset. The power-on reset is all three asserted together for at least that
+minimum, and a shorter time with all three asserted is not allowed. At
+power-on rst_rx_n is released together with or after the first of rst_tx_n
+and rst_cfg_n. No port accepts a transfer while the logic behind it is in
+reset, as the next table shows with the effect of each reset alone.
 
 .. list-table::
    :header-rows: 1

@@ -165,8 +165,10 @@ module clock_reset (
   );
 
   // Power-on
-  // Asserted only while all three resets are low together. clk_cfg is stopped then, so
-  // assertion is asynchronous and the clear happens on the edges after clk_cfg restarts.
+  // Asserted asynchronously while all three resets are low together, for at least 16
+  // clk_tx periods. clk_cfg can give up to two edges before the divider holds, and one
+  // just after the assertion may clear only part of the registers, so the clear is made
+  // whole on the three edges after clk_cfg restarts.
   assign power_on_n_async = rst_tx_n || rst_rx_n || rst_cfg_n;
 
   reset_sync #(

@@ -501,10 +501,11 @@ module config_regs import gmp_pkg::*, tx_state_pkg::ACCESS_WRITE_BITS; (
   end
 
   // Handshake toggles
-  // clk_cfg is stopped during power-on, so the clear of these registers waits for its
-  // restart. The asynchronous power-on level holds the outputs low meanwhile, so the data
-  // sides take a known value during their own reset. The register is already low when
-  // power-on ends, so the gate cannot glitch.
+  // clk_cfg runs at most three clk_tx cycles into power-on, so these registers are
+  // certain to clear only on its edges after the restart. The asynchronous power-on level
+  // holds the outputs low meanwhile, and a high toggle falls while both data sides are in
+  // reset and follow it. The register is already low when power-on ends, so the gate
+  // cannot glitch.
   assign receive_access_request_toggle = receive_request_register && !power_on;
   assign map_request_toggle            = map_request_register && !power_on;
   assign release_toggle                = release_register && !power_on;

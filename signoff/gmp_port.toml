@@ -111,7 +111,7 @@ to     = ["u_clock_reset.u_tx_reset.stage", "u_clock_reset.u_rx_reset.stage", "u
           "u_clock_reset.u_power_on_cfg.stage"]
 modes  = ["func"]
 stages = 3
-reason = "Each reset is asserted asynchronously and released through a three-stage synchronizer in every domain that it clears. A data-side reset also reaches the other data domain, so both pointers of every pair restart together. The power-on synchronizer is asserted only while all three inputs are low."
+reason = "Each reset is asserted asynchronously and released through a three-stage synchronizer in every domain that it clears. A data-side reset also reaches the other data domain, so both pointers of every pair restart together. The power-on synchronizer is asserted while all three inputs are low together, for at least 16 clk_tx periods, so its stages are always set whole, and it is released on the clk_cfg edges after clk_cfg restarts."
 
 # Divider hold
 [[crossing]]
@@ -159,14 +159,14 @@ from   = ["u_clock_reset.u_power_on_cfg.stage[2]"]
 to     = ["u_receive_side.map.request_synchronizer.stage", "u_receive_side.map.release_synchronizer.stage",
           "u_receive_side.access.request_synchronizer.stage"]
 modes  = ["func"]
-reason = "The power-on reset holds the three request toggles low. It is asserted asynchronously only while all three resets are low, and released after the toggle registers behind the gate have cleared, so the receive synchronizers see no change at its release."
+reason = "The power-on reset holds the three request toggles low. It is asserted asynchronously once all three resets are low together, which lasts at least 16 clk_tx periods, so a high toggle falls while the receive side is in reset for long enough to follow it. clk_cfg runs at most three clk_tx cycles into power-on, and the release comes three clk_cfg edges after its restart, when the toggle registers behind the gate have cleared, so the receive synchronizers see no change at the release."
 
 # Handshake requests into clk_rx
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_config_regs.map_request_register", "u_config_regs.release_register", "u_config_regs.receive_request_register"]
 gated_by = ["u_clock_reset.u_power_on_cfg.stage"]
-reason   = "Toggle handshakes from clk_cfg. Each toggle is gated low by the power-on reset, which changes only while all three resets are asserted and the register behind it is already low, so the gate adds no second change."
+reason   = "Toggle handshakes from clk_cfg. Each toggle is gated low by the power-on reset. The gate lowers a high toggle only as power-on asserts, while the receive side is in reset and follows it, and the register behind it has cleared before power-on ends, so the gate adds no change that the receive side takes as a request."
 
 # Status and acknowledges into clk_cfg
 [[crossing]]
