@@ -39,6 +39,20 @@ set_clock_uncertainty -setup 21.3 [get_clocks {clk_tx clk_rx}]
 set_clock_uncertainty -setup 42.6 [get_clocks clk_cfg]
 set_clock_uncertainty -hold  8.0  [get_clocks {clk_tx clk_rx clk_cfg}]
 
+# Duty cycle of clk_tx and clk_rx
+# Either phase may be 45% of the period, so a half-period path between edges of
+# opposite sense gets 35.5 ps more setup uncertainty. The two edges travel the
+# shared clock path separately, so pessimism is removed for equal edges only.
+# A rising launch into a falling capture takes 9 ps more, since both inputs of
+# each clock-root mux carry the clock and switch together, which makes its
+# falling output faster than the Liberty tables give.
+set sta_crpr_mode same_transition
+
+set_clock_uncertainty -setup 65.8 -rise_from [get_clocks {clk_tx}] -fall_to [get_clocks {clk_tx}]
+set_clock_uncertainty -setup 56.8 -fall_from [get_clocks {clk_tx}] -rise_to [get_clocks {clk_tx}]
+set_clock_uncertainty -setup 65.8 -rise_from [get_clocks {clk_rx}] -fall_to [get_clocks {clk_rx}]
+set_clock_uncertainty -setup 56.8 -fall_from [get_clocks {clk_rx}] -rise_to [get_clocks {clk_rx}]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------

@@ -26,6 +26,16 @@ create_clock -name clk_scan -period 5000.0 [get_ports clk_scan]
 set_clock_uncertainty -setup 150.0 [get_clocks clk_scan]
 set_clock_uncertainty -hold  8.0   [get_clocks clk_scan]
 
+# Duty cycle of clk_scan
+# Either phase may be 45% of the period, so a half-period path between edges of
+# opposite sense gets 250 ps more setup uncertainty, and 9 ps more from a rising
+# launch into a falling capture for the clock-root muxes, whose two clock inputs
+# switch together. Pessimism is removed for equal edges only.
+set sta_crpr_mode same_transition
+
+set_clock_uncertainty -setup 409.0 -rise_from [get_clocks {clk_scan}] -fall_to [get_clocks {clk_scan}]
+set_clock_uncertainty -setup 400.0 -fall_from [get_clocks {clk_scan}] -rise_to [get_clocks {clk_scan}]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
