@@ -12,6 +12,10 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   input  logic                    frame_start_8,
   input  logic [4:0]              frame_8,
 
+  // Frame 0 decisions made, and staged overhead of an abandoned scan
+  output logic                    first_ready,
+  output logic                    staged_discard,
+
   // Column scan of the slot map
   output logic [4:0]              scan_column,
   input  logic [7:0]              scan_entry [SLICES],
@@ -142,6 +146,9 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic [4:0] target;
   logic [4:0] step;
   logic [1:0] lane;
+  logic       pending;
+  logic [4:0] pending_target;
+  logic [4:0] frame_target;
 
   logic [7:0] entry [SLICES];
   logic [4:0] entry_step;
@@ -157,6 +164,30 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
 
   assign column_sum  = {1'b0, target} + {1'b0, step};
   assign scan_column = (column_sum >= 6'(SLOTS_PER_SLICE)) ? 5'(column_sum - 6'(SLOTS_PER_SLICE)) : column_sum[4:0];
+
+  assign frame_target = (frame_8 == 5'(FRAMES - 1)) ? '0 : frame_8 + 1'b1;
+
+  // Frame start during a scan
+  // A multiframe start can follow a frame start within a scan, so its
+  // scan waits and begins when the current one ends. The overhead that the
+  // ended scan still stages is then discarded.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pending        <= 1'b0;
+      pending_target <= '0;
+      staged_discard <= 1'b0;
+      first_ready    <= 1'b1;
+    end else begin
+      staged_discard <= (phase == IDLE) && pending && !frame_start_8;
+      first_ready    <= (phase == IDLE) && !pending && target == '0 && !frame_start_8;
+      if (frame_start_8 && phase != IDLE) begin
+        pending        <= 1'b1;
+        pending_target <= frame_target;
+      end else if (phase == IDLE) begin
+        pending <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -181,7 +212,11 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         IDLE: begin
           if (frame_start_8) begin
             phase  <= SCAN;
-            target <= (frame_8 == 5'(FRAMES - 1)) ? '0 : frame_8 + 1'b1;
+            target <= frame_target;
+            step   <= '0;
+          end else if (pending) begin
+            phase  <= SCAN;
+            target <= pending_target;
             step   <= '0;
           end
         end

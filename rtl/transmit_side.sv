@@ -45,6 +45,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic       restart;
   logic       valid_0;
   logic       multiframe_last_0;
+  logic       jc_complete_0;
   logic       multiframe_boundary;
   logic       block_start_1;
   logic       round_start_1;
@@ -89,6 +90,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .restart            (restart),
     .valid_0            (valid_0),
     .multiframe_last_0  (multiframe_last_0),
+    .jc_complete_0      (jc_complete_0),
     .block_start_1      (block_start_1),
     .round_start_1      (round_start_1),
     .multiframe_first_1 (multiframe_first_1),
@@ -120,8 +122,10 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
 
   // Decision scan of the next multiframe's frame 0
   logic last_frame_scan;
+  logic first_frame;
 
   assign last_frame_scan = frame_start_8 && frame_8 == 5'(FRAMES - 1);
+  assign first_frame     = frame_8 == '0;
 
   // ==========================================================================
   // Slot map and accumulators
@@ -171,7 +175,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .round_start_1       (round_start_1),
     .multiframe_first_1  (multiframe_first_1),
     .held                (held),
-    .sent_load           (frame_start_8),
+    .sent_load           (jc_complete_0),
     .sent_valid          (sent_valid),
     .sent_tributary      (sent_tributary),
     .sent_cm             (sent_cm),
@@ -267,6 +271,8 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   // Cm decision and impairment
   // ==========================================================================
 
+  logic                       first_ready;
+  logic                       staged_discard;
   logic                       decision_request;
   logic [6:0]                 decision_tributary;
   logic                       decision_grant;
@@ -305,6 +311,8 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .receive_reset              (receive_reset),
     .frame_start_8              (frame_start_8),
     .frame_8                    (frame_8),
+    .first_ready                (first_ready),
+    .staged_discard             (staged_discard),
     .scan_column                (scan_column),
     .scan_entry                 (scan_entry),
     .pass_through               (pass_through),
@@ -479,7 +487,11 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
       .staged_valid       (staged_valid[s]),
       .staged_tributary   (staged_tributary[s]),
       .staged_cm          (staged_cm[s]),
+      .staged_discard     (staged_discard),
       .frame_start_8      (frame_start_8),
+      .first_frame        (first_frame),
+      .first_ready        (first_ready),
+      .held               (held),
       .sent_valid         (sent_valid[s]),
       .sent_tributary     (sent_tributary[s]),
       .sent_cm            (sent_cm[s]),

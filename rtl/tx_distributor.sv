@@ -11,7 +11,7 @@ module tx_distributor import gmp_pkg::*; (
   input  logic                   multiframe_first_1,
   input  logic [TRIBUTARIES-1:0] held,
 
-  // Cm carried by each lane's overhead in the current frame
+  // Cm carried by each lane's overhead, taken when its last JC row is sent
   input  logic                   sent_load,
   input  logic [SLICES-1:0]      sent_valid,
   input  logic [6:0]             sent_tributary [SLICES],
@@ -31,6 +31,9 @@ module tx_distributor import gmp_pkg::*; (
   logic [TRIBUTARIES-1:0] wrap;
 
   // Cm for the next multiframe, one lane a cycle
+  // A JC counts only once its third row, which holds the CRC-8, has entered
+  // the pipe, so a multiframe start that cuts the frame earlier leaves the
+  // tributary's Cm as it was.
   logic                 writing;
   logic [LANE_BITS-1:0] write_lane;
 
@@ -111,7 +114,10 @@ module tx_distributor import gmp_pkg::*; (
   end
 
   // Accumulator update checks
+  // A multiframe start can load cm_current just after a round start, so the
+  // data flag is compared with the Cm that the update used.
   int   expected [TRIBUTARIES];
+  int   used_cm  [TRIBUTARIES];
   logic checking;
   logic updated;
 
@@ -121,6 +127,7 @@ module tx_distributor import gmp_pkg::*; (
     for (int t = 0; t < TRIBUTARIES; t++) begin
       if (round_start_1) begin
         expected[t] <= ((multiframe_first_1 ? 0 : int'(accumulator[t])) + int'(cm_current[t])) % POSITIONS;
+        used_cm[t]  <= int'(cm_current[t]);
       end else begin
         expected[t] <= int'(accumulator[t]);
       end
@@ -128,7 +135,7 @@ module tx_distributor import gmp_pkg::*; (
         assert (int'(accumulator[t]) == expected[t])
           else $error("accumulator %0d changed outside a round start or not as (acc + Cm) mod %0d", t, POSITIONS);
         if (updated) begin
-          assert (data_word[t] == (accumulator[t] < cm_current[t]))
+          assert (int'(data_word[t]) == int'(int'(accumulator[t]) < used_cm[t]))
             else $error("data flag %0d differs from acc < Cm", t);
         end
       end

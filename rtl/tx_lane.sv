@@ -18,9 +18,13 @@ module tx_lane import gmp_pkg::*; (
   output logic                    staged_valid,
   output logic [6:0]              staged_tributary,
   output logic [CM_BITS-1:0]      staged_cm,
+  input  logic                    staged_discard,
 
   // Frame start at the rotation stage, and the Cm sent in this frame
   input  logic                    frame_start_8,
+  input  logic                    first_frame,
+  input  logic                    first_ready,
+  input  logic [TRIBUTARIES-1:0]  held,
   output logic                    sent_valid,
   output logic [6:0]              sent_tributary,
   output logic [CM_BITS-1:0]      sent_cm,
@@ -38,6 +42,17 @@ module tx_lane import gmp_pkg::*; (
 
   logic [OVERHEAD_BITS-1:0] staged;
   logic [OVERHEAD_BITS-1:0] active;
+  logic [OVERHEAD_BITS-1:0] first;
+  logic                     first_valid;
+  logic [6:0]               first_tributary;
+  logic [CM_BITS-1:0]       first_cm;
+  logic                     first_held;
+  logic                     first_repeat;
+
+  // A multiframe start that cuts a multiframe before its frame 0 decisions
+  // are made repeats the overhead of the latest frame 0, which the
+  // distributor already holds for the next multiframe.
+  assign first_repeat = first_frame && !first_ready;
 
   // Staged overhead, taken at the frame start
   always_ff @(posedge clock) begin
@@ -51,17 +66,56 @@ module tx_lane import gmp_pkg::*; (
       sent_tributary   <= '0;
       sent_cm          <= '0;
     end else if (frame_start_8) begin
-      staged_valid   <= 1'b0;
-      staged         <= '0;
-      active         <= staged;
-      sent_valid     <= staged_valid;
-      sent_tributary <= staged_tributary;
-      sent_cm        <= staged_cm;
+      staged_valid <= 1'b0;
+      staged       <= '0;
+      if (first_repeat) begin
+        active         <= first;
+        sent_valid     <= first_valid;
+        sent_tributary <= first_tributary;
+        sent_cm        <= first_cm;
+      end else begin
+        active         <= staged;
+        sent_valid     <= staged_valid;
+        sent_tributary <= staged_tributary;
+        sent_cm        <= staged_cm;
+      end
+    end else if (staged_discard) begin
+      staged_valid <= 1'b0;
+      staged       <= '0;
     end else if (overhead_write) begin
       staged_valid     <= 1'b1;
       staged_tributary <= overhead_tributary;
       staged_cm        <= overhead_cm;
       staged           <= {overhead_field, overhead_crc8, overhead_cnd, overhead_crc5};
+    end
+  end
+
+  // Overhead of the latest frame 0
+  // It is cleared while its tributary is held, because a held tributary
+  // sends Cm 0 and is distributed with Cm 0.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      first_held <= 1'b0;
+    end else begin
+      first_held <= first_valid && held[first_tributary];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      first           <= '0;
+      first_valid     <= 1'b0;
+      first_tributary <= '0;
+      first_cm        <= '0;
+    end else if (frame_start_8 && first_frame && first_ready) begin
+      first           <= staged;
+      first_valid     <= staged_valid;
+      first_tributary <= staged_tributary;
+      first_cm        <= staged_cm;
+    end else if (first_held) begin
+      first       <= '0;
+      first_valid <= 1'b0;
+      first_cm    <= '0;
     end
   end
 

@@ -12,6 +12,7 @@ module tx_position import gmp_pkg::*; (
   // Position stage
   output logic       valid_0,
   output logic       multiframe_last_0,
+  output logic       jc_complete_0,
 
   // Slot look-up stage
   output logic       block_start_1,
@@ -132,6 +133,7 @@ module tx_position import gmp_pkg::*; (
   assign block_slot = block_at_a ? half[5:1] : slot_b;
 
   assign multiframe_last_0  = multiframe_last;
+  assign jc_complete_0      = valid_0 && overhead && row == 2'd2;
   assign multiframe_first_0 = frame == '0 && row == '0 && overhead;
   assign round_start_0      = (block_at_a || block_at_b) && block_slot == '0;
 
