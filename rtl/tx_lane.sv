@@ -49,9 +49,10 @@ module tx_lane import gmp_pkg::*; (
   logic                     first_held;
   logic                     first_repeat;
 
-  // A multiframe start that cuts a multiframe before its frame 0 decisions
-  // are made repeats the overhead of the latest frame 0, which the
-  // distributor already holds for the next multiframe.
+  // A multiframe start that comes before the frame 0 decisions of the ended
+  // multiframe are made repeats the overhead of the latest frame 0, so that
+  // the JC stays a decision of its own tributary and the distributor takes
+  // the same Cm again.
   assign first_repeat = first_frame && !first_ready;
 
   // Staged overhead, taken at the frame start
