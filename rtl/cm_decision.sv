@@ -77,22 +77,23 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   localparam int MAP_BITS = 7;
 
   // Received multiframes seen since a reset
+  // The receive count restarts with its reset before the transmit copy of
+  // that reset ends, so the first change after either reset is a receive
+  // multiframe that completed after it, and its bank is used from then on.
   logic [2:0] count_previous;
-  logic [1:0] count_changes;
   logic       context_ready;
   logic       bank;
 
-  assign context_ready = (count_changes == 2'd2);
-  assign bank          = !(^multiframe_count_gray_sync);
+  assign bank = !(^multiframe_count_gray_sync);
 
   always_ff @(posedge clock) begin
     if (reset || receive_reset) begin
       count_previous <= multiframe_count_gray_sync;
-      count_changes  <= '0;
+      context_ready  <= 1'b0;
     end else begin
       count_previous <= multiframe_count_gray_sync;
-      if (count_previous != multiframe_count_gray_sync && count_changes != 2'd2) begin
-        count_changes <= count_changes + 1'b1;
+      if (count_previous != multiframe_count_gray_sync) begin
+        context_ready <= 1'b1;
       end
     end
   end
