@@ -57,6 +57,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   output logic                    base_held,
   output logic [CM_BITS-1:0]      base_cm,
   output logic [CND_BITS-1:0]     base_cnd,
+  output logic                    base_received,
   output logic [POINTER_BITS-1:0] base_fill,
   output logic [INTEGRATOR_BITS-1:0] base_integrator,
 
@@ -400,6 +401,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                     hold_integrator_4;
   logic [CM_BITS-1:0]       cm_received_4;
   logic [CND_BITS-1:0]      cnd_received_4;
+  logic                     context_used_4;
   logic signed [5:0]        error_4;
   logic signed [INTEGRATOR_BITS-1:0] integrator_4;
 
@@ -417,6 +419,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       hold_integrator_4 <= 1'b0;
       cm_received_4     <= '0;
       cnd_received_4    <= '0;
+      context_used_4    <= 1'b0;
       error_4           <= '0;
       integrator_4      <= '0;
     end else begin
@@ -431,6 +434,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         hold_integrator_4 <= startup_3 || held_3 || pass_3 || impaired_3;
         cm_received_4     <= context_ok ? context_cm : '0;
         cnd_received_4    <= context_ok ? context_cnd : '0;
+        context_used_4    <= context_ok;
         error_4           <= error;
         integrator_4      <= integrator_read;
       end
@@ -478,6 +482,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                     pass_5;
   logic [CM_BITS-1:0]       cm_received_5;
   logic [CND_BITS-1:0]      cnd_received_5;
+  logic                     context_used_5;
   logic signed [5:0]        error_5;
   logic signed [INTEGRATOR_BITS-1:0] integrator_5;
 
@@ -502,6 +507,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       pass_5         <= 1'b0;
       cm_received_5  <= '0;
       cnd_received_5 <= '0;
+      context_used_5 <= 1'b0;
       error_5        <= '0;
       integrator_5   <= '0;
     end else begin
@@ -515,6 +521,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         pass_5         <= pass_4;
         cm_received_5  <= cm_received_4;
         cnd_received_5 <= cnd_received_4;
+        context_used_5 <= context_used_4;
         error_5        <= error_4;
         integrator_5   <= hold_integrator_4 ? '0 : limited;
       end
@@ -531,6 +538,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                     pass_6;
   logic [CM_BITS-1:0]       cm_received_6;
   logic [CND_BITS-1:0]      cnd_received_6;
+  logic                     context_used_6;
   logic signed [INTEGRATOR_BITS-1:0] integrator_6;
   logic signed [INTEGRATOR_BITS+1:0] control_6;
 
@@ -545,6 +553,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       pass_6         <= 1'b0;
       cm_received_6  <= '0;
       cnd_received_6 <= '0;
+      context_used_6 <= 1'b0;
       integrator_6   <= '0;
       control_6      <= '0;
     end else begin
@@ -558,6 +567,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         pass_6         <= pass_5;
         cm_received_6  <= cm_received_5;
         cnd_received_6 <= cnd_received_5;
+        context_used_6 <= context_used_5;
         integrator_6   <= integrator_5;
         control_6      <= (INTEGRATOR_BITS+2)'(integrator_5) + ((INTEGRATOR_BITS+2)'(error_5) <<< 4);
       end
@@ -573,6 +583,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   logic                     pass_7;
   logic [CM_BITS-1:0]       cm_received_7;
   logic [CND_BITS-1:0]      cnd_received_7;
+  logic                     context_used_7;
   logic signed [INTEGRATOR_BITS-1:0] integrator_7;
   logic signed [CM_BITS+1:0] cm_sum_7;
   logic [CND_BITS-1:0]      phase_product_7;
@@ -587,6 +598,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       pass_7          <= 1'b0;
       cm_received_7   <= '0;
       cnd_received_7  <= '0;
+      context_used_7  <= 1'b0;
       integrator_7    <= '0;
       cm_sum_7        <= '0;
       phase_product_7 <= '0;
@@ -600,6 +612,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         pass_7          <= pass_6;
         cm_received_7   <= cm_received_6;
         cnd_received_7  <= cnd_received_6;
+        context_used_7  <= context_used_6;
         integrator_7    <= integrator_6;
         cm_sum_7        <= $signed({2'b00, cm_received_6}) + (CM_BITS+2)'(control_6 >>> 6);
         phase_product_7 <= CND_BITS'((13'(control_6[5:0]) * 13'(slots_6)) >> 2);
@@ -624,6 +637,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
       base_held       <= 1'b0;
       base_cm         <= '0;
       base_cnd        <= '0;
+      base_received   <= 1'b0;
       base_fill       <= '0;
       base_integrator <= '0;
     end else begin
@@ -632,6 +646,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
         base_lane       <= lane_7;
         base_tributary  <= tributary_7;
         base_held       <= held_7;
+        base_received   <= context_used_7;
         base_fill       <= fill_7;
         base_integrator <= integrator_7;
         if (held_7) begin

@@ -192,6 +192,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic                    flush_done;
   logic                    base_valid;
   logic [6:0]              base_tributary;
+  logic                    base_received;
   logic                    row_offset_enable;
   logic                    row_freeze;
 
@@ -210,6 +211,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .decision_valid          (base_valid),
     .decision_tributary      (base_tributary),
     .decision_impaired       (row_offset_enable || row_freeze),
+    .decision_received       (base_received),
     .block_parity_3          (block_parity_3),
     .word_read_3             (word_read_3),
     .word_older_3            (word_older_3),
@@ -339,6 +341,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .base_held                  (base_held),
     .base_cm                    (base_cm),
     .base_cnd                   (base_cnd),
+    .base_received              (base_received),
     .base_fill                  (base_fill),
     .base_integrator            (base_integrator),
     .row_held_cm                (row_held_cm),

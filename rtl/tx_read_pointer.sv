@@ -22,6 +22,7 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
   input  logic                    decision_valid,
   input  logic [6:0]              decision_tributary,
   input  logic                    decision_impaired,
+  input  logic                    decision_received,
 
   // Word state look-up stage
   input  logic                    block_parity_3,
@@ -89,6 +90,29 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
     impaired <= impaired_next;
   end
 
+  // Received values used by the last decision, off after a restart
+  // Start-up ends only while this flag is set. A decision made in start-up
+  // without received values sends Cm 0, so a start-up that ended in the
+  // multiframe before it would take no word in the next one while the
+  // receive side fills the store. An offset or freeze sets the Cm itself
+  // and counts as set.
+  logic [TRIBUTARIES-1:0] received;
+  logic [TRIBUTARIES-1:0] received_next;
+
+  always_comb begin
+    received_next = received & ~restart_tributaries;
+    if (decision_valid && int'(decision_tributary) < TRIBUTARIES) begin
+      received_next[decision_tributary] = decision_received || decision_impaired;
+    end
+    if (reset || receive_reset) begin
+      received_next = '0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    received <= received_next;
+  end
+
   // Fill tests, one cycle ahead of the decision
   // Start-up discards only from 9 words, so that a data word still finds 8
   // at a low Cm. Nothing underflows in start-up, so the empty test there
@@ -108,7 +132,7 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
       end else begin
         empty[t]       <= starting ? (fill > POINTER_BITS'(START_FILL) && fill <= POINTER_BITS'(STORE_WORDS))
                                    : (fill == '0);
-        start_ready[t] <= (fill >= POINTER_BITS'(START_FILL));
+        start_ready[t] <= (fill >= POINTER_BITS'(START_FILL)) && received_next[t];
       end
     end
   end
