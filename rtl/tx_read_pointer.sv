@@ -119,13 +119,16 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
   // holds the discard test, switched with the restart that begins start-up
   // and with the offset or freeze enable, under which nothing is discarded.
   // A fill above 16 is a write pointer that the receive side has not yet
-  // restarted, and is never discarded from.
+  // restarted, and is never discarded from. In the cycle of a restart the
+  // tests take the cleared read pointer, since they serve the next cycle.
   always_ff @(posedge clock) begin
     for (int t = 0; t < TRIBUTARIES; t++) begin
+      logic [POINTER_BITS-1:0] read_next;
       logic [POINTER_BITS-1:0] fill;
       logic                    starting;
-      fill     = gray_to_binary(write_pointer_gray_sync[t]) - read_pointer_next[t];
-      starting = (startup[t] || restart_tributaries[t] || (receive_reset_previous && !receive_reset)) && !impaired_next[t];
+      read_next = restart_tributaries[t] ? '0 : read_pointer_next[t];
+      fill      = gray_to_binary(write_pointer_gray_sync[t]) - read_next;
+      starting  = (startup[t] || restart_tributaries[t] || (receive_reset_previous && !receive_reset)) && !impaired_next[t];
       if (reset) begin
         empty[t]       <= 1'b1;
         start_ready[t] <= 1'b0;
