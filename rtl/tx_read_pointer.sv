@@ -62,7 +62,7 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
 
   logic [1:0]             word_read [TRIBUTARIES];
   logic [TRIBUTARIES-1:0] newest;
-  logic [1:0]             publish   [TRIBUTARIES];
+  logic [2:0]             publish   [TRIBUTARIES];
   logic [PENDING_BITS-1:0] underflow_pending [TRIBUTARIES];
   logic [TRIBUTARIES-1:0] seen;
   logic [TRIBUTARIES-1:0] empty;
@@ -136,6 +136,39 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
         empty[t]       <= starting ? (fill > POINTER_BITS'(START_FILL) && fill <= POINTER_BITS'(STORE_WORDS))
                                    : (fill == '0);
         start_ready[t] <= (fill >= POINTER_BITS'(START_FILL)) && received_next[t];
+      end
+    end
+  end
+
+  // Round tags
+  // A round that a multiframe start cuts short can be shorter than the pipe
+  // to the publication stage, so the next round can move a pointer while the
+  // round before the short one still awaits publication. Moves are therefore
+  // kept by round count modulo 3, and the tag travels down the pipe.
+  function automatic logic [1:0] tag_after(input logic [1:0] tag);
+    return (tag == 2'd2) ? 2'd0 : tag + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] tag_before(input logic [1:0] tag);
+    return (tag == 2'd0) ? 2'd2 : tag - 2'd1;
+  endfunction
+
+  logic [1:0] move_tag;
+  logic [1:0] tag_pipe [3:6];
+  logic [1:0] publish_tag;
+
+  assign move_tag    = round_start_2 ? tag_after(tag_pipe[3]) : tag_pipe[3];
+  assign publish_tag = tag_before(tag_pipe[6]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int i = 3; i <= 6; i++) begin
+        tag_pipe[i] <= '0;
+      end
+    end else begin
+      tag_pipe[3] <= move_tag;
+      for (int i = 4; i <= 6; i++) begin
+        tag_pipe[i] <= tag_pipe[i-1];
       end
     end
   end
@@ -220,12 +253,12 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
           end
         end else begin
           if (reading || discard) begin
-            read_pointer_next[t]       <= read_pointer_next[t] + 1'b1;
-            publish[t][block_parity_2] <= 1'b1;
+            read_pointer_next[t] <= read_pointer_next[t] + 1'b1;
+            publish[t][move_tag] <= 1'b1;
           end
-          if (round_start_6 && publish[t][!block_parity_6]) begin
-            read_pointer_gray[t]        <= binary_to_gray(gray_to_binary(read_pointer_gray[t]) + 1'b1);
-            publish[t][!block_parity_6] <= 1'b0;
+          if (round_start_6 && publish[t][publish_tag]) begin
+            read_pointer_gray[t]    <= binary_to_gray(gray_to_binary(read_pointer_gray[t]) + 1'b1);
+            publish[t][publish_tag] <= 1'b0;
           end
         end
 
@@ -262,10 +295,13 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
   logic [31:0]             armed;
   logic [TRIBUTARIES-1:0]  moved;
   logic [TRIBUTARIES-1:0]  disturbed;
-  logic [POINTER_BITS-1:0] round_pointer [TRIBUTARIES];
+  logic [2:0]              round_disturbed [TRIBUTARIES];
+  logic [POINTER_BITS-1:0] round_pointer [TRIBUTARIES][3];
   logic [POINTER_BITS-1:0] previous      [TRIBUTARIES];
   logic                    published;
+  logic [1:0]              published_tag;
   logic                    round_seen;
+  logic [2:0]              tag_parity;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -275,19 +311,37 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
 
   // Pointer moves at most once a round, and the published pointer equals the
   // pointer that the round started with once that round's start reaches the
-  // publication stage. A move shows one cycle after its word start.
+  // publication stage. A move shows one cycle after its word start. A round
+  // cut short by a multiframe start can be shorter than the pipe, so the
+  // pointer at the round start is kept for each round tag.
   always_ff @(posedge clock) begin
-    published  <= round_start_6;
-    round_seen <= round_start_2;
+    published     <= round_start_6;
+    published_tag <= tag_pipe[6];
+    round_seen    <= round_start_2;
+    if (round_start_2) begin
+      tag_parity[move_tag] <= block_parity_2;
+    end
+
+    // Tags follow the round starts down the pipe
+    if (armed == ARMED_KEY && round_start_6) begin
+      assert (block_parity_6 == tag_parity[tag_pipe[6]])
+        else $error("round tag %0d at the publication stage is not the tag of that round", tag_pipe[6]);
+    end
+
     for (int t = 0; t < TRIBUTARIES; t++) begin
       logic restarting;
       restarting = reset || receive_reset || restart_tributaries[t];
       previous[t] <= read_pointer_next[t];
       if (round_start_2) begin
-        round_pointer[t] <= read_pointer_next[t];
-        disturbed[t]     <= restarting;
+        round_pointer[t][move_tag] <= read_pointer_next[t];
+        disturbed[t]               <= restarting;
       end else if (restarting) begin
         disturbed[t] <= 1'b1;
+      end
+      if (restarting) begin
+        round_disturbed[t] <= '1;
+      end else if (round_start_2) begin
+        round_disturbed[t][move_tag] <= 1'b0;
       end
       if (round_seen) begin
         moved[t] <= 1'b0;
@@ -299,8 +353,8 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
         end
         moved[t] <= 1'b1;
       end
-      if (armed == ARMED_KEY && published && !disturbed[t] && !restarting) begin
-        assert (read_pointer_gray[t] == binary_to_gray(round_pointer[t]))
+      if (armed == ARMED_KEY && published && !round_disturbed[t][published_tag] && !restarting) begin
+        assert (read_pointer_gray[t] == binary_to_gray(round_pointer[t][published_tag]))
           else $error("published read pointer %0d differs from the pointer at the round start", t);
       end
     end
