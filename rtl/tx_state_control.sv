@@ -318,7 +318,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
 
         ACCESS_DATA: begin
           if (access_status_latched && access_high_latched) begin
-            access_read_data <= TRANSMIT_READ_BITS'(state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending));
+            access_read_data <= TRANSMIT_READ_BITS'(16'(state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending)));
           end else if (access_status_latched) begin
             // A held tributary shows the Cm 0 and CnD 0 that its decisions send.
             access_read_data <= {state_read_data[FILL_LOW +: POINTER_BITS],
