@@ -28,6 +28,8 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   output logic                    decision_grant,
   input  logic                    decision_write,
   input  logic [63:0]             decision_write_data,
+  input  logic                    decision_held,
+  input  logic [CND_BITS-1:0]     decision_held_cnd,
   output logic                    decision_finished,
 
   // Underflow flush
@@ -271,12 +273,19 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
         end
 
         // Decision in flight, memories held until its row is written
+        // A decision of a map-change hold sends CnD 0 but writes back the
+        // held CnD that it read, so that an offset or freeze still holds the
+        // CnD of the last decision before it after the hold.
         DECISION: begin
           if (decision_write) begin
             state_enable       <= 1'b1;
             state_write_enable <= 1'b1;
             state_address      <= decision_row;
             state_write_row    <= decision_write_data;
+            state_write_row[HOLD_DECISION] <= decision_held;
+            if (decision_held) begin
+              state_write_row[CND_SENT_LOW +: CND_BITS] <= decision_held_cnd;
+            end
             phase              <= IDLE;
           end
         end
@@ -320,9 +329,10 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
           if (access_status_latched && access_high_latched) begin
             access_read_data <= TRANSMIT_READ_BITS'(16'(state_read_data[UNDERFLOW_LOW +: 16] + 16'(access_pending)));
           end else if (access_status_latched) begin
-            // A held tributary shows the Cm 0 and CnD 0 that its decisions send.
+            // A held tributary, and one whose latest decision was made in a
+            // hold, shows the Cm 0 and CnD 0 that those decisions send.
             access_read_data <= {state_read_data[FILL_LOW +: POINTER_BITS],
-                                 access_held ? CND_BITS'(0) : state_read_data[CND_SENT_LOW +: CND_BITS],
+                                 (access_held || state_read_data[HOLD_DECISION]) ? CND_BITS'(0) : state_read_data[CND_SENT_LOW +: CND_BITS],
                                  access_held ? CM_BITS'(0) : access_in_lane ? access_lane_cm : access_cm};
           end else if (access_high_latched) begin
             access_read_data <= TRANSMIT_READ_BITS'(program_read_data[63:32] & HIGH_FIELDS);

@@ -14,6 +14,10 @@ package tx_state_pkg;
   localparam int CND_SENT_LOW   = 46;
   localparam int FILL_LOW       = 57;
 
+  // Set when the latest decision was made in a map-change hold. That decision
+  // sent CnD 0 and left the CnD field holding the held CnD.
+  localparam int HOLD_DECISION  = 62;
+
   // Impairment program row, the two register images
   localparam int OFFSET_ENABLE  = 0;
   localparam int FREEZE         = 1;
@@ -32,7 +36,7 @@ package tx_state_pkg;
   localparam logic [31:0] HIGH_FIELDS = 32'h003F_FFFF;
 
   // Used bits of each row
-  localparam logic [63:0] STATE_FIELDS   = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam logic [63:0] STATE_FIELDS   = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam logic [63:0] PROGRAM_FIELDS = {HIGH_FIELDS, LOW_FIELDS};
 
   // Write data bits that either register image uses
