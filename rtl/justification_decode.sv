@@ -285,6 +285,7 @@ module justification_decode import gmp_pkg::*; (
   logic        access_busy;
   logic [2:0]  access_flight;
   logic [63:0] history_write_row;
+  logic        access_kept;
 
   assign engine_port  = !cleared || step == READ || step == MERGE;
   assign access_start = access_request && !access_busy && !engine_port;
@@ -331,7 +332,25 @@ module justification_decode import gmp_pkg::*; (
         access_busy <= 1'b0;
       end
       if (access_flight[2]) begin
-        access_data <= {history_read_data[63:32], history_read_data[22:0]};
+        access_data <= {history_read_data[63:32], history_read_data[22:21], access_kept ? history_read_data[20:0] : 21'd0};
+      end
+    end
+  end
+
+  // History flag of the read row
+  // A map change forgets the history but leaves the row, so a read of a
+  // forgotten row shows Cm 0 and CnD 0. The flag is taken in the cycle that
+  // the macro reads the row, which no merge write can meet, so the read
+  // returns the row and its flag from the same side of a merge or switch.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      access_kept <= 1'b0;
+    end else if (access_flight[0]) begin
+      access_kept <= 1'b0;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        if (history_address == 7'(t)) begin
+          access_kept <= history_valid[t];
+        end
       end
     end
   end
