@@ -47,6 +47,8 @@ module tx_map import gmp_pkg::*; (
   logic                   holding_all;
   logic                   restarting;
   logic                   release_early;
+  logic                   marking;
+  logic                   let_go_now;
   logic [6:0]             walk_slot;
   logic [7:0]             walk_old;
   logic [7:0]             walk_new;
@@ -159,7 +161,13 @@ module tx_map import gmp_pkg::*; (
   // tributary is held while a commit is pending, because the other side may
   // still clear any of them. Nothing has been read since that reset, so
   // those are let go one cycle after the release, behind the restart.
-  assign let_go = (multiframe_boundary || release_early) ? releasing : '0;
+  // A boundary that meets a commit whose walk has not yet marked its
+  // tributaries lets nothing go, because a released tributary that the new
+  // commit touches must stay held. The released ones go at the next
+  // boundary, when the marked ones are already held again.
+  assign marking    = map_request_toggle != request_seen && !armed;
+  assign let_go_now = (multiframe_boundary && !marking) || release_early;
+  assign let_go     = let_go_now ? releasing : '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -181,7 +189,7 @@ module tx_map import gmp_pkg::*; (
         releasing           <= held;
         release_early       <= holding_all;
         restart_tributaries <= held;
-      end else if (multiframe_boundary || release_early) begin
+      end else if (let_go_now) begin
         releasing <= '0;
       end
     end
