@@ -342,16 +342,15 @@ module justification_decode import gmp_pkg::*; (
   // forgotten row shows Cm 0 and CnD 0. The flag is taken in the cycle that
   // the macro reads the row, which no merge write can meet, so the read
   // returns the row and its flag from the same side of a merge or switch.
+  logic [127:0] history_valid_rows;
+
+  assign history_valid_rows = 128'(history_valid);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       access_kept <= 1'b0;
     end else if (access_flight[0]) begin
-      access_kept <= 1'b0;
-      for (int t = 0; t < TRIBUTARIES; t++) begin
-        if (history_address == 7'(t)) begin
-          access_kept <= history_valid[t];
-        end
-      end
+      access_kept <= history_valid_rows[history_address];
     end
   end
 

@@ -443,7 +443,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .cm_sent              (cm_sent));
 
   state_ram #(
-    .USED_BITS (STATE_FIELDS)
+    .USED_BITS (STATE_ROW_FIELDS)
   ) tx_state (
     .clock        (clock),
     .enable       (state_enable),

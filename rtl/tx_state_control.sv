@@ -349,7 +349,7 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
     end
   end
 
-  assign state_write_data   = state_write_row & STATE_FIELDS;
+  assign state_write_data   = state_write_row & STATE_ROW_FIELDS;
   assign program_write_data = program_write_row & PROGRAM_FIELDS;
 
 endmodule

@@ -35,9 +35,10 @@ package tx_state_pkg;
   localparam logic [31:0] LOW_FIELDS  = 32'h01FF_FF07;
   localparam logic [31:0] HIGH_FIELDS = 32'h003F_FFFF;
 
-  // Used bits of each row
-  localparam logic [63:0] STATE_FIELDS   = 64'h7FFF_FFFF_FFFF_FFFF;
-  localparam logic [63:0] PROGRAM_FIELDS = {HIGH_FIELDS, LOW_FIELDS};
+  // Used bits of each row, the decision's fields and the whole state row
+  localparam logic [63:0] STATE_FIELDS     = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam logic [63:0] STATE_ROW_FIELDS = STATE_FIELDS | (64'd1 << HOLD_DECISION);
+  localparam logic [63:0] PROGRAM_FIELDS   = {HIGH_FIELDS, LOW_FIELDS};
 
   // Write data bits that either register image uses
   localparam int ACCESS_WRITE_BITS = $clog2({1'b0, LOW_FIELDS | HIGH_FIELDS} + 33'd1);
