@@ -164,8 +164,16 @@ module tx_map import gmp_pkg::*; (
   // A boundary that meets a commit whose walk has not yet marked its
   // tributaries lets nothing go, because a released tributary that the new
   // commit touches must stay held. The released ones go at the next
-  // boundary, when the marked ones are already held again.
-  assign marking    = map_request_toggle != request_seen && !armed;
+  // boundary, when the marked ones are already held again. The flag is
+  // registered, so a commit counts from the cycle after it reaches this side.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      marking <= 1'b0;
+    end else begin
+      marking <= map_request_toggle != request_seen && !armed;
+    end
+  end
+
   assign let_go_now = (multiframe_boundary && !marking) || release_early;
   assign let_go     = let_go_now ? releasing : '0;
 
