@@ -430,6 +430,8 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .decision_grant       (decision_grant),
     .decision_write       (state_write),
     .decision_write_data  (state_write_data),
+    .decision_held        (base_held),
+    .decision_held_cnd    (row_cnd_sent),
     .decision_finished    (decision_finished),
     .pending_tributary    (pending_tributary),
     .pending_count        (pending_count),
@@ -452,7 +454,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .cm_sent              (cm_sent));
 
   state_ram #(
-    .USED_BITS (STATE_FIELDS)
+    .USED_BITS (STATE_ROW_FIELDS)
   ) tx_state (
     .clock        (clock),
     .enable       (state_enable),
