@@ -63,10 +63,10 @@ package gmp_pkg;
   localparam int TX_LATENCY    = 64;
   localparam int PERIOD_BITS   = 17;
 
-  // Register map: "GMP" in bytes 3 to 1, the metal revision in bits 7 to 4
-  // and the slice count in bits 3 to 0
-  localparam logic [3:0]  METAL_REVISION = 4'd1;
-  localparam logic [31:0] ID_VALUE       = {24'h474D50, METAL_REVISION, 4'(SLICES)};
+  // Register map: "GMP" in bytes 3 to 1, the revision in bits 7 to 4 and
+  // the slice count in bits 3 to 0
+  localparam logic [3:0]  REVISION = 4'd2;
+  localparam logic [31:0] ID_VALUE = {24'h474D50, REVISION, 4'(SLICES)};
 
   // Read data bits of each side, up to the top field of RX_JC and TX_JC
   localparam int RECEIVE_READ_BITS  = CM_BITS + CND_BITS + 2;
