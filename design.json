@@ -92,11 +92,11 @@
       "+test=resets_minimum+resets_alone +verilator+rand+reset+2",
       "+test=startup +rx_ppm=100 +marker_period=32667",
       "+test=startup +rx_ppm=-100 +whole_first",
-      "+test=identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs",
-      "+test=reset_loss",
+      "+test=identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss",
       "+test=held_cnd_freeze",
       "+test=rx_jc_map_change",
-      "+test=back_to_back_commit"
+      "+test=back_to_back_commit",
+      "+test=reset_startup"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,6 +53,9 @@ package gmp_model_pkg;
   // clk_tx cycles
   localparam int START_MARGIN_CYCLES = 64;
 
+  // Words that a stretch of unjudged positions may take
+  localparam int UNKNOWN_WORDS = 1 << 20;
+
   // Word phases of the transmit checker
   localparam int PHASE_NORMAL  = 0;
   localparam int PHASE_PENDING = 1;
@@ -868,6 +871,7 @@ package gmp_model_pkg;
     int          skip_until     [TRIBUTARIES];
     int          jc_skip        [SLOTS];
     int          forgive        [TRIBUTARIES];
+    bit          cut_unknown    [TRIBUTARIES];
     int          trace_tributary;
     int          lost_words     [TRIBUTARIES];
     realtime     loss_start     [$];
@@ -928,6 +932,11 @@ package gmp_model_pkg;
     bit [255:0]  spread_phases   [TRIBUTARIES];
     int          decision_checks [TRIBUTARIES];
 
+    // Sent JC per tributary, for runs that judge single decisions
+    realtime     jc_log_time  [QUEUE_ROWS][$];
+    int          jc_log_cm    [QUEUE_ROWS][$];
+    int          jc_log_cnd   [QUEUE_ROWS][$];
+
     // Totals
     longint byte_errors;
     int     jc_errors;
@@ -961,6 +970,7 @@ package gmp_model_pkg;
         startup_time[t] = 0.0;
         skip_until[t] = -1;
         forgive[t] = 0;
+        cut_unknown[t] = 1'b0;
         lost_words[t] = 0;
         last_serial[t] = 0;
         underflows[t] = 0;
@@ -1211,13 +1221,33 @@ package gmp_model_pkg;
     // Words in flight when a multiframe is cut short may have been taken
     // from the store without being sent: the word in progress and the one
     // looked up ahead of it, so two missing words are not sure to count
+    // A tributary whose JC frame the cut multiframe never reached has no
+    // announced Cm for the next one, and that multiframe is not judged. Its
+    // decision may have been made without being sent, so its next decision
+    // only starts the hypotheses again.
     function void abandon();
       for (int t = 0; t < TRIBUTARIES; t++) begin
         if (map.size[t] > 0) begin
           forgive[t] += 2;
+          if (cm_next[t] < 0) begin
+            cut_unknown[t] = 1'b1;
+            unsure[t] = 1'b1;
+          end
         end
       end
       stop();
+    endfunction
+
+    // Valid cycles after the last one of a complete multiframe, while the
+    // next start is late. The interface leaves their contents open, so the
+    // words that they take are not judged and the stores are no longer known.
+    function void overrun();
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        if (map.size[t] > 0) begin
+          forgive[t] = UNKNOWN_WORDS;
+          forget_store(t);
+        end
+      end
     endfunction
 
     function bit in_loss_window(realtime moment);
@@ -1278,6 +1308,12 @@ package gmp_model_pkg;
       for (int t = 0; t < TRIBUTARIES; t++) begin
         cm_current[t] = map.size[t] > 0 ? cm_next[t] : -1;
         cm_next[t] = -1;
+        if (cut_unknown[t] && map.size[t] > 0 && cm_current[t] < 0) begin
+          skip_until[t] = multiframe;
+          forgive[t] = UNKNOWN_WORDS;
+          forget_store(t);
+        end
+        cut_unknown[t] = 1'b0;
       end
     endfunction
 
@@ -1734,6 +1770,9 @@ package gmp_model_pkg;
       cnd_next[t] = int'(cnd);
       sent_cm[t] = cm;
       sent_cnd[t] = int'(cnd);
+      jc_log_time[t].push_back($realtime);
+      jc_log_cm[t].push_back(cm);
+      jc_log_cnd[t].push_back(int'(cnd));
       if (t == trace_tributary) begin
         $display("BENCH trace %0.3f ns: tributary %0d JC in multiframe %0d: Cm %0d CnD %0d corrupted %0d phase %0d hypotheses %0d",
                  $realtime, t, multiframe, cm, cnd, corrupted, phase[t], hypotheses[t].size());

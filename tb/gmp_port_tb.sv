@@ -57,6 +57,7 @@ module gmp_port_tb;
   logic clk_rx;
   logic clk_scan;
   bit   clocks_held = 1'b0;
+  bit   rx_clock_held = 1'b0;
   bit   scan_clock_enable = 1'b0;
   logic rst_tx_n;
   logic rst_rx_n;
@@ -201,7 +202,7 @@ module gmp_port_tb;
       stretch = rx_stretch_ns;
       rx_stretch_ns = 0.0;
       #(rx_period_ns / 2.0 + stretch);
-      if (!clocks_held || clk_rx) begin
+      if ((!clocks_held && !rx_clock_held) || clk_rx) begin
         clk_rx = ~clk_rx;
       end
     end
@@ -363,7 +364,7 @@ module gmp_port_tb;
   // start-up send counted zero words, and every store restarts at the release.
   // The release must come early in a receive multiframe so that the lanes
   // lock before the next multiframe start.
-  task automatic receive_reset(input real length_ns, input bit exact = 1'b0);
+  task automatic receive_reset(input real length_ns, input bit exact = 1'b0, input bit any_frame = 1'b0);
     if (!exact) begin
       #(rx_period_ns * ($urandom % 100) / 100.0);
     end
@@ -379,7 +380,7 @@ module gmp_port_tb;
     transmit_model.cut_to = $realtime + cycles_ns(300);
     #(length_ns);
     rst_rx_n = 1'b1;
-    if (mapper.frame > 14) begin
+    if (mapper.frame > 14 && !any_frame) begin
       bench_error("bench: receive reset released too late in the receive multiframe");
     end
     mapper.port_reset(mapper.next_multiframe() + 1);
@@ -4013,9 +4014,6 @@ module gmp_port_tb;
     if (test_has("side_reset_slverr")) begin
       side_reset_slverr();
     end
-    if (test_has("reset_loss")) begin
-      reset_loss();
-    end
     if (test_has("marker_pairs")) begin
       marker_pairs();
     end
@@ -4024,6 +4022,11 @@ module gmp_port_tb;
     end
     if (test_has("alarm_pairs")) begin
       alarm_pairs();
+    end
+
+    // Last, since its receive resets unlock the lanes
+    if (test_has("reset_loss")) begin
+      reset_loss();
     end
   endtask
 
@@ -4059,12 +4062,17 @@ module gmp_port_tb;
     int          held_cnd [4];
     int          errors;
     int          checks;
+    realtime     since;
     errors = error_count;
     checks = 0;
     map = open_fault_map('{3, 5, 7, 9, 11, 13, 15, 17});
     plan_receive(map, 400, 900);
     bring_up(map, 20.0, 1'b0);
+    since = $realtime + cycles_ns(RESTART_UNUSED_CYCLES);
     wait_delivery(20, 4.0, "held_cnd_freeze, before the freeze");
+    check_received_use('{0, 1, 2, 3, 4, 5, 6, 7}, since, "held_cnd_freeze, power-on");
+    $display("BENCH held_cnd_freeze, power-on: %0d errors in the use of the first receive multiframe", error_count - errors);
+    errors = error_count;
 
     // Freeze on tributaries 0 to 3, then the held values as TX_JC shows them
     freeze = '0;
@@ -4078,6 +4086,11 @@ module gmp_port_tb;
       held_cm[t] = int'(value[9:0]);
       held_cnd[t] = int'(value[20:10]);
       $display("BENCH held_cnd_freeze: tributary %0d frozen at Cm %0d CnD %0d", t, held_cm[t], held_cnd[t]);
+    end
+
+    // A held CnD of 0 cannot show a CnD lost in the hold
+    if (held_cnd[0] == 0 && held_cnd[1] == 0 && held_cnd[2] == 0 && held_cnd[3] == 0) begin
+      bench_error("bench: held_cnd_freeze: every frozen tributary holds CnD 0, so the run shows nothing");
     end
 
     // A commit adds a slot to each frozen tributary
@@ -4120,12 +4133,17 @@ module gmp_port_tb;
     logic [1:0]  response;
     int          errors;
     int          checks;
+    realtime     since;
     errors = error_count;
     checks = 0;
     map = open_fault_map('{3, 15, 7, 9, 11, 13, 5, 17});
     plan_receive(map, 400, 900);
     bring_up(map, 20.0, 1'b0);
+    since = $realtime + cycles_ns(RESTART_UNUSED_CYCLES);
     wait_delivery(10, 4.0, "rx_jc_map_change, before the change");
+    check_received_use('{0, 1, 2, 3, 4, 5, 6, 7}, since, "rx_jc_map_change, power-on");
+    $display("BENCH rx_jc_map_change, power-on: %0d errors in the use of the first receive multiframe", error_count - errors);
+    errors = error_count;
     for (int t = 0; t < 2; t++) begin
       register_read(ADDRESS_RX_JC + 13'(16 * t), value, response);
       $display("BENCH rx_jc_map_change: RX_JC[%0d] reads Cm %0d before the change", t, value[9:0]);
@@ -4159,6 +4177,9 @@ module gmp_port_tb;
       bench_error($sformatf("rx_jc_map_change: RX_JC[0] reads Cm %0d two multiframes after it lost its slots; the Cm in force is 0", value[9:0]));
     end
     $display("BENCH rx_jc_map_change: %0d errors in %0d checks", error_count - errors, checks);
+
+    // Restarts of design review row 64
+    restart_resizes();
   endtask
 
   // Design review row 58: a tributary touched by a commit, released 40 to 100 clk_tx
@@ -4308,6 +4329,9 @@ module gmp_port_tb;
     wait_commit(3.0);
     tx_cycles(marker_period);
     $display("BENCH back_to_back_commit: %0d errors in %0d checks", error_count - errors, checks);
+
+    // Marker period changes on 27 one-slot tributaries
+    period_changes();
   endtask
 
   task automatic run_open_faults();
@@ -4321,6 +4345,490 @@ module gmp_port_tb;
       "rx_jc_map_change":    rx_jc_map_change();
       "back_to_back_commit": back_to_back_commit();
       default:               bench_error($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs: faults of release 1.3 against the interface
+  // --------------------------------------------------------------------------
+
+  // These runs fail on release 1.3 and must pass once its faults are
+  // mended. Each judges only ports and registers.
+
+  // Decisions made one frame or more after a receive multiframe completes
+  // use its Cm (interface section 6.1). The decision of a JC is made early
+  // in the frame before the JC frame, and the JC is taken in row 3 of its
+  // frame, so a JC taken three frames after the completion is judged. The
+  // filter moves the Cm by at most 34 from the received one.
+  localparam int RECEIVED_USE_CYCLES = 3 * FRAME_CYCLES;
+  localparam int FILTER_REACH        = 34;
+
+  // At power-on the transmit side restarts every tributary at its first
+  // multiframe start, which bring_up returns within 100 cycles of, and a
+  // receive multiframe that completes within 255 cycles of that is not used
+  localparam int RESTART_UNUSED_CYCLES = 256;
+
+  task automatic check_received_use(input int list [$], input realtime since, input string where);
+    int      t;
+    int      slot;
+    int      received;
+    int      judged;
+    realtime completed;
+    foreach (list[i]) begin
+      t = list[i];
+      completed = -1.0;
+      received = 0;
+      for (int k = 0; k < mapper.history_count[t] && k < HISTORY_DEPTH; k++) begin
+        slot = (mapper.history_count[t] > HISTORY_DEPTH ? mapper.history_count[t] - HISTORY_DEPTH : 0) + k;
+        slot = slot % HISTORY_DEPTH;
+        if (mapper.history_generation[t][slot] == mapper.generation[t] && mapper.history_time[t][slot] >= since &&
+            mapper.history_cm[t][slot] > 0 && (completed < 0.0 || mapper.history_time[t][slot] < completed)) begin
+          completed = mapper.history_time[t][slot];
+          received = mapper.history_cm[t][slot];
+        end
+      end
+      if (completed < 0.0) begin
+        bench_error($sformatf("bench: %s: tributary %0d has no completed receive multiframe with an accepted Cm", where, t));
+        continue;
+      end
+      judged = 0;
+      foreach (transmit_model.jc_log_time[t][k]) begin
+        if (transmit_model.jc_log_time[t][k] < completed + cycles_ns(RECEIVED_USE_CYCLES)) begin
+          continue;
+        end
+        judged++;
+        if (transmit_model.jc_log_cm[t][k] < received - FILTER_REACH || transmit_model.jc_log_cm[t][k] > received + FILTER_REACH) begin
+          bench_error($sformatf("%s: tributary %0d sent Cm %0d CnD %0d at %0.3f ns, decided after the receive multiframe that completed at %0.3f ns with Cm %0d accepted",
+                                where, t, transmit_model.jc_log_cm[t][k], transmit_model.jc_log_cnd[t][k],
+                                transmit_model.jc_log_time[t][k], completed, received));
+        end
+      end
+      if (judged == 0) begin
+        bench_error($sformatf("bench: %s: no JC of tributary %0d came after its first receive multiframe", where, t));
+      end
+    end
+  endtask
+
+  // TX_JC of each listed tributary against its latest JC, read in the frame
+  // after the JC and before the next decision
+  task automatic check_tx_jc_after(input int list [$], input string where);
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          frame;
+    int          start;
+    int          t;
+    start = transmit_model.multiframe;
+    while (transmit_model.multiframe == start) begin
+      tx_cycles(50);
+    end
+    for (frame = 1; frame <= FRAMES; frame++) begin
+      while (transmit_model.frame != frame % FRAMES || transmit_model.row != 0) begin
+        tx_cycles(10);
+      end
+      foreach (list[i]) begin
+        t = list[i];
+        if (active_map.last_slot[t] % SLOTS_PER_SLICE != frame - 1) begin
+          continue;
+        end
+        register_read(ADDRESS_TX_JC + 13'(16 * t), value, response);
+        if (response !== OKAY || int'(value[9:0]) != transmit_model.sent_cm[t] || int'(value[20:10]) != transmit_model.sent_cnd[t] ||
+            value[31:26] != 0 || value[25:21] > 5'(STORE_WORDS)) begin
+          bench_error($sformatf("%s: TX_JC[%0d] reads 0x%08x (Cm %0d CnD %0d fill %0d, %b) in frame %0d, its JC carried Cm %0d CnD %0d",
+                                where, t, value, value[9:0], value[20:10], value[25:21], response, frame % FRAMES,
+                                transmit_model.sent_cm[t], transmit_model.sent_cnd[t]));
+        end
+      end
+    end
+  endtask
+
+  // Tributary 3 on slots 1 and 2 of slice 0 at Cm 400, tributary 8 on slot
+  // 5 of slice 1 at Cm 250, and 18 more one-slot tributaries at Cm 400 on
+  // the highest slots, all in filter mode
+  function automatic gmp_map reset_startup_map();
+    gmp_map map;
+    int     t;
+    map = new();
+    map.owner[1] = 3;
+    map.owner[2] = 3;
+    map.owner[SLOTS_PER_SLICE + 5] = 8;
+    t = 0;
+    for (int g = SLOTS - 1; g >= 0 && t < 20; g--) begin
+      if (t == 3 || t == 8) begin
+        t++;
+      end
+      if (map.owner[g] < 0) begin
+        map.owner[g] = t;
+        t++;
+      end
+    end
+    map.derive();
+    return map;
+  endfunction
+
+  // Interface sections 5 and 6.1 at power-on and after a receive reset,
+  // with clk_rx equal to clk_tx, rx_valid always 1 and transmit multiframes
+  // 1,500 cycles after receive ones. The first reset begins 4,572 valid
+  // cycles before a receive multiframe start and ends in the same frame, so
+  // start-up ends inside a transmit multiframe whose Cm was decided before
+  // the reset. The second begins in frame 8.
+  localparam int RESET_STARTUP_LEAD = -1500;
+  localparam int RESET_FRAMES [2] = '{FRAMES - 3, 8};
+
+  task automatic reset_startup();
+    gmp_map  map;
+    int      all [$];
+    realtime since;
+    string   where;
+    int      errors;
+    map = reset_startup_map();
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (map.size[t] > 0) begin
+        all.push_back(t);
+      end
+    end
+    plan_receive(map, 400, 400);
+    mapper.plan_cm[8] = 250;
+
+    errors = error_count;
+    where = "reset_startup, power-on";
+    expect_clean(all, 1'b1, where);
+    arm_clean();
+    bring_up(map, 20.0, 1'b1);
+    since = $realtime + cycles_ns(RESTART_UNUSED_CYCLES);
+    check_clean(where, 5.0);
+    check_received_use(all, since, where);
+    $display("BENCH %s: %0d errors", where, error_count - errors);
+
+    foreach (RESET_FRAMES[r]) begin
+      errors = error_count;
+      where = $sformatf("reset_startup, receive reset from frame %0d", RESET_FRAMES[r]);
+      until_receive_frame((RESET_FRAMES[r] + FRAMES - 1) % FRAMES);
+      until_receive_frame(RESET_FRAMES[r]);
+      expect_clean(all, 1'b1, where);
+      arm_clean();
+      since = $realtime;
+      receive_reset(minimum_reset_ns(), 1'b1, 1'b1);
+      check_clean(where, 5.0);
+      check_received_use(all, since, where);
+      $display("BENCH %s: %0d errors", where, error_count - errors);
+    end
+
+    // Counter wrap of interface section 8.1
+    errors = error_count;
+    underflow_wrap(all);
+    $display("BENCH underflow_wrap: %0d errors", error_count - errors);
+  endtask
+
+  // Tributary k on slot 3k, 27 tributaries with four slices
+  function automatic gmp_map every_third_map();
+    gmp_map map;
+    map = new();
+    for (int g = 0; g < SLOTS; g += 3) begin
+      map.owner[g] = g / 3;
+    end
+    map.derive();
+    return map;
+  endfunction
+
+  function automatic void used_list(input gmp_map map, ref int list [$]);
+    list.delete();
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (map.size[t] > 0) begin
+        list.push_back(t);
+      end
+    end
+  endfunction
+
+  // One marker period of the given length, the period before it steady
+  task automatic marker_once_after(input int period);
+    longint seen;
+    seen = last_marker_cycle;
+    while (last_marker_cycle == seen) begin
+      tx_cycles(20);
+    end
+    marker_once = period;
+
+    // Past the start of the marker just seen
+    tx_cycles(2 * transmit.TX_LATENCY);
+  endtask
+
+  // Interface sections 3.3, 3.5, 6.3 and 7 on 27 one-slot tributaries, from
+  // a commit of that map: after a marker one cycle late, a period of 41,234,
+  // a period of 42,138 and a restart after a bad period at another period,
+  // every JC carries its own tributary's decision, unassigned slots carry JC
+  // bytes of 0, TX_JC shows what the JC carried, and each multiframe is
+  // distributed by the Cm that its JC announced. The model judges the JC and
+  // the stream throughout. The late marker of 42,138 cycles stopped release
+  // 1.3 with its own assertion; +skip_late_marker leaves it out.
+  localparam int LATE_BY_ONE   = MULTIFRAME_CYCLES + 1;
+  localparam int LONG_PERIOD   = 41234;
+  localparam int LATE_PERIOD   = 42138;
+  localparam int BAD_PERIOD    = 20000;
+  localparam int OTHER_PERIOD  = 33000;
+
+  task automatic period_step(input int list [$], input int period, input string where);
+    int errors;
+    errors = error_count;
+    marker_once_after(period);
+    check_tx_jc_after(list, where);
+    wait_delivery(10, 2.0, where);
+    $display("BENCH %s: %0d errors, %0d overrun cycles so far", where, error_count - errors, transmit.overruns);
+  endtask
+
+  task automatic period_changes();
+    gmp_map map;
+    int     all [$];
+    int     errors;
+    impairment_t none;
+    none = '0;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (transmit_model.current_setting(t) != none) begin
+        write_setting(t, none);
+      end
+    end
+    map = every_third_map();
+    used_list(map, all);
+    plan_receive(map, 400, 900);
+    commit_map(map);
+    wait_commit(3.0);
+    wait_delivery(20, 4.0, "period_changes, before the changes");
+
+    period_step(all, LATE_BY_ONE, "period_changes, marker one cycle late");
+    period_step(all, LONG_PERIOD, "period_changes, period of 41,234");
+    if (!$test$plusargs("skip_late_marker")) begin
+      period_step(all, LATE_PERIOD, "period_changes, period of 42,138");
+    end
+
+    // The slower transmit side keeps to the receive rate
+    errors = error_count;
+    marker_once_after(BAD_PERIOD);
+    marker_period = OTHER_PERIOD;
+    receive_rate = real'(MULTIFRAME_CYCLES) / real'(OTHER_PERIOD);
+    transmit_model.multiframe_ns = cycles_ns(marker_period);
+    tx_cycles(2 * OTHER_PERIOD);
+    check_tx_jc_after(all, "period_changes, restart after a bad period");
+    wait_delivery(10, 2.0, "period_changes, restart after a bad period");
+    $display("BENCH period_changes, restart after a bad period at %0d: %0d errors, %0d overrun cycles",
+             OTHER_PERIOD, error_count - errors, transmit.overruns);
+  endtask
+
+  // Interface section 8.1: UNDERFLOWS is 16 bits wide and wraps, and bits
+  // 31 to 16 read 0. Every tributary of the running map is frozen at a Cm
+  // of 940 or more, and the receive side is held in reset with clk_rx
+  // stopped, so every data word underflows, about 945 a multiframe. Reads
+  // are closer together than underflows, so each value of the wrap is seen.
+  localparam int WRAP_CM       = 945;
+  localparam int WRAP_NEAR     = 'hFF00;
+  localparam int WRAP_APPROACH = 'hF000;
+  localparam int WRAP_PAST     = 'h0100;
+  localparam int WRAP_SEEN [5] = '{'hFFFE, 'hFFFF, 'h0000, 'h0001, 'h0002};
+
+  task automatic underflow_wrap(input int list [$]);
+    impairment_t freeze;
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [12:0] address;
+    int          previous;
+    int          count;
+    int          step;
+    int          reads;
+    bit          seen [5];
+    bit          wrapped;
+    foreach (list[i]) begin
+      mapper.plan_cm[list[i]] = WRAP_CM;
+    end
+    tx_cycles(3 * marker_period);
+    freeze = '0;
+    freeze.freeze = 1'b1;
+    foreach (list[i]) begin
+      write_setting(list[i], freeze);
+    end
+    tx_cycles(2 * marker_period);
+    foreach (list[i]) begin
+      register_read(ADDRESS_TX_JC + 13'(16 * list[i]), value, response);
+      if (response !== OKAY || value[9:0] < 10'd940) begin
+        bench_error($sformatf("bench: underflow_wrap: TX_JC[%0d] reads 0x%08x with %b, the freeze must hold Cm 940 or more",
+                              list[i], value, response));
+      end
+    end
+
+    // Receive side in reset with its clock stopped. The stream is no longer
+    // judged, to keep the run short.
+    until_receive_frame(4);
+    rst_rx_n = 1'b0;
+    transmit_model.receive_reset();
+    transmit_model.receive_reset_window($realtime, $realtime + cycles_ns(4 * MULTIFRAME_CYCLES));
+    transmit_model.zero_only_from = $realtime + cycles_ns(300);
+    transmit_model.zero_only_to = $realtime + cycles_ns(4 * MULTIFRAME_CYCLES);
+    transmit_model.cut_from = $realtime;
+    transmit_model.cut_to = $realtime + cycles_ns(300);
+    receive_enable = 1'b0;
+    tx_cycles(64);
+    rx_clock_held = 1'b1;
+    transmit.judge = 1'b0;
+
+    // Near the wrap, then reads back to back across it
+    address = ADDRESS_UNDERFLOWS + 13'(16 * list[0]);
+    previous = -1;
+    reads = 0;
+    wrapped = 1'b0;
+    seen = '{default: 1'b0};
+    forever begin
+      register_read(address, value, response);
+      reads++;
+      if (response !== OKAY || value[31:16] !== 16'h0) begin
+        bench_error($sformatf("underflow_wrap: UNDERFLOWS[%0d] reads 0x%08x with %b, bits 31 to 16 must read 0", list[0], value, response));
+      end
+      if (previous >= WRAP_NEAR || (wrapped && previous >= 0)) begin
+        step = int'(16'(value[15:0] - 16'(previous)));
+        if (step > 2) begin
+          bench_error($sformatf("underflow_wrap: UNDERFLOWS[%0d] went from 0x%04x to 0x%08x between two reads", list[0], previous, value));
+        end
+      end
+      count = int'(value[15:0]);
+      foreach (WRAP_SEEN[k]) begin
+        if (count == WRAP_SEEN[k] && (k < 2 || previous >= WRAP_NEAR || wrapped)) begin
+          seen[k] = 1'b1;
+        end
+      end
+      if (previous >= WRAP_NEAR && count < WRAP_PAST) begin
+        wrapped = 1'b1;
+      end
+      previous = count;
+      if (wrapped && count > WRAP_SEEN[4] && count < WRAP_PAST) begin
+        break;
+      end
+      if (count < WRAP_NEAR && !wrapped) begin
+        tx_cycles(count < WRAP_APPROACH ? MULTIFRAME_CYCLES : 500);
+      end
+      if (reads > 4000) begin
+        bench_error($sformatf("underflow_wrap: UNDERFLOWS[%0d] did not wrap", list[0]));
+        break;
+      end
+    end
+    foreach (WRAP_SEEN[k]) begin
+      if (!seen[k]) begin
+        bench_error($sformatf("underflow_wrap: UNDERFLOWS[%0d] never read 0x%04x across its wrap", list[0], WRAP_SEEN[k]));
+      end
+    end
+    $display("BENCH underflow_wrap: %0d reads of UNDERFLOWS[%0d], wrap %s", reads, list[0], wrapped ? "seen" : "not seen");
+  endtask
+
+  // Interface sections 5 and 11: every tributary restarted by a map change
+  // discards nothing from its empty store, takes one of the 8th to 12th
+  // newest words first, loses no word in its start-up, and shows a fill of
+  // 16 or less in TX_JC. Half as many tributaries as slots are resized from
+  // two slots to one and back ten times, each time one multiframe and a
+  // random part of one after the commit completes. Then a receive reset
+  // meets a pending commit.
+  localparam int RESIZES = 10;
+
+  function automatic gmp_map resize_map(input bit two_slots);
+    gmp_map map;
+    map = new();
+    for (int t = 0; t < SLOTS / 2; t++) begin
+      map.owner[t] = t;
+      if (two_slots) begin
+        map.owner[t + SLOTS / 2] = t;
+      end
+    end
+    map.derive();
+    return map;
+  endfunction
+
+  // Reads TX_JC of every listed tributary in turn for a time
+  task automatic tx_jc_fills(input int list [$], input longint cycles, input string where);
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      limit;
+    int          index;
+    limit = transmit_cycle + cycles;
+    index = 0;
+    while (transmit_cycle < limit) begin
+      register_read(ADDRESS_TX_JC + 13'(16 * list[index]), value, response);
+      if (response !== OKAY || value[25:21] > 5'(STORE_WORDS) || value[31:26] !== 6'h0) begin
+        bench_error($sformatf("%s: TX_JC[%0d] reads 0x%08x with %b: fill %0d, above the 16 words of a store",
+                              where, list[index], value, response, value[25:21]));
+      end
+      index = (index + 1) % list.size();
+      tx_cycles(100);
+    end
+  endtask
+
+  // Every listed tributary has taken its first word, and OVERFLOWS has
+  // not moved
+  task automatic check_started(input string where);
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          t;
+    foreach (clean_list[i]) begin
+      t = clean_list[i];
+      if (transmit_model.discard_check[t]) begin
+        bench_error($sformatf("%s: tributary %0d took no word after its restart", where, t));
+        transmit_model.discard_check[t] = 1'b0;
+      end
+      register_read(ADDRESS_OVERFLOWS + 13'(16 * t), value, response);
+      if (response !== OKAY || value !== 32'(overflow_base[t])) begin
+        bench_error($sformatf("%s: OVERFLOWS[%0d] reads %0d (%b), %0d before the restart", where, t, value, response, overflow_base[t]));
+      end
+      transmit_model.no_gap[t] = 1'b0;
+    end
+  endtask
+
+  task automatic restart_resizes();
+    gmp_map map;
+    int     all [$];
+    string  where;
+    int     errors;
+    map = resize_map(1'b1);
+    used_list(map, all);
+    plan_receive(map, 400, 900);
+    commit_map(map);
+    wait_commit(3.0);
+    wait_delivery(20, 4.0, "restart_resizes, before the resizes");
+
+    for (int step = 0; step < RESIZES; step++) begin
+      errors = error_count;
+      where = $sformatf("restart_resizes, resize %0d", step);
+      map = resize_map(step % 2 == 1);
+      expect_clean(all, 1'b0, where);
+      arm_clean();
+      commit_map(map);
+      wait_commit(3.0);
+      tx_jc_fills(all, marker_period + $urandom % marker_period, where);
+      check_started(where);
+      $display("BENCH %s: %0d errors", where, error_count - errors);
+    end
+
+    // A receive reset while the commit is pending, before either side takes it
+    errors = error_count;
+    where = "restart_resizes, receive reset with a commit pending";
+    map = resize_map(1'b0);
+    expect_clean(all, 1'b1, where);
+    arm_clean();
+    write_map(map);
+    until_receive_frame(2);
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    mapper.schedule_map(map, mapper.multiframe + 1);
+    transmit_model.schedule_map(map, transmit_model.multiframe + 1);
+    active_map.copy(map);
+    tx_cycles(300);
+    receive_reset(minimum_reset_ns(), 1'b1);
+    wait_commit(3.0);
+    tx_jc_fills(all, marker_period / 2, where);
+    check_clean(where, 5.0);
+    $display("BENCH %s: %0d errors", where, error_count - errors);
+  endtask
+
+  task automatic run_release_faults();
+    rx_period_ns = tx_period_ns;
+    if (test_name == "reset_startup") begin
+      transmit_lead = RESET_STARTUP_LEAD;
+    end
+    case (test_name)
+      "reset_startup":     reset_startup();
+      default:             bench_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
 
@@ -4384,11 +4892,13 @@ module gmp_port_tb;
       "drift":                                    return 8.0;
       "resets_minimum+resets_alone":              return 32.0;
       "startup":                                  return 40.0;
+      "identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss": return 24.0;
       "identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs": return 16.0;
       "reset_loss":                               return 8.0;
       "held_cnd_freeze":                          return 14.0;
-      "rx_jc_map_change":                         return 12.0;
-      "back_to_back_commit":                      return 14.0;
+      "rx_jc_map_change":                         return 70.0;
+      "back_to_back_commit":                      return 50.0;
+      "reset_startup":                            return 110.0;
       default:                                    return 24.0;
     endcase
   endfunction
@@ -4405,6 +4915,7 @@ module gmp_port_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload+overflow+impairments+crc_errors";
     end
+    void'($value$plusargs("error_print_limit=%d", error_print_limit));
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -4449,6 +4960,7 @@ module gmp_port_tb;
         startup_requested = 1'b1;
         wait (startup_done);
       end
+      "identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss",
       "identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs", "misalignment_pairs", "alarm_pairs",
       "marker_pairs", "side_reset_slverr", "identity",
       "reset_loss": begin
@@ -4458,6 +4970,10 @@ module gmp_port_tb;
       "held_cnd_freeze", "rx_jc_map_change", "back_to_back_commit": begin
         open_requested = 1'b1;
         wait (open_done);
+      end
+      "reset_startup": begin
+        release_requested = 1'b1;
+        wait (release_done);
       end
       default:                                   bench_error($sformatf("unknown test %s", test_name));
     endcase
@@ -4493,6 +5009,15 @@ module gmp_port_tb;
     wait (open_requested);
     run_open_faults();
     open_done = 1'b1;
+  end
+
+  bit release_requested = 1'b0;
+  bit release_done = 1'b0;
+
+  initial begin
+    wait (release_requested);
+    run_release_faults();
+    release_done = 1'b1;
   end
 
   initial begin

@@ -30,6 +30,10 @@ module gmp_tx_monitor
   int     markers_held;
   bit     judge;
   bit     reported_gap;
+  bit     overrunning;
+  longint overruns;
+  longint current_start;
+  int     current_period;
 
   initial begin
     tx_multiframe_start = 1'b0;
@@ -42,6 +46,10 @@ module gmp_tx_monitor
     markers_held = 0;
     judge = 1'b0;
     reported_gap = 1'b0;
+    overrunning = 1'b0;
+    overruns = 0;
+    current_start = -1;
+    current_period = 0;
     forever begin
       @(posedge clock);
       #(DRIVE_DELAY_NS);
@@ -131,6 +139,21 @@ module gmp_tx_monitor
       void'(limits.pop_front());
     end
 
+    // Valid cycles of an overrun are not judged
+    if (overrunning) begin
+      if (starts.size() > 0 && starts[0] == cycle) begin
+        overrunning = 1'b0;
+      end else begin
+        if (tx_valid !== 1'b1 && tx_data !== '0) begin
+          bench_error($sformatf("tx_data is not zero while tx_valid is low in cycle %0d", cycle));
+        end
+        if (tx_valid === 1'b1) begin
+          overruns++;
+        end
+        return;
+      end
+    end
+
     if (tx_valid !== 1'b1) begin
       if (tx_data !== '0) begin
         bench_error($sformatf("tx_data is not zero while tx_valid is low in cycle %0d", cycle));
@@ -172,9 +195,18 @@ module gmp_tx_monitor
         transmit_model.abandon();
       end
       invalid_limit = limits[0];
+      current_start = cycle;
+      current_period = good_period;
       void'(starts.pop_front());
       void'(required.pop_front());
       void'(limits.pop_front());
+    end else if (transmit_model.at_multiframe_start() && current_start >= 0 && cycle >= current_start + current_period) begin
+      // A complete multiframe whose next marker is late: the accumulator
+      // keeps the cycles valid until the late start
+      overrunning = 1'b1;
+      overruns++;
+      transmit_model.overrun();
+      return;
     end else if (transmit_model.at_multiframe_start()) begin
       bench_error($sformatf("multiframe started in cycle %0d, not %0d cycles after a marker", cycle, TX_LATENCY));
     end
@@ -196,6 +228,8 @@ module gmp_tx_monitor
     required.delete();
     limits.delete();
     cut_at = -1;
+    overrunning = 1'b0;
+    current_start = -1;
     transmit_model.stop();
 
     // A reset that falls between a clock edge and the sample after it is
