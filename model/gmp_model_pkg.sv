@@ -56,6 +56,9 @@ package gmp_model_pkg;
   // Words that a stretch of unjudged positions may take
   localparam int UNKNOWN_WORDS = 1 << 20;
 
+  // Largest distance of a filter decision from the received Cm
+  localparam int FILTER_REACH = 34;
+
   // Word phases of the transmit checker
   localparam int PHASE_NORMAL  = 0;
   localparam int PHASE_PENDING = 1;
@@ -920,6 +923,7 @@ package gmp_model_pkg;
     impairment_t settings   [QUEUE_ROWS][$];
     realtime     setting_time [QUEUE_ROWS][$];
     bit          unsure     [TRIBUTARIES];
+    bit          loose      [TRIBUTARIES];
     int          unsure_from [TRIBUTARIES];
     realtime     restart_to [TRIBUTARIES];
     int          previous_cm  [TRIBUTARIES];
@@ -992,6 +996,7 @@ package gmp_model_pkg;
         program_low[t] = '0;
         program_high[t] = '0;
         unsure[t] = 1'b1;
+        loose[t] = 1'b0;
         unsure_from[t] = -2;
         restart_to[t] = 0.0;
         previous_cm[t] = -1;
@@ -1222,16 +1227,18 @@ package gmp_model_pkg;
     // from the store without being sent: the word in progress and the one
     // looked up ahead of it, so two missing words are not sure to count
     // A tributary whose JC frame the cut multiframe never reached has no
-    // announced Cm for the next one, and that multiframe is not judged. Its
-    // decision may have been made without being sent, so its next decision
-    // only starts the hypotheses again.
+    // announced Cm for the next one, and that multiframe is not judged. A
+    // decision may have been made without being sent, so the next decision
+    // of every tributary is held only to the reach of the filter around a
+    // received Cm, and starts the hypotheses again.
     function void abandon();
       for (int t = 0; t < TRIBUTARIES; t++) begin
         if (map.size[t] > 0) begin
           forgive[t] += 2;
+          unsure[t] = 1'b1;
+          loose[t] = 1'b1;
           if (cm_next[t] < 0) begin
             cut_unknown[t] = 1'b1;
-            unsure[t] = 1'b1;
           end
         end
       end
@@ -1246,6 +1253,8 @@ package gmp_model_pkg;
         if (map.size[t] > 0) begin
           forgive[t] = UNKNOWN_WORDS;
           forget_store(t);
+          unsure[t] = 1'b1;
+          loose[t] = 1'b1;
         end
       end
     endfunction
@@ -1919,6 +1928,25 @@ package gmp_model_pkg;
       // unexplained one, only starts the hypotheses again
       if (unsure[t] || restart_to[t] >= $realtime - 3.0 * FRAME_CYCLES * cycle_ns ||
           (multiframe >= unsure_from[t] && multiframe <= unsure_from[t] + 1)) begin
+
+        // After unjudged positions a filter decision without impairment
+        // still lies within the filter's reach of a received Cm
+        if (loose[t] && !map.pass_through[t] && !corrupted && !settings[t][last_setting].offset_enable &&
+            !settings[t][last_setting].freeze && !startup) begin
+          bit near;
+          near = 1'b0;
+          for (int c = 0; c < cms.size(); c++) begin
+            if (cm >= cms[c] - FILTER_REACH && cm <= cms[c] + FILTER_REACH) begin
+              near = 1'b1;
+            end
+          end
+          if (!near) begin
+            jc_errors++;
+            bench_error($sformatf("tributary %0d (%0d slots, filter) sent Cm %0d CnD %0d in multiframe %0d, beyond the filter's reach of every received Cm",
+                                  t, size, cm, cnd, multiframe));
+          end
+        end
+        loose[t] = 1'b0;
         unsure[t] = 1'b0;
         hypotheses[t].delete();
         setting = settings[t][last_setting];

@@ -4361,7 +4361,6 @@ module gmp_port_tb;
   // frame, so a JC taken three frames after the completion is judged. The
   // filter moves the Cm by at most 34 from the received one.
   localparam int RECEIVED_USE_CYCLES = 3 * FRAME_CYCLES;
-  localparam int FILTER_REACH        = 34;
 
   // At power-on the transmit side restarts every tributary at its first
   // multiframe start, which bring_up returns within 100 cycles of, and a
@@ -4576,9 +4575,9 @@ module gmp_port_tb;
   endtask
 
   task automatic period_changes();
-    gmp_map map;
-    int     all [$];
-    int     errors;
+    gmp_map      map;
+    int          all [$];
+    int          errors;
     impairment_t none;
     none = '0;
     for (int t = 0; t < TRIBUTARIES; t++) begin
@@ -4755,18 +4754,14 @@ module gmp_port_tb;
     end
   endtask
 
-  // Every listed tributary has taken its first word, and OVERFLOWS has
-  // not moved
+  // OVERFLOWS has not moved. A tributary still in start-up keeps its
+  // first-word check for the next restart.
   task automatic check_started(input string where);
     logic [31:0] value;
     logic [1:0]  response;
     int          t;
     foreach (clean_list[i]) begin
       t = clean_list[i];
-      if (transmit_model.discard_check[t]) begin
-        bench_error($sformatf("%s: tributary %0d took no word after its restart", where, t));
-        transmit_model.discard_check[t] = 1'b0;
-      end
       register_read(ADDRESS_OVERFLOWS + 13'(16 * t), value, response);
       if (response !== OKAY || value !== 32'(overflow_base[t])) begin
         bench_error($sformatf("%s: OVERFLOWS[%0d] reads %0d (%b), %0d before the restart", where, t, value, response, overflow_base[t]));
@@ -4800,12 +4795,13 @@ module gmp_port_tb;
       $display("BENCH %s: %0d errors", where, error_count - errors);
     end
 
-    // A receive reset while the commit is pending, before either side takes it
+    // A receive reset while the commit is pending, after the transmit side
+    // has taken it at its start about 4,500 cycles before the receive start
+    // that takes it
     errors = error_count;
     where = "restart_resizes, receive reset with a commit pending";
     map = resize_map(1'b0);
     expect_clean(all, 1'b1, where);
-    arm_clean();
     write_map(map);
     until_receive_frame(2);
     register_write(ADDRESS_COMMIT, 32'h1);
@@ -4813,8 +4809,10 @@ module gmp_port_tb;
     mapper.schedule_map(map, mapper.multiframe + 1);
     transmit_model.schedule_map(map, transmit_model.multiframe + 1);
     active_map.copy(map);
-    tx_cycles(300);
-    receive_reset(minimum_reset_ns(), 1'b1);
+    until_receive_frame(FRAMES - 3);
+    tx_cycles(ROW_CYCLES);
+    arm_clean();
+    receive_reset(minimum_reset_ns(), 1'b1, 1'b1);
     wait_commit(3.0);
     tx_jc_fills(all, marker_period / 2, where);
     check_clean(where, 5.0);
