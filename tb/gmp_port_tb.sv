@@ -4391,7 +4391,7 @@ module gmp_port_tb;
         continue;
       end
       judged = 0;
-      foreach (transmit_model.jc_log_time[t][k]) begin
+      for (int k = 0; k < transmit_model.jc_log_time[t].size(); k++) begin
         if (transmit_model.jc_log_time[t][k] < completed + cycles_ns(RECEIVED_USE_CYCLES)) begin
           continue;
         end
