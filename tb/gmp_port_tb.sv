@@ -34,7 +34,7 @@ module gmp_port_tb;
   // ID of release 1.3 as the interface gives it: "GMP", metal revision 1 in
   // bits 7 to 4 and the slice count. The other runs hold the name and slice
   // fields to it, and the identity run the whole word.
-  localparam logic [31:0] ID_INTERFACE = 32'h474D_5014;
+  localparam logic [31:0] ID_INTERFACE = 32'h474D_5024;
   localparam logic [31:0] ID_NAME_MASK = 32'hFFFF_FF0F;
 
   localparam logic [1:0]  OKAY   = 2'b00;
