@@ -238,7 +238,11 @@ After a receive reset, and after a map change that touches the tributary, the
 Cm and the CnD in force are 0 until one of each has been accepted, so the
 tributary is all stuff until its first Cm. The Cm and CnD in force, which are
 the accepted values or the kept ones, are the applied Cm and CnD that RX_JC
-shows and that pass-through carries to the transmit side.
+shows and that pass-through carries to the transmit side. RX_JC shows an
+applied Cm and CnD of 0 from the receive side's switch to a map that touches
+the tributary until its first JC under that map has been checked, and for as
+long as the change leaves the tributary without slots. The CRC status bits of
+RX_JC and the CRC error counts are kept through a map change.
 
 5. Elastic store
 ================
@@ -275,10 +279,12 @@ is this tested fill.
 After every store restart the tributary is in start-up. In start-up each
 transmit data word is sent as zero bytes without taking a word from the store,
 and nothing is counted. Start-up ends at the first transmit data word whose
-start finds 8 words or more, and that word is the first one taken from the
-store. Stuff positions never end start-up. Afterwards each transmit data word
-takes one word from the store, and a data word that finds the store empty is
-sent as zero bytes and advances the tributary's underflow count by one.
+start finds 8 words or more once the tributary's latest decision since the
+restart has used received values (section 6.1) or was made under an offset or
+freeze, and that word is the first one taken from the store. Stuff positions
+never end start-up. Afterwards each transmit data word takes one word from the
+store, and a data word that finds the store empty is sent as zero bytes and
+advances the tributary's underflow count by one.
 
 In start-up every word start of the tributary that takes no word and finds 9
 to 16 words discards the oldest word of the store, so that 8 words stay for
@@ -342,8 +348,12 @@ multiframe, before the frame that carries the tributary's JC, and applies them
 in the next transmit multiframe. The received values that it uses are the
 latest that the receive side has completed, which are the applied Cm and CnD
 of section 4.2. A receive multiframe is completed only when the demapper ran
-through the whole of it (section 3.4). A tributary with no accepted Cm since
-its last restart has a received Cm of 0. After a map change that touches a
+through the whole of it (section 3.4). After a receive reset, a transmit
+reset or both, the decision uses a received Cm and CnD of 0 until the first
+receive multiframe whose completion reaches the transmit side after the reset
+has ended, and from then on the values of that multiframe and of each later
+one. After a receive reset this is the first receive multiframe that the
+demapper runs through completely. After a map change that touches a
 tributary, the decision takes the tributary's received values only from a
 receive multiframe that completes after the transmit side has restarted the
 tributary, and uses a received Cm and CnD of 0 until then. A receive
@@ -393,9 +403,10 @@ never reaches the distribution or the store.
 6.4 Corruption
 --------------
 
-Each tributary has an 8-bit rate counter that advances once per transmit
-multiframe and is cleared only by the transmit reset. When corruption is
-enabled, a multiframe is corrupted when the bit-reversed counter value is less
+Each tributary has an 8-bit rate counter that advances at each decision of
+the tributary, which is once per transmit multiframe while the period is
+steady (section 7), and is cleared only by the transmit reset. When
+corruption is enabled, a multiframe is corrupted when the bit-reversed counter value is less
 than the programmed rate R (0 to 256). Bit-reversal maps counter bit i to bit
 7 − i. This is the low-discrepancy generator of TranSC: Hardware-Aware Design
 of Transcendental Functions Using Stochastic Logic (section IV.B). In any 256
@@ -433,6 +444,42 @@ marker only starts the count.
 A multiframe during which the period changes is ended by the next start,
 whatever its length.
 
+When the next start comes after the 30,480th valid cycle of a multiframe,
+because the period has grown or a marker is late, the accumulator goes on at
+the latest good period. The valid cycles up to that start carry the next
+multiframe from its beginning, starting at frame 0, row 1, first cycle, with
+OMFI, JC bytes and data words as in any multiframe. Its frame 0 carries the JC
+decided in frame 19 of the multiframe before, and each later frame the JC
+decided in the frame before it. Its data words follow the Cm announced in the
+multiframe before and are taken from the stores by the rules of section 5. The
+next start ends this multiframe wherever it is, also after its first window,
+and frame 0 begins again.
+
+A JC counts as sent once its row 3 window has been sent. The multiframe that a
+start begins is distributed, for each tributary, by the Cm of that
+tributary's latest JC sent before the start. Where the ended multiframe did
+not send row 3 of the tributary's frame, this is the JC of the multiframe
+before, so the Cm in force is kept. As a limit of the design, a JC of lane s
+whose row 3 window leaves tx_data fewer than 3 + s clk_tx cycles before the
+first window of the new multiframe does not count. It is sent whole, but its
+tributary keeps the Cm in force for the new multiframe.
+
+Frame 0 of the new multiframe carries the JC decided in frame 19 of the ended
+multiframe when those decisions were complete at the start, which takes about
+70 clk_tx cycles from the start of frame 19. Otherwise frame 0 repeats the six
+JC bytes of the latest frame 0 sent, with their corruption, and sends zero
+bytes where that JC's tributary is held by a map change (section 11). A
+repeated JC is not a decision, so it neither updates the integrator nor
+advances the rate counter. The decisions of frame 1 onward are made after the
+start, each during the frame before the one that carries its JC, also where
+the ended multiframe had made them already.
+
+A decision whose JC is not sent, because the start cut off its frame or came
+before the frame 0 decisions were complete, has still updated the integrator
+and advanced the rate counter. Until the tributary's next decision, TX_JC then
+shows the CnD and fill of that decision with the Cm of the tributary's latest
+JC sent.
+
 8. Registers
 ============
 
@@ -448,7 +495,7 @@ addresses (section 9). The registers are listed below.
 =================== ================== ====== ========== =========================================
 Address             Name               Access Reset      Contents
 =================== ================== ====== ========== =========================================
-0x0000              ID                 RO     0x474D5014 Name, metal revision and SLICES
+0x0000              ID                 RO     0x474D5024 Name, revision and SLICES
 0x0004              COMMIT             RW     0          Commit of the slot map and modes
 0x0008              STATUS             RO     0          Readiness, lock and alignment
 0x000C              ALARMS             RW1C   0          Sticky alarms
@@ -465,9 +512,10 @@ Address             Name               Access Reset      Contents
 0x1804 + 16t        UNDERFLOWS[t]      RO     0          Bits 15 to 0, underflows
 =================== ================== ====== ========== =========================================
 
-The counters are 16 bits wide, wrap around, and are cleared only by the reset
-of their own side (section 10). The reset value given for STATUS, RX_JC, TX_JC
-and the counters is the value after that reset.
+The counters are 16 bits wide and wrap from 0xFFFF to 0, and their bits 31 to
+16 read 0. They are cleared only by the reset of their own side (section 10).
+The reset value given for STATUS, RX_JC, TX_JC and the counters is the value
+after that reset.
 
 8.2 Fields
 ----------
@@ -478,7 +526,7 @@ The fields of the registers with more than one field are listed next.
 Register        Bits      Access   Field
 =============== ========= ======== ============================================================
 ID              31 to 8   RO       0x474D50, "GMP" in ASCII
-ID              7 to 4    RO       Metal revision
+ID              7 to 4    RO       Revision
 ID              3 to 0    RO       SLICES
 COMMIT          0         RW       Reads 1 while a commit is pending. A write of 1 commits
 COMMIT          1         RO       The receive side has taken the latest commit
@@ -519,15 +567,16 @@ have taken the commit and the touched tributaries have been released. A write
 of 1 to COMMIT bit 0 is accepted only while no commit is pending and STATUS
 bits 0 and 1 are both 1 (section 9).
 
-The metal revision is raised by each release that changes the metal layers
-alone. It is set from tie cells, so that such a change can raise it again. The next table gives ID for each release with four slices.
+The revision tells the releases apart. The next table gives it and ID for
+each release with four slices.
 
-=========== ================ ============
-Release     Metal revision   ID
-=========== ================ ============
-1.0 to 1.2  0                0x474D5004
-1.3         1                0x474D5014
-=========== ================ ============
+=========== ========== ============
+Release     Revision   ID
+=========== ========== ============
+1.0 to 1.2  0          0x474D5004
+1.3         1          0x474D5014
+2.0         2          0x474D5024
+=========== ========== ============
 
 Each ALARMS bit is set by an event on a data side: bit 0 when a locked lane
 loses lock and bit 1 when all lanes are locked but not aligned, both on
@@ -543,7 +592,7 @@ and is merged into the one that did. Since the bit is sticky, one inversion
 sets it, so a merged event changes nothing that software can see. Events of
 different bits are never merged.
 
-In releases 1.0 to 1.2 (metal revision 0) a toggle holds for one cycle only.
+In releases 1.0 to 1.2 (revision 0) a toggle holds for one cycle only.
 Two events of one bit one clk_rx cycle apart, such as two lanes that lose
 lock in consecutive cycles, then invert the toggle back within half a clk_cfg
 period, and both are lost about half the time. Two bad marker periods that
@@ -552,9 +601,10 @@ Events of bit 0 two clk_rx cycles apart, and of bit 1, which are never
 closer, give a pulse of about one clk_cfg period and are lost only at a
 clk_rx phase inside the synchronizer's window.
 
-The three TX_JC fields always belong to one decision, the latest made for the
-tributary, with the Cm after offset and saturation (section 6.2). They change
-together when that decision is made, early in the frame before the one that
+The three TX_JC fields belong to one decision, the latest made for the
+tributary, with the Cm after offset and saturation (section 6.2), except
+after a decision whose JC a multiframe start keeps from being sent (section
+7). They change together when that decision is made, early in the frame before the one that
 carries its JC, so TX_JC shows a new Cm and CnD about one frame before the
 stream carries them. While a tributary is held, TX_JC reads Cm 0 and CnD 0,
 the values that every decision of the hold sends, and its fill field is that of
@@ -617,9 +667,9 @@ its response appears by the second clk_cfg rising edge after the assertion, or
 by the third where the assertion meets an edge. Such an access ends with OKAY
 and the data or effect from before the reset, except that a receive read may
 then return 0 in any bit. No response is ever DECERR, and no access is left
-without a response while the configuration side is out of reset. In releases 1.0 to 1.2 (metal revision 0)
-an unmapped address in these ranges answers as in the second and third rows,
-with OKAY, even while its side is not ready.
+without a response while the configuration side is out of reset. In releases
+1.0 to 1.2 (revision 0) an unmapped address in these ranges answers as in the
+second and third rows, with OKAY, even while its side is not ready.
 
 10. Resets
 ==========
