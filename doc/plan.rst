@@ -154,10 +154,11 @@ status) in the other. The transmit state row of a tributary holds 62 of its
 underflow count (16), the CnD sent (11) and the latest fill sample (5). The
 CnD sent doubles as the held CnD, because the two are equal while an offset or
 freeze is active. The Cm sent is kept in the distributor's registers, where it
-is needed every round. The distributor takes it only at the start of the frame
-that carries the JC, a frame after the decision has written the row, so a read
-of TX_JC takes the Cm from the lane that stages or sends the JC while there is
-one, and the row and the Cm then come from the same decision.
+is needed every round. The distributor takes it only at the third JC row of
+the frame that carries the JC, once the JC with its CRC-8 has been sent whole,
+and more than a frame after the decision has written the row. A read of TX_JC
+therefore takes the Cm from the lane that stages or sends the JC while there
+is one, and the row and the Cm then come from the same decision.
 
 Events are first counted in small pending counts in registers, one per
 tributary and counter, and a flush sweep adds them to the memory rows in turn,
@@ -186,9 +187,11 @@ count, synchronized, shows complete.
 The next write into a bank follows the first complete JC of the multiframe
 after next, at least 763 cycles into it. The count that retires the bank
 crosses in three cycles, so the transmit side has stopped reading a bank
-hundreds of cycles before it is rewritten. After a receive reset the count restarts, so the
-transmit side ignores it until a full multiframe has passed and treats every
-entry as not valid until then.
+hundreds of cycles before it is rewritten. After a receive or transmit reset
+the transmit side treats every entry as not valid until the synchronized count
+first changes. The count restarts with the receive reset before the transmit
+side's copy of that reset ends, so that first change is already a receive
+multiframe completed after the reset, and its entries are valid from then on.
 
 5. Pointers and store rules
 ===========================
@@ -208,7 +211,9 @@ from it (transmit). Only the published pointers cross.
 At a data word's first block the receive side accepts the word when
 (w_next − r_sync) mod 32 < 16. The transmit side computes the fill as
 (w_sync − r_next) mod 32, which lies in 0 to 16, and reads when it is above 0,
-or leaves start-up when it reaches 8. In start-up the same test at 8 also
+or leaves start-up when it reaches 8 and the tributary's latest decision since
+the restart used received values or an offset or freeze (section 17.2). In
+start-up the same test at 8 also
 advances r_next without a read at a word start that reads nothing, which is
 the start-up discard of section 14. Here w_sync and r_sync are the other
 side's published pointers after a two-stage synchronizer. The full, empty and
@@ -301,7 +306,8 @@ clk_scan  Port                                5 ns       Every register in shift
 ========= =================================== ========== ===============================================
 
 The clk_rx period is that of its fast end. The setup uncertainty is 3% of the
-period and the hold uncertainty 8 ps on every clock.
+period and the hold uncertainty 8 ps on every clock. A setup check between
+edges of opposite sense takes the duty-cycle allowance of section 17.5 on top.
 
 clk_cfg is made by a toggle register on clk_tx. It is synchronous to clk_tx
 and timed against it in both directions, so its tree is balanced to the clk_tx
@@ -423,9 +429,16 @@ ports               every domain       Resets                                   
 The data of a handshake is held stable while the handshake is open and has a
 maximum delay of one period of the receiving clock, so it has settled before
 its qualifier has passed two stages.
-From release 1.3 an alarm toggle keeps each inversion for three clk_rx
-cycles, or two clk_tx cycles for the transmit alarm, so that a clk_cfg edge
-outside the synchronizer's window always samples it (section 16.2).
+
+An alarm toggle keeps each inversion for three clk_rx cycles, or two clk_tx
+cycles for the transmit alarm, so that a clk_cfg edge outside the
+synchronizer's window always samples it. Three clk_rx cycles are 2.1 ns, more
+than one clk_cfg period plus the synchronizer's window at the fast end of
+clk_rx, and two clk_tx cycles always span a clk_cfg edge. Each clk_rx toggle
+has two hold registers of its own and the clk_tx toggle one. An event inverts
+its toggle only while they are clear, and is otherwise merged into the
+inversion before it, which changes nothing that software can see because the
+ALARMS bits are sticky.
 
 10. Floorplan
 =============
@@ -613,8 +626,8 @@ Path                                         Budget
 ============================================ ==================================================
 Macro clock-to-output                        218 ps typical, 240 ps with derate
 Read data to wrapper register                709.2 − 240 − 35 − 21.3 − 10 = 403 ps of wire
-Rising edge to falling-edge register         354.6 − 95 − 35 − 21.3 − 5 = 198 ps of wire
-Falling-edge register to macro pin           354.6 − 95 − 20 − 55 − 21.3 − 10 = 153 ps of slack
+Rising edge to falling-edge register         354.6 − 95 − 35 − 65.8 − 29 − 5 = 125 ps of wire
+Falling-edge register to macro pin           354.6 − 95 − 20 − 55 − 56.8 − 29 − 10 = 89 ps of slack
 Macro input hold at FF                       354.6 + 35 − 55 − 8 − 10 = 316 ps of margin
 ============================================ ==================================================
 
@@ -623,6 +636,11 @@ or the macro's setup or hold of 55 ps with derate, the uncertainty, 10 ps of
 skew between a wrapper register and its macro, 5 ps of OCV, 20 ps of wire, and
 a flop clock-to-output of 95 ps at SS or 35 ps at FF. The path from a
 rising-edge register to a falling-edge one has half a period and no logic.
+A half-period path takes the setup uncertainty between edges of opposite
+sense, 65.8 ps from a rising launch and 56.8 ps from a falling one
+(section 17.5), and keeps about 29 ps of clock-path spread, because
+pessimism is removed for equal edges only (gmp_port Layout Runs,
+section 23).
 
 The falling-edge input registers launch half a period after the macro's
 capturing edge, so hold at the 3,316 macro input pins is met with about 316 ps
@@ -1151,407 +1169,163 @@ Frozen table against release 1.1       A change of ports, pins, pin order or out
 16. Release 1.3
 ===============
 
-16.1 Cause
-----------
+Release 1.3 is a metal-only change of release 1.2's routed layout, built from
+the commit whose message says "Release 1.3" (eeeaa3e). It mends the two faults
+of the gmp_port Design Review, rows 54 and 55, that fit in release 1.2's spare
+cells. The alarm toggles gain the hold registers of section 9, so that the
+configuration side never misses an alarm event, and config_regs tests
+readiness before it tests whether an address is mapped, so that every address
+in the range of a side that is not ready answers SLVERR. ID bits 7 to 4 read
+revision 1. The change rewires 27 spare cells, 5 of them flops, and adds,
+removes, resizes and moves no cell, so every other path keeps the placement,
+clock trees and hold fixing of release 1.2. Rows 59 to 63 of the gmp_port
+Design Review hold the review of the change, and the clean sign-off run of
+release 1.3 (commit 3a2ecaf) is recorded in the gmp_port Layout Runs,
+section 25.
 
-A reading of release 1.2's RTL against the gmp_port Interface found five
-functional faults (gmp_port Design Review, rows 54 to 58). Two of them fit in
-the spare cells of release 1.2: alarm events that the configuration side can
-miss, and an OKAY response from a side in reset. Release 1.3 mends these two
-in metal only on release 1.2's routed layout, and adds a metal revision to ID
-so that software can tell the mended block from release 1.2. The other three
-need new storage or many gates and wait for a release that changes every
-layer (section 16.7). The change was reviewed against the requirements, this
-specification and release 1.2 as it landed, and rows 59 to 63 of the gmp_port
-Design Review hold the findings.
+Its RTL and testbench patches and its netlist change stay in ``eco/`` and
+run only from that commit. ``make release-1.3-layout`` extracts the commit
+into its own folder and rebuilds the layout there, which is layout run 27.
 
-The change is made in metal because release 1.2's base layers are the ones
-that chip integration already holds. A metal-only change keeps every cell,
-its place and the clock trees, so the placement, the hold fixing and the
-timing of every path that the change does not touch stay as signed off, and
-only the metal masks are made again. This is the case that release 1.2's
-spare cells were added for (section 15.3). The RTL, reference model,
-testbench and stage scripts of release 1.2 stay as they are, so that make
-still rebuilds release 1.2's layout from them.
+17. Release 2.0
+===============
 
-16.2 Alarm toggles
-------------------
+17.1 Changes
+------------
 
-Each data-side event reaches ALARMS as an inversion of a toggle register on
-its own clock, taken through a two-stage synchronizer on clk_cfg and compared
-with its value one clk_cfg cycle before (section 9). rx_sequencer has two
-toggles on clk_rx, lock_lost_toggle for ALARMS bit 0 and misalignment_toggle
-for bit 1, and tx_cadence has period_alarm_toggle on clk_tx for bit 2. In
-release 1.2 two events one clk_rx cycle apart invert a toggle and invert it
-back 0.71 ns later, half a clk_cfg period, and the synchronizer misses both
-about half the time. Two lanes that lose lock in consecutive cycles can leave
-bit 0 at 0 (gmp_port Design Review, row 54). Pairs two clk_rx cycles apart
-give a pulse of 1418.3 to 1418.5 ps against the clk_cfg period of 1418.4 ps
-and are lost only inside the synchronizer's window. Two bad marker periods
-that end on consecutive clk_tx cycles lose bit 2 on one clk_cfg phase.
-
-In release 1.3 an inverted clk_rx toggle holds for three clk_rx cycles,
-2.1 ns, which is more than one clk_cfg period plus the synchronizer's window
-at the fast end of clk_rx. An inverted clk_tx toggle holds for two clk_tx
-cycles, which always spans a clk_cfg edge because clk_cfg is clk_tx divided
-by two. An event
-within the hold is merged into the inversion before it. ALARMS bits are
-sticky and one inversion sets a bit, so a merged event changes nothing that
-software can see.
-
-A hold of three cycles must know whether the last inversion came one or two
-cycles before, and the registers of rx_sequencer look back one cycle only, so
-each clk_rx toggle gets two hold registers. The first is set in the cycle
-after an inversion and the second one cycle later. An event passes to the
-toggle only while both are clear. With one register, lanes 0 and 2 losing
-lock two cycles apart would still give a pulse of 1418.26 ps, and a hold
-shared by both toggles would merge a lock loss into a misalignment and never
-set bit 0 (row 60). The clk_tx toggle needs one hold register. The hold
-registers are new flip-flops with a few gates each and no new crossing.
-
-16.3 Response of a side in reset
---------------------------------
-
-The gmp_port Interface, section 9, gives SLVERR for every access to the
-receive range (0x1000 to 0x17FF) while receive ready is 0, and to the
-transmit ranges (0x0800 to 0x0FFF and 0x1800 to 0x1FFF) while transmit ready
-is 0, mapped or not. The decode of config_regs in release 1.2 tests whether
-an address is mapped before it tests readiness, so an unmapped address in
-those ranges answers OKAY with 0 while its side is in reset (row 55). The
-unmapped addresses are 0x1500 to 0x17FF, 0x0A80 to 0x0FFF, 0x1808 + 16t and
-0x180C + 16t, and 0x1D00 to 0x1FFF. Release 1.3 makes the ready test first, so that the whole
-range of a side that is not ready answers SLVERR. COMMIT is a local address
-and keeps its own rule. The change is a few gates on clk_cfg.
-
-16.4 Metal revision
--------------------
-
-ID bits 7 to 4 hold the metal revision, 0 in releases 1.0 to 1.2 and 1 in
-release 1.3, so ID reads 0x474D5014 with four slices and bytes 3 to 1 still
-read "GMP" in ASCII. Bits 15 to 8 are the "P" (0x50), so a revision in bits
-11 to 8 would break the name (row 62). The bits are driven from spare tie
-cells, so a later metal-only change can raise the revision again in the same
-way.
-
-16.5 Netlist change
--------------------
-
-The patched RTL (``eco/rtl.patch``) is synthesized with release 1.2's script,
-and that netlist is the reference for equivalence. The logic that differs is
-then written as a small netlist change made only of the spare kinds
-of section 15.3: inverters, buffers, NAND2, NOR2, XOR2, AOI22 and OAI22 gates,
-tie cells, and rising-edge (DFFHQNx1) and falling-edge (DFFLQNx1) flops. The
-change, ``eco/netlist_change.txt``, names each existing net by a pin of
-release 1.2's routed netlist together with the function that it must have,
-and each new gate by its spare kind and its connections.
-
-The existing AO33 gate that forms the next state of each toggle keeps its
-place and drive, and its two event inputs are moved to the held event, the
-flip, which is the event while the toggle's hold registers are clear. The
-flip is formed beside the AO33 from the net that already reached it, so that
-the event path gains one gate and one inverter and its long wire keeps a
-single load: a NAND2 of the event and the hold's complement for the two
-clk_rx toggles, whose event arrives true, and a NOR2 of the event's
-complement and the hold for the clk_tx toggle. The first hold register takes
-the flip and the reset, the second the first and the reset.
-
-The read response's next value in DECODE gains the side-in-reset term,
-decode and (access_address[11] ? not transmit ready : access_address[12] and
-not receive ready), and the write response takes the same value beside its
-commit term. ID bit 4 takes the term that already sets ID bit 30, the ID
-address in DECODE out of reset, through a NAND2 whose other input stays on
-its group's tie-high net: that tie is the revision bit. The next table gives
-the spare cells that each fix takes.
-
-==================================== ======== ================================================
-Fix                                  Clock    Spare cells
-==================================== ======== ================================================
-Hold of lock_lost_toggle             clk_rx   2 NAND2, 2 INV, 1 NOR2, 1 AOI22 used as a
-                                              two-input NOR, 2 DFFHQNx1
-Hold of misalignment_toggle          clk_rx   2 NAND2, 2 INV, 1 NOR2, 1 AOI22 used as a
-                                              two-input NOR, 2 DFFHQNx1
-Hold of period_alarm_toggle          clk_tx   2 INV, 2 NOR2, 1 DFFHQNx1
-Ready test before the mapped test    clk_cfg  1 NAND2, 1 OAI22, 1 AOI22, 1 INV
-ID bit 4, metal revision 1           clk_cfg  2 NAND2, one input on its tie-high net
-==================================== ======== ================================================
-
-In all the change takes 27 spare cells: 7 NAND2, 7 inverters, 4 NOR2, 3
-AOI22, 1 OAI22 and 5 rising-edge flops (``make metal-change``, report
-``build/eco/flow/metal/change.rpt``). No XOR2, buffer or falling-edge flop
-is used, and no tie cell: the revision bit is a tie that a used NAND2
-keeps.
-
-The new registers are spare flops of their own domain and edge, each used
-where it stands, and are listed below. The spare flops within 13 µm of
-lock_lost_toggle are clk_tx flops, and on layout run 25 the nearest clk_rx
-spare flops are 17.8 and 26.5 µm from it, so the four clk_rx flops come from
-the receive groups and their paths are timed with that wire (row 60). The
-spare flops were already sinks of their domain's tree, so the clock trees do
-not change. Spare flops are non-scan flops outside the 16
-chains, so the new registers are unscanned. The scan shift simulation and the
-chain checks are those of release 1.2, and scan does not test the new
-registers.
-
-=================================== ============================ ======== ===== ==========================
-Register                            Instance                     Clock    Edge  Spare instance
-=================================== ============================ ======== ===== ==========================
-lock_lost_hold[0]                   u_receive_side.sequencer     clk_rx   rise  spare_receive_g016_dffh_0
-lock_lost_hold[1]                   u_receive_side.sequencer     clk_rx   rise  spare_receive_g015_dffh_0
-misalignment_hold[0]                u_receive_side.sequencer     clk_rx   rise  spare_receive_g013_dffh_0
-misalignment_hold[1]                u_receive_side.sequencer     clk_rx   rise  spare_receive_g029_dffh_0
-period_alarm_hold                   u_transmit_side.cadence      clk_tx   rise  spare_transmit_g022_dffh_0
-=================================== ============================ ======== ===== ==========================
-
-The first hold flop of lock_lost_toggle stands 19.2 µm from the gates that it
-drives beside the toggle's AO33, and the second 28.5 µm; the misalignment
-flops stand 1.8 and 14.3 µm from theirs, and the clk_tx flop 2.5 µm.
-
-16.6 ECO on the routed database
--------------------------------
-
-The start is release 1.2's routed database, rebuilt from the commit whose
-message says "Release 1.2" (``make release-1.2-layout``) and shown to be
-layout run 25 by its recorded figures in ``runs/release_1_2.expected``
-(``make release-1.2-check``). The stages that follow are listed below, each
-a make target.
-
-======================= ==============================================================
-Target                  Result
-======================= ==============================================================
-eco-source              Copy of the sources in build/eco/source with eco/rtl.patch and
-                        eco/bench.patch (testbench and reference model) applied
-eco-synth               Patched RTL synthesized with release 1.2's script
-metal-change            Netlist change mapped onto named spare cells
-metal-route             Rewired database, changed nets routed
-eco-finish              Extraction, final netlist and GDS
-eco-views               Hand-off views of release 1.3
-======================= ==============================================================
-
-The ECO stage rewires the routed database and changes no cell. Each new gate
-takes the unused spare of its kind nearest its loads, the spare's inputs are
-cut from their tie nets, and the existing pins that the change needs are
-reconnected. No cell is added, removed, resized or moved, fill cells
-included. Only the changed nets are routed again, on M1 to M7, and every
-other wire is kept as it was. Setup and hold on the changed paths must be
-met by the choice of spares and by spare buffers alone, since no cell can be
-added or resized.
-
-The sign-off configuration keeps the block's name and locked limits, reads
-the patched copy's design description (``eco/design.json``) and synthesized
-netlist, and compares the layout with release 1.2's in a frozen table. Its
-start is release 1.2's rebuilt final layout, and it keeps the items listed
-next.
-
-=========== ===============================================================
-Kept        Meaning
-=========== ===============================================================
-base_layers The same cells in the same places, fill cells included
-clock_tree  The cells, places and sinks of every clock tree
-ports       The block's ports
-pins        The shapes of every pin
-pin_order   The edge and order of the pins
-outline     The die and the core
-=========== ===============================================================
-
-The figures of the frozen check in the clean sign-off run of release 1.3
-(commit 3a2ecaf, gmp_port Layout Runs, section 25) are given next. Cells
-added, removed, resized and moved must be 0, and every kept item passed.
-
-======================= ===========
-Figure                  Value
-======================= ===========
-Cells added             0
-Cells removed           0
-Cells resized           0
-Cells moved             0
-Nets routed again       57
-======================= ===========
-
-The 57 nets are the 27 new nets of the change and 30 existing nets whose
-pins changed: the tie nets of the used spares' groups, the nets that lost an
-input moved to a new net, and the nets that gained a new input. Of them, 51
-are routed again and 6 are left with their driver alone and no wire, such as
-the AO33's old event inputs. Every other net of release 1.2 keeps its
-connections and wires line for line in the DEF (``flow/metal_compare.py``).
-Section 16.5 lists the 27 spare cells that the change uses.
-
-The worst slack of the paths through the new nets is given next at every
-corner and mode, in the flow's timing of the extracted layout of the same
-run (``build/eco/flow/metal_paths_*.rpt``). No spare buffer was needed. The
-sign-off command's slack check passed in both modes at every corner, with the
-worst setup slack, +17.7 ps at SS, and hold slack, +11.6 ps at FF, on paths
-of release 1.2.
-
-====== ====== ================== =================
-Mode   Corner Setup slack (ps)   Hold slack (ps)
-====== ====== ================== =================
-func   SS     +25.6              +89.4
-func   TT     +245.1             +56.0
-func   FF     +358.7             +37.1
-shift  SS     +3670.9            +89.4
-shift  TT     +4063.2            +56.0
-shift  FF     +4281.9            +37.1
-====== ====== ================== =================
-
-The worst setup path runs from a lane's lock register through the lock-loss
-event, the flip NAND2 and its inverter beside the toggle's AO33, into
-lock_lost_toggle, and the first hold flop ends a path of the same length
-(gmp_port Layout Runs, section 24).
-
-The spare report runs in its ECO mode on the layout of release 1.3
-(section 15.6). It fails where a spare that the change does not use has
-changed kind, place or tie-off, and gives the share of logic cells with an
-unused spare of each kind within 15 µm as a figure. In the clean run it
-counted 27 spares used, 0 unused spares changed and 0 spares added; the
-figures of distance coverage are given next.
-
-================ ================================= ==================
-Spare kind       Logic cells within 15 µm (%)      Farthest (µm)
-================ ================================= ==================
-INV              100.00                            14.01
-BUF              100.00                            13.88
-NAND2            100.00                            14.10
-NOR2             100.00                            14.41
-XOR2             100.00                            13.75
-AOI22            99.99                             15.22
-OAI22            100.00                            13.48
-TIEHI            100.00                            13.73
-TIELO            100.00                            13.86
-Flop, any edge   99.39                             18.52
-================ ================================= ==================
-
-The figures count the 118,151 logic cells of the layout, the used spares
-among them, against the spares left unused. Where a used spare stood, the
-next spare of its kind is a group further away: the three AOI22 and five
-flops used left a few cells beyond 15 µm (farthest 15.22 and 18.52 µm,
-against 13.59 and 13.92 µm on release 1.2), which the report gives as a
-figure and does not judge; the next change in those places reaches further.
-
-16.7 Faults left open
----------------------
-
-Three faults of the review are left open in release 1.3, and a fourth that
-the bench found. Each needs the base layers, and each has a bench run in the sign-off bench that shows it and a row
-in ``signoff/pending`` with its error count, so release 1.3 is not signed off
-on them and no run with the release bars is made while they are open (row
-59). The next table lists them.
-
-In the clean sign-off run of release 1.3 (commit 3a2ecaf) the three runs
-failed with 4, 99 and 1 errors, on the RTL and on both netlists; the run of
-row 56 passed on both netlists from one of the four random starts. The run
-of row 57 also fails on a fourth fault that it found (row 64, below); 96 of
-its 99 errors are that fault's.
+Release 2.0 mends faults of release 1.3 against the gmp_port Interface that
+need logic in the base layers, so every layer changes and the block is laid
+out again in the same outline (section 17.6). Its RTL starts from release
+1.3's, with the metal change folded into ``rtl/``, so the toggle hold
+registers are ordinary registers of the RTL. The changes are listed below with
+the logic that each adds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 34 18 40
+   :widths: 40 25 35
 
-   * - Row
-     - Fault
-     - Bench run
-     - Why it needs the base layers
-   * - 56
-     - A frozen or offset tributary that a commit touches sends its held Cm
-       with CnD 0 after the hold, and TX_JC shows the same (gmp_port
-       Interface, section 6.2).
-     - test=held_cnd_freeze
-     - During the hold every decision writes CnD 0 into the state row. A
-       fix needs an 11-bit held CnD for each tributary, 880 bits that the
-       state rows do not have.
-   * - 57
-     - RX_JC keeps the old Cm after a map change until the tributary's first
-       JC under the new map, and for good if the tributary lost its slots
-       (gmp_port Interface, section 4.2).
-     - test=rx_jc_map_change
-     - The fix needs an 80-to-1 select on clk_rx of about 100 gates, too many
-       for a change made of spare cells.
-   * - 58
-     - A tributary touched by two back-to-back commits is let go for about
-       100 clk_tx cycles between them, which shows with an offset or freeze
-       (gmp_port Interface, section 11).
-     - test=back_to_back_commit
-     - The fix delays the release of other tributaries and changes section
-       11 of the gmp_port Interface.
-   * - 64
-     - A tributary that the transmit side restarts keeps the start-up flags
-       of the fill before the restart for one cycle, discards a word from
-       its empty store, and then sends store words from before the hold
-       (gmp_port Interface, sections 5 and 11).
-     - test=rx_jc_map_change
-     - The restart must clear the start-up flags with the pointers: new
-       logic on clk_tx in tx_read_pointer, not written in release 1.3.
+   * - Change
+     - gmp_port Interface
+     - Added logic
+   * - Start-up, received values after a reset, read pointer publication
+       (section 17.2)
+     - Sections 5 and 6.1
+     - 172 flops
+   * - Transmit framing after a multiframe start (section 17.3)
+     - Section 7
+     - 236 flops, 57 a lane and 8
+   * - RX_JC after a map change (section 17.4)
+     - Section 4.2
+     - 1 flop, about 94 cells
+   * - UNDERFLOWS read sum in 16 bits (section 17.4)
+     - Section 8.1
+     - No register
+   * - Revision 2 in ID (section 17.4)
+     - Section 8.2
+     - No register
+   * - Duty-cycle allowance in the constraints (section 17.5)
+     - None
+     - None
 
-Software can avoid each fault as follows. These are workarounds that follow
-from the gmp_port Interface, not fixes, and the bench runs above still fail.
+17.2 Start-up and received values
+---------------------------------
 
-* Row 56. Turn a tributary's offset and freeze off before a commit that
-  touches it, and enable them again only after its hold has ended, one marker
-  period (MARKER_PERIOD gives its length) after COMMIT bit 0 reads 0. The
-  held Cm and CnD are then those of the latest decision, as section 6.2
-  states, though not the pair held before the commit. To hold a Cm taken from
-  the received stream, wait until TX_JC[t] shows a decision with a Cm other
-  than 0.
-* Row 57. After a commit that touches a tributary, take its received Cm as 0
-  and ignore RX_JC[t] until two receive multiframes (30,480 valid clk_rx
-  cycles each) have passed since COMMIT bit 0 read 0, and for as long as the
-  tributary has no slots. A CRC-8 error in that time (CRC8_ERRORS[t]
-  advances) extends the wait by a multiframe.
-* Row 58. Once COMMIT bit 0 reads 0, wait one more marker period before a
-  second commit that touches any tributary of the first, so that the
-  transmit side has let the first commit's tributaries go before the second
-  commit holds them again. Where the two commits cannot be spaced, keep the
-  offset and freeze of those tributaries off until the second commit's hold
-  has ended.
+The receive multiframe count restarts with the receive reset before the
+transmit side's copy of that reset ends, so the first change of the
+synchronized count after a receive or transmit reset is a receive multiframe
+completed after the reset. cm_decision takes the context banks from that first
+change on (section 4.4).
 
-16.8 Checks
+cm_decision reports with each decision whether it used received values, down
+five stages of its pipeline. tx_read_pointer keeps one flag per tributary
+beside the offset-or-freeze flags of section 14.2. A decision that used
+received values, or was made under an offset or freeze, sets the flag, and
+every other decision clears it, as do the transmit reset, the receive reset
+and the tributary's restart. The test that ends start-up also needs the flag,
+so that start-up never ends on a word of a multiframe whose Cm was decided
+before the restart while the decisions that follow fall back to a received Cm
+of 0. The fill tests that are registered one cycle ahead take the cleared read
+pointer in the cycle of a restart, so the first word start after a restart
+never judges the fill from before it.
+
+A multiframe start can cut a round shorter than the pipe from the word
+decision to the publication stage, and a move of the next round must not then
+be published with the round before. Each tributary keeps its moves in three
+bits, by round count modulo 3, and each round's tag travels down the pipe to
+the publication stage. The check of the published pointer keeps the pointer
+at each round start by tag, and a further check asserts that the tag at the
+publication stage is that of the round whose start it meets.
+
+17.3 Transmit framing after a start
+-----------------------------------
+
+A multiframe start can come anywhere in a multiframe, and the JC staging, the
+distributor's Cm and the decisions follow it. Each tx_lane keeps a copy of the
+latest frame 0 overhead that it sent with fresh decisions, 38 bits with a
+valid bit, the tributary and its Cm. cm_decision signals when the frame 0
+decisions are complete, and a start that comes before that makes frame 0
+repeat the copy, so that the distributor takes the same Cm again. The copy
+clears while its tributary is held by a map change. A frame start that meets
+a running scan of the slot map waits and starts its scan when the current one
+ends, and the overhead that the ended scan still stages is then discarded.
+
+The distributor takes each lane's Cm at the frame's third JC row instead of at
+the frame start (section 4.3), so a JC counts only once it has been sent
+whole, and its data-flag check compares with the Cm that the update used. The
+four lanes are written one a cycle after that row, so a start whose first
+window follows the row by fewer than 3 + s cycles loses the load of lane s,
+and that tributary keeps its previous Cm. Writing all lanes at once would
+take about 900 cells, so the gmp_port Interface, section 7, states this as a
+limit, together with the decisions that a start keeps from being sent.
+
+17.4 Registers
+--------------
+
+The read of UNDERFLOWS adds the stored count and the pending count in 16 bits,
+so the sum wraps from 0xFFFF to 0 and never sets bit 16.
+
+An RX_JC read takes the history flag of the row that it reads, by an 80-to-1
+select registered in the cycle in which the macro reads the row, and shows Cm
+and CnD 0 while the flag is clear. The receive side's switch to a new map
+clears the flag of every touched tributary and the merge of its first JC under
+the new map sets it again. The CRC status bits and the CRC error counts are
+read as stored.
+
+ID bits 7 to 4 are the revision, 2 in release 2.0, so ID reads 0x474D5024
+with four slices.
+
+17.5 Duty-cycle allowance
+-------------------------
+
+The gmp_port Integration Notes allow clk_tx and clk_rx a duty cycle of 45% to
+55%, and the constraints of both modes time that allowance. A setup check
+between edges of opposite sense takes 35.5 ps more uncertainty, 5% of the
+period. A check from a rising launch into a falling capture takes 9 ps more,
+because both clock inputs of each clock-root mux carry the clock and switch
+together, which makes the mux's falling output faster than its Liberty
+tables give (gmp_port Layout Runs, section 23). Pessimism is removed for equal
+edges only, because the rising and falling delays of the shared clock buffers
+need not vary together. The setup uncertainty of clk_tx and clk_rx is
+therefore 56.8 ps from a falling launch into a rising capture and 65.8 ps
+from a rising launch into a falling capture. In shift mode clk_scan gets the
+same 5% allowance, 250 ps, and the same 9 ps, which gives 400 ps and 409 ps.
+
+17.6 Layout
 -----------
 
-Every target of this specification is measured again on the layout of
-release 1.3 in a clean sign-off run, and releases 1.0 to 1.2 stay buildable
-from their commits. The checks that release 1.3 adds or changes are listed
-below.
+Release 2.0 is laid out by the release's own stages from ``rtl/``, in the
+outline fixed at the first freeze (section 10.1), with release 1.3's pins,
+pin order, supply grid and macro places, so that chip integration replaces the
+block without touching the top. Placement with the spare cells, scan chains,
+clock trees and routing are built again.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Check
-     - Fails on
-   * - Release 1.2 rebuilt (``make release-1.2-check``)
-     - A figure that differs from layout run 25's record
-   * - Frozen table against release 1.2
-     - A cell added, removed, resized or moved, or a change of the clock
-       trees, ports, pins, pin order or outline
-   * - Spare report, ECO mode
-     - An unused spare moved, changed in kind or untied
-   * - Toggle hold assertion, every bench run
-     - A clk_rx toggle inverted again within three clk_rx cycles, or a
-       clk_tx toggle within two
-   * - Run identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs
-     - ID other than 0x474D5014, OKAY from a side in reset, a lost alarm
-       pair of bit 0, 1 or 2
-   * - Run reset_loss
-     - An outcome of a lock loss just before rst_rx_n that section 10 of the
-       gmp_port Interface does not allow
-   * - Alarm check, every bench run
-     - An ALARMS read without a bit that an event seen at the ports set, or
-       with a bit that no event set
-   * - Metal change (``make metal-change``)
-     - A register of the changed netlist whose next state differs from the
-       patched synthesis, in simulation or by the solver
-   * - Metal compare, in ``make eco-finish``
-     - A change to any DEF section but NETS, or to a net outside the change
-   * - Coverage and mutants on the passing runs (``make
-       check-coverage-passing``)
-     - Coverage or mutants below their bars on the bench without the runs of
-       the open faults
-   * - Runs held_cnd_freeze, rx_jc_map_change and back_to_back_commit
-     - The faults of section 16.7, listed in signoff/pending
-
-``make eco-bench-base`` runs the new bench on release 1.2's RTL, where the
-run of rows 54, 55, 61 and 62 failed with 45 errors: ID read 0x474D5004 (1),
-twelve unmapped addresses read and written with OKAY while their side was in
-reset (24), the bad-marker pair at cfg_phase 0 lost (2, with the alarm
-check's), 8 of the 16 one-cycle lock-loss pairs lost (16) and the
-misalignment pair lost (2). The runs of the open faults fail there too, and
-every other run passes, reset_loss among them.
+The sign-off configuration reads ``rtl/`` with no patch. Its frozen table
+starts from release 1.3's layout, rebuilt from its release commit and shown
+to be layout run 27 by the figures recorded in ``runs/release_1_3.expected``
+(``make release-1.3-check``), and keeps ports, pins, pin order and outline.
+The frozen check does not compare macro places or the supply grid, so
+``scripts/check_floorplan_kept.py`` (``make check-floorplan-kept``) compares
+the master, place and orientation of every macro and the VDD and VSS shapes
+of the new layout with those of release 1.3's rebuilt layout, and fails on
+any difference. It is seen to fail once on a layout with a state macro moved
+by 54 nm.
