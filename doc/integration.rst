@@ -35,6 +35,10 @@ their clock pins add a little power. Every spare's instance name begins with
 ``spare_``. Their kinds and places are given in the gmp_port Specification,
 section 15.
 
+Release 2.0 is laid out again in the outline of release 1.3, with its pins,
+pin order, supply grid and macro places, so that it replaces release 1.3 at
+the top without change. Release 1.3 is a metal-only change of release 1.2.
+
 Release 1.2 keeps the outline, floorplan, grid, pins and pin order of
 releases 1.0 and 1.1. The pins of section 4 and the straps of section 7.1 are
 therefore those of layout runs 22 and 24, and the abstract of section 7.2,
@@ -57,11 +61,14 @@ The block takes three clocks at its southwest corner. clk_tx at 1.41 GHz comes
 from the chip synthesizer and is the main clock. clk_rx at 1.41 GHz ±100 ppm is
 the deframer's recovered clock and is asynchronous to clk_tx. clk_scan at
 200 MHz is used only for scan shift. The setup uncertainty of 3% of the period
-covers the clocks' jitter. In layout run 25 the half-period paths beside the
-macros keep at least 56.5 ps of setup margin at SS, as the sign-off command
-timed them. The least is the path into a falling-edge read address register
-of store macro 9. The duty cycle of clk_tx and clk_rx must therefore stay
-within 45% to 55%, which costs at most 35 ps of that margin.
+covers the clocks' jitter. The duty cycle of each clock may lie anywhere from
+45% to 55%, and the constraints of both modes time that allowance. A setup
+check between edges of opposite sense takes 5% of the period more
+uncertainty, which is 35.5 ps on clk_tx and clk_rx and 250 ps on clk_scan. A
+check from a rising launch into a falling capture takes 9 ps more, because
+both clock inputs of each clock-root mux carry the clock and switch together.
+Pessimism is removed for equal edges only (gmp_port Specification, section
+17.5).
 
 clk_cfg is clk_tx divided by two inside the block and is not a port. It runs
 through a transmit reset alone and a configuration reset alone, and stops low
