@@ -248,7 +248,7 @@ check-own-faults: check-bench-faults
 	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_1_3_wrong.expected \
 	    $(RELEASE_1_3_FLOW)/final.def $(RELEASE_1_3_FLOW)/final_slack.rpt,not layout run 27)
 	$(call expect_failure,floorplan_kept,mkdir -p $(CHECK_DIR)/faults/floorplan \
-	    && sed 's/^\(    - u_receive_side.rx_state0.u_macro .* ( \)23436 /\123490 /' $(FLOW_DIR)/final.def \
+	    && sed 's/^\(    - u_receive_side.rx_state0.u_macro .* . \)23436 /\123490 /' $(FLOW_DIR)/final.def \
 	    > $(CHECK_DIR)/faults/floorplan/moved.def \
 	    && python3 scripts/check_floorplan_kept.py $(FLOORPLAN_BASE) $(CHECK_DIR)/faults/floorplan/moved.def,FAIL  macro)
 
