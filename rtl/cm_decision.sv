@@ -24,6 +24,7 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
   input  logic [TRIBUTARIES-1:0]  pass_through,
   input  logic [TRIBUTARIES-1:0]  held,
   input  logic [TRIBUTARIES-1:0]  restart_tributaries,
+  input  logic                    let_go_waiting,
   input  logic [TRIBUTARIES-1:0]  startup,
   input  logic [POINTER_BITS-1:0] write_pointer_gray_sync [TRIBUTARIES],
   input  logic [POINTER_BITS-1:0] read_pointer_next       [TRIBUTARIES],
@@ -296,7 +297,9 @@ module cm_decision import gmp_pkg::*, tx_state_pkg::*; (
     end
   end
 
-  assign decision_request   = (phase == DECIDE) && !entry_valid && decide[lane];
+  // A decision waits for a pending let-go, so that it reads the hold that
+  // follows it.
+  assign decision_request   = (phase == DECIDE) && !entry_valid && decide[lane] && !let_go_waiting;
   assign decision_tributary = candidate[lane][6:0];
 
   // ==========================================================================

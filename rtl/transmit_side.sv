@@ -138,6 +138,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic [TRIBUTARIES-1:0] pass_through;
   logic [TRIBUTARIES-1:0] held;
   logic [TRIBUTARIES-1:0] restart_tributaries;
+  logic                   let_go_waiting;
   logic [TRIBUTARIES-1:0] data_word;
   logic [CM_BITS-1:0]     cm_sent [TRIBUTARIES];
   logic [SLICES-1:0]      sent_valid;
@@ -166,7 +167,8 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .scan_entry             (scan_entry),
     .pass_through           (pass_through),
     .held                   (held),
-    .restart_tributaries    (restart_tributaries));
+    .restart_tributaries    (restart_tributaries),
+    .let_go_waiting         (let_go_waiting));
 
   tx_distributor distributor (
     .clock               (clock),
@@ -320,6 +322,7 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .pass_through               (pass_through),
     .held                       (held),
     .restart_tributaries        (restart_tributaries),
+    .let_go_waiting             (let_go_waiting),
     .startup                    (startup),
     .write_pointer_gray_sync    (write_pointer_gray_sync),
     .read_pointer_next          (read_pointer_next),

@@ -30,7 +30,8 @@ module tx_map import gmp_pkg::*; (
   // Tributary modes and holds
   output logic [TRIBUTARIES-1:0] pass_through,
   output logic [TRIBUTARIES-1:0] held,
-  output logic [TRIBUTARIES-1:0] restart_tributaries);
+  output logic [TRIBUTARIES-1:0] restart_tributaries,
+  output logic                   let_go_waiting);
 
   logic [7:0]             slot_map [SLOTS];
   logic [TRIBUTARIES-1:0] touched;
@@ -49,6 +50,8 @@ module tx_map import gmp_pkg::*; (
   logic                   release_early;
   logic                   marking;
   logic                   let_go_now;
+  logic                   let_go_due;
+  logic [1:0]             release_recent;
   logic [6:0]             walk_slot;
   logic [7:0]             walk_old;
   logic [7:0]             walk_new;
@@ -160,22 +163,35 @@ module tx_map import gmp_pkg::*; (
   // next multiframe boundary after the release. After a reset, every
   // tributary is held while a commit is pending, because the other side may
   // still clear any of them. Nothing has been read since that reset, so
-  // those are let go one cycle after the release, behind the restart.
-  // A boundary that meets a commit whose walk has not yet marked its
-  // tributaries lets nothing go, because a released tributary that the new
-  // commit touches must stay held. The released ones go at the next
-  // boundary, when the marked ones are already held again. The flag is
-  // registered, so a commit counts from the cycle after it reaches this side.
+  // those are let go three cycles after the release, behind the restart.
+  // A let-go that meets a later commit whose walk has not yet marked its
+  // tributaries waits until the walk ends. The later commit's touched
+  // tributaries are held again by then, so the let-go keeps them, and the
+  // decisions wait with it. The flag is registered, so a commit counts from
+  // the cycle after it reaches this side. A commit accepted as soon as the
+  // release clears the pending bit arrives two cycles after the release, so
+  // no let-go is made in those two cycles.
   always_ff @(posedge clock) begin
     if (reset) begin
-      marking <= 1'b0;
+      marking        <= 1'b0;
+      release_recent <= '0;
     end else begin
-      marking <= map_request_toggle != request_seen && !armed;
+      marking        <= map_request_toggle != request_seen && !armed;
+      release_recent <= {release_recent[0], release_toggle != release_seen};
     end
   end
 
-  assign let_go_now = (multiframe_boundary && !marking) || release_early;
+  assign let_go_due = multiframe_boundary || release_early || let_go_waiting;
+  assign let_go_now = let_go_due && !marking && release_recent == '0;
   assign let_go     = let_go_now ? releasing : '0;
+
+  always_ff @(posedge clock) begin
+    if (reset || let_go_now) begin
+      let_go_waiting <= 1'b0;
+    end else if (let_go_due && releasing != '0) begin
+      let_go_waiting <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
