@@ -76,14 +76,19 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
 
   // Program fields
   logic signed [7:0] offset;
+  logic              keeping;
 
   assign offset = $signed(row_offset);
+
+  // The held Cm and CnD are written and kept together. A decision of a
+  // map-change hold with neither enable set writes its Cm 0 and CnD 0, so a
+  // freeze that begins during the hold holds that pair.
+  assign keeping = row_offset_enable || row_freeze;
 
   // Offset sum and corruption choice
   logic                       valid_1;
   logic                       impaired_1;
   logic                       corrupt_1;
-  logic                       held_1;
   logic signed [CM_BITS+1:0]  offset_sum_1;
   logic [CM_BITS-1:0]         cm_1;
   logic [CND_BITS-1:0]        cnd_1;
@@ -93,7 +98,6 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
       valid_1      <= 1'b0;
       impaired_1   <= 1'b0;
       corrupt_1    <= 1'b0;
-      held_1       <= 1'b0;
       offset_sum_1 <= '0;
       cm_1         <= '0;
       cnd_1        <= '0;
@@ -102,7 +106,6 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
       if (base_valid) begin
         impaired_1   <= (row_offset_enable || row_freeze) && !base_held;
         corrupt_1    <= row_corrupt_enable && !base_held && ({1'b0, reverse_bits(row_rate_count)} < row_rate);
-        held_1       <= base_held;
         offset_sum_1 <= $signed({2'b00, row_held_cm}) + (row_offset_enable ? (CM_BITS+2)'(offset) : '0);
         cm_1         <= base_cm;
         cnd_1        <= base_cnd;
@@ -138,7 +141,7 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
         corrupt_2    <= corrupt_1;
         cm_2         <= impaired_1 ? cm_offset : cm_1;
         cnd_2        <= impaired_1 ? row_cnd_sent : cnd_1;
-        held_cm_2    <= (impaired_1 || held_1) ? row_held_cm : cm_1;
+        held_cm_2    <= keeping ? row_held_cm : cm_1;
       end
     end
   end
@@ -184,7 +187,7 @@ module impairment import gmp_pkg::*, tx_state_pkg::*; (
         state_write_row[HELD_CM_LOW +: CM_BITS]            <= held_cm_2;
         state_write_row[RATE_COUNT_LOW +: 8]               <= row_rate_count + 1'b1;
         state_write_row[UNDERFLOW_LOW +: 16]               <= row_underflows;
-        state_write_row[CND_SENT_LOW +: CND_BITS]          <= cnd_2;
+        state_write_row[CND_SENT_LOW +: CND_BITS]          <= keeping ? row_cnd_sent : cnd_2;
         state_write_row[FILL_LOW +: POINTER_BITS]          <= base_fill;
       end
     end

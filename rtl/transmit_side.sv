@@ -434,7 +434,6 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .decision_write       (state_write),
     .decision_write_data  (state_write_data),
     .decision_held        (base_held),
-    .decision_held_cnd    (row_cnd_sent),
     .decision_finished    (decision_finished),
     .pending_tributary    (pending_tributary),
     .pending_count        (pending_count),

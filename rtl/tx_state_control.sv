@@ -29,7 +29,6 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
   input  logic                    decision_write,
   input  logic [63:0]             decision_write_data,
   input  logic                    decision_held,
-  input  logic [CND_BITS-1:0]     decision_held_cnd,
   output logic                    decision_finished,
 
   // Underflow flush
@@ -273,9 +272,9 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
         end
 
         // Decision in flight, memories held until its row is written
-        // A decision of a map-change hold sends CnD 0 but writes back the
-        // held CnD that it read, so that an offset or freeze still holds the
-        // CnD of the last decision before it after the hold.
+        // A decision of a map-change hold sends CnD 0, while the row's CnD
+        // field keeps the held CnD of an offset or freeze, so the row marks
+        // it for the TX_JC read.
         DECISION: begin
           if (decision_write) begin
             state_enable       <= 1'b1;
@@ -283,9 +282,6 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
             state_address      <= decision_row;
             state_write_row    <= decision_write_data;
             state_write_row[HOLD_DECISION] <= decision_held;
-            if (decision_held) begin
-              state_write_row[CND_SENT_LOW +: CND_BITS] <= decision_held_cnd;
-            end
             phase              <= IDLE;
           end
         end
