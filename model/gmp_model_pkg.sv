@@ -40,10 +40,16 @@ package gmp_model_pkg;
   // tributary, more than a dropped run of two multiframes at full rate.
   localparam int ARRIVAL_DEPTH     = 8192;
 
-  // A word taken by the transmit side counts as held until this many clk_tx
-  // cycles after it has left the port, because its read is published once a
-  // round and then crosses a two-stage synchronizer.
-  localparam int HELD_CYCLES       = 64;
+  // A word taken by the transmit side counts as held until its read is
+  // published, three cycles before the first window of the next round, and
+  // for this many clk_tx cycles more while it crosses a two-stage
+  // synchronizer. A stream that stops keeps the reads of its last round
+  // unpublished until the next round starts.
+  localparam int HELD_CYCLES       = 8;
+
+  // A start-up discard may be published up to a round and a synchronizer
+  // after the word start that ends start-up
+  localparam int DISCARD_UNSEEN_CYCLES = 64;
 
   // A clean start-up ends with 8 to 12 words held, the first of them taken
   localparam int START_HELD_MAX    = 12;
@@ -58,6 +64,17 @@ package gmp_model_pkg;
 
   // Largest distance of a filter decision from the received Cm
   localparam int FILTER_REACH = 34;
+
+  // Frame 0 JC after a start: decided in frame 19 of the multiframe before,
+  // repeated from the latest frame 0, or either near the 70-cycle limit
+  localparam int FRAME0_DECIDED  = 0;
+  localparam int FRAME0_REPEATED = 1;
+  localparam int FRAME0_EITHER   = 2;
+
+  // Frame 19 decisions are complete about 70 clk_tx cycles after the start
+  // of frame 19; starts closer than these bounds to it are judged as either
+  localparam int FRAME19_LOW_CYCLES  = 40;
+  localparam int FRAME19_HIGH_CYCLES = 110;
 
   // Word phases of the transmit checker
   localparam int PHASE_NORMAL  = 0;
@@ -902,7 +919,9 @@ package gmp_model_pkg;
 
     // Words taken from each store since its first word after a restart
     bit          store_known    [TRIBUTARIES];
+    realtime     known_from     [TRIBUTARIES];
     realtime     taken_times    [QUEUE_ROWS][$];
+    int          unpublished    [TRIBUTARIES];
 
     // Block state per lane
     int          lane_mode      [SLICES];
@@ -935,6 +954,30 @@ package gmp_model_pkg;
     int          spread_base     [TRIBUTARIES];
     bit [255:0]  spread_phases   [TRIBUTARIES];
     int          decision_checks [TRIBUTARIES];
+
+    // Row 3 window of each tributary's latest JC, and the multiframe of it
+    realtime     jc_window_time [TRIBUTARIES];
+    int          jc_window_multiframe [TRIBUTARIES];
+
+    // Latest frame 0 JC of each lane, which a start repeats when it finds
+    // the frame 0 decisions not made
+    logic [7:0]  frame0_jc      [SLICES][6];
+    int          frame0_multiframe [SLICES];
+    int          frame0_tributary  [SLICES];
+    int          frame0_cm      [SLICES];
+    int          frame0_cnd     [SLICES];
+    realtime     frame19_time;
+    int          frame0_mode;
+
+    // Multiframe ended by a start before its last window
+    bit          cut_pending;
+    int          cut_multiframe;
+    int          cut_frame;
+    int          cut_row;
+    int          cut_cycle;
+    realtime     cut_time;
+    int          cut_starts;
+    int          repeated_jcs;
 
     // Sent JC per tributary, for runs that judge single decisions
     realtime     jc_log_time  [QUEUE_ROWS][$];
@@ -989,8 +1032,10 @@ package gmp_model_pkg;
         keep_check[t] = 1'b0;
         accept_from[t] = -1.0;
         word_start_at[t] = 0.0;
+        known_from[t] = 0.0;
         first_checks[t] = 0;
         held_extra[t] = 0;
+        unpublished[t] = 0;
         settings[t].push_back(none);
         setting_time[t].push_back(0.0);
         program_low[t] = '0;
@@ -1013,7 +1058,17 @@ package gmp_model_pkg;
         lane_mode[s] = BLOCK_ZERO_EXPECTED;
         lane_tributary[s] = -1;
         lane_reported[s] = 1'b0;
+        frame0_multiframe[s] = -1;
       end
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        jc_window_time[t] = -1.0;
+        jc_window_multiframe[t] = -1;
+      end
+      frame19_time = -1.0;
+      frame0_mode = FRAME0_DECIDED;
+      cut_pending = 1'b0;
+      cut_starts = 0;
+      repeated_jcs = 0;
       for (int g = 0; g < SLOTS; g++) begin
         jc_skip[g] = -1;
       end
@@ -1051,11 +1106,12 @@ package gmp_model_pkg;
       end
     endfunction
 
-    // Store restart: zero words until the store has filled, then a new base
+    // Store restart: zero words until the store has filled, then a new base.
+    // A word in flight goes on in block order, as zero bytes from the block
+    // that the receive reset reaches, so its block count is kept.
     function void restart(int t, realtime deadline);
       phase[t] = PHASE_PENDING;
       phase_until[t] = deadline;
-      word_block[t] = 0;
       restarts[t]++;
       restart_time[t] = $realtime;
       restart_to[t] = deadline;
@@ -1067,6 +1123,20 @@ package gmp_model_pkg;
     function void forget_store(int t);
       store_known[t] = 1'b0;
       taken_times[t].delete();
+      unpublished[t] = 0;
+    endfunction
+
+    // Reads of the round before are published at the first window of a round
+    function void publish_round();
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        for (int k = 0; k < unpublished[t]; k++) begin
+          taken_times[t].push_back($realtime);
+        end
+        unpublished[t] = 0;
+        while (taken_times[t].size() > 4 * STORE_WORDS) begin
+          void'(taken_times[t].pop_front());
+        end
+      end
     endfunction
 
     // Latest time at which the port restarts a tributary
@@ -1089,6 +1159,11 @@ package gmp_model_pkg;
       none = '0;
       staging_low = 'x;
       staging_high = 'x;
+      cut_pending = 1'b0;
+      frame0_mode = FRAME0_DECIDED;
+      for (int s = 0; s < SLICES; s++) begin
+        frame0_multiframe[s] = -1;
+      end
       for (int t = 0; t < TRIBUTARIES; t++) begin
         restart(t, deadline);
         underflows[t] = 0;
@@ -1222,37 +1297,83 @@ package gmp_model_pkg;
       end
     endfunction
 
-    // Multiframe cut short: words in flight may be lost once
-    // Words in flight when a multiframe is cut short may have been taken
-    // from the store without being sent: the word in progress and the one
-    // looked up ahead of it, so two missing words are not sure to count
-    // A tributary whose JC frame the cut multiframe never reached has no
-    // announced Cm for the next one, and that multiframe is not judged. A
-    // decision may have been made without being sent, so the next decision
-    // of every tributary is held only to the reach of the filter around a
-    // received Cm, and starts the hypotheses again.
-    function void abandon();
+    // A start, a bad period or a count at its end ends the multiframe before
+    // its last window. The word in progress and the one looked up ahead of
+    // it may have been taken from the store without being sent, so two
+    // missing words are not sure to count. The decisions of the cut frame
+    // and of the frame after it may have been made without being sent, so
+    // those tributaries are judged again from their next decision.
+    function void cut_end();
+      int f;
+      if (at_multiframe_start()) begin
+        return;
+      end
+      cut_pending = 1'b1;
+      cut_multiframe = multiframe;
+      cut_frame = frame;
+      cut_row = row;
+      cut_cycle = cycle;
+      cut_time = $realtime;
       for (int t = 0; t < TRIBUTARIES; t++) begin
         if (map.size[t] > 0) begin
           forgive[t] += 2;
-          unsure[t] = 1'b1;
-          loose[t] = 1'b1;
-          if (cm_next[t] < 0) begin
-            cut_unknown[t] = 1'b1;
+          f = map.last_slot[t] % SLOTS_PER_SLICE;
+          if (f == frame || f == (frame + 1) % FRAMES) begin
+            unsure[t] = 1'b1;
+            loose[t] = 1'b1;
           end
+          spread_setting[t] = -1;
         end
       end
       stop();
     endfunction
 
-    // Valid cycles after the last one of a complete multiframe, while the
-    // next start is late. The interface leaves their contents open, so the
-    // words that they take are not judged and the stores are no longer known.
-    function void overrun();
+    // First window of a multiframe after a cut (interface section 7). Each
+    // tributary is distributed by the Cm of its latest JC sent before the
+    // start. A JC counts as sent once its row 3 window has been sent, and a
+    // JC of lane s sent fewer than 3 + s cycles before the start does not
+    // count, so the Cm in force is kept.
+    function void cut_start();
+      int      s;
+      int      f;
+      realtime lead;
+      realtime since_19;
+      if (!cut_pending) begin
+        frame0_mode = FRAME0_DECIDED;
+        return;
+      end
+      cut_pending = 1'b0;
+      cut_starts++;
       for (int t = 0; t < TRIBUTARIES; t++) begin
-        if (map.size[t] > 0) begin
-          forgive[t] = UNKNOWN_WORDS;
-          forget_store(t);
+        if (map.size[t] == 0) begin
+          continue;
+        end
+        s = map.last_slot[t] / SLOTS_PER_SLICE;
+        lead = $realtime - jc_window_time[t];
+        if (jc_window_multiframe[t] != cut_multiframe || lead < (3 + s) * cycle_ns - 0.001) begin
+          cm_next[t] = cm_current[t];
+          if (cm_next[t] < 0) begin
+            cut_unknown[t] = 1'b1;
+          end
+          if (trace_tributary == t) begin
+            $display("BENCH trace %0.3f ns: tributary %0d keeps Cm %0d after the start that ended multiframe %0d in frame %0d row %0d cycle %0d",
+                     $realtime, t, cm_current[t], cut_multiframe, cut_frame, cut_row, cut_cycle);
+          end
+        end
+      end
+
+      // Frame 0 carries the frame 19 decisions if they were complete
+      since_19 = cut_frame == FRAMES - 1 ? $realtime - frame19_time : -1.0;
+      if (since_19 >= FRAME19_HIGH_CYCLES * cycle_ns) begin
+        frame0_mode = FRAME0_DECIDED;
+      end else if (since_19 >= FRAME19_LOW_CYCLES * cycle_ns) begin
+        frame0_mode = FRAME0_EITHER;
+      end else begin
+        frame0_mode = FRAME0_REPEATED;
+      end
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        f = map.last_slot[t] % SLOTS_PER_SLICE;
+        if (map.size[t] > 0 && f == 0 && frame0_mode == FRAME0_EITHER) begin
           unsure[t] = 1'b1;
           loose[t] = 1'b1;
         end
@@ -1351,6 +1472,9 @@ package gmp_model_pkg;
       if (at_multiframe_start()) begin
         start_multiframe();
       end
+      if (frame == FRAMES - 1 && row == 0 && cycle == 0) begin
+        frame19_time = $realtime;
+      end
       for (int s = 0; s < SLICES; s++) begin
         for (int i = 0; i < LANE_BYTES; i++) begin
           column = LANE_BYTES * cycle + i;
@@ -1399,6 +1523,9 @@ package gmp_model_pkg;
         slot = number % SLOTS_PER_SLICE;
         round = number / SLOTS_PER_SLICE;
         g = SLOTS_PER_SLICE * slice + slot;
+        if (slice == 0 && slot == 0) begin
+          publish_round();
+        end
         t = map.owner[g];
         lane_tributary[slice] = t;
         lane_reported[slice] = 1'b0;
@@ -1504,12 +1631,16 @@ package gmp_model_pkg;
           high = middle;
         end
       end
-      return taken_times[t].size() - low;
+      return taken_times[t].size() - low + unpublished[t];
     endfunction
 
     // A word may be dropped only when it finds the store full. Every word
     // accepted before it has left the port by now, so the words held when it
-    // arrived are those that left the port after that time.
+    // arrived are those that left the port after that time. Start-up
+    // discards leave no trace in the stream, so a word that arrived before
+    // start-up ended, or before the discards of its last rounds were
+    // published, is not judged.
+
     function void check_drops(int t, int unsigned first, int unsigned last);
       realtime moment;
       int      held;
@@ -1518,8 +1649,18 @@ package gmp_model_pkg;
           bench_error($sformatf("tributary %0d dropped word %0d, whose arrival is no longer known", t, serial));
           return;
         end
+        if (moment < known_from[t]) begin
+          continue;
+        end
         drop_checks++;
         held = held_at(t, moment);
+        if (t == trace_tributary) begin
+          $display("BENCH trace drop of word %0d received at %0.3f ns: %0d words taken since, %0d published reads, latest %0.3f ns",
+                   serial, moment, held, taken_times[t].size(), taken_times[t].size() > 0 ? taken_times[t][taken_times[t].size() - 1] : 0.0);
+          for (int k = 0; k < taken_times[t].size(); k++) begin
+            $display("BENCH trace   read published at %0.3f ns", taken_times[t][k]);
+          end
+        end
         if (held < STORE_WORDS) begin
           bench_error($sformatf("tributary %0d dropped word %0d, received at %0.3f ns, while the store held at most %0d words",
                                 t, serial, moment, held));
@@ -1621,14 +1762,12 @@ package gmp_model_pkg;
           phase[t] = PHASE_NORMAL;
           forget_store(t);
           store_known[t] = 1'b1;
+          known_from[t] = word_start_at[t] + DISCARD_UNSEEN_CYCLES * cycle_ns;
           check_first_word(t, serial);
         end
       endcase
       if (store_known[t]) begin
-        taken_times[t].push_back($realtime);
-        if (taken_times[t].size() > 4 * STORE_WORDS) begin
-          void'(taken_times[t].pop_front());
-        end
+        unpublished[t]++;
       end
       last_serial[t] = serial;
       forgive[t] = 0;
@@ -1691,7 +1830,63 @@ package gmp_model_pkg;
         end
         return;
       end
+      jc_window_time[t] = $realtime;
+      jc_window_multiframe[t] = multiframe;
+      if (frame == 0 && repeat_jc(slice, t, jc)) begin
+        return;
+      end
       decode_jc(t, jc);
+      if (frame == 0) begin
+        frame0_multiframe[slice] = multiframe;
+        frame0_tributary[slice] = t;
+        frame0_cm[slice] = cm_next[t];
+        frame0_cnd[slice] = cnd_next[t];
+        for (int i = 0; i < 6; i++) begin
+          frame0_jc[slice][i] = jc[i];
+        end
+      end
+    endfunction
+
+    // A start that found the frame 0 decisions not made repeats the six JC
+    // bytes of the latest frame 0 sent. Where the multiframe that it ended
+    // sent no whole frame 0, the latest frame 0 carries a decision not yet
+    // judged, which is then judged as one. A repeated JC is no decision.
+    function bit repeat_jc(int slice, int t, logic [7:0] jc [6]);
+      bit same;
+      bit zero;
+      if (frame0_mode == FRAME0_DECIDED || frame0_multiframe[slice] != multiframe - 1) begin
+        return 1'b0;
+      end
+      same = frame0_tributary[slice] == t;
+      zero = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        if (jc[i] != frame0_jc[slice][i]) begin
+          same = 1'b0;
+        end
+        if (jc[i] != 8'h00) begin
+          zero = 1'b0;
+        end
+      end
+      if (frame0_mode == FRAME0_EITHER && !same) begin
+        return 1'b0;
+      end
+      if (!same && !(zero && skip_until[t] >= multiframe - 1)) begin
+        jc_errors++;
+        bench_error($sformatf("frame 0 lane %0d of multiframe %0d carries JC %02x %02x %02x %02x %02x %02x for tributary %0d; the start found the frame 0 decisions not made, so it repeats the latest frame 0: %02x %02x %02x %02x %02x %02x",
+                              slice, multiframe, jc[0], jc[1], jc[2], jc[3], jc[4], jc[5], t,
+                              frame0_jc[slice][0], frame0_jc[slice][1], frame0_jc[slice][2],
+                              frame0_jc[slice][3], frame0_jc[slice][4], frame0_jc[slice][5]));
+      end
+      repeated_jcs++;
+      cm_next[t] = same ? frame0_cm[slice] : 0;
+      cnd_next[t] = same ? frame0_cnd[slice] : 0;
+      sent_cm[t] = cm_next[t];
+      sent_cnd[t] = cnd_next[t];
+      jc_log_time[t].push_back($realtime);
+      jc_log_cm[t].push_back(cm_next[t]);
+      jc_log_cnd[t].push_back(cnd_next[t]);
+      frame0_multiframe[slice] = multiframe;
+      return 1'b1;
     endfunction
 
     function int setting_before(int t, realtime limit);
@@ -1899,7 +2094,9 @@ package gmp_model_pkg;
 
       size = map.size[t];
       margin = 2.0 * FRAME_CYCLES * cycle_ns;
-      lowest = received_window(t, previous_jc_time[t] < 0.0 ? $realtime : previous_jc_time[t] - margin, cms, cnds, indexes);
+      // The decision lies up to two frames before its JC, so the first one
+      // after a restart may use a multiframe completed before the latest
+      lowest = received_window(t, previous_jc_time[t] < 0.0 ? $realtime - margin : previous_jc_time[t] - margin, cms, cnds, indexes);
 
       // A tributary without an accepted Cm since its restart has a received Cm of 0
       if ($realtime < restart_time[t] + 3.0 * multiframe_ns || cms.size() == 0) begin

@@ -4056,6 +4056,7 @@ module gmp_port_tb;
     gmp_map      map;
     gmp_map      grown;
     impairment_t freeze;
+    impairment_t masked;
     logic [31:0] value;
     logic [1:0]  response;
     int          held_cm [4];
@@ -4093,6 +4094,30 @@ module gmp_port_tb;
       bench_error("bench: held_cnd_freeze: every frozen tributary holds CnD 0, so the run shows nothing");
     end
 
+    // Design review row 38: IMP_LOW and then IMP_HIGH rewritten during the
+    // freeze, with new corruption masks and corruption off, keep the held
+    // pair in the JC and TX_JC (interface section 6.2)
+    errors = error_count;
+    masked = freeze;
+    masked.cm_mask = 14'h1555;
+    masked.crc_mask = 8'hA5;
+    write_setting(0, masked);
+    tx_cycles(2 * marker_period);
+    for (int round = 0; round < 2; round++) begin
+      register_read(ADDRESS_TX_JC, value, response);
+      if (response !== OKAY || int'(value[9:0]) != held_cm[0] || int'(value[20:10]) != held_cnd[0]) begin
+        bench_error($sformatf("held_cnd_freeze, program rewritten in the freeze: TX_JC[0] reads Cm %0d CnD %0d, the freeze holds Cm %0d CnD %0d",
+                              value[9:0], value[20:10], held_cm[0], held_cnd[0]));
+      end
+      if (transmit_model.sent_cm[0] != held_cm[0] || transmit_model.sent_cnd[0] != held_cnd[0]) begin
+        bench_error($sformatf("held_cnd_freeze, program rewritten in the freeze: tributary 0 sent Cm %0d CnD %0d in its JC, the freeze holds Cm %0d CnD %0d",
+                              transmit_model.sent_cm[0], transmit_model.sent_cnd[0], held_cm[0], held_cnd[0]));
+      end
+      tx_cycles(marker_period);
+    end
+    $display("BENCH held_cnd_freeze, program rewritten in the freeze: %0d errors in 4 checks", error_count - errors);
+    errors = error_count;
+
     // A commit adds a slot to each frozen tributary
     grown = new();
     grown.copy(map);
@@ -4121,6 +4146,98 @@ module gmp_port_tb;
       tx_cycles(marker_period);
     end
     $display("BENCH held_cnd_freeze: %0d errors in %0d checks", error_count - errors, 2 * checks);
+
+    // Design review row 39: a freeze set during a map-change hold holds the
+    // pair of the hold decision before it, Cm 0 and CnD 0, so the tributary
+    // stays in start-up and its store overflows (interface sections 5, 6.2)
+    freeze_in_hold(grown);
+  endtask
+
+  // Tributary 4 gains a slot. Once a decision of the hold has sent its JC,
+  // freeze is set while COMMIT bit 0 still reads 1.
+  task automatic freeze_in_hold(input gmp_map map);
+    gmp_map      grown;
+    impairment_t freeze;
+    impairment_t none;
+    logic [31:0] value;
+    logic [1:0]  response;
+    realtime     written;
+    int          receive_target;
+    int          transmit_target;
+    int          logged;
+    int          overflows;
+    int          errors;
+    bit          touched [TRIBUTARIES];
+    errors = error_count;
+    grown = new();
+    grown.copy(map);
+    grown.owner[SLOTS_PER_SLICE * 2 + 11] = 4;
+    grown.derive();
+    write_map(grown);
+    until_receive_frame(2);
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 1;
+    logged = transmit_model.jc_log_time[4].size();
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    written = $realtime;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      touched[t] = !active_map.same_slots(grown, t);
+    end
+    mapper.schedule_map(grown, receive_target);
+    transmit_model.schedule_map(grown, transmit_target);
+    active_map.copy(grown);
+
+    // A hold decision sent in the JC, then the freeze
+    while (transmit_model.jc_log_time[4].size() == logged ||
+           transmit_model.jc_log_time[4][transmit_model.jc_log_time[4].size() - 1] < written + cycles_ns(2 * FRAME_CYCLES)) begin
+      tx_cycles(50);
+    end
+    freeze = '0;
+    freeze.freeze = 1'b1;
+    write_setting(4, freeze);
+    register_read(ADDRESS_COMMIT, value, response);
+    if (value[0] !== 1'b1) begin
+      bench_error("bench: freeze_in_hold: the commit was released before the freeze was written");
+    end
+    while (mapper.multiframe < receive_target) begin
+      @(posedge clk_rx);
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (touched[t]) begin
+        transmit_model.restart_by(t, $realtime + cycles_ns(500));
+        rebase_after[t] = $realtime + cycles_ns(marker_period);
+      end
+    end
+    wait_commit(3.0);
+
+    // After the hold the JC and TX_JC carry Cm 0 and CnD 0
+    tx_cycles(2 * marker_period);
+    register_read(ADDRESS_OVERFLOWS + 13'(16 * 4), value, response);
+    overflows = int'(value[15:0]);
+    for (int round = 0; round < 2; round++) begin
+      register_read(ADDRESS_TX_JC + 13'(16 * 4), value, response);
+      if (response !== OKAY || value[20:0] !== 21'd0) begin
+        bench_error($sformatf("held_cnd_freeze, freeze set in a map-change hold: TX_JC[4] reads Cm %0d CnD %0d after the hold; the freeze holds the hold decision, Cm 0 and CnD 0",
+                              value[9:0], value[20:10]));
+      end
+      if (transmit_model.sent_cm[4] != 0 || transmit_model.sent_cnd[4] != 0) begin
+        bench_error($sformatf("held_cnd_freeze, freeze set in a map-change hold: tributary 4 sent Cm %0d CnD %0d in its JC after the hold; the freeze holds Cm 0 and CnD 0",
+                              transmit_model.sent_cm[4], transmit_model.sent_cnd[4]));
+      end
+      tx_cycles(marker_period);
+    end
+
+    // Still in start-up with Cm 0: no word leaves, so the store overflows
+    register_read(ADDRESS_OVERFLOWS + 13'(16 * 4), value, response);
+    if (int'(value[15:0]) - overflows < 300) begin
+      bench_error($sformatf("held_cnd_freeze, freeze set in a map-change hold: OVERFLOWS[4] rose by %0d in two multiframes; a tributary held at Cm 0 stays in start-up and its store overflows",
+                            int'(value[15:0]) - overflows));
+    end
+    none = '0;
+    write_setting(4, none);
+    rebase_after[4] = $realtime + cycles_ns(3 * marker_period);
+    $display("BENCH held_cnd_freeze, freeze set in a map-change hold: %0d errors in 5 checks", error_count - errors);
   endtask
 
   // Design review row 57: after a map change RX_JC shows Cm 0 for a tributary that
@@ -4129,6 +4246,7 @@ module gmp_port_tb;
   task automatic rx_jc_map_change();
     gmp_map      map;
     gmp_map      changed;
+    gmp_map      moved;
     logic [31:0] value;
     logic [1:0]  response;
     int          errors;
@@ -4178,56 +4296,164 @@ module gmp_port_tb;
     end
     $display("BENCH rx_jc_map_change: %0d errors in %0d checks", error_count - errors, checks);
 
+    // Design review row 40: tributary 2 moves from slot 7 to slot 19 of
+    // slice 2 and back, its size unchanged
+    moved = new();
+    moved.copy(changed);
+    moved.owner[2 * SLOTS_PER_SLICE + 7] = -1;
+    moved.owner[2 * SLOTS_PER_SLICE + 19] = 2;
+    moved.derive();
+    rx_jc_move(moved, 0, "rx_jc_map_change, tributary 2 moved to slot 19");
+    rx_jc_move(changed, 3, "rx_jc_map_change, tributary 2 moved back to slot 7");
+
     // Restarts of design review row 64
     restart_resizes();
   endtask
 
-  // Design review row 58: a tributary touched by a commit, released 40 to 100 clk_tx
-  // cycles before a transmit multiframe start, and by a second commit
-  // written as soon as COMMIT bit 0 reads 0, stays held until the second
-  // release (interface section 11). Its offset is enabled and its JC is in
-  // frame 1, so a let-go at that start shows in the next JC.
-  // The transmit side starts 2,400 cycles after the receive side. The first
-  // release comes about 25 cycles after the receive side takes the commit,
-  // so a gap of 2,335 cycles puts it about 40 cycles before a transmit start.
-  localparam int BACK_TO_BACK_LEAD = -2400;
-  localparam int BACK_TO_BACK_GAP  = 2335;
-
-  task automatic back_to_back_commit();
-    gmp_map      map;
-    gmp_map      first_change;
-    gmp_map      second_change;
-    impairment_t offset;
+  // After the receive side switches to a map that moves tributary 2, RX_JC[2]
+  // reads Cm 0 and CnD 0 until its first JC under the new map has been
+  // checked, and the new pair after it (interface section 4.2). Reads run
+  // back to back from frame 1 of the switch multiframe to two frames after
+  // that JC, each starting a given number of clk_tx cycles later than the
+  // read before in the next call, so that they meet the row update in other
+  // cycles. Each read returns the one state or the other whole.
+  task automatic rx_jc_move(input gmp_map map, input int delay, input string where);
     logic [31:0] value;
     logic [1:0]  response;
-    realtime     release_time;
-    longint      release_cycle;
-    longint      next_start;
     int          receive_target;
     int          transmit_target;
+    int          jc_frame;
+    int          new_cm;
+    int          new_cnd;
+    int          reads;
+    int          zero_reads;
+    int          errors;
+    bit          shows_new;
+    realtime     first_new;
+    realtime     last_zero;
+    bit          touched [TRIBUTARIES];
+    errors = error_count;
+    write_map(map);
+    until_receive_frame(2);
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 1;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      touched[t] = !active_map.same_slots(map, t);
+    end
+    mapper.schedule_map(map, receive_target);
+    transmit_model.schedule_map(map, transmit_target);
+    active_map.copy(map);
+    jc_frame = map.last_slot[2] % SLOTS_PER_SLICE;
+    new_cm = mapper.plan_cm[2];
+    new_cnd = mapper.plan_cnd[2] % (16 * map.size[2]);
+    while (mapper.multiframe < receive_target || mapper.frame < 1) begin
+      @(posedge clk_rx);
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (touched[t]) begin
+        transmit_model.restart_by(t, $realtime + cycles_ns(500));
+        rebase_after[t] = $realtime + cycles_ns(marker_period);
+      end
+    end
+
+    // Back to back reads up to two frames after the JC
+    tx_cycles(delay);
+    reads = 0;
+    zero_reads = 0;
+    shows_new = 1'b0;
+    first_new = 0.0;
+    last_zero = 0.0;
+    while ((mapper.multiframe - receive_target) * FRAMES + mapper.frame <= jc_frame + 2) begin
+      register_read(ADDRESS_RX_JC + 13'(16 * 2), value, response);
+      reads++;
+      if (response !== OKAY) begin
+        bench_error($sformatf("%s: RX_JC[2] answered %b", where, response));
+      end else if (value[9:0] == 10'd0 && value[20:10] == 11'd0) begin
+        zero_reads++;
+        last_zero = $realtime;
+        if (shows_new) begin
+          bench_error($sformatf("%s: RX_JC[2] went back to Cm 0 and CnD 0 at %0.3f ns after it showed the first JC under the new map",
+                                where, $realtime));
+        end
+      end else if (int'(value[9:0]) == new_cm && int'(value[20:10]) == new_cnd) begin
+        if (!shows_new) begin
+          first_new = $realtime;
+        end
+        shows_new = 1'b1;
+      end else begin
+        bench_error($sformatf("%s: RX_JC[2] reads Cm %0d CnD %0d at %0.3f ns in receive frame %0d; after the switch it shows Cm 0 and CnD 0 or the first JC under the new map, Cm %0d and CnD %0d, whole",
+                              where, value[9:0], value[20:10], $realtime, mapper.frame, new_cm, new_cnd));
+      end
+    end
+    if (!shows_new || zero_reads == 0) begin
+      bench_error($sformatf("%s: RX_JC[2] showed %0d reads of Cm 0 and %s the new pair by two frames after its JC frame %0d",
+                            where, zero_reads, shows_new ? "" : "never", jc_frame));
+    end
+    wait_commit(3.0);
+    $display("BENCH %s: %0d errors in %0d RX_JC reads, last Cm 0 at %0.3f ns, first new pair at %0.3f ns",
+             where, error_count - errors, reads, last_zero, first_new);
+  endtask
+
+  // Design review rows 58 and 37: a tributary touched by a commit, released
+  // shortly before a transmit multiframe start B, and by a second commit,
+  // stays held until the second release (interface section 11). Tributary
+  // 0 gains a slot in the first commit and loses it in the second. Its
+  // offset is enabled and its JC is in frame 1, so a let-go at B shows in
+  // the next JC. A tributary that only the first commit touches is released
+  // at B as if no second commit came. Its JC in the multiframe after B then
+  // uses the received Cm of a receive multiframe completed after B, while a
+  // release one multiframe later would leave it at Cm 0.
+  // The transmit side starts 2,400 cycles after the receive side. A gap in
+  // rx_valid before the receive side takes the first commit moves the
+  // release to the wanted distance before B.
+  localparam int BACK_TO_BACK_LEAD = -2400;
+  localparam int BACK_TO_BACK_RELEASE_LAG = 25;
+
+  // Second COMMIT written as soon as COMMIT bit 0 reads 0
+  localparam int SECOND_AT_ONCE = -100000;
+
+  // Lead of the receive multiframe starts over the transmit ones, in clk_tx cycles
+  function automatic int receive_lead();
+    realtime lead;
+    lead = transmit_model.multiframe_time - mapper.start_time[mapper.multiframe % HISTORY_DEPTH];
+    while (lead < 0.0) begin
+      lead += cycles_ns(marker_period);
+    end
+    while (lead >= cycles_ns(marker_period)) begin
+      lead -= cycles_ns(marker_period);
+    end
+    return int'(lead / tx_period_ns);
+  endfunction
+
+  task automatic back_to_back_case(input int only_first, input int only_slot, input int release_lead,
+                                   input int second_at, input string where);
+    gmp_map      first_change;
+    gmp_map      second_change;
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      release_cycle;
+    longint      write_cycle;
+    longint      next_start;
+    longint      take_start;
+    realtime     start_time;
+    int          receive_target;
+    int          transmit_target;
+    int          gap;
+    int          judged;
     bit          touched [TRIBUTARIES];
     int          errors;
     int          checks;
     errors = error_count;
     checks = 0;
-    map = open_fault_map('{1, 5, 7, 9, 11, 13, 15, 17});
-    plan_receive(map, 400, 900);
-    bring_up(map, 20.0, 1'b0);
-    wait_delivery(10, 4.0, "back_to_back_commit, before the commits");
-    offset = '0;
-    offset.offset_enable = 1'b1;
-    offset.offset = 8'sd3;
-    write_setting(0, offset);
-    tx_cycles(marker_period);
 
     // First commit: tributary 0 gains slot 1 of slice 1, its JC stays in
-    // frame 1. It is written early in a receive multiframe, in time for the
-    // next transmit start, and a gap in rx_valid then moves the receive
-    // side's take, and with it the release, to just before the transmit
-    // start after that.
+    // frame 1, and the other tributary gains a slot of its own frame
     first_change = new();
-    first_change.copy(map);
+    first_change.copy(active_map);
     first_change.owner[SLOTS_PER_SLICE + 1] = 0;
+    first_change.owner[only_slot] = only_first;
     first_change.derive();
     write_map(first_change);
     receive_target = mapper.multiframe + 1;
@@ -4246,8 +4472,13 @@ module gmp_port_tb;
     transmit_model.schedule_map(first_change, transmit_target);
     active_map.copy(first_change);
     tx_cycles(3000);
+    gap = receive_lead() - release_lead - BACK_TO_BACK_RELEASE_LAG;
+    if (gap < 0) begin
+      bench_error($sformatf("bench: %s: receive lead of %0d cycles leaves no gap for a release %0d cycles before B", where, receive_lead(), release_lead));
+      gap = 0;
+    end
     receive_enable = 1'b0;
-    repeat (BACK_TO_BACK_GAP) begin
+    repeat (gap) begin
       @(posedge clk_rx);
     end
     receive_enable = 1'b1;
@@ -4262,32 +4493,44 @@ module gmp_port_tb;
     end
 
     // The second map is written while the first commit is pending, and its
-    // COMMIT as soon as the first one reads done
+    // COMMIT at the given distance from B
     second_change = new();
-    second_change.copy(map);
+    second_change.copy(first_change);
+    second_change.owner[SLOTS_PER_SLICE + 1] = -1;
     second_change.derive();
     write_map(second_change);
     do begin
       register_read(ADDRESS_COMMIT, value, response);
     end while (value[0] !== 1'b0);
-    release_time = $realtime;
     release_cycle = transmit_cycle;
-    receive_target = mapper.multiframe + 1;
-    transmit_target = transmit_model.multiframe + 1;
-    register_write(ADDRESS_COMMIT, 32'h1);
-    commit_count++;
     next_start = last_marker_cycle + transmit.TX_LATENCY;
     if (next_start <= release_cycle) begin
       next_start += marker_period;
     end
-    $display("BENCH back_to_back_commit: COMMIT read done in cycle %0d, %0d cycles before the transmit multiframe start; second COMMIT written in cycle %0d",
-             release_cycle, next_start - release_cycle, transmit_cycle);
-    if (next_start - release_cycle > 100 || next_start - transmit_cycle < 4) begin
-      bench_error($sformatf("bench: first release %0d cycles before the transmit multiframe start, second COMMIT %0d cycles before it; the case needs 100 or less and more than 4",
-                            next_start - release_cycle, next_start - transmit_cycle));
+    if (second_at != SECOND_AT_ONCE) begin
+      while (transmit_cycle < next_start + second_at) begin
+        tx_cycles(1);
+      end
     end
-    if (next_start - transmit_cycle < 1800) begin
+    write_cycle = transmit_cycle;
+    receive_target = mapper.multiframe + 1;
+    take_start = last_marker_cycle + transmit.TX_LATENCY;
+    if (take_start <= transmit_cycle) begin
+      take_start += marker_period;
+    end
+    transmit_target = transmit_model.multiframe + 1;
+    if (take_start - transmit_cycle < 1800) begin
       transmit_target++;
+    end
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    $display("BENCH %s: COMMIT read done in cycle %0d, %0d cycles before the transmit multiframe start B; second COMMIT written in cycle %0d, B %s %0d",
+             where, release_cycle, next_start - release_cycle, write_cycle, write_cycle <= next_start ? "-" : "+",
+             write_cycle <= next_start ? next_start - write_cycle : write_cycle - next_start);
+    if (next_start - release_cycle > release_lead + 60 || next_start - release_cycle < release_lead - 60 ||
+        (second_at == SECOND_AT_ONCE && next_start - write_cycle < 4)) begin
+      bench_error($sformatf("bench: %s: first release %0d cycles before B, second COMMIT %0d cycles before it; the case needs a release %0d to %0d cycles before B",
+                            where, next_start - release_cycle, next_start - write_cycle, release_lead - 60, release_lead + 60));
     end
     for (int t = 0; t < TRIBUTARIES; t++) begin
       touched[t] = !active_map.same_slots(second_change, t);
@@ -4296,24 +4539,33 @@ module gmp_port_tb;
     transmit_model.schedule_map(second_change, transmit_target);
     active_map.copy(second_change);
 
-    // Tributary 0 is still held in the frame that decides its JC and in its
-    // JC frame: Cm 0 and CnD 0
+    // Tributary 0 is held from at most 200 cycles after the second COMMIT
+    // write, so TX_JC shows Cm 0 and CnD 0 in frame 0 after B
+    while (transmit_cycle < next_start) begin
+      tx_cycles(10);
+    end
+    start_time = $realtime - cycles_ns(real'(transmit_cycle - next_start));
     while (transmit_cycle < next_start + FRAME_CYCLES / 2) begin
       tx_cycles(10);
     end
     register_read(ADDRESS_TX_JC, value, response);
     checks++;
     if (response !== OKAY || value[20:0] !== 21'd0) begin
-      bench_error($sformatf("back_to_back_commit: TX_JC[0] reads Cm %0d CnD %0d in frame 0 after the first let-go, while the second commit holds it: Cm 0 and CnD 0",
-                            value[9:0], value[20:10]));
+      bench_error($sformatf("%s: TX_JC[0] reads Cm %0d CnD %0d in frame 0 after B, while the second commit holds it: Cm 0 and CnD 0",
+                            where, value[9:0], value[20:10]));
     end
-    while (transmit_cycle < next_start + 2 * FRAME_CYCLES + 100) begin
-      tx_cycles(10);
-    end
-    checks++;
-    if (transmit_model.sent_cm[0] != 0 || transmit_model.sent_cnd[0] != 0) begin
-      bench_error($sformatf("back_to_back_commit: tributary 0 sent Cm %0d CnD %0d in its frame 1 JC while held by the second commit: Cm 0 and CnD 0",
-                            transmit_model.sent_cm[0], transmit_model.sent_cnd[0]));
+
+    // A second commit written before B keeps tributary 0 held through its
+    // frame 1 decision and JC
+    if (write_cycle < next_start) begin
+      while (transmit_cycle < next_start + 2 * FRAME_CYCLES + 100) begin
+        tx_cycles(10);
+      end
+      checks++;
+      if (transmit_model.sent_cm[0] != 0 || transmit_model.sent_cnd[0] != 0) begin
+        bench_error($sformatf("%s: tributary 0 sent Cm %0d CnD %0d in its frame 1 JC after B while held by the second commit: Cm 0 and CnD 0",
+                              where, transmit_model.sent_cm[0], transmit_model.sent_cnd[0]));
+      end
     end
 
     // The second commit completes and tributary 0 restarts once
@@ -4327,8 +4579,51 @@ module gmp_port_tb;
       end
     end
     wait_commit(3.0);
+
+    // Release of the tributary that only the first commit touched
+    while (transmit_cycle < next_start + 2 * marker_period + 100) begin
+      tx_cycles(100);
+    end
+    judged = 0;
+    for (int k = 0; k < transmit_model.jc_log_time[only_first].size(); k++) begin
+      if (transmit_model.jc_log_time[only_first][k] < start_time + cycles_ns(marker_period) ||
+          transmit_model.jc_log_time[only_first][k] >= start_time + cycles_ns(2 * marker_period)) begin
+        continue;
+      end
+      judged++;
+      if (transmit_model.jc_log_cm[only_first][k] == 0) begin
+        bench_error($sformatf("%s: tributary %0d, touched only by the first commit, sent Cm 0 at %0.3f ns in the multiframe after B; released at B it uses the received Cm of a receive multiframe completed after B",
+                              where, only_first, transmit_model.jc_log_time[only_first][k]));
+      end
+    end
+    checks++;
+    if (judged == 0) begin
+      bench_error($sformatf("bench: %s: no JC of tributary %0d in the multiframe after B", where, only_first));
+    end
+    $display("BENCH %s: %0d errors in %0d checks", where, error_count - errors, checks);
+  endtask
+
+  task automatic back_to_back_commit();
+    gmp_map      map;
+    impairment_t offset;
+    map = open_fault_map('{1, 5, 7, 9, 11, 13, 15, 17});
+    plan_receive(map, 400, 900);
+    bring_up(map, 20.0, 1'b0);
+    wait_delivery(10, 4.0, "back_to_back_commit, before the commits");
+    offset = '0;
+    offset.offset_enable = 1'b1;
+    offset.offset = 8'sd3;
+    write_setting(0, offset);
     tx_cycles(marker_period);
-    $display("BENCH back_to_back_commit: %0d errors in %0d checks", error_count - errors, checks);
+
+    // Walk of the second commit ending before B, then after B, then second
+    // COMMIT writes 10 cycles before B and 40 cycles after it. Each gap
+    // shortens the receive lead, so the cases run in this order.
+    back_to_back_case(2, 3 * SLOTS_PER_SLICE + 7, 220, SECOND_AT_ONCE, "back_to_back_commit, release 220 cycles before B, second at once");
+    back_to_back_case(1, 2 * SLOTS_PER_SLICE + 5, 40, SECOND_AT_ONCE, "back_to_back_commit, release 40 cycles before B, second at once");
+    back_to_back_case(3, 9, 40, -10, "back_to_back_commit, second 10 cycles before B");
+    back_to_back_case(4, SLOTS_PER_SLICE + 11, 40, 40, "back_to_back_commit, second 40 cycles after B");
+    tx_cycles(marker_period);
 
     // Marker period changes on 27 one-slot tributaries
     period_changes();

@@ -120,12 +120,13 @@ module gmp_tx_monitor
       return;
     end
 
-    // Multiframe cut short by a period change
+    // Multiframe ended by a period change or a stop
     if (cut_at >= 0 && cycle >= cut_at) begin
       cut_at = -1;
+      overrunning = 1'b0;
       if (transmit_running) begin
         transmit_running = 1'b0;
-        transmit_model.abandon();
+        transmit_model.cut_end();
       end
     end
 
@@ -139,19 +140,10 @@ module gmp_tx_monitor
       void'(limits.pop_front());
     end
 
-    // Valid cycles of an overrun are not judged
-    if (overrunning) begin
-      if (starts.size() > 0 && starts[0] == cycle) begin
-        overrunning = 1'b0;
-      end else begin
-        if (tx_valid !== 1'b1 && tx_data !== '0) begin
-          bench_error($sformatf("tx_data is not zero while tx_valid is low in cycle %0d", cycle));
-        end
-        if (tx_valid === 1'b1) begin
-          overruns++;
-        end
-        return;
-      end
+    // A late start ends the multiframe that the overrun began
+    if (overrunning && starts.size() > 0 && starts[0] == cycle) begin
+      overrunning = 1'b0;
+      transmit_model.cut_end();
     end
 
     if (tx_valid !== 1'b1) begin
@@ -192,8 +184,9 @@ module gmp_tx_monitor
       if (!transmit_model.at_multiframe_start()) begin
         bench_error($sformatf("multiframe %0d ended early: a start is due in cycle %0d at frame %0d row %0d cycle %0d",
                               transmit_model.multiframe, cycle, transmit_model.frame, transmit_model.row, transmit_model.cycle));
-        transmit_model.abandon();
+        transmit_model.cut_end();
       end
+      transmit_model.cut_start();
       invalid_limit = limits[0];
       current_start = cycle;
       current_period = good_period;
@@ -201,14 +194,14 @@ module gmp_tx_monitor
       void'(required.pop_front());
       void'(limits.pop_front());
     end else if (transmit_model.at_multiframe_start() && current_start >= 0 && cycle >= current_start + current_period) begin
-      // A complete multiframe whose next marker is late: the accumulator
-      // keeps the cycles valid until the late start
+      // A complete multiframe whose next marker is late: the valid cycles up
+      // to the late start carry the next multiframe from its beginning
       overrunning = 1'b1;
-      overruns++;
-      transmit_model.overrun();
-      return;
     end else if (transmit_model.at_multiframe_start()) begin
       bench_error($sformatf("multiframe started in cycle %0d, not %0d cycles after a marker", cycle, TX_LATENCY));
+    end
+    if (overrunning) begin
+      overruns++;
     end
     transmit_model.check_window(tx_data);
     transmit_windows++;
