@@ -1300,7 +1300,8 @@ package gmp_model_pkg;
     // A start, a bad period or a count at its end ends the multiframe before
     // its last window. The word in progress and the one looked up ahead of
     // it may have been taken from the store without being sent, so two
-    // missing words are not sure to count. The decisions of the cut frame
+    // missing words are not sure to count, and two more reads may have left
+    // the store by the cut for the drop checks. The decisions of the cut frame
     // and of the frame after it may have been made without being sent, so
     // those tributaries are judged again from their next decision.
     function void cut_end();
@@ -1317,6 +1318,9 @@ package gmp_model_pkg;
       for (int t = 0; t < TRIBUTARIES; t++) begin
         if (map.size[t] > 0) begin
           forgive[t] += 2;
+          if (store_known[t]) begin
+            unpublished[t] += 2;
+          end
           f = map.last_slot[t] % SLOTS_PER_SLICE;
           if (f == frame || f == (frame + 1) % FRAMES) begin
             unsure[t] = 1'b1;

@@ -4057,6 +4057,7 @@ module gmp_port_tb;
     gmp_map      grown;
     impairment_t freeze;
     impairment_t masked;
+    int          rewritten;
     logic [31:0] value;
     logic [1:0]  response;
     int          held_cm [4];
@@ -4098,24 +4099,30 @@ module gmp_port_tb;
     // freeze, with new corruption masks and corruption off, keep the held
     // pair in the JC and TX_JC (interface section 6.2)
     errors = error_count;
+    rewritten = 0;
+    for (int t = 3; t >= 0; t--) begin
+      if (held_cnd[t] != 0) begin
+        rewritten = t;
+      end
+    end
     masked = freeze;
     masked.cm_mask = 14'h1555;
     masked.crc_mask = 8'hA5;
-    write_setting(0, masked);
+    write_setting(rewritten, masked);
     tx_cycles(2 * marker_period);
     for (int round = 0; round < 2; round++) begin
-      register_read(ADDRESS_TX_JC, value, response);
-      if (response !== OKAY || int'(value[9:0]) != held_cm[0] || int'(value[20:10]) != held_cnd[0]) begin
-        bench_error($sformatf("held_cnd_freeze, program rewritten in the freeze: TX_JC[0] reads Cm %0d CnD %0d, the freeze holds Cm %0d CnD %0d",
-                              value[9:0], value[20:10], held_cm[0], held_cnd[0]));
+      register_read(ADDRESS_TX_JC + 13'(16 * rewritten), value, response);
+      if (response !== OKAY || int'(value[9:0]) != held_cm[rewritten] || int'(value[20:10]) != held_cnd[rewritten]) begin
+        bench_error($sformatf("held_cnd_freeze, program rewritten in the freeze: TX_JC[%0d] reads Cm %0d CnD %0d, the freeze holds Cm %0d CnD %0d",
+                              rewritten, value[9:0], value[20:10], held_cm[rewritten], held_cnd[rewritten]));
       end
-      if (transmit_model.sent_cm[0] != held_cm[0] || transmit_model.sent_cnd[0] != held_cnd[0]) begin
-        bench_error($sformatf("held_cnd_freeze, program rewritten in the freeze: tributary 0 sent Cm %0d CnD %0d in its JC, the freeze holds Cm %0d CnD %0d",
-                              transmit_model.sent_cm[0], transmit_model.sent_cnd[0], held_cm[0], held_cnd[0]));
+      if (transmit_model.sent_cm[rewritten] != held_cm[rewritten] || transmit_model.sent_cnd[rewritten] != held_cnd[rewritten]) begin
+        bench_error($sformatf("held_cnd_freeze, program rewritten in the freeze: tributary %0d sent Cm %0d CnD %0d in its JC, the freeze holds Cm %0d CnD %0d",
+                              rewritten, transmit_model.sent_cm[rewritten], transmit_model.sent_cnd[rewritten], held_cm[rewritten], held_cnd[rewritten]));
       end
       tx_cycles(marker_period);
     end
-    $display("BENCH held_cnd_freeze, program rewritten in the freeze: %0d errors in 4 checks", error_count - errors);
+    $display("BENCH held_cnd_freeze, program of tributary %0d rewritten in the freeze: %0d errors in 4 checks", rewritten, error_count - errors);
     errors = error_count;
 
     // A commit adds a slot to each frozen tributary
@@ -4193,6 +4200,10 @@ module gmp_port_tb;
            transmit_model.jc_log_time[4][transmit_model.jc_log_time[4].size() - 1] < written + cycles_ns(2 * FRAME_CYCLES)) begin
       tx_cycles(50);
     end
+    if (transmit_model.sent_cm[4] != 0 || transmit_model.sent_cnd[4] != 0) begin
+      bench_error($sformatf("held_cnd_freeze, freeze set in a map-change hold: tributary 4 sent Cm %0d CnD %0d in its JC during the hold: Cm 0 and CnD 0",
+                            transmit_model.sent_cm[4], transmit_model.sent_cnd[4]));
+    end
     freeze = '0;
     freeze.freeze = 1'b1;
     write_setting(4, freeze);
@@ -4237,7 +4248,7 @@ module gmp_port_tb;
     none = '0;
     write_setting(4, none);
     rebase_after[4] = $realtime + cycles_ns(3 * marker_period);
-    $display("BENCH held_cnd_freeze, freeze set in a map-change hold: %0d errors in 5 checks", error_count - errors);
+    $display("BENCH held_cnd_freeze, freeze set in a map-change hold: %0d errors in 6 checks", error_count - errors);
   endtask
 
   // Design review row 57: after a map change RX_JC shows Cm 0 for a tributary that
@@ -4448,6 +4459,26 @@ module gmp_port_tb;
     errors = error_count;
     checks = 0;
 
+    // The first commit must reach the transmit side before frame 19 of the
+    // multiframe that ends one multiframe before B, and the receive side
+    // only after its own start that follows, which needs a receive lead of
+    // about 2,400 cycles. A gap in rx_valid restores it after a case.
+    gap = receive_lead() + marker_period + BACK_TO_BACK_LEAD;
+    while (gap >= marker_period) begin
+      gap -= marker_period;
+    end
+    if (gap > 100 && gap < marker_period - 100) begin
+      receive_enable = 1'b0;
+      repeat (gap) begin
+        @(posedge clk_rx);
+      end
+      receive_enable = 1'b1;
+      receive_target = mapper.multiframe + 2;
+      while (mapper.multiframe < receive_target) begin
+        @(posedge clk_rx);
+      end
+    end
+
     // First commit: tributary 0 gains slot 1 of slice 1, its JC stays in
     // frame 1, and the other tributary gains a slot of its own frame
     first_change = new();
@@ -4616,11 +4647,10 @@ module gmp_port_tb;
     write_setting(0, offset);
     tx_cycles(marker_period);
 
-    // Walk of the second commit ending before B, then after B, then second
-    // COMMIT writes 10 cycles before B and 40 cycles after it. Each gap
-    // shortens the receive lead, so the cases run in this order.
-    back_to_back_case(2, 3 * SLOTS_PER_SLICE + 7, 220, SECOND_AT_ONCE, "back_to_back_commit, release 220 cycles before B, second at once");
+    // Walk of the second commit ending after B, then before B, then second
+    // COMMIT writes 10 cycles before B and 40 cycles after it
     back_to_back_case(1, 2 * SLOTS_PER_SLICE + 5, 40, SECOND_AT_ONCE, "back_to_back_commit, release 40 cycles before B, second at once");
+    back_to_back_case(2, 3 * SLOTS_PER_SLICE + 7, 220, SECOND_AT_ONCE, "back_to_back_commit, release 220 cycles before B, second at once");
     back_to_back_case(3, 9, 40, -10, "back_to_back_commit, second 10 cycles before B");
     back_to_back_case(4, SLOTS_PER_SLICE + 11, 40, 40, "back_to_back_commit, second 40 cycles after B");
     tx_cycles(marker_period);
@@ -5188,9 +5218,9 @@ module gmp_port_tb;
       "identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss": return 24.0;
       "identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs": return 16.0;
       "reset_loss":                               return 8.0;
-      "held_cnd_freeze":                          return 14.0;
+      "held_cnd_freeze":                          return 30.0;
       "rx_jc_map_change":                         return 70.0;
-      "back_to_back_commit":                      return 50.0;
+      "back_to_back_commit":                      return 70.0;
       "reset_startup":                            return 110.0;
       default:                                    return 24.0;
     endcase
