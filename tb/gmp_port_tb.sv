@@ -4314,8 +4314,12 @@ module gmp_port_tb;
     moved.owner[2 * SLOTS_PER_SLICE + 7] = -1;
     moved.owner[2 * SLOTS_PER_SLICE + 19] = 2;
     moved.derive();
+    // Reads come about 26 clk_tx cycles apart, so four starts spread
+    // over that period place them in other cycles around the row update
     rx_jc_move(moved, 0, "rx_jc_map_change, tributary 2 moved to slot 19");
-    rx_jc_move(changed, 3, "rx_jc_map_change, tributary 2 moved back to slot 7");
+    rx_jc_move(changed, 7, "rx_jc_map_change, tributary 2 moved back to slot 7");
+    rx_jc_move(moved, 13, "rx_jc_map_change, tributary 2 moved to slot 19 again");
+    rx_jc_move(changed, 20, "rx_jc_map_change, tributary 2 moved back to slot 7 again");
 
     // Restarts of design review row 64
     restart_resizes();
@@ -5219,7 +5223,7 @@ module gmp_port_tb;
       "identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs": return 16.0;
       "reset_loss":                               return 8.0;
       "held_cnd_freeze":                          return 30.0;
-      "rx_jc_map_change":                         return 70.0;
+      "rx_jc_map_change":                         return 80.0;
       "back_to_back_commit":                      return 70.0;
       "reset_startup":                            return 110.0;
       default:                                    return 24.0;
