@@ -181,8 +181,25 @@ module tx_map import gmp_pkg::*; (
     end
   end
 
+  // A COMMIT write accepted at the port just before a multiframe start is
+  // marked here some cycles after that start, so a let-go waits START_SETTLE
+  // cycles after each start before it looks at the marking.
+  localparam int START_SETTLE = 12;
+
+  logic [START_SETTLE-1:0] start_recent;
+  logic                    settling;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      start_recent <= '0;
+    end else begin
+      start_recent <= {start_recent[START_SETTLE-2:0], multiframe_boundary};
+    end
+  end
+
+  assign settling   = multiframe_boundary || (|start_recent);
   assign let_go_due = multiframe_boundary || release_early || let_go_waiting;
-  assign let_go_now = let_go_due && !marking && release_recent == '0;
+  assign let_go_now = let_go_due && !marking && release_recent == '0 && !settling;
   assign let_go     = let_go_now ? releasing : '0;
 
   always_ff @(posedge clock) begin
