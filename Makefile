@@ -120,9 +120,11 @@ SIGNOFF_FLAGS ?=
 
 # Release 1.3's layout rebuilt from its commit and checked to be layout run
 # 27, which the frozen check compares against, and release 2.0's layout and
-# views.
+# views. The bench then runs on release 1.3's RTL, where exactly the runs of
+# the faults that release 2.0 mends must fail.
 signoff: release-1.3-check views
 	status=0; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_SPEF=build/checks/final.spef || status=1; \
+	$(MAKE) --no-print-directory bench-release-1.3 || status=1; \
 	exit $$status

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 .PHONY: FORCE release-1.0-layout release-1.0-check release-1.0-pins signoff-1.0 release-1.3-layout release-1.3-check signoff-1.3 \
+        bench-release-1.3 \
         release-1.1-layout release-1.1-check signoff-1.1 release-1.2-layout release-1.2-check signoff-1.2
 
 FORCE:
@@ -175,3 +176,24 @@ release-1.3-check: $(RELEASE_1_3_FILES)
 # Release 1.3's own sign-off in its tree.
 signoff-1.3: $(RELEASE_1_3_SOURCE)/Makefile
 	$(RELEASE_1_3_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# ------------------------------------------------------------------------------
+# This bench on release 1.3's RTL
+# ------------------------------------------------------------------------------
+
+# The runs of the faults that release 2.0 mends must fail on release 1.3's
+# RTL, taken from its patched copy, and every other run must pass there.
+# The identity run fails on release 1.3's revision.
+BENCH_1_3_DIR    = build/bench_release_1_3
+BENCH_1_3_FAILS  = test=identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss \
+                   test=held_cnd_freeze test=rx_jc_map_change test=back_to_back_commit test=reset_startup
+
+bench-release-1.3: $(RELEASE_1_3_SOURCE)/Makefile
+	$(RELEASE_1_3_MAKE) eco-source
+	rm -rf $(BENCH_1_3_DIR) && mkdir -p $(BENCH_1_3_DIR)
+	git ls-files | tar -cf - -T - | tar -xf - -C $(BENCH_1_3_DIR)
+	rm -rf $(BENCH_1_3_DIR)/rtl && cp -r $(RELEASE_1_3_SOURCE)/build/eco/source/rtl $(BENCH_1_3_DIR)/rtl
+	cd $(BENCH_1_3_DIR) && signoff run signoff/gmp_port.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/bench \
+	    > bench.log 2>&1 || true
+	scripts/bench_outcome.sh $(BENCH_1_3_DIR)/build/bench/bench $(BENCH_1_3_DIR)/outcome.txt design.json \
+	    $(BENCH_1_3_FAILS)

@@ -247,6 +247,8 @@ check-own-faults: check-bench-faults
 	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*xor2_0 .untied)
 	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_1_3_wrong.expected \
 	    $(RELEASE_1_3_FLOW)/final.def $(RELEASE_1_3_FLOW)/final_slack.rpt,not layout run 27)
+	$(call expect_failure,bench_outcome,scripts/bench_outcome.sh $(BENCH_1_3_DIR)/build/bench/bench \
+	    $(CHECK_DIR)/faults/bench_outcome.txt design.json test=held_cnd_freeze,mismatches [1-9])
 	$(call expect_failure,floorplan_kept,mkdir -p $(CHECK_DIR)/faults/floorplan \
 	    && sed 's/^\(    - u_receive_side.rx_state0.u_macro .* . \)23436 /\123490 /' $(FLOW_DIR)/final.def \
 	    > $(CHECK_DIR)/faults/floorplan/moved.def \

@@ -1,13 +1,14 @@
 #!/bin/bash
 # ------------------------------------------------------------------------------
-# eco_bench_outcome.sh
+# bench_outcome.sh
 # Run outcomes of a bench check against the expected failures
 # ------------------------------------------------------------------------------
 
 # Arguments: the bench check's folder, the outcome file, the design
 # description that lists the runs, and the names of the runs that must fail.
 # Exits 0 only if exactly those runs fail. A run without a log or without a
-# verdict line counts as a mismatch.
+# verdict line counts as a mismatch. A run that an assertion of the RTL
+# stops counts as failed.
 bench_dir=$1
 outcome=$2
 design=$3
@@ -32,6 +33,9 @@ for run in $runs; do
     elif grep -q '^BENCH FAIL' "$log"; then
         result=fail
         errors=$(sed -n 's/^BENCH FAIL \([0-9]*\) errors.*/\1/p' "$log" | tail -1)
+    elif grep -q 'Assertion failed' "$log"; then
+        result=fail
+        errors=assertion
     else
         result=unknown
         errors=-
