@@ -393,6 +393,14 @@ enabled), saturated to 0 to 952, and the transmitted CnD is the held CnD.
 Offset and freeze act the same way in filter mode and in pass-through. The
 held values are 0 after a transmit reset.
 
+Decisions made while a map change holds the tributary (section 11) count here
+like any other, and each sends Cm 0 and CnD 0. With the offset and freeze off
+such a decision also sets the held Cm and CnD to 0, so a freeze enabled during
+the hold holds Cm 0 and CnD 0 and keeps the tributary in start-up (section 5).
+A decision that finds the offset or freeze enabled keeps the held Cm and CnD,
+so a tributary whose offset or freeze stays enabled through the hold sends the
+same pair after it. IMP_LOW and IMP_HIGH writes never change the held values.
+
 6.3 Distribution
 ----------------
 
@@ -791,9 +799,21 @@ Shadow write while pending               Allowed. The pending commit uses the ma
                                          COMMIT write.
 Commit after a commit completes          Accepted as soon as COMMIT bit 0 reads 0, although the
                                          transmit side may still hold the tributaries of the previous
-                                         commit until its next multiframe start. A tributary touched by
-                                         both commits stays held until the second release and then
-                                         restarts once.
+                                         commit. It lets them go 12 clk_tx cycles after its next
+                                         multiframe start. When a new commit has reached the transmit
+                                         side by then and has not yet marked its touched tributaries,
+                                         the let-go waits until the marking ends, at most 20 × SLICES +
+                                         16 clk_tx cycles (96) after the start, and then lets go only
+                                         the tributaries that the new commit does not touch. The
+                                         decisions of every tributary wait with it, so the decisions for
+                                         frame 1 are made later in frame 0 and no output of a tributary
+                                         that only the previous commit touches changes. A COMMIT write
+                                         accepted before that multiframe start reaches the transmit side
+                                         in time. A tributary touched by both commits stays held until
+                                         the second release and then restarts once. A new commit that
+                                         reaches the transmit side after the let-go finds the previous
+                                         commit's tributaries released and holds its own as any commit
+                                         does.
 Configuration reset and a pending commit The commit goes on and completes. The COMMIT bits keep their
                                          values through the reset.
 Data-side reset and a pending commit     The side that is reset takes the committed map again after its
@@ -808,7 +828,8 @@ Configuration reset during a write       The write is abandoned without a respon
 Map change and touched tributaries       Each side holds a touched tributary from shortly after the
                                          COMMIT write, within 200 cycles of its clock. The receive
                                          side holds it until the release, and the transmit side until
-                                         its first multiframe start after the release. While held, the
+                                         the let-go after its first multiframe start after the release
+                                         (Commit after a commit completes). While held, the
                                          receive side writes no words and counts no overflows for it,
                                          and the transmit side sends its data words as zero bytes and
                                          counts no underflows. Every decision made while a tributary is

@@ -149,11 +149,14 @@ whatever the tributary's size.
 The state memories are single-port, so they cannot take an access for every
 event. The receive state rows hold, for each tributary, the CRC-8, CRC-5 and
 overflow counts in one macro and the JC history (applied Cm and CnD, CRC
-status) in the other. The transmit state row of a tributary holds 62 of its
+status) in the other. The transmit state row of a tributary holds 63 of its
 64 bits: the integrator (12), the held Cm (10), the rate counter (8), the
-underflow count (16), the CnD sent (11) and the latest fill sample (5). The
-CnD sent doubles as the held CnD, because the two are equal while an offset or
-freeze is active. The Cm sent is kept in the distributor's registers, where it
+underflow count (16), the CnD sent (11), the latest fill sample (5) and a flag
+set by a decision of a map-change hold. The CnD field holds the CnD sent, and
+the held CnD while an offset or freeze is enabled, because the two are equal
+then. A decision of a map-change hold sends CnD 0 and keeps the field when an
+offset or freeze is enabled, and the flag makes TX_JC show the CnD 0 that it
+sent. The Cm sent is kept in the distributor's registers, where it
 is needed every round. The distributor takes it only at the third JC row of
 the frame that carries the JC, once the JC with its CRC-8 has been sent whole,
 and more than a frame after the decision has written the row. A read of TX_JC
@@ -1226,6 +1229,12 @@ the logic that each adds.
    * - Duty-cycle allowance in the constraints (section 17.5)
      - None
      - None
+   * - Held Cm and CnD over a map-change hold (section 17.7)
+     - Section 6.2
+     - 1 state-row bit, 3 flops
+   * - Let-go of back-to-back commits (section 17.7)
+     - Section 11
+     - 16 flops
 
 17.2 Start-up and received values
 ---------------------------------
@@ -1329,3 +1338,28 @@ the master, place and orientation of every macro and the VDD and VSS shapes
 of the new layout with those of release 1.3's rebuilt layout, and fails on
 any difference. It is seen to fail once on a layout with a state macro moved
 by 54 nm.
+
+17.7 Held values and back-to-back commits
+-----------------------------------------
+
+The held Cm and CnD are written and kept by the same decisions. A decision
+that finds the tributary's offset or freeze enabled keeps both, and any other
+decision writes the pair that it sends, which is Cm 0 and CnD 0 in a
+map-change hold. The held CnD is the CnD field of the state row, which only
+decisions write, so an IMP_HIGH write, which stores the whole program row,
+cannot change it. A spare bit of the state row marks a decision of the hold,
+so that TX_JC shows the CnD 0 that it sent while the field keeps the held
+CnD.
+
+tx_map lets the released tributaries of a commit go at the first multiframe
+start after the release. The let-go waits 12 clk_tx cycles after the start,
+which covers the crossing of a COMMIT write accepted just before it, and then
+while a later commit has reached the transmit side and its walk has not
+marked the tributaries that it touches. The walk holds those again from the
+armed set, so the let-go keeps them held and lets go the rest. cm_decision
+makes no decision request while a let-go waits, so the decisions for frame 1
+follow later in frame 0 and a tributary that only the earlier commit touches
+sends what it would have sent without the later one. A let-go is not made in
+the two cycles after a release, so that a commit accepted as soon as COMMIT
+bit 0 reads 0 is seen.
+
