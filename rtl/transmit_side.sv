@@ -63,7 +63,6 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
   logic [2:0] macro_b_4;
   logic [2:0] row_base_b_4;
   logic       round_start_6;
-  logic       block_parity_6;
   logic       overhead_8;
   logic [1:0] offset_8;
   logic       frame_start_8;
@@ -107,7 +106,6 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .macro_b_4          (macro_b_4),
     .row_base_b_4       (row_base_b_4),
     .round_start_6      (round_start_6),
-    .block_parity_6     (block_parity_6),
     .overhead_8         (overhead_8),
     .offset_8           (offset_8),
     .frame_start_8      (frame_start_8),
@@ -222,7 +220,6 @@ module transmit_side import gmp_pkg::*, tx_state_pkg::*; (
     .word_read_3             (word_read_3),
     .word_older_3            (word_older_3),
     .round_start_6           (round_start_6),
-    .block_parity_6          (block_parity_6),
     .write_pointer_gray_sync (write_pointer_gray_sync),
     .read_pointer_gray       (read_pointer_gray),
     .read_pointer_next       (read_pointer_next),

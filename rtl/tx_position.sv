@@ -39,7 +39,6 @@ module tx_position import gmp_pkg::*; (
 
   // Pointer publication stage
   output logic       round_start_6,
-  output logic       block_parity_6,
 
   // Rotation stage
   output logic       overhead_8,
@@ -230,7 +229,7 @@ module tx_position import gmp_pkg::*; (
   logic [1:0]    row_pipe    [TAIL:1];
   logic [4:0]    frame_pipe  [TAIL:1];
   logic [6:2]    round_pipe;
-  logic [6:2]    parity_pipe;
+  logic [3:2]    parity_pipe;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -258,9 +257,9 @@ module tx_position import gmp_pkg::*; (
       end
       round_pipe[2]  <= round_start_1;
       parity_pipe[2] <= block_parity_1;
+      parity_pipe[3] <= parity_pipe[2];
       for (int i = 3; i <= 6; i++) begin
-        round_pipe[i]  <= round_pipe[i-1];
-        parity_pipe[i] <= parity_pipe[i-1];
+        round_pipe[i] <= round_pipe[i-1];
       end
     end
   end
@@ -269,7 +268,6 @@ module tx_position import gmp_pkg::*; (
   assign block_parity_2 = parity_pipe[2];
   assign block_parity_3 = parity_pipe[3];
   assign round_start_6  = round_pipe[6];
-  assign block_parity_6 = parity_pipe[6];
 
   // Pipe index i holds the window of stage i + 1
   assign overhead_8    = overhead_pipe[7];

@@ -31,7 +31,6 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
 
   // Pointer publication stage
   input  logic                    round_start_6,
-  input  logic                    block_parity_6,
 
   // Pointers
   input  logic [POINTER_BITS-1:0] write_pointer_gray_sync [TRIBUTARIES],
@@ -302,6 +301,7 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
   logic [1:0]              published_tag;
   logic                    round_seen;
   logic [2:0]              tag_parity;
+  logic [6:4]              parity_check;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -321,10 +321,15 @@ module tx_read_pointer import gmp_pkg::*, tx_state_pkg::*; (
     if (round_start_2) begin
       tag_parity[move_tag] <= block_parity_2;
     end
+    if (reset) begin
+      parity_check <= '0;
+    end else begin
+      parity_check <= {parity_check[5:4], block_parity_3};
+    end
 
     // Tags follow the round starts down the pipe
     if (armed == ARMED_KEY && round_start_6) begin
-      assert (block_parity_6 == tag_parity[tag_pipe[6]])
+      assert (parity_check[6] == tag_parity[tag_pipe[6]])
         else $error("round tag %0d at the publication stage is not the tag of that round", tag_pipe[6]);
     end
 
