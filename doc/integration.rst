@@ -13,43 +13,38 @@ gmp_port Integration Notes
 gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
-outline is fixed at RTL freeze. In layout run 25, release 1.2, it holds
-120,114 placed cells and 25 SRAM macros in ASAP7, and its core is at 62.9%
+outline is fixed at RTL freeze. In layout run 30, release 2.0, it holds
+123,404 placed cells and 25 SRAM macros in ASAP7, and its core is at 63.9%
 utilization. Its ports, stream format and registers are specified in the
 gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
 Specification.
 
-Release 1.2 has the RTL of release 1.1 and adds 1,990 spare cells in 140
-groups, 206.7 µm² in all, which are counted in the placed cells above. They
-serve metal-only fixes once the base layers are fixed. Such a fix is made by
-the block's owners on the block database and reaches the chip as a new release
-of the views, and the chip does not connect spares itself. The spare gates
-have their inputs on their group's tie cells and their outputs open, so they
-and the tie cells draw leakage only. The spare flops are non-scan flops
-outside the 16 chains, with D tied low and the output open. A spare flop in
-the south region takes the clock of its region's logic, clk_rx, clk_tx or
-clk_cfg, and each store channel holds falling-edge flops on clk_rx and
-rising-edge flops on clk_tx. In shift mode they take clk_scan as the other
-registers do. The spare flops are therefore sinks of the clock trees, and
-their clock pins add a little power. Every spare's instance name begins with
-``spare_``. Their kinds and places are given in the gmp_port Specification,
-section 15.
+Layout run 30 holds 1,934 spare cells in 136 groups, 201.1 µm² in all, which
+are counted in the placed cells above. They serve metal-only fixes once the
+base layers are fixed. Such a fix is made by the block's owners on the block
+database and reaches the chip as a new release of the views, and the chip does
+not connect spares itself. The spare gates have their inputs on their group's
+tie cells and their outputs open, so they and the tie cells draw leakage only.
+The spare flops are non-scan flops outside the 16 chains, with D tied low and
+the output open. A spare flop in the south region takes the clock of its
+region's logic, clk_rx, clk_tx or clk_cfg, and each store channel holds
+falling-edge flops on clk_rx and rising-edge flops on clk_tx. In shift mode
+they take clk_scan as the other registers do. The spare flops are therefore
+sinks of the clock trees, and their clock pins add a little power. Every
+spare's instance name begins with ``spare_``. Their kinds and places are given
+in the gmp_port Specification, section 15.
 
-Release 2.0 is laid out again in the outline of release 1.3, with its pins,
-pin order, supply grid and macro places, so that it replaces release 1.3 at
-the top without change. Release 1.3 is a metal-only change of release 1.2.
-
-Release 1.2 keeps the outline, floorplan, grid, pins and pin order of
-releases 1.0 and 1.1. The pins of section 4 and the straps of section 7.1 are
-therefore those of layout runs 22 and 24, and the abstract of section 7.2,
-built from layout run 25, is the same file as that built from layout run 24.
-Placement, clock trees and routing are new in layout run 25, because the
-spares go in after global placement and each clock-tree leaf is bounded to 32
-sinks within 45 µm. Figures of clocks, port timing, hold and cell counts
-therefore come from layout run 25, from the sign-off command's timing of it
-and the block's own checks on it, and the views of section 8 are built from
-it, in the clean sign-off run of release 1.2, and so do the scan chains of
-section 6. Each table or sentence that gives a figure names its run.
+Release 2.0 keeps the outline, pins, pin order, supply grid and macro places
+of release 1.3, and with them the supply columns of its abstract, so that it
+replaces release 1.3 at the top without change. Placement with the spare
+cells, clock trees, scan chains and routing are new in layout run 30. Figures
+of clocks, port timing, hold, scan chains and cell counts therefore come from
+layout run 30, from the sign-off command's timing of it and from the block's
+own checks on it, and the views of section 8 are built from it. Each table or
+sentence that gives a figure names its run. The mean clock arrivals and the
+port-register spread of section 2.2 and the power and IR drop of section 7.3
+have not been measured on layout run 30, and those sections give the figures
+of layout run 25, release 1.2.
 
 2. Clocks
 =========
@@ -69,6 +64,12 @@ check from a rising launch into a falling capture takes 9 ps more, because
 both clock inputs of each clock-root mux carry the clock and switch together.
 Pessimism is removed for equal edges only (gmp_port Specification, section
 17.5).
+
+As the sign-off command timed layout run 30 at SS, the half-period paths from
+a falling-edge register into a macro have at least 23.1 ps of setup slack, on
+a write data register of store macro 17, and this is the least setup slack of
+the functional mode. The paths from a rising-edge register into a falling-edge
+register have at least 53.6 ps.
 
 clk_cfg is clk_tx divided by two inside the block and is not a port. It runs
 through a transmit reset alone and a configuration reset alone, and stops low
@@ -119,7 +120,7 @@ At SS it lies 10.4 ps from the mean, beyond the 10 ps that the port margins
 of the specification assume, and within the sign-off command's bar of
 35.5 ps.
 
-The block's own clock check times every tree of layout run 25 on the block's
+The block's own clock check times every tree of layout run 30 on the block's
 own extraction, in both modes at every corner. The next table gives each
 domain's skew and its insertion delay, which is the arrival at its latest
 sink. The specification's limits of 60 ps of skew and 380 ps of insertion
@@ -129,18 +130,16 @@ the trees was over its slew limit at any corner.
 ======== ===== ======== ======== ======== ============= ============= =============
 Clock    Mode  Skew, SS Skew, TT Skew, FF Insertion, SS Insertion, TT Insertion, FF
 ======== ===== ======== ======== ======== ============= ============= =============
-clk_tx   func  41.4 ps  36.9 ps  36.4 ps  360.4 ps      282.0 ps      241.5 ps
-clk_rx   func  27.5 ps  25.5 ps  27.7 ps  340.9 ps      265.0 ps      225.9 ps
-clk_cfg  func  11.1 ps  7.2 ps   5.9 ps   331.8 ps      255.0 ps      214.7 ps
-clk_scan shift 43.5 ps  42.1 ps  44.1 ps  323.3 ps      255.3 ps      219.9 ps
+clk_tx   func  40.3 ps  33.1 ps  29.7 ps  368.8 ps      287.5 ps      245.6 ps
+clk_rx   func  36.3 ps  31.8 ps  31.3 ps  365.6 ps      284.4 ps      241.7 ps
+clk_cfg  func  11.7 ps  10.2 ps  11.3 ps  346.0 ps      264.6 ps      222.1 ps
+clk_scan shift 36.9 ps  35.1 ps  45.2 ps  331.9 ps      260.9 ps      224.1 ps
 ======== ===== ======== ======== ======== ============= ============= =============
 
 The latest clk_tx, clk_rx and clk_scan sinks lie in the store band, at the
-read address registers of store macro 17 and the write registers of store
-macro 19. At SS the latest clk_cfg sink is a spare flop of the configuration
-logic. On layout run 24, before the leaves were bounded, the check gave skew
-of 42.2, 47.4, 9.1 and 53.5 ps and insertion of 357.2, 355.3, 328.8 and
-327.5 ps at SS for clk_tx, clk_rx, clk_cfg and clk_scan.
+read address registers of store macro 17 and the write data registers of
+store macro 19. The latest clk_cfg sink is a register of the committed slot
+map at every corner.
 
 2.3 Configuration phase
 -----------------------
@@ -182,9 +181,9 @@ synchronizer changes state while the chains shift.
 The signal pins stand on the die's edges, in lane order from south to north on
 the west and east edges. The next table gives each group with its edge,
 layers and the span of its pin centres along that edge, measured from the
-die's southwest corner, as placed in layout run 22. The pin map that
-``make views`` writes is the same, byte for byte, for layout runs 22, 24
-and 25.
+die's southwest corner, from the pin map of layout run 30. The pins are those
+of release 1.3, and the pin section of run 30's DEF is the same, line for
+line, as that of release 1.3's layout.
 
 =============================== ======= ====== ======= ===================
 Group                           Edge    Count  Layers  Span (µm)
@@ -237,14 +236,15 @@ The receive inputs and transmit outputs close with about 8 ps of hold margin
 when the block's port registers are within 10 ps of their mean. The inputs
 with a hold budget of 0 ps carry hold buffers inside the block.
 
-The worst output paths of layout run 25, as the sign-off command timed them in
-functional mode, are given next. All of them end at tx_data.
+The worst output paths of layout run 30, as the sign-off command timed them in
+functional mode, are given next. The worst setup paths end at tx_data and the
+worst hold paths at cfg_phase.
 
 ==================== ========== ========== ==========
 Check                SS         TT         FF
 ==================== ========== ========== ==========
-Output setup slack   65.1 ps    153.7 ps   196.4 ps
-Output hold slack    134.9 ps   81.9 ps    52.3 ps
+Output setup slack   67.2 ps    167.6 ps   216.8 ps
+Output hold slack    101.1 ps   62.2 ps    38.9 ps
 ==================== ========== ========== ==========
 
 6. Scan
@@ -265,33 +265,33 @@ The spare flops of section 1 are non-scan flops and lie in no chain. In shift
 mode they take clk_scan and only load their tied D input again, so a test
 program treats them as unscanned flops that hold a constant.
 
-The chains of layout run 25 are listed below, as the scan shift simulation of
-the block's own checks traced them in the clean sign-off run. A chain's output
-port is not always the one of its input's index.
+The chains of layout run 30 are listed below, as the scan shift simulation of
+the block's own checks traced them. A chain's output port is not always the
+one of its input's index.
 
 ======= ============ ============= ======= ================ ==========
 Chain   Input        Output        Flops   Lockup latches   Polarity
 ======= ============ ============= ======= ================ ==========
-0       scan_in[0]   scan_out[15]  1580    1                True
-1       scan_in[1]   scan_out[1]   1579    3                Inverted
-2       scan_in[2]   scan_out[6]   1579    3                Inverted
-3       scan_in[3]   scan_out[5]   1579    2                Inverted
-4       scan_in[4]   scan_out[3]   1579    3                Inverted
-5       scan_in[5]   scan_out[4]   1579    3                Inverted
-6       scan_in[6]   scan_out[10]  1579    3                Inverted
-7       scan_in[7]   scan_out[11]  1579    2                Inverted
-8       scan_in[8]   scan_out[12]  1579    2                Inverted
-9       scan_in[9]   scan_out[2]   1579    2                Inverted
-10      scan_in[10]  scan_out[13]  1580    2                True
-11      scan_in[11]  scan_out[0]   1579    2                Inverted
-12      scan_in[12]  scan_out[9]   1579    2                Inverted
-13      scan_in[13]  scan_out[14]  1579    3                Inverted
-14      scan_in[14]  scan_out[7]   1579    3                Inverted
-15      scan_in[15]  scan_out[8]   1579    3                Inverted
+0       scan_in[0]   scan_out[15]  1607    1                Inverted
+1       scan_in[1]   scan_out[1]   1606    3                True
+2       scan_in[2]   scan_out[6]   1606    2                True
+3       scan_in[3]   scan_out[5]   1606    3                True
+4       scan_in[4]   scan_out[3]   1606    3                True
+5       scan_in[5]   scan_out[4]   1606    3                True
+6       scan_in[6]   scan_out[10]  1606    3                True
+7       scan_in[7]   scan_out[11]  1606    2                True
+8       scan_in[8]   scan_out[12]  1606    2                True
+9       scan_in[9]   scan_out[2]   1606    2                True
+10      scan_in[10]  scan_out[13]  1607    2                Inverted
+11      scan_in[11]  scan_out[0]   1606    3                True
+12      scan_in[12]  scan_out[9]   1606    2                True
+13      scan_in[13]  scan_out[14]  1606    3                True
+14      scan_in[14]  scan_out[7]   1606    3                True
+15      scan_in[15]  scan_out[8]   1606    3                True
 ======= ============ ============= ======= ================ ==========
 
-The chains hold 25,266 scan flops and 39 lockup latches. A bit reaches its
-output 1,578 or 1,579 shift cycles after it enters, so a load takes 1,580
+The chains hold 25,698 scan flops and 40 lockup latches. A bit reaches its
+output 1,605 or 1,606 shift cycles after it enters, so a load takes 1,607
 cycles. The simulation shifted a random pattern through every chain of the
 routed netlist and saw each bit at its output at that count.
 
@@ -304,8 +304,8 @@ routed netlist and saw each bit at its output at that count.
 The block has one supply pair, VDD and VSS, with no power domains and no power
 switches. Its power pins are the M9 straps of its mesh, which run north-south
 over the whole height of the core. M8 and M9 carry only power inside the
-block. The next table gives the straps of layout run 25, from its LEF view.
-They are the same as those of layout runs 22 and 24.
+block. The next table gives the straps of layout run 30, from its LEF view.
+They are those of release 1.3.
 
 ======= ======== ======== ========= ============================ ==================
 Net     Straps   Width    Pitch     Centres, x (µm)              Extent, y (µm)
@@ -340,10 +340,9 @@ alongside another for more than 1.8 µm, so each 1.6 µm strap has a column
 1.0 µm apart, so their two columns join into one opening 6.2 µm wide.
 
 The next table gives the M9 openings of the abstract that ``make views``
-built from layout run 25, as the view script reported them. Each opening runs
-from y = 0 to 157.14 µm. The file is the same, byte for byte, as the abstract
-built from layout run 24, in which ``make check-abstract`` read the same
-openings.
+built from layout run 30, as the view script reported them. Each opening runs
+from y = 0 to 157.14 µm. ``make check-abstract`` read the same openings in
+that file.
 
 =========== ====== ====================== ====================== ========
 Pairs       Count  First opening, x       Last opening, x        Pitch
@@ -377,7 +376,7 @@ into the column of a supply pin, where M9 is open outside the columns, or
 where M1 to M8 leave part of the outline open. It takes the spacing from the
 kit's technology LEF for each strap's width and length, and it judges the
 supply pins only, because every signal pin lies under the blockage of M1 to
-M8. On the abstract built from layout runs 24 and 25 it found no overlap. On
+M8. On the abstract built from layout run 30 it found no overlap. On
 release 1.1's abstract, which blocked M9 over the whole outline, it found 60,
 one for each strap.
 
@@ -476,9 +475,8 @@ clk_scan is the only clock of the shift views, every arc is timed on it, and
 those four pins carry no arc. The chip must hold them at these values while
 the chains shift. After writing each view the build reads it back in the open
 timer and fails on a view that does not read, or whose library is not named
-after its file. In the views built from layout run 25 all six read back with
-796 ports, and each shift view holds 1,559 arcs, all timed on clk_scan, as in
-the views built from layout run 24.
+after its file. In the views built from layout run 30 all six read back with
+796 ports, and each shift view holds 1,559 arcs, all timed on clk_scan.
 
 8.2 Estimates in the timing views
 ---------------------------------
@@ -513,26 +511,26 @@ Without CHECK_EXTRACT=0 the layout is first extracted again into CHECK_SPEF.
 A layout database is turned into a DEF by ``make check-layout-def``.
 
 The next table gives the worst hold slack by launch and capture clock of
-layout run 25 at each corner, timed on the parasitics of the block's own
-extraction. No endpoint of any pair or macro was under 10 ps in either mode
-at any corner. Between clk_rx and the other two functional clocks there is no
-timed path.
+layout run 30 at each corner, timed on the parasitics of the block's own
+extraction. No endpoint was below 0 ps. One endpoint was under 10 ps, in shift
+mode at FF, where the path from tx_multiframe_start to the marker register of
+the transmit cadence held with 9.3 ps. Between clk_rx and the other two
+functional clocks there is no timed path.
 
 ========= ========= ====== ========== ========== ==========
 Launch    Capture   Mode   SS         TT         FF
 ========= ========= ====== ========== ========== ==========
-clk_tx    clk_tx    func   25.5 ps    18.0 ps    11.6 ps
-clk_rx    clk_rx    func   28.2 ps    19.9 ps    12.9 ps
-clk_cfg   clk_cfg   func   44.1 ps    25.0 ps    13.8 ps
-clk_tx    clk_cfg   func   48.9 ps    30.7 ps    19.2 ps
-clk_cfg   clk_tx    func   136.6 ps   87.3 ps    56.4 ps
-clk_scan  clk_scan  shift  25.5 ps    18.0 ps    11.6 ps
+clk_tx    clk_tx    func   29.9 ps    21.8 ps    11.2 ps
+clk_rx    clk_rx    func   22.0 ps    17.7 ps    10.2 ps
+clk_cfg   clk_cfg   func   38.8 ps    25.2 ps    15.7 ps
+clk_tx    clk_cfg   func   40.3 ps    27.8 ps    18.8 ps
+clk_cfg   clk_tx    func   122.2 ps   77.0 ps    45.5 ps
+clk_scan  clk_scan  shift  22.0 ps    17.7 ps    9.3 ps
 ========= ========= ====== ========== ========== ==========
 
 The data input pins of the 25 macros held with far more margin, at least
-354.8, 336.2 and 322.1 ps at SS, TT and FF in functional mode, because their
-registers launch on the falling edge. On layout run 24 the worst hold slack
-was 27.3, 16.5 and 10.5 ps at SS, TT and FF in both modes.
+325.0, 308.1 and 296.5 ps at SS, TT and FF in functional mode, because their
+registers launch on the falling edge.
 
 9.2 Hold-buffer share
 ---------------------
@@ -549,9 +547,9 @@ cell but the macros, tap, fill and decap cells.
 ``make check-hold-share`` measures the share on a routed layout, a DEF in
 CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
 HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
-its buffers otherwise. On layout run 25 it counted 4,823 hold buffers of
-393.1 µm² and no delay cell, against 18,030.2 µm² of standard cells, so the
-share is 2.18%. The standard-cell area includes the spare cells, and the spare
+its buffers otherwise. On layout run 30 it counted 6,127 hold buffers of
+478.4 µm² and no delay cell, against 18,435.8 µm² of standard cells, so the
+share is 2.60%. The standard-cell area includes the spare cells, and the spare
 buffers do not count as hold buffers, because they are named ``spare_``.
 
 10. Typical-only memory views
