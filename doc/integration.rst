@@ -13,13 +13,13 @@ gmp_port Integration Notes
 gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
-outline is fixed at RTL freeze. In layout run 30, release 2.0, it holds
-123,404 placed cells and 25 SRAM macros in ASAP7, and its core is at 63.9%
-utilization. Its ports, stream format and registers are specified in the
+outline is fixed at RTL freeze. In layout run 31, release 2.0, it holds
+123,411 placed cells and 25 SRAM macros in ASAP7. Layout run 30 had its core
+at 63.9% utilization. Its ports, stream format and registers are specified in the
 gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
 Specification.
 
-Layout run 30 holds 1,934 spare cells in 136 groups, 201.1 µm² in all, which
+Layout run 31 holds 1,962 spare cells in 138 groups, 203.9 µm² in all, which
 are counted in the placed cells above. They serve metal-only fixes once the
 base layers are fixed. Such a fix is made by the block's owners on the block
 database and reaches the chip as a new release of the views, and the chip does
@@ -37,14 +37,15 @@ in the gmp_port Specification, section 15.
 Release 2.0 keeps the outline, pins, pin order, supply grid and macro places
 of release 1.3, and with them the supply columns of its abstract, so that it
 replaces release 1.3 at the top without change. Placement with the spare
-cells, clock trees, scan chains and routing are new in layout run 30. Figures
-of clocks, port timing, hold, scan chains and cell counts therefore come from
-layout run 30, from the sign-off command's timing of it and from the block's
-own checks on it, and the views of section 8 are built from it. Each table or
-sentence that gives a figure names its run. The mean clock arrivals and the
-port-register spread of section 2.2 and the power and IR drop of section 7.3
-have not been measured on layout run 30, and those sections give the figures
-of layout run 25, release 1.2.
+cells, clock trees, scan chains and routing are new in layout run 31, which
+the clean sign-off run of release 2.0 built from the release's RTL. Figures of
+clocks, port timing, hold, scan chains, power, IR drop and cell counts
+therefore come from layout run 31, from the clean sign-off run of release 2.0
+and from the block's own checks on that layout, and the views of section 8
+are built from it. Each table or sentence that gives a figure names its
+run. The port-register spread of section 2.2, the clock trees, hold, scan
+chains, hold-buffer share and abstract check have not been measured on layout
+run 31 yet, and those sections give the figures of layout run 30 or 25.
 
 2. Clocks
 =========
@@ -65,11 +66,13 @@ both clock inputs of each clock-root mux carry the clock and switch together.
 Pessimism is removed for equal edges only (gmp_port Specification, section
 17.5).
 
-As the sign-off command timed layout run 30 at SS, the half-period paths from
-a falling-edge register into a macro have at least 23.1 ps of setup slack, on
-a write data register of store macro 17, and this is the least setup slack of
-the functional mode. The paths from a rising-edge register into a falling-edge
-register have at least 53.6 ps.
+As the clean sign-off run of release 2.0 timed layout run 31 at SS, the
+half-period paths from a falling-edge register into a macro have at least
+27.5 ps of setup slack, on a write data register of store macro 5. The paths
+from a rising-edge register into a falling-edge register have at least
+41.6 ps. The least setup slack of the functional mode, 18.5 ps, lies on a
+full-period path between two accumulator registers of the receive
+distributor.
 
 clk_cfg is clk_tx divided by two inside the block and is not a port. It runs
 through a transmit reset alone and a configuration reset alone, and stops low
@@ -88,17 +91,17 @@ built. The Liberty views carry the same clock paths inside their arcs, so a
 timer at the top needs nothing more.
 
 The next table gives the mean arrival from each clock pin at each corner on
-layout run 25. It is the mean of the register arrivals that the sign-off
-command's timer reported for that layout. clk_cfg is counted from the clk_tx
-pin, and clk_scan in shift mode.
+layout run 31. It is the mean of the register arrivals that the timer of the
+clean sign-off run of release 2.0 reported for that layout. clk_cfg is counted
+from the clk_tx pin, and clk_scan in shift mode.
 
 ========= ========= ========= =========
 Clock     SS        TT        FF
 ========= ========= ========= =========
-clk_rx    313.5 ps  242.2 ps  205.0 ps
-clk_tx    318.7 ps  247.0 ps  209.6 ps
-clk_cfg   320.7 ps  246.0 ps  206.6 ps
-clk_scan  281.4 ps  217.2 ps  183.7 ps
+clk_rx    285.1 ps  222.1 ps  189.3 ps
+clk_tx    292.1 ps  227.4 ps  193.8 ps
+clk_cfg   296.1 ps  224.7 ps  187.3 ps
+clk_scan  253.8 ps  197.1 ps  167.6 ps
 ========= ========= ========= =========
 
 The sign-off command's clock check measures the spread of the port registers
@@ -181,8 +184,8 @@ synchronizer changes state while the chains shift.
 The signal pins stand on the die's edges, in lane order from south to north on
 the west and east edges. The next table gives each group with its edge,
 layers and the span of its pin centres along that edge, measured from the
-die's southwest corner, from the pin map of layout run 30. The pins are those
-of release 1.3, and the pin section of run 30's DEF is the same, line for
+die's southwest corner, from the pin map of layout run 31. The pins are those
+of release 1.3, and the pin section of run 31's DEF is the same, line for
 line, as that of release 1.3's layout.
 
 =============================== ======= ====== ======= ===================
@@ -236,15 +239,15 @@ The receive inputs and transmit outputs close with about 8 ps of hold margin
 when the block's port registers are within 10 ps of their mean. The inputs
 with a hold budget of 0 ps carry hold buffers inside the block.
 
-The worst output paths of layout run 30, as the sign-off command timed them in
-functional mode, are given next. The worst setup paths end at tx_data and the
-worst hold paths at cfg_phase.
+The worst output paths of layout run 31, as the clean sign-off run of release
+2.0 timed them in functional mode, are given next. The worst setup and hold
+paths end at tx_data.
 
 ==================== ========== ========== ==========
 Check                SS         TT         FF
 ==================== ========== ========== ==========
-Output setup slack   67.2 ps    167.6 ps   216.8 ps
-Output hold slack    101.1 ps   62.2 ps    38.9 ps
+Output setup slack   74.5 ps    168.3 ps   213.0 ps
+Output hold slack    104.9 ps   63.1 ps    38.1 ps
 ==================== ========== ========== ==========
 
 6. Scan
@@ -304,7 +307,7 @@ routed netlist and saw each bit at its output at that count.
 The block has one supply pair, VDD and VSS, with no power domains and no power
 switches. Its power pins are the M9 straps of its mesh, which run north-south
 over the whole height of the core. M8 and M9 carry only power inside the
-block. The next table gives the straps of layout run 30, from its LEF view.
+block. The next table gives the straps of layout run 31, from its LEF view.
 They are those of release 1.3.
 
 ======= ======== ======== ========= ============================ ==================
@@ -340,7 +343,7 @@ alongside another for more than 1.8 µm, so each 1.6 µm strap has a column
 1.0 µm apart, so their two columns join into one opening 6.2 µm wide.
 
 The next table gives the M9 openings of the abstract that ``make views``
-built from layout run 30, as the view script reported them. Each opening runs
+built from layout run 31, as the view script reported them. Each opening runs
 from y = 0 to 157.14 µm. ``make check-abstract`` read the same openings in
 that file.
 
@@ -389,27 +392,27 @@ activity plus the specification's 2.0 mW for each store macro and the
 dual-clock context macro and 1.0 mW for each single-port state macro. The
 fakeram views have a typical power view only and are not the memories that
 the chip will use, so these additions make the figure conservative. The next
-table gives the figures of the clean sign-off run of layout run 25, for the
-window from 87,479.5 ns to 112,446 ns of the workload run. They include the
-leakage of the 1,990 spare cells and the clock pins of the 170 spare flops.
+table gives the figures of layout run 31 in the clean sign-off run of release
+2.0, for the window from 65,494.3 ns to 90,832.6 ns of the workload run. They
+include the leakage of the 1,962 spare cells and the clock pins of the 168
+spare flops.
 
 ============================================ ============================================
 Figure                                       Value
 ============================================ ============================================
-Power of the block                           293.0 mW
+Power of the block                           294.1 mW
 Macro power, all 25 macros                   224.2 mW
 Each store macro and the context macro       7.7 mW from Liberty + 2.0 mW = 9.7 mW
 Each state macro                             3.9 mW from Liberty + 1.0 mW = 4.9 mW
-Worst drop on VDD                            6.96 mV, 1.10%, at a store 5 wrapper cell
-Worst drop on VSS                            6.63 mV, 1.05%, at the clk_rx root buffer
+Worst drop on VDD                            8.38 mV, 1.33%, at a clk_rx tree buffer
+Worst drop on VSS                            7.35 mV, 1.17%, at the same buffer
 ============================================ ============================================
 
 The specification allows 2% of the 0.63 V supply, 12.6 mV, on each rail,
 measured from the block's M9 pins. The chip's drop up to those pins adds to
 this, so the chip must budget its own share separately. The worst drop on
-VDD lies near x = 99 µm, y = 104 µm, at the west side of store macro 5, and
-on VSS near x = 14 µm, y = 3 µm, at the root buffer of a clock tree beside
-the clock pins.
+both rails lies near x = 163.5 µm, y = 103.4 µm, at a leaf buffer of the
+clk_rx tree in the store channel east of store macro 10.
 
 8. Hand-off views
 =================
@@ -475,7 +478,7 @@ clk_scan is the only clock of the shift views, every arc is timed on it, and
 those four pins carry no arc. The chip must hold them at these values while
 the chains shift. After writing each view the build reads it back in the open
 timer and fails on a view that does not read, or whose library is not named
-after its file. In the views built from layout run 30 all six read back with
+after its file. In the views built from layout run 31 all six read back with
 796 ports, and each shift view holds 1,559 arcs, all timed on clk_scan.
 
 8.2 Estimates in the timing views
