@@ -14,9 +14,9 @@ gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
 outline is fixed at RTL freeze. In layout run 31, release 2.0, it holds
-123,411 placed cells and 25 SRAM macros in ASAP7. Layout run 30 had its core
-at 63.9% utilization. Its ports, stream format and registers are specified in the
-gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
+123,411 placed cells and 25 SRAM macros in ASAP7. Layout run 30 had its
+core at 63.9% utilization. Its ports, stream format and registers are
+specified in the gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
 Specification.
 
 Layout run 31 holds 1,962 spare cells in 138 groups, 203.9 µm² in all, which
@@ -43,9 +43,10 @@ clocks, port timing, hold, scan chains, power, IR drop and cell counts
 therefore come from layout run 31, from the clean sign-off run of release 2.0
 and from the block's own checks on that layout, and the views of section 8
 are built from it. Each table or sentence that gives a figure names its
-run. The port-register spread of section 2.2, the clock trees, hold, scan
-chains, hold-buffer share and abstract check have not been measured on layout
-run 31 yet, and those sections give the figures of layout run 30 or 25.
+run. The block's own checks have not been run on layout run 31, so the
+clock trees, utilization, scan chains, hold and hold-buffer check give the
+figures of layout run 30, and the port-register spread of section 2.2 gives
+those of layout run 25.
 
 2. Clocks
 =========
@@ -379,9 +380,10 @@ into the column of a supply pin, where M9 is open outside the columns, or
 where M1 to M8 leave part of the outline open. It takes the spacing from the
 kit's technology LEF for each strap's width and length, and it judges the
 supply pins only, because every signal pin lies under the blockage of M1 to
-M8. On the abstract built from layout run 30 it found no overlap. On
-release 1.1's abstract, which blocked M9 over the whole outline, it found 60,
-one for each strap.
+M8. On the abstract built from layout run 30, which is the same file byte
+for byte as that of layout run 31, it found no overlap. On release 1.1's
+abstract, which blocked M9 over the whole outline, it found 60, one for each
+strap.
 
 7.3 IR drop
 -----------
@@ -552,8 +554,10 @@ CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
 HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
 its buffers otherwise. On layout run 30 it counted 6,127 hold buffers of
 478.4 µm² and no delay cell, against 18,435.8 µm² of standard cells, so the
-share is 2.60%. The standard-cell area includes the spare cells, and the spare
-buffers do not count as hold buffers, because they are named ``spare_``.
+share is 2.60%. The flow's cell report of layout run 31 counts 5,974 hold
+buffers of 465.4 µm² against 18,417.0 µm², a share of 2.53%. The
+standard-cell area includes the spare cells, and the spare buffers do not
+count as hold buffers, because they are named ``spare_``.
 
 10. Typical-only memory views
 =============================
