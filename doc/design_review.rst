@@ -36,11 +36,18 @@ a reading of release 1.2's RTL against the gmp_port Interface, given the
 requirements and release 1.2 as it landed. Release 1.3 mends rows 54 and 55
 in metal and leaves rows 56 to 58 open. Rows 59 to 63 come from a review of
 the release 1.3 change (gmp_port Specification, section 16) given the
-requirements, the plan and release 1.2 as it landed. Release 1.3 adds four
-bench runs: alarm_pairs+side_reset_slverr+identity+reset_loss for its fixes,
-and held_cnd_freeze, rx_jc_map_change and back_to_back_commit, one for each
-fault left open, which fail and stand in signoff/pending. ``make
-eco-bench-base`` runs the new cases on release 1.2's RTL.
+requirements, the plan and release 1.2 as it landed. Release 2.0 mends rows
+56 to 58 and 64 in the base layers. Rows 65 to 70 come from a reading of
+release 1.3's RTL and constraints against the gmp_port Interface and
+Integration Notes, given the requirements and release 1.3 as it landed, and
+rows 71 to 74 from a review of the release 2.0 change (gmp_port
+Specification, section 17) given the requirements, the plan and release 1.3
+as it landed. Rows 75 to 77 were found while the change was built, and rows
+78 and 79 by its clean sign-off run. The bench
+runs that cover them are reset_startup, held_cnd_freeze, rx_jc_map_change and
+back_to_back_commit, each of which fails on release 1.3's RTL (``make
+bench-release-1.3``), where every other run passes but the identity run,
+which reads release 1.3's revision.
 
 .. list-table::
    :header-rows: 1
@@ -725,14 +732,16 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
        Section 6.2 of the gmp_port Interface holds the Cm and CnD of the last
        decision before the freeze.
      - Moderate
-     - None in release 1.3. A fix needs an 11-bit held CnD for each
-       tributary, 880 bits that the state rows do not have, so it waits for
-       a release that changes the base layers (gmp_port Specification,
-       section 16.7).
-     - Run held_cnd_freeze in the sign-off bench, listed in signoff/pending
-       with its error count
-     - Open in release 1.3 (clean sign-off run of commit 3a2ecaf: 4 errors on the RTL, failing on both
-       netlists from three of four starts; listed in signoff/pending)
+     - Closed in release 2.0. The held Cm and CnD are written and kept by the
+       same decisions: a decision that reads the offset or freeze enabled
+       keeps both, any other decision writes its own pair, which is 0 and 0
+       in a map-change hold. The held CnD stays in the state row, which only
+       decisions write, and a spare bit of that row makes TX_JC show CnD 0
+       after a decision of the hold (gmp_port Specification, section 17).
+     - Run held_cnd_freeze: the case above, a freeze set during the hold
+       (row 73) and the impairment program rewritten during a freeze (row
+       72)
+     - Passed (clean sign-off run of commit 0c8773f; 16 errors on release 1.3's RTL)
    * - 57
      - RX_JC[t] shows Cm 476, and a commit removes every slot of t. After
        COMMIT bit 0 reads 0, RX_JC[t] still reads 476 until the next receive
@@ -741,13 +750,16 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
        puts the Cm in force at 0 after a map change that touches the
        tributary.
      - Minor
-     - None in release 1.3. The fix needs an 80-to-1 select on clk_rx,
-       about 100 gates, too many for a change made of spare cells (gmp_port
-       Specification, section 16.7).
-     - Run rx_jc_map_change in the sign-off bench, listed in
-       signoff/pending with its error count
-     - Open in release 1.3 (clean sign-off run of commit 3a2ecaf: 99 errors, 96 of them of row 64;
-       failing on both netlists; listed in signoff/pending)
+     - Closed in release 2.0. The RX_JC read takes the history flag of the
+       row that it reads, in the cycle of the macro read, and shows Cm 0 and
+       CnD 0 while the flag is clear, so a tributary that a map change
+       touched reads 0 until its first JC under the new map (gmp_port
+       Specification, section 17).
+     - Run rx_jc_map_change, with a resized, a removed and a moved
+       tributary and RX_JC reads stepped across the first JC after the
+       switch (row 74)
+     - Passed (clean sign-off run of commit 0c8773f; 110 errors on release 1.3's RTL, with those of
+       rows 64 and 65)
    * - 58
      - A first commit touches t and is released 40 clk_tx cycles before the
        transmit multiframe start, and a second commit touching t follows
@@ -758,14 +770,16 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
        while the next multiframe is distributed with Cm 0. Section 11 of the
        gmp_port Interface keeps t held until the second release.
      - Minor
-     - None in release 1.3. The fix delays the release of other
-       tributaries and changes section 11 of the gmp_port Interface, so it
-       waits for a release that changes the base layers (gmp_port
-       Specification, section 16.7).
-     - Run back_to_back_commit in the sign-off bench, listed in
-       signoff/pending with its error count
-     - Open in release 1.3 (clean sign-off run of commit 3a2ecaf: 1 error on the RTL and both netlists;
-       listed in signoff/pending)
+     - Closed in release 2.0. A let-go waits 12 clk_tx cycles after each
+       multiframe start, and then while a later commit's walk has not marked
+       its tributaries, and lets go only what that walk leaves unmarked.
+       Decisions wait with it, so a tributary that only the first commit
+       touches keeps its outputs (gmp_port Interface, section 11).
+     - Run back_to_back_commit: the case above, the second COMMIT at
+       several offsets before and after the let-go start, and a tributary
+       touched only by the first commit (row 71)
+     - Passed (clean sign-off run of commit 0c8773f; on release 1.3's RTL the run fails and
+       stops at the read pointer check of row 67)
    * - 59
      - With the cases of rows 56 to 58 run only under a separate target,
        the sign-off bench, continuous integration and the release run all
@@ -872,9 +886,195 @@ eco-bench-base`` runs the new cases on release 1.2's RTL.
        empty the store at a restart and start the tributary again in
        start-up.
      - Moderate
-     - Open in release 1.3: the restart must clear the start-up flags with
-       the pointers, new logic on clk_tx in the base layers.
-     - Run rx_jc_map_change, whose 99 errors count the 96 of this fault
-       beside those of row 57; listed in signoff/pending
+     - Closed in release 2.0. In the cycle of a restart the registered fill
+       tests use the cleared read pointer, so no word start after a restart
+       judges the fill from before it.
+     - Run rx_jc_map_change: the case above, and 40 tributaries resized
+       ten times, each after one multiframe and a random part of one, with
+       TX_JC read throughout
+     - Passed (clean sign-off run of commit 0c8773f; failing on release 1.3's RTL as above)
+   * - 65
+     - clk_rx equals clk_tx, the marker period is 30,480 and tributary 3
+       owns slots 1 and 2 of slice 0 at an upstream Cm of 400 in filter
+       mode. rst_rx_n is low for 16 clk_tx periods from 4,572 valid cycles
+       before a receive multiframe start. The decisions use the received
+       values only after two changes of the receive multiframe count since
+       the reset, and start-up can end on a data word of a multiframe whose
+       Cm was decided before the restart, after which the decisions fall to
+       Cm 0. OVERFLOWS[3] reads 792. Section 5 of the gmp_port Interface
+       counts no overflow through such a start-up, and section 6.1 uses the
+       latest received values. At power-on start-up also ended one
+       multiframe late.
+     - Serious
+     - The first change of the count after a reset marks the received
+       values usable, and start-up ends only once the tributary's latest
+       decision used received values or an offset or freeze held it
+       (gmp_port Interface, sections 5 and 6.1).
+     - Run reset_startup (the case above and a receive reset from frame 8);
+       the power-on cases of runs held_cnd_freeze and rx_jc_map_change
+     - Passed (clean sign-off run of commit 0c8773f; 145 errors on release 1.3's RTL)
+   * - 66
+     - 27 one-slot tributaries run at a marker period of 30,480, then one
+       marker comes a cycle late. The position runs into a frame 0 of its
+       own and the late start begins frame 0 again a cycle later, which
+       takes a JC copy already cleared, so frame 0 sends zero JC bytes while
+       TX_JC shows the decision. A start that cuts a multiframe before frame
+       19 sends the JC staged for another frame, and the next multiframe is
+       not distributed by the Cm that its JC announced (gmp_port Interface,
+       sections 3.3, 3.5, 6.3 and 7).
+     - Serious
+     - Frame 0 repeats the latest frame 0 where a start finds its decisions
+       not made, a frame start that meets a running scan is kept and
+       scanned next, and the distributor takes a tributary's Cm once its JC
+       has been sent whole. Section 7 of the gmp_port Interface states what
+       the cycles after the 30,480th carry and which JC a start follows.
+     - Run back_to_back_commit: a marker one cycle late, a period of 41,234
+       and a restart after a bad period at another period, each judged by
+       section 7
+     - Passed (clean sign-off run of commit 0c8773f; failing on release 1.3's RTL)
+   * - 67
+     - A marker 11,658 cycles late (period 42,138). The read pointer
+       check in tx_read_pointer.sv compared the published pointer with the
+       pointer of the latest round start, which a round shorter than the
+       pipe had already replaced, and stopped the simulation. The
+       publication kept moves by round parity, so after a short round a
+       move could be published a round early.
+     - Moderate
+     - Moves are kept by round count modulo 3, and each round's tag travels
+       down the pipe with it. The check keeps the pointer of each round by
+       its tag, and a second check holds the tags to the position pipe.
+     - Run back_to_back_commit (period 42,138); the checks of the read
+       pointer in every run
+     - Passed (clean sign-off run of commit 0c8773f; the check stops release 1.3's RTL)
+   * - 68
+     - Every tributary is frozen at a Cm of 945 and the receive side held in
+       reset with clk_rx stopped, so every data word underflows. UNDERFLOWS
+       read back to back across its wrap gives 0x10000 after 0xFFFF, since
+       the read sums the stored and pending counts at 26 bits. Section 8.1
+       of the gmp_port Interface gives 16-bit counters that wrap.
+     - Minor
+     - The sum is formed in 16 bits.
+     - Run reset_startup (UNDERFLOWS[0] read across its wrap)
+     - Passed (clean sign-off run of commit 0c8773f; failing on release 1.3's RTL)
+   * - 69
+     - The constraints timed clk_tx and clk_rx at exactly 50%, while the
+       gmp_port Integration Notes allow a duty cycle of 45% to 55%, so the
+       half-period paths into the macros' falling-edge registers had no
+       check of it. Pessimism was removed between a rising launch and a
+       falling capture, and the clock-root mux's Liberty delay is about 8 ps
+       slow when both of its clock inputs switch together.
+     - Serious
+     - Paths between edges of opposite sense get 35.5 ps more setup
+       uncertainty, a rising launch into a falling capture 9 ps more, and
+       pessimism is removed for equal edges only, in both modes (gmp_port
+       Specification, section 17).
+     - Sign-off slack at every corner and mode
+     - Passed (clean sign-off run of commit 0c8773f)
+   * - 70
+     - The three resets released and asserted within picoseconds of each
+       other count as a power-on by the interface, but the OR of the raw
+       resets into the power-on synchronizer may then clear part of the
+       committed map, and clk_cfg runs during the first clk_tx cycles of
+       any overlap.
+     - Moderate
+     - The power-on reset is all three resets asserted together for at
+       least 11.35 ns, and rst_rx_n is not released before the other two
+       (gmp_port Interface, section 10). Documents only.
+     - None: the bench releases the three resets together, and no run
+       tries a shorter overlap or another release order
+     - Open (documented limit, no test)
+   * - 71
+     - With row 58's fix written as "let nothing go at a start that meets
+       an unmarked commit", a tributary that only the first commit touches
+       is released a multiframe late.
+     - Serious
+     - As row 58: the let-go waits only until the walk ends, and lets go
+       what it leaves unmarked.
+     - Run back_to_back_commit: a tributary touched only by the first
+       commit, released at the same start as without the second
+     - Passed (clean sign-off run of commit 0c8773f)
+   * - 72
+     - A held CnD kept in free bits of the impairment program row is lost
+       when an IMP_HIGH write stores the whole row, as during a freeze.
+     - Moderate
+     - The held CnD stays in the state row, which only decisions write.
+     - Run held_cnd_freeze: the program rewritten with new masks during a
+       freeze, the held pair unchanged in the JC and TX_JC
+     - Passed (clean sign-off run of commit 0c8773f)
+   * - 73
+     - With the held pair kept through every decision of a map-change hold,
+       a freeze set during the hold holds the pair of before the hold and
+       lets data flow, while section 6.2 of the gmp_port Interface holds the
+       pair of the last decision before the freeze, 0 and 0, which keeps the
+       tributary in start-up.
+     - Moderate
+     - As row 56: a hold decision with the offset and freeze off writes 0
+       and 0.
+     - Run held_cnd_freeze: freeze set during the hold, JC and TX_JC at 0
+       and 0 and the tributary in start-up afterwards
+     - Passed (clean sign-off run of commit 0c8773f)
+   * - 74
+     - A mask of removed or resized tributaries leaves RX_JC of a moved
+       tributary at its old Cm, and a mask cleared at a merge but applied
+       when the read data returns can show a mixed state.
+     - Minor
+     - As row 57: the flag of every touched tributary is taken in the cycle
+       of the row read.
+     - Run rx_jc_map_change: a tributary moved between slots and back, RX_JC
+       read back to back across its first JC from four starting offsets
+     - Passed (clean sign-off run of commit 0c8773f)
+   * - 75
+     - Found while the mend of row 66 was built. A start that follows the
+       row 3 window of a frame by fewer than 3 + s clk_tx cycles loses the
+       Cm load of lane s, so that tributary keeps its previous Cm for the
+       next multiframe although its JC was sent whole.
+     - Minor
+     - None. Section 7 of the gmp_port Interface states the limit; a fix
+       needs about 900 cells.
+     - The bench's section 7 model allows it
+     - Open (stated limit)
+   * - 76
+     - Found while the mend of row 66 was built. A decision whose frame a
+       start cuts off has already written its CnD and fill, and advanced
+       the integrator and rate counter, so TX_JC shows its CnD with the old
+       Cm until the next decision.
+     - Minor
+     - None. Section 7 of the gmp_port Interface states it.
+     - None
+     - Open (stated limit)
+   * - 77
+     - Found while the mend of row 58 was built. A COMMIT write accepted a
+       few cycles before the start at which the previous commit is let go
+       reached the transmit side after that start, so a tributary touched
+       by both was let go and held again about 80 cycles later.
+     - Moderate
+     - The let-go waits 12 clk_tx cycles after each start before it looks at
+       the marking.
+     - Run back_to_back_commit: second COMMIT 10 cycles before the start
+     - Passed (clean sign-off run of commit 0c8773f)
+   * - 78
+     - Found by gate-level simulation in the clean sign-off run of release
+       2.0. From random start 3, in run maps+map_change+late_commit,
+       tributary 2, which two back-to-back commits move from slot 1 to 18
+       and 22, sends Cm 898 with CnD 0 in start-up while its received Cm is
+       0, on both netlists and on the RTL from the same random initial
+       values. Release 1.3's RTL passes from the same start, so the fault
+       comes with one of the changes of release 2.0.
+     - Serious
+     - None yet. The cause was not found.
+     - Gate-level run maps+map_change+late_commit from random start 3,
+       listed in signoff/pending
+     - Open
+   * - 79
+     - Found by gate-level simulation in the clean sign-off run of release
+       2.0. From random start 2 no frozen tributary of run held_cnd_freeze
+       holds a nonzero CnD, so the run's own check that its case shows
+       something fails, on both netlists. The case depends on the start
+       state.
+     - Minor
+     - None yet. The run must set up a nonzero held CnD whatever the start
+       state.
+     - Gate-level run held_cnd_freeze from random start 2, listed in
+       signoff/pending
      - Open
 

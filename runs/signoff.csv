@@ -1,18 +1,18 @@
 name,figure,value
 gmp_port,bench_rx_gbps,451.27
 gmp_port,bench_tx_gbps,451.21
-gmp_port,bench_workload_from_ns,87479.5
-gmp_port,bench_workload_to_ns,112446
-gmp_port,cell_area_um2,18030.2
+gmp_port,bench_workload_from_ns,65494.3
+gmp_port,bench_workload_to_ns,90832.6
+gmp_port,cell_area_um2,18417
 gmp_port,core_area_um2,40716.7
 gmp_port,die_area_um2,42546.6
-gmp_port,excepted_endpoints,3274
+gmp_port,excepted_endpoints,3270
 gmp_port,exceptions,18
-gmp_port,hold_slack_ns,0.01161
+gmp_port,hold_slack_ns,0.013541
 gmp_port,max_delays_ns,0.709
 gmp_port,period_ns,0.7092
-gmp_port,power_mw,292.98
-gmp_port,setup_slack_ns,0.017659
-gmp_port,synth_cells,106103
-gmp_port,timed_endpoints,108382
-gmp_port,wire_length_um,834911
+gmp_port,power_mw,294.122
+gmp_port,setup_slack_ns,0.018505
+gmp_port,synth_cells,108296
+gmp_port,timed_endpoints,110092
+gmp_port,wire_length_um,871474
