@@ -8,9 +8,12 @@ Change of release 1.3
 =====================
 
 Release 1.3 is a metal-only change of release 1.2. Its sources are release
-1.2's, in ``rtl/``, ``model/`` and ``tb/``, with the patches kept here; its
-layout is release 1.2's routed layout with a netlist change on the spare
-cells. The files are listed in the table below.
+1.2's with the patches kept here, and its layout is release 1.2's routed
+layout with a netlist change on the spare cells. The patches apply to the
+sources of release 1.2, as they stand at the commit whose message says
+"Release 1.3" (eeeaa3e), where ``make eco-finish`` builds the change; the
+sources of this tree already hold them. The files are listed in the table
+below.
 
 =========================  ==================================================
 File                       Content
