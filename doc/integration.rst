@@ -14,8 +14,8 @@ gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
 outline is fixed at RTL freeze. In layout run 31, release 2.0, it holds
-123,411 placed cells and 25 SRAM macros in ASAP7. Layout run 30 had its
-core at 63.9% utilization. Its ports, stream format and registers are
+123,411 placed cells and 25 SRAM macros in ASAP7, and its core is at 63.8%
+utilization. Its ports, stream format and registers are
 specified in the gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
 Specification.
 
@@ -43,10 +43,7 @@ clocks, port timing, hold, scan chains, power, IR drop and cell counts
 therefore come from layout run 31, from the clean sign-off run of release 2.0
 and from the block's own checks on that layout, and the views of section 8
 are built from it. Each table or sentence that gives a figure names its
-run. The block's own checks have not been run on layout run 31, so the
-clock trees, utilization, scan chains, hold and hold-buffer check give the
-figures of layout run 30, and the port-register spread of section 2.2 gives
-those of layout run 25.
+run.
 
 2. Clocks
 =========
@@ -106,25 +103,25 @@ clk_scan  253.8 ps  197.1 ps  167.6 ps
 ========= ========= ========= =========
 
 The sign-off command's clock check measures the spread of the port registers
-from that mean. The next table gives the spread of layout run 25 in its clean
-sign-off run.
+from that mean. The next table gives the spread of layout run 31 in the clean
+sign-off run of release 2.0.
 
 ========= ============ ============
 Clock     SS           FF
 ========= ============ ============
-clk_rx    5.2 ps       2.6 ps
-clk_tx    10.4 ps      8.6 ps
-clk_cfg   2.7 ps       2.0 ps
-clk_scan  13.9 ps      15.9 ps
+clk_rx    6.6 ps       4.3 ps
+clk_tx    11.0 ps      9.8 ps
+clk_cfg   6.8 ps       4.9 ps
+clk_scan  15.0 ps      20.2 ps
 ========= ============ ============
 
-On layout run 25 the farthest clk_tx port register is a read address register
-of the transmit reader of slice 0 (``read_address[22]``) at SS, TT and FF.
-At SS it lies 10.4 ps from the mean, beyond the 10 ps that the port margins
+On layout run 31 the farthest clk_tx port register is a read data register
+of store macro 11 (``read_data_rising[33]``) at SS, TT and FF.
+At SS it lies 11.0 ps from the mean, beyond the 10 ps that the port margins
 of the specification assume, and within the sign-off command's bar of
 35.5 ps.
 
-The block's own clock check times every tree of layout run 30 on the block's
+The block's own clock check times every tree of layout run 31 on the block's
 own extraction, in both modes at every corner. The next table gives each
 domain's skew and its insertion delay, which is the arrival at its latest
 sink. The specification's limits of 60 ps of skew and 380 ps of insertion
@@ -134,16 +131,18 @@ the trees was over its slew limit at any corner.
 ======== ===== ======== ======== ======== ============= ============= =============
 Clock    Mode  Skew, SS Skew, TT Skew, FF Insertion, SS Insertion, TT Insertion, FF
 ======== ===== ======== ======== ======== ============= ============= =============
-clk_tx   func  40.3 ps  33.1 ps  29.7 ps  368.8 ps      287.5 ps      245.6 ps
-clk_rx   func  36.3 ps  31.8 ps  31.3 ps  365.6 ps      284.4 ps      241.7 ps
-clk_cfg  func  11.7 ps  10.2 ps  11.3 ps  346.0 ps      264.6 ps      222.1 ps
-clk_scan shift 36.9 ps  35.1 ps  45.2 ps  331.9 ps      260.9 ps      224.1 ps
+clk_tx   func  32.5 ps  28.9 ps  27.6 ps  325.5 ps      255.7 ps      219.6 ps
+clk_rx   func  31.2 ps  27.7 ps  27.7 ps  314.6 ps      248.0 ps      213.5 ps
+clk_cfg  func  16.1 ps  10.7 ps  9.0 ps   313.2 ps      237.6 ps      198.0 ps
+clk_scan shift 38.3 ps  34.6 ps  41.4 ps  288.0 ps      228.5 ps      197.7 ps
 ======== ===== ======== ======== ======== ============= ============= =============
 
-The latest clk_tx, clk_rx and clk_scan sinks lie in the store band, at the
-read address registers of store macro 17 and the write data registers of
-store macro 19. The latest clk_cfg sink is a register of the committed slot
-map at every corner.
+The latest clk_tx, clk_rx and clk_scan sinks lie in the store band. The
+latest clk_tx and clk_scan sink is the read enable register of store macro 1
+at every corner. The latest clk_rx sink is a write data register of store
+macro 17 at SS and a write byte enable register of store macro 19 at TT and
+FF. The latest clk_cfg sink is a register of the committed pass-through
+settings at every corner.
 
 2.3 Configuration phase
 -----------------------
@@ -269,14 +268,14 @@ The spare flops of section 1 are non-scan flops and lie in no chain. In shift
 mode they take clk_scan and only load their tied D input again, so a test
 program treats them as unscanned flops that hold a constant.
 
-The chains of layout run 30 are listed below, as the scan shift simulation of
+The chains of layout run 31 are listed below, as the scan shift simulation of
 the block's own checks traced them. A chain's output port is not always the
 one of its input's index.
 
 ======= ============ ============= ======= ================ ==========
 Chain   Input        Output        Flops   Lockup latches   Polarity
 ======= ============ ============= ======= ================ ==========
-0       scan_in[0]   scan_out[15]  1607    1                Inverted
+0       scan_in[0]   scan_out[15]  1606    1                True
 1       scan_in[1]   scan_out[1]   1606    3                True
 2       scan_in[2]   scan_out[6]   1606    2                True
 3       scan_in[3]   scan_out[5]   1606    3                True
@@ -285,8 +284,8 @@ Chain   Input        Output        Flops   Lockup latches   Polarity
 6       scan_in[6]   scan_out[10]  1606    3                True
 7       scan_in[7]   scan_out[11]  1606    2                True
 8       scan_in[8]   scan_out[12]  1606    2                True
-9       scan_in[9]   scan_out[2]   1606    2                True
-10      scan_in[10]  scan_out[13]  1607    2                Inverted
+9       scan_in[9]   scan_out[2]   1605    2                Inverted
+10      scan_in[10]  scan_out[13]  1606    2                True
 11      scan_in[11]  scan_out[0]   1606    3                True
 12      scan_in[12]  scan_out[9]   1606    2                True
 13      scan_in[13]  scan_out[14]  1606    3                True
@@ -294,8 +293,8 @@ Chain   Input        Output        Flops   Lockup latches   Polarity
 15      scan_in[15]  scan_out[8]   1606    3                True
 ======= ============ ============= ======= ================ ==========
 
-The chains hold 25,698 scan flops and 40 lockup latches. A bit reaches its
-output 1,605 or 1,606 shift cycles after it enters, so a load takes 1,607
+The chains hold 25,695 scan flops and 40 lockup latches. A bit reaches its
+output 1,604 or 1,605 shift cycles after it enters, so a load takes 1,606
 cycles. The simulation shifted a random pattern through every chain of the
 routed netlist and saw each bit at its output at that count.
 
@@ -380,8 +379,7 @@ into the column of a supply pin, where M9 is open outside the columns, or
 where M1 to M8 leave part of the outline open. It takes the spacing from the
 kit's technology LEF for each strap's width and length, and it judges the
 supply pins only, because every signal pin lies under the blockage of M1 to
-M8. On the abstract built from layout run 30, which is the same file byte
-for byte as that of layout run 31, it found no overlap. On release 1.1's
+M8. On the abstract built from layout run 31 it found no overlap. On release 1.1's
 abstract, which blocked M9 over the whole outline, it found 60, one for each
 strap.
 
@@ -516,25 +514,25 @@ Without CHECK_EXTRACT=0 the layout is first extracted again into CHECK_SPEF.
 A layout database is turned into a DEF by ``make check-layout-def``.
 
 The next table gives the worst hold slack by launch and capture clock of
-layout run 30 at each corner, timed on the parasitics of the block's own
-extraction. No endpoint was below 0 ps. One endpoint was under 10 ps, in shift
-mode at FF, where the path from tx_multiframe_start to the marker register of
-the transmit cadence held with 9.3 ps. Between clk_rx and the other two
-functional clocks there is no timed path.
+layout run 31 at each corner, timed on the parasitics of the block's own
+extraction. No endpoint was below 10 ps. The least slack, 13.5 ps at FF in
+both modes, lies on the path from a write byte enable register of store
+macro 5 to a lockup latch. Between clk_rx and the other two functional clocks
+there is no timed path.
 
 ========= ========= ====== ========== ========== ==========
 Launch    Capture   Mode   SS         TT         FF
 ========= ========= ====== ========== ========== ==========
-clk_tx    clk_tx    func   29.9 ps    21.8 ps    11.2 ps
-clk_rx    clk_rx    func   22.0 ps    17.7 ps    10.2 ps
-clk_cfg   clk_cfg   func   38.8 ps    25.2 ps    15.7 ps
-clk_tx    clk_cfg   func   40.3 ps    27.8 ps    18.8 ps
-clk_cfg   clk_tx    func   122.2 ps   77.0 ps    45.5 ps
-clk_scan  clk_scan  shift  22.0 ps    17.7 ps    9.3 ps
+clk_tx    clk_tx    func   30.7 ps    20.2 ps    14.3 ps
+clk_rx    clk_rx    func   30.8 ps    19.4 ps    13.5 ps
+clk_cfg   clk_cfg   func   41.2 ps    26.1 ps    14.3 ps
+clk_tx    clk_cfg   func   35.9 ps    24.1 ps    14.0 ps
+clk_cfg   clk_tx    func   120.4 ps   78.8 ps    49.2 ps
+clk_scan  clk_scan  shift  30.7 ps    19.4 ps    13.5 ps
 ========= ========= ====== ========== ========== ==========
 
 The data input pins of the 25 macros held with far more margin, at least
-325.0, 308.1 and 296.5 ps at SS, TT and FF in functional mode, because their
+325.5, 312.9 and 301.4 ps at SS, TT and FF in functional mode, because their
 registers launch on the falling edge.
 
 9.2 Hold-buffer share
@@ -552,10 +550,9 @@ cell but the macros, tap, fill and decap cells.
 ``make check-hold-share`` measures the share on a routed layout, a DEF in
 CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
 HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
-its buffers otherwise. On layout run 30 it counted 6,127 hold buffers of
-478.4 µm² and no delay cell, against 18,435.8 µm² of standard cells, so the
-share is 2.60%. The flow's cell report of layout run 31 counts 5,974 hold
-buffers of 465.4 µm² against 18,417.0 µm², a share of 2.53%. The
+its buffers otherwise. On layout run 31 it counted 5,974 hold buffers of
+465.4 µm² and no delay cell, against 18,417.0 µm² of standard cells, so the
+share is 2.53%, as the flow's cell report of that layout also counts. The
 standard-cell area includes the spare cells, and the spare buffers do not
 count as hold buffers, because they are named ``spare_``.
 
