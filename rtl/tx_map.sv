@@ -167,10 +167,13 @@ module tx_map import gmp_pkg::*; (
   // A let-go that meets a later commit whose walk has not yet marked its
   // tributaries waits until the walk ends. The later commit's touched
   // tributaries are held again by then, so the let-go keeps them, and the
-  // decisions wait with it. The flag is registered, so a commit counts from
-  // the cycle after it reaches this side. A commit accepted as soon as the
-  // release clears the pending bit arrives two cycles after the release, so
-  // no let-go is made in those two cycles.
+  // decisions wait with it. A later commit's touched tributaries also leave
+  // the pending let-go as soon as its walk ends, because its switch may come
+  // at the start that the let-go follows and clear the touched set first.
+  // The flag is registered, so a commit counts from the cycle after it
+  // reaches this side. A commit accepted as soon as the release clears the
+  // pending bit arrives two cycles after the release, so no let-go is made in
+  // those two cycles.
   always_ff @(posedge clock) begin
     if (reset) begin
       marking        <= 1'b0;
@@ -232,6 +235,8 @@ module tx_map import gmp_pkg::*; (
         restart_tributaries <= held;
       end else if (let_go_now) begin
         releasing <= '0;
+      end else if (armed) begin
+        releasing <= releasing & ~touched;
       end
     end
   end
