@@ -810,7 +810,8 @@ Commit after a commit completes          Accepted as soon as COMMIT bit 0 reads 
                                          that only the previous commit touches changes. A COMMIT write
                                          accepted before that multiframe start reaches the transmit side
                                          in time. A tributary touched by both commits stays held until
-                                         the second release and then restarts once. A new commit that
+                                         the second release, also when the new commit's switch comes at
+                                         that multiframe start, and then restarts once. A new commit that
                                          reaches the transmit side after the let-go finds the previous
                                          commit's tributaries released and holds its own as any commit
                                          does.

@@ -1361,7 +1361,12 @@ start after the release. The let-go waits 12 clk_tx cycles after the start,
 which covers the crossing of a COMMIT write accepted just before it, and then
 while a later commit has reached the transmit side and its walk has not
 marked the tributaries that it touches. The walk holds those again from the
-armed set, so the let-go keeps them held and lets go the rest. cm_decision
+armed set, so the let-go keeps them held and lets go the rest. Once a later
+commit's walk has ended, its touched tributaries also leave the set that
+waits for the let-go, because that commit's switch may come at the same
+start and clear the armed set before the let-go. A tributary touched by
+both commits thus stays held until the second release, which restarts it
+again and marks its received values stale. cm_decision
 makes no decision request while a let-go waits, so the decisions for frame 1
 follow later in frame 0 and a tributary that only the earlier commit touches
 sends what it would have sent without the later one. A let-go is not made in
