@@ -4638,6 +4638,189 @@ module gmp_port_tb;
     $display("BENCH %s: %0d errors in %0d checks", where, error_count - errors, checks);
   endtask
 
+  // Design review row 78: the first release comes early in the transmit
+  // multiframe that ends at B, so the second commit, written at once, ends
+  // its walk before the last-frame scan and switches at B, the start that
+  // the first let-go follows. Both commits move tributary 5 (filter mode),
+  // first from slot 13 to slot 8 of slice 1 and then to slot 1 of slice 2,
+  // which puts its JC in frame 1. It stays held until the second release
+  // and restarts there (interface section 11), so each decision until the
+  // receive side completes its first multiframe under the final map uses a
+  // received Cm of 0 and sends Cm 0 and CnD 0 in start-up (section 6.1). A
+  // tributary let go at B is not restarted at the second release and sends
+  // the received Cm of the intermediate map instead, which the receive side
+  // accepts before its second switch.
+  // The receive multiframe starts come EARLY_RELEASE_LAG cycles after the
+  // transmit ones. The first release then comes that far after the
+  // transmit start, and the JC in frame 1 of the multiframe after B leaves
+  // before the receive side completes its first multiframe under the final
+  // map.
+  localparam int EARLY_RELEASE_LAG = 4000;
+  localparam int EARLY_TRIBUTARY   = 5;
+
+  task automatic back_to_back_early_release(input string where);
+    gmp_map      first_change;
+    gmp_map      second_change;
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      release_cycle;
+    longint      write_cycle;
+    longint      next_start;
+    realtime     start_time;
+    realtime     switch_time;
+    realtime     moment;
+    int          receive_target;
+    int          transmit_target;
+    int          gap;
+    int          judged;
+    int          judged_late;
+    bit          touched [TRIBUTARIES];
+    int          errors;
+    int          checks;
+    errors = error_count;
+    checks = 0;
+
+    // Receive multiframes lag the transmit ones by EARLY_RELEASE_LAG cycles
+    gap = receive_lead() + EARLY_RELEASE_LAG;
+    while (gap >= marker_period) begin
+      gap -= marker_period;
+    end
+    if (gap > 100 && gap < marker_period - 100) begin
+      receive_enable = 1'b0;
+      repeat (gap) begin
+        @(posedge clk_rx);
+      end
+      receive_enable = 1'b1;
+    end
+
+    // First commit: slot 13 to slot 8 of slice 1, taken by the transmit
+    // side at start A and by the receive side EARLY_RELEASE_LAG cycles later
+    first_change = new();
+    first_change.copy(active_map);
+    first_change.owner[SLOTS_PER_SLICE + 13] = -1;
+    first_change.owner[SLOTS_PER_SLICE + 8] = EARLY_TRIBUTARY;
+    first_change.derive();
+    write_map(first_change);
+    until_receive_frame(2);
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 1;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      touched[t] = !active_map.same_slots(first_change, t);
+    end
+    mapper.schedule_map(first_change, receive_target);
+    transmit_model.schedule_map(first_change, transmit_target);
+    active_map.copy(first_change);
+    while (mapper.multiframe < receive_target) begin
+      @(posedge clk_rx);
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (touched[t]) begin
+        transmit_model.restart_by(t, $realtime + cycles_ns(500));
+        rebase_after[t] = $realtime + cycles_ns(marker_period);
+      end
+    end
+
+    // Second commit: on to slot 1 of slice 2, written as soon as COMMIT bit
+    // 0 reads 0
+    second_change = new();
+    second_change.copy(first_change);
+    second_change.owner[SLOTS_PER_SLICE + 8] = -1;
+    second_change.owner[2 * SLOTS_PER_SLICE + 1] = EARLY_TRIBUTARY;
+    second_change.derive();
+    write_map(second_change);
+    do begin
+      register_read(ADDRESS_COMMIT, value, response);
+    end while (value[0] !== 1'b0);
+    release_cycle = transmit_cycle;
+    next_start = last_marker_cycle + transmit.TX_LATENCY;
+    if (next_start <= release_cycle) begin
+      next_start += marker_period;
+    end
+    receive_target = mapper.multiframe + 1;
+    transmit_target = transmit_model.multiframe + 1;
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_count++;
+    write_cycle = transmit_cycle;
+    $display("BENCH %s: COMMIT read done in cycle %0d, %0d cycles after the transmit start and %0d before B; second COMMIT written in cycle %0d",
+             where, release_cycle, release_cycle - (next_start - marker_period), next_start - release_cycle, write_cycle);
+
+    // The walk must end well before frame 19, where the last-frame scan runs
+    if (next_start - write_cycle < FRAME_CYCLES + 2000) begin
+      bench_error($sformatf("bench: %s: second COMMIT written %0d cycles before B; the case needs it before frame 19 with a margin of 2,000 cycles",
+                            where, next_start - write_cycle));
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      touched[t] = !active_map.same_slots(second_change, t);
+    end
+    mapper.schedule_map(second_change, receive_target);
+    transmit_model.schedule_map(second_change, transmit_target);
+    active_map.copy(second_change);
+
+    // The receive side has accepted the JC of frame 8 under the
+    // intermediate map before its second switch
+    while (mapper.multiframe < receive_target - 1 || mapper.frame < 10) begin
+      @(posedge clk_rx);
+    end
+    register_read(ADDRESS_RX_JC + 13'(16 * EARLY_TRIBUTARY), value, response);
+    checks++;
+    if (mapper.multiframe >= receive_target) begin
+      bench_error($sformatf("bench: %s: RX_JC[%0d] read after the second receive switch", where, EARLY_TRIBUTARY));
+    end
+    if (response !== OKAY || int'(value[9:0]) != mapper.plan_cm[EARLY_TRIBUTARY]) begin
+      bench_error($sformatf("%s: RX_JC[%0d] reads Cm %0d in receive frame %0d under the intermediate map; its JC of frame 8 carried Cm %0d",
+                            where, EARLY_TRIBUTARY, value[9:0], mapper.frame, mapper.plan_cm[EARLY_TRIBUTARY]));
+    end
+
+    // Second receive switch, then the first multiframe under the final map
+    while (mapper.multiframe < receive_target) begin
+      @(posedge clk_rx);
+    end
+    switch_time = mapper.start_time[mapper.multiframe % HISTORY_DEPTH];
+    start_time = transmit_model.multiframe_time;
+    if (transmit_model.multiframe != transmit_target) begin
+      bench_error($sformatf("bench: %s: the receive side switched in transmit multiframe %0d, the case needs it after B (%0d) and before the next start",
+                            where, transmit_model.multiframe, transmit_target));
+    end
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      if (touched[t]) begin
+        transmit_model.restart_by(t, $realtime + cycles_ns(500));
+        rebase_after[t] = $realtime + cycles_ns(marker_period);
+      end
+    end
+    wait_commit(3.0);
+    while ($realtime < switch_time + cycles_ns(marker_period)) begin
+      tx_cycles(100);
+    end
+
+    // Every JC of the tributary from B until then carries Cm 0 and CnD 0
+    judged = 0;
+    judged_late = 0;
+    for (int k = 0; k < transmit_model.jc_log_time[EARLY_TRIBUTARY].size(); k++) begin
+      moment = transmit_model.jc_log_time[EARLY_TRIBUTARY][k];
+      if (moment < start_time || moment >= switch_time + cycles_ns(marker_period)) begin
+        continue;
+      end
+      judged++;
+      checks++;
+      if (moment >= switch_time + cycles_ns(2 * FRAME_CYCLES)) begin
+        judged_late++;
+      end
+      if (transmit_model.jc_log_cm[EARLY_TRIBUTARY][k] != 0 || transmit_model.jc_log_cnd[EARLY_TRIBUTARY][k] != 0) begin
+        bench_error($sformatf("%s: tributary %0d sent Cm %0d CnD %0d at %0.3f ns, before the receive side completed its first multiframe under the final map; restarted at the second release, it sends Cm 0 and CnD 0",
+                              where, EARLY_TRIBUTARY, transmit_model.jc_log_cm[EARLY_TRIBUTARY][k],
+                              transmit_model.jc_log_cnd[EARLY_TRIBUTARY][k], moment));
+      end
+    end
+    if (judged_late == 0) begin
+      bench_error($sformatf("bench: %s: no JC of tributary %0d decided after the second receive switch and sent before its first multiframe under the final map completed",
+                            where, EARLY_TRIBUTARY));
+    end
+    $display("BENCH %s: %0d errors in %0d checks, %0d JCs judged, %0d of them decided after the second receive switch",
+             where, error_count - errors, checks, judged, judged_late);
+  endtask
+
   task automatic back_to_back_commit();
     gmp_map      map;
     impairment_t offset;
@@ -4652,11 +4835,13 @@ module gmp_port_tb;
     tx_cycles(marker_period);
 
     // Walk of the second commit ending after B, then before B, then second
-    // COMMIT writes 10 cycles before B and 40 cycles after it
+    // COMMIT writes 10 cycles before B and 40 cycles after it, then a walk
+    // that ends before the last-frame scan
     back_to_back_case(1, 2 * SLOTS_PER_SLICE + 5, 40, SECOND_AT_ONCE, "back_to_back_commit, release 40 cycles before B, second at once");
     back_to_back_case(2, 3 * SLOTS_PER_SLICE + 7, 220, SECOND_AT_ONCE, "back_to_back_commit, release 220 cycles before B, second at once");
     back_to_back_case(3, 9, 40, -10, "back_to_back_commit, second 10 cycles before B");
     back_to_back_case(4, SLOTS_PER_SLICE + 11, 40, 40, "back_to_back_commit, second 40 cycles after B");
+    back_to_back_early_release("back_to_back_commit, release early in the multiframe, same tributary moved twice");
     tx_cycles(marker_period);
 
     // Marker period changes on 27 one-slot tributaries
