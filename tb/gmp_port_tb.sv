@@ -4052,6 +4052,15 @@ module gmp_port_tb;
   // Design review row 56: a frozen tributary in filter mode, touched by a commit that
   // adds a slot, must send the Cm and CnD held before the freeze once its
   // hold ends (interface section 6.2)
+  // Design review row 79: with equal clocks the fill rests where start-up
+  // leaves it, and the control value then often lies 0 to 3 above a
+  // multiple of 64, which gives CnD 0 on one slot. A receive gap of five
+  // rounds takes two to five words from every store, so the error and the
+  // control value move while the filter recovers, and each tributary is
+  // frozen just after a JC with a nonzero CnD.
+  localparam int HELD_CND_GAP         = 160;
+  localparam int HELD_CND_MULTIFRAMES = 4;
+
   task automatic held_cnd_freeze();
     gmp_map      map;
     gmp_map      grown;
@@ -4062,6 +4071,13 @@ module gmp_port_tb;
     logic [1:0]  response;
     int          held_cm [4];
     int          held_cnd [4];
+    int          sent_cm [4];
+    int          sent_cnd [4];
+    int          logged [4];
+    int          last;
+    bit          frozen [4];
+    int          frozen_count;
+    longint      limit;
     int          errors;
     int          checks;
     realtime     since;
@@ -4076,18 +4092,52 @@ module gmp_port_tb;
     $display("BENCH held_cnd_freeze, power-on: %0d errors in the use of the first receive multiframe", error_count - errors);
     errors = error_count;
 
-    // Freeze on tributaries 0 to 3, then the held values as TX_JC shows them
+    // Receive gap, so the fill leaves its resting value
+    receive_enable = 1'b0;
+    repeat (HELD_CND_GAP) begin
+      @(posedge clk_rx);
+    end
+    receive_enable = 1'b1;
+
+    // Freeze on tributaries 0 to 3, each just after a JC with a nonzero CnD,
+    // or after its first JC past the limit
     freeze = '0;
     freeze.freeze = 1'b1;
     for (int t = 0; t < 4; t++) begin
-      write_setting(t, freeze);
+      logged[t] = transmit_model.jc_log_time[t].size();
+      frozen[t] = 1'b0;
     end
+    frozen_count = 0;
+    limit = transmit_cycle + cycles_of(HELD_CND_MULTIFRAMES);
+    while (frozen_count < 4) begin
+      tx_cycles(50);
+      for (int t = 0; t < 4; t++) begin
+        if (frozen[t] || transmit_model.jc_log_time[t].size() == logged[t]) begin
+          continue;
+        end
+        last = transmit_model.jc_log_time[t].size() - 1;
+        logged[t] = last + 1;
+        if (transmit_model.jc_log_cnd[t][last] != 0 || transmit_cycle > limit) begin
+          write_setting(t, freeze);
+          frozen[t] = 1'b1;
+          frozen_count++;
+          sent_cm[t] = transmit_model.jc_log_cm[t][last];
+          sent_cnd[t] = transmit_model.jc_log_cnd[t][last];
+        end
+      end
+    end
+
+    // The held values as TX_JC shows them, those of the JC just before the freeze
     tx_cycles(2 * marker_period);
     for (int t = 0; t < 4; t++) begin
       register_read(ADDRESS_TX_JC + 13'(16 * t), value, response);
       held_cm[t] = int'(value[9:0]);
       held_cnd[t] = int'(value[20:10]);
-      $display("BENCH held_cnd_freeze: tributary %0d frozen at Cm %0d CnD %0d", t, held_cm[t], held_cnd[t]);
+      $display("BENCH held_cnd_freeze: tributary %0d frozen at Cm %0d CnD %0d fill %0d", t, held_cm[t], held_cnd[t], value[25:21]);
+      if (response !== OKAY || held_cm[t] != sent_cm[t] || held_cnd[t] != sent_cnd[t]) begin
+        bench_error($sformatf("held_cnd_freeze: TX_JC[%0d] reads Cm %0d CnD %0d in the freeze; it holds the last decision before it, sent in the JC just before the freeze with Cm %0d CnD %0d",
+                              t, held_cm[t], held_cnd[t], sent_cm[t], sent_cnd[t]));
+      end
     end
 
     // A held CnD of 0 cannot show a CnD lost in the hold
