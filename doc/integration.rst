@@ -13,13 +13,13 @@ gmp_port Integration Notes
 gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
-outline is fixed at RTL freeze. In layout run 31, release 2.0, it holds
-123,411 placed cells and 25 SRAM macros in ASAP7, and its core is at 63.8%
+outline is fixed at RTL freeze. In layout run 32, release 2.0, it holds
+123,806 placed cells and 25 SRAM macros in ASAP7, and its core is at 63.9%
 utilization. Its ports, stream format and registers are
 specified in the gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
 Specification.
 
-Layout run 31 holds 1,962 spare cells in 138 groups, 203.9 µm² in all, which
+Layout run 32 holds 1,962 spare cells in 138 groups, 203.9 µm² in all, which
 are counted in the placed cells above. They serve metal-only fixes once the
 base layers are fixed. Such a fix is made by the block's owners on the block
 database and reaches the chip as a new release of the views, and the chip does
@@ -37,12 +37,12 @@ in the gmp_port Specification, section 15.
 Release 2.0 keeps the outline, pins, pin order, supply grid and macro places
 of release 1.3, and with them the supply columns of its abstract, so that it
 replaces release 1.3 at the top without change. Placement with the spare
-cells, clock trees, scan chains and routing are new in layout run 31, which
-the clean sign-off run of release 2.0 built from the release's RTL. Figures of
-clocks, port timing, hold, scan chains, power, IR drop and cell counts
-therefore come from layout run 31, from the clean sign-off run of release 2.0
-and from the block's own checks on that layout, and the views of section 8
-are built from it. Each table or sentence that gives a figure names its
+cells, clock trees, scan chains and routing are new in layout run 32, which
+the clean sign-off run of commit 7c23bfe built from the release's RTL. Figures
+of clocks, port timing, hold, scan chains, power, IR drop and cell counts
+therefore come from layout run 32, from the sign-off command's runs on it and
+from the block's own checks on that layout, and the views of section 8 are
+built from it. Each table or sentence that gives a figure names its
 run.
 
 2. Clocks
@@ -64,13 +64,11 @@ both clock inputs of each clock-root mux carry the clock and switch together.
 Pessimism is removed for equal edges only (gmp_port Specification, section
 17.5).
 
-As the clean sign-off run of release 2.0 timed layout run 31 at SS, the
-half-period paths from a falling-edge register into a macro have at least
-27.5 ps of setup slack, on a write data register of store macro 5. The paths
-from a rising-edge register into a falling-edge register have at least
-41.6 ps. The least setup slack of the functional mode, 18.5 ps, lies on a
-full-period path between two accumulator registers of the receive
-distributor.
+As the sign-off command timed layout run 32 at SS, the half-period paths
+from a falling-edge register into a macro have at least 25.6 ps of setup
+slack, on a write data register of store macro 10. This path also has the
+least setup slack of the functional mode. The paths from a rising-edge
+register into a falling-edge register have at least 47.7 ps.
 
 clk_cfg is clk_tx divided by two inside the block and is not a port. It runs
 through a transmit reset alone and a configuration reset alone, and stops low
@@ -89,37 +87,36 @@ built. The Liberty views carry the same clock paths inside their arcs, so a
 timer at the top needs nothing more.
 
 The next table gives the mean arrival from each clock pin at each corner on
-layout run 31. It is the mean of the register arrivals that the timer of the
-clean sign-off run of release 2.0 reported for that layout. clk_cfg is counted
+layout run 32. It is the mean of the register arrivals that the sign-off
+command's timer reported for that layout. clk_cfg is counted
 from the clk_tx pin, and clk_scan in shift mode.
 
 ========= ========= ========= =========
 Clock     SS        TT        FF
 ========= ========= ========= =========
-clk_rx    285.1 ps  222.1 ps  189.3 ps
-clk_tx    292.1 ps  227.4 ps  193.8 ps
-clk_cfg   296.1 ps  224.7 ps  187.3 ps
-clk_scan  253.8 ps  197.1 ps  167.6 ps
+clk_rx    328.6 ps  253.4 ps  214.1 ps
+clk_tx    330.1 ps  255.7 ps  216.9 ps
+clk_cfg   326.5 ps  250.8 ps  211.2 ps
+clk_scan  296.0 ps  228.1 ps  192.6 ps
 ========= ========= ========= =========
 
 The sign-off command's clock check measures the spread of the port registers
-from that mean. The next table gives the spread of layout run 31 in the clean
-sign-off run of release 2.0.
+from that mean. The next table gives the spread of layout run 32 in that
+check.
 
 ========= ============ ============
 Clock     SS           FF
 ========= ============ ============
-clk_rx    6.6 ps       4.3 ps
-clk_tx    11.0 ps      9.8 ps
-clk_cfg   6.8 ps       4.9 ps
-clk_scan  15.0 ps      20.2 ps
+clk_rx    7.9 ps       6.8 ps
+clk_tx    6.5 ps       6.0 ps
+clk_cfg   3.4 ps       3.6 ps
+clk_scan  14.5 ps      9.9 ps
 ========= ============ ============
 
-On layout run 31 the farthest clk_tx port register is a read data register
-of store macro 11 (``read_data_rising[33]``) at SS, TT and FF.
-At SS it lies 11.0 ps from the mean, beyond the 10 ps that the port margins
-of the specification assume, and within the sign-off command's bar of
-35.5 ps.
+On layout run 32 the farthest clk_tx port register is an output data
+register of transmit lane 0 (``lane_data[6]``) at SS, TT and FF. At SS it
+lies 6.5 ps from the mean, within the 10 ps that the port margins of the
+specification assume and the sign-off command's bar of 35.5 ps.
 
 The block's own clock check times every tree of layout run 31 on the block's
 own extraction, in both modes at every corner. The next table gives each
@@ -184,8 +181,8 @@ synchronizer changes state while the chains shift.
 The signal pins stand on the die's edges, in lane order from south to north on
 the west and east edges. The next table gives each group with its edge,
 layers and the span of its pin centres along that edge, measured from the
-die's southwest corner, from the pin map of layout run 31. The pins are those
-of release 1.3, and the pin section of run 31's DEF is the same, line for
+die's southwest corner, from the pin map of layout run 32. The pins are those
+of release 1.3, and the pin section of run 32's DEF is the same, line for
 line, as that of release 1.3's layout.
 
 =============================== ======= ====== ======= ===================
@@ -239,15 +236,15 @@ The receive inputs and transmit outputs close with about 8 ps of hold margin
 when the block's port registers are within 10 ps of their mean. The inputs
 with a hold budget of 0 ps carry hold buffers inside the block.
 
-The worst output paths of layout run 31, as the clean sign-off run of release
-2.0 timed them in functional mode, are given next. The worst setup and hold
-paths end at tx_data.
+The worst output paths of layout run 32, as the sign-off command timed them
+in functional mode, are given next. The worst setup paths end at tx_data. The
+worst hold paths end at cfg_phase at SS and TT and at tx_data at FF.
 
 ==================== ========== ========== ==========
 Check                SS         TT         FF
 ==================== ========== ========== ==========
-Output setup slack   74.5 ps    168.3 ps   213.0 ps
-Output hold slack    104.9 ps   63.1 ps    38.1 ps
+Output setup slack   80.9 ps    168.2 ps   215.4 ps
+Output hold slack    98.4 ps    62.1 ps    40.1 ps
 ==================== ========== ========== ==========
 
 6. Scan
@@ -307,7 +304,7 @@ routed netlist and saw each bit at its output at that count.
 The block has one supply pair, VDD and VSS, with no power domains and no power
 switches. Its power pins are the M9 straps of its mesh, which run north-south
 over the whole height of the core. M8 and M9 carry only power inside the
-block. The next table gives the straps of layout run 31, from its LEF view.
+block. The next table gives the straps of layout run 32, from its LEF view.
 They are those of release 1.3.
 
 ======= ======== ======== ========= ============================ ==================
@@ -343,7 +340,7 @@ alongside another for more than 1.8 µm, so each 1.6 µm strap has a column
 1.0 µm apart, so their two columns join into one opening 6.2 µm wide.
 
 The next table gives the M9 openings of the abstract that ``make views``
-built from layout run 31, as the view script reported them. Each opening runs
+built from layout run 32, as the view script reported them. Each opening runs
 from y = 0 to 157.14 µm. ``make check-abstract`` read the same openings in
 that file.
 
@@ -478,7 +475,7 @@ clk_scan is the only clock of the shift views, every arc is timed on it, and
 those four pins carry no arc. The chip must hold them at these values while
 the chains shift. After writing each view the build reads it back in the open
 timer and fails on a view that does not read, or whose library is not named
-after its file. In the views built from layout run 31 all six read back with
+after its file. In the views built from layout run 32 all six read back with
 796 ports, and each shift view holds 1,559 arcs, all timed on clk_scan.
 
 8.2 Estimates in the timing views

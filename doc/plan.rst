@@ -955,10 +955,10 @@ four in five placed cells, so that a fix gets the delays that its neighbours
 were timed with and the SLVT share does not grow. The smallest drives
 (``*xp*``) are left out, because the flow bars them for routability. The next
 table gives a group's cells and their count in the layout of release 1.2
-(layout run 25) and in that of release 2.0 (layout run 31).
+(layout run 25) and in that of release 2.0 (layout run 32).
 
 =================== ================== ===================== ============ ============
-Kind                Cell               Per group             Run 25       Run 31
+Kind                Cell               Per group             Run 25       Run 32
 =================== ================== ===================== ============ ============
 Inverter            INVx1              2                     280          276
 Buffer              BUFx2              2                     280          276
@@ -1007,13 +1007,13 @@ failed to route. Every square of the grid that this logic fills to a fifth or
 more gets a group at its centre as well. In the placement of release 1.2 the
 logic lies in 13 squares between x = 104.0 and 182.4 µm, east of the
 configuration logic, and these take 13 groups, so the pitch there is about
-11 µm. In the placement of release 2.0 (layout run 31) the logic lies in 13
-squares between x = 151.1 and 213.7 µm, which take 13 groups in the same way.
+11 µm. In the placement of release 2.0 (layout run 32) the logic lies in 13
+squares between x = 88.4 and 182.4 µm, which take 13 groups in the same way.
 A fix in that logic is likely to touch many tributaries at once, and a spare
 farther away would add wire where routing is hardest. The places of the south
 region that are still farther than 12 µm from a group, along the macros and
 the edges, are then taken on a lattice of 2 µm, the farthest first, and each
-gets a group, 20 in layout run 25 and 18 in layout run 31. The margin of 3 µm
+gets a group, 20 in layout run 25 and 18 in layout run 32. The margin of 3 µm
 to the rule covers the length of a group and the cells that repair adds
 later.
 
@@ -1029,15 +1029,15 @@ The groups are legalized with the design's cells left in place unless a spare
 needs their sites, and are then locked, so that later legalization around
 new buffers cannot move them out of reach. The region of a south group is
 the domain of most registers in a window of 24 µm around it. The next table
-gives the spares of layout runs 25 and 31 by region, with the clocks of their
+gives the spares of layout runs 25 and 32 by region, with the clocks of their
 flops.
 
 ===================================== ================ ============= ============= ============= =============
-Region                                Flop clocks      Groups run 25 Area run 25   Groups run 31 Area run 31
+Region                                Flop clocks      Groups run 25 Area run 25   Groups run 32 Area run 32
 ===================================== ================ ============= ============= ============= =============
-Receive logic, southwest              clk_rx           40            56.6 µm²      36            50.9 µm²
+Receive logic, southwest              clk_rx           40            56.6 µm²      34            48.1 µm²
 Configuration logic, south centre     clk_cfg          8             11.3 µm²      6             8.5 µm²
-Transmit logic, south centre and east clk_tx           62            87.7 µm²      66            93.3 µm²
+Transmit logic, south centre and east clk_tx           62            87.7 µm²      68            96.2 µm²
 Store channels                        clk_rx, clk_tx   30            51.2 µm²      30            51.2 µm²
 Total                                                  140           206.7 µm²     138           203.9 µm²
 ===================================== ================ ============= ============= ============= =============
@@ -1106,7 +1106,7 @@ Spare cells are placed cells and count in placement, utilization, power, IR
 drop, and the hold-buffer and SLVT shares. They are not in the synthesized
 netlist, and the synthesized cell count and the check of the registers that
 nothing reads, which reads that netlist, count without them. The spares,
-206.7 µm² in layout run 25 and 203.9 µm² in layout run 31, raise the
+206.7 µm² in layout run 25 and 203.9 µm² in layout run 32, raise the
 utilization of the south region by about 0.9 points, and the power of the
 spares is their leakage and the clock pins of the spare flops, which the
 workload run's power and the IR analysis include.
