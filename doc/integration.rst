@@ -118,7 +118,7 @@ register of transmit lane 0 (``lane_data[6]``) at SS, TT and FF. At SS it
 lies 6.5 ps from the mean, within the 10 ps that the port margins of the
 specification assume and the sign-off command's bar of 35.5 ps.
 
-The block's own clock check times every tree of layout run 31 on the block's
+The block's own clock check times every tree of layout run 32 on the block's
 own extraction, in both modes at every corner. The next table gives each
 domain's skew and its insertion delay, which is the arrival at its latest
 sink. The specification's limits of 60 ps of skew and 380 ps of insertion
@@ -128,18 +128,20 @@ the trees was over its slew limit at any corner.
 ======== ===== ======== ======== ======== ============= ============= =============
 Clock    Mode  Skew, SS Skew, TT Skew, FF Insertion, SS Insertion, TT Insertion, FF
 ======== ===== ======== ======== ======== ============= ============= =============
-clk_tx   func  32.5 ps  28.9 ps  27.6 ps  325.5 ps      255.7 ps      219.6 ps
-clk_rx   func  31.2 ps  27.7 ps  27.7 ps  314.6 ps      248.0 ps      213.5 ps
-clk_cfg  func  16.1 ps  10.7 ps  9.0 ps   313.2 ps      237.6 ps      198.0 ps
-clk_scan shift 38.3 ps  34.6 ps  41.4 ps  288.0 ps      228.5 ps      197.7 ps
+clk_tx   func  32.4 ps  25.7 ps  24.2 ps  363.1 ps      281.0 ps      238.6 ps
+clk_rx   func  30.7 ps  25.3 ps  24.1 ps  358.2 ps      276.7 ps      235.1 ps
+clk_cfg  func  16.9 ps  11.2 ps  10.5 ps  340.2 ps      260.9 ps      220.4 ps
+clk_scan shift 44.5 ps  29.0 ps  28.2 ps  338.4 ps      254.3 ps      217.0 ps
 ======== ===== ======== ======== ======== ============= ============= =============
 
-The latest clk_tx, clk_rx and clk_scan sinks lie in the store band. The
-latest clk_tx and clk_scan sink is the read enable register of store macro 1
-at every corner. The latest clk_rx sink is a write data register of store
-macro 17 at SS and a write byte enable register of store macro 19 at TT and
-FF. The latest clk_cfg sink is a register of the committed pass-through
-settings at every corner.
+The latest clk_tx and clk_rx sinks lie in the store band. The latest clk_tx
+sink is the read enable register of store macro 7 at SS and that of store
+macro 3 at TT and FF. The latest clk_rx sink is the write enable register of
+store macro 15 at SS and a write address register of store macro 18 at TT
+and FF. The latest clk_cfg sink is a register of the shadow slot map at SS
+and TT and a register of the committed slot map at FF. The latest clk_scan
+sink is a lockup latch near the south edge at SS and the read enable
+register of store macro 3 at TT and FF.
 
 2.3 Configuration phase
 -----------------------
@@ -265,7 +267,7 @@ The spare flops of section 1 are non-scan flops and lie in no chain. In shift
 mode they take clk_scan and only load their tied D input again, so a test
 program treats them as unscanned flops that hold a constant.
 
-The chains of layout run 31 are listed below, as the scan shift simulation of
+The chains of layout run 32 are listed below, as the scan shift simulation of
 the block's own checks traced them. A chain's output port is not always the
 one of its input's index.
 
@@ -274,8 +276,8 @@ Chain   Input        Output        Flops   Lockup latches   Polarity
 ======= ============ ============= ======= ================ ==========
 0       scan_in[0]   scan_out[15]  1606    1                True
 1       scan_in[1]   scan_out[1]   1606    3                True
-2       scan_in[2]   scan_out[6]   1606    2                True
-3       scan_in[3]   scan_out[5]   1606    3                True
+2       scan_in[2]   scan_out[6]   1606    3                True
+3       scan_in[3]   scan_out[5]   1606    2                True
 4       scan_in[4]   scan_out[3]   1606    3                True
 5       scan_in[5]   scan_out[4]   1606    3                True
 6       scan_in[6]   scan_out[10]  1606    3                True
@@ -283,14 +285,14 @@ Chain   Input        Output        Flops   Lockup latches   Polarity
 8       scan_in[8]   scan_out[12]  1606    2                True
 9       scan_in[9]   scan_out[2]   1605    2                Inverted
 10      scan_in[10]  scan_out[13]  1606    2                True
-11      scan_in[11]  scan_out[0]   1606    3                True
-12      scan_in[12]  scan_out[9]   1606    2                True
+11      scan_in[11]  scan_out[0]   1606    2                True
+12      scan_in[12]  scan_out[9]   1606    3                True
 13      scan_in[13]  scan_out[14]  1606    3                True
-14      scan_in[14]  scan_out[7]   1606    3                True
+14      scan_in[14]  scan_out[7]   1606    2                True
 15      scan_in[15]  scan_out[8]   1606    3                True
 ======= ============ ============= ======= ================ ==========
 
-The chains hold 25,695 scan flops and 40 lockup latches. A bit reaches its
+The chains hold 25,695 scan flops and 39 lockup latches. A bit reaches its
 output 1,604 or 1,605 shift cycles after it enters, so a load takes 1,606
 cycles. The simulation shifted a random pattern through every chain of the
 routed netlist and saw each bit at its output at that count.
@@ -376,7 +378,7 @@ into the column of a supply pin, where M9 is open outside the columns, or
 where M1 to M8 leave part of the outline open. It takes the spacing from the
 kit's technology LEF for each strap's width and length, and it judges the
 supply pins only, because every signal pin lies under the blockage of M1 to
-M8. On the abstract built from layout run 31 it found no overlap. On release 1.1's
+M8. On the abstract built from layout run 32 it found no overlap. On release 1.1's
 abstract, which blocked M9 over the whole outline, it found 60, one for each
 strap.
 
@@ -389,27 +391,29 @@ activity plus the specification's 2.0 mW for each store macro and the
 dual-clock context macro and 1.0 mW for each single-port state macro. The
 fakeram views have a typical power view only and are not the memories that
 the chip will use, so these additions make the figure conservative. The next
-table gives the figures of layout run 31 in the clean sign-off run of release
-2.0, for the window from 65,494.3 ns to 90,832.6 ns of the workload run. They
-include the leakage of the 1,962 spare cells and the clock pins of the 168
-spare flops.
+table gives the figures of layout run 32 in the clean sign-off run of commit
+7c23bfe, for the window from 65,494.3 ns to 90,832.6 ns of the workload run.
+They include the leakage of the 1,962 spare cells and the clock pins of the
+168 spare flops.
 
 ============================================ ============================================
 Figure                                       Value
 ============================================ ============================================
-Power of the block                           294.1 mW
+Power of the block                           294.6 mW
 Macro power, all 25 macros                   224.2 mW
 Each store macro and the context macro       7.7 mW from Liberty + 2.0 mW = 9.7 mW
 Each state macro                             3.9 mW from Liberty + 1.0 mW = 4.9 mW
-Worst drop on VDD                            8.38 mV, 1.33%, at a clk_rx tree buffer
-Worst drop on VSS                            7.35 mV, 1.17%, at the same buffer
+Worst drop on VDD                            6.92 mV, 1.10%, at a clk_rx tree buffer
+Worst drop on VSS                            6.89 mV, 1.09%, at a store macro clock buffer
 ============================================ ============================================
 
 The specification allows 2% of the 0.63 V supply, 12.6 mV, on each rail,
 measured from the block's M9 pins. The chip's drop up to those pins adds to
 this, so the chip must budget its own share separately. The worst drop on
-both rails lies near x = 163.5 µm, y = 103.4 µm, at a leaf buffer of the
-clk_rx tree in the store channel east of store macro 10.
+VDD lies near x = 98.3 µm, y = 113.1 µm, at a buffer of the clk_rx tree in
+the store channel west of store macro 6. The worst drop on VSS lies near
+x = 230.9 µm, y = 119.3 µm, at the write clock buffer of store macro 16, west
+of that macro.
 
 8. Hand-off views
 =================
@@ -511,25 +515,26 @@ Without CHECK_EXTRACT=0 the layout is first extracted again into CHECK_SPEF.
 A layout database is turned into a DEF by ``make check-layout-def``.
 
 The next table gives the worst hold slack by launch and capture clock of
-layout run 31 at each corner, timed on the parasitics of the block's own
-extraction. No endpoint was below 10 ps. The least slack, 13.5 ps at FF in
-both modes, lies on the path from a write byte enable register of store
-macro 5 to a lockup latch. Between clk_rx and the other two functional clocks
-there is no timed path.
+layout run 32 at each corner, timed on the parasitics of the block's own
+extraction. No endpoint was below 10 ps. The least slack, 12.7 ps at FF in
+both modes, lies on the path from a read data register of the second receive
+state macro to the scan input of an access data register of the receive
+decoder. Between clk_rx and the other two functional clocks there is no
+timed path.
 
 ========= ========= ====== ========== ========== ==========
 Launch    Capture   Mode   SS         TT         FF
 ========= ========= ====== ========== ========== ==========
-clk_tx    clk_tx    func   30.7 ps    20.2 ps    14.3 ps
-clk_rx    clk_rx    func   30.8 ps    19.4 ps    13.5 ps
-clk_cfg   clk_cfg   func   41.2 ps    26.1 ps    14.3 ps
-clk_tx    clk_cfg   func   35.9 ps    24.1 ps    14.0 ps
-clk_cfg   clk_tx    func   120.4 ps   78.8 ps    49.2 ps
-clk_scan  clk_scan  shift  30.7 ps    19.4 ps    13.5 ps
+clk_tx    clk_tx    func   34.1 ps    22.6 ps    13.7 ps
+clk_rx    clk_rx    func   36.1 ps    22.6 ps    12.7 ps
+clk_cfg   clk_cfg   func   43.9 ps    27.3 ps    14.6 ps
+clk_tx    clk_cfg   func   70.7 ps    41.4 ps    23.7 ps
+clk_cfg   clk_tx    func   98.0 ps    63.2 ps    42.9 ps
+clk_scan  clk_scan  shift  34.1 ps    22.6 ps    12.7 ps
 ========= ========= ====== ========== ========== ==========
 
 The data input pins of the 25 macros held with far more margin, at least
-325.5, 312.9 and 301.4 ps at SS, TT and FF in functional mode, because their
+320.1, 305.2 and 295.8 ps at SS, TT and FF in functional mode, because their
 registers launch on the falling edge.
 
 9.2 Hold-buffer share
@@ -547,9 +552,9 @@ cell but the macros, tap, fill and decap cells.
 ``make check-hold-share`` measures the share on a routed layout, a DEF in
 CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
 HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
-its buffers otherwise. On layout run 31 it counted 5,974 hold buffers of
-465.4 µm² and no delay cell, against 18,417.0 µm² of standard cells, so the
-share is 2.53%, as the flow's cell report of that layout also counts. The
+its buffers otherwise. On layout run 32 it counted 6,098 hold buffers of
+478.8 µm² and no delay cell, against 18,436.0 µm² of standard cells, so the
+share is 2.60%, as the flow's cell report of that layout also counts. The
 standard-cell area includes the spare cells, and the spare buffers do not
 count as hold buffers, because they are named ``spare_``.
 
