@@ -11,7 +11,7 @@ module tx_distributor import gmp_pkg::*; (
   input  logic                   multiframe_first_1,
   input  logic [TRIBUTARIES-1:0] held,
 
-  // Cm carried by each lane's overhead, taken when its last JC row is sent
+  // Cm carried by each lane's overhead, taken when its last JC row enters the pipe
   input  logic                   sent_load,
   input  logic [SLICES-1:0]      sent_valid,
   input  logic [6:0]             sent_tributary [SLICES],
@@ -19,8 +19,6 @@ module tx_distributor import gmp_pkg::*; (
 
   output logic [TRIBUTARIES-1:0] data_word,
   output logic [CM_BITS-1:0]     cm_sent [TRIBUTARIES]);
-
-  localparam int LANE_BITS = $clog2(SLICES);
 
   // A sum of 952 or more wraps, which adds 72 modulo 1024.
   localparam logic [CM_BITS-1:0] WRAP_STEP = CM_BITS'((2 ** CM_BITS) - POSITIONS);
@@ -30,24 +28,24 @@ module tx_distributor import gmp_pkg::*; (
   logic [CM_BITS-1:0]   accumulator_next [TRIBUTARIES];
   logic [TRIBUTARIES-1:0] wrap;
 
-  // Cm for the next multiframe, one lane a cycle
+  // Cm for the next multiframe, from every lane in one cycle
   // A JC counts only once its third row, which holds the CRC-8, has entered
   // the pipe, so a multiframe start that cuts the frame earlier leaves the
-  // tributary's Cm as it was.
-  logic                 writing;
-  logic [LANE_BITS-1:0] write_lane;
+  // tributary's Cm as it was. The Cm of each lane is written in the cycle of
+  // that row, and a multiframe start in the same cycle takes it at once, so
+  // every JC whose third row comes before the start sets the new multiframe.
+  logic [TRIBUTARIES-1:0] written;
+  logic [CM_BITS-1:0]     written_cm [TRIBUTARIES];
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      writing    <= 1'b0;
-      write_lane <= '0;
-    end else if (sent_load) begin
-      writing    <= 1'b1;
-      write_lane <= '0;
-    end else if (writing) begin
-      write_lane <= write_lane + 1'b1;
-      if (write_lane == LANE_BITS'(SLICES - 1)) begin
-        writing <= 1'b0;
+  always_comb begin
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      written[t]    = 1'b0;
+      written_cm[t] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (sent_load && !held[t] && sent_valid[s] && sent_tributary[s] == 7'(t)) begin
+          written[t]    = 1'b1;
+          written_cm[t] = sent_cm[s];
+        end
       end
     end
   end
@@ -59,8 +57,8 @@ module tx_distributor import gmp_pkg::*; (
     for (int t = 0; t < TRIBUTARIES; t++) begin
       if (reset || held[t]) begin
         cm_sent[t] <= '0;
-      end else if (writing && sent_valid[write_lane] && sent_tributary[write_lane] == 7'(t)) begin
-        cm_sent[t] <= sent_cm[write_lane];
+      end else if (written[t]) begin
+        cm_sent[t] <= written_cm[t];
       end
     end
   end
@@ -71,7 +69,9 @@ module tx_distributor import gmp_pkg::*; (
         cm_current[t] <= '0;
       end
     end else if (multiframe_boundary) begin
-      cm_current <= cm_sent;
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        cm_current[t] <= written[t] ? written_cm[t] : cm_sent[t];
+      end
     end
   end
 

@@ -132,9 +132,9 @@ module tx_state_control import gmp_pkg::*, tx_state_pkg::*; (
 
   // Cm of the decision whose row is read
   // A decision writes its row a frame before its JC goes out, but cm_sent
-  // takes the Cm only at the third JC row of that frame, one lane a cycle. A
-  // read takes the Cm from the lane that still stages or sends it, registered
-  // beside the cm_sent selection so that the wide path keeps its length.
+  // takes the Cm only at the third JC row of that frame. A read takes the Cm
+  // from the lane that still stages or sends it, registered beside the
+  // cm_sent selection so that the wide path keeps its length.
   logic [SLICES-1:0]  staged_match;
   logic [SLICES-1:0]  sent_match;
   logic [CM_BITS-1:0] staged_value;
