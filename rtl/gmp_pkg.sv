@@ -5,8 +5,13 @@
 
 package gmp_pkg;
 
-  // Size
+  // Size: four slices, or the count that the build defines as GMP_SLICES
+  // (2 to 4)
+`ifdef GMP_SLICES
+  localparam int SLICES        = `GMP_SLICES;
+`else
   localparam int SLICES        = 4;
+`endif
   localparam int SLOTS_PER_SLICE = 20;
   localparam int SLOTS         = SLOTS_PER_SLICE * SLICES;
   localparam int TRIBUTARIES   = SLOTS;
@@ -65,7 +70,7 @@ package gmp_pkg;
 
   // Register map: "GMP" in bytes 3 to 1, the revision in bits 7 to 4 and
   // the slice count in bits 3 to 0
-  localparam logic [3:0]  REVISION = 4'd2;
+  localparam logic [3:0]  REVISION = 4'd3;
   localparam logic [31:0] ID_VALUE = {24'h474D50, REVISION, 4'(SLICES)};
 
   // Read data bits of each side, up to the top field of RX_JC and TX_JC
