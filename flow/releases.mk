@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 .PHONY: FORCE release-1.0-layout release-1.0-check release-1.0-pins signoff-1.0 release-1.3-layout release-1.3-check signoff-1.3 \
-        bench-release-1.3 \
+        bench-release-1.3 release-2.0-layout release-2.0-check signoff-2.0 \
         release-1.1-layout release-1.1-check signoff-1.1 release-1.2-layout release-1.2-check signoff-1.2
 
 FORCE:
@@ -197,3 +197,36 @@ bench-release-1.3: $(RELEASE_1_3_SOURCE)/Makefile
 	    > bench.log 2>&1 || true
 	scripts/bench_outcome.sh $(BENCH_1_3_DIR)/build/bench/bench $(BENCH_1_3_DIR)/outcome.txt design.json \
 	    $(BENCH_1_3_FAILS)
+
+# ------------------------------------------------------------------------------
+# Release 2.0
+# ------------------------------------------------------------------------------
+
+# Release 2.0 was laid out in build/flow of its tree as layout run 32. Its
+# routed layout is the start of the frozen check, and its macro places and
+# supply grid are the ones that the layout keeps.
+RELEASE_2_0_DIR    = build/release_2_0
+RELEASE_2_0_SOURCE = $(RELEASE_2_0_DIR)/source
+RELEASE_2_0_FLOW   = $(RELEASE_2_0_SOURCE)/build/flow
+RELEASE_2_0_FILES  = $(addprefix $(RELEASE_2_0_FLOW)/,final.odb final.def final.v final_slack.rpt)
+RELEASE_2_0_MAKE   = $(RELEASE_MAKE_CLEAN) -C $(RELEASE_2_0_SOURCE)
+
+$(RELEASE_2_0_DIR)/commit: FORCE
+	$(call release_commit,Release 2.0)
+
+$(RELEASE_2_0_SOURCE)/Makefile: $(RELEASE_2_0_DIR)/commit
+	$(release_source)
+
+$(RELEASE_2_0_FILES) &: $(RELEASE_2_0_SOURCE)/Makefile
+	$(RELEASE_2_0_MAKE) build/flow/final.odb
+
+release-2.0-layout: $(RELEASE_2_0_FILES)
+
+# The rebuilt layout must be layout run 32.
+release-2.0-check: $(RELEASE_2_0_FILES)
+	python3 scripts/check_release_base.py runs/release_2_0.expected $(RELEASE_2_0_FLOW)/final.def \
+	    $(RELEASE_2_0_FLOW)/final_slack.rpt
+
+# Release 2.0's own sign-off in its tree, which rebuilds release 1.3 there.
+signoff-2.0: $(RELEASE_2_0_SOURCE)/Makefile
+	GIT_DIR=$(abspath $(shell git rev-parse --git-dir 2>/dev/null)) $(RELEASE_2_0_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"

@@ -49,7 +49,7 @@ SPARE_REPORT     = python3 scripts/spare_report.py $(addprefix --lef ,$(STREAM_L
 
 # Macro places and supply grid are those of the released layout that the
 # frozen check starts from.
-FLOORPLAN_BASE  ?= $(RELEASE_1_3_FLOW)/final.def
+FLOORPLAN_BASE  ?= $(RELEASE_2_0_FLOW)/final.def
 
 .PHONY: check-own check-own-faults check-bench-faults check-layout-def check-extract check-clock-tree check-hold-share check-vt-share check-utilization \
         check-hold-report check-scan-shift check-four-state check-decision-latency check-unread-registers check-abstract \
@@ -245,8 +245,8 @@ check-own-faults: check-bench-faults
 	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*nor2_0 .moved)
 	$(call expect_failure,spare_eco_untied,$(SPARE_REPORT) tests/cases/spare_eco_untied.def \
 	    --base tests/cases/spare_eco_base.def,gmp_port_own:spare_eco_unchanged.*xor2_0 .untied)
-	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_1_3_wrong.expected \
-	    $(RELEASE_1_3_FLOW)/final.def $(RELEASE_1_3_FLOW)/final_slack.rpt,not layout run 27)
+	$(call expect_failure,release_base,python3 scripts/check_release_base.py tests/cases/release_2_0_wrong.expected \
+	    $(RELEASE_2_0_FLOW)/final.def $(RELEASE_2_0_FLOW)/final_slack.rpt,not layout run 32)
 	$(call expect_failure,bench_outcome,scripts/bench_outcome.sh $(BENCH_1_3_DIR)/build/bench/bench \
 	    $(CHECK_DIR)/faults/bench_outcome.txt design.json test=held_cnd_freeze,mismatches [1-9])
 	$(call expect_failure,floorplan_kept,mkdir -p $(CHECK_DIR)/faults/floorplan \

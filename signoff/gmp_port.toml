@@ -7,23 +7,23 @@ include = "signoff/gmp_port.limits.toml"
 design  = "design.json"
 patience = 3
 
-# Release 2.0: laid out again from its RTL in the outline fixed at the first
+# Release 2.1: laid out again from its RTL in the outline fixed at the first
 # freeze, with the pins, pin order, supply grid and macro places of release
-# 1.3.
+# 2.0.
 [files]
 synth = "build/flow/synth.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
-# Release 1.3 comparison
+# Release 2.0 comparison
 # ------------------------------------------------------------------------------
 
-# Release 1.3's layout, rebuilt from its commit, is the start. Release 2.0
+# Release 2.0's layout, rebuilt from its commit, is the start. Release 2.1
 # keeps its ports, pins, pin order and outline. Placement, the clock tree and
 # routing are laid out again.
 [frozen]
-start = "build/release_1_3/source/build/eco/flow/final.def"
+start = "build/release_2_0/source/build/flow/final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
