@@ -83,18 +83,20 @@ SIGNOFF_JOBS = 4
 
 ci-function: lint docs
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(MAKE) --no-print-directory bench-two-slices
+	$(MAKE) --no-print-directory bench-release-2.0
 
 # The full-size layout through detailed routing and extraction, and release
-# 1.3's layout rebuilt from its commit for the frozen check.
-ci-layout: flow-place flow-check flow-early release-1.3-check ci-route ci-equivalence
+# 2.0's layout rebuilt from its commit for the frozen check.
+ci-layout: flow-place flow-check flow-early release-2.0-check ci-route ci-equivalence
 
 # The sign-off command judges the routed layout: legal macros and cells,
 # connected supplies, routed nets without DRC violations, constraints that
-# match, slack in both modes at every corner, and release 1.3's ports, pins,
+# match, slack in both modes at every corner, and release 2.0's ports, pins,
 # pin order and outline kept.
 CI_LAYOUT_CHECKS = placement,macros,grid,routing,sdc,constrained,exceptions,slack,frozen
 
-ci-route: $(FINAL_FILES) release-1.3-check
+ci-route: $(FINAL_FILES) release-2.0-check
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
 	$(MAKE) --no-print-directory check-floorplan-kept
 
@@ -118,13 +120,16 @@ CI_EQUIV_WALL = 1200
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-# Release 1.3's layout rebuilt from its commit and checked to be layout run
-# 27, which the frozen check compares against, and release 2.0's layout and
-# views. The bench then runs on release 1.3's RTL, where exactly the runs of
-# the faults that release 2.0 mends must fail.
-signoff: release-1.3-check views
+# Release 2.0's layout rebuilt from its commit and checked to be layout run
+# 32, which the frozen check compares against, and this layout's views. The
+# late-start run then goes on two slices, and the bench runs on release 2.0's
+# and release 1.3's RTL, where exactly the runs of the faults that each later
+# release mends must fail.
+signoff: release-2.0-check views
 	status=0; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_SPEF=build/checks/final.spef || status=1; \
+	$(MAKE) --no-print-directory bench-two-slices || status=1; \
+	$(MAKE) --no-print-directory bench-release-2.0 || status=1; \
 	$(MAKE) --no-print-directory bench-release-1.3 || status=1; \
 	exit $$status
