@@ -467,10 +467,7 @@ A JC counts as sent once its row 3 window has been sent. The multiframe that a
 start begins is distributed, for each tributary, by the Cm of that
 tributary's latest JC sent before the start. Where the ended multiframe did
 not send row 3 of the tributary's frame, this is the JC of the multiframe
-before, so the Cm in force is kept. As a limit of the design, a JC of lane s
-whose row 3 window leaves tx_data fewer than 3 + s clk_tx cycles before the
-first window of the new multiframe does not count. It is sent whole, but its
-tributary keeps the Cm in force for the new multiframe.
+before, so the Cm in force is kept.
 
 Frame 0 of the new multiframe carries the JC decided in frame 19 of the ended
 multiframe when those decisions were complete at the start, which takes about
@@ -503,7 +500,7 @@ addresses (section 9). The registers are listed below.
 =================== ================== ====== ========== =========================================
 Address             Name               Access Reset      Contents
 =================== ================== ====== ========== =========================================
-0x0000              ID                 RO     0x474D5024 Name, revision and SLICES
+0x0000              ID                 RO     0x474D5034 Name, revision and SLICES
 0x0004              COMMIT             RW     0          Commit of the slot map and modes
 0x0008              STATUS             RO     0          Readiness, lock and alignment
 0x000C              ALARMS             RW1C   0          Sticky alarms
@@ -584,6 +581,7 @@ Release     Revision   ID
 1.0 to 1.2  0          0x474D5004
 1.3         1          0x474D5014
 2.0         2          0x474D5024
+2.1         3          0x474D5034
 =========== ========== ============
 
 Each ALARMS bit is set by an event on a data side: bit 0 when a locked lane

@@ -1285,12 +1285,10 @@ ends, and the overhead that the ended scan still stages is then discarded.
 
 The distributor takes each lane's Cm at the frame's third JC row instead of at
 the frame start (section 4.3), so a JC counts only once it has been sent
-whole, and its data-flag check compares with the Cm that the update used. The
-four lanes are written one a cycle after that row, so a start whose first
-window follows the row by fewer than 3 + s cycles loses the load of lane s,
-and that tributary keeps its previous Cm. Writing all lanes at once would
-take about 900 cells, so the gmp_port Interface, section 7, states this as a
-limit, together with the decisions that a start keeps from being sent.
+whole, and its data-flag check compares with the Cm that the update used
+(section 18.1 gives the load of all lanes in one cycle). The gmp_port
+Interface, section 7, states the decisions that a start keeps from being
+sent.
 
 17.4 Registers
 --------------
@@ -1306,7 +1304,7 @@ the new map sets it again. The CRC status bits and the CRC error counts are
 read as stored.
 
 ID bits 7 to 4 are the revision, 2 in release 2.0, so ID reads 0x474D5024
-with four slices.
+with four slices (3 and 0x474D5034 in release 2.1).
 
 17.5 Duty-cycle allowance
 -------------------------
@@ -1372,4 +1370,57 @@ follow later in frame 0 and a tributary that only the earlier commit touches
 sends what it would have sent without the later one. A let-go is not made in
 the two cycles after a release, so that a commit accepted as soon as COMMIT
 bit 0 reads 0 is seen.
+
+18. Release 2.1
+===============
+
+18.1 Changes
+------------
+
+Release 2.1 mends the Cm load of the transmit distributor, which needs logic
+in the base layers, so the block is laid out again in the same outline
+(section 18.2). Each tributary compares its number with the JC of every lane
+in the cycle in which the third JC row enters the pipe, and cm_sent takes the
+matching lane's Cm in that cycle. A multiframe start in the same cycle loads
+cm_current with that Cm rather than with cm_sent, so every JC whose third row
+has entered the pipe before the start sets the Cm of the new multiframe, in
+every lane and with any slice count (gmp_port Interface, section 7). A held
+tributary takes no load, as before. Release 2.0 wrote the lanes one a cycle
+after the row, and the TX_JC read and the frame 0 copy, which take the Cm
+from the lanes at the frame start, are unchanged.
+
+The changes are listed below with the logic that each adds, from the
+synthesis of commit 4d860f7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Change
+     - gmp_port Interface
+     - Added logic
+   * - Cm of all lanes loaded in the cycle of the third JC row
+     - Section 7
+     - 3,481 cells and 342 µm² in the transmit side, 3 flops fewer
+   * - Revision 3 in ID
+     - Section 8.2
+     - No register
+   * - Slice count from the GMP_SLICES define, for a two-slice bench
+     - None
+     - None with four slices
+
+18.2 Layout
+-----------
+
+Release 2.1 is laid out by the release's own stages from ``rtl/``, in the
+outline fixed at the first freeze (section 10.1), with release 2.0's pins,
+pin order, supply grid and macro places, so that chip integration replaces the
+block without touching the top. Placement with the spare cells, scan chains,
+clock trees and routing are built again.
+
+The frozen table starts from release 2.0's layout, rebuilt from its release
+commit and shown to be layout run 32 by the figures recorded in
+``runs/release_2_0.expected`` (``make release-2.0-check``), and keeps ports,
+pins, pin order and outline. ``make check-floorplan-kept`` compares the macros
+and the VDD and VSS shapes with those of release 2.0's rebuilt layout.
 
