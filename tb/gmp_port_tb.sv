@@ -31,10 +31,10 @@ module gmp_port_tb;
   localparam logic [12:0] ADDRESS_TX_JC         = 13'h1800;
   localparam logic [12:0] ADDRESS_UNDERFLOWS    = 13'h1804;
 
-  // ID of release 1.3 as the interface gives it: "GMP", metal revision 1 in
-  // bits 7 to 4 and the slice count. The other runs hold the name and slice
-  // fields to it, and the identity run the whole word.
-  localparam logic [31:0] ID_INTERFACE = 32'h474D_5024;
+  // ID as the interface gives it: "GMP", revision 3 in bits 7 to 4 and the
+  // slice count, 0x474D5034 on four slices. The other runs hold the name and
+  // slice fields to it, and the identity run the whole word.
+  localparam logic [31:0] ID_INTERFACE = {24'h474D50, 4'd3, 4'(SLICES)};
   localparam logic [31:0] ID_NAME_MASK = 32'hFFFF_FF0F;
 
   localparam logic [1:0]  OKAY   = 2'b00;
@@ -3715,14 +3715,14 @@ module gmp_port_tb;
     return 1'b0;
   endfunction
 
-  // ID against the value that the interface gives for release 1.3
+  // ID against the value that the interface gives for revision 3
   task automatic identity();
     logic [31:0] data;
     logic [1:0]  response;
     register_read(ADDRESS_ID, data, response);
     $display("BENCH identity: ID reads 0x%08x with response %b, the interface gives 0x%08x", data, response, ID_INTERFACE);
     if (response !== OKAY || data !== ID_INTERFACE) begin
-      bench_error($sformatf("identity: ID reads 0x%08x with response %b, expected 0x%08x (metal revision 1 in bits 7 to 4)",
+      bench_error($sformatf("identity: ID reads 0x%08x with response %b, expected 0x%08x (revision 3 in bits 7 to 4)",
                             data, response, ID_INTERFACE));
     end
   endtask
