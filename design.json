@@ -96,7 +96,9 @@
       "+test=held_cnd_freeze",
       "+test=rx_jc_map_change",
       "+test=back_to_back_commit",
-      "+test=reset_startup"
+      "+test=reset_startup",
+      "+test=late_start_cm +late_after=1",
+      "+test=late_start_cm +late_after=5"
     ]
   },
   "spec": "doc/plan.rst",

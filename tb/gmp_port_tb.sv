@@ -4973,15 +4973,16 @@ module gmp_port_tb;
   endtask
 
   // TX_JC of each listed tributary against its latest JC, read in the frame
-  // after the JC and before the next decision
-  task automatic check_tx_jc_after(input int list [$], input string where);
+  // after the JC and before the next decision, from the next multiframe on
+  // or from the current one
+  task automatic check_tx_jc_after(input int list [$], input string where, input bit from_current = 1'b0);
     logic [31:0] value;
     logic [1:0]  response;
     int          frame;
     int          start;
     int          t;
     start = transmit_model.multiframe;
-    while (transmit_model.multiframe == start) begin
+    while (transmit_model.multiframe == start && !from_current) begin
       tx_cycles(50);
     end
     for (frame = 1; frame <= FRAMES; frame++) begin
@@ -5390,8 +5391,230 @@ module gmp_port_tb;
     end
     case (test_name)
       "reset_startup":     reset_startup();
+      "late_start_cm":     late_start_cm();
       default:             bench_error($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: late_start_cm
+  // --------------------------------------------------------------------------
+
+  // Interface sections 3.5, 6.3 and 7 on 27 one-slot tributaries in
+  // pass-through, with clk_rx equal to clk_tx and rx_valid always 1. The
+  // received Cm of tributary t alternates between 100 + t and 140 + t from
+  // one receive multiframe to the next, so each JC differs from the one
+  // before it. A marker late by 762 + k cycles after a steady period starts
+  // the next multiframe k cycles after the row 3 window of frame 0 of the
+  // overrun, whose JC must then set the Cm of every tributary of frame 0.
+  // +late_after lists the values of k, 1 and 5 unless given.
+  localparam int ROW_3_CYCLE  = 2 * ROW_CYCLES;
+  localparam int ALTERNATE_CM = 100;
+  localparam int ALTERNATE_UP = 40;
+
+  bit alternate_cm     = 1'b0;
+  bit announced_check  = 1'b0;
+  int announced_checks = 0;
+  int announced_list [$];
+
+  // Received Cm of the next receive multiframe
+  initial begin
+    int seen;
+    wait (alternate_cm);
+    seen = -2;
+    forever begin
+      if (mapper.multiframe != seen) begin
+        seen = mapper.multiframe;
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          mapper.plan_cm[t] = ALTERNATE_CM + t + ((seen + 2) % 2) * ALTERNATE_UP;
+        end
+      end
+      repeat (200) @(posedge clk_rx);
+    end
+  end
+
+  // At each transmit multiframe start the model must distribute every
+  // listed tributary by the Cm of its latest JC sent before the start
+  function automatic void check_announced_cm();
+    int t;
+    int announced;
+    foreach (announced_list[i]) begin
+      t = announced_list[i];
+      announced = -1;
+      for (int k = transmit_model.jc_log_time[t].size() - 1; k >= 0 && announced < 0; k--) begin
+        if (transmit_model.jc_log_time[t][k] < transmit_model.multiframe_time) begin
+          announced = transmit_model.jc_log_cm[t][k];
+        end
+      end
+      if (announced < 0) begin
+        bench_error($sformatf("bench: late_start_cm: tributary %0d sent no JC before transmit multiframe %0d",
+                              t, transmit_model.multiframe));
+        continue;
+      end
+      announced_checks++;
+      if (transmit_model.cm_current[t] != announced) begin
+        bench_error($sformatf("late_start_cm: transmit multiframe %0d of tributary %0d is judged with Cm %0d, its latest JC sent before the start announced Cm %0d",
+                              transmit_model.multiframe, t, transmit_model.cm_current[t], announced));
+      end
+    end
+  endfunction
+
+  initial begin
+    int seen;
+    wait (announced_check);
+    seen = transmit_model.multiframe;
+    forever begin
+      tx_cycles(50);
+      if (transmit_model.multiframe != seen) begin
+        seen = transmit_model.multiframe;
+        check_announced_cm();
+      end
+    end
+  end
+
+  // Values of k from +late_after, separated by commas
+  function automatic void late_after_list(ref int list [$]);
+    string text;
+    int    value;
+    list.delete();
+    if (!$value$plusargs("late_after=%s", text)) begin
+      text = "1,5";
+    end
+    value = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        list.push_back(value);
+        value = 0;
+      end else begin
+        value = 10 * value + int'(text[i] - "0");
+      end
+    end
+  endfunction
+
+  // One late marker, k cycles after the row 3 window of frame 0
+  task automatic late_start(input int list [$], input int after, input string where);
+    int          errors;
+    int          cuts;
+    int          steady;
+    int          overrun;
+    int          count;
+    int          t;
+    int          frame_0 [$];
+    int          previous_cm [TRIBUTARIES];
+    int          announced_cm [TRIBUTARIES];
+    int          shown_cm [TRIBUTARIES];
+    realtime     lead;
+    longint      limit;
+    logic [31:0] value;
+    logic [1:0]  response;
+    errors = error_count;
+    foreach (list[i]) begin
+      if (active_map.last_slot[list[i]] % SLOTS_PER_SLICE == 0) begin
+        frame_0.push_back(list[i]);
+      end
+    end
+    if (frame_0.size() == 0) begin
+      bench_error($sformatf("bench: %s: no tributary has its JC in frame 0", where));
+    end
+
+    // Marker late by 762 + k after a steady period
+    marker_once_after(MULTIFRAME_CYCLES + ROW_3_CYCLE + after);
+    steady = transmit_model.multiframe;
+    cuts = transmit_model.cut_starts;
+    if (last_marker_period != MULTIFRAME_CYCLES || transmit.overrunning) begin
+      bench_error($sformatf("bench: %s: multiframe %0d follows a period of %0d, not a steady one",
+                            where, steady, last_marker_period));
+    end
+
+    // TX_JC in the overrun, before the late start
+    limit = transmit_cycle + 2 * MULTIFRAME_CYCLES;
+    while (transmit_model.multiframe == steady && transmit_cycle < limit) begin
+      tx_cycles(10);
+    end
+    overrun = transmit_model.multiframe;
+    foreach (frame_0[i]) begin
+      register_read(ADDRESS_TX_JC + 13'(16 * frame_0[i]), value, response);
+      shown_cm[frame_0[i]] = response === OKAY ? int'(value[9:0]) : -1;
+    end
+
+    // The late start and its distance from the row 3 window
+    while (transmit_model.cut_starts == cuts && transmit_cycle < limit) begin
+      tx_cycles(10);
+    end
+    if (transmit_model.cut_starts == cuts || overrun != steady + 1 || transmit_model.cut_multiframe != overrun ||
+        transmit_model.cut_frame != 0 || transmit_model.cut_row != 2 || transmit_model.cut_cycle != after) begin
+      bench_error($sformatf("bench: %s: the start after multiframe %0d came at frame %0d row %0d cycle %0d of multiframe %0d, not at frame 0 row 2 cycle %0d of multiframe %0d",
+                            where, steady, transmit_model.cut_frame, transmit_model.cut_row, transmit_model.cut_cycle,
+                            transmit_model.cut_multiframe, after, steady + 1));
+    end
+    foreach (frame_0[i]) begin
+      t = frame_0[i];
+      count = transmit_model.jc_log_cm[t].size();
+      lead = transmit_model.cut_time - transmit_model.jc_window_time[t];
+      if (transmit_model.jc_window_multiframe[t] != overrun || count < 2 || lead < (after - 0.5) * tx_period_ns ||
+          lead > (after + 0.5) * tx_period_ns) begin
+        bench_error($sformatf("bench: %s: tributary %0d sent its JC in multiframe %0d, %0.3f ns before the start",
+                              where, t, transmit_model.jc_window_multiframe[t], lead));
+        continue;
+      end
+      announced_cm[t] = transmit_model.jc_log_cm[t][count - 1];
+      previous_cm[t] = transmit_model.jc_log_cm[t][count - 2];
+      if (announced_cm[t] == previous_cm[t]) begin
+        bench_error($sformatf("bench: %s: tributary %0d sent Cm %0d twice, so its JC shows nothing", where, t, announced_cm[t]));
+      end
+      $display("BENCH %s: tributary %0d (lane %0d) announced Cm %0d after Cm %0d, %0d cycles before the start",
+               where, t, active_map.last_slot[t] / SLOTS_PER_SLICE, announced_cm[t], previous_cm[t], after);
+    end
+
+    // TX_JC before and after the start shows the Cm that the JC carried
+    foreach (frame_0[i]) begin
+      t = frame_0[i];
+      register_read(ADDRESS_TX_JC + 13'(16 * t), value, response);
+      if (shown_cm[t] != announced_cm[t] || response !== OKAY || int'(value[9:0]) != announced_cm[t]) begin
+        bench_error($sformatf("%s: TX_JC[%0d] shows Cm %0d in the overrun and %0d after the start, its JC carried Cm %0d",
+                              where, t, shown_cm[t], value[9:0], announced_cm[t]));
+      end
+    end
+
+    // TX_JC after each JC of the new multiframe
+    check_tx_jc_after(list, where, 1'b1);
+    $display("BENCH %s: %0d errors, %0d byte errors so far", where, error_count - errors, transmit_model.byte_errors);
+  endtask
+
+  task automatic late_start_cm();
+    gmp_map map;
+    int     afters [$];
+    int     checks;
+    int     steady;
+    longint limit;
+    map = every_third_map();
+    used_list(map, announced_list);
+    foreach (announced_list[i]) begin
+      map.pass_through[announced_list[i]] = 1'b1;
+      mapper.plan_cnd[announced_list[i]] = announced_list[i] % 16;
+    end
+    late_after_list(afters);
+    alternate_cm = 1'b1;
+    bring_up(map, 20.0, 1'b1);
+    wait_delivery(10, 4.0, "late_start_cm, start-up");
+    announced_check = 1'b1;
+    foreach (afters[i]) begin
+      late_start(announced_list, afters[i], $sformatf("late_start_cm, start %0d cycles after row 3", afters[i]));
+    end
+
+    // A steady multiframe after the late starts, sent whole
+    checks = announced_checks;
+    steady = transmit_model.multiframe + 1;
+    limit = transmit_cycle + 3 * MULTIFRAME_CYCLES;
+    while (transmit_model.multiframe <= steady && transmit_cycle < limit) begin
+      tx_cycles(100);
+    end
+    if (announced_checks == checks || transmit_model.cut_starts < afters.size()) begin
+      bench_error($sformatf("bench: late_start_cm: %0d multiframe starts judged, %0d starts after a cut",
+                            announced_checks / announced_list.size(), transmit_model.cut_starts));
+    end
+    $display("BENCH late_start_cm: %0d tributaries, %0d multiframe starts judged, %0d starts after a cut",
+             announced_list.size(), announced_checks / announced_list.size(), transmit_model.cut_starts);
   endtask
 
   // --------------------------------------------------------------------------
@@ -5461,6 +5684,7 @@ module gmp_port_tb;
       "rx_jc_map_change":                         return 80.0;
       "back_to_back_commit":                      return 70.0;
       "reset_startup":                            return 110.0;
+      "late_start_cm":                            return 16.0;
       default:                                    return 24.0;
     endcase
   endfunction
@@ -5533,7 +5757,7 @@ module gmp_port_tb;
         open_requested = 1'b1;
         wait (open_done);
       end
-      "reset_startup": begin
+      "reset_startup", "late_start_cm": begin
         release_requested = 1'b1;
         wait (release_done);
       end
