@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/releases.mk
 -include scripts/checks.mk
+include scripts/bench.mk
 
 .PHONY: all lint docs bench mutants coverage drift-long ci ci-function ci-layout ci-route ci-equivalence equivalence signoff
 
