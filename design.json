@@ -88,7 +88,7 @@
       "+test=workload+overflow+impairments+crc_errors",
       "+test=maps+map_change+late_commit",
       "+test=alignment+registers+staging",
-      "+test=drift",
+      "+test=drift+late_start_cm",
       "+test=resets_minimum+resets_alone +verilator+rand+reset+2",
       "+test=startup +rx_ppm=100 +marker_period=32667",
       "+test=startup +rx_ppm=-100 +whole_first",
@@ -96,9 +96,7 @@
       "+test=held_cnd_freeze",
       "+test=rx_jc_map_change",
       "+test=back_to_back_commit",
-      "+test=reset_startup",
-      "+test=late_start_cm +late_after=1",
-      "+test=late_start_cm +late_after=5"
+      "+test=reset_startup"
     ]
   },
   "spec": "doc/plan.rst",

@@ -55,13 +55,14 @@ bench-two-slices:
 # Release 2.0
 # ------------------------------------------------------------------------------
 
-# This bench on release 2.0's RTL, taken from its release commit. The late
-# start runs and the identity run must fail, and every other run must pass.
+# This bench on release 2.0's RTL, taken from its release commit. The run
+# that ends with the late starts and the identity run must fail, and every
+# other run must pass.
 # Then the late start run must fail on two slices too, with the slice count
 # of the copied package set to 2.
 RELEASE_2_0_DIR  = build/release_2_0
 BENCH_2_0_DIR   ?= build/bench_release_2_0
-BENCH_2_0_FAILS  = test=late_start_cm test=identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss
+BENCH_2_0_FAILS  = test=drift+late_start_cm test=identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss
 
 $(RELEASE_2_0_DIR)/commit: FORCE
 	$(call release_commit,Release 2.0)

@@ -5391,7 +5391,7 @@ module gmp_port_tb;
     end
     case (test_name)
       "reset_startup":     reset_startup();
-      "late_start_cm":     late_start_cm();
+      "late_start_cm", "drift+late_start_cm": late_start_cm();
       default:             bench_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -5407,7 +5407,8 @@ module gmp_port_tb;
   // before it. A marker late by 762 + k cycles after a steady period starts
   // the next multiframe k cycles after the row 3 window of frame 0 of the
   // overrun, whose JC must then set the Cm of every tributary of frame 0.
-  // +late_after lists the values of k, 1 and 5 unless given.
+  // +late_after lists the values of k, 1 and 5 unless given. After the drift
+  // run the port is running already, so the map is committed to it.
   localparam int ROW_3_CYCLE  = 2 * ROW_CYCLES;
   localparam int ALTERNATE_CM = 100;
   localparam int ALTERNATE_UP = 40;
@@ -5595,7 +5596,12 @@ module gmp_port_tb;
     end
     late_after_list(afters);
     alternate_cm = 1'b1;
-    bring_up(map, 20.0, 1'b1);
+    if (transmit_model.multiframe >= 0) begin
+      commit_map(map);
+      wait_commit(3.0);
+    end else begin
+      bring_up(map, 20.0, 1'b1);
+    end
     wait_delivery(10, 4.0, "late_start_cm, start-up");
     announced_check = 1'b1;
     foreach (afters[i]) begin
@@ -5685,6 +5691,7 @@ module gmp_port_tb;
       "back_to_back_commit":                      return 70.0;
       "reset_startup":                            return 110.0;
       "late_start_cm":                            return 16.0;
+      "drift+late_start_cm":                      return 24.0;
       default:                                    return 24.0;
     endcase
   endfunction
@@ -5739,6 +5746,11 @@ module gmp_port_tb;
       "registers":                               run_registers();
       "map_change":                              run_map_change();
       "drift":                                   run_drift();
+      "drift+late_start_cm": begin
+        run_drift();
+        release_requested = 1'b1;
+        wait (release_done);
+      end
       "resets_minimum+resets_alone":             run_resets_minimum(1'b1);
       "resets_minimum":                          run_resets_minimum(1'b0);
       "resets_alone":                            run_resets_alone();
