@@ -88,7 +88,7 @@
       "+test=workload+overflow+impairments+crc_errors",
       "+test=maps+map_change+late_commit",
       "+test=alignment+registers+staging",
-      "+test=drift",
+      "+test=drift+late_start_cm",
       "+test=resets_minimum+resets_alone +verilator+rand+reset+2",
       "+test=startup +rx_ppm=100 +marker_period=32667",
       "+test=startup +rx_ppm=-100 +whole_first",
