@@ -60,12 +60,8 @@ bench-two-slices:
 # other run must pass.
 # Then the late start run must fail on two slices too, with the slice count
 # of the copied package set to 2.
-RELEASE_2_0_DIR  = build/release_2_0
 BENCH_2_0_DIR   ?= build/bench_release_2_0
 BENCH_2_0_FAILS  = test=drift+late_start_cm test=identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss
-
-$(RELEASE_2_0_DIR)/commit: FORCE
-	$(call release_commit,Release 2.0)
 
 bench-release-2.0: $(RELEASE_2_0_DIR)/commit
 	rm -rf $(BENCH_2_0_DIR) && mkdir -p $(BENCH_2_0_DIR)
