@@ -1334,13 +1334,9 @@ package gmp_model_pkg;
 
     // First window of a multiframe after a cut (interface section 7). Each
     // tributary is distributed by the Cm of its latest JC sent before the
-    // start. A JC counts as sent once its row 3 window has been sent, and a
-    // JC of lane s sent fewer than 3 + s cycles before the start does not
-    // count, so the Cm in force is kept.
+    // start. A JC counts as sent once its row 3 window has been sent.
     function void cut_start();
-      int      s;
       int      f;
-      realtime lead;
       realtime since_19;
       if (!cut_pending) begin
         frame0_mode = FRAME0_DECIDED;
@@ -1352,9 +1348,7 @@ package gmp_model_pkg;
         if (map.size[t] == 0) begin
           continue;
         end
-        s = map.last_slot[t] / SLOTS_PER_SLICE;
-        lead = $realtime - jc_window_time[t];
-        if (jc_window_multiframe[t] != cut_multiframe || lead < (3 + s) * cycle_ns - 0.001) begin
+        if (jc_window_multiframe[t] != cut_multiframe) begin
           cm_next[t] = cm_current[t];
           if (cm_next[t] < 0) begin
             cut_unknown[t] = 1'b1;

@@ -5401,7 +5401,9 @@ module gmp_port_tb;
   // --------------------------------------------------------------------------
 
   // Interface sections 3.5, 6.3 and 7 on 27 one-slot tributaries in
-  // pass-through, with clk_rx equal to clk_tx and rx_valid always 1. The
+  // pass-through, with clk_rx equal to clk_tx and rx_valid always 1, and one
+  // more on the frame 0 slot of each lane that the 27 leave empty, so that
+  // every lane sends a JC in frame 0. The
   // received Cm of tributary t alternates between 100 + t and 140 + t from
   // one receive multiframe to the next, so each JC differs from the one
   // before it. A marker late by 762 + k cycles after a steady period starts
@@ -5589,6 +5591,12 @@ module gmp_port_tb;
     int     steady;
     longint limit;
     map = every_third_map();
+    for (int s = 1; s < SLICES; s++) begin
+      if (map.owner[SLOTS_PER_SLICE * s] < 0) begin
+        map.owner[SLOTS_PER_SLICE * s] = SLOTS / 3 + s;
+      end
+    end
+    map.derive();
     used_list(map, announced_list);
     foreach (announced_list[i]) begin
       map.pass_through[announced_list[i]] = 1'b1;

@@ -34,7 +34,6 @@ module gmp_tx_monitor
   longint overruns;
   longint current_start;
   int     current_period;
-  int     cut_starts;
 
   initial begin
     tx_multiframe_start = 1'b0;
@@ -187,11 +186,7 @@ module gmp_tx_monitor
                               transmit_model.multiframe, cycle, transmit_model.frame, transmit_model.row, transmit_model.cycle));
         transmit_model.cut_end();
       end
-      cut_starts = transmit_model.cut_starts;
       transmit_model.cut_start();
-      if (transmit_model.cut_starts != cut_starts) begin
-        count_sent_jcs();
-      end
       invalid_limit = limits[0];
       current_start = cycle;
       current_period = good_period;
@@ -211,19 +206,6 @@ module gmp_tx_monitor
     transmit_model.check_window(tx_data);
     transmit_windows++;
   endtask
-
-  // Every JC whose row 3 window was sent before the start sets the Cm of the
-  // new multiframe (interface section 7). The model still keeps the Cm in
-  // force for a JC of lane s sent fewer than 3 + s cycles before the start,
-  // so the Cm of that JC is put back here.
-  function void count_sent_jcs();
-    for (int t = 0; t < gmp_pkg::TRIBUTARIES; t++) begin
-      if (transmit_model.map.size[t] > 0 && transmit_model.jc_window_multiframe[t] == transmit_model.cut_multiframe) begin
-        transmit_model.cm_next[t] = transmit_model.sent_cm[t];
-        transmit_model.cut_unknown[t] = 1'b0;
-      end
-    end
-  endfunction
 
   // --------------------------------------------------------------------------
   // Transmit reset
