@@ -181,11 +181,12 @@ signoff-1.3: $(RELEASE_1_3_SOURCE)/Makefile
 # This bench on release 1.3's RTL
 # ------------------------------------------------------------------------------
 
-# The runs of the faults that release 2.0 mends must fail on release 1.3's
-# RTL, taken from its patched copy, and every other run must pass there.
-# The identity run fails on release 1.3's revision.
+# The runs of the faults that releases 2.0 and 2.1 mend must fail on release
+# 1.3's RTL, taken from its patched copy, and every other run must pass
+# there. The identity run fails on release 1.3's revision.
 BENCH_1_3_DIR    = build/bench_release_1_3
 BENCH_1_3_FAILS  = test=identity+side_reset_slverr+marker_pairs+alarm_pairs+misalignment_pairs+reset_loss \
+                   test=drift+late_start_cm \
                    test=held_cnd_freeze test=rx_jc_map_change test=back_to_back_commit test=reset_startup
 
 bench-release-1.3: $(RELEASE_1_3_SOURCE)/Makefile
