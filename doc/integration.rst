@@ -13,13 +13,13 @@ gmp_port Integration Notes
 gmp_port is a hard block, one per port of the test-set chip, placed between
 the receive deframer on its west side and the transmit framer on its east
 side. Its die is 270.756 × 157.140 µm, with the long side east-west, and the
-outline is fixed at RTL freeze. In layout run 32, release 2.0, it holds
-123,806 placed cells and 25 SRAM macros in ASAP7, and its core is at 63.9%
+outline is fixed at RTL freeze. In layout run 33, release 2.1, it holds
+127,443 placed cells and 25 SRAM macros in ASAP7, and its core is at 64.8%
 utilization. Its ports, stream format and registers are
 specified in the gmp_port Interface, and its structure, budgets and floorplan in the gmp_port
 Specification.
 
-Layout run 32 holds 1,962 spare cells in 138 groups, 203.9 µm² in all, which
+Layout run 33 holds 1,990 spare cells in 140 groups, 206.7 µm² in all, which
 are counted in the placed cells above. They serve metal-only fixes once the
 base layers are fixed. Such a fix is made by the block's owners on the block
 database and reaches the chip as a new release of the views, and the chip does
@@ -34,16 +34,17 @@ sinks of the clock trees, and their clock pins add a little power. Every
 spare's instance name begins with ``spare_``. Their kinds and places are given
 in the gmp_port Specification, section 15.
 
-Release 2.0 keeps the outline, pins, pin order, supply grid and macro places
-of release 1.3, and with them the supply columns of its abstract, so that it
-replaces release 1.3 at the top without change. Placement with the spare
-cells, clock trees, scan chains and routing are new in layout run 32, which
-the clean sign-off run of commit 7c23bfe built from the release's RTL. Figures
-of clocks, port timing, hold, scan chains, power, IR drop and cell counts
-therefore come from layout run 32, from the sign-off command's runs on it and
-from the block's own checks on that layout, and the views of section 8 are
-built from it. Each table or sentence that gives a figure names its
-run.
+Release 2.1 keeps the outline, pins, pin order, supply grid and macro places
+of release 2.0, which are those of release 1.3, and with them the supply
+columns of its abstract, so that it replaces release 2.0 at the top without
+change. Placement with the spare cells, clock trees, scan chains and routing
+are new in layout run 33. Figures of clocks, port timing, hold, scan chains
+and cell counts therefore come from layout run 33, from the sign-off
+command's runs on it and from the block's own checks on that layout, and the
+views of section 8 are built from it. The mean clock arrival and
+port-register spread of section 2.2 and the power and IR drop of section 7.3
+are figures of layout run 32, release 2.0, as their sections state. Each
+table or sentence that gives a figure names its run.
 
 2. Clocks
 =========
@@ -64,11 +65,11 @@ both clock inputs of each clock-root mux carry the clock and switch together.
 Pessimism is removed for equal edges only (gmp_port Specification, section
 17.5).
 
-As the sign-off command timed layout run 32 at SS, the half-period paths
-from a falling-edge register into a macro have at least 25.6 ps of setup
+As the sign-off command timed layout run 33 at SS, the half-period paths
+from a falling-edge register into a macro have at least 19.2 ps of setup
 slack, on a write data register of store macro 10. This path also has the
 least setup slack of the functional mode. The paths from a rising-edge
-register into a falling-edge register have at least 47.7 ps.
+register into a falling-edge register have at least 43.3 ps.
 
 clk_cfg is clk_tx divided by two inside the block and is not a port. It runs
 through a transmit reset alone and a configuration reset alone, and stops low
@@ -118,7 +119,7 @@ register of transmit lane 0 (``lane_data[6]``) at SS, TT and FF. At SS it
 lies 6.5 ps from the mean, within the 10 ps that the port margins of the
 specification assume and the sign-off command's bar of 35.5 ps.
 
-The block's own clock check times every tree of layout run 32 on the block's
+The block's own clock check times every tree of layout run 33 on the block's
 own extraction, in both modes at every corner. The next table gives each
 domain's skew and its insertion delay, which is the arrival at its latest
 sink. The specification's limits of 60 ps of skew and 380 ps of insertion
@@ -128,20 +129,18 @@ the trees was over its slew limit at any corner.
 ======== ===== ======== ======== ======== ============= ============= =============
 Clock    Mode  Skew, SS Skew, TT Skew, FF Insertion, SS Insertion, TT Insertion, FF
 ======== ===== ======== ======== ======== ============= ============= =============
-clk_tx   func  32.4 ps  25.7 ps  24.2 ps  363.1 ps      281.0 ps      238.6 ps
-clk_rx   func  30.7 ps  25.3 ps  24.1 ps  358.2 ps      276.7 ps      235.1 ps
-clk_cfg  func  16.9 ps  11.2 ps  10.5 ps  340.2 ps      260.9 ps      220.4 ps
-clk_scan shift 44.5 ps  29.0 ps  28.2 ps  338.4 ps      254.3 ps      217.0 ps
+clk_tx   func  36.4 ps  31.9 ps  29.9 ps  345.0 ps      270.7 ps      232.3 ps
+clk_rx   func  34.7 ps  30.1 ps  28.2 ps  346.6 ps      269.4 ps      229.1 ps
+clk_cfg  func  11.4 ps  8.2 ps   8.2 ps   316.5 ps      240.5 ps      200.7 ps
+clk_scan shift 37.8 ps  31.2 ps  38.1 ps  312.3 ps      243.4 ps      210.1 ps
 ======== ===== ======== ======== ======== ============= ============= =============
 
 The latest clk_tx and clk_rx sinks lie in the store band. The latest clk_tx
-sink is the read enable register of store macro 7 at SS and that of store
-macro 3 at TT and FF. The latest clk_rx sink is the write enable register of
-store macro 15 at SS and a write address register of store macro 18 at TT
-and FF. The latest clk_cfg sink is a register of the shadow slot map at SS
-and TT and a register of the committed slot map at FF. The latest clk_scan
-sink is a lockup latch near the south edge at SS and the read enable
-register of store macro 3 at TT and FF.
+sink is a read address register of store macro 15 at every corner, and the
+latest clk_rx sink is a write byte enable register of store macro 19 at every
+corner. The latest clk_cfg sink is a register of the shadow slot map at every
+corner. The latest clk_scan sink is a lockup latch in the south region at SS
+and the same read address register of store macro 15 at TT and FF.
 
 2.3 Configuration phase
 -----------------------
@@ -183,8 +182,8 @@ synchronizer changes state while the chains shift.
 The signal pins stand on the die's edges, in lane order from south to north on
 the west and east edges. The next table gives each group with its edge,
 layers and the span of its pin centres along that edge, measured from the
-die's southwest corner, from the pin map of layout run 32. The pins are those
-of release 1.3, and the pin section of run 32's DEF is the same, line for
+die's southwest corner, from the pin map of layout run 33. The pins are those
+of release 1.3, and the pin section of run 33's DEF is the same, line for
 line, as that of release 1.3's layout.
 
 =============================== ======= ====== ======= ===================
@@ -238,15 +237,15 @@ The receive inputs and transmit outputs close with about 8 ps of hold margin
 when the block's port registers are within 10 ps of their mean. The inputs
 with a hold budget of 0 ps carry hold buffers inside the block.
 
-The worst output paths of layout run 32, as the sign-off command timed them
+The worst output paths of layout run 33, as the sign-off command timed them
 in functional mode, are given next. The worst setup paths end at tx_data. The
-worst hold paths end at cfg_phase at SS and TT and at tx_data at FF.
+worst hold paths end at tx_data at SS and TT and at cfg_phase at FF.
 
 ==================== ========== ========== ==========
 Check                SS         TT         FF
 ==================== ========== ========== ==========
-Output setup slack   80.9 ps    168.2 ps   215.4 ps
-Output hold slack    98.4 ps    62.1 ps    40.1 ps
+Output setup slack   49.5 ps    155.6 ps   212.2 ps
+Output hold slack    113.6 ps   71.1 ps    47.1 ps
 ==================== ========== ========== ==========
 
 6. Scan
@@ -267,7 +266,7 @@ The spare flops of section 1 are non-scan flops and lie in no chain. In shift
 mode they take clk_scan and only load their tied D input again, so a test
 program treats them as unscanned flops that hold a constant.
 
-The chains of layout run 32 are listed below, as the scan shift simulation of
+The chains of layout run 33 are listed below, as the scan shift simulation of
 the block's own checks traced them. A chain's output port is not always the
 one of its input's index.
 
@@ -276,25 +275,25 @@ Chain   Input        Output        Flops   Lockup latches   Polarity
 ======= ============ ============= ======= ================ ==========
 0       scan_in[0]   scan_out[15]  1606    1                True
 1       scan_in[1]   scan_out[1]   1606    3                True
-2       scan_in[2]   scan_out[6]   1606    3                True
-3       scan_in[3]   scan_out[5]   1606    2                True
+2       scan_in[2]   scan_out[6]   1606    2                True
+3       scan_in[3]   scan_out[5]   1606    3                True
 4       scan_in[4]   scan_out[3]   1606    3                True
 5       scan_in[5]   scan_out[4]   1606    3                True
-6       scan_in[6]   scan_out[10]  1606    3                True
-7       scan_in[7]   scan_out[11]  1606    2                True
-8       scan_in[8]   scan_out[12]  1606    2                True
+6       scan_in[6]   scan_out[10]  1605    3                Inverted
+7       scan_in[7]   scan_out[11]  1605    2                Inverted
+8       scan_in[8]   scan_out[12]  1605    2                Inverted
 9       scan_in[9]   scan_out[2]   1605    2                Inverted
 10      scan_in[10]  scan_out[13]  1606    2                True
-11      scan_in[11]  scan_out[0]   1606    2                True
+11      scan_in[11]  scan_out[0]   1606    3                True
 12      scan_in[12]  scan_out[9]   1606    3                True
 13      scan_in[13]  scan_out[14]  1606    3                True
-14      scan_in[14]  scan_out[7]   1606    2                True
+14      scan_in[14]  scan_out[7]   1606    3                True
 15      scan_in[15]  scan_out[8]   1606    3                True
 ======= ============ ============= ======= ================ ==========
 
-The chains hold 25,695 scan flops and 39 lockup latches. A bit reaches its
-output 1,604 or 1,605 shift cycles after it enters, so a load takes 1,606
-cycles. The simulation shifted a random pattern through every chain of the
+The chains hold 25,692 scan flops and 41 lockup latches. A bit reaches its
+output 1,604, 1,605 or 1,606 shift cycles after it enters, and a load of the
+longest chains takes 1,606 cycles. The simulation shifted a random pattern through every chain of the
 routed netlist and saw each bit at its output at that count.
 
 7. Power
@@ -306,7 +305,7 @@ routed netlist and saw each bit at its output at that count.
 The block has one supply pair, VDD and VSS, with no power domains and no power
 switches. Its power pins are the M9 straps of its mesh, which run north-south
 over the whole height of the core. M8 and M9 carry only power inside the
-block. The next table gives the straps of layout run 32, from its LEF view.
+block. The next table gives the straps of layout run 33, from its LEF view.
 They are those of release 1.3.
 
 ======= ======== ======== ========= ============================ ==================
@@ -342,7 +341,7 @@ alongside another for more than 1.8 µm, so each 1.6 µm strap has a column
 1.0 µm apart, so their two columns join into one opening 6.2 µm wide.
 
 The next table gives the M9 openings of the abstract that ``make views``
-built from layout run 32, as the view script reported them. Each opening runs
+built from layout run 33, as the view script reported them. Each opening runs
 from y = 0 to 157.14 µm. ``make check-abstract`` read the same openings in
 that file.
 
@@ -378,7 +377,7 @@ into the column of a supply pin, where M9 is open outside the columns, or
 where M1 to M8 leave part of the outline open. It takes the spacing from the
 kit's technology LEF for each strap's width and length, and it judges the
 supply pins only, because every signal pin lies under the blockage of M1 to
-M8. On the abstract built from layout run 32 it found no overlap. On release 1.1's
+M8. On the abstract built from layout run 33 it found no overlap. On release 1.1's
 abstract, which blocked M9 over the whole outline, it found 60, one for each
 strap.
 
@@ -479,7 +478,7 @@ clk_scan is the only clock of the shift views, every arc is timed on it, and
 those four pins carry no arc. The chip must hold them at these values while
 the chains shift. After writing each view the build reads it back in the open
 timer and fails on a view that does not read, or whose library is not named
-after its file. In the views built from layout run 32 all six read back with
+after its file. In the views built from layout run 33 all six read back with
 796 ports, and each shift view holds 1,559 arcs, all timed on clk_scan.
 
 8.2 Estimates in the timing views
@@ -515,26 +514,28 @@ Without CHECK_EXTRACT=0 the layout is first extracted again into CHECK_SPEF.
 A layout database is turned into a DEF by ``make check-layout-def``.
 
 The next table gives the worst hold slack by launch and capture clock of
-layout run 32 at each corner, timed on the parasitics of the block's own
-extraction. No endpoint was below 10 ps. The least slack, 12.7 ps at FF in
-both modes, lies on the path from a read data register of the second receive
-state macro to the scan input of an access data register of the receive
-decoder. Between clk_rx and the other two functional clocks there is no
-timed path.
+layout run 33 at each corner, timed on the parasitics of the block's own
+extraction. One endpoint was below 10 ps and none below 0 ps. The least
+slack, 9.8 ps at FF in shift mode, lies on the path from the
+tx_multiframe_start input to the marker register of the transmit cadence. In
+functional mode the least slack, 11.7 ps at FF, lies on the path from a read
+data register of store macro 3 to the scan input of another read data
+register of that macro. Between clk_rx and the other two functional clocks
+there is no timed path.
 
 ========= ========= ====== ========== ========== ==========
 Launch    Capture   Mode   SS         TT         FF
 ========= ========= ====== ========== ========== ==========
-clk_tx    clk_tx    func   34.1 ps    22.6 ps    13.7 ps
-clk_rx    clk_rx    func   36.1 ps    22.6 ps    12.7 ps
-clk_cfg   clk_cfg   func   43.9 ps    27.3 ps    14.6 ps
-clk_tx    clk_cfg   func   70.7 ps    41.4 ps    23.7 ps
-clk_cfg   clk_tx    func   98.0 ps    63.2 ps    42.9 ps
-clk_scan  clk_scan  shift  34.1 ps    22.6 ps    12.7 ps
+clk_tx    clk_tx    func   34.0 ps    21.1 ps    11.7 ps
+clk_rx    clk_rx    func   37.5 ps    23.0 ps    14.2 ps
+clk_cfg   clk_cfg   func   45.3 ps    27.6 ps    14.6 ps
+clk_tx    clk_cfg   func   58.4 ps    40.8 ps    29.7 ps
+clk_cfg   clk_tx    func   109.0 ps   60.8 ps    31.6 ps
+clk_scan  clk_scan  shift  30.4 ps    22.1 ps    9.8 ps
 ========= ========= ====== ========== ========== ==========
 
 The data input pins of the 25 macros held with far more margin, at least
-320.1, 305.2 and 295.8 ps at SS, TT and FF in functional mode, because their
+328.3, 314.4 and 304.2 ps at SS, TT and FF in functional mode, because their
 registers launch on the falling edge.
 
 9.2 Hold-buffer share
@@ -552,9 +553,9 @@ cell but the macros, tap, fill and decap cells.
 ``make check-hold-share`` measures the share on a routed layout, a DEF in
 CHECK_LAYOUT (by default the flow's final DEF), and fails above 7%.
 HOLD_CELL_NAMES takes another pattern of names, for a flow whose repair names
-its buffers otherwise. On layout run 32 it counted 6,098 hold buffers of
-478.8 µm² and no delay cell, against 18,436.0 µm² of standard cells, so the
-share is 2.60%, as the flow's cell report of that layout also counts. The
+its buffers otherwise. On layout run 33 it counted 6,120 hold buffers of
+471.4 µm² and no delay cell, against 18,832.0 µm² of standard cells, so the
+share is 2.50%, as the flow's cell report of that layout also counts. The
 standard-cell area includes the spare cells, and the spare buffers do not
 count as hold buffers, because they are named ``spare_``.
 
