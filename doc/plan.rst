@@ -955,23 +955,23 @@ four in five placed cells, so that a fix gets the delays that its neighbours
 were timed with and the SLVT share does not grow. The smallest drives
 (``*xp*``) are left out, because the flow bars them for routability. The next
 table gives a group's cells and their count in the layout of release 1.2
-(layout run 25) and in that of release 2.0 (layout run 32).
+(layout run 25) and in that of release 2.1 (layout run 33).
 
 =================== ================== ===================== ============ ============
-Kind                Cell               Per group             Run 25       Run 32
+Kind                Cell               Per group             Run 25       Run 33
 =================== ================== ===================== ============ ============
-Inverter            INVx1              2                     280          276
-Buffer              BUFx2              2                     280          276
-Two-input NAND      NAND2x1            2                     280          276
-Two-input NOR       NOR2x1             2                     280          276
-Two-input XOR       XOR2x2             1                     140          138
-AOI22               AOI22x1            1                     140          138
-OAI22               OAI22x1            1                     140          138
-Tie-high            TIEHIx1            1                     140          138
-Tie-low             TIELOx1            1                     140          138
-Flop, rising edge   DFFHQNx1           1                     140          138
+Inverter            INVx1              2                     280          280
+Buffer              BUFx2              2                     280          280
+Two-input NAND      NAND2x1            2                     280          280
+Two-input NOR       NOR2x1             2                     280          280
+Two-input XOR       XOR2x2             1                     140          140
+AOI22               AOI22x1            1                     140          140
+OAI22               OAI22x1            1                     140          140
+Tie-high            TIEHIx1            1                     140          140
+Tie-low             TIELOx1            1                     140          140
+Flop, rising edge   DFFHQNx1           1                     140          140
 Flop, falling edge  DFFLQNx1           1 in a channel        30           30
-Group               14 (15 in a channel)                     1,990        1,962
+Group               14 (15 in a channel)                     1,990        1,990
 =================== ======================================== ============ ============
 
 A south group takes 1.414 µm² and a channel group 1.706 µm². XOR2x2 is used
@@ -1007,13 +1007,13 @@ failed to route. Every square of the grid that this logic fills to a fifth or
 more gets a group at its centre as well. In the placement of release 1.2 the
 logic lies in 13 squares between x = 104.0 and 182.4 µm, east of the
 configuration logic, and these take 13 groups, so the pitch there is about
-11 µm. In the placement of release 2.0 (layout run 32) the logic lies in 13
-squares between x = 88.4 and 182.4 µm, which take 13 groups in the same way.
+11 µm. In the placement of release 2.1 (layout run 33) the logic lies in 15
+squares between x = 135.4 and 213.7 µm, which take 15 groups in the same way.
 A fix in that logic is likely to touch many tributaries at once, and a spare
 farther away would add wire where routing is hardest. The places of the south
 region that are still farther than 12 µm from a group, along the macros and
 the edges, are then taken on a lattice of 2 µm, the farthest first, and each
-gets a group, 20 in layout run 25 and 18 in layout run 32. The margin of 3 µm
+gets a group, 20 in layout run 25 and 18 in layout run 33. The margin of 3 µm
 to the rule covers the length of a group and the cells that repair adds
 later.
 
@@ -1029,23 +1029,23 @@ The groups are legalized with the design's cells left in place unless a spare
 needs their sites, and are then locked, so that later legalization around
 new buffers cannot move them out of reach. The region of a south group is
 the domain of most registers in a window of 24 µm around it. The next table
-gives the spares of layout runs 25 and 32 by region, with the clocks of their
+gives the spares of layout runs 25 and 33 by region, with the clocks of their
 flops.
 
 ===================================== ================ ============= ============= ============= =============
-Region                                Flop clocks      Groups run 25 Area run 25   Groups run 32 Area run 32
+Region                                Flop clocks      Groups run 25 Area run 25   Groups run 33 Area run 33
 ===================================== ================ ============= ============= ============= =============
-Receive logic, southwest              clk_rx           40            56.6 µm²      34            48.1 µm²
+Receive logic, southwest              clk_rx           40            56.6 µm²      42            59.4 µm²
 Configuration logic, south centre     clk_cfg          8             11.3 µm²      6             8.5 µm²
-Transmit logic, south centre and east clk_tx           62            87.7 µm²      68            96.2 µm²
+Transmit logic, south centre and east clk_tx           62            87.7 µm²      62            87.7 µm²
 Store channels                        clk_rx, clk_tx   30            51.2 µm²      30            51.2 µm²
-Total                                                  140           206.7 µm²     138           203.9 µm²
+Total                                                  140           206.7 µm²     140           206.7 µm²
 ===================================== ================ ============= ============= ============= =============
 
-The 13 groups of the read pointer logic are counted in the transmit logic.
-The total is 1.16% of the other standard-cell area in both layouts, over the
-1% planned, because of the groups along the macros and edges that the
-distance rule needs. On layout run 25 the farthest logic cell from a spare of
+The groups of the read pointer logic are counted in the transmit logic. The
+total is 1.16% of the other standard-cell area in layout run 25 and 1.15% in
+layout run 33, over the 1% planned, because of the groups along the macros
+and edges that the distance rule needs. On layout run 25 the farthest logic cell from a spare of
 some kind is 14.0 µm away in a channel and 13.0 µm in the south region.
 
 15.5 Spare flops
@@ -1106,10 +1106,10 @@ Spare cells are placed cells and count in placement, utilization, power, IR
 drop, and the hold-buffer and SLVT shares. They are not in the synthesized
 netlist, and the synthesized cell count and the check of the registers that
 nothing reads, which reads that netlist, count without them. The spares,
-206.7 µm² in layout run 25 and 203.9 µm² in layout run 32, raise the
-utilization of the south region by about 0.9 points, and the power of the
-spares is their leakage and the clock pins of the spare flops, which the
-workload run's power and the IR analysis include.
+206.7 µm² in layout runs 25 and 33, raise the utilization of the south region
+by about 0.9 points, and the power of the spares is their leakage and the
+clock pins of the spare flops, which the workload run's power and the IR
+analysis include.
 
 15.8 Abstract and shift-mode views
 ----------------------------------
@@ -1423,4 +1423,14 @@ commit and shown to be layout run 32 by the figures recorded in
 ``runs/release_2_0.expected`` (``make release-2.0-check``), and keeps ports,
 pins, pin order and outline. ``make check-floorplan-kept`` compares the macros
 and the VDD and VSS shapes with those of release 2.0's rebuilt layout.
+
+Release 2.1 is layout run 33. It holds 127,443 placed cells, 1,990 of them
+spares in 140 groups, and 18,832.0 µm² of standard cells, and its core is at
+64.8% utilization. The sign-off command's layout checks of run 33 found
+19.2 ps of setup slack at SS in functional mode, on a write data register of
+store macro 10 before its macro, 11.7 ps of hold slack at FF in both modes and
+no router violation. The frozen table found no change of ports, pins, pin
+order or outline against release 2.0's layout, and the floorplan check found
+all 25 macros in place and the VDD and VSS shapes unchanged. Hold buffers take
+2.50% of the standard-cell area and SLVT cells 7.91% of the cells.
 
