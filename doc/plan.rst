@@ -1429,7 +1429,7 @@ spares in 140 groups, and 18,832.0 µm² of standard cells, and its core is at
 64.8% utilization. The sign-off command's layout checks of run 33 found
 19.2 ps of setup slack at SS in functional mode, on a write data register of
 store macro 10 before its macro, 11.7 ps of hold slack at FF in both modes and
-no router violation. The frozen table found no change of ports, pins, pin
+no router violation. The frozen check found no change of ports, pins, pin
 order or outline against release 2.0's layout, and the floorplan check found
 all 25 macros in place and the VDD and VSS shapes unchanged. Hold buffers take
 2.50% of the standard-cell area and SLVT cells 7.91% of the cells.
