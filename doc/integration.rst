@@ -38,13 +38,14 @@ Release 2.1 keeps the outline, pins, pin order, supply grid and macro places
 of release 2.0, which are those of release 1.3, and with them the supply
 columns of its abstract, so that it replaces release 2.0 at the top without
 change. Placement with the spare cells, clock trees, scan chains and routing
-are new in layout run 33. Figures of clocks, port timing, hold, scan chains
-and cell counts therefore come from layout run 33, from the sign-off
-command's runs on it and from the block's own checks on that layout, and the
-views of section 8 are built from it. The mean clock arrival and
-port-register spread of section 2.2 and the power and IR drop of section 7.3
-are figures of layout run 32, release 2.0, as their sections state. Each
-table or sentence that gives a figure names its run.
+are new in layout run 33, which the clean sign-off run of commit 99bff62 built
+again from the release's RTL with the same DEF, byte for byte. Figures of
+clocks, port timing, hold, scan chains and cell counts therefore come from
+layout run 33, from the sign-off command's runs on it and from the block's own
+checks on that layout, and the views of section 8 are built from it. The mean
+clock arrival and port-register spread of section 2.2 and the power and IR
+drop of section 7.3 are figures of layout run 32, release 2.0, as their
+sections state. Each table or sentence that gives a figure names its run.
 
 2. Clocks
 =========
