@@ -40,12 +40,10 @@ columns of its abstract, so that it replaces release 2.0 at the top without
 change. Placement with the spare cells, clock trees, scan chains and routing
 are new in layout run 33, which the clean sign-off run of commit 99bff62 built
 again from the release's RTL with the same DEF, byte for byte. Figures of
-clocks, port timing, hold, scan chains and cell counts therefore come from
-layout run 33, from the sign-off command's runs on it and from the block's own
-checks on that layout, and the views of section 8 are built from it. The mean
-clock arrival and port-register spread of section 2.2 and the power and IR
-drop of section 7.3 are figures of layout run 32, release 2.0, as their
-sections state. Each table or sentence that gives a figure names its run.
+clocks, port timing, hold, scan chains, power, IR drop and cell counts
+therefore come from layout run 33, from the sign-off command's runs on it and
+from the block's own checks on that layout, and the views of section 8 are
+built from it. Each table or sentence that gives a figure names its run.
 
 2. Clocks
 =========
@@ -89,36 +87,38 @@ built. The Liberty views carry the same clock paths inside their arcs, so a
 timer at the top needs nothing more.
 
 The next table gives the mean arrival from each clock pin at each corner on
-layout run 32. It is the mean of the register arrivals that the sign-off
-command's timer reported for that layout. clk_cfg is counted
-from the clk_tx pin, and clk_scan in shift mode.
+layout run 33. It is the mean of the register arrivals that the sign-off
+command's timer reported for that layout in the clean sign-off run of commit
+99bff62. clk_cfg is counted from the clk_tx pin, and clk_scan in shift mode.
 
 ========= ========= ========= =========
 Clock     SS        TT        FF
 ========= ========= ========= =========
-clk_rx    328.6 ps  253.4 ps  214.1 ps
-clk_tx    330.1 ps  255.7 ps  216.9 ps
-clk_cfg   326.5 ps  250.8 ps  211.2 ps
-clk_scan  296.0 ps  228.1 ps  192.6 ps
+clk_rx    310.9 ps  240.3 ps  203.6 ps
+clk_tx    309.7 ps  242.6 ps  207.9 ps
+clk_cfg   305.1 ps  231.3 ps  192.6 ps
+clk_scan  276.2 ps  214.1 ps  181.8 ps
 ========= ========= ========= =========
 
 The sign-off command's clock check measures the spread of the port registers
-from that mean. The next table gives the spread of layout run 32 in that
-check.
+from that mean. The next table gives the spread of layout run 33 in that
+check of the clean sign-off run of commit 99bff62.
 
 ========= ============ ============
 Clock     SS           FF
 ========= ============ ============
-clk_rx    7.9 ps       6.8 ps
-clk_tx    6.5 ps       6.0 ps
-clk_cfg   3.4 ps       3.6 ps
-clk_scan  14.5 ps      9.9 ps
+clk_rx    6.4 ps       5.5 ps
+clk_tx    7.5 ps       9.3 ps
+clk_cfg   2.7 ps       3.4 ps
+clk_scan  17.1 ps      17.5 ps
 ========= ============ ============
 
-On layout run 32 the farthest clk_tx port register is an output data
-register of transmit lane 0 (``lane_data[6]``) at SS, TT and FF. At SS it
-lies 6.5 ps from the mean, within the 10 ps that the port margins of the
-specification assume and the sign-off command's bar of 35.5 ps.
+On layout run 33 the farthest clk_tx port register is an output data
+register of transmit lane 1 (``lane_data[18]``) at SS, where it lies 7.5 ps
+from the mean, and one of transmit lane 3 (``lane_data[37]``) at TT and FF,
+where it lies 9.3 ps from the mean at FF. Both are within the 10 ps that the
+port margins of the specification assume and the sign-off command's bar of
+35.5 ps.
 
 The block's own clock check times every tree of layout run 33 on the block's
 own extraction, in both modes at every corner. The next table gives each
@@ -391,29 +391,29 @@ activity plus the specification's 2.0 mW for each store macro and the
 dual-clock context macro and 1.0 mW for each single-port state macro. The
 fakeram views have a typical power view only and are not the memories that
 the chip will use, so these additions make the figure conservative. The next
-table gives the figures of layout run 32 in the clean sign-off run of commit
-7c23bfe, for the window from 65,494.3 ns to 90,832.6 ns of the workload run.
-They include the leakage of the 1,962 spare cells and the clock pins of the
-168 spare flops.
+table gives the figures of layout run 33 in the clean sign-off run of commit
+99bff62, for the window from 65,494.3 ns to 90,832.6 ns of the workload run.
+They include the leakage of the 1,990 spare cells and the clock pins of the
+170 spare flops.
 
 ============================================ ============================================
 Figure                                       Value
 ============================================ ============================================
-Power of the block                           294.6 mW
+Power of the block                           294.8 mW
 Macro power, all 25 macros                   224.2 mW
 Each store macro and the context macro       7.7 mW from Liberty + 2.0 mW = 9.7 mW
 Each state macro                             3.9 mW from Liberty + 1.0 mW = 4.9 mW
-Worst drop on VDD                            6.92 mV, 1.10%, at a clk_rx tree buffer
-Worst drop on VSS                            6.89 mV, 1.09%, at a store macro clock buffer
+Worst drop on VDD                            7.91 mV, 1.26%, at a store channel cell
+Worst drop on VSS                            7.14 mV, 1.13%, at a clk_tx tree buffer
 ============================================ ============================================
 
 The specification allows 2% of the 0.63 V supply, 12.6 mV, on each rail,
 measured from the block's M9 pins. The chip's drop up to those pins adds to
 this, so the chip must budget its own share separately. The worst drop on
-VDD lies near x = 98.3 µm, y = 113.1 µm, at a buffer of the clk_rx tree in
-the store channel west of store macro 6. The worst drop on VSS lies near
-x = 230.9 µm, y = 119.3 µm, at the write clock buffer of store macro 16, west
-of that macro.
+VDD lies near x = 98.8 µm, y = 112.6 µm, at an inverter of the store logic of
+store macro 6 in the store channel west of that macro. The worst drop on VSS
+lies near x = 98.0 µm, y = 112.9 µm, at a buffer of the clk_tx tree in the
+same channel.
 
 8. Hand-off views
 =================
