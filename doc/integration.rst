@@ -38,7 +38,7 @@ Release 2.1 keeps the outline, pins, pin order, supply grid and macro places
 of release 2.0, which are those of release 1.3, and with them the supply
 columns of its abstract, so that it replaces release 2.0 at the top without
 change. Placement with the spare cells, clock trees, scan chains and routing
-are new in layout run 33, which the clean sign-off run of commit 99bff62 built
+are new in layout run 33, which the clean sign-off run of commit 914bf01 built
 again from the release's RTL with the same DEF, byte for byte. Figures of
 clocks, port timing, hold, scan chains, power, IR drop and cell counts
 therefore come from layout run 33, from the sign-off command's runs on it and
@@ -89,7 +89,7 @@ timer at the top needs nothing more.
 The next table gives the mean arrival from each clock pin at each corner on
 layout run 33. It is the mean of the register arrivals that the sign-off
 command's timer reported for that layout in the clean sign-off run of commit
-99bff62. clk_cfg is counted from the clk_tx pin, and clk_scan in shift mode.
+914bf01. clk_cfg is counted from the clk_tx pin, and clk_scan in shift mode.
 
 ========= ========= ========= =========
 Clock     SS        TT        FF
@@ -102,7 +102,7 @@ clk_scan  276.2 ps  214.1 ps  181.8 ps
 
 The sign-off command's clock check measures the spread of the port registers
 from that mean. The next table gives the spread of layout run 33 in that
-check of the clean sign-off run of commit 99bff62.
+check of the clean sign-off run of commit 914bf01.
 
 ========= ============ ============
 Clock     SS           FF
@@ -392,7 +392,7 @@ dual-clock context macro and 1.0 mW for each single-port state macro. The
 fakeram views have a typical power view only and are not the memories that
 the chip will use, so these additions make the figure conservative. The next
 table gives the figures of layout run 33 in the clean sign-off run of commit
-99bff62, for the window from 65,494.3 ns to 90,832.6 ns of the workload run.
+914bf01, for the window from 65,494.3 ns to 90,832.6 ns of the workload run.
 They include the leakage of the 1,990 spare cells and the clock pins of the
 170 spare flops.
 

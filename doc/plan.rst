@@ -1385,9 +1385,9 @@ matching lane's Cm in that cycle. A multiframe start in the same cycle loads
 cm_current with that Cm rather than with cm_sent, so every JC whose third row
 has entered the pipe before the start sets the Cm of the new multiframe, in
 every lane and with any slice count (gmp_port Interface, section 7). A held
-tributary takes no load, as before. Release 2.0 wrote the lanes one a cycle
-after the row, and the TX_JC read and the frame 0 copy, which take the Cm
-from the lanes at the frame start, are unchanged.
+tributary takes no load. A TX_JC read takes the Cm from the lane until the
+lane's next frame start, at least nine cycles after the load, and the frame 0
+copy is taken at the frame start, so neither depends on the load's cycle.
 
 The changes are listed below with the logic that each adds, from the
 synthesis of commit 4d860f7.
