@@ -47,7 +47,10 @@ as it landed. Rows 75 to 77 were found while the change was built, and rows
 runs that cover them are reset_startup, held_cnd_freeze, rx_jc_map_change and
 back_to_back_commit, each of which fails on release 1.3's RTL (``make
 bench-release-1.3``), where every other run passes but the identity run,
-which reads release 1.3's revision.
+which reads release 1.3's revision, and the run of row 75. Release 2.1 mends
+row 75 in the base layers. Its bench run late_start_cm, which follows the
+drift run in the run drift+late_start_cm, fails on release 2.0's RTL (``make
+bench-release-2.0``), where every other run passes but the identity run.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +744,7 @@ which reads release 1.3's revision.
      - Run held_cnd_freeze: the case above, a freeze set during the hold
        (row 73) and the impairment program rewritten during a freeze (row
        72)
-     - Passed (clean sign-off run of commit 7c23bfe; 28 errors on release 1.3's RTL)
+     - Passed (clean sign-off run of commit 914bf01; 28 errors on release 1.3's RTL)
    * - 57
      - RX_JC[t] shows Cm 476, and a commit removes every slot of t. After
        COMMIT bit 0 reads 0, RX_JC[t] still reads 476 until the next receive
@@ -758,7 +761,7 @@ which reads release 1.3's revision.
      - Run rx_jc_map_change, with a resized, a removed and a moved
        tributary and RX_JC reads stepped across the first JC after the
        switch (row 74)
-     - Passed (clean sign-off run of commit 7c23bfe; 110 errors on release 1.3's RTL, with those of
+     - Passed (clean sign-off run of commit 914bf01; 110 errors on release 1.3's RTL, with those of
        rows 64 and 65)
    * - 58
      - A first commit touches t and is released 40 clk_tx cycles before the
@@ -778,7 +781,7 @@ which reads release 1.3's revision.
      - Run back_to_back_commit: the case above, the second COMMIT at
        several offsets before and after the let-go start, and a tributary
        touched only by the first commit (row 71)
-     - Passed (clean sign-off run of commit 7c23bfe; on release 1.3's RTL the run fails and
+     - Passed (clean sign-off run of commit 914bf01; on release 1.3's RTL the run fails and
        stops at the read pointer check of row 67)
    * - 59
      - With the cases of rows 56 to 58 run only under a separate target,
@@ -892,7 +895,7 @@ which reads release 1.3's revision.
      - Run rx_jc_map_change: the case above, and 40 tributaries resized
        ten times, each after one multiframe and a random part of one, with
        TX_JC read throughout
-     - Passed (clean sign-off run of commit 7c23bfe; failing on release 1.3's RTL as above)
+     - Passed (clean sign-off run of commit 914bf01; failing on release 1.3's RTL as above)
    * - 65
      - clk_rx equals clk_tx, the marker period is 30,480 and tributary 3
        owns slots 1 and 2 of slice 0 at an upstream Cm of 400 in filter
@@ -912,7 +915,7 @@ which reads release 1.3's revision.
        (gmp_port Interface, sections 5 and 6.1).
      - Run reset_startup (the case above and a receive reset from frame 8);
        the power-on cases of runs held_cnd_freeze and rx_jc_map_change
-     - Passed (clean sign-off run of commit 7c23bfe; 145 errors on release 1.3's RTL)
+     - Passed (clean sign-off run of commit 914bf01; 145 errors on release 1.3's RTL)
    * - 66
      - 27 one-slot tributaries run at a marker period of 30,480, then one
        marker comes a cycle late. The position runs into a frame 0 of its
@@ -931,7 +934,7 @@ which reads release 1.3's revision.
      - Run back_to_back_commit: a marker one cycle late, a period of 41,234
        and a restart after a bad period at another period, each judged by
        section 7
-     - Passed (clean sign-off run of commit 7c23bfe; failing on release 1.3's RTL)
+     - Passed (clean sign-off run of commit 914bf01; failing on release 1.3's RTL)
    * - 67
      - A marker 11,658 cycles late (period 42,138). The read pointer
        check in tx_read_pointer.sv compared the published pointer with the
@@ -945,7 +948,7 @@ which reads release 1.3's revision.
        its tag, and a second check holds the tags to the position pipe.
      - Run back_to_back_commit (period 42,138); the checks of the read
        pointer in every run
-     - Passed (clean sign-off run of commit 7c23bfe; the check stops release 1.3's RTL)
+     - Passed (clean sign-off run of commit 914bf01; the check stops release 1.3's RTL)
    * - 68
      - Every tributary is frozen at a Cm of 945 and the receive side held in
        reset with clk_rx stopped, so every data word underflows. UNDERFLOWS
@@ -955,7 +958,7 @@ which reads release 1.3's revision.
      - Minor
      - The sum is formed in 16 bits.
      - Run reset_startup (UNDERFLOWS[0] read across its wrap)
-     - Passed (clean sign-off run of commit 7c23bfe; failing on release 1.3's RTL)
+     - Passed (clean sign-off run of commit 914bf01; failing on release 1.3's RTL)
    * - 69
      - The constraints timed clk_tx and clk_rx at exactly 50%, while the
        gmp_port Integration Notes allow a duty cycle of 45% to 55%, so the
@@ -969,7 +972,7 @@ which reads release 1.3's revision.
        pessimism is removed for equal edges only, in both modes (gmp_port
        Specification, section 17).
      - Sign-off slack at every corner and mode
-     - Passed (clean sign-off run of commit 7c23bfe)
+     - Passed (clean sign-off run of commit 914bf01)
    * - 70
      - The three resets released and asserted within picoseconds of each
        other count as a power-on by the interface, but the OR of the raw
@@ -992,7 +995,7 @@ which reads release 1.3's revision.
        what it leaves unmarked.
      - Run back_to_back_commit: a tributary touched only by the first
        commit, released at the same start as without the second
-     - Passed (clean sign-off run of commit 7c23bfe)
+     - Passed (clean sign-off run of commit 914bf01)
    * - 72
      - A held CnD kept in free bits of the impairment program row is lost
        when an IMP_HIGH write stores the whole row, as during a freeze.
@@ -1000,7 +1003,7 @@ which reads release 1.3's revision.
      - The held CnD stays in the state row, which only decisions write.
      - Run held_cnd_freeze: the program rewritten with new masks during a
        freeze, the held pair unchanged in the JC and TX_JC
-     - Passed (clean sign-off run of commit 7c23bfe)
+     - Passed (clean sign-off run of commit 914bf01)
    * - 73
      - With the held pair kept through every decision of a map-change hold,
        a freeze set during the hold holds the pair of before the hold and
@@ -1012,7 +1015,7 @@ which reads release 1.3's revision.
        and 0.
      - Run held_cnd_freeze: freeze set during the hold, JC and TX_JC at 0
        and 0 and the tributary in start-up afterwards
-     - Passed (clean sign-off run of commit 7c23bfe)
+     - Passed (clean sign-off run of commit 914bf01)
    * - 74
      - A mask of removed or resized tributaries leaves RX_JC of a moved
        tributary at its old Cm, and a mask cleared at a merge but applied
@@ -1022,17 +1025,23 @@ which reads release 1.3's revision.
        of the row read.
      - Run rx_jc_map_change: a tributary moved between slots and back, RX_JC
        read back to back across its first JC from four starting offsets
-     - Passed (clean sign-off run of commit 7c23bfe)
+     - Passed (clean sign-off run of commit 914bf01)
    * - 75
      - Found while the mend of row 66 was built. A start that follows the
        row 3 window of a frame by fewer than 3 + s clk_tx cycles loses the
        Cm load of lane s, so that tributary keeps its previous Cm for the
-       next multiframe although its JC was sent whole.
-     - Minor
-     - None. Section 7 of the gmp_port Interface states the limit; a fix
-       needs about 900 cells.
-     - The bench's section 7 model allows it
-     - Open (stated limit)
+       next multiframe although its JC was sent whole, and the multiframe is
+       distributed by another Cm than its JC announced.
+     - Moderate
+     - Release 2.1: every lane's Cm is written in the cycle of the third JC
+       row, and a start in that cycle takes it (gmp_port Specification,
+       section 18.1).
+     - Run drift+late_start_cm: starts 1 and 5 cycles after the row 3 window
+       of frame 0 with a frame 0 JC in every lane, each JC's Cm against the
+       distribution and TX_JC; make bench-two-slices: the start 1 cycle after
+       on two slices
+     - Passed (clean sign-off run of commit 914bf01; 613 errors on release
+       2.0's RTL, 284 on two slices)
    * - 76
      - Found while the mend of row 66 was built. A decision whose frame a
        start cuts off has already written its CnD and fill, and advanced
@@ -1051,7 +1060,7 @@ which reads release 1.3's revision.
      - The let-go waits 12 clk_tx cycles after each start before it looks at
        the marking.
      - Run back_to_back_commit: second COMMIT 10 cycles before the start
-     - Passed (clean sign-off run of commit 7c23bfe)
+     - Passed (clean sign-off run of commit 914bf01)
    * - 78
      - Found by gate-level simulation in the clean sign-off run of release
        2.0 as it first stood. From random start 3, in run
@@ -1072,7 +1081,7 @@ which reads release 1.3's revision.
        transmit multiframe, second commit moving tributary 5 again and
        switching at the let-go's start (2 errors on the RTL before the
        mend); gate-level maps+map_change+late_commit from random start 3
-     - Passed (clean sign-off run of commit 7c23bfe)
+     - Passed (clean sign-off run of commit 914bf01)
    * - 79
      - Found by gate-level simulation in the clean sign-off run of release
        2.0 as it first stood. From random start 2 no frozen tributary of run
@@ -1085,4 +1094,4 @@ which reads release 1.3's revision.
        each tributary is frozen just after a JC with a nonzero CnD.
      - Run held_cnd_freeze: all four frozen tributaries hold a nonzero CnD
        from the plain start, all ones and random starts 1 to 3
-     - Passed (clean sign-off run of commit 7c23bfe)
+     - Passed (clean sign-off run of commit 914bf01)
